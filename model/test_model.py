@@ -87,10 +87,11 @@ def test_farrow_at_unit_fraction_limit():
 def test_cordic_rotation():
     rng = random.Random(3)
     for _ in range(3000):
-        vector = complex(rng.randint(-90000, 90000), rng.randint(-90000, 90000))
+        f_i, f_q = rng.randint(-90000, 90000), rng.randint(-90000, 90000)
         phase = rng.randrange(1 << 18)
-        x, y = cordic(int(vector.real), int(vector.imag), phase)
-        exact = vector * CORDIC_GAIN * cmath.exp(2j * math.pi * phase / 2 ** 18)
+        x, y = cordic(f_i, f_q, phase)
+        turn = cmath.exp(2j * math.pi * phase / 2 ** 18)
+        exact = complex(f_i, f_q) * CORDIC_GAIN * turn
         result = complex(x, y)
         assert abs(abs(result) - abs(exact)) <= 10.0
 
