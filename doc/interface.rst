@@ -313,7 +313,8 @@ is crossing when the core is reset takes effect after the core reset ends.
 7 Registers
 ===========
 
-The registers are 32 bits wide. Unused bits read as 0 and are ignored on write.
+The registers are 32 bits wide and reset to 0. Unused bits read as 0 and are
+ignored on write.
 Core registers are written through the register crossing and read through a
 snapshot of the core value. Counters are 16 bits, saturate at 65,535 and are
 cleared by their domain's reset. The register map is given below.

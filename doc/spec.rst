@@ -141,7 +141,9 @@ and M keeps its full 24 bits.
 
 The arithmetic is defined on integers. Here ``>>`` is an arithmetic shift
 (floor division by a power of two), ``sat(v, lo, hi)`` clamps and counts, and
-``sx32`` sign-extends a 32-bit field. The reference model and the RTL follow
+``sx32`` sign-extends a 32-bit field. A saturation is counted only when the
+value is outside its range, so a tap resting exactly at a limit is not
+counted, while a tap pushed against a limit is counted on every turn. The reference model and the RTL follow
 these definitions bit for bit.
 
 3.1 Trajectory
@@ -233,7 +235,8 @@ magnitude).
        if z >= 0: x, y, z = x - (y >> i), y + (x >> i), z - A[i]
        else:      x, y, z = x + (y >> i), y - (x >> i), z + A[i]
 
-x and y are 20-bit signed. The angle table is A = round(atan(2^-i) / 2pi x
+x and y are 20-bit signed and never leave that range, because |f| is at most
+100,000 and the CORDIC gain is 1.647. Each iteration uses the old x and y. The angle table is A = round(atan(2^-i) / 2pi x
 2^18), which gives the values below.
 
 .. code-block:: text
@@ -250,7 +253,8 @@ x and y are 20-bit signed. The angle table is A = round(atan(2^-i) / 2pi x
    outI = sat((accI + 2) >> 2, -32768, 32767)     # CNT_SAT_OUT once per sample
    outQ = sat((accQ + 2) >> 2, -32768, 32767)
 
-The output is zero in a slot in which the engine is inactive. In the base nI
+The output is zero in a slot in which the engine is inactive, with no noise
+and no saturation count. In the base nI
 and nQ are zero. In the final they come from a xorshift32 generator whose state
 is set to 0x0B0B0001 by the core reset and advanced once on every turn of every
 slot once the sequencer runs:

@@ -1,0 +1,78 @@
+.. ===========================================================================
+.. design_review.rst : review findings against the plan
+.. ===========================================================================
+
+=========================
+Bobr-CE Design Review
+=========================
+
+The plan was reviewed against the requirements before design work began, and
+again later by a second reading of the plan. Each finding below was shown with
+a failing case. The fix is part of the Bobr-CE specification or the interface
+specification, and the last column names the testbench run (``+test=NAME``) or
+flow run that covers it.
+
+1 First Review
+==============
+
+The findings of the first review are listed below.
+
+=====  ============================================================  ========  ==============================================================  ================================
+Ref    Failing case                                                  Severity  Fix                                                             Covered by
+=====  ============================================================  ========  ==============================================================  ================================
+R1     A host reset clears the write pointer while the core samples  high      Ring cleared by a four-phase reset handshake. Neither side      ``resets_host``, ``resets_core``,
+       it. A partly cleared Gray value (0x1BA to 0x03A) makes the              sees a pointer jump, and queued entries are emptied by either   ``resets_both``
+       core apply a stale keyframe.                                            reset (interface specification, section 6.3).
+R2     A core reset reaches the host late, so the last beat of a     high      ``cmd_tready`` is low during either reset and the handshake.    ``resets_core``
+       keyframe is accepted while the core is in reset and the cut             A cut packet is discarded through ``cmd_tlast`` and reported
+       keyframe is stored after the release.                                   with error code 5.
+R3     An unsigned live delay wraps when a zero-delay anchor meets   high      Live delay signed 13.36 with a guard bit, saturated at 0 and    ``kinematics``
+       positive Doppler, and a gain fade past zero wraps to full               4,090. Gain saturated at 0 and full scale. Both counted.
+       scale.
+R4     A four-entry prefetch cannot feed eight taps that start       high      A pending register for each tap, loaded from the ring head      ``taps``
+       together, so taps 4 to 7 switch one slot late.                          as soon as it is free.
+R5     32-bit Doppler and phase, 16-bit gain and a fixed-point K     medium    Doppler and phase 64 bits, gain 16.24, K as a 24-bit mantissa   ``chirp``
+       lose slow chirps, slow fades and carrier precision.                     with a 5-bit exponent.
+R6     The 40-bit sample time wraps after 19.9 hours. An unsigned    medium    Start times judged on bit 39 of (T - start), scheduling at      ``wrap``
+       compare applies keyframes early or blocks the ring.                     most 2^39 samples ahead, and a separate history fill counter.
+R7     Slots opened only on a strobe push the output past 48         medium    Free-running sequencer; a gap writes a zero sample and an       ``gaps``, ``cadence``
+       cycles after a gap, and an early strobe overlaps two slots.             off-cadence strobe is dropped and realigns; both counted.
+R8     Stacked macro farms fix the outline near 2,250 um, so the     high      Outline sized from the trial netlist at 50%, and the macro      trial placement and global
+       base would start at 43 to 46%.                                          arrangement chosen by global-route trials at that outline.      route (run records)
+R9     Two macro channels open only into the sample-pin gap, which   medium    Every channel opens into the logic; the sample pins have a      global-route congestion map
+       then carries 74% of its vertical tracks.                                gap of their own below the interpolator.                        (run records)
+R10    About 5,500 core flops do not fit seven chains of 700, and a  medium    Chain lengths follow from the flop count, balanced within       scan shift simulation,
+       chain ending on a flop without reset leaves ``scan_out``                10%, each chain ending on a flop with a reset.                  floorplan and scan check
+       unknown.
+=====  ============================================================  ========  ==============================================================  ================================
+
+2 Second Review
+===============
+
+The second reading worked further cases through the plan. Each held for the
+plan as written and is fixed in the specification as listed below.
+
+=====  ============================================================  ========  ==============================================================  ================================
+Ref    Failing case                                                  Severity  Fix                                                             Covered by
+=====  ============================================================  ========  ==============================================================  ================================
+S1     The joint ring reset clears the pending registers             high      Each reset reaches the other domain through a synchronizer.     ``resets_host``, ``resets_core``
+       asynchronously while the core is applying one, and a core               The core stops reading and clears its side on a clock edge,
+       reset alone drops ``cmd_tready`` in mid-cycle.                          then the host clears its pointer (section 6.3).
+S2     A full ring holds ``cmd_tready`` low, so the enable write     high      A keyframe that finds the ring full is accepted, dropped,       ``ring``
+       behind 600 keyframes never arrives and the block hangs.                 counted and reported; ``RING_FREE`` lets the host pace.
+S3     Realigning in mid-slot serves taps 0 to 2 twice and taps 3    medium    The slot in progress completes, the off-cadence sample is       ``cadence``
+       to 7 once, so the taps drift apart in phase.                            dropped and the next slot opens eight cycles after it.
+S4     After a host reset the decoder cannot tell the rest of a cut  medium    The decoder discards through the first ``cmd_tlast`` after      ``resets_host``
+       packet from a new one and may perform a false write.                    every host reset, and the host sends a no-op first.
+S5     A host reset in mid-crossing clears the held address and      medium    Level request, held address and data never reset, and no new    ``resets_host``
+       data while the core captures them, so a partial K is stored.            request until request and acknowledge are both low.
+=====  ============================================================  ========  ==============================================================  ================================
+
+3 Lesser Points
+===============
+
+The largest delay of 4,090 samples keeps the oldest read two samples clear of
+the bank that is written in the same slot, and must not be raised. An
+assertion in ``hist_buf`` checks it. The latency test keeps the input running
+after its impulse. The engine enable takes effect at a programmed start time,
+so it cannot overtake keyframes in the ring.
