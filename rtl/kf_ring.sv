@@ -1,0 +1,274 @@
+// ============================================================================
+// kf_ring.sv : keyframe ring, Gray pointers and ring reset
+// ============================================================================
+
+module kf_ring (
+    // host side
+    input  logic         host_clk,
+    input  logic         host_rst_n,
+    input  logic         kf_write,
+    input  logic [191:0] kf_data,
+    output logic         ring_ready,
+    output logic         ring_full,
+    output logic [9:0]   ring_free,
+
+    // core side
+    input  logic         core_clk,
+    input  logic         core_rst_n,
+    input  logic         test_enable,
+    output logic         kf_head_valid,
+    output logic [191:0] kf_head,
+    input  logic         kf_pop,
+    output logic         ring_clear
+);
+
+    localparam logic [9:0] RING_SIZE = 10'd512;
+
+    function automatic logic [9:0] to_gray(input logic [9:0] binary);
+        to_gray = binary ^ (binary >> 1);
+    endfunction
+
+    function automatic logic [9:0] from_gray(input logic [9:0] gray);
+        logic [9:0] binary;
+        binary[9] = gray[9];
+        for (int bit_index = 8; bit_index >= 0; bit_index--) begin
+            binary[bit_index] = binary[bit_index + 1] ^ gray[bit_index];
+        end
+        from_gray = binary;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Host side
+    // ------------------------------------------------------------------------
+
+    logic       request_q;
+    logic       request_seen;
+    logic       host_active_q;
+    logic       acknowledge_q;
+    logic       handshake_done_q;
+    logic [9:0] write_ptr_q;
+    logic [9:0] write_ptr_next;
+    logic [9:0] write_gray_q;
+    logic [9:0] read_gray_seen;
+    logic [9:0] ring_used;
+    logic [9:0] ring_free_q;
+
+    // Pointer and handshake flops on this side have no reset. They follow
+    // the core's request only, so a host reset never makes the write pointer
+    // jump while the core may be reading it.
+    sync_2ff #(
+        .WIDTH       (1),
+        .RESET_VALUE (1'b0)
+    ) u_request_sync (
+        .clk   (host_clk),
+        .rst_n (1'b1),
+        .d     (request_q),
+        .q     (request_seen)
+    );
+
+    sync_2ff #(
+        .WIDTH       (10),
+        .RESET_VALUE (1'b0)
+    ) u_read_sync (
+        .clk   (host_clk),
+        .rst_n (1'b1),
+        .d     (read_gray_q),
+        .q     (read_gray_seen)
+    );
+
+    always_comb begin
+        if (request_seen) begin
+            write_ptr_next = 10'd0;
+        end else if (kf_write) begin
+            write_ptr_next = write_ptr_q + 10'd1;
+        end else begin
+            write_ptr_next = write_ptr_q;
+        end
+    end
+
+    assign ring_used = write_ptr_q - from_gray(read_gray_seen);
+
+    always_ff @(posedge host_clk) begin
+        acknowledge_q <= request_seen;
+        write_ptr_q   <= write_ptr_next;
+        write_gray_q  <= to_gray(write_ptr_next);
+        ring_free_q   <= RING_SIZE - ring_used;
+    end
+
+    // Host reset state for the core, and writes resume only after a whole
+    // handshake since the last host reset
+    always_ff @(posedge host_clk or negedge host_rst_n) begin
+        if (!host_rst_n) begin
+            host_active_q    <= 1'b0;
+            handshake_done_q <= 1'b0;
+        end else begin
+            host_active_q <= 1'b1;
+            if (acknowledge_q && !request_seen) begin
+                handshake_done_q <= 1'b1;
+            end
+        end
+    end
+
+    assign ring_ready = handshake_done_q & ~request_seen & ~acknowledge_q;
+    assign ring_free  = ring_free_q;
+    assign ring_full  = (ring_free_q == 10'd0);
+
+    // ------------------------------------------------------------------------
+    // Core side handshake
+    // ------------------------------------------------------------------------
+
+    logic host_running;
+    logic acknowledge_seen;
+    logic ring_clear_q;
+    logic ring_clear_next;
+    logic request_next;
+    logic clear_ptr_q;
+    logic ptr_cleared_q;
+
+    sync_2ff #(
+        .WIDTH       (1),
+        .RESET_VALUE (1'b0)
+    ) u_host_reset_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (host_active_q),
+        .q     (host_running)
+    );
+
+    sync_2ff #(
+        .WIDTH       (1),
+        .RESET_VALUE (1'b0)
+    ) u_acknowledge_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (acknowledge_q),
+        .q     (acknowledge_seen)
+    );
+
+    // States: run (00), request (11), release (10) as {ring_clear, request}
+    always_comb begin
+        request_next    = request_q;
+        ring_clear_next = ring_clear_q;
+        if (!host_running) begin
+            request_next    = 1'b1;
+            ring_clear_next = 1'b1;
+        end else if (request_q) begin
+            if (acknowledge_seen && ptr_cleared_q) begin
+                request_next = 1'b0;
+            end
+        end else if (ring_clear_q) begin
+            if (!acknowledge_seen) begin
+                ring_clear_next = 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            request_q     <= 1'b1;
+            ring_clear_q  <= 1'b1;
+            ptr_cleared_q <= 1'b0;
+        end else begin
+            request_q     <= request_next;
+            ring_clear_q  <= ring_clear_next;
+            ptr_cleared_q <= clear_ptr_q;
+        end
+    end
+
+    assign ring_clear = ring_clear_q;
+
+    // ------------------------------------------------------------------------
+    // Core side read
+    // ------------------------------------------------------------------------
+
+    logic [9:0]   write_gray_seen;
+    logic [9:0]   read_ptr_q;
+    logic [9:0]   read_ptr_next;
+    logic [9:0]   read_gray_q;
+    logic         read_en_q;
+    logic         pop_q;
+    logic         ring_empty;
+    logic         capture_q;
+    logic         capture_clk;
+    logic         head_valid_q;
+    logic [191:0] read_data;
+    logic [191:0] head_q;
+
+    sync_2ff #(
+        .WIDTH       (10),
+        .RESET_VALUE (1'b0)
+    ) u_write_sync (
+        .clk   (core_clk),
+        .rst_n (1'b1),
+        .d     (write_gray_q),
+        .q     (write_gray_seen)
+    );
+
+    assign ring_empty = (read_gray_q == write_gray_seen);
+
+    always_comb begin
+        if (clear_ptr_q) begin
+            read_ptr_next = 10'd0;
+        end else if (pop_q) begin
+            read_ptr_next = read_ptr_q + 10'd1;
+        end else begin
+            read_ptr_next = read_ptr_q;
+        end
+    end
+
+    // The head entry stays in the ring until it is popped. The read pointer
+    // and everything that moves it have no reset. A core reset reaches them
+    // one registered stage later, so the Gray code seen by the host never
+    // changes in more than one bit at a time.
+    always_ff @(posedge core_clk) begin
+        clear_ptr_q <= request_q & acknowledge_seen;
+        pop_q       <= kf_pop & head_valid_q & ~ring_clear_next;
+        read_en_q   <= ~ring_clear_next & ~ring_empty & ~read_en_q & ~capture_q & ~head_valid_q & ~pop_q;
+        read_ptr_q  <= read_ptr_next;
+        read_gray_q <= to_gray(read_ptr_next);
+    end
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            capture_q    <= 1'b0;
+            head_valid_q <= 1'b0;
+        end else begin
+            capture_q    <= read_en_q & ~ring_clear_next;
+            head_valid_q <= ~ring_clear_next & (capture_q | (head_valid_q & ~kf_pop));
+        end
+    end
+
+    assign kf_head_valid = head_valid_q;
+
+    // ------------------------------------------------------------------------
+    // Ring macros and read capture
+    // ------------------------------------------------------------------------
+
+    for (genvar word = 0; word < 6; word++) begin : g_word
+        sram_2p_512x32 u_sram (
+            .write_clk  (host_clk),
+            .write_en   (kf_write),
+            .write_addr (write_ptr_q[8:0]),
+            .write_data (kf_data[32*word +: 32]),
+            .read_clk   (core_clk),
+            .read_en    (read_en_q),
+            .read_addr  (read_ptr_q[8:0]),
+            .read_data  (read_data[32*word +: 32])
+        );
+    end
+
+    // Capture straight from the macro pins; the enable is on the clock
+    clk_gate u_capture_gate (
+        .clk         (core_clk),
+        .enable      (capture_q),
+        .test_enable (test_enable),
+        .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+        head_q <= read_data;
+    end
+
+    assign kf_head = head_q;
+
+endmodule
