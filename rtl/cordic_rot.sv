@@ -1,0 +1,189 @@
+// ============================================================================
+// cordic_rot.sv : 16-iteration rotator with quadrant pre-rotation
+// ============================================================================
+
+module cordic_rot (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        test_enable,
+
+    // interpolated sample and tap parameters
+    input  logic        in_valid,
+    input  logic [2:0]  in_index,
+    input  logic        in_active,
+    input  logic [17:0] in_phase,
+    input  logic [15:0] in_gain,
+    input  logic [17:0] in_i,
+    input  logic [17:0] in_q,
+
+    // rotated sample to the gain multiplier
+    output logic        out_valid,
+    output logic [2:0]  out_index,
+    output logic        out_active,
+    output logic [15:0] out_gain,
+    output logic [19:0] out_x,
+    output logic [19:0] out_y
+);
+
+    localparam int STAGES = 8;
+
+    localparam int ANGLE [16] = '{32768, 19344, 10221, 5188, 2604, 1303, 652, 326,
+                                  163, 81, 41, 20, 10, 5, 3, 1};
+
+    // ------------------------------------------------------------------------
+    // Datapath clock gate
+    // ------------------------------------------------------------------------
+
+    logic [STAGES-1:0] active_stage;
+    logic              gate_enable;
+    logic              gated_clk;
+
+    assign gate_enable = in_active | (|active_stage[STAGES-2:0]);
+
+    clk_gate u_gate (
+        .clk         (clk),
+        .enable      (gate_enable),
+        .test_enable (test_enable),
+        .gated_clk   (gated_clk)
+    );
+
+    // ------------------------------------------------------------------------
+    // Tap tags
+    // ------------------------------------------------------------------------
+
+    logic [STAGES-1:0] valid_stage;
+    logic [2:0]        index_stage [STAGES];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_stage  <= '0;
+            active_stage <= '0;
+            for (int s = 0; s < STAGES; s++)
+                index_stage[s] <= '0;
+        end else begin
+            valid_stage  <= {valid_stage[STAGES-2:0], in_valid};
+            active_stage <= {active_stage[STAGES-2:0], in_active};
+            index_stage[0] <= in_index;
+            for (int s = 1; s < STAGES; s++)
+                index_stage[s] <= index_stage[s-1];
+        end
+    end
+
+    assign out_valid  = valid_stage[STAGES-1];
+    assign out_index  = index_stage[STAGES-1];
+    assign out_active = active_stage[STAGES-1];
+
+    logic [15:0] gain_stage [STAGES];
+
+    always_ff @(posedge gated_clk) begin
+        gain_stage[0] <= in_gain;
+        for (int s = 1; s < STAGES; s++)
+            gain_stage[s] <= gain_stage[s-1];
+    end
+
+    assign out_gain = gain_stage[STAGES-1];
+
+    // ------------------------------------------------------------------------
+    // Pre-rotation and iterations 0 and 1
+    // ------------------------------------------------------------------------
+
+    logic signed [19:0] x_stage [STAGES];
+    logic signed [19:0] y_stage [STAGES];
+    logic signed [15:0] z_stage [STAGES-1];
+
+    // The quadrant step and iteration 0 together rotate by a multiple of
+    // 90 degrees plus 45 degrees, chosen by phase bits 17:16 alone, so both
+    // reduce to one signed sum of the I and Q inputs per output.
+    logic [1:0]         octant;
+    logic               negate_x_i;
+    logic               negate_x_q;
+    logic               negate_y_i;
+    logic               negate_y_q;
+    logic signed [19:0] f_i;
+    logic signed [19:0] f_q;
+    logic signed [19:0] x_first;
+    logic signed [19:0] y_first;
+    logic signed [15:0] z_first;
+    logic               turn_first;
+    logic signed [19:0] x_second;
+    logic signed [19:0] y_second;
+    logic signed [15:0] z_second;
+
+    assign octant     = in_phase[17:16];
+    assign negate_x_i = octant[1] ^ octant[0];
+    assign negate_x_q = ~octant[1];
+    assign negate_y_i = octant[1];
+    assign negate_y_q = octant[1] ^ octant[0];
+    assign f_i        = 20'($signed(in_i));
+    assign f_q        = 20'($signed(in_q));
+
+    assign x_first = (f_i ^ {20{negate_x_i}}) + (f_q ^ {20{negate_x_q}})
+                   + 20'(negate_x_i) + 20'(negate_x_q);
+    assign y_first = (f_i ^ {20{negate_y_i}}) + (f_q ^ {20{negate_y_q}})
+                   + 20'(negate_y_i) + 20'(negate_y_q);
+    assign z_first = $signed({~in_phase[15], in_phase[14:0]});
+
+    assign turn_first = ~z_first[15];
+    assign x_second   = turn_first ? x_first - (y_first >>> 1) : x_first + (y_first >>> 1);
+    assign y_second   = turn_first ? y_first + (x_first >>> 1) : y_first - (x_first >>> 1);
+    assign z_second   = turn_first ? z_first - 16'(ANGLE[1]) : z_first + 16'(ANGLE[1]);
+
+    always_ff @(posedge gated_clk) begin
+        x_stage[0] <= x_second;
+        y_stage[0] <= y_second;
+        z_stage[0] <= z_second;
+    end
+
+    // ------------------------------------------------------------------------
+    // Iterations 2 to 15
+    // ------------------------------------------------------------------------
+
+    for (genvar k = 1; k < STAGES; k++) begin : g_stage
+        localparam int EVEN  = 2 * k;
+        localparam int ODD   = 2 * k + 1;
+        localparam int WIDTH = 16 - 2 * k;
+
+        logic               turn_even;
+        logic               turn_odd;
+        logic signed [19:0] x_mid;
+        logic signed [19:0] y_mid;
+        logic signed [19:0] x_end;
+        logic signed [19:0] y_end;
+
+        assign turn_even = ~z_stage[k-1][15];
+        assign x_mid     = turn_even ? x_stage[k-1] - (y_stage[k-1] >>> EVEN)
+                                     : x_stage[k-1] + (y_stage[k-1] >>> EVEN);
+        assign y_mid     = turn_even ? y_stage[k-1] + (x_stage[k-1] >>> EVEN)
+                                     : y_stage[k-1] - (x_stage[k-1] >>> EVEN);
+
+        assign x_end = turn_odd ? x_mid - (y_mid >>> ODD) : x_mid + (y_mid >>> ODD);
+        assign y_end = turn_odd ? y_mid + (x_mid >>> ODD) : y_mid - (x_mid >>> ODD);
+
+        always_ff @(posedge gated_clk) begin
+            x_stage[k] <= x_end;
+            y_stage[k] <= y_end;
+        end
+
+        // The residual angle shrinks by two bits a stage, so only its low
+        // WIDTH bits are kept and the rest follow its sign.
+        if (k < STAGES - 1) begin : g_angle
+            logic signed [15:0]      z_mid;
+            logic signed [WIDTH-1:0] z_end;
+
+            assign z_mid    = turn_even ? z_stage[k-1] - 16'(ANGLE[EVEN])
+                                        : z_stage[k-1] + 16'(ANGLE[EVEN]);
+            assign turn_odd = ~z_mid[15];
+            assign z_end    = WIDTH'(turn_odd ? z_mid - 16'(ANGLE[ODD]) : z_mid + 16'(ANGLE[ODD]));
+
+            always_ff @(posedge gated_clk)
+                z_stage[k] <= 16'(z_end);
+        end else begin : g_last
+            assign turn_odd = turn_even ? (z_stage[k-1] >= 16'(ANGLE[EVEN]))
+                                        : (z_stage[k-1] >= -16'(ANGLE[EVEN]));
+        end
+    end
+
+    assign out_x = x_stage[STAGES-1];
+    assign out_y = y_stage[STAGES-1];
+
+endmodule
