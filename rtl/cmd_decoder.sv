@@ -36,6 +36,7 @@ module cmd_decoder (
     output logic [7:0]   report_info,
     output logic [31:0]  report_data,
     input  logic         report_room,
+    input  logic         report_full,
 
     // host counters
     output logic         cnt_kf_drop_inc,
@@ -64,12 +65,13 @@ module cmd_decoder (
 
     localparam logic [2:0] LAST_WORD = 3'd5;
 
-    typedef enum logic [2:0] {
+    typedef enum logic [3:0] {
         FLUSH,
         IDLE,
         WRITE_DATA,
         KEYFRAME,
         WAIT_REG,
+        READ_ZERO,
         DISCARD,
         DISCARD_CUT
     } state_t;
@@ -90,6 +92,7 @@ module cmd_decoder (
     logic [31:0] header_word;
     logic [3:0]  opcode;
     logic        accept;
+    logic        cut_q;
     logic        header_load;
     logic        header_clk;
 
@@ -122,7 +125,7 @@ module cmd_decoder (
             end
 
             IDLE: begin
-                if (accept && !ring_ready) begin
+                if (accept && cut_q) begin
                     if (cmd_tlast) begin
                         report_valid = 1'b1;
                         report_data  = 32'd0;
@@ -176,7 +179,7 @@ module cmd_decoder (
             end
 
             WRITE_DATA: begin
-                if (!ring_ready) begin
+                if (cut_q) begin
                     if (accept && cmd_tlast) begin
                         report_valid = 1'b1;
                         report_data  = 32'd0;
@@ -197,7 +200,7 @@ module cmd_decoder (
             end
 
             KEYFRAME: begin
-                if (!ring_ready) begin
+                if (cut_q) begin
                     if (accept && cmd_tlast) begin
                         report_valid = 1'b1;
                         report_data  = 32'd0;
@@ -235,12 +238,26 @@ module cmd_decoder (
                     if (reg_error) begin
                         report_valid = 1'b1;
                         report_info  = ERROR_ADDRESS;
+                        if (header_q[31:28] == OPCODE_READ) begin
+                            state_next = READ_ZERO;
+                        end
                     end else if (header_q[31:28] == OPCODE_READ) begin
                         report_valid = 1'b1;
                         report_type  = REPORT_READ;
                         report_info  = header_q[7:0];
                         report_data  = reg_rdata;
                     end
+                end
+            end
+
+            // A read of an unknown address also returns 0 as read data
+            READ_ZERO: begin
+                if (!report_full) begin
+                    report_valid = 1'b1;
+                    report_type  = REPORT_READ;
+                    report_info  = header_q[7:0];
+                    report_data  = 32'd0;
+                    state_next   = IDLE;
                 end
             end
 
@@ -264,8 +281,10 @@ module cmd_decoder (
         endcase
     end
 
-    // Ready is registered, so it is decided on the state after this edge
-    assign ready_next = ring_ready & report_room & ~reg_busy & (state_next != WAIT_REG);
+    // Ready is registered, so it is decided on the state after this edge.
+    // The cut follows one edge behind the ring, so a word taken on the edge
+    // where ready falls still belongs to the packet before the reset.
+    assign ready_next = ring_ready & report_room & ~reg_busy & (state_next != WAIT_REG) & (state_next != READ_ZERO);
 
     always_ff @(posedge host_clk or negedge host_rst_n) begin
         if (!host_rst_n) begin
@@ -273,9 +292,11 @@ module cmd_decoder (
             word_count_q  <= 3'd0;
             flush_first_q <= 1'b1;
             ready_q       <= 1'b0;
+            cut_q         <= 1'b1;
         end else begin
             state_q <= state_next;
             ready_q <= ready_next;
+            cut_q   <= ~ring_ready;
             if (accept) begin
                 flush_first_q <= 1'b0;
             end

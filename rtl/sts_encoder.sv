@@ -14,6 +14,7 @@ module sts_encoder (
     input  logic [7:0]  report_info,
     input  logic [31:0] report_data,
     output logic        report_room,
+    output logic        report_full,
 
     // status stream
     output logic [31:0] sts_tdata,
@@ -85,6 +86,7 @@ module sts_encoder (
     assign count_left      = count_q - {2'b0, pop};
     assign count_next      = count_left + {2'b0, report_valid};
     assign report_room     = (count_next != 3'(DEPTH));
+    assign report_full     = (count_q == 3'(DEPTH));
 
     always_ff @(posedge host_clk or negedge host_rst_n) begin
         if (!host_rst_n) begin
