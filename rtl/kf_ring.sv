@@ -49,6 +49,7 @@ module kf_ring (
     logic [9:0] write_ptr_q;
     logic [9:0] write_ptr_next;
     logic [9:0] write_gray_q;
+    logic [9:0] read_gray_q;
     logic [9:0] read_gray_seen;
     logic [9:0] ring_used;
     logic [9:0] ring_free_q;
@@ -184,7 +185,6 @@ module kf_ring (
     logic [9:0]   write_gray_seen;
     logic [9:0]   read_ptr_q;
     logic [9:0]   read_ptr_next;
-    logic [9:0]   read_gray_q;
     logic         read_en_q;
     logic         pop_q;
     logic         ring_empty;

@@ -125,6 +125,8 @@ module reg_bank #(
     logic        core_access;
     logic        host_access;
     logic        request_q;
+    logic        request_seen;
+    logic        acknowledge_q;
     logic        acknowledge_seen;
     logic        held_load;
     logic        held_clk;
@@ -270,8 +272,6 @@ module reg_bank #(
     // Core side of the crossing
     // ------------------------------------------------------------------------
 
-    logic request_seen;
-    logic acknowledge_q;
     logic access_strobe;
     logic write_strobe;
     logic read_strobe;
