@@ -30,6 +30,17 @@ module cordic_rot (
     localparam int ANGLE [16] = '{32768, 19344, 10221, 5188, 2604, 1303, 652, 326,
                                   163, 81, 41, 20, 10, 5, 3, 1};
 
+    // One adder serves both directions. The operand is inverted and the
+    // carry enters through an extra low bit, so no adder output is muxed.
+    function automatic logic signed [19:0] rotate_step(input logic signed [19:0] value,
+                                                       input logic signed [19:0] operand,
+                                                       input logic               subtract);
+        logic [20:0] sum;
+
+        sum = {value, 1'b1} + {operand ^ {20{subtract}}, subtract};
+        return 20'(sum >> 1);
+    endfunction
+
     // ------------------------------------------------------------------------
     // Datapath clock gate
     // ------------------------------------------------------------------------
@@ -124,8 +135,8 @@ module cordic_rot (
     assign z_first = $signed({~in_phase[15], in_phase[14:0]});
 
     assign turn_first = ~z_first[15];
-    assign x_second   = turn_first ? x_first - (y_first >>> 1) : x_first + (y_first >>> 1);
-    assign y_second   = turn_first ? y_first + (x_first >>> 1) : y_first - (x_first >>> 1);
+    assign x_second   = rotate_step(x_first, y_first >>> 1, turn_first);
+    assign y_second   = rotate_step(y_first, x_first >>> 1, ~turn_first);
     assign z_second   = turn_first ? z_first - 16'(ANGLE[1]) : z_first + 16'(ANGLE[1]);
 
     always_ff @(posedge gated_clk) begin
@@ -151,13 +162,12 @@ module cordic_rot (
         logic signed [19:0] y_end;
 
         assign turn_even = ~z_stage[k-1][15];
-        assign x_mid     = turn_even ? x_stage[k-1] - (y_stage[k-1] >>> EVEN)
-                                     : x_stage[k-1] + (y_stage[k-1] >>> EVEN);
-        assign y_mid     = turn_even ? y_stage[k-1] + (x_stage[k-1] >>> EVEN)
-                                     : y_stage[k-1] - (x_stage[k-1] >>> EVEN);
-
-        assign x_end = turn_odd ? x_mid - (y_mid >>> ODD) : x_mid + (y_mid >>> ODD);
-        assign y_end = turn_odd ? y_mid + (x_mid >>> ODD) : y_mid - (x_mid >>> ODD);
+        assign turn_odd  = turn_even ? (z_stage[k-1] >= 16'(ANGLE[EVEN]))
+                                     : (z_stage[k-1] >= -16'(ANGLE[EVEN]));
+        assign x_mid     = rotate_step(x_stage[k-1], y_stage[k-1] >>> EVEN, turn_even);
+        assign y_mid     = rotate_step(y_stage[k-1], x_stage[k-1] >>> EVEN, ~turn_even);
+        assign x_end     = rotate_step(x_mid, y_mid >>> ODD, turn_odd);
+        assign y_end     = rotate_step(y_mid, x_mid >>> ODD, ~turn_odd);
 
         always_ff @(posedge gated_clk) begin
             x_stage[k] <= x_end;
@@ -172,14 +182,10 @@ module cordic_rot (
 
             assign z_mid    = turn_even ? z_stage[k-1] - 16'(ANGLE[EVEN])
                                         : z_stage[k-1] + 16'(ANGLE[EVEN]);
-            assign turn_odd = ~z_mid[15];
             assign z_end    = WIDTH'(turn_odd ? z_mid - 16'(ANGLE[ODD]) : z_mid + 16'(ANGLE[ODD]));
 
             always_ff @(posedge gated_clk)
                 z_stage[k] <= 16'(z_end);
-        end else begin : g_last
-            assign turn_odd = turn_even ? (z_stage[k-1] >= 16'(ANGLE[EVEN]))
-                                        : (z_stage[k-1] >= -16'(ANGLE[EVEN]));
         end
     end
 

@@ -29,8 +29,6 @@ module farrow (
 
     localparam int STAGES = 8;
 
-    localparam logic signed [15:0] NORM = 16'sd26531;
-
     // ------------------------------------------------------------------------
     // Datapath clock gate
     // ------------------------------------------------------------------------
@@ -136,6 +134,7 @@ module farrow (
         logic signed [28:0] third_high;
         logic signed [28:0] third_low;
         logic signed [18:0] horner3;
+        logic signed [33:0] wide3;
         logic signed [33:0] scaled;
         logic signed [17:0] result;
 
@@ -152,7 +151,11 @@ module farrow (
         assign first_step  = 20'(first_sum >>> 16);
         assign second_step = 20'(second_sum >>> 16);
         assign third_step  = 20'(third_sum >>> 16);
-        assign scaled      = horner3 * NORM;
+        assign wide3       = 34'(horner3);
+
+        // 26531 = 2^15 - 2^13 + 2^11 - 2^7 + 2^5 + 2^2 - 1
+        assign scaled = (wide3 <<< 15) - (wide3 <<< 13) + (wide3 <<< 11) - (wide3 <<< 7)
+                      + (wide3 <<< 5) + (wide3 <<< 2) - wide3;
 
         always_ff @(posedge gated_clk) begin
             // coefficients

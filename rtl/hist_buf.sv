@@ -183,7 +183,10 @@ module hist_buf (
     logic [7:0]  write_enable;
 
     for (genvar b = 0; b < 8; b++) begin : g_bank
-        assign write_enable[b] = write_pending & (write_slot[2:0] == 3'(b));
+        logic [8:0] bank_read_address;
+
+        assign write_enable[b]   = write_pending & (write_slot[2:0] == 3'(b));
+        assign bank_read_address = read_address[b];
 
         sram_2p_512x32 u_sram (
             .write_clk  (clk),
@@ -192,13 +195,13 @@ module hist_buf (
             .write_data (write_data),
             .read_clk   (clk),
             .read_en    (read_enable[b]),
-            .read_addr  (read_address[b]),
+            .read_addr  (bank_read_address),
             .read_data  (read_data[b])
         );
 
         // The macros do not arbitrate a read and a write of one word.
         assert property (@(posedge clk)
-            !(write_enable[b] && read_enable[b] && read_address[b] == write_slot[11:3]));
+            !(write_enable[b] && read_enable[b] && bank_read_address == write_slot[11:3]));
     end
 
     // ------------------------------------------------------------------------

@@ -30,7 +30,8 @@ module noise_gen (
     logic [11:0] draw;
     logic [13:0] sum_i;
     logic [13:0] sum_q;
-    logic [1:0]  done;
+    logic        done_i;
+    logic        done_q;
 
     assign shifted_left  = state ^ (state << 13);
     assign shifted_right = shifted_left ^ (shifted_left >> 17);
@@ -39,12 +40,14 @@ module noise_gen (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state <= SEED;
-            sum_i <= '0;
-            sum_q <= '0;
-            done  <= '0;
+            state  <= SEED;
+            sum_i  <= '0;
+            sum_q  <= '0;
+            done_i <= 1'b0;
+            done_q <= 1'b0;
         end else begin
-            done <= {done[0], turn_valid & (turn == 3'd7)};
+            done_i <= turn_valid & (turn == 3'd3);
+            done_q <= turn_valid & (turn == 3'd7);
             if (turn_valid) begin
                 state <= state_next;
                 case (turn)
@@ -63,47 +66,45 @@ module noise_gen (
     // Level scaling
     // ------------------------------------------------------------------------
 
-    // The product is split on the byte boundary of the level and the halves
-    // are added in the second stage. The sums are taken in the cycle after
-    // the last turn, before the next slot overwrites them.
+    // One multiplier serves both terms, because the I sum is complete four
+    // turns ahead of the Q sum. The product is split on the byte boundary of
+    // the level and the halves are added in the second stage. Each term is
+    // taken in the cycle after its last draw, before the next slot
+    // overwrites the sum.
     logic signed [8:0]  level_high;
     logic signed [8:0]  level_low;
-    logic signed [14:0] centred [2];
-    logic signed [23:0] product_high [2];
-    logic signed [23:0] product_low [2];
-    logic signed [31:0] product [2];
-    logic [15:0]        scaled [2];
+    logic signed [14:0] centred;
+    logic signed [23:0] product_high;
+    logic signed [23:0] product_low;
+    logic signed [31:0] product;
+    logic               product_valid;
+    logic               product_q;
 
     assign level_high = $signed({1'b0, level[15:8]});
     assign level_low  = $signed({1'b0, level[7:0]});
-    assign centred[0] = $signed({1'b0, sum_i} - CENTRE);
-    assign centred[1] = $signed({1'b0, sum_q} - CENTRE);
+    assign centred    = $signed((done_q ? {1'b0, sum_q} : {1'b0, sum_i}) - CENTRE);
+    assign product    = (32'(product_high) <<< 8) + 32'(product_low);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int lane = 0; lane < 2; lane++) begin
-                product_high[lane] <= '0;
-                product_low[lane]  <= '0;
-                scaled[lane]       <= '0;
-            end
+            product_high  <= '0;
+            product_low   <= '0;
+            product_valid <= 1'b0;
+            product_q     <= 1'b0;
+            noise_i       <= '0;
+            noise_q       <= '0;
         end else begin
-            for (int lane = 0; lane < 2; lane++) begin
-                if (done[0]) begin
-                    product_high[lane] <= centred[lane] * level_high;
-                    product_low[lane]  <= centred[lane] * level_low;
-                end
-                if (done[1])
-                    scaled[lane] <= 16'(product[lane] >>> 14);
+            product_valid <= done_i | done_q;
+            product_q     <= done_q;
+            if (done_i | done_q) begin
+                product_high <= centred * level_high;
+                product_low  <= centred * level_low;
             end
+            if (product_valid & ~product_q)
+                noise_i <= 16'(product >>> 14);
+            if (product_valid & product_q)
+                noise_q <= 16'(product >>> 14);
         end
     end
-
-    always_comb begin
-        for (int lane = 0; lane < 2; lane++)
-            product[lane] = (32'(product_high[lane]) <<< 8) + 32'(product_low[lane]);
-    end
-
-    assign noise_i = scaled[0];
-    assign noise_q = scaled[1];
 
 endmodule
