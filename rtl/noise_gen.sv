@@ -6,7 +6,8 @@ module noise_gen (
     input  logic        clk,
     input  logic        rst_n,
 
-    // one advance per turn
+    // One advance per turn. Driven from the interpolator output tags, so the
+    // terms of a slot are ready when its tap 0 reaches the combiner.
     input  logic        turn_valid,
     input  logic [2:0]  turn,
 
