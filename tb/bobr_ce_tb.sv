@@ -84,26 +84,6 @@ module bobr_ce_tb;
 
     real         core_period  = 8.138;
 
-    initial begin
-        real period;
-        period = 8.138;
-        if ($value$plusargs("period_ns=%f", period))
-            core_period = period;
-        #1.7;
-        forever #(core_period / 2.0) core_clk = ~core_clk;
-    end
-
-    // Host clock phase is unrelated to the core clock phase
-    initial begin
-        #3.3;
-        forever #5.0 host_clk = ~host_clk;
-    end
-
-    initial begin
-        #11.0;
-        forever #20.0 test_clk = ~test_clk;
-    end
-
     bobr_ce dut (
         .core_clk      (core_clk),
         .host_clk      (host_clk),
@@ -137,28 +117,6 @@ module bobr_ce_tb;
     string       test_name    = "";
     int          errors       = 0;
     int unsigned rnd_state    = 32'h1234_5678;
-
-    function automatic void fail(input string message);
-        errors++;
-        if (errors <= 40)
-            $display("BENCH FAIL: %s at %0.3f ns: %s", test_name, $realtime, message);
-    endfunction
-
-    function automatic void note(input string message);
-        $display("NOTE: %s at %0.3f ns: %s", test_name, $realtime, message);
-    endfunction
-
-    // xorshift32, so that runs repeat whatever the simulator seeds
-    function automatic int unsigned rnd();
-        rnd_state ^= rnd_state << 13;
-        rnd_state ^= rnd_state >> 17;
-        rnd_state ^= rnd_state << 5;
-        return rnd_state;
-    endfunction
-
-    function automatic int rnd_range(input int low, input int high);
-        return low + int'(rnd() % (high - low + 1));
-    endfunction
 
     // ========================================================================
     // Reference model of the tap arithmetic
@@ -205,200 +163,6 @@ module bobr_ce_tb;
     int          model_cnt_sat_doppler;
     int          model_cnt_sat_out;
 
-    function automatic int count_up(input int value);
-        return (value >= 65535) ? 65535 : value + 1;
-    endfunction
-
-    function automatic void model_core_reset();
-        for (int k = 0; k < 8; k++) begin
-            tap_phase[k]   = 64'd0;
-            tap_doppler[k] = 0;
-            tap_chirp[k]   = 0;
-            tap_delay[k]   = 0;
-            tap_gain[k]    = 0;
-            tap_slope[k]   = 0;
-        end
-        model_kf_q.delete();
-        for (int i = 0; i < HIST_SIZE; i++)
-            model_hist[i] = 32'h0;
-        model_slot_index      = 0;
-        model_time            = 0;
-        model_enable          = 1'b0;
-        model_start           = 0;
-        model_kscale_m        = 0;
-        model_kscale_e        = 0;
-        model_cnt_gap         = 0;
-        model_cnt_realign     = 0;
-        model_cnt_late        = 0;
-        model_cnt_sat_delay   = 0;
-        model_cnt_sat_gain    = 0;
-        model_cnt_sat_doppler = 0;
-        model_cnt_sat_out     = 0;
-    endfunction
-
-    function automatic bit time_reached(input longint now, input longint start);
-        longint diff;
-        diff = (now - start) & TIME_MASK;
-        return diff[39] == 1'b0;
-    endfunction
-
-    function automatic longint hist_read(input longint index, input bit quadrature);
-        logic [31:0] word;
-        if (index < 0)
-            return 0;
-        word = model_hist[index % HIST_SIZE];
-        return quadrature ? longint'($signed(word[15:0])) : longint'($signed(word[31:16]));
-    endfunction
-
-    function automatic longint farrow(input longint q0, input longint q1, input longint q2,
-                                      input longint q3, input longint mu);
-        longint c3, c2, c1, c0, h;
-        c3 = -q0 + 3 * q1 - 3 * q2 + q3;
-        c2 = 3 * q0 - 6 * q1 + 3 * q2;
-        c1 = -2 * q0 - 3 * q1 + 6 * q2 - q3;
-        c0 = 6 * q1;
-        h  = c2 + ((c3 * mu) >>> 16);
-        h  = c1 + ((h * mu) >>> 16);
-        h  = c0 + ((h * mu) >>> 16);
-        return (h * 26531) >>> 16;
-    endfunction
-
-    function automatic void cordic(input longint fi, input longint fq, input longint angle,
-                                   output longint x, output longint y);
-        longint z, xn, yn;
-        int     quadrant;
-        quadrant = int'(((angle + 32768) >>> 16) & 3);
-        z        = ((angle + 32768) & 64'hFFFF) - 32768;
-        case (quadrant)
-            0:       begin x = fi;  y = fq;  end
-            1:       begin x = -fq; y = fi;  end
-            2:       begin x = -fi; y = -fq; end
-            default: begin x = fq;  y = -fi; end
-        endcase
-        for (int i = 0; i < 16; i++) begin
-            if (z >= 0) begin
-                xn = x - (y >>> i);
-                yn = y + (x >>> i);
-                z  = z - CORDIC_ANGLE[i];
-            end else begin
-                xn = x + (y >>> i);
-                yn = y - (x >>> i);
-                z  = z + CORDIC_ANGLE[i];
-            end
-            x = xn;
-            y = yn;
-        end
-    endfunction
-
-    function automatic longint saturate(input longint value, input longint low, input longint high,
-                                        inout bit hit);
-        if (value < low) begin
-            hit = 1'b1;
-            return low;
-        end
-        if (value > high) begin
-            hit = 1'b1;
-            return high;
-        end
-        return value;
-    endfunction
-
-    // One slot of the engine: history write, keyframes, taps, combiner
-    function automatic logic [31:0] model_slot(input logic [31:0] sample);
-        longint n, acc_i, acc_q, out_i, out_q;
-        bit     active;
-
-        n = model_slot_index;
-        model_hist[n % HIST_SIZE] = sample;
-        active = model_enable && time_reached(model_time, model_start);
-        acc_i  = 0;
-        acc_q  = 0;
-
-        if (active) begin
-            for (int k = 0; k < 8; k++) begin
-                longint delay_int, mu, angle, gain, fi, fq, x, y, step;
-                logic signed [64:0] doppler_sum;
-                bit hit_delay, hit_gain, hit_doppler;
-                int found;
-
-                hit_delay   = 1'b0;
-                hit_gain    = 1'b0;
-                hit_doppler = 1'b0;
-
-                // keyframe application
-                found = -1;
-                foreach (model_kf_q[i]) begin
-                    if (found < 0 && model_kf_q[i].tap == k)
-                        found = i;
-                end
-                if (found >= 0 && time_reached(model_time, model_kf_q[found].start)) begin
-                    keyframe_t kf;
-                    kf = model_kf_q[found];
-                    model_kf_q.delete(found);
-                    tap_doppler[k] = longint'(kf.doppler) <<< 32;
-                    tap_chirp[k]   = longint'(kf.chirp);
-                    tap_gain[k]    = longint'(kf.gain) << 24;
-                    tap_slope[k]   = longint'(kf.slope);
-                    if (kf.anchor) begin
-                        tap_delay[k] = saturate(longint'(kf.delay) << 16, 0, DELAY_MAX, hit_delay);
-                        tap_phase[k] = 64'd0;
-                    end
-                    if (((model_time - kf.start) & TIME_MASK) != 0)
-                        model_cnt_late = count_up(model_cnt_late);
-                end
-
-                // tap parameters
-                delay_int = tap_delay[k] >>> 36;
-                mu        = (tap_delay[k] >>> 20) & 64'hFFFF;
-                angle     = longint'(tap_phase[k] >> 46);
-                gain      = tap_gain[k] >>> 24;
-
-                // datapath
-                fi = farrow(hist_read(n - delay_int, 0), hist_read(n - 1 - delay_int, 0),
-                            hist_read(n - 2 - delay_int, 0), hist_read(n - 3 - delay_int, 0), mu);
-                fq = farrow(hist_read(n - delay_int, 1), hist_read(n - 1 - delay_int, 1),
-                            hist_read(n - 2 - delay_int, 1), hist_read(n - 3 - delay_int, 1), mu);
-                cordic(fi, fq, angle, x, y);
-                acc_i += (x * gain) >>> 16;
-                acc_q += (y * gain) >>> 16;
-
-                // trajectory advance
-                step = ((tap_doppler[k] >>> 24) * model_kscale_m) >>> (28 + model_kscale_e);
-                tap_phase[k] = tap_phase[k] + tap_doppler[k];
-                doppler_sum  = 65'(signed'(tap_doppler[k])) + 65'(signed'(tap_chirp[k]));
-                if (doppler_sum > 65'sh0_7FFF_FFFF_FFFF_FFFF) begin
-                    tap_doppler[k] = 64'h7FFF_FFFF_FFFF_FFFF;
-                    hit_doppler = 1'b1;
-                end else if (doppler_sum < -65'sh0_8000_0000_0000_0000) begin
-                    tap_doppler[k] = 64'h8000_0000_0000_0000;
-                    hit_doppler = 1'b1;
-                end else begin
-                    tap_doppler[k] = longint'(doppler_sum[63:0]);
-                end
-                tap_delay[k] = saturate(tap_delay[k] - step, 0, DELAY_MAX, hit_delay);
-                tap_gain[k]  = saturate(tap_gain[k] + tap_slope[k], 0, GAIN_MAX, hit_gain);
-                if (hit_delay)
-                    model_cnt_sat_delay = count_up(model_cnt_sat_delay);
-                if (hit_gain)
-                    model_cnt_sat_gain = count_up(model_cnt_sat_gain);
-                if (hit_doppler)
-                    model_cnt_sat_doppler = count_up(model_cnt_sat_doppler);
-            end
-        end
-
-        // combiner
-        out_i = (acc_i + 2) >>> 2;
-        out_q = (acc_q + 2) >>> 2;
-        if (out_i > 32767 || out_i < -32768 || out_q > 32767 || out_q < -32768)
-            model_cnt_sat_out = count_up(model_cnt_sat_out);
-        out_i = (out_i > 32767) ? 32767 : (out_i < -32768) ? -32768 : out_i;
-        out_q = (out_q > 32767) ? 32767 : (out_q < -32768) ? -32768 : out_q;
-
-        model_slot_index++;
-        model_time = (model_time + 1) & TIME_MASK;
-        return {out_i[15:0], out_q[15:0]};
-    endfunction
-
     // ========================================================================
     // Slot sequencer model and output checker (core clock)
     // ========================================================================
@@ -435,113 +199,6 @@ module bobr_ce_tb;
     bit           model_check     = 1'b0;
     int           model_mismatch  = 0;
 
-    function automatic void open_slot(input logic [31:0] sample, input bit gap);
-        expect_t     entry;
-        logic [31:0] model_out;
-        longint      slot;
-
-        slot = seq_slots;
-        if (gap)
-            model_cnt_gap = count_up(model_cnt_gap);
-        model_out = model_slot(gap ? 32'h0 : sample);
-
-        entry.cycle = core_edge + OUT_LATENCY;
-        entry.slot  = slot;
-        entry.check = 1'b1;
-        case (expect_mode)
-            EXPECT_VECTOR: begin
-                if (slot < vec_slots) begin
-                    entry.data = vec_out[slot];
-                    if (model_check && model_out !== vec_out[slot]) begin
-                        model_mismatch++;
-                        if (model_mismatch <= 10)
-                            note($sformatf("bench model slot %0d gives %08h, vector %08h",
-                                           slot, model_out, vec_out[slot]));
-                    end
-                end else begin
-                    entry.data  = 32'h0;
-                    entry.check = 1'b0;
-                end
-            end
-            EXPECT_MODEL: entry.data = model_out;
-            EXPECT_ZERO:  entry.data = 32'h0;
-            default: begin
-                entry.data  = 32'h0;
-                entry.check = 1'b0;
-            end
-        endcase
-        expect_q.push_back(entry);
-        if (slot < MAX_SLOTS)
-            slot_in_cycle[slot] = core_edge;
-        seq_slots++;
-    endfunction
-
-    // Inputs are driven on the falling edge and sampled here on the rising edge
-    always @(posedge core_clk) begin
-        bit strobe;
-        core_edge = core_edge + 1;
-        if (!core_rst_n) begin
-            core_held   = 1'b1;
-            seq_running = 1'b0;
-            seq_slots   = 0;
-            expect_q.delete();
-        end else begin
-            if (core_held) begin
-                core_held    = 1'b0;
-                release_edge = core_edge;
-                model_core_reset();
-            end
-            strobe = smp_in_valid && (core_edge >= release_edge + 3);
-            if (!seq_running) begin
-                if (strobe) begin
-                    seq_running  = 1'b1;
-                    seq_expected = core_edge + 8;
-                    open_slot({smp_in_i, smp_in_q}, 1'b0);
-                end
-            end else if (core_edge == seq_expected) begin
-                open_slot({smp_in_i, smp_in_q}, !strobe);
-                seq_expected = core_edge + 8;
-            end else if (strobe) begin
-                model_cnt_realign = count_up(model_cnt_realign);
-                seq_expected = core_edge + 7;
-            end
-        end
-    end
-
-    // Outputs are sampled on the falling edge; the cycle is the next rising edge
-    always @(negedge core_clk) begin
-        longint  cycle;
-        expect_t entry;
-        cycle = core_edge + 1;
-        if (!core_rst_n || core_held) begin
-            // nothing is judged while the core is in reset
-        end else if (out_check_on) begin
-            if (expect_q.size() > 0 && expect_q[0].cycle == cycle) begin
-                entry = expect_q.pop_front();
-                if (!smp_out_valid) begin
-                    fail($sformatf("no output strobe for slot %0d in cycle %0d", entry.slot, cycle));
-                end else begin
-                    if (entry.slot < MAX_SLOTS) begin
-                        slot_out_cycle[entry.slot] = cycle;
-                        slot_out_data[entry.slot]  = {smp_out_i, smp_out_q};
-                    end
-                    if (first_out_cycle < 0)
-                        first_out_cycle = cycle;
-                    last_out_cycle = cycle;
-                    outputs_seen++;
-                    if ({smp_out_i, smp_out_q} != 32'h0)
-                        nonzero_outputs++;
-                    if (entry.check && {smp_out_i, smp_out_q} !== entry.data)
-                        fail($sformatf("slot %0d output %04h %04h, expected %04h %04h",
-                                       entry.slot, smp_out_i, smp_out_q,
-                                       entry.data[31:16], entry.data[15:0]));
-                end
-            end else if (smp_out_valid) begin
-                fail($sformatf("output strobe in cycle %0d that belongs to no slot", cycle));
-            end
-        end
-    end
-
     // ========================================================================
     // Command stream driver and monitors (host clock)
     // ========================================================================
@@ -556,93 +213,6 @@ module bobr_ce_tb;
     longint      tready_low_edges = 0;
     bit          tready_watch     = 1'b0;
     logic [7:0]  next_tag         = 8'h01;
-
-    always @(posedge host_clk) begin
-        host_edge      = host_edge + 1;
-        host_rise_time = $realtime;
-        if (!core_rst_n)
-            core_reset_edges++;
-        else
-            core_reset_edges = 0;
-    end
-
-    // cmd_tready changes only on a host clock edge unless the host reset asserts
-    always @(cmd_tready) begin
-        if ($realtime != host_rise_time && host_rst_n && $realtime != host_reset_time)
-            fail($sformatf("cmd_tready changed to %0b between host clock edges", cmd_tready));
-        if (!cmd_tready && tready_fall_edge < 0)
-            tready_fall_edge = host_edge;
-    end
-
-    always @(negedge host_clk) begin
-        if (!host_rst_n && cmd_tready)
-            fail("cmd_tready high while host_rst_n is low");
-        if (core_reset_edges >= 3 && cmd_tready)
-            fail($sformatf("cmd_tready high %0d host cycles into a core reset", core_reset_edges));
-        if (tready_watch && cmd_tvalid && !cmd_tready)
-            tready_low_edges++;
-    end
-
-    function automatic logic [7:0] take_tag();
-        logic [7:0] tag;
-        tag = next_tag;
-        next_tag = next_tag + 8'd1;
-        return tag;
-    endfunction
-
-    function automatic logic [31:0] header(input logic [3:0] opcode, input logic [7:0] tag,
-                                           input logic [7:0] address);
-        return {opcode, 4'h0, tag, 8'h00, address};
-    endfunction
-
-    // Present one word from a falling edge until it is taken. Returns 0 when
-    // a host reset aborts the transfer or the word is not taken in time.
-    task automatic put_word(input logic [31:0] data, input bit last, input int timeout_cycles,
-                            output bit taken);
-        int waited;
-        taken      = 1'b0;
-        waited     = 0;
-        cmd_tdata  = data;
-        cmd_tlast  = last;
-        cmd_tvalid = 1'b1;
-        forever begin
-            if (host_abort)
-                break;
-            if (cmd_tready && host_rst_n) begin
-                @(negedge host_clk);
-                if (!host_abort) begin
-                    taken = 1'b1;
-                    cmd_words_taken++;
-                end
-                break;
-            end
-            @(negedge host_clk);
-            waited++;
-            if (waited > timeout_cycles)
-                break;
-        end
-    endtask
-
-    task automatic idle_cmd();
-        cmd_tvalid = 1'b0;
-        cmd_tlast  = 1'b0;
-    endtask
-
-    // Send a list of words, tlast in bit 32; fails on a stall past the timeout
-    task automatic send_words(input logic [32:0] words[$], input int timeout_cycles = 4000);
-        bit taken;
-        @(negedge host_clk);
-        foreach (words[i]) begin
-            put_word(words[i][31:0], words[i][32], timeout_cycles, taken);
-            if (!taken) begin
-                if (!host_abort)
-                    fail($sformatf("command word %08h not taken in %0d host cycles",
-                                   words[i][31:0], timeout_cycles));
-                break;
-            end
-        end
-        idle_cmd();
-    endtask
 
     // ========================================================================
     // Status stream monitor
@@ -664,194 +234,29 @@ module bobr_ce_tb;
     logic [32:0] sts_stalled_word = 33'h0;
     bit          host_reset_seen  = 1'b0;
 
-    always @(negedge host_clk) begin
-        status_t packet;
-        if (!host_rst_n || host_reset_seen) begin
-            sts_have_header = 1'b0;
-            sts_stalled     = 1'b0;
-            host_reset_seen = !host_rst_n;
-        end else begin
-            if (sts_stalled && (!sts_tvalid || {sts_tlast, sts_tdata} != sts_stalled_word))
-                fail("status word changed or withdrew before it was taken");
-            if (sts_tvalid && sts_tready) begin
-                if (!sts_have_header) begin
-                    if (sts_tlast)
-                        fail($sformatf("status header %08h marked last", sts_tdata));
-                    if (sts_tdata[27:24] != 4'h0)
-                        fail($sformatf("status header %08h has reserved bits set", sts_tdata));
-                    sts_header_word = sts_tdata;
-                    sts_have_header = 1'b1;
-                end else begin
-                    if (!sts_tlast)
-                        fail($sformatf("status data word %08h not marked last", sts_tdata));
-                    packet.kind = int'(sts_header_word[31:28]);
-                    packet.tag  = sts_header_word[23:16];
-                    packet.info = sts_header_word[15:0];
-                    packet.data = sts_tdata;
-                    sts_q.push_back(packet);
-                    sts_have_header = 1'b0;
-                end
-            end
-            sts_stalled      = sts_tvalid && !sts_tready;
-            sts_stalled_word = {sts_tlast, sts_tdata};
-        end
-        sts_tready = sts_ready_hold ? 1'b0 : sts_ready_random ? 1'((rnd() >> 7) & 1) : 1'b1;
-    end
+    // Host agent. Every packet goes through this one process, so that the
+    // tasks below stay small where they are called.
+    typedef enum int { REQUEST_SEND, REQUEST_READ } request_kind_t;
 
-    always @(negedge host_rst_n)
-        host_reset_seen = 1'b1;
+    request_kind_t agent_kind_q    [$];
+    int            agent_length_q  [$];
+    int            agent_timeout_q [$];
+    logic [32:0]   agent_word_q    [$];
+    longint        agent_issued    = 0;
+    longint        agent_done      = 0;
+    logic [31:0]   agent_read_data = 32'h0;
 
-    // Wait for a status packet of this kind and tag and remove it
-    task automatic wait_status(input int kind, input logic [7:0] tag, output status_t packet,
-                               output bit found, input int timeout_cycles = 4000);
-        found = 1'b0;
-        for (int cycle = 0; cycle < timeout_cycles && !found; cycle++) begin
-            foreach (sts_q[i]) begin
-                if (!found && sts_q[i].kind == kind && sts_q[i].tag == tag) begin
-                    packet = sts_q[i];
-                    sts_q.delete(i);
-                    found = 1'b1;
-                end
-            end
-            if (!found)
-                @(negedge host_clk);
-        end
-    endtask
-
-    // Remove one matching packet already received; returns 0 when none
-    function automatic bit take_status(input int kind, input int info, input int tag,
-                                       input longint data);
-        foreach (sts_q[i]) begin
-            if (sts_q[i].kind == kind && (info < 0 || sts_q[i].info == info) &&
-                (tag < 0 || sts_q[i].tag == tag) && (data < 0 || sts_q[i].data == data)) begin
-                sts_q.delete(i);
-                return 1'b1;
-            end
-        end
-        return 1'b0;
-    endfunction
-
-    function automatic void check_no_status(input string where);
-        foreach (sts_q[i])
-            fail($sformatf("%s: unexpected status type %0d tag %02h info %04h data %08h", where,
-                           sts_q[i].kind, sts_q[i].tag, sts_q[i].info, sts_q[i].data));
-        sts_q.delete();
-    endfunction
+    // word-level record of the last packet
+    longint        packet_take_edge [8];
+    int            packet_words_taken = 0;
 
     // ========================================================================
     // Register and keyframe access
     // ========================================================================
 
-    task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
-        logic [32:0] words[$];
-        words = '{{1'b0, header(OP_WRITE, take_tag(), address)}, {1'b1, data}};
-        send_words(words);
-    endtask
-
-    task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
-        logic [32:0] words[$];
-        logic [7:0]  tag;
-        status_t     packet;
-        bit          found;
-        tag   = take_tag();
-        words = '{{1'b1, header(OP_READ, tag, address)}};
-        send_words(words);
-        wait_status(STS_READ, tag, packet, found);
-        data = 32'h0;
-        if (!found)
-            fail($sformatf("no read data for register %02h", address));
-        else if (packet.info != 16'(address))
-            fail($sformatf("read data for register %02h names %04h", address, packet.info));
-        else
-            data = packet.data;
-    endtask
-
-    task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected,
-                              input string what);
-        logic [31:0] data;
-        reg_read(address, data);
-        if (data !== expected)
-            fail($sformatf("%s: register %02h reads %08h, expected %08h", what, address, data,
-                           expected));
-    endtask
-
-    task automatic send_nop();
-        logic [32:0] words[$];
-        words = '{{1'b1, header(OP_NOP, take_tag(), 8'h00)}};
-        send_words(words);
-    endtask
-
-    function automatic void keyframe_words(input keyframe_t kf, input logic [7:0] tag,
-                                           output logic [32:0] words[$]);
-        logic [39:0] start;
-        start = kf.start[39:0];
-        words = '{{1'b0, header(OP_KEYFRAME, tag, 8'h00)},
-                  {1'b0, start[31:0]},
-                  {1'b0, kf.gain[15:0], 4'h0, kf.anchor, 3'(kf.tap), start[39:32]},
-                  {1'b0, kf.delay},
-                  {1'b0, kf.doppler},
-                  {1'b0, kf.chirp},
-                  {1'b1, 8'h00, kf.slope[23:0]}};
-    endfunction
-
-    task automatic send_keyframe(input keyframe_t kf);
-        logic [32:0] words[$];
-        keyframe_words(kf, take_tag(), words);
-        send_words(words);
-    endtask
-
-    function automatic keyframe_t silent_keyframe(input int tap, input longint start);
-        keyframe_t kf;
-        kf.tap     = tap;
-        kf.start   = start & TIME_MASK;
-        kf.anchor  = 1'b0;
-        kf.gain    = 0;
-        kf.delay   = 0;
-        kf.doppler = 0;
-        kf.chirp   = 0;
-        kf.slope   = 0;
-        return kf;
-    endfunction
-
-    function automatic keyframe_t random_keyframe(input int tap, input longint start,
-                                                  input int delay_limit);
-        keyframe_t kf;
-        kf.tap     = tap;
-        kf.start   = start & TIME_MASK;
-        kf.anchor  = (rnd() & 3) != 0;
-        kf.gain    = rnd_range(0, 65535) >> rnd_range(1, 3);
-        kf.delay   = (int'(rnd() % (delay_limit + 1)) << 20) | (rnd() & 32'hFFFFF);
-        kf.doppler = int'(rnd()) >>> rnd_range(4, 14);
-        kf.chirp   = int'(rnd()) >>> rnd_range(8, 24);
-        kf.slope   = int'(rnd()) >>> rnd_range(14, 24);
-        return kf;
-    endfunction
-
     // ========================================================================
     // Resets and sample drive
     // ========================================================================
-
-    task automatic pulse_resets(input bit core, input bit host, input realtime width = RESET_NS);
-        if (host) begin
-            host_abort      = 1'b1;
-            host_reset_time = $realtime;
-            host_rst_n      = 1'b0;
-        end
-        if (core)
-            core_rst_n = 1'b0;
-        #(width);
-        core_rst_n = 1'b1;
-        host_rst_n = 1'b1;
-        host_abort = 1'b0;
-    endtask
-
-    task automatic core_cycles(input int count);
-        repeat (count) @(negedge core_clk);
-    endtask
-
-    task automatic host_cycles(input int count);
-        repeat (count) @(negedge host_clk);
-    endtask
 
     // Strobe generator: slots at the full rate until stopped
     bit          drive_on     = 1'b0;
@@ -859,47 +264,6 @@ module bobr_ce_tb;
     logic [32:0] drive_slots [MAX_SLOTS];
     int          drive_count  = 0;
     longint      drive_done   = 0;
-
-    task automatic drive_samples();
-        drive_on   = 1'b1;
-        drive_done = 0;
-        @(negedge core_clk);
-        while (!drive_stop) begin
-            if (drive_done < drive_count) begin
-                smp_in_valid = !drive_slots[drive_done][32];
-                {smp_in_i, smp_in_q} = drive_slots[drive_done][31:0];
-            end else begin
-                smp_in_valid = 1'b1;
-                {smp_in_i, smp_in_q} = 32'h0;
-            end
-            drive_done++;
-            @(negedge core_clk);
-            smp_in_valid = 1'b0;
-            core_cycles(7);
-        end
-        smp_in_valid = 1'b0;
-        drive_on     = 1'b0;
-    endtask
-
-    task automatic wait_slots(input longint count);
-        longint target;
-        target = seq_slots + count;
-        while (seq_slots < target)
-            @(negedge core_clk);
-    endtask
-
-    // Both resets together, then the no-op that every host reset needs
-    task automatic bring_up();
-        logic [31:0] id;
-        pulse_resets(1'b1, 1'b1);
-        core_cycles(4);
-        out_check_on = 1'b1;
-        send_nop();
-        reg_read(REG_ID, id);
-        if (id != ID_BASE && id != ID_FINAL)
-            fail($sformatf("ID reads %08h", id));
-        revision = (id == ID_FINAL) ? 2 : 1;
-    endtask
 
     int revision = 1;
 
@@ -912,39 +276,6 @@ module bobr_ce_tb;
     logic [31:0] vec_info [16];
     int          vec_cmd_words = 0;
 
-    function automatic bit file_exists(input string path);
-        int handle;
-        handle = $fopen(path, "r");
-        if (handle == 0)
-            return 1'b0;
-        $fclose(handle);
-        return 1'b1;
-    endfunction
-
-    function automatic bit load_case(input string name);
-        string directory;
-        directory = {cases_root, "/", name};
-        foreach (vec_info[i])
-            vec_info[i] = 32'h0;
-        if (!file_exists({directory, "/info.hex"}) || !file_exists({directory, "/cmd.hex"}) ||
-            !file_exists({directory, "/in.hex"}) || !file_exists({directory, "/out.hex"})) begin
-            fail($sformatf("case %s is missing from %s", name, cases_root));
-            return 1'b0;
-        end
-        $readmemh({directory, "/info.hex"}, vec_info);
-        vec_cmd_words = int'(vec_info[0]);
-        vec_slots     = int'(vec_info[1]);
-        if (vec_cmd_words < 1 || vec_cmd_words > MAX_CMD || vec_slots < 2 || vec_slots > MAX_SLOTS) begin
-            fail($sformatf("case %s has %0d command words and %0d slots", name, vec_cmd_words,
-                           vec_slots));
-            return 1'b0;
-        end
-        $readmemh({directory, "/cmd.hex"}, vec_cmd, 0, vec_cmd_words - 1);
-        $readmemh({directory, "/in.hex"}, vec_in, 0, vec_slots - 1);
-        $readmemh({directory, "/out.hex"}, vec_out, 0, vec_slots - 1);
-        return 1'b1;
-    endfunction
-
     string cases_root = "tests/cases";
 
     // Walk the command words as the decoder would, for the model and the time base
@@ -952,238 +283,9 @@ module bobr_ce_tb;
     longint case_last_kf   = 0;
     int     case_keyframes = 0;
 
-    function automatic void scan_case_commands();
-        int          index;
-        logic [31:0] time_low;
-        longint      kf_start;
-        index = 0;
-        time_low = 32'h0;
-        case_time = 0;
-        case_last_kf = -1;
-        case_keyframes = 0;
-        while (index < vec_cmd_words) begin
-            logic [31:0] word;
-            word = vec_cmd[index][31:0];
-            case (word[31:28])
-                OP_WRITE: begin
-                    logic [31:0] data;
-                    data = vec_cmd[index + 1][31:0];
-                    case (word[7:0])
-                        REG_CTRL:     model_enable = data[0];
-                        REG_KSCALE: begin
-                            model_kscale_m = longint'(data[23:0]);
-                            model_kscale_e = int'(data[28:24]);
-                        end
-                        REG_START_LO: model_start = (model_start & 64'hFF_0000_0000) | longint'(data);
-                        REG_START_HI: model_start = (model_start & 64'hFFFF_FFFF) |
-                                                    (longint'(data[7:0]) << 32);
-                        REG_TIME_LO:  time_low = data;
-                        REG_TIME_HI: begin
-                            case_time  = (longint'(data[7:0]) << 32) | longint'(time_low);
-                            model_time = case_time;
-                        end
-                        default: ;
-                    endcase
-                    index += 2;
-                end
-                OP_KEYFRAME: begin
-                    keyframe_t   kf;
-                    logic [31:0] w1;
-                    w1         = vec_cmd[index + 2][31:0];
-                    kf.start   = (longint'(w1[7:0]) << 32) | longint'(vec_cmd[index + 1][31:0]);
-                    kf.tap     = int'(w1[10:8]);
-                    kf.anchor  = w1[11];
-                    kf.gain    = w1[31:16];
-                    kf.delay   = vec_cmd[index + 3][31:0];
-                    kf.doppler = int'(vec_cmd[index + 4][31:0]);
-                    kf.chirp   = int'(vec_cmd[index + 5][31:0]);
-                    kf.slope   = int'({{8{vec_cmd[index + 6][23]}}, vec_cmd[index + 6][23:0]});
-                    model_kf_q.push_back(kf);
-                    kf_start = (kf.start - case_time) & TIME_MASK;
-                    if (kf_start > case_last_kf)
-                        case_last_kf = kf_start;
-                    case_keyframes++;
-                    index += 7;
-                end
-                default: begin
-                    while (index < vec_cmd_words && !vec_cmd[index][32])
-                        index++;
-                    index++;
-                end
-            endcase
-        end
-    endfunction
-
-    // Counters read back after the last slot of a case
-    task automatic check_counters(input logic [31:0] expected[7], input string what);
-        logic [31:0] data;
-        for (int i = 0; i < 7; i++) begin
-            reg_read(REG_CNT_GAP + 8'(i), data);
-            if (data !== expected[i])
-                fail($sformatf("%s: counter %02h reads %0d, expected %0d", what, REG_CNT_GAP + i,
-                               data, expected[i]));
-        end
-    endtask
-
-    task automatic run_case(input string name);
-        logic [32:0] words[$];
-        logic [31:0] expected[7];
-        logic [31:0] data;
-        longint      impulse_slot;
-        longint      carry_slot;
-
-        if (!load_case(name))
-            return;
-        bring_up();
-        if (vec_info[9] == 32'd2 && revision != 2) begin
-            note($sformatf("case %s needs the final revision; ID reads the base", name));
-            reg_write(REG_NOISE_LEVEL, 32'h0000_1234);
-            reg_expect(REG_NOISE_LEVEL, 32'h0, "NOISE_LEVEL in the base");
-            return;
-        end
-
-        // model and time base from the command words
-        model_core_reset();
-        scan_case_commands();
-        expect_mode = EXPECT_VECTOR;
-
-        for (int i = 0; i < vec_cmd_words; i++)
-            words.push_back(vec_cmd[i][32:0]);
-        send_words(words);
-        reg_read(REG_CTRL, data);
-
-        check_no_status("case commands");
-        core_cycles(40);
-
-        // slots
-        for (int s = 0; s < vec_slots; s++)
-            drive_slots[s] = {vec_in[s][32], vec_in[s][31:0]};
-        drive_count = vec_slots;
-        drive_stop  = 1'b0;
-        fork
-            drive_samples();
-        join_none
-        while (seq_slots < vec_slots + 6)
-            @(negedge core_clk);
-
-        // counters, then stop
-        for (int i = 0; i < 7; i++)
-            expected[i] = vec_info[2 + i];
-        check_counters(expected, name);
-        reg_expect(REG_CNT_PKT_ERR, 32'h0, name);
-        reg_expect(REG_CNT_KF_DROP, 32'h0, name);
-        reg_expect(REG_CNT_CUT, 32'h0, name);
-        drive_stop = 1'b1;
-        wait (!drive_on);
-        core_cycles(OUT_LATENCY + 8);
-        check_no_status(name);
-
-        for (int s = 0; s < vec_slots; s++) begin
-            if (slot_out_cycle[s] - slot_in_cycle[s] != OUT_LATENCY) begin
-                fail($sformatf("slot %0d output %0d cycles after its strobe", s,
-                               slot_out_cycle[s] - slot_in_cycle[s]));
-                break;
-            end
-        end
-        if (model_check)
-            note($sformatf("bench model differs from the vectors in %0d slots", model_mismatch));
-
-        // figures
-        if (name == "workload") begin
-            $display("FIGURE workload_cycles %0d", slot_out_cycle[vec_slots - 1] - slot_out_cycle[0]);
-            $display("FIGURE workload_samples %0d", vec_slots - 1);
-        end
-        if (name == "latency") begin
-            impulse_slot = -1;
-            for (int s = 0; s < vec_slots && impulse_slot < 0; s++)
-                if (!vec_in[s][32] && vec_in[s][31:0] != 32'h0)
-                    impulse_slot = s;
-            carry_slot = -1;
-            for (longint s = impulse_slot; impulse_slot >= 0 && s < vec_slots && carry_slot < 0; s++)
-                if (slot_out_data[s] != 32'h0)
-                    carry_slot = s;
-            if (carry_slot < 0) begin
-                fail("the impulse never reaches the output");
-            end else begin
-                longint latency;
-                latency = slot_out_cycle[carry_slot] - slot_in_cycle[impulse_slot];
-                $display("FIGURE latency_cycles %0d", latency);
-                if (latency > LATENCY_LIMIT)
-                    fail($sformatf("latency %0d cycles exceeds %0d", latency, LATENCY_LIMIT));
-            end
-        end
-    endtask
-
     // ========================================================================
     // Common property-run helpers
     // ========================================================================
-
-    // Random input for the whole run, so that every tap is audible
-    task automatic fill_random_input(input int count);
-        for (int s = 0; s < count && s < MAX_SLOTS; s++)
-            drive_slots[s] = {1'b0, 16'(rnd_range(-12000, 12000)), 16'(rnd_range(-12000, 12000))};
-        drive_count = count;
-    endtask
-
-    task automatic start_samples();
-        drive_stop = 1'b0;
-        fork
-            drive_samples();
-        join_none
-        wait (drive_on);
-    endtask
-
-    task automatic stop_samples();
-        drive_stop = 1'b1;
-        wait (!drive_on);
-    endtask
-
-    task automatic wait_time(input longint target);
-        while (((model_time - target) & TIME_MASK) >= (64'd1 << 39))
-            @(negedge core_clk);
-    endtask
-
-    // Core registers that the model mirrors; written while the sequencer is idle
-    task automatic setup_core(input longint time_base, input logic [31:0] kscale,
-                              input longint start);
-        logic [31:0] data;
-        reg_write(REG_KSCALE, kscale);
-        reg_write(REG_TIME_LO, time_base[31:0]);
-        reg_write(REG_TIME_HI, {24'h0, time_base[39:32]});
-        reg_write(REG_START_LO, start[31:0]);
-        reg_write(REG_START_HI, {24'h0, start[39:32]});
-        reg_write(REG_CTRL, 32'h1);
-        reg_read(REG_CTRL, data);
-        model_time     = time_base & TIME_MASK;
-        model_start    = start & TIME_MASK;
-        model_kscale_m = longint'(kscale[23:0]);
-        model_kscale_e = int'(kscale[28:24]);
-        model_enable   = 1'b1;
-    endtask
-
-    task automatic send_model_keyframe(input keyframe_t kf);
-        model_kf_q.push_back(kf);
-        send_keyframe(kf);
-    endtask
-
-    // Model counters against the core counters
-    task automatic check_model_counters(input string what);
-        logic [31:0] expected[7];
-        expected[0] = model_cnt_gap;
-        expected[1] = model_cnt_realign;
-        expected[2] = model_cnt_late;
-        expected[3] = model_cnt_sat_delay;
-        expected[4] = model_cnt_sat_gain;
-        expected[5] = model_cnt_sat_doppler;
-        expected[6] = model_cnt_sat_out;
-        check_counters(expected, what);
-    endtask
-
-    // Quiet every tap at one start time, so that the counters hold still
-    task automatic quiet_taps(input longint start);
-        for (int k = 0; k < 8; k++)
-            send_model_keyframe(silent_keyframe(k, start));
-    endtask
 
     // ========================================================================
     // Resets
@@ -1191,374 +293,6 @@ module bobr_ce_tb;
 
     int       expected_cut    = 0;
     logic [31:0] start_low_value = 32'h0;
-
-    // Word-level record of one packet sent across a reset
-    longint   packet_take_edge [8];
-    int       packet_words_taken = 0;
-
-    task automatic send_tracked(input logic [32:0] words[$]);
-        bit taken;
-        packet_words_taken = 0;
-        @(negedge host_clk);
-        foreach (words[i]) begin
-            put_word(words[i][31:0], words[i][32], 20000, taken);
-            if (!taken)
-                break;
-            packet_take_edge[i] = host_edge;
-            packet_words_taken++;
-        end
-        idle_cmd();
-    endtask
-
-    // Silent keyframes on tap 7 move both ring pointers along. They start in
-    // the past, so each is applied late on its first turn and leaves tap 7
-    // silent.
-    task automatic advance_ring(input int count);
-        logic [32:0] words[$];
-        logic [32:0] packet[$];
-        for (int i = 0; i < count; i++) begin
-            keyframe_words(silent_keyframe(7, 0), take_tag(), packet);
-            words = {words, packet};
-        end
-        send_words(words);
-    endtask
-
-    // Audible keyframes that sit in the pending registers and the ring
-    function automatic void doomed_keyframes(input longint start, output keyframe_t list[4]);
-        list[0] = random_keyframe(1, start, 30);
-        list[1] = random_keyframe(2, start + 1, 30);
-        list[2] = random_keyframe(1, start + 2, 30);
-        list[3] = random_keyframe(3, start + 3, 30);
-        for (int i = 0; i < 4; i++) begin
-            list[i].gain   = 32'hF000;
-            list[i].anchor = 1'b1;
-        end
-    endfunction
-
-    // Engine state that every reset trial starts from
-    task automatic traffic_start();
-        keyframe_t kf;
-        stop_samples();
-        model_core_reset();
-        setup_core(40'h00_0000_0100, 32'h0B00_0000 | 32'(rnd() & 32'hFFFFFF), 0);
-        kf = random_keyframe(0, 32'h0000_0104, 12);
-        kf.gain = 32'h7000;
-        send_model_keyframe(kf);
-        kf = random_keyframe(4, 32'h0000_0106, 40);
-        send_model_keyframe(kf);
-        expect_mode = EXPECT_MODEL;
-        start_samples();
-        wait_time(32'h0000_0110);
-    endtask
-
-    // Assert one reset at a chosen word of the last doomed keyframe, or a
-    // chosen time after it, while samples and packets are in flight.
-    task automatic reset_trial(input bit core, input bit host, input int fillers, input int beat,
-                               input realtime offset_ns);
-        keyframe_t   doomed[4];
-        logic [32:0] last_packet[$];
-        logic [7:0]  last_tag;
-        logic [31:0] data;
-        longint      doomed_start;
-        longint      restart_time;
-        int          words_early;
-        status_t     packet;
-        bit          found;
-        bit          cut;
-        bit          after_release;
-        string       what;
-
-        what = $sformatf("%s%s reset, %0d fillers, beat %0d, offset %0.2f ns",
-                         core ? "core" : "", host ? (core ? " and host" : "host") : "",
-                         fillers, beat, offset_ns);
-        if (fillers > 0)
-            advance_ring(fillers);
-        doomed_start = model_time + 70;
-        doomed_keyframes(doomed_start, doomed);
-        for (int i = 0; i < 3; i++)
-            send_keyframe(doomed[i]);
-        last_tag = take_tag();
-        keyframe_words(doomed[3], last_tag, last_packet);
-
-        // reset in mid-packet or shortly after it
-        tready_fall_edge = -1;
-        fork
-            send_tracked(last_packet);
-            begin
-                if (beat >= 0) begin
-                    wait (packet_words_taken > beat);
-                    #0.4;
-                end else begin
-                    wait (packet_words_taken == 7);
-                    #(offset_ns);
-                end
-                if (core)
-                    drive_stop = 1'b1;
-                if (host)
-                    model_kf_q.delete();
-                pulse_resets(core, host);
-            end
-        join
-
-        // counted in words taken at or before the edge where cmd_tready fell
-        words_early = 0;
-        for (int i = 0; i < packet_words_taken; i++)
-            if (tready_fall_edge < 0 || packet_take_edge[i] <= tready_fall_edge)
-                words_early++;
-        cut = !host && words_early > 0 && words_early < 7;
-        after_release = !host && words_early == 0;
-
-        // a host reset needs its no-op at once
-        if (host) begin
-            send_nop();
-            expected_cut = 0;
-        end
-        wait (!drive_on);
-
-        if (core) begin
-            // the core restarts with a time at which the doomed keyframes are due
-            restart_time = doomed_start - 20;
-            model_core_reset();
-            setup_core(restart_time, 32'h0B00_0000 | 32'(rnd() & 32'hFFFFFF), 0);
-            if (after_release)
-                model_kf_q.push_back(doomed[3]);
-        end
-
-        // status reports
-        core_cycles(20);
-        if (cut) begin
-            wait_status(STS_ERROR, last_tag, packet, found);
-            if (!found)
-                fail({what, ": no report for the cut keyframe"});
-            else if (packet.info != 16'd5 || packet.data != 32'h0)
-                fail($sformatf("%s: cut keyframe reported with code %0d data %08h", what,
-                               packet.info, packet.data));
-            expected_cut++;
-        end
-        check_no_status(what);
-
-        // ring and pending registers are empty
-        reg_read(REG_STATUS, data);
-        if (data[15:8] != (after_release ? (8'h01 << doomed[3].tap) : 8'h00))
-            fail($sformatf("%s: pending bits %02h after the reset", what, data[15:8]));
-        reg_expect(REG_RING_FREE, RING_DEPTH, what);
-        reg_expect(REG_CNT_CUT, expected_cut, what);
-        reg_expect(REG_CNT_PKT_ERR, 32'h0, what);
-        reg_expect(REG_CNT_KF_DROP, 32'h0, what);
-        if (!core)
-            reg_expect(REG_START_LO, start_low_value, what);
-
-        // the first keyframe after the release is taken
-        if (core) begin
-            keyframe_t kf;
-            kf = random_keyframe(0, restart_time + 6, 12);
-            kf.gain = 32'h6000;
-            send_model_keyframe(kf);
-            fill_random_input(MAX_SLOTS);
-            start_samples();
-        end
-        wait_time(doomed_start + 8);
-        check_no_status(what);
-    endtask
-
-    // A register write cut by a host reset leaves the old or the new value
-    task automatic host_reset_register_trial(input int delay_cycles);
-        logic [32:0] words[$];
-        logic [31:0] value, data;
-        value = rnd() & 32'h00FF_FFFF;
-        words = '{{1'b0, header(OP_WRITE, take_tag(), REG_START_LO)}, {1'b1, value}};
-        fork
-            send_tracked(words);
-            begin
-                wait (packet_words_taken == 2);
-                host_cycles(delay_cycles);
-                #1.3;
-                pulse_resets(1'b0, 1'b1);
-            end
-        join
-        send_nop();
-        expected_cut = 0;
-        reg_read(REG_START_LO, data);
-        if (data != value && data != start_low_value)
-            fail($sformatf("START_LO reads %08h after a host reset in its write, not %08h or %08h",
-                           data, start_low_value, value));
-        start_low_value = data;
-        check_no_status("host reset in a register write");
-    endtask
-
-    // After a host reset the first stretch up to tlast is discarded
-    task automatic host_reset_rule_trial(input bit send_rest);
-        keyframe_t   kf;
-        logic [32:0] words[$];
-        logic [32:0] rest[$];
-        logic [31:0] value;
-        status_t     packet;
-        bit          found;
-
-        kf = doomed_first(model_time + 80);
-        keyframe_words(kf, take_tag(), words);
-        fork
-            send_tracked(words);
-            begin
-                wait (packet_words_taken == 3);
-                #0.7;
-                model_kf_q.delete();
-                pulse_resets(1'b0, 1'b1);
-            end
-        join
-        expected_cut = 0;
-
-        // the rest of the cut packet, or a write that breaks the no-op rule
-        value = rnd() & 32'h0FFF_FFFF;
-        if (send_rest) begin
-            for (int i = packet_words_taken; i < 7; i++)
-                rest.push_back(words[i]);
-        end else begin
-            rest = '{{1'b0, header(OP_WRITE, take_tag(), REG_START_LO)}, {1'b1, value}};
-        end
-        send_words(rest);
-        send_nop();
-        core_cycles(20);
-        if (!take_status(STS_ERROR, 5, -1, 0))
-            fail("no error code 5 for the stretch discarded after a host reset");
-        expected_cut = 1;
-        reg_expect(REG_CNT_CUT, expected_cut, "discard after host reset");
-        reg_expect(REG_START_LO, start_low_value, "write discarded after host reset");
-        reg_expect(REG_CNT_PKT_ERR, 32'h0, "discard after host reset");
-        check_no_status("discard after host reset");
-        wait_time(kf.start + 4);
-    endtask
-
-    function automatic keyframe_t doomed_first(input longint start);
-        keyframe_t list[4];
-        doomed_keyframes(start, list);
-        return list[0];
-    endfunction
-
-    // A register write cut by a core reset is discarded and reported
-    task automatic core_reset_register_trial(input int beat);
-        logic [32:0] words[$];
-        logic [31:0] value, data;
-        logic [7:0]  tag;
-        int          words_early;
-        status_t     packet;
-        bit          found;
-
-        value = 32'h0A00_0000 | (rnd() & 32'hFFFFFF);
-        tag   = take_tag();
-        words = '{{1'b0, header(OP_WRITE, tag, REG_KSCALE)}, {1'b1, value}};
-        tready_fall_edge = -1;
-        fork
-            send_tracked(words);
-            begin
-                wait (packet_words_taken > beat);
-                #0.4;
-                drive_stop = 1'b1;
-                pulse_resets(1'b1, 1'b0);
-            end
-        join
-        wait (!drive_on);
-        words_early = 0;
-        for (int i = 0; i < packet_words_taken; i++)
-            if (tready_fall_edge < 0 || packet_take_edge[i] <= tready_fall_edge)
-                words_early++;
-        core_cycles(20);
-        reg_read(REG_KSCALE, data);
-        if (words_early == 1) begin
-            wait_status(STS_ERROR, tag, packet, found);
-            if (!found || packet.info != 16'd5 || packet.data != 32'h0)
-                fail("register write cut by a core reset not reported with code 5");
-            expected_cut++;
-            if (data != 32'h0)
-                fail($sformatf("KSCALE reads %08h after its write was cut", data));
-        end else if (data != 32'h0 && data != value) begin
-            fail($sformatf("KSCALE reads %08h after a core reset, not 0 or %08h", data, value));
-        end
-        check_no_status("core reset in a register write");
-        reg_expect(REG_CNT_CUT, expected_cut, "core reset in a register write");
-        traffic_start();
-    endtask
-
-    // Strobes in the first cycles after the core reset are ignored
-    task automatic core_release_strobes();
-        logic [31:0] data;
-        stop_samples();
-        fork
-            pulse_resets(1'b1, 1'b0);
-            begin
-                wait (!core_rst_n);
-                wait (core_rst_n);
-                smp_in_valid = 1'b1;
-                smp_in_i     = 16'h4000;
-                @(posedge core_clk);
-                @(negedge core_clk);
-                smp_in_valid = 1'b0;
-                @(negedge core_clk);
-                smp_in_valid = 1'b1;
-                @(negedge core_clk);
-                smp_in_valid = 1'b0;
-                smp_in_i     = 16'h0;
-            end
-        join
-        core_cycles(30);
-        reg_read(REG_STATUS, data);
-        if (data[1])
-            fail("sequencer runs after strobes in the first cycles after a core reset");
-        reg_expect(REG_CNT_REALIGN, 32'h0, "strobes after core reset");
-        reg_expect(REG_CNT_GAP, 32'h0, "strobes after core reset");
-        check_no_status("strobes after core reset");
-    endtask
-
-    task automatic test_resets();
-        logic [31:0] data;
-
-        bring_up();
-        reg_expect(REG_STATUS, 32'h0, "after both resets");
-        reg_expect(REG_RING_FREE, RING_DEPTH, "after both resets");
-        for (int i = 0; i < 7; i++)
-            reg_expect(REG_CNT_GAP + 8'(i), 32'h0, "after both resets");
-        for (int i = 0; i < 3; i++)
-            reg_expect(REG_CNT_KF_DROP + 8'(i), 32'h0, "after both resets");
-        reg_expect(REG_KSCALE, 32'h0, "after both resets");
-        reg_expect(REG_CTRL, 32'h0, "after both resets");
-        fill_random_input(MAX_SLOTS);
-        traffic_start();
-        reg_write(REG_START_LO, 32'h0000_0010);
-        start_low_value = 32'h0000_0010;
-
-        // host reset alone: pointer transfer, then each word of a keyframe
-        for (int i = 0; i < ring_trials; i++)
-            reset_trial(1'b0, 1'b1, ring_fillers, -1, i * core_period / 2.0 + 0.3);
-        for (int beat = 0; beat < 7; beat++)
-            reset_trial(1'b0, 1'b1, 4, beat, 0.0);
-        reg_expect(REG_KSCALE, dut_kscale_shadow(), "core register kept over host resets");
-        for (int i = 0; i < 4; i++)
-            host_reset_register_trial(i);
-        host_reset_rule_trial(1'b0);
-        host_reset_rule_trial(1'b1);
-
-        // core reset alone
-        start_low_value = 32'h0;
-        for (int i = 0; i < ring_trials; i++)
-            reset_trial(1'b1, 1'b0, ring_fillers, -1, i * core_period / 2.0 + 0.3);
-        for (int beat = 0; beat < 7; beat++)
-            reset_trial(1'b1, 1'b0, 4, beat, 0.0);
-        for (int beat = 0; beat < 2; beat++)
-            core_reset_register_trial(beat);
-        core_release_strobes();
-
-        // both resets together in mid-traffic
-        traffic_start();
-        reset_trial(1'b1, 1'b1, ring_fillers, 2, 0.0);
-        reset_trial(1'b1, 1'b1, 40, -1, 3.1);
-        stop_samples();
-        core_cycles(OUT_LATENCY + 8);
-        check_no_status("resets");
-    endtask
-
-    function automatic logic [31:0] dut_kscale_shadow();
-        return {3'b0, 5'(model_kscale_e), 24'(model_kscale_m)};
-    endfunction
 
     int ring_trials  = 10;
     int ring_fillers = 337;
@@ -1570,364 +304,1762 @@ module bobr_ce_tb;
     int         expected_pkt_err = 0;
     logic [7:0] unknown_addresses [5] = '{8'h07, 8'h09, 8'h17, 8'h25, 8'hFF};
 
-    task automatic expect_error(input logic [31:0] head, input int code, input string what);
-        status_t packet;
-        bit      found;
-        wait_status(STS_ERROR, head[23:16], packet, found);
-        if (!found)
-            fail({what, ": no error report"});
-        else if (packet.info != 16'(code) || packet.data != head)
-            fail($sformatf("%s: error code %0d data %08h, expected code %0d data %08h", what,
-                           packet.info, packet.data, code, head));
-        if (code <= 4)
-            expected_pkt_err++;
-    endtask
-
-    // A bad packet, then a write and read that must still work
-    task automatic bad_packet(input logic [32:0] words[$], input int code, input string what);
-        logic [31:0] value;
-        send_words(words);
-        expect_error(words[0][31:0], code, what);
-        value = rnd();
-        reg_write(REG_START_LO, value);
-        reg_expect(REG_START_LO, value, {what, ", then a write"});
-        check_no_status(what);
-    endtask
-
-    task automatic test_packets();
-        logic [32:0] words[$];
-        logic [31:0] head, data, value;
-        logic [7:0]  tags[$];
-        keyframe_t   kf;
-        status_t     packet;
-        bit          found;
-        int          taken;
-
-        bring_up();
-
-        // register widths
-        reg_write(REG_CTRL, 32'hFFFF_FFFE);
-        reg_expect(REG_CTRL, 32'h0, "CTRL bit 0 only");
-        reg_write(REG_KSCALE, 32'hFFFF_FFFF);
-        reg_expect(REG_KSCALE, 32'h1FFF_FFFF, "KSCALE width");
-        reg_write(REG_START_LO, 32'hFFFF_FFFF);
-        reg_expect(REG_START_LO, 32'hFFFF_FFFF, "START_LO width");
-        reg_write(REG_START_HI, 32'hFFFF_FFFF);
-        reg_expect(REG_START_HI, 32'h0000_00FF, "START_HI width");
-        reg_write(REG_NOISE_LEVEL, 32'hFFFF_FFFF);
-        reg_expect(REG_NOISE_LEVEL, revision == 2 ? 32'h0000_FFFF : 32'h0, "NOISE_LEVEL");
-        reg_write(REG_NOISE_LEVEL, 32'h0);
-        reg_expect(REG_STATUS, 32'h0, "STATUS when idle");
-        reg_expect(REG_ID, revision == 2 ? ID_FINAL : ID_BASE, "ID");
-
-        // a read sees every earlier write
-        for (int i = 0; i < 8; i++) begin
-            value = rnd() & 32'h1FFF_FFFF;
-            reg_write(REG_KSCALE, value);
-            reg_expect(REG_KSCALE, value, "read after write");
-        end
-
-        // unknown addresses: reported, no effect, reads return 0
-        foreach (unknown_addresses[i]) begin
-            logic [7:0] address;
-            address = unknown_addresses[i];
-            head = header(OP_WRITE, take_tag(), address);
-            words = '{{1'b0, head}, {1'b1, 32'hFFFF_FFFF}};
-            send_words(words);
-            expect_error(head, 4, $sformatf("write to %02h", address));
-            head = header(OP_READ, take_tag(), address);
-            words = '{{1'b1, head}};
-            send_words(words);
-            expect_error(head, 4, $sformatf("read of %02h", address));
-            wait_status(STS_READ, head[23:16], packet, found);
-            if (!found || packet.data != 32'h0)
-                fail($sformatf("read of unknown address %02h does not return 0", address));
-        end
-        reg_expect(REG_KSCALE, value, "after unknown writes");
-        reg_expect(REG_CTRL, 32'h0, "after unknown writes");
-        check_no_status("unknown addresses");
-
-        // unknown opcodes
-        for (int op = 4; op < 16; op++) begin
-            head = header(4'(op), take_tag(), 8'h00);
-            words = '{{op % 3 == 0, head}};
-            for (int i = 0; i < op % 3; i++)
-                words.push_back({i == op % 3 - 1, rnd()});
-            bad_packet(words, 1, $sformatf("opcode %0d", op));
-        end
-
-        // short packets
-        head = header(OP_WRITE, take_tag(), REG_KSCALE);
-        bad_packet('{{1'b1, head}}, 2, "write without data");
-        kf = random_keyframe(2, 1000, 10);
-        for (int length = 1; length < 7; length++) begin
-            keyframe_words(kf, take_tag(), words);
-            words = words[0:length - 1];
-            words[length - 1][32] = 1'b1;
-            bad_packet(words, 2, $sformatf("keyframe of %0d words", length));
-        end
-
-        // long packets, discarded up to the next tlast
-        head = header(OP_NOP, take_tag(), 8'h00);
-        bad_packet('{{1'b0, head}, {1'b1, 32'h1}}, 3, "no-op of two words");
-        head = header(OP_READ, take_tag(), REG_ID);
-        bad_packet('{{1'b0, head}, {1'b0, 32'h2}, {1'b1, 32'h3}}, 3, "read of three words");
-        head = header(OP_WRITE, take_tag(), REG_KSCALE);
-        bad_packet('{{1'b0, head}, {1'b0, 32'h5}, {1'b0, 32'h6}, {1'b1, 32'h7}}, 3,
-                   "write of four words");
-        reg_expect(REG_KSCALE, value, "after long writes");
-        kf = random_keyframe(3, 1000, 10);
-        keyframe_words(kf, take_tag(), words);
-        words[6][32] = 1'b0;
-        words.push_back({1'b0, 32'h1234_5678});
-        words.push_back({1'b1, 32'h9ABC_DEF0});
-        bad_packet(words, 3, "keyframe of nine words");
-
-        // no bad keyframe reached the ring, a good one does
-        reg_expect(REG_STATUS, 32'h0, "after bad keyframes");
-        reg_expect(REG_RING_FREE, RING_DEPTH, "after bad keyframes");
-        kf = random_keyframe(5, 1000, 10);
-        send_keyframe(kf);
-        kf = random_keyframe(5, 1001, 10);
-        send_keyframe(kf);
-        core_cycles(40);
-        reg_expect(REG_STATUS, 32'h0000_2000, "one good keyframe pending");
-        reg_expect(REG_RING_FREE, RING_DEPTH - 1, "one good keyframe in the ring");
-        reg_expect(REG_CNT_PKT_ERR, expected_pkt_err, "malformed packet count");
-        reg_expect(REG_CNT_CUT, 32'h0, "malformed packets");
-
-        // status back-pressure: four reports wait, the fifth read stalls
-        sts_ready_hold = 1'b1;
-        host_cycles(2);
-        tags.delete();
-        words.delete();
-        for (int i = 0; i < 6; i++) begin
-            tags.push_back(take_tag());
-            words.push_back({1'b1, header(OP_READ, tags[i], (i % 2 == 0) ? REG_ID : REG_KSCALE)});
-        end
-        fork
-            send_words(words, 100000);
-            begin
-                host_cycles(400);
-                taken = 0;
-                if (sts_q.size() != 0)
-                    fail("status packet taken while sts_tready is low");
-                if (cmd_tready)
-                    fail("cmd_tready high while the status queue is full");
-                if (!sts_tvalid)
-                    fail("no status word offered while sts_tready is low");
-                sts_ready_hold = 1'b0;
-            end
-        join
-        for (int i = 0; i < 6; i++) begin
-            wait_status(STS_READ, tags[i], packet, found);
-            if (!found)
-                fail($sformatf("read %0d lost under status back-pressure", i));
-            else if (packet.data != ((i % 2 == 0) ? (revision == 2 ? ID_FINAL : ID_BASE) : value))
-                fail($sformatf("read %0d under back-pressure returns %08h", i, packet.data));
-        end
-        check_no_status("status back-pressure");
-
-        // reports in order under random back-pressure
-        sts_ready_random = 1'b1;
-        tags.delete();
-        words.delete();
-        for (int i = 0; i < 16; i++) begin
-            tags.push_back(take_tag());
-            if (i % 4 == 3)
-                words.push_back({1'b1, header(4'hC, tags[i], 8'h00)});
-            else
-                words.push_back({1'b1, header(OP_READ, tags[i], REG_KSCALE)});
-        end
-        send_words(words, 100000);
-        host_cycles(200);
-        sts_ready_random = 1'b0;
-        host_cycles(20);
-        if (sts_q.size() != 16) begin
-            fail($sformatf("%0d of 16 reports under random back-pressure", sts_q.size()));
-        end else begin
-            for (int i = 0; i < 16; i++) begin
-                if (sts_q[i].tag != tags[i] || sts_q[i].kind != ((i % 4 == 3) ? STS_ERROR : STS_READ))
-                    fail($sformatf("report %0d out of order: type %0d tag %02h", i, sts_q[i].kind,
-                                   sts_q[i].tag));
-            end
-            expected_pkt_err += 4;
-        end
-        sts_q.delete();
-        reg_expect(REG_CNT_PKT_ERR, expected_pkt_err, "malformed packet count");
-        check_no_status("packets");
-    endtask
-
     // ========================================================================
     // Keyframe ring
     // ========================================================================
 
-    task automatic test_ring();
-        logic [32:0] words[$];
-        logic [32:0] packet[$];
-        logic [7:0]  tags[600];
-        keyframe_t   list[600];
-        longint      first_start;
-        int          dropped;
-
-        bring_up();
-        reg_expect(REG_STATUS, 32'h0, "ring empty");
-        reg_expect(REG_RING_FREE, RING_DEPTH, "ring empty");
-
-        // 600 keyframes, eight a group, one group every 16 slots
-        first_start = 64;
-        for (int i = 0; i < 600; i++) begin
-            list[i] = random_keyframe(i % 8, first_start + 16 * (i / 8), 300);
-            tags[i] = take_tag();
-            keyframe_words(list[i], tags[i], packet);
-            words = {words, packet};
-        end
-        tready_low_edges = 0;
-        tready_watch     = 1'b1;
-        send_words(words);
-        tready_watch     = 1'b0;
-        if (tready_low_edges != 0)
-            fail($sformatf("cmd_tready low for %0d cycles while the ring filled", tready_low_edges));
-
-        // 512 in the ring and eight pending; the rest are dropped and reported
-        host_cycles(50);
-        dropped = 0;
-        for (int i = RING_DEPTH + 8; i < 600; i++) begin
-            if (take_status(STS_DROP, list[i].tap, tags[i], list[i].start & 32'hFFFF_FFFF))
-                dropped++;
-            else
-                fail($sformatf("no drop report for keyframe %0d (tag %02h)", i, tags[i]));
-        end
-        check_no_status("ring full");
-        reg_expect(REG_CNT_KF_DROP, 80, "ring full");
-        reg_expect(REG_RING_FREE, 0, "ring full");
-        reg_expect(REG_STATUS, 32'h0000_FF00, "ring full");
-        reg_expect(REG_CNT_PKT_ERR, 0, "ring full");
-
-        // the enable write still arrives and the kept keyframes play in order
-        model_core_reset();
-        for (int i = 0; i < RING_DEPTH + 8; i++)
-            model_kf_q.push_back(list[i]);
-        setup_core(0, 32'h0BA3_D70A, 0);
-        expect_mode = EXPECT_MODEL;
-        fill_random_input(MAX_SLOTS);
-        start_samples();
-        wait_time(first_start + 16 * 65 + 4);
-        reg_expect(REG_RING_FREE, RING_DEPTH, "ring drained");
-        reg_expect(REG_STATUS, 32'h0000_0003, "ring drained");
-
-        // empty ring: taps keep their segments
-        wait_time(first_start + 16 * 65 + 100);
-        quiet_taps(model_time + 8);
-        wait_time(first_start + 16 * 65 + 120);
-        check_model_counters("ring");
-        reg_expect(REG_CNT_KF_DROP, 80, "ring drained");
-        stop_samples();
-        core_cycles(OUT_LATENCY + 8);
-        check_no_status("ring");
-    endtask
-
     // ========================================================================
     // Slot cadence: gaps, early and late strobes
     // ========================================================================
-
-    task automatic drive_pattern(input longint slots);
-        longint cycle, plan_for, target, late_target;
-        int     choice;
-        plan_for    = -1;
-        target      = -1;
-        late_target = -1;
-        drive_on    = 1'b1;
-        while (seq_slots < slots) begin
-            @(negedge core_clk);
-            cycle = core_edge + 1;
-            smp_in_valid = 1'b0;
-            if (plan_for != seq_expected) begin
-                plan_for = seq_expected;
-                choice   = rnd_range(0, 99);
-                if (late_target >= 0) begin
-                    target      = late_target;
-                    late_target = -1;
-                end else if (choice < 70) begin
-                    target = seq_expected;
-                end else if (choice < 80) begin
-                    target = -1;
-                end else if (choice < 92) begin
-                    target = seq_expected - rnd_range(1, 7);
-                end else begin
-                    target      = -1;
-                    late_target = seq_expected + rnd_range(1, 6);
-                end
-            end
-            if (cycle == target) begin
-                smp_in_valid = 1'b1;
-                smp_in_i     = 16'(rnd_range(-16000, 16000));
-                smp_in_q     = 16'(rnd_range(-16000, 16000));
-                target       = -1;
-            end
-        end
-        smp_in_valid = 1'b0;
-        drive_on     = 1'b0;
-    endtask
-
-    task automatic test_cadence();
-        logic [31:0] data, high;
-        longint      window_low, window_high, seen;
-
-        bring_up();
-        model_core_reset();
-        setup_core(0, 32'h0B9D_4952, 10);
-        expect_mode = EXPECT_MODEL;
-
-        // eight taps at one start time, again 8 slots later, then one a slot
-        for (int k = 0; k < 8; k++)
-            send_model_keyframe(random_keyframe(k, 20, 40));
-        for (int k = 0; k < 8; k++)
-            send_model_keyframe(random_keyframe(k, 28, 40));
-        for (int k = 0; k < 8; k++)
-            send_model_keyframe(random_keyframe(k, 40 + k, 40));
-        for (int k = 0; k < 8; k++)
-            send_model_keyframe(random_keyframe(k, 60 + k, 40));
-        core_cycles(80);
-
-        // regular start, then the random cadence
-        fill_random_input(100);
-        start_samples();
-        wait_slots(60);
-        stop_samples();
-        drive_pattern(model_slot_index + 600);
-        reg_read(REG_STATUS, data);
-        if (data[1:0] != 2'b11)
-            fail($sformatf("STATUS %08h while the engine runs", data));
-
-        // regular again, taps quiet, counters settle
-        fill_random_input(0);
-        start_samples();
-        quiet_taps(model_time + 10);
-        wait_time(model_time + 16);
-        check_model_counters("cadence");
-        if (model_cnt_gap == 0 || model_cnt_realign == 0)
-            fail("the cadence pattern made no gap or no realignment");
-
-        // sample time read back within the read window
-        window_low = model_time - 2;
-        reg_read(REG_TIME_LO, data);
-        reg_read(REG_TIME_HI, high);
-        window_high = model_time;
-        seen  = (longint'(high[7:0]) << 32) | longint'(data);
-        if (seen < window_low || seen > window_high)
-            fail($sformatf("TIME reads %0d, outside %0d to %0d", seen, window_low, window_high));
-        reg_expect(REG_STATUS, 32'h0000_0003, "cadence end");
-        stop_samples();
-        core_cycles(OUT_LATENCY + 8);
-        check_no_status("cadence");
-    endtask
 
     // ========================================================================
     // Run selection
     // ========================================================================
 
     longint watchdog_ns = 2_000_000;
+
+    // ========================================================================
+    // Bench procedures
+    // ========================================================================
+
+    // Static class methods are compiled once, where module tasks would be
+    // copied into every caller.
+    class bench;
+
+        // --------------------------------------------------------------------
+        // Reporting
+        // --------------------------------------------------------------------
+
+        static function void fail(input string message);
+            errors++;
+            if (errors <= 40)
+                $display("BENCH FAIL: %s at %0.3f ns: %s", test_name, $realtime, message);
+        endfunction
+
+        static function void note(input string message);
+            $display("NOTE: %s at %0.3f ns: %s", test_name, $realtime, message);
+        endfunction
+
+        // xorshift32, so that runs repeat whatever the simulator seeds
+        static function int unsigned rnd();
+            rnd_state ^= rnd_state << 13;
+            rnd_state ^= rnd_state >> 17;
+            rnd_state ^= rnd_state << 5;
+            return rnd_state;
+        endfunction
+
+        static function int rnd_range(input int low, input int high);
+            return low + int'(rnd() % (high - low + 1));
+        endfunction
+
+        // --------------------------------------------------------------------
+        // Reference model of the tap arithmetic
+        // --------------------------------------------------------------------
+
+        static function int count_up(input int value);
+            return (value >= 65535) ? 65535 : value + 1;
+        endfunction
+
+        static function void model_core_reset();
+            for (int k = 0; k < 8; k++) begin
+                tap_phase[k]   = 64'd0;
+                tap_doppler[k] = 0;
+                tap_chirp[k]   = 0;
+                tap_delay[k]   = 0;
+                tap_gain[k]    = 0;
+                tap_slope[k]   = 0;
+            end
+            model_kf_q.delete();
+            for (int i = 0; i < HIST_SIZE; i++)
+                model_hist[i] = 32'h0;
+            model_slot_index      = 0;
+            model_time            = 0;
+            model_enable          = 1'b0;
+            model_start           = 0;
+            model_kscale_m        = 0;
+            model_kscale_e        = 0;
+            model_cnt_gap         = 0;
+            model_cnt_realign     = 0;
+            model_cnt_late        = 0;
+            model_cnt_sat_delay   = 0;
+            model_cnt_sat_gain    = 0;
+            model_cnt_sat_doppler = 0;
+            model_cnt_sat_out     = 0;
+        endfunction
+
+        static function bit time_reached(input longint now, input longint start);
+            longint diff;
+            diff = (now - start) & TIME_MASK;
+            return diff[39] == 1'b0;
+        endfunction
+
+        static function longint hist_read(input longint index, input bit quadrature);
+            logic [31:0] word;
+            if (index < 0)
+                return 0;
+            word = model_hist[index % HIST_SIZE];
+            return quadrature ? longint'($signed(word[15:0])) : longint'($signed(word[31:16]));
+        endfunction
+
+        static function longint farrow(input longint q0, input longint q1, input longint q2,
+                                          input longint q3, input longint mu);
+            longint c3, c2, c1, c0, h;
+            c3 = -q0 + 3 * q1 - 3 * q2 + q3;
+            c2 = 3 * q0 - 6 * q1 + 3 * q2;
+            c1 = -2 * q0 - 3 * q1 + 6 * q2 - q3;
+            c0 = 6 * q1;
+            h  = c2 + ((c3 * mu) >>> 16);
+            h  = c1 + ((h * mu) >>> 16);
+            h  = c0 + ((h * mu) >>> 16);
+            return (h * 26531) >>> 16;
+        endfunction
+
+        static function void cordic(input longint fi, input longint fq, input longint angle,
+                                       output longint x, output longint y);
+            longint z, xn, yn;
+            int     quadrant;
+            quadrant = int'(((angle + 32768) >>> 16) & 3);
+            z        = ((angle + 32768) & 64'hFFFF) - 32768;
+            case (quadrant)
+                0:       begin x = fi;  y = fq;  end
+                1:       begin x = -fq; y = fi;  end
+                2:       begin x = -fi; y = -fq; end
+                default: begin x = fq;  y = -fi; end
+            endcase
+            for (int i = 0; i < 16; i++) begin
+                if (z >= 0) begin
+                    xn = x - (y >>> i);
+                    yn = y + (x >>> i);
+                    z  = z - CORDIC_ANGLE[i];
+                end else begin
+                    xn = x + (y >>> i);
+                    yn = y - (x >>> i);
+                    z  = z + CORDIC_ANGLE[i];
+                end
+                x = xn;
+                y = yn;
+            end
+        endfunction
+
+        static function longint saturate(input longint value, input longint low, input longint high,
+                                            inout bit hit);
+            if (value < low) begin
+                hit = 1'b1;
+                return low;
+            end
+            if (value > high) begin
+                hit = 1'b1;
+                return high;
+            end
+            return value;
+        endfunction
+
+        // One slot of the engine: history write, keyframes, taps, combiner
+        static function logic [31:0] model_slot(input logic [31:0] sample);
+            longint n, acc_i, acc_q, out_i, out_q;
+            bit     active;
+
+            n = model_slot_index;
+            model_hist[n % HIST_SIZE] = sample;
+            active = model_enable && time_reached(model_time, model_start);
+            acc_i  = 0;
+            acc_q  = 0;
+
+            if (active) begin
+                for (int k = 0; k < 8; k++) begin
+                    longint delay_int, mu, angle, gain, fi, fq, x, y, step;
+                    logic signed [64:0] doppler_sum;
+                    bit hit_delay, hit_gain, hit_doppler;
+                    int found;
+
+                    hit_delay   = 1'b0;
+                    hit_gain    = 1'b0;
+                    hit_doppler = 1'b0;
+
+                    // keyframe application
+                    found = -1;
+                    foreach (model_kf_q[i]) begin
+                        if (found < 0 && model_kf_q[i].tap == k)
+                            found = i;
+                    end
+                    if (found >= 0 && time_reached(model_time, model_kf_q[found].start)) begin
+                        keyframe_t kf;
+                        kf = model_kf_q[found];
+                        model_kf_q.delete(found);
+                        tap_doppler[k] = longint'(kf.doppler) <<< 32;
+                        tap_chirp[k]   = longint'(kf.chirp);
+                        tap_gain[k]    = longint'(kf.gain) << 24;
+                        tap_slope[k]   = longint'(kf.slope);
+                        if (kf.anchor) begin
+                            tap_delay[k] = saturate(longint'(kf.delay) << 16, 0, DELAY_MAX, hit_delay);
+                            tap_phase[k] = 64'd0;
+                        end
+                        if (((model_time - kf.start) & TIME_MASK) != 0)
+                            model_cnt_late = count_up(model_cnt_late);
+                    end
+
+                    // tap parameters
+                    delay_int = tap_delay[k] >>> 36;
+                    mu        = (tap_delay[k] >>> 20) & 64'hFFFF;
+                    angle     = longint'(tap_phase[k] >> 46);
+                    gain      = tap_gain[k] >>> 24;
+
+                    // datapath
+                    fi = farrow(hist_read(n - delay_int, 0), hist_read(n - 1 - delay_int, 0),
+                                hist_read(n - 2 - delay_int, 0), hist_read(n - 3 - delay_int, 0), mu);
+                    fq = farrow(hist_read(n - delay_int, 1), hist_read(n - 1 - delay_int, 1),
+                                hist_read(n - 2 - delay_int, 1), hist_read(n - 3 - delay_int, 1), mu);
+                    cordic(fi, fq, angle, x, y);
+                    acc_i += (x * gain) >>> 16;
+                    acc_q += (y * gain) >>> 16;
+
+                    // trajectory advance
+                    step = ((tap_doppler[k] >>> 24) * model_kscale_m) >>> (28 + model_kscale_e);
+                    tap_phase[k] = tap_phase[k] + tap_doppler[k];
+                    doppler_sum  = 65'(signed'(tap_doppler[k])) + 65'(signed'(tap_chirp[k]));
+                    if (doppler_sum > 65'sh0_7FFF_FFFF_FFFF_FFFF) begin
+                        tap_doppler[k] = 64'h7FFF_FFFF_FFFF_FFFF;
+                        hit_doppler = 1'b1;
+                    end else if (doppler_sum < -65'sh0_8000_0000_0000_0000) begin
+                        tap_doppler[k] = 64'h8000_0000_0000_0000;
+                        hit_doppler = 1'b1;
+                    end else begin
+                        tap_doppler[k] = longint'(doppler_sum[63:0]);
+                    end
+                    tap_delay[k] = saturate(tap_delay[k] - step, 0, DELAY_MAX, hit_delay);
+                    tap_gain[k]  = saturate(tap_gain[k] + tap_slope[k], 0, GAIN_MAX, hit_gain);
+                    if (hit_delay)
+                        model_cnt_sat_delay = count_up(model_cnt_sat_delay);
+                    if (hit_gain)
+                        model_cnt_sat_gain = count_up(model_cnt_sat_gain);
+                    if (hit_doppler)
+                        model_cnt_sat_doppler = count_up(model_cnt_sat_doppler);
+                end
+            end
+
+            // combiner
+            out_i = (acc_i + 2) >>> 2;
+            out_q = (acc_q + 2) >>> 2;
+            if (out_i > 32767 || out_i < -32768 || out_q > 32767 || out_q < -32768)
+                model_cnt_sat_out = count_up(model_cnt_sat_out);
+            out_i = (out_i > 32767) ? 32767 : (out_i < -32768) ? -32768 : out_i;
+            out_q = (out_q > 32767) ? 32767 : (out_q < -32768) ? -32768 : out_q;
+
+            model_slot_index++;
+            model_time = (model_time + 1) & TIME_MASK;
+            return {out_i[15:0], out_q[15:0]};
+        endfunction
+
+        // --------------------------------------------------------------------
+        // Slot sequencer model and output checker (core clock)
+        // --------------------------------------------------------------------
+
+        static function void open_slot(input logic [31:0] sample, input bit gap);
+            expect_t     entry;
+            logic [31:0] model_out;
+            longint      slot;
+
+            slot = seq_slots;
+            if (gap)
+                model_cnt_gap = count_up(model_cnt_gap);
+            model_out = model_slot(gap ? 32'h0 : sample);
+
+            entry.cycle = core_edge + OUT_LATENCY;
+            entry.slot  = slot;
+            entry.check = 1'b1;
+            case (expect_mode)
+                EXPECT_VECTOR: begin
+                    if (slot < vec_slots) begin
+                        entry.data = vec_out[slot];
+                        if (model_check && model_out !== vec_out[slot]) begin
+                            model_mismatch++;
+                            if (model_mismatch <= 10)
+                                note($sformatf("bench model slot %0d gives %08h, vector %08h",
+                                               slot, model_out, vec_out[slot]));
+                        end
+                    end else begin
+                        entry.data  = 32'h0;
+                        entry.check = 1'b0;
+                    end
+                end
+                EXPECT_MODEL: entry.data = model_out;
+                EXPECT_ZERO:  entry.data = 32'h0;
+                default: begin
+                    entry.data  = 32'h0;
+                    entry.check = 1'b0;
+                end
+            endcase
+            expect_q.push_back(entry);
+            if (slot < MAX_SLOTS)
+                slot_in_cycle[slot] = core_edge;
+            seq_slots++;
+        endfunction
+
+        // --------------------------------------------------------------------
+        // Command stream driver and monitors (host clock)
+        // --------------------------------------------------------------------
+
+        static function logic [7:0] take_tag();
+            logic [7:0] tag;
+            tag = next_tag;
+            next_tag = next_tag + 8'd1;
+            return tag;
+        endfunction
+
+        static function logic [31:0] header(input logic [3:0] opcode, input logic [7:0] tag,
+                                               input logic [7:0] address);
+            return {opcode, 4'h0, tag, 8'h00, address};
+        endfunction
+
+        // Present one word from a falling edge until it is taken. Returns 0 when
+        // a host reset aborts the transfer or the word is not taken in time.
+        static task put_word(input logic [31:0] data, input bit last, input int timeout_cycles,
+                                output bit taken);
+            int waited;
+            taken      = 1'b0;
+            waited     = 0;
+            cmd_tdata  = data;
+            cmd_tlast  = last;
+            cmd_tvalid = 1'b1;
+            forever begin
+                if (host_abort)
+                    break;
+                if (cmd_tready && host_rst_n) begin
+                    @(negedge host_clk);
+                    if (!host_abort) begin
+                        taken = 1'b1;
+                        cmd_words_taken++;
+                    end
+                    break;
+                end
+                @(negedge host_clk);
+                waited++;
+                if (waited > timeout_cycles)
+                    break;
+            end
+        endtask
+
+        static task idle_cmd();
+            cmd_tvalid = 1'b0;
+            cmd_tlast  = 1'b0;
+        endtask
+
+        // --------------------------------------------------------------------
+        // Status stream monitor
+        // --------------------------------------------------------------------
+
+        // Wait for a status packet of this kind and tag and remove it
+        static task wait_status(input int kind, input logic [7:0] tag, output status_t packet,
+                                   output bit found, input int timeout_cycles = 4000);
+            found = 1'b0;
+            for (int cycle = 0; cycle < timeout_cycles && !found; cycle++) begin
+                foreach (sts_q[i]) begin
+                    if (!found && sts_q[i].kind == kind && sts_q[i].tag == tag) begin
+                        packet = sts_q[i];
+                        sts_q.delete(i);
+                        found = 1'b1;
+                    end
+                end
+                if (!found)
+                    @(negedge host_clk);
+            end
+        endtask
+
+        // Remove one matching packet already received; returns 0 when none
+        static function bit take_status(input int kind, input int info, input int tag,
+                                           input longint data);
+            foreach (sts_q[i]) begin
+                if (sts_q[i].kind == kind && (info < 0 || sts_q[i].info == info) &&
+                    (tag < 0 || sts_q[i].tag == tag) && (data < 0 || sts_q[i].data == data)) begin
+                    sts_q.delete(i);
+                    return 1'b1;
+                end
+            end
+            return 1'b0;
+        endfunction
+
+        static function void check_no_status(input string where);
+            foreach (sts_q[i])
+                fail($sformatf("%s: unexpected status type %0d tag %02h info %04h data %08h", where,
+                               sts_q[i].kind, sts_q[i].tag, sts_q[i].info, sts_q[i].data));
+            sts_q.delete();
+        endfunction
+
+        static task agent_request(input request_kind_t kind, input logic [32:0] words[$],
+                                     input int timeout_cycles);
+            longint ticket;
+            packet_words_taken = 0;
+            foreach (words[i])
+                agent_word_q.push_back(words[i]);
+            agent_kind_q.push_back(kind);
+            agent_length_q.push_back(words.size());
+            agent_timeout_q.push_back(timeout_cycles);
+            agent_issued++;
+            ticket = agent_issued;
+            wait (agent_done >= ticket);
+        endtask
+
+        // Send a list of words, tlast in bit 32; fails on a stall past the timeout
+        static task send_words(input logic [32:0] words[$], input int timeout_cycles = 4000);
+            agent_request(REQUEST_SEND, words, timeout_cycles);
+        endtask
+
+        // --------------------------------------------------------------------
+        // Register and keyframe access
+        // --------------------------------------------------------------------
+
+        static task reg_write(input logic [7:0] address, input logic [31:0] data);
+            logic [32:0] words[$];
+            words = '{{1'b0, header(OP_WRITE, take_tag(), address)}, {1'b1, data}};
+            send_words(words);
+        endtask
+
+        static task reg_read(input logic [7:0] address, output logic [31:0] data);
+            logic [32:0] words[$];
+            words = '{{1'b1, header(OP_READ, take_tag(), address)}};
+            agent_request(REQUEST_READ, words, 4000);
+            data = agent_read_data;
+        endtask
+
+        static task reg_expect(input logic [7:0] address, input logic [31:0] expected,
+                                  input string what);
+            logic [31:0] data;
+            reg_read(address, data);
+            if (data !== expected)
+                fail($sformatf("%s: register %02h reads %08h, expected %08h", what, address, data,
+                               expected));
+        endtask
+
+        static task send_nop();
+            logic [32:0] words[$];
+            words = '{{1'b1, header(OP_NOP, take_tag(), 8'h00)}};
+            send_words(words);
+        endtask
+
+        static function void keyframe_words(input keyframe_t kf, input logic [7:0] tag,
+                                               output logic [32:0] words[$]);
+            logic [39:0] start;
+            start = kf.start[39:0];
+            words = '{{1'b0, header(OP_KEYFRAME, tag, 8'h00)},
+                      {1'b0, start[31:0]},
+                      {1'b0, kf.gain[15:0], 4'h0, kf.anchor, 3'(kf.tap), start[39:32]},
+                      {1'b0, kf.delay},
+                      {1'b0, kf.doppler},
+                      {1'b0, kf.chirp},
+                      {1'b1, 8'h00, kf.slope[23:0]}};
+        endfunction
+
+        static task send_keyframe(input keyframe_t kf);
+            logic [32:0] words[$];
+            keyframe_words(kf, take_tag(), words);
+            send_words(words);
+        endtask
+
+        static function keyframe_t silent_keyframe(input int tap, input longint start);
+            keyframe_t kf;
+            kf.tap     = tap;
+            kf.start   = start & TIME_MASK;
+            kf.anchor  = 1'b0;
+            kf.gain    = 0;
+            kf.delay   = 0;
+            kf.doppler = 0;
+            kf.chirp   = 0;
+            kf.slope   = 0;
+            return kf;
+        endfunction
+
+        static function keyframe_t random_keyframe(input int tap, input longint start,
+                                                      input int delay_limit);
+            keyframe_t kf;
+            kf.tap     = tap;
+            kf.start   = start & TIME_MASK;
+            kf.anchor  = (rnd() & 3) != 0;
+            kf.gain    = rnd_range(0, 65535) >> rnd_range(1, 3);
+            kf.delay   = (int'(rnd() % (delay_limit + 1)) << 20) | (rnd() & 32'hFFFFF);
+            kf.doppler = int'(rnd()) >>> rnd_range(4, 14);
+            kf.chirp   = int'(rnd()) >>> rnd_range(8, 24);
+            kf.slope   = int'(rnd()) >>> rnd_range(14, 24);
+            return kf;
+        endfunction
+
+        // --------------------------------------------------------------------
+        // Resets and sample drive
+        // --------------------------------------------------------------------
+
+        static task pulse_resets(input bit core, input bit host, input realtime width = RESET_NS);
+            if (host) begin
+                host_abort      = 1'b1;
+                host_reset_time = $realtime;
+                host_rst_n      = 1'b0;
+            end
+            if (core)
+                core_rst_n = 1'b0;
+            #(width);
+            core_rst_n = 1'b1;
+            host_rst_n = 1'b1;
+            host_abort = 1'b0;
+        endtask
+
+        static task core_cycles(input int count);
+            repeat (count) @(negedge core_clk);
+        endtask
+
+        static task host_cycles(input int count);
+            repeat (count) @(negedge host_clk);
+        endtask
+
+        static task drive_samples();
+            drive_on   = 1'b1;
+            drive_done = 0;
+            @(negedge core_clk);
+            while (seq_running && core_edge + 1 != seq_expected)
+                @(negedge core_clk);
+            while (!drive_stop) begin
+                if (drive_done < drive_count) begin
+                    smp_in_valid = !drive_slots[drive_done][32];
+                    {smp_in_i, smp_in_q} = drive_slots[drive_done][31:0];
+                end else begin
+                    smp_in_valid = 1'b1;
+                    {smp_in_i, smp_in_q} = 32'h0;
+                end
+                drive_done++;
+                @(negedge core_clk);
+                smp_in_valid = 1'b0;
+                core_cycles(7);
+            end
+            smp_in_valid = 1'b0;
+            drive_on     = 1'b0;
+        endtask
+
+        static task wait_slots(input longint count);
+            longint target;
+            target = seq_slots + count;
+            while (seq_slots < target)
+                @(negedge core_clk);
+        endtask
+
+        // Both resets together, then the no-op that every host reset needs
+        static task bring_up();
+            logic [31:0] id;
+            pulse_resets(1'b1, 1'b1);
+            core_cycles(4);
+            out_check_on = 1'b1;
+            send_nop();
+            reg_read(REG_ID, id);
+            if (id != ID_BASE && id != ID_FINAL)
+                fail($sformatf("ID reads %08h", id));
+            revision = (id == ID_FINAL) ? 2 : 1;
+        endtask
+
+        // --------------------------------------------------------------------
+        // Vector runs
+        // --------------------------------------------------------------------
+
+        static function bit file_exists(input string path);
+            int handle;
+            handle = $fopen(path, "r");
+            if (handle == 0)
+                return 1'b0;
+            $fclose(handle);
+            return 1'b1;
+        endfunction
+
+        static function bit load_case(input string name);
+            string directory;
+            directory = {cases_root, "/", name};
+            foreach (vec_info[i])
+                vec_info[i] = 32'h0;
+            if (!file_exists({directory, "/info.hex"}) || !file_exists({directory, "/cmd.hex"}) ||
+                !file_exists({directory, "/in.hex"}) || !file_exists({directory, "/out.hex"})) begin
+                fail($sformatf("case %s is missing from %s", name, cases_root));
+                return 1'b0;
+            end
+            $readmemh({directory, "/info.hex"}, vec_info);
+            vec_cmd_words = int'(vec_info[0]);
+            vec_slots     = int'(vec_info[1]);
+            if (vec_cmd_words < 1 || vec_cmd_words > MAX_CMD || vec_slots < 2 || vec_slots > MAX_SLOTS) begin
+                fail($sformatf("case %s has %0d command words and %0d slots", name, vec_cmd_words,
+                               vec_slots));
+                return 1'b0;
+            end
+            $readmemh({directory, "/cmd.hex"}, vec_cmd, 0, vec_cmd_words - 1);
+            $readmemh({directory, "/in.hex"}, vec_in, 0, vec_slots - 1);
+            $readmemh({directory, "/out.hex"}, vec_out, 0, vec_slots - 1);
+            return 1'b1;
+        endfunction
+
+        static function void scan_case_commands();
+            int          index;
+            logic [31:0] time_low;
+            longint      kf_start;
+            index = 0;
+            time_low = 32'h0;
+            case_time = 0;
+            case_last_kf = -1;
+            case_keyframes = 0;
+            while (index < vec_cmd_words) begin
+                logic [31:0] word;
+                word = vec_cmd[index][31:0];
+                case (word[31:28])
+                    OP_WRITE: begin
+                        logic [31:0] data;
+                        data = vec_cmd[index + 1][31:0];
+                        case (word[7:0])
+                            REG_CTRL:     model_enable = data[0];
+                            REG_KSCALE: begin
+                                model_kscale_m = longint'(data[23:0]);
+                                model_kscale_e = int'(data[28:24]);
+                            end
+                            REG_START_LO: model_start = (model_start & 64'hFF_0000_0000) | longint'(data);
+                            REG_START_HI: model_start = (model_start & 64'hFFFF_FFFF) |
+                                                        (longint'(data[7:0]) << 32);
+                            REG_TIME_LO:  time_low = data;
+                            REG_TIME_HI: begin
+                                case_time  = (longint'(data[7:0]) << 32) | longint'(time_low);
+                                model_time = case_time;
+                            end
+                            default: ;
+                        endcase
+                        index += 2;
+                    end
+                    OP_KEYFRAME: begin
+                        keyframe_t   kf;
+                        logic [31:0] w1;
+                        w1         = vec_cmd[index + 2][31:0];
+                        kf.start   = (longint'(w1[7:0]) << 32) | longint'(vec_cmd[index + 1][31:0]);
+                        kf.tap     = int'(w1[10:8]);
+                        kf.anchor  = w1[11];
+                        kf.gain    = w1[31:16];
+                        kf.delay   = vec_cmd[index + 3][31:0];
+                        kf.doppler = int'(vec_cmd[index + 4][31:0]);
+                        kf.chirp   = int'(vec_cmd[index + 5][31:0]);
+                        kf.slope   = int'({{8{vec_cmd[index + 6][23]}}, vec_cmd[index + 6][23:0]});
+                        model_kf_q.push_back(kf);
+                        kf_start = (kf.start - case_time) & TIME_MASK;
+                        if (kf_start > case_last_kf)
+                            case_last_kf = kf_start;
+                        case_keyframes++;
+                        index += 7;
+                    end
+                    default: begin
+                        while (index < vec_cmd_words && !vec_cmd[index][32])
+                            index++;
+                        index++;
+                    end
+                endcase
+            end
+        endfunction
+
+        // Counters read back after the last slot of a case
+        static task check_counters(input logic [31:0] expected[7], input string what);
+            logic [31:0] data;
+            for (int i = 0; i < 7; i++) begin
+                reg_read(REG_CNT_GAP + 8'(i), data);
+                if (data !== expected[i])
+                    fail($sformatf("%s: counter %02h reads %0d, expected %0d", what, REG_CNT_GAP + i,
+                                   data, expected[i]));
+            end
+        endtask
+
+        static task run_case(input string name);
+            logic [32:0] words[$];
+            logic [31:0] expected[7];
+            logic [31:0] data;
+            longint      impulse_slot;
+            longint      carry_slot;
+
+            if (!load_case(name))
+                return;
+            bring_up();
+            if (vec_info[9] == 32'd2 && revision != 2) begin
+                note($sformatf("case %s needs the final revision; ID reads the base", name));
+                reg_write(REG_NOISE_LEVEL, 32'h0000_1234);
+                reg_expect(REG_NOISE_LEVEL, 32'h0, "NOISE_LEVEL in the base");
+                return;
+            end
+
+            // model and time base from the command words
+            model_core_reset();
+            scan_case_commands();
+            expect_mode = EXPECT_VECTOR;
+
+            for (int i = 0; i < vec_cmd_words; i++)
+                words.push_back(vec_cmd[i][32:0]);
+            send_words(words);
+            reg_read(REG_CTRL, data);
+
+            check_no_status("case commands");
+            core_cycles(40);
+
+            // slots
+            for (int s = 0; s < vec_slots; s++)
+                drive_slots[s] = {vec_in[s][32], vec_in[s][31:0]};
+            drive_count = vec_slots;
+            drive_stop  = 1'b0;
+            fork
+                drive_samples();
+            join_none
+            while (seq_slots < vec_slots + 6)
+                @(negedge core_clk);
+
+            if (model_check) begin
+                note($sformatf("bench model differs from the vectors in %0d slots", model_mismatch));
+                note($sformatf("bench model counters %0d %0d %0d %0d %0d %0d %0d", model_cnt_gap,
+                               model_cnt_realign, model_cnt_late, model_cnt_sat_delay,
+                               model_cnt_sat_gain, model_cnt_sat_doppler, model_cnt_sat_out));
+            end
+
+            // counters, then stop
+            for (int i = 0; i < 7; i++)
+                expected[i] = vec_info[2 + i];
+            check_counters(expected, name);
+            reg_expect(REG_CNT_PKT_ERR, 32'h0, name);
+            reg_expect(REG_CNT_KF_DROP, 32'h0, name);
+            reg_expect(REG_CNT_CUT, 32'h0, name);
+            drive_stop = 1'b1;
+            wait (!drive_on);
+            core_cycles(OUT_LATENCY + 8);
+            check_no_status(name);
+
+            for (int s = 0; s < vec_slots; s++) begin
+                if (slot_out_cycle[s] - slot_in_cycle[s] != OUT_LATENCY) begin
+                    fail($sformatf("slot %0d output %0d cycles after its strobe", s,
+                                   slot_out_cycle[s] - slot_in_cycle[s]));
+                    break;
+                end
+            end
+
+            // figures
+            if (name == "workload") begin
+                $display("FIGURE workload_cycles %0d", slot_out_cycle[vec_slots - 1] - slot_out_cycle[0]);
+                $display("FIGURE workload_samples %0d", vec_slots - 1);
+            end
+            if (name == "latency") begin
+                impulse_slot = -1;
+                for (int s = 0; s < vec_slots && impulse_slot < 0; s++)
+                    if (!vec_in[s][32] && vec_in[s][31:0] != 32'h0)
+                        impulse_slot = s;
+                carry_slot = -1;
+                for (longint s = impulse_slot; impulse_slot >= 0 && s < vec_slots && carry_slot < 0; s++)
+                    if (slot_out_data[s] != 32'h0)
+                        carry_slot = s;
+                if (carry_slot < 0) begin
+                    fail("the impulse never reaches the output");
+                end else begin
+                    longint latency;
+                    latency = slot_out_cycle[carry_slot] - slot_in_cycle[impulse_slot];
+                    $display("FIGURE latency_cycles %0d", latency);
+                    if (latency > LATENCY_LIMIT)
+                        fail($sformatf("latency %0d cycles exceeds %0d", latency, LATENCY_LIMIT));
+                end
+            end
+        endtask
+
+        // --------------------------------------------------------------------
+        // Common property-run helpers
+        // --------------------------------------------------------------------
+
+        // Random input for the whole run, so that every tap is audible
+        static task fill_random_input(input int count);
+            for (int s = 0; s < count && s < MAX_SLOTS; s++)
+                drive_slots[s] = {1'b0, 16'(rnd_range(-12000, 12000)), 16'(rnd_range(-12000, 12000))};
+            drive_count = count;
+        endtask
+
+        static task start_samples();
+            drive_stop = 1'b0;
+            fork
+                drive_samples();
+            join_none
+            wait (drive_on);
+        endtask
+
+        static task stop_samples();
+            drive_stop = 1'b1;
+            wait (!drive_on);
+        endtask
+
+        static task wait_time(input longint target);
+            while (((model_time - target) & TIME_MASK) >= (64'd1 << 39))
+                @(negedge core_clk);
+        endtask
+
+        // Core registers that the model mirrors; written while the sequencer is idle
+        static task setup_core(input longint time_base, input logic [31:0] kscale,
+                                  input longint start);
+            logic [31:0] data;
+            reg_write(REG_KSCALE, kscale);
+            reg_write(REG_TIME_LO, time_base[31:0]);
+            reg_write(REG_TIME_HI, {24'h0, time_base[39:32]});
+            reg_write(REG_START_LO, start[31:0]);
+            reg_write(REG_START_HI, {24'h0, start[39:32]});
+            reg_write(REG_CTRL, 32'h1);
+            reg_read(REG_CTRL, data);
+            model_time     = time_base & TIME_MASK;
+            model_start    = start & TIME_MASK;
+            model_kscale_m = longint'(kscale[23:0]);
+            model_kscale_e = int'(kscale[28:24]);
+            model_enable   = 1'b1;
+        endtask
+
+        static task send_model_keyframe(input keyframe_t kf);
+            model_kf_q.push_back(kf);
+            send_keyframe(kf);
+        endtask
+
+        // Model counters against the core counters
+        static task check_model_counters(input string what);
+            logic [31:0] expected[7];
+            expected[0] = model_cnt_gap;
+            expected[1] = model_cnt_realign;
+            expected[2] = model_cnt_late;
+            expected[3] = model_cnt_sat_delay;
+            expected[4] = model_cnt_sat_gain;
+            expected[5] = model_cnt_sat_doppler;
+            expected[6] = model_cnt_sat_out;
+            check_counters(expected, what);
+        endtask
+
+        // Quiet every tap at one start time, so that the counters hold still
+        static task quiet_taps(input longint start);
+            for (int k = 0; k < 8; k++)
+                send_model_keyframe(silent_keyframe(k, start));
+        endtask
+
+        // --------------------------------------------------------------------
+        // Resets
+        // --------------------------------------------------------------------
+
+        static task send_tracked(input logic [32:0] words[$]);
+            send_words(words, 20000);
+        endtask
+
+        // Silent keyframes on tap 7 move both ring pointers along. They start in
+        // the past, so each is applied late on its first turn and leaves tap 7
+        // silent.
+        static task advance_ring(input int count);
+            logic [32:0] words[$];
+            logic [32:0] packet[$];
+            for (int i = 0; i < count; i++) begin
+                keyframe_words(silent_keyframe(7, 0), take_tag(), packet);
+                words = {words, packet};
+            end
+            send_words(words);
+        endtask
+
+        // Audible keyframes that sit in the pending registers and the ring
+        static function void doomed_keyframes(input longint start, output keyframe_t list[4]);
+            list[0] = random_keyframe(1, start, 30);
+            list[1] = random_keyframe(2, start + 1, 30);
+            list[2] = random_keyframe(1, start + 2, 30);
+            list[3] = random_keyframe(3, start + 3, 30);
+            for (int i = 0; i < 4; i++) begin
+                list[i].gain   = 32'hF000;
+                list[i].anchor = 1'b1;
+            end
+        endfunction
+
+        // Engine state that every reset trial starts from
+        static task traffic_start();
+            keyframe_t kf;
+            stop_samples();
+            model_core_reset();
+            setup_core(40'h00_0000_0100, 32'h0B00_0000 | 32'(rnd() & 32'hFFFFFF), 0);
+            kf = random_keyframe(0, 32'h0000_0104, 12);
+            kf.gain = 32'h7000;
+            send_model_keyframe(kf);
+            kf = random_keyframe(4, 32'h0000_0106, 40);
+            send_model_keyframe(kf);
+            expect_mode = EXPECT_MODEL;
+            start_samples();
+            wait_time(32'h0000_0110);
+        endtask
+
+        // Assert one reset at a chosen word of the last doomed keyframe, or a
+        // chosen time after it, while samples and packets are in flight.
+        static task reset_trial(input bit core, input bit host, input int fillers, input int beat,
+                                   input realtime offset_ns);
+            keyframe_t   doomed[4];
+            logic [32:0] last_packet[$];
+            logic [7:0]  last_tag;
+            logic [31:0] data;
+            longint      doomed_start;
+            longint      restart_time;
+            int          words_early;
+            status_t     packet;
+            bit          found;
+            bit          cut;
+            bit          after_release;
+            string       what;
+
+            what = $sformatf("%s%s reset, %0d fillers, beat %0d, offset %0.2f ns",
+                             core ? "core" : "", host ? (core ? " and host" : "host") : "",
+                             fillers, beat, offset_ns);
+            if (fillers > 0)
+                advance_ring(fillers);
+            doomed_start = model_time + 70;
+            doomed_keyframes(doomed_start, doomed);
+            for (int i = 0; i < 3; i++)
+                send_keyframe(doomed[i]);
+            last_tag = take_tag();
+            keyframe_words(doomed[3], last_tag, last_packet);
+
+            // reset in mid-packet or shortly after it
+            tready_fall_edge = -1;
+            fork
+                send_tracked(last_packet);
+                begin
+                    if (beat >= 0) begin
+                        wait (packet_words_taken > beat);
+                        #0.4;
+                    end else begin
+                        wait (packet_words_taken == 7);
+                        #(offset_ns);
+                    end
+                    if (core)
+                        drive_stop = 1'b1;
+                    if (host)
+                        model_kf_q.delete();
+                    pulse_resets(core, host);
+                end
+            join
+
+            // counted in words taken at or before the edge where cmd_tready fell
+            words_early = 0;
+            for (int i = 0; i < packet_words_taken; i++)
+                if (tready_fall_edge < 0 || packet_take_edge[i] <= tready_fall_edge)
+                    words_early++;
+            cut = !host && words_early > 0 && words_early < 7;
+            after_release = !host && words_early == 0;
+
+            // a host reset needs its no-op at once
+            if (host) begin
+                send_nop();
+                expected_cut = 0;
+            end
+
+            if (core) begin
+                wait (!drive_on);
+                core_cycles(4);
+                // the core restarts with a time at which the doomed keyframes are due
+                restart_time = doomed_start - 20;
+                model_core_reset();
+                setup_core(restart_time, 32'h0B00_0000 | 32'(rnd() & 32'hFFFFFF), 0);
+                if (after_release)
+                    model_kf_q.push_back(doomed[3]);
+            end
+
+            // status reports
+            core_cycles(20);
+            if (cut) begin
+                wait_status(STS_ERROR, last_tag, packet, found);
+                if (!found)
+                    fail({what, ": no report for the cut keyframe"});
+                else if (packet.info != 16'd5 || packet.data != 32'h0)
+                    fail($sformatf("%s: cut keyframe reported with code %0d data %08h", what,
+                                   packet.info, packet.data));
+                expected_cut++;
+            end
+            check_no_status(what);
+
+            // ring and pending registers are empty
+            reg_read(REG_STATUS, data);
+            if (data[15:8] != (after_release ? (8'h01 << doomed[3].tap) : 8'h00))
+                fail($sformatf("%s: pending bits %02h after the reset", what, data[15:8]));
+            reg_expect(REG_RING_FREE, RING_DEPTH, what);
+            reg_expect(REG_CNT_CUT, expected_cut, what);
+            reg_expect(REG_CNT_PKT_ERR, 32'h0, what);
+            reg_expect(REG_CNT_KF_DROP, 32'h0, what);
+            if (!core)
+                reg_expect(REG_START_LO, start_low_value, what);
+
+            // the first keyframe after the release is taken
+            if (core) begin
+                keyframe_t kf;
+                kf = random_keyframe(0, restart_time + 6, 12);
+                kf.gain = 32'h6000;
+                send_model_keyframe(kf);
+                fill_random_input(MAX_SLOTS);
+                start_samples();
+            end
+            wait_time(doomed_start + 8);
+            check_no_status(what);
+        endtask
+
+        // A register write cut by a host reset leaves the old or the new value
+        static task host_reset_register_trial(input int delay_cycles);
+            logic [32:0] words[$];
+            logic [31:0] value, data;
+            value = rnd() & 32'h0000_00FF;
+            words = '{{1'b0, header(OP_WRITE, take_tag(), REG_START_LO)}, {1'b1, value}};
+            fork
+                send_tracked(words);
+                begin
+                    wait (packet_words_taken == 2);
+                    host_cycles(delay_cycles);
+                    #1.3;
+                    pulse_resets(1'b0, 1'b1);
+                end
+            join
+            send_nop();
+            expected_cut = 0;
+            reg_read(REG_START_LO, data);
+            if (data != value && data != start_low_value)
+                fail($sformatf("START_LO reads %08h after a host reset in its write, not %08h or %08h",
+                               data, start_low_value, value));
+            start_low_value = data;
+            check_no_status("host reset in a register write");
+        endtask
+
+        // After a host reset the first stretch up to tlast is discarded
+        static task host_reset_rule_trial(input bit send_rest);
+            keyframe_t   kf;
+            logic [32:0] words[$];
+            logic [32:0] rest[$];
+            logic [31:0] value;
+            status_t     packet;
+            bit          found;
+
+            kf = doomed_first(model_time + 80);
+            keyframe_words(kf, take_tag(), words);
+            fork
+                send_tracked(words);
+                begin
+                    wait (packet_words_taken == 3);
+                    #0.7;
+                    model_kf_q.delete();
+                    pulse_resets(1'b0, 1'b1);
+                end
+            join
+            expected_cut = 0;
+
+            // the rest of the cut packet, or a write that breaks the no-op rule
+            value = (start_low_value + 1 + (rnd() & 32'hF)) & 32'h0000_00FF;
+            if (send_rest) begin
+                for (int i = packet_words_taken; i < 7; i++)
+                    rest.push_back(words[i]);
+            end else begin
+                rest = '{{1'b0, header(OP_WRITE, take_tag(), REG_START_LO)}, {1'b1, value}};
+            end
+            send_words(rest);
+            send_nop();
+            core_cycles(20);
+            if (!take_status(STS_ERROR, 5, -1, 0))
+                fail("no error code 5 for the stretch discarded after a host reset");
+            expected_cut = 1;
+            reg_expect(REG_CNT_CUT, expected_cut, "discard after host reset");
+            reg_expect(REG_START_LO, start_low_value, "write discarded after host reset");
+            reg_expect(REG_CNT_PKT_ERR, 32'h0, "discard after host reset");
+            check_no_status("discard after host reset");
+            wait_time(kf.start + 4);
+        endtask
+
+        static function keyframe_t doomed_first(input longint start);
+            keyframe_t list[4];
+            doomed_keyframes(start, list);
+            return list[0];
+        endfunction
+
+        // A register write cut by a core reset is discarded and reported
+        static task core_reset_register_trial(input int beat);
+            logic [32:0] words[$];
+            logic [31:0] value, data;
+            logic [7:0]  tag;
+            int          words_early;
+            status_t     packet;
+            bit          found;
+
+            value = 32'h0A00_0000 | (rnd() & 32'hFFFFFF);
+            tag   = take_tag();
+            words = '{{1'b0, header(OP_WRITE, tag, REG_KSCALE)}, {1'b1, value}};
+            tready_fall_edge = -1;
+            fork
+                send_tracked(words);
+                begin
+                    wait (packet_words_taken > beat);
+                    #0.4;
+                    drive_stop = 1'b1;
+                    pulse_resets(1'b1, 1'b0);
+                end
+            join
+            wait (!drive_on);
+            words_early = 0;
+            for (int i = 0; i < packet_words_taken; i++)
+                if (tready_fall_edge < 0 || packet_take_edge[i] <= tready_fall_edge)
+                    words_early++;
+            core_cycles(20);
+            reg_read(REG_KSCALE, data);
+            if (words_early == 1) begin
+                wait_status(STS_ERROR, tag, packet, found);
+                if (!found || packet.info != 16'd5 || packet.data != 32'h0)
+                    fail("register write cut by a core reset not reported with code 5");
+                expected_cut++;
+                if (data != 32'h0)
+                    fail($sformatf("KSCALE reads %08h after its write was cut", data));
+            end else if (data != 32'h0 && data != value) begin
+                fail($sformatf("KSCALE reads %08h after a core reset, not 0 or %08h", data, value));
+            end
+            check_no_status("core reset in a register write");
+            reg_expect(REG_CNT_CUT, expected_cut, "core reset in a register write");
+            traffic_start();
+        endtask
+
+        // Strobes in the first cycles after the core reset are ignored
+        static task core_release_strobes();
+            logic [31:0] data;
+            stop_samples();
+            fork
+                pulse_resets(1'b1, 1'b0);
+                begin
+                    wait (!core_rst_n);
+                    wait (core_rst_n);
+                    smp_in_valid = 1'b1;
+                    smp_in_i     = 16'h4000;
+                    @(posedge core_clk);
+                    @(negedge core_clk);
+                    smp_in_valid = 1'b0;
+                    @(negedge core_clk);
+                    smp_in_valid = 1'b1;
+                    @(negedge core_clk);
+                    smp_in_valid = 1'b0;
+                    smp_in_i     = 16'h0;
+                end
+            join
+            core_cycles(30);
+            reg_read(REG_STATUS, data);
+            if (data[1])
+                fail("sequencer runs after strobes in the first cycles after a core reset");
+            reg_expect(REG_CNT_REALIGN, 32'h0, "strobes after core reset");
+            reg_expect(REG_CNT_GAP, 32'h0, "strobes after core reset");
+            check_no_status("strobes after core reset");
+        endtask
+
+        static task resets_start();
+            bring_up();
+            reg_expect(REG_STATUS, 32'h0, "after both resets");
+            reg_expect(REG_RING_FREE, RING_DEPTH, "after both resets");
+            for (int i = 0; i < 7; i++)
+                reg_expect(REG_CNT_GAP + 8'(i), 32'h0, "after both resets");
+            for (int i = 0; i < 3; i++)
+                reg_expect(REG_CNT_KF_DROP + 8'(i), 32'h0, "after both resets");
+            reg_expect(REG_KSCALE, 32'h0, "after both resets");
+            reg_expect(REG_CTRL, 32'h0, "after both resets");
+            fill_random_input(MAX_SLOTS);
+            traffic_start();
+        endtask
+
+        static task resets_end();
+            stop_samples();
+            core_cycles(OUT_LATENCY + 8);
+            check_no_status(test_name);
+        endtask
+
+        // Host reset alone: pointer transfer, each word of a keyframe, a register
+        // write in its crossing, and the discard rule
+        static task test_resets_host();
+            resets_start();
+            reg_write(REG_START_LO, 32'h0000_0010);
+            start_low_value = 32'h0000_0010;
+            for (int i = 0; i < ring_trials; i++)
+                reset_trial(1'b0, 1'b1, ring_fillers, -1, i * core_period / 2.0 + 0.3);
+            for (int beat = 0; beat < 7; beat++)
+                reset_trial(1'b0, 1'b1, 4, beat, 0.0);
+            reg_expect(REG_KSCALE, dut_kscale_shadow(), "core register kept over host resets");
+            for (int i = 0; i < 4; i++)
+                host_reset_register_trial(i);
+            host_reset_rule_trial(1'b0);
+            host_reset_rule_trial(1'b1);
+            resets_end();
+        endtask
+
+        // Core reset alone: pointer transfer, each word of a keyframe and of a
+        // register write, strobes right after the release
+        static task test_resets_core();
+            resets_start();
+            start_low_value = 32'h0;
+            for (int i = 0; i < ring_trials; i++)
+                reset_trial(1'b1, 1'b0, ring_fillers, -1, i * core_period / 2.0 + 0.3);
+            for (int beat = 0; beat < 7; beat++)
+                reset_trial(1'b1, 1'b0, 4, beat, 0.0);
+            for (int beat = 0; beat < 2; beat++)
+                core_reset_register_trial(beat);
+            core_release_strobes();
+            resets_end();
+        endtask
+
+        // Both resets together in mid-traffic
+        static task test_resets_both();
+            resets_start();
+            for (int beat = 0; beat < 7; beat += 3)
+                reset_trial(1'b1, 1'b1, 40, beat, 0.0);
+            for (int i = 0; i < 4; i++)
+                reset_trial(1'b1, 1'b1, ring_fillers, -1, i * 3.1 + 0.2);
+            resets_end();
+        endtask
+
+        static function logic [31:0] dut_kscale_shadow();
+            return {3'b0, 5'(model_kscale_e), 24'(model_kscale_m)};
+        endfunction
+
+        // --------------------------------------------------------------------
+        // Packets, errors and status back-pressure
+        // --------------------------------------------------------------------
+
+        static task expect_error(input logic [31:0] head, input int code, input string what);
+            status_t packet;
+            bit      found;
+            wait_status(STS_ERROR, head[23:16], packet, found);
+            if (!found)
+                fail({what, ": no error report"});
+            else if (packet.info != 16'(code) || packet.data != head)
+                fail($sformatf("%s: error code %0d data %08h, expected code %0d data %08h", what,
+                               packet.info, packet.data, code, head));
+            if (code <= 4)
+                expected_pkt_err++;
+        endtask
+
+        // A bad packet, then a write and read that must still work
+        static task bad_packet(input logic [32:0] words[$], input int code, input string what);
+            logic [31:0] value;
+            send_words(words);
+            expect_error(words[0][31:0], code, what);
+            value = rnd();
+            reg_write(REG_START_LO, value);
+            reg_expect(REG_START_LO, value, {what, ", then a write"});
+            check_no_status(what);
+        endtask
+
+        static task test_packets();
+            logic [32:0] words[$];
+            logic [31:0] head, data, value;
+            logic [7:0]  tags[$];
+            keyframe_t   kf;
+            status_t     packet;
+            bit          found;
+            int          taken;
+
+            bring_up();
+
+            // register widths
+            reg_write(REG_CTRL, 32'hFFFF_FFFE);
+            reg_expect(REG_CTRL, 32'h0, "CTRL bit 0 only");
+            reg_write(REG_KSCALE, 32'hFFFF_FFFF);
+            reg_expect(REG_KSCALE, 32'h1FFF_FFFF, "KSCALE width");
+            reg_write(REG_START_LO, 32'hFFFF_FFFF);
+            reg_expect(REG_START_LO, 32'hFFFF_FFFF, "START_LO width");
+            reg_write(REG_START_HI, 32'hFFFF_FFFF);
+            reg_expect(REG_START_HI, 32'h0000_00FF, "START_HI width");
+            reg_write(REG_NOISE_LEVEL, 32'hFFFF_FFFF);
+            reg_expect(REG_NOISE_LEVEL, revision == 2 ? 32'h0000_FFFF : 32'h0, "NOISE_LEVEL");
+            reg_write(REG_NOISE_LEVEL, 32'h0);
+            reg_expect(REG_STATUS, 32'h0, "STATUS when idle");
+            reg_expect(REG_ID, revision == 2 ? ID_FINAL : ID_BASE, "ID");
+
+            // a read sees every earlier write
+            for (int i = 0; i < 8; i++) begin
+                value = rnd() & 32'h1FFF_FFFF;
+                reg_write(REG_KSCALE, value);
+                reg_expect(REG_KSCALE, value, "read after write");
+            end
+
+            // unknown addresses: reported, no effect, reads return 0
+            foreach (unknown_addresses[i]) begin
+                logic [7:0] address;
+                address = unknown_addresses[i];
+                head = header(OP_WRITE, take_tag(), address);
+                words = '{{1'b0, head}, {1'b1, 32'hFFFF_FFFF}};
+                send_words(words);
+                expect_error(head, 4, $sformatf("write to %02h", address));
+                head = header(OP_READ, take_tag(), address);
+                words = '{{1'b1, head}};
+                send_words(words);
+                expect_error(head, 4, $sformatf("read of %02h", address));
+                wait_status(STS_READ, head[23:16], packet, found);
+                if (!found || packet.data != 32'h0)
+                    fail($sformatf("read of unknown address %02h does not return 0", address));
+            end
+            reg_expect(REG_KSCALE, value, "after unknown writes");
+            reg_expect(REG_CTRL, 32'h0, "after unknown writes");
+            check_no_status("unknown addresses");
+
+            // unknown opcodes
+            for (int op = 4; op < 16; op++) begin
+                head = header(4'(op), take_tag(), 8'h00);
+                words = '{{op % 3 == 0, head}};
+                for (int i = 0; i < op % 3; i++)
+                    words.push_back({i == op % 3 - 1, rnd()});
+                bad_packet(words, 1, $sformatf("opcode %0d", op));
+            end
+
+            // short packets
+            head = header(OP_WRITE, take_tag(), REG_KSCALE);
+            bad_packet('{{1'b1, head}}, 2, "write without data");
+            kf = random_keyframe(2, 1000, 10);
+            for (int length = 1; length < 7; length++) begin
+                keyframe_words(kf, take_tag(), words);
+                words = words[0:length - 1];
+                words[length - 1][32] = 1'b1;
+                bad_packet(words, 2, $sformatf("keyframe of %0d words", length));
+            end
+
+            // long packets, discarded up to the next tlast
+            head = header(OP_NOP, take_tag(), 8'h00);
+            bad_packet('{{1'b0, head}, {1'b1, 32'h1}}, 3, "no-op of two words");
+            head = header(OP_READ, take_tag(), REG_ID);
+            bad_packet('{{1'b0, head}, {1'b0, 32'h2}, {1'b1, 32'h3}}, 3, "read of three words");
+            head = header(OP_WRITE, take_tag(), REG_KSCALE);
+            bad_packet('{{1'b0, head}, {1'b0, 32'h5}, {1'b0, 32'h6}, {1'b1, 32'h7}}, 3,
+                       "write of four words");
+            reg_expect(REG_KSCALE, value, "after long writes");
+            kf = random_keyframe(3, 1000, 10);
+            keyframe_words(kf, take_tag(), words);
+            words[6][32] = 1'b0;
+            words.push_back({1'b0, 32'h1234_5678});
+            words.push_back({1'b1, 32'h9ABC_DEF0});
+            bad_packet(words, 3, "keyframe of nine words");
+
+            // no bad keyframe reached the ring, a good one does
+            reg_expect(REG_STATUS, 32'h0, "after bad keyframes");
+            reg_expect(REG_RING_FREE, RING_DEPTH, "after bad keyframes");
+            kf = random_keyframe(5, 1000, 10);
+            send_keyframe(kf);
+            kf = random_keyframe(5, 1001, 10);
+            send_keyframe(kf);
+            core_cycles(40);
+            reg_expect(REG_STATUS, 32'h0000_2000, "one good keyframe pending");
+            reg_expect(REG_RING_FREE, RING_DEPTH - 1, "one good keyframe in the ring");
+            reg_expect(REG_CNT_PKT_ERR, expected_pkt_err, "malformed packet count");
+            reg_expect(REG_CNT_CUT, 32'h0, "malformed packets");
+
+            // status back-pressure: four reports wait, the fifth read stalls
+            sts_ready_hold = 1'b1;
+            host_cycles(2);
+            tags.delete();
+            words.delete();
+            for (int i = 0; i < 6; i++) begin
+                tags.push_back(take_tag());
+                words.push_back({1'b1, header(OP_READ, tags[i], (i % 2 == 0) ? REG_ID : REG_KSCALE)});
+            end
+            fork
+                send_words(words, 100000);
+                begin
+                    host_cycles(400);
+                    taken = 0;
+                    if (sts_q.size() != 0)
+                        fail("status packet taken while sts_tready is low");
+                    if (cmd_tready)
+                        fail("cmd_tready high while the status queue is full");
+                    if (!sts_tvalid)
+                        fail("no status word offered while sts_tready is low");
+                    sts_ready_hold = 1'b0;
+                end
+            join
+            for (int i = 0; i < 6; i++) begin
+                wait_status(STS_READ, tags[i], packet, found);
+                if (!found)
+                    fail($sformatf("read %0d lost under status back-pressure", i));
+                else if (packet.data != ((i % 2 == 0) ? (revision == 2 ? ID_FINAL : ID_BASE) : value))
+                    fail($sformatf("read %0d under back-pressure returns %08h", i, packet.data));
+            end
+            check_no_status("status back-pressure");
+
+            // reports in order under random back-pressure
+            sts_ready_random = 1'b1;
+            tags.delete();
+            words.delete();
+            for (int i = 0; i < 16; i++) begin
+                tags.push_back(take_tag());
+                if (i % 4 == 3)
+                    words.push_back({1'b1, header(4'hC, tags[i], 8'h00)});
+                else
+                    words.push_back({1'b1, header(OP_READ, tags[i], REG_KSCALE)});
+            end
+            send_words(words, 100000);
+            host_cycles(200);
+            sts_ready_random = 1'b0;
+            host_cycles(20);
+            if (sts_q.size() != 16) begin
+                fail($sformatf("%0d of 16 reports under random back-pressure", sts_q.size()));
+            end else begin
+                for (int i = 0; i < 16; i++) begin
+                    if (sts_q[i].tag != tags[i] || sts_q[i].kind != ((i % 4 == 3) ? STS_ERROR : STS_READ))
+                        fail($sformatf("report %0d out of order: type %0d tag %02h", i, sts_q[i].kind,
+                                       sts_q[i].tag));
+                end
+                expected_pkt_err += 4;
+            end
+            sts_q.delete();
+            reg_expect(REG_CNT_PKT_ERR, expected_pkt_err, "malformed packet count");
+            check_no_status("packets");
+        endtask
+
+        // --------------------------------------------------------------------
+        // Keyframe ring
+        // --------------------------------------------------------------------
+
+        static task test_ring();
+            logic [32:0] words[$];
+            logic [32:0] packet[$];
+            logic [7:0]  tags[600];
+            keyframe_t   list[600];
+            longint      first_start;
+            int          dropped;
+
+            bring_up();
+            reg_expect(REG_STATUS, 32'h0, "ring empty");
+            reg_expect(REG_RING_FREE, RING_DEPTH, "ring empty");
+
+            // 600 keyframes, eight a group, one group every 16 slots
+            first_start = 64;
+            for (int i = 0; i < 600; i++) begin
+                list[i] = random_keyframe(i % 8, first_start + 16 * (i / 8), 300);
+                tags[i] = take_tag();
+                keyframe_words(list[i], tags[i], packet);
+                words = {words, packet};
+            end
+            tready_low_edges = 0;
+            tready_watch     = 1'b1;
+            send_words(words);
+            tready_watch     = 1'b0;
+            if (tready_low_edges != 0)
+                fail($sformatf("cmd_tready low for %0d cycles while the ring filled", tready_low_edges));
+
+            // 512 in the ring and eight pending; the rest are dropped and reported
+            host_cycles(50);
+            dropped = 0;
+            for (int i = RING_DEPTH + 8; i < 600; i++) begin
+                if (take_status(STS_DROP, list[i].tap, tags[i], list[i].start & 32'hFFFF_FFFF))
+                    dropped++;
+                else
+                    fail($sformatf("no drop report for keyframe %0d (tag %02h)", i, tags[i]));
+            end
+            check_no_status("ring full");
+            reg_expect(REG_CNT_KF_DROP, 80, "ring full");
+            reg_expect(REG_RING_FREE, 0, "ring full");
+            reg_expect(REG_STATUS, 32'h0000_FF00, "ring full");
+            reg_expect(REG_CNT_PKT_ERR, 0, "ring full");
+
+            // the enable write still arrives and the kept keyframes play in order
+            model_core_reset();
+            for (int i = 0; i < RING_DEPTH + 8; i++)
+                model_kf_q.push_back(list[i]);
+            setup_core(0, 32'h0BA3_D70A, 0);
+            expect_mode = EXPECT_MODEL;
+            fill_random_input(MAX_SLOTS);
+            start_samples();
+            wait_time(first_start + 16 * 65 + 4);
+            reg_expect(REG_RING_FREE, RING_DEPTH, "ring drained");
+            reg_expect(REG_STATUS, 32'h0000_0003, "ring drained");
+
+            // empty ring: taps keep their segments
+            wait_time(first_start + 16 * 65 + 100);
+            quiet_taps(model_time + 8);
+            wait_time(first_start + 16 * 65 + 120);
+            check_model_counters("ring");
+            reg_expect(REG_CNT_KF_DROP, 80, "ring drained");
+            stop_samples();
+            core_cycles(OUT_LATENCY + 8);
+            check_no_status("ring");
+        endtask
+
+        // --------------------------------------------------------------------
+        // Slot cadence: gaps, early and late strobes
+        // --------------------------------------------------------------------
+
+        static task drive_pattern(input longint slots);
+            longint cycle, plan_for, target, late_target;
+            int     choice;
+            plan_for    = -1;
+            target      = -1;
+            late_target = -1;
+            drive_on    = 1'b1;
+            while (seq_slots < slots) begin
+                @(negedge core_clk);
+                cycle = core_edge + 1;
+                smp_in_valid = 1'b0;
+                if (plan_for != seq_expected) begin
+                    plan_for = seq_expected;
+                    choice   = rnd_range(0, 99);
+                    if (late_target >= 0) begin
+                        target      = late_target;
+                        late_target = -1;
+                    end else if (choice < 70) begin
+                        target = seq_expected;
+                    end else if (choice < 80) begin
+                        target = -1;
+                    end else if (choice < 92) begin
+                        target = seq_expected - rnd_range(1, 7);
+                    end else begin
+                        target      = -1;
+                        late_target = seq_expected + rnd_range(1, 6);
+                    end
+                end
+                if (cycle == target) begin
+                    smp_in_valid = 1'b1;
+                    smp_in_i     = 16'(rnd_range(-16000, 16000));
+                    smp_in_q     = 16'(rnd_range(-16000, 16000));
+                    target       = -1;
+                end
+            end
+            smp_in_valid = 1'b0;
+            drive_on     = 1'b0;
+        endtask
+
+        static task test_cadence();
+            logic [31:0] data, high;
+            longint      window_low, window_high, seen;
+
+            bring_up();
+            model_core_reset();
+            setup_core(0, 32'h0B9D_4952, 10);
+            expect_mode = EXPECT_MODEL;
+
+            // eight taps at one start time, again 8 slots later, then one a slot
+            for (int k = 0; k < 8; k++)
+                send_model_keyframe(random_keyframe(k, 20, 40));
+            for (int k = 0; k < 8; k++)
+                send_model_keyframe(random_keyframe(k, 28, 40));
+            for (int k = 0; k < 8; k++)
+                send_model_keyframe(random_keyframe(k, 40 + k, 40));
+            for (int k = 0; k < 8; k++)
+                send_model_keyframe(random_keyframe(k, 60 + k, 40));
+            core_cycles(80);
+
+            // regular start, then the random cadence
+            fill_random_input(100);
+            start_samples();
+            wait_slots(60);
+            stop_samples();
+            drive_pattern(model_slot_index + 600);
+            reg_read(REG_STATUS, data);
+            if (data[1:0] != 2'b11)
+                fail($sformatf("STATUS %08h while the engine runs", data));
+
+            // regular again, taps quiet, counters settle
+            fill_random_input(0);
+            start_samples();
+            quiet_taps(model_time + 10);
+            wait_time(model_time + 16);
+            check_model_counters("cadence");
+            if (model_cnt_gap == 0 || model_cnt_realign == 0)
+                fail("the cadence pattern made no gap or no realignment");
+
+            // sample time read back within the read window
+            window_low = model_time - 2;
+            reg_read(REG_TIME_LO, data);
+            reg_read(REG_TIME_HI, high);
+            window_high = model_time;
+            seen  = (longint'(high[7:0]) << 32) | longint'(data);
+            if (seen < window_low || seen > window_high)
+                fail($sformatf("TIME reads %0d, outside %0d to %0d", seen, window_low, window_high));
+            reg_expect(REG_STATUS, 32'h0000_0003, "cadence end");
+            stop_samples();
+            core_cycles(OUT_LATENCY + 8);
+            check_no_status("cadence");
+        endtask
+
+    endclass
+
+    // ========================================================================
+    // Processes
+    // ========================================================================
+
+    initial begin
+        real period;
+        period = 8.138;
+        if ($value$plusargs("period_ns=%f", period))
+            core_period = period;
+        #1.7;
+        forever #(core_period / 2.0) core_clk = ~core_clk;
+    end
+
+    // Host clock phase is unrelated to the core clock phase
+    initial begin
+        #3.3;
+        forever #5.0 host_clk = ~host_clk;
+    end
+
+    initial begin
+        #11.0;
+        forever #20.0 test_clk = ~test_clk;
+    end
+
+    // Inputs are driven on the falling edge and sampled here on the rising edge
+    always @(posedge core_clk) begin
+        bit strobe;
+        core_edge = core_edge + 1;
+        if (!core_rst_n) begin
+            core_held   = 1'b1;
+            seq_running = 1'b0;
+            seq_slots   = 0;
+            expect_q.delete();
+        end else begin
+            if (core_held) begin
+                core_held    = 1'b0;
+                release_edge = core_edge;
+                bench::model_core_reset();
+            end
+            strobe = smp_in_valid && (core_edge >= release_edge + 3);
+            if (!seq_running) begin
+                if (strobe) begin
+                    seq_running  = 1'b1;
+                    seq_expected = core_edge + 8;
+                    bench::open_slot({smp_in_i, smp_in_q}, 1'b0);
+                end
+            end else if (core_edge == seq_expected) begin
+                bench::open_slot({smp_in_i, smp_in_q}, !strobe);
+                seq_expected = core_edge + 8;
+            end else if (strobe) begin
+                model_cnt_realign = bench::count_up(model_cnt_realign);
+                seq_expected = core_edge + 7;
+            end
+        end
+    end
+
+    // Outputs are sampled on the falling edge; the cycle is the next rising edge
+    always @(negedge core_clk) begin
+        longint  cycle;
+        expect_t entry;
+        cycle = core_edge + 1;
+        if (!core_rst_n || core_held) begin
+            // nothing is judged while the core is in reset
+        end else if (out_check_on) begin
+            if (expect_q.size() > 0 && expect_q[0].cycle == cycle) begin
+                entry = expect_q.pop_front();
+                if (!smp_out_valid) begin
+                    bench::fail($sformatf("no output strobe for slot %0d in cycle %0d", entry.slot, cycle));
+                end else begin
+                    if (entry.slot < MAX_SLOTS) begin
+                        slot_out_cycle[entry.slot] = cycle;
+                        slot_out_data[entry.slot]  = {smp_out_i, smp_out_q};
+                    end
+                    if (first_out_cycle < 0)
+                        first_out_cycle = cycle;
+                    last_out_cycle = cycle;
+                    outputs_seen++;
+                    if ({smp_out_i, smp_out_q} != 32'h0)
+                        nonzero_outputs++;
+                    if (entry.check && {smp_out_i, smp_out_q} !== entry.data)
+                        bench::fail($sformatf("slot %0d output %04h %04h, expected %04h %04h",
+                                       entry.slot, smp_out_i, smp_out_q,
+                                       entry.data[31:16], entry.data[15:0]));
+                end
+            end else if (smp_out_valid) begin
+                bench::fail($sformatf("output strobe in cycle %0d that belongs to no slot", cycle));
+            end
+        end
+    end
+
+    always @(posedge host_clk) begin
+        host_edge      = host_edge + 1;
+        host_rise_time = $realtime;
+        if (!core_rst_n)
+            core_reset_edges++;
+        else
+            core_reset_edges = 0;
+    end
+
+    // cmd_tready changes only on a host clock edge unless the host reset asserts
+    always @(cmd_tready) begin
+        if ($realtime != host_rise_time && host_rst_n && $realtime != host_reset_time)
+            bench::fail($sformatf("cmd_tready changed to %0b between host clock edges", cmd_tready));
+        if (!cmd_tready && tready_fall_edge < 0)
+            tready_fall_edge = host_edge;
+    end
+
+    always @(negedge host_clk) begin
+        if (!host_rst_n && cmd_tready)
+            bench::fail("cmd_tready high while host_rst_n is low");
+        if (core_reset_edges >= 3 && cmd_tready)
+            bench::fail($sformatf("cmd_tready high %0d host cycles into a core reset", core_reset_edges));
+        if (tready_watch && cmd_tvalid && !cmd_tready)
+            tready_low_edges++;
+    end
+
+    always @(negedge host_clk) begin
+        status_t packet;
+        if (!host_rst_n || host_reset_seen) begin
+            sts_have_header = 1'b0;
+            sts_stalled     = 1'b0;
+            host_reset_seen = !host_rst_n;
+        end else begin
+            if (sts_stalled && (!sts_tvalid || {sts_tlast, sts_tdata} != sts_stalled_word))
+                bench::fail("status word changed or withdrew before it was taken");
+            if (sts_tvalid && sts_tready) begin
+                if (!sts_have_header) begin
+                    if (sts_tlast)
+                        bench::fail($sformatf("status header %08h marked last", sts_tdata));
+                    if (sts_tdata[27:24] != 4'h0)
+                        bench::fail($sformatf("status header %08h has reserved bits set", sts_tdata));
+                    sts_header_word = sts_tdata;
+                    sts_have_header = 1'b1;
+                end else begin
+                    if (!sts_tlast)
+                        bench::fail($sformatf("status data word %08h not marked last", sts_tdata));
+                    packet.kind = int'(sts_header_word[31:28]);
+                    packet.tag  = sts_header_word[23:16];
+                    packet.info = sts_header_word[15:0];
+                    packet.data = sts_tdata;
+                    sts_q.push_back(packet);
+                    sts_have_header = 1'b0;
+                end
+            end
+            sts_stalled      = sts_tvalid && !sts_tready;
+            sts_stalled_word = {sts_tlast, sts_tdata};
+        end
+        sts_tready = sts_ready_hold ? 1'b0 : sts_ready_random ? 1'((bench::rnd() >> 7) & 1) : 1'b1;
+    end
+
+    always @(negedge host_rst_n)
+        host_reset_seen = 1'b1;
+
+    initial begin : host_agent
+        request_kind_t kind;
+        int            length, timeout_cycles;
+        logic [32:0]   word;
+        logic [31:0]   head;
+        bit            taken, stopped;
+        status_t       packet;
+        bit            found;
+        forever begin
+            wait (agent_issued > agent_done);
+            kind           = agent_kind_q.pop_front();
+            length         = agent_length_q.pop_front();
+            timeout_cycles = agent_timeout_q.pop_front();
+            stopped        = 1'b0;
+            packet_words_taken = 0;
+            head           = agent_word_q[0][31:0];
+            @(negedge host_clk);
+            for (int i = 0; i < length; i++) begin
+                word = agent_word_q.pop_front();
+                if (!stopped) begin
+                    bench::put_word(word[31:0], word[32], timeout_cycles, taken);
+                    if (taken) begin
+                        if (i < 8)
+                            packet_take_edge[i] = host_edge;
+                        packet_words_taken++;
+                    end else begin
+                        if (!host_abort)
+                            bench::fail($sformatf("command word %08h not taken in %0d host cycles",
+                                           word[31:0], timeout_cycles));
+                        stopped = 1'b1;
+                    end
+                end
+            end
+            bench::idle_cmd();
+            agent_read_data = 32'h0;
+            if (kind == REQUEST_READ && !stopped) begin
+                bench::wait_status(STS_READ, head[23:16], packet, found);
+                if (!found)
+                    bench::fail($sformatf("no read data for register %02h", head[7:0]));
+                else if (packet.info != 16'(head[7:0]))
+                    bench::fail($sformatf("read data for register %02h names %04h", head[7:0], packet.info));
+                else
+                    agent_read_data = packet.data;
+            end
+            agent_done++;
+        end
+    end
 
     initial begin
         int seed;
@@ -1939,17 +2071,24 @@ module bobr_ce_tb;
         if ($value$plusargs("cases=%s", root))
             cases_root = root;
         model_check = $test$plusargs("model_check");
-        model_core_reset();
+        bench::model_core_reset();
         $display("bobr_ce_tb: test %s, core period %0.3f ns", test_name, core_period);
 
         case (test_name)
             "workload", "latency", "kinematics", "taps", "chirp", "wrap", "gaps", "final_noise":
-                run_case(test_name);
-            "resets":  test_resets();
-            "packets": test_packets();
-            "ring":    test_ring();
-            "cadence": test_cadence();
-            default:   fail($sformatf("no test named %s", test_name));
+                bench::run_case(test_name);
+            "resets_host": bench::test_resets_host();
+            "resets_core": begin
+                bench::test_resets_core();
+                bench::test_resets_both();
+            end
+            "resets_both": bench::test_resets_both();
+            "ring": begin
+                bench::test_packets();
+                bench::test_ring();
+            end
+            "cadence": bench::test_cadence();
+            default:   bench::fail($sformatf("no test named %s", test_name));
         endcase
 
         if (errors == 0)
