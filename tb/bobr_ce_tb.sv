@@ -111,16 +111,18 @@ module bobr_ce_tb;
     );
 
     // ========================================================================
-    // Reporting
+    // Bench state
     // ========================================================================
 
-    string       test_name    = "";
-    int          errors       = 0;
-    int unsigned rnd_state    = 32'h1234_5678;
-
-    // ========================================================================
-    // Reference model of the tap arithmetic
-    // ========================================================================
+    // run control and reporting
+    string         test_name          = "";
+    string         cases_root         = "tests/cases";
+    int            errors             = 0;
+    int unsigned   rnd_state          = 32'h1234_5678;
+    int            revision           = 1;
+    longint        watchdog_ns        = 4_000_000;
+    bit            model_check        = 1'b0;
+    int            model_mismatch     = 0;
 
     typedef struct {
         int          tap;
@@ -133,90 +135,12 @@ module bobr_ce_tb;
         int          slope;
     } keyframe_t;
 
-    localparam int CORDIC_ANGLE [16] = '{32768, 19344, 10221, 5188, 2604, 1303, 652, 326,
-                                         163, 81, 41, 20, 10, 5, 3, 1};
-
-    // live tap state
-    logic [63:0] tap_phase   [8];
-    longint      tap_doppler [8];
-    longint      tap_chirp   [8];
-    longint      tap_delay   [8];
-    longint      tap_gain    [8];
-    longint      tap_slope   [8];
-
-    // keyframes the model will apply, in arrival order
-    keyframe_t   model_kf_q  [$];
-
-    logic [31:0] model_hist  [HIST_SIZE];
-    longint      model_slot_index;
-    longint      model_time;
-    bit          model_enable;
-    longint      model_start;
-    longint      model_kscale_m;
-    int          model_kscale_e;
-
-    int          model_cnt_gap;
-    int          model_cnt_realign;
-    int          model_cnt_late;
-    int          model_cnt_sat_delay;
-    int          model_cnt_sat_gain;
-    int          model_cnt_sat_doppler;
-    int          model_cnt_sat_out;
-
-    // ========================================================================
-    // Slot sequencer model and output checker (core clock)
-    // ========================================================================
-
-    // Expected output strobes, in cycle order
     typedef struct {
         longint      cycle;
         longint      slot;
         logic [31:0] data;
         bit          check;
     } expect_t;
-
-    typedef enum int { EXPECT_NONE, EXPECT_VECTOR, EXPECT_MODEL, EXPECT_ZERO } expect_mode_t;
-
-    expect_t      expect_q [$];
-    expect_mode_t expect_mode   = EXPECT_NONE;
-    logic [31:0]  vec_out [MAX_SLOTS];
-    int           vec_slots     = 0;
-
-    longint       core_edge     = 0;
-    longint       release_edge  = 0;
-    bit           core_held     = 1'b1;
-    bit           seq_running   = 1'b0;
-    longint       seq_expected  = 0;
-    longint       seq_slots     = 0;
-    longint       slot_in_cycle [MAX_SLOTS];
-    longint       slot_out_cycle[MAX_SLOTS];
-    logic [31:0]  slot_out_data [MAX_SLOTS];
-    longint       first_out_cycle = -1;
-    longint       last_out_cycle  = -1;
-    longint       outputs_seen    = 0;
-    longint       nonzero_outputs = 0;
-    bit           out_check_on    = 1'b0;
-    bit           model_check     = 1'b0;
-    int           model_mismatch  = 0;
-
-    // ========================================================================
-    // Command stream driver and monitors (host clock)
-    // ========================================================================
-
-    longint      host_edge        = 0;
-    realtime     host_rise_time   = 0.0;
-    realtime     host_reset_time  = -1.0;
-    int          core_reset_edges = 0;
-    bit          host_abort       = 1'b0;
-    longint      cmd_words_taken  = 0;
-    longint      tready_fall_edge = -1;
-    longint      tready_low_edges = 0;
-    bit          tready_watch     = 1'b0;
-    logic [7:0]  next_tag         = 8'h01;
-
-    // ========================================================================
-    // Status stream monitor
-    // ========================================================================
 
     typedef struct {
         int          kind;
@@ -225,98 +149,106 @@ module bobr_ce_tb;
         logic [31:0] data;
     } status_t;
 
-    status_t     sts_q [$];
-    bit          sts_ready_hold   = 1'b0;
-    bit          sts_ready_random = 1'b0;
-    bit          sts_have_header  = 1'b0;
-    logic [31:0] sts_header_word  = 32'h0;
-    bit          sts_stalled      = 1'b0;
-    logic [32:0] sts_stalled_word = 33'h0;
-    bit          host_reset_seen  = 1'b0;
-
-    // Host agent. Every packet goes through this one process, so that the
-    // tasks below stay small where they are called.
+    typedef enum int { EXPECT_NONE, EXPECT_VECTOR, EXPECT_MODEL, EXPECT_ZERO } expect_mode_t;
     typedef enum int { REQUEST_SEND, REQUEST_READ } request_kind_t;
 
+    localparam int CORDIC_ANGLE [16] = '{32768, 19344, 10221, 5188, 2604, 1303, 652, 326,
+                                         163, 81, 41, 20, 10, 5, 3, 1};
+
+    // live tap state of the model
+    logic [63:0]   tap_phase   [8];
+    longint        tap_doppler [8];
+    longint        tap_chirp   [8];
+    longint        tap_delay   [8];
+    longint        tap_gain    [8];
+    longint        tap_slope   [8];
+
+    // model keyframes, registers and counters
+    keyframe_t     model_kf_q  [$];
+    logic [31:0]   model_hist  [HIST_SIZE];
+    longint        model_slot_index;
+    longint        model_time;
+    bit            model_enable;
+    longint        model_start;
+    longint        model_kscale_m;
+    int            model_kscale_e;
+    int            model_cnt_gap;
+    int            model_cnt_realign;
+    int            model_cnt_late;
+    int            model_cnt_sat_delay;
+    int            model_cnt_sat_gain;
+    int            model_cnt_sat_doppler;
+    int            model_cnt_sat_out;
+
+    // slot sequencer view and expected outputs
+    expect_t       expect_q [$];
+    expect_mode_t  expect_mode        = EXPECT_NONE;
+    longint        core_edge          = 0;
+    longint        release_edge       = 0;
+    bit            core_held          = 1'b1;
+    bit            seq_running        = 1'b0;
+    longint        seq_expected       = 0;
+    longint        seq_slots          = 0;
+    bit            out_check_on       = 1'b0;
+    longint        slot_in_cycle  [MAX_SLOTS];
+    longint        slot_out_cycle [MAX_SLOTS];
+    logic [31:0]   slot_out_data  [MAX_SLOTS];
+
+    // sample drive
+    bit            drive_on           = 1'b0;
+    bit            drive_stop         = 1'b0;
+    int            drive_count        = 0;
+    longint        drive_done         = 0;
+    logic [32:0]   drive_slots    [MAX_SLOTS];
+
+    // command stream
+    longint        host_edge          = 0;
+    realtime       host_rise_time     = 0.0;
+    realtime       host_reset_time    = -1.0;
+    int            core_reset_edges   = 0;
+    bit            host_abort         = 1'b0;
+    longint        tready_fall_edge   = -1;
+    longint        tready_low_edges   = 0;
+    bit            tready_watch       = 1'b0;
+    logic [7:0]    next_tag           = 8'h01;
+
+    // host agent requests and the word record of the last packet
     request_kind_t agent_kind_q    [$];
     int            agent_length_q  [$];
     int            agent_timeout_q [$];
     logic [32:0]   agent_word_q    [$];
-    longint        agent_issued    = 0;
-    longint        agent_done      = 0;
-    logic [31:0]   agent_read_data = 32'h0;
-
-    // word-level record of the last packet
+    longint        agent_issued       = 0;
+    longint        agent_done         = 0;
+    logic [31:0]   agent_read_data    = 32'h0;
     longint        packet_take_edge [8];
     int            packet_words_taken = 0;
 
-    // ========================================================================
-    // Register and keyframe access
-    // ========================================================================
+    // status stream
+    status_t       sts_q [$];
+    bit            sts_ready_hold     = 1'b0;
+    bit            sts_ready_random   = 1'b0;
+    bit            sts_have_header    = 1'b0;
+    logic [31:0]   sts_header_word    = 32'h0;
+    bit            sts_stalled        = 1'b0;
+    logic [32:0]   sts_stalled_word   = 33'h0;
+    bit            host_reset_seen    = 1'b0;
 
-    // ========================================================================
-    // Resets and sample drive
-    // ========================================================================
+    // vector cases
+    logic [35:0]   vec_cmd  [MAX_CMD];
+    logic [35:0]   vec_in   [MAX_SLOTS];
+    logic [31:0]   vec_out  [MAX_SLOTS];
+    logic [31:0]   vec_info [16];
+    int            vec_cmd_words      = 0;
+    int            vec_slots          = 0;
+    longint        case_time          = 0;
 
-    // Strobe generator: slots at the full rate until stopped
-    bit          drive_on     = 1'b0;
-    bit          drive_stop   = 1'b0;
-    logic [32:0] drive_slots [MAX_SLOTS];
-    int          drive_count  = 0;
-    longint      drive_done   = 0;
-
-    int revision = 1;
-
-    // ========================================================================
-    // Vector runs
-    // ========================================================================
-
-    logic [35:0] vec_cmd  [MAX_CMD];
-    logic [35:0] vec_in   [MAX_SLOTS];
-    logic [31:0] vec_info [16];
-    int          vec_cmd_words = 0;
-
-    string cases_root = "tests/cases";
-
-    // Walk the command words as the decoder would, for the model and the time base
-    longint case_time      = 0;
-    longint case_last_kf   = 0;
-    int     case_keyframes = 0;
-
-    // ========================================================================
-    // Common property-run helpers
-    // ========================================================================
-
-    // ========================================================================
-    // Resets
-    // ========================================================================
-
-    int       expected_cut    = 0;
-    logic [31:0] start_low_value = 32'h0;
-
-    int ring_trials  = 10;
-    int ring_fillers = 337;
-
-    // ========================================================================
-    // Packets, errors and status back-pressure
-    // ========================================================================
-
-    int         expected_pkt_err = 0;
-    logic [7:0] unknown_addresses [5] = '{8'h07, 8'h09, 8'h17, 8'h25, 8'hFF};
-
-    // ========================================================================
-    // Keyframe ring
-    // ========================================================================
-
-    // ========================================================================
-    // Slot cadence: gaps, early and late strobes
-    // ========================================================================
-
-    // ========================================================================
-    // Run selection
-    // ========================================================================
-
-    longint watchdog_ns = 2_000_000;
+    // property runs
+    int            expected_cut       = 0;
+    int            expected_pkt_err   = 0;
+    logic [31:0]   start_low_value    = 32'h0;
+    int            ring_trials        = 10;
+    int            ring_fillers       = 337;
+    logic [7:0]    unknown_addresses [5] = '{8'h07, 8'h09, 8'h17, 8'h25, 8'hFF};
 
     // ========================================================================
     // Bench procedures
@@ -402,7 +334,7 @@ module bobr_ce_tb;
         endfunction
 
         static function longint farrow(input longint q0, input longint q1, input longint q2,
-                                          input longint q3, input longint mu);
+                                       input longint q3, input longint mu);
             longint c3, c2, c1, c0, h;
             c3 = -q0 + 3 * q1 - 3 * q2 + q3;
             c2 = 3 * q0 - 6 * q1 + 3 * q2;
@@ -415,7 +347,7 @@ module bobr_ce_tb;
         endfunction
 
         static function void cordic(input longint fi, input longint fq, input longint angle,
-                                       output longint x, output longint y);
+                                    output longint x, output longint y);
             longint z, xn, yn;
             int     quadrant;
             quadrant = int'(((angle + 32768) >>> 16) & 3);
@@ -442,7 +374,7 @@ module bobr_ce_tb;
         endfunction
 
         static function longint saturate(input longint value, input longint low, input longint high,
-                                            inout bit hit);
+                                         inout bit hit);
             if (value < low) begin
                 hit = 1'b1;
                 return low;
@@ -607,14 +539,14 @@ module bobr_ce_tb;
         endfunction
 
         static function logic [31:0] header(input logic [3:0] opcode, input logic [7:0] tag,
-                                               input logic [7:0] address);
+                                            input logic [7:0] address);
             return {opcode, 4'h0, tag, 8'h00, address};
         endfunction
 
         // Present one word from a falling edge until it is taken. Returns 0 when
         // a host reset aborts the transfer or the word is not taken in time.
         static task put_word(input logic [31:0] data, input bit last, input int timeout_cycles,
-                                output bit taken);
+                             output bit taken);
             int waited;
             taken      = 1'b0;
             waited     = 0;
@@ -626,10 +558,7 @@ module bobr_ce_tb;
                     break;
                 if (cmd_tready && host_rst_n) begin
                     @(negedge host_clk);
-                    if (!host_abort) begin
-                        taken = 1'b1;
-                        cmd_words_taken++;
-                    end
+                    taken = !host_abort;
                     break;
                 end
                 @(negedge host_clk);
@@ -650,7 +579,7 @@ module bobr_ce_tb;
 
         // Wait for a status packet of this kind and tag and remove it
         static task wait_status(input int kind, input logic [7:0] tag, output status_t packet,
-                                   output bit found, input int timeout_cycles = 4000);
+                                output bit found, input int timeout_cycles = 4000);
             found = 1'b0;
             for (int cycle = 0; cycle < timeout_cycles && !found; cycle++) begin
                 foreach (sts_q[i]) begin
@@ -667,7 +596,7 @@ module bobr_ce_tb;
 
         // Remove one matching packet already received; returns 0 when none
         static function bit take_status(input int kind, input int info, input int tag,
-                                           input longint data);
+                                        input longint data);
             foreach (sts_q[i]) begin
                 if (sts_q[i].kind == kind && (info < 0 || sts_q[i].info == info) &&
                     (tag < 0 || sts_q[i].tag == tag) && (data < 0 || sts_q[i].data == data)) begin
@@ -686,7 +615,7 @@ module bobr_ce_tb;
         endfunction
 
         static task agent_request(input request_kind_t kind, input logic [32:0] words[$],
-                                     input int timeout_cycles);
+                                  input int timeout_cycles);
             longint ticket;
             packet_words_taken = 0;
             foreach (words[i])
@@ -722,7 +651,7 @@ module bobr_ce_tb;
         endtask
 
         static task reg_expect(input logic [7:0] address, input logic [31:0] expected,
-                                  input string what);
+                               input string what);
             logic [31:0] data;
             reg_read(address, data);
             if (data !== expected)
@@ -737,7 +666,7 @@ module bobr_ce_tb;
         endtask
 
         static function void keyframe_words(input keyframe_t kf, input logic [7:0] tag,
-                                               output logic [32:0] words[$]);
+                                            output logic [32:0] words[$]);
             logic [39:0] start;
             start = kf.start[39:0];
             words = '{{1'b0, header(OP_KEYFRAME, tag, 8'h00)},
@@ -769,7 +698,7 @@ module bobr_ce_tb;
         endfunction
 
         static function keyframe_t random_keyframe(input int tap, input longint start,
-                                                      input int delay_limit);
+                                                   input int delay_limit);
             keyframe_t kf;
             kf.tap     = tap;
             kf.start   = start & TIME_MASK;
@@ -843,7 +772,9 @@ module bobr_ce_tb;
             logic [31:0] id;
             pulse_resets(1'b1, 1'b1);
             core_cycles(4);
-            out_check_on = 1'b1;
+            out_check_on     = 1'b1;
+            expected_cut     = 0;
+            expected_pkt_err = 0;
             send_nop();
             reg_read(REG_ID, id);
             if (id != ID_BASE && id != ID_FINAL)
@@ -891,12 +822,9 @@ module bobr_ce_tb;
         static function void scan_case_commands();
             int          index;
             logic [31:0] time_low;
-            longint      kf_start;
             index = 0;
             time_low = 32'h0;
             case_time = 0;
-            case_last_kf = -1;
-            case_keyframes = 0;
             while (index < vec_cmd_words) begin
                 logic [31:0] word;
                 word = vec_cmd[index][31:0];
@@ -935,10 +863,6 @@ module bobr_ce_tb;
                         kf.chirp   = int'(vec_cmd[index + 5][31:0]);
                         kf.slope   = int'({{8{vec_cmd[index + 6][23]}}, vec_cmd[index + 6][23:0]});
                         model_kf_q.push_back(kf);
-                        kf_start = (kf.start - case_time) & TIME_MASK;
-                        if (kf_start > case_last_kf)
-                            case_last_kf = kf_start;
-                        case_keyframes++;
                         index += 7;
                     end
                     default: begin
@@ -970,6 +894,7 @@ module bobr_ce_tb;
 
             if (!load_case(name))
                 return;
+            watchdog_ns = longint'($realtime + vec_slots * 8 * core_period) + 1_000_000;
             bring_up();
             if (vec_info[9] == 32'd2 && revision != 2) begin
                 note($sformatf("case %s needs the final revision; ID reads the base", name));
@@ -1086,7 +1011,7 @@ module bobr_ce_tb;
 
         // Core registers that the model mirrors; written while the sequencer is idle
         static task setup_core(input longint time_base, input logic [31:0] kscale,
-                                  input longint start);
+                               input longint start);
             logic [31:0] data;
             reg_write(REG_KSCALE, kscale);
             reg_write(REG_TIME_LO, time_base[31:0]);
@@ -1121,7 +1046,8 @@ module bobr_ce_tb;
         endtask
 
         // Quiet every tap at one start time, so that the counters hold still
-        static task quiet_taps(input longint start);
+        static task quiet_taps(output longint start);
+            start = model_time + 40;
             for (int k = 0; k < 8; k++)
                 send_model_keyframe(silent_keyframe(k, start));
         endtask
@@ -1178,7 +1104,7 @@ module bobr_ce_tb;
         // Assert one reset at a chosen word of the last doomed keyframe, or a
         // chosen time after it, while samples and packets are in flight.
         static task reset_trial(input bit core, input bit host, input int fillers, input int beat,
-                                   input realtime offset_ns);
+                                input realtime offset_ns);
             keyframe_t   doomed[4];
             logic [32:0] last_packet[$];
             logic [7:0]  last_tag;
@@ -1279,7 +1205,6 @@ module bobr_ce_tb;
                 kf = random_keyframe(0, restart_time + 6, 12);
                 kf.gain = 32'h6000;
                 send_model_keyframe(kf);
-                fill_random_input(MAX_SLOTS);
                 start_samples();
             end
             wait_time(doomed_start + 8);
@@ -1444,7 +1369,7 @@ module bobr_ce_tb;
                 reg_expect(REG_CNT_KF_DROP + 8'(i), 32'h0, "after both resets");
             reg_expect(REG_KSCALE, 32'h0, "after both resets");
             reg_expect(REG_CTRL, 32'h0, "after both resets");
-            fill_random_input(MAX_SLOTS);
+            fill_random_input(1 << 17);
             traffic_start();
         endtask
 
@@ -1536,7 +1461,6 @@ module bobr_ce_tb;
             keyframe_t   kf;
             status_t     packet;
             bit          found;
-            int          taken;
 
             bring_up();
 
@@ -1644,7 +1568,9 @@ module bobr_ce_tb;
                 send_words(words, 100000);
                 begin
                     host_cycles(400);
-                    taken = 0;
+                    if (packet_words_taken != 4)
+                        fail($sformatf("%0d reads taken while the status stream is held, not 4",
+                                       packet_words_taken));
                     if (sts_q.size() != 0)
                         fail("status packet taken while sts_tready is low");
                     if (cmd_tready)
@@ -1703,6 +1629,7 @@ module bobr_ce_tb;
             logic [7:0]  tags[600];
             keyframe_t   list[600];
             longint      first_start;
+            longint      quiet_start;
             int          dropped;
 
             bring_up();
@@ -1745,7 +1672,7 @@ module bobr_ce_tb;
                 model_kf_q.push_back(list[i]);
             setup_core(0, 32'h0BA3_D70A, 0);
             expect_mode = EXPECT_MODEL;
-            fill_random_input(MAX_SLOTS);
+            fill_random_input(1 << 17);
             start_samples();
             wait_time(first_start + 16 * 65 + 4);
             reg_expect(REG_RING_FREE, RING_DEPTH, "ring drained");
@@ -1753,8 +1680,8 @@ module bobr_ce_tb;
 
             // empty ring: taps keep their segments
             wait_time(first_start + 16 * 65 + 100);
-            quiet_taps(model_time + 8);
-            wait_time(first_start + 16 * 65 + 120);
+            quiet_taps(quiet_start);
+            wait_time(quiet_start + 4);
             check_model_counters("ring");
             reg_expect(REG_CNT_KF_DROP, 80, "ring drained");
             stop_samples();
@@ -1808,6 +1735,7 @@ module bobr_ce_tb;
         static task test_cadence();
             logic [31:0] data, high;
             longint      window_low, window_high, seen;
+            longint      quiet_start;
 
             bring_up();
             model_core_reset();
@@ -1838,8 +1766,8 @@ module bobr_ce_tb;
             // regular again, taps quiet, counters settle
             fill_random_input(0);
             start_samples();
-            quiet_taps(model_time + 10);
-            wait_time(model_time + 16);
+            quiet_taps(quiet_start);
+            wait_time(quiet_start + 4);
             check_model_counters("cadence");
             if (model_cnt_gap == 0 || model_cnt_realign == 0)
                 fail("the cadence pattern made no gap or no realignment");
@@ -1933,12 +1861,6 @@ module bobr_ce_tb;
                         slot_out_cycle[entry.slot] = cycle;
                         slot_out_data[entry.slot]  = {smp_out_i, smp_out_q};
                     end
-                    if (first_out_cycle < 0)
-                        first_out_cycle = cycle;
-                    last_out_cycle = cycle;
-                    outputs_seen++;
-                    if ({smp_out_i, smp_out_q} != 32'h0)
-                        nonzero_outputs++;
                     if (entry.check && {smp_out_i, smp_out_q} !== entry.data)
                         bench::fail($sformatf("slot %0d output %04h %04h, expected %04h %04h",
                                        entry.slot, smp_out_i, smp_out_q,
@@ -2098,13 +2020,15 @@ module bobr_ce_tb;
         $finish;
     end
 
+    // Watchdog on simulated time; vector runs extend it by their length
     initial begin
-        longint limit;
-        if ($value$plusargs("watchdog_ns=%d", limit))
-            watchdog_ns = limit;
-        #(watchdog_ns * 1.0);
-        $display("BENCH FAIL: %s: watchdog after %0d ns", test_name, watchdog_ns);
-        $finish;
+        forever begin
+            #10000;
+            if ($realtime > watchdog_ns) begin
+                $display("BENCH FAIL: %s: watchdog at %0d ns", test_name, watchdog_ns);
+                $finish;
+            end
+        end
     end
 
 endmodule
