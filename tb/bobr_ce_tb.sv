@@ -122,6 +122,7 @@ module bobr_ce_tb;
     int            revision           = 1;
     longint        watchdog_ns        = 4_000_000;
     bit            model_check        = 1'b0;
+    bit            trace_on           = 1'b0;
     int            model_mismatch     = 0;
 
     typedef struct {
@@ -205,6 +206,7 @@ module bobr_ce_tb;
     longint        host_edge          = 0;
     realtime       host_rise_time     = 0.0;
     realtime       host_reset_time    = -1.0;
+    realtime       cmd_drive_time     = -1.0;
     int            core_reset_edges   = 0;
     bit            host_abort         = 1'b0;
     longint        tready_fall_edge   = -1;
@@ -545,15 +547,19 @@ module bobr_ce_tb;
 
         // Present one word from a falling edge until it is taken. Returns 0 when
         // a host reset aborts the transfer or the word is not taken in time.
+        // cmd_tready is read 1 ns after the word is presented, because it may
+        // depend on the word itself.
         static task put_word(input logic [31:0] data, input bit last, input int timeout_cycles,
                              output bit taken);
             int waited;
-            taken      = 1'b0;
-            waited     = 0;
-            cmd_tdata  = data;
-            cmd_tlast  = last;
-            cmd_tvalid = 1'b1;
+            taken          = 1'b0;
+            waited         = 0;
+            cmd_tdata      = data;
+            cmd_tlast      = last;
+            cmd_tvalid     = 1'b1;
+            cmd_drive_time = $realtime;
             forever begin
+                #1.0;
                 if (host_abort)
                     break;
                 if (cmd_tready && host_rst_n) begin
@@ -569,8 +575,9 @@ module bobr_ce_tb;
         endtask
 
         static task idle_cmd();
-            cmd_tvalid = 1'b0;
-            cmd_tlast  = 1'b0;
+            cmd_tvalid     = 1'b0;
+            cmd_tlast      = 1'b0;
+            cmd_drive_time = $realtime;
         endtask
 
         // --------------------------------------------------------------------
@@ -1883,13 +1890,15 @@ module bobr_ce_tb;
 
     // cmd_tready changes only on a host clock edge unless the host reset asserts
     always @(cmd_tready) begin
-        if ($realtime != host_rise_time && host_rst_n && $realtime != host_reset_time)
+        if ($realtime != host_rise_time && $realtime != cmd_drive_time && host_rst_n &&
+            $realtime != host_reset_time)
             bench::fail($sformatf("cmd_tready changed to %0b between host clock edges", cmd_tready));
         if (!cmd_tready && tready_fall_edge < 0)
             tready_fall_edge = host_edge;
     end
 
     always @(negedge host_clk) begin
+        #1.0;
         if (!host_rst_n && cmd_tready)
             bench::fail("cmd_tready high while host_rst_n is low");
         if (core_reset_edges >= 3 && cmd_tready)
@@ -1898,8 +1907,11 @@ module bobr_ce_tb;
             tready_low_edges++;
     end
 
+    // sts_tready is set first, so that a word counts as taken on the rising
+    // edge that follows
     always @(negedge host_clk) begin
         status_t packet;
+        sts_tready = sts_ready_hold ? 1'b0 : sts_ready_random ? 1'((bench::rnd() >> 7) & 1) : 1'b1;
         if (!host_rst_n || host_reset_seen) begin
             sts_have_header = 1'b0;
             sts_stalled     = 1'b0;
@@ -1929,7 +1941,6 @@ module bobr_ce_tb;
             sts_stalled      = sts_tvalid && !sts_tready;
             sts_stalled_word = {sts_tlast, sts_tdata};
         end
-        sts_tready = sts_ready_hold ? 1'b0 : sts_ready_random ? 1'((bench::rnd() >> 7) & 1) : 1'b1;
     end
 
     always @(negedge host_rst_n)
@@ -1993,6 +2004,7 @@ module bobr_ce_tb;
         if ($value$plusargs("cases=%s", root))
             cases_root = root;
         model_check = $test$plusargs("model_check");
+        trace_on    = $test$plusargs("trace");
         bench::model_core_reset();
         $display("bobr_ce_tb: test %s, core period %0.3f ns", test_name, core_period);
 
@@ -2018,6 +2030,15 @@ module bobr_ce_tb;
         else
             $display("BENCH FAIL: %s, %0d errors", test_name, errors);
         $finish;
+    end
+
+    // Word trace for debugging, with +trace
+    always @(negedge host_clk) begin
+        #1.0;
+        if (trace_on && cmd_tvalid && cmd_tready)
+            $display("TRACE %0.3f cmd %08h%s", $realtime, cmd_tdata, cmd_tlast ? " last" : "");
+        if (trace_on && sts_tvalid && sts_tready)
+            $display("TRACE %0.3f sts %08h%s", $realtime, sts_tdata, sts_tlast ? " last" : "");
     end
 
     // Watchdog on simulated time; vector runs extend it by their length
