@@ -2012,10 +2012,7 @@ module bobr_ce_tb;
             "workload", "latency", "kinematics", "taps", "chirp", "wrap", "gaps", "final_noise":
                 bench::run_case(test_name);
             "resets_host": bench::test_resets_host();
-            "resets_core": begin
-                bench::test_resets_core();
-                bench::test_resets_both();
-            end
+            "resets_core": bench::test_resets_core();
             "resets_both": bench::test_resets_both();
             "ring": begin
                 bench::test_packets();
