@@ -67,23 +67,22 @@ budgeted below.
 ===================================================  ============
 Step                                                 Core cycles
 ===================================================  ============
-input register                                       1
-slot opens, history write                            2
-turn of the last tap                                 7
-tap parameters from ``traj_unit``                    3 (overlaps)
-window address register, SRAM read, capture          2
-steering to the interpolator                         2
-Farrow (coefficients 1, three multiply-adds of 2)    7
-CORDIC (pre-rotation 1, two iterations a stage)      9
+input register, slot opens                           2
+turns of taps 0 to 7 (the last tap's turn)           7
+tap parameters from ``traj_unit``                    3
+window address, SRAM read, capture, steering         5
+Farrow (coefficients, three multiply-adds)           8
+CORDIC (pre-rotation with iteration 0, then two      8
+iterations a stage)
 gain multiply                                        2
-last accumulate, round and saturate, output          4
+last accumulate, round, saturate and output          1
 total, strobe to output strobe                       36
 ===================================================  ============
 
 An impulse at zero programmed delay appears in the output of the next slot,
 so the figure ``latency_cycles`` is 8 + 36 = 44 cycles against the limit of 48.
-The parameter step overlaps the history write, because tap parameters do not
-depend on the sample.
+The history write of the slot's sample overlaps the parameter step, so the
+window of a tap at zero delay already holds the new sample.
 
 1.2 Internal interfaces
 -----------------------
