@@ -72,8 +72,7 @@ turns of taps 0 to 7 (the last tap's turn)           7
 tap parameters from ``traj_unit``                    3
 window address, SRAM read, capture, steering         5
 Farrow (coefficients, three multiply-adds)           8
-CORDIC (pre-rotation with iteration 0, then two      8
-iterations a stage)
+CORDIC (pre-rotation merged with iteration 0)        8
 gain multiply                                        2
 last accumulate, round, saturate and output          1
 total, strobe to output strobe                       36
