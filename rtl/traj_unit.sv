@@ -202,9 +202,11 @@ module traj_unit (
         .carry    (tree_carry)
     );
 
-    // Product and chirp, stage 2
+    // Product, chirp and gain limit, stage 2
     logic        update_2;
     logic        clamp_2;
+    logic        gain_under_2;
+    logic        gain_over_2;
     logic [4:0]  exponent_2;
     logic [63:0] product_sum;
     logic [63:0] product_carry;
@@ -216,9 +218,11 @@ module traj_unit (
     assign doppler_sum   = {doppler[2][63], doppler[2]} + 65'(signed'(chirp[2] & {32{update_2}}));
     assign doppler_over  = doppler_sum[64] ^ doppler_sum[63];
 
-    // Exponent shift, stage 3
+    // Exponent shift and Doppler limit, stage 3
     logic        update_3;
     logic        clamp_3;
+    logic        doppler_over_3;
+    logic        doppler_negative_3;
     logic [4:0]  exponent_3;
     logic [35:0] product_high;
 
@@ -233,6 +237,13 @@ module traj_unit (
     assign delay_under      = delay_difference[49];
     assign delay_over       = delay_difference[48:0] > 49'(DELAY_LIMIT);
 
+    // Delay limit, stage 5
+    logic        delay_under_5;
+    logic        delay_over_5;
+
+    // Each sum is written raw and clamped one stage later, which keeps the
+    // limit multiplexers out of the adder stages. Underflow takes priority,
+    // because a negative sum also sets the overflow flag.
     always_comb begin
         for (int stage = 0; stage < 8; stage++) begin
             phase_next[stage]   = phase[stage];
@@ -255,27 +266,23 @@ module traj_unit (
         end
 
         phase_next[1] = phase_sum;
+        gain_next[1]  = gain_sum[39:0];
 
-        // Underflow takes priority, because a negative sum also sets the
-        // overflow bit. The same holds for the delay below.
-        if (gain_under)
-            gain_next[1] = '0;
-        else if (gain_over)
-            gain_next[1] = '1;
-        else
-            gain_next[1] = gain_sum[39:0];
+        doppler_next[2] = doppler_sum[63:0];
+        if (gain_under_2)
+            gain_next[2] = '0;
+        else if (gain_over_2)
+            gain_next[2] = '1;
 
-        if (doppler_over)
-            doppler_next[2] = doppler_sum[64] ? DOPPLER_MIN : DOPPLER_MAX;
-        else
-            doppler_next[2] = doppler_sum[63:0];
+        if (doppler_over_3)
+            doppler_next[3] = doppler_negative_3 ? DOPPLER_MIN : DOPPLER_MAX;
 
-        if (delay_under)
-            delay_next[4] = '0;
-        else if (delay_over)
-            delay_next[4] = DELAY_LIMIT;
-        else
-            delay_next[4] = delay_difference[47:0];
+        delay_next[4] = delay_difference[47:0];
+
+        if (delay_under_5)
+            delay_next[5] = '0;
+        else if (delay_over_5)
+            delay_next[5] = DELAY_LIMIT;
     end
 
     always_ff @(posedge ring_clk or negedge rst_n) begin
@@ -303,33 +310,45 @@ module traj_unit (
     // Values in flight beside the ring
     always_ff @(posedge ring_clk or negedge rst_n) begin
         if (!rst_n) begin
-            update_1      <= 1'b0;
-            update_2      <= 1'b0;
-            update_3      <= 1'b0;
-            clamp_1       <= 1'b0;
-            clamp_2       <= 1'b0;
-            clamp_3       <= 1'b0;
-            clamp_4       <= 1'b0;
-            exponent_2    <= '0;
-            exponent_3    <= '0;
-            product_sum   <= '0;
-            product_carry <= '0;
-            product_high  <= '0;
-            step          <= '0;
+            update_1           <= 1'b0;
+            update_2           <= 1'b0;
+            update_3           <= 1'b0;
+            clamp_1            <= 1'b0;
+            clamp_2            <= 1'b0;
+            clamp_3            <= 1'b0;
+            clamp_4            <= 1'b0;
+            gain_under_2       <= 1'b0;
+            gain_over_2        <= 1'b0;
+            doppler_over_3     <= 1'b0;
+            doppler_negative_3 <= 1'b0;
+            delay_under_5      <= 1'b0;
+            delay_over_5       <= 1'b0;
+            exponent_2         <= '0;
+            exponent_3         <= '0;
+            product_sum        <= '0;
+            product_carry      <= '0;
+            product_high       <= '0;
+            step               <= '0;
         end else begin
-            update_1      <= apply_active;
-            update_2      <= update_1;
-            update_3      <= update_2;
-            clamp_1       <= anchor_load & anchor_limited;
-            clamp_2       <= clamp_1;
-            clamp_3       <= clamp_2;
-            clamp_4       <= clamp_3;
-            exponent_2    <= cfg_k_exp;
-            exponent_3    <= exponent_2;
-            product_sum   <= tree_sum;
-            product_carry <= tree_carry;
-            product_high  <= product_upper;
-            step          <= update_3 ? 36'($signed(product_high) >>> exponent_3) : '0;
+            update_1           <= apply_active;
+            update_2           <= update_1;
+            update_3           <= update_2;
+            clamp_1            <= anchor_load & anchor_limited;
+            clamp_2            <= clamp_1;
+            clamp_3            <= clamp_2;
+            clamp_4            <= clamp_3;
+            gain_under_2       <= gain_under;
+            gain_over_2        <= gain_over;
+            doppler_over_3     <= doppler_over;
+            doppler_negative_3 <= doppler_sum[64];
+            delay_under_5      <= delay_under;
+            delay_over_5       <= delay_over;
+            exponent_2         <= cfg_k_exp;
+            exponent_3         <= exponent_2;
+            product_sum        <= tree_sum;
+            product_carry      <= tree_carry;
+            product_high       <= product_upper;
+            step               <= update_3 ? 36'($signed(product_high) >>> exponent_3) : '0;
         end
     end
 
