@@ -136,7 +136,9 @@ module traj_unit (
     // tap k sits in stage 0 two cycles after its turn. The ring moves once
     // per turn of an active slot and of the slot after it, which completes
     // the updates still in flight. A tap that enters stage 1 outside an
-    // active turn carries a clear update flag and passes unchanged.
+    // active turn carries a clear update flag and passes unchanged. The
+    // delay is held without its guard bit, because a held delay is never
+    // negative. The guard bit exists only in the stage 4 difference.
     logic [63:0] phase   [8];
     logic [63:0] doppler [8];
     logic [31:0] chirp   [8];
