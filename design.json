@@ -12,6 +12,8 @@
     "rtl/reg_bank.sv",
     "rtl/kf_ring.sv",
     "rtl/seq.sv",
+    "rtl/traj_product_tree.sv",
+    "rtl/traj_pending.sv",
     "rtl/traj_unit.sv",
     "rtl/hist_buf.sv",
     "rtl/farrow.sv",
@@ -23,17 +25,43 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.138, "target_ns": 8.138},
-    {"port": "host_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "test_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    },
+    {
+      "port": "host_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "test_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "host_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "host_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "bobr_ce_tb",
-    "files": ["tb/bobr_ce_tb.sv"],
+    "files": [
+      "tb/bobr_ce_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -52,9 +80,22 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/bobr_ce_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_latency_cycles", "claimed": 44},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": 44
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
