@@ -152,6 +152,7 @@ module bobr_ce_tb;
 
     typedef enum int { EXPECT_NONE, EXPECT_VECTOR, EXPECT_MODEL, EXPECT_ZERO } expect_mode_t;
     typedef enum int { REQUEST_SEND, REQUEST_READ } request_kind_t;
+    typedef enum int { RESET_NOW, RESET_ALIGNED, RESET_AFTER_WORD } reset_mode_t;
 
     localparam int CORDIC_ANGLE [16] = '{32768, 19344, 10221, 5188, 2604, 1303, 652, 326,
                                          163, 81, 41, 20, 10, 5, 3, 1};
@@ -191,11 +192,17 @@ module bobr_ce_tb;
     longint        seq_expected       = 0;
     longint        seq_slots          = 0;
     bit            out_check_on       = 1'b0;
+    longint        outputs_compared   = 0;
+    longint        outputs_nonzero    = 0;
     longint        slot_in_cycle  [MAX_SLOTS];
     longint        slot_out_cycle [MAX_SLOTS];
     logic [31:0]   slot_out_data  [MAX_SLOTS];
 
-    // sample drive
+    // sample drive; the pins follow these half a nanosecond after each
+    // falling edge
+    logic          smp_valid_next     = 1'b0;
+    logic [15:0]   smp_i_next         = 16'h0;
+    logic [15:0]   smp_q_next         = 16'h0;
     bit            drive_on           = 1'b0;
     bit            drive_stop         = 1'b0;
     int            drive_count        = 0;
@@ -213,6 +220,15 @@ module bobr_ce_tb;
     longint        tready_low_edges   = 0;
     bit            tready_watch       = 1'b0;
     logic [7:0]    next_tag           = 8'h01;
+
+    // reset agent request
+    bit            reset_core         = 1'b0;
+    bit            reset_host         = 1'b0;
+    reset_mode_t   reset_mode         = RESET_NOW;
+    int            reset_count        = 0;
+    realtime       reset_delay        = 0.0;
+    longint        reset_issued       = 0;
+    longint        reset_done         = 0;
 
     // host agent requests and the word record of the last packet
     request_kind_t agent_kind_q    [$];
@@ -250,6 +266,8 @@ module bobr_ce_tb;
     logic [31:0]   start_low_value    = 32'h0;
     int            ring_trials        = 10;
     int            ring_fillers       = 337;
+    bit            words_seen    [8];
+    bit            register_seen [3];
     logic [7:0]    unknown_addresses [5] = '{8'h07, 8'h09, 8'h17, 8'h25, 8'hFF};
 
     // ========================================================================
@@ -545,41 +563,6 @@ module bobr_ce_tb;
             return {opcode, 4'h0, tag, 8'h00, address};
         endfunction
 
-        // Present one word from a falling edge until it is taken. Returns 0 when
-        // a host reset aborts the transfer or the word is not taken in time.
-        // cmd_tready is read 1 ns after the word is presented, because it may
-        // depend on the word itself.
-        static task put_word(input logic [31:0] data, input bit last, input int timeout_cycles,
-                             output bit taken);
-            int waited;
-            taken          = 1'b0;
-            waited         = 0;
-            cmd_tdata      = data;
-            cmd_tlast      = last;
-            cmd_tvalid     = 1'b1;
-            cmd_drive_time = $realtime;
-            forever begin
-                #1.0;
-                if (host_abort)
-                    break;
-                if (cmd_tready && host_rst_n) begin
-                    @(negedge host_clk);
-                    taken = !host_abort;
-                    break;
-                end
-                @(negedge host_clk);
-                waited++;
-                if (waited > timeout_cycles)
-                    break;
-            end
-        endtask
-
-        static task idle_cmd();
-            cmd_tvalid     = 1'b0;
-            cmd_tlast      = 1'b0;
-            cmd_drive_time = $realtime;
-        endtask
-
         // --------------------------------------------------------------------
         // Status stream monitor
         // --------------------------------------------------------------------
@@ -722,18 +705,24 @@ module bobr_ce_tb;
         // Resets and sample drive
         // --------------------------------------------------------------------
 
-        static task pulse_resets(input bit core, input bit host, input realtime width = RESET_NS);
-            if (host) begin
-                host_abort      = 1'b1;
-                host_reset_time = $realtime;
-                host_rst_n      = 1'b0;
-            end
-            if (core)
-                core_rst_n = 1'b0;
-            #(width);
-            core_rst_n = 1'b1;
-            host_rst_n = 1'b1;
-            host_abort = 1'b0;
+        // Ask the reset agent for a reset and wait until it is released
+        static task request_reset(input bit core, input bit host, input reset_mode_t mode,
+                                  input int count = 0, input realtime delay_ns = 0.0);
+            reset_core  = core;
+            reset_host  = host;
+            reset_mode  = mode;
+            reset_count = count;
+            reset_delay = delay_ns;
+            reset_issued++;
+        endtask
+
+        static task wait_reset();
+            wait (reset_done >= reset_issued);
+        endtask
+
+        static task pulse_resets(input bit core, input bit host);
+            request_reset(core, host, RESET_NOW);
+            wait_reset();
         endtask
 
         static task core_cycles(input int count);
@@ -752,18 +741,18 @@ module bobr_ce_tb;
                 @(negedge core_clk);
             while (!drive_stop) begin
                 if (drive_done < drive_count) begin
-                    smp_in_valid = !drive_slots[drive_done][32];
-                    {smp_in_i, smp_in_q} = drive_slots[drive_done][31:0];
+                    smp_valid_next = !drive_slots[drive_done][32];
+                    {smp_i_next, smp_q_next} = drive_slots[drive_done][31:0];
                 end else begin
-                    smp_in_valid = 1'b1;
-                    {smp_in_i, smp_in_q} = 32'h0;
+                    smp_valid_next = 1'b1;
+                    {smp_i_next, smp_q_next} = 32'h0;
                 end
                 drive_done++;
                 @(negedge core_clk);
-                smp_in_valid = 1'b0;
+                smp_valid_next = 1'b0;
                 core_cycles(7);
             end
-            smp_in_valid = 1'b0;
+            smp_valid_next = 1'b0;
             drive_on     = 1'b0;
         endtask
 
@@ -1110,8 +1099,11 @@ module bobr_ce_tb;
 
         // Assert one reset at a chosen word of the last doomed keyframe, or a
         // chosen time after it, while samples and packets are in flight.
-        static task reset_trial(input bit core, input bit host, input int fillers, input int beat,
-                                input realtime offset_ns);
+        // RESET_NOW offers the packet delay_ns after the reset asserts, and
+        // RESET_AFTER_WORD asserts the reset delay_ns after the given word is
+        // taken.
+        static task reset_trial(input bit core, input bit host, input int fillers,
+                                input reset_mode_t mode, input int word, input realtime delay_ns);
             keyframe_t   doomed[4];
             logic [32:0] last_packet[$];
             logic [7:0]  last_tag;
@@ -1124,10 +1116,15 @@ module bobr_ce_tb;
             bit          cut;
             bit          after_release;
             string       what;
+            string       kind;
 
-            what = $sformatf("%s%s reset, %0d fillers, beat %0d, offset %0.2f ns",
-                             core ? "core" : "", host ? (core ? " and host" : "host") : "",
-                             fillers, beat, offset_ns);
+            kind = (core && host) ? "both resets" : core ? "core reset" : "host reset";
+            if (mode == RESET_NOW)
+                what = $sformatf("%s, keyframe offered %0.2f ns later, %0d fillers", kind,
+                                 delay_ns, fillers);
+            else
+                what = $sformatf("%s %0.2f ns after word %0d of a keyframe, %0d fillers", kind,
+                                 delay_ns, word, fillers);
             if (fillers > 0)
                 advance_ring(fillers);
             doomed_start = model_time + 70;
@@ -1139,23 +1136,17 @@ module bobr_ce_tb;
 
             // reset in mid-packet or shortly after it
             tready_fall_edge = -1;
-            fork
-                send_tracked(last_packet);
-                begin
-                    if (beat >= 0) begin
-                        wait (packet_words_taken > beat);
-                        #0.4;
-                    end else begin
-                        wait (packet_words_taken == 7);
-                        #(offset_ns);
-                    end
-                    if (core)
-                        drive_stop = 1'b1;
-                    if (host)
-                        model_kf_q.delete();
-                    pulse_resets(core, host);
-                end
-            join
+            if (host)
+                model_kf_q.delete();
+            if (mode == RESET_NOW) begin
+                request_reset(core, host, RESET_NOW);
+                wait (!core_rst_n || !host_rst_n);
+                #(delay_ns);
+            end else begin
+                request_reset(core, host, RESET_AFTER_WORD, word, delay_ns);
+            end
+            send_tracked(last_packet);
+            wait_reset();
 
             // counted in words taken at or before the edge where cmd_tready fell
             words_early = 0;
@@ -1164,6 +1155,10 @@ module bobr_ce_tb;
                     words_early++;
             cut = !host && words_early > 0 && words_early < 7;
             after_release = !host && words_early == 0;
+            if (!host)
+                words_seen[words_early] = 1'b1;
+            if (trace_on)
+                note($sformatf("%s: %0d words before cmd_tready fell", what, words_early));
 
             // a host reset needs its no-op at once
             if (host) begin
@@ -1224,15 +1219,9 @@ module bobr_ce_tb;
             logic [31:0] value, data;
             value = rnd() & 32'h0000_00FF;
             words = '{{1'b0, header(OP_WRITE, take_tag(), REG_START_LO)}, {1'b1, value}};
-            fork
-                send_tracked(words);
-                begin
-                    wait (packet_words_taken == 2);
-                    host_cycles(delay_cycles);
-                    #1.3;
-                    pulse_resets(1'b0, 1'b1);
-                end
-            join
+            request_reset(1'b0, 1'b1, RESET_AFTER_WORD, 2, delay_cycles * 10.0 + 1.3);
+            send_tracked(words);
+            wait_reset();
             send_nop();
             expected_cut = 0;
             reg_read(REG_START_LO, data);
@@ -1254,15 +1243,10 @@ module bobr_ce_tb;
 
             kf = doomed_first(model_time + 80);
             keyframe_words(kf, take_tag(), words);
-            fork
-                send_tracked(words);
-                begin
-                    wait (packet_words_taken == 3);
-                    #0.7;
-                    model_kf_q.delete();
-                    pulse_resets(1'b0, 1'b1);
-                end
-            join
+            model_kf_q.delete();
+            request_reset(1'b0, 1'b1, RESET_AFTER_WORD, 3, 0.7);
+            send_tracked(words);
+            wait_reset();
             expected_cut = 0;
 
             // the rest of the cut packet, or a write that breaks the no-op rule
@@ -1293,7 +1277,7 @@ module bobr_ce_tb;
         endfunction
 
         // A register write cut by a core reset is discarded and reported
-        static task core_reset_register_trial(input int beat);
+        static task core_reset_register_trial(input reset_mode_t mode, input realtime delay_ns);
             logic [32:0] words[$];
             logic [31:0] value, data;
             logic [7:0]  tag;
@@ -1305,15 +1289,15 @@ module bobr_ce_tb;
             tag   = take_tag();
             words = '{{1'b0, header(OP_WRITE, tag, REG_KSCALE)}, {1'b1, value}};
             tready_fall_edge = -1;
-            fork
-                send_tracked(words);
-                begin
-                    wait (packet_words_taken > beat);
-                    #0.4;
-                    drive_stop = 1'b1;
-                    pulse_resets(1'b1, 1'b0);
-                end
-            join
+            if (mode == RESET_NOW) begin
+                request_reset(1'b1, 1'b0, RESET_NOW);
+                wait (!core_rst_n);
+                #(delay_ns);
+            end else begin
+                request_reset(1'b1, 1'b0, RESET_AFTER_WORD, 0, delay_ns);
+            end
+            send_tracked(words);
+            wait_reset();
             wait (!drive_on);
             words_early = 0;
             for (int i = 0; i < packet_words_taken; i++)
@@ -1321,6 +1305,10 @@ module bobr_ce_tb;
                     words_early++;
             core_cycles(20);
             reg_read(REG_KSCALE, data);
+            if (trace_on)
+                note($sformatf("register write, core reset: %0d words before cmd_tready fell",
+                               words_early));
+            register_seen[words_early] = 1'b1;
             if (words_early == 1) begin
                 wait_status(STS_ERROR, tag, packet, found);
                 if (!found || packet.info != 16'd5 || packet.data != 32'h0)
@@ -1340,23 +1328,18 @@ module bobr_ce_tb;
         static task core_release_strobes();
             logic [31:0] data;
             stop_samples();
-            fork
-                pulse_resets(1'b1, 1'b0);
-                begin
-                    wait (!core_rst_n);
-                    wait (core_rst_n);
-                    smp_in_valid = 1'b1;
-                    smp_in_i     = 16'h4000;
-                    @(posedge core_clk);
-                    @(negedge core_clk);
-                    smp_in_valid = 1'b0;
-                    @(negedge core_clk);
-                    smp_in_valid = 1'b1;
-                    @(negedge core_clk);
-                    smp_in_valid = 1'b0;
-                    smp_in_i     = 16'h0;
-                end
-            join
+            request_reset(1'b1, 1'b0, RESET_ALIGNED);
+            wait_reset();
+            smp_i_next     = 16'h4000;
+            @(negedge core_clk);
+            smp_valid_next = 1'b1;
+            @(negedge core_clk);
+            smp_valid_next = 1'b0;
+            @(negedge core_clk);
+            smp_valid_next = 1'b1;
+            @(negedge core_clk);
+            smp_valid_next = 1'b0;
+            smp_i_next     = 16'h0;
             core_cycles(30);
             reg_read(REG_STATUS, data);
             if (data[1])
@@ -1393,9 +1376,9 @@ module bobr_ce_tb;
             reg_write(REG_START_LO, 32'h0000_0010);
             start_low_value = 32'h0000_0010;
             for (int i = 0; i < ring_trials; i++)
-                reset_trial(1'b0, 1'b1, ring_fillers, -1, i * core_period / 2.0 + 0.3);
-            for (int beat = 0; beat < 7; beat++)
-                reset_trial(1'b0, 1'b1, 4, beat, 0.0);
+                reset_trial(1'b0, 1'b1, ring_fillers, RESET_AFTER_WORD, 7, i * core_period / 2.0 + 0.3);
+            for (int word = 1; word <= 7; word++)
+                reset_trial(1'b0, 1'b1, 4, RESET_AFTER_WORD, word, 0.4);
             reg_expect(REG_KSCALE, dut_kscale_shadow(), "core register kept over host resets");
             for (int i = 0; i < 4; i++)
                 host_reset_register_trial(i);
@@ -1410,11 +1393,23 @@ module bobr_ce_tb;
             resets_start();
             start_low_value = 32'h0;
             for (int i = 0; i < ring_trials; i++)
-                reset_trial(1'b1, 1'b0, ring_fillers, -1, i * core_period / 2.0 + 0.3);
-            for (int beat = 0; beat < 7; beat++)
-                reset_trial(1'b1, 1'b0, 4, beat, 0.0);
-            for (int beat = 0; beat < 2; beat++)
-                core_reset_register_trial(beat);
+                reset_trial(1'b1, 1'b0, ring_fillers, RESET_AFTER_WORD, 7, i * core_period / 2.0 + 0.3);
+
+            // The core reset reaches cmd_tready through a synchronizer, so the
+            // sweep starts ahead of the packet to cut it after every word.
+            for (int lead = 0; lead < 6; lead++)
+                reset_trial(1'b1, 1'b0, 4, RESET_NOW, 0, lead * 5.0 + 0.4);
+            for (int word = 0; word <= 4; word++)
+                reset_trial(1'b1, 1'b0, 4, RESET_AFTER_WORD, word, 0.4);
+            for (int words = 0; words < 7; words++)
+                if (!words_seen[words])
+                    fail($sformatf("no core reset trial cut the keyframe after %0d words", words));
+            for (int lead = 0; lead < 6; lead++)
+                core_reset_register_trial(RESET_NOW, lead * 5.0 + 0.4);
+            core_reset_register_trial(RESET_AFTER_WORD, 0.4);
+            for (int words = 0; words < 3; words++)
+                if (!register_seen[words])
+                    fail($sformatf("no core reset trial cut the register write after %0d words", words));
             core_release_strobes();
             resets_end();
         endtask
@@ -1422,10 +1417,10 @@ module bobr_ce_tb;
         // Both resets together in mid-traffic
         static task test_resets_both();
             resets_start();
-            for (int beat = 0; beat < 7; beat += 3)
-                reset_trial(1'b1, 1'b1, 40, beat, 0.0);
+            for (int word = 1; word <= 7; word += 3)
+                reset_trial(1'b1, 1'b1, 40, RESET_AFTER_WORD, word, 0.4);
             for (int i = 0; i < 4; i++)
-                reset_trial(1'b1, 1'b1, ring_fillers, -1, i * 3.1 + 0.2);
+                reset_trial(1'b1, 1'b1, ring_fillers, RESET_AFTER_WORD, 7, i * 3.1 + 0.2);
             resets_end();
         endtask
 
@@ -1710,7 +1705,7 @@ module bobr_ce_tb;
             while (seq_slots < slots) begin
                 @(negedge core_clk);
                 cycle = core_edge + 1;
-                smp_in_valid = 1'b0;
+                smp_valid_next = 1'b0;
                 if (plan_for != seq_expected) begin
                     plan_for = seq_expected;
                     choice   = rnd_range(0, 99);
@@ -1729,13 +1724,13 @@ module bobr_ce_tb;
                     end
                 end
                 if (cycle == target) begin
-                    smp_in_valid = 1'b1;
-                    smp_in_i     = 16'(rnd_range(-16000, 16000));
-                    smp_in_q     = 16'(rnd_range(-16000, 16000));
+                    smp_valid_next = 1'b1;
+                    smp_i_next     = 16'(rnd_range(-16000, 16000));
+                    smp_q_next     = 16'(rnd_range(-16000, 16000));
                     target       = -1;
                 end
             end
-            smp_in_valid = 1'b0;
+            smp_valid_next = 1'b0;
             drive_on     = 1'b0;
         endtask
 
@@ -1868,6 +1863,11 @@ module bobr_ce_tb;
                         slot_out_cycle[entry.slot] = cycle;
                         slot_out_data[entry.slot]  = {smp_out_i, smp_out_q};
                     end
+                    if (entry.check) begin
+                        outputs_compared++;
+                        if (entry.data != 32'h0)
+                            outputs_nonzero++;
+                    end
                     if (entry.check && {smp_out_i, smp_out_q} !== entry.data)
                         bench::fail($sformatf("slot %0d output %04h %04h, expected %04h %04h",
                                        entry.slot, smp_out_i, smp_out_q,
@@ -1946,12 +1946,58 @@ module bobr_ce_tb;
     always @(negedge host_rst_n)
         host_reset_seen = 1'b1;
 
+    // Sample pins. The bench procedures are class methods, and Verilator does
+    // not settle the design after a class method writes a signal, so the
+    // pins are written here from the values the methods leave.
+    always @(negedge core_clk) begin
+        #0.5;
+        smp_in_valid = smp_valid_next;
+        smp_in_i     = smp_i_next;
+        smp_in_q     = smp_q_next;
+    end
+
+    // Reset agent, for the same reason. RESET_AFTER_WORD asserts the reset a
+    // given time after a given word of the next packet is taken, or after
+    // the packet is first offered for word 0. RESET_ALIGNED releases it 1 ns
+    // after a core clock edge.
+    initial begin : reset_agent
+        forever begin
+            wait (reset_issued > reset_done);
+            if (reset_mode == RESET_AFTER_WORD) begin
+                if (reset_count == 0)
+                    wait (cmd_tvalid);
+                else
+                    wait (packet_words_taken >= reset_count);
+                #(reset_delay);
+            end
+            if (reset_core)
+                drive_stop = 1'b1;
+            if (reset_host) begin
+                host_abort      = 1'b1;
+                host_reset_time = $realtime;
+                host_rst_n      = 1'b0;
+            end
+            if (reset_core)
+                core_rst_n = 1'b0;
+            #(RESET_NS);
+            if (reset_mode == RESET_ALIGNED) begin
+                @(posedge core_clk);
+                #1.0;
+            end
+            core_rst_n = 1'b1;
+            host_rst_n = 1'b1;
+            host_abort = 1'b0;
+            reset_done = reset_issued;
+        end
+    end
+
     initial begin : host_agent
         request_kind_t kind;
         int            length, timeout_cycles;
         logic [32:0]   word;
         logic [31:0]   head;
         bit            taken, stopped;
+        int            waited;
         status_t       packet;
         bit            found;
         forever begin
@@ -1966,7 +2012,28 @@ module bobr_ce_tb;
             for (int i = 0; i < length; i++) begin
                 word = agent_word_q.pop_front();
                 if (!stopped) begin
-                    bench::put_word(word[31:0], word[32], timeout_cycles, taken);
+                    // cmd_tready is read 1 ns after the word is presented,
+                    // because it may depend on the word itself
+                    taken      = 1'b0;
+                    waited     = 0;
+                    cmd_tdata  = word[31:0];
+                    cmd_tlast  = word[32];
+                    cmd_tvalid = 1'b1;
+                    cmd_drive_time = $realtime;
+                    forever begin
+                        #1.0;
+                        if (host_abort)
+                            break;
+                        if (cmd_tready && host_rst_n) begin
+                            @(negedge host_clk);
+                            taken = !host_abort;
+                            break;
+                        end
+                        @(negedge host_clk);
+                        waited++;
+                        if (waited > timeout_cycles)
+                            break;
+                    end
                     if (taken) begin
                         if (i < 8)
                             packet_take_edge[i] = host_edge;
@@ -1979,7 +2046,9 @@ module bobr_ce_tb;
                     end
                 end
             end
-            bench::idle_cmd();
+            cmd_tvalid     = 1'b0;
+            cmd_tlast      = 1'b0;
+            cmd_drive_time = $realtime;
             agent_read_data = 32'h0;
             if (kind == REQUEST_READ && !stopped) begin
                 bench::wait_status(STS_READ, head[23:16], packet, found);
@@ -2022,6 +2091,8 @@ module bobr_ce_tb;
             default:   bench::fail($sformatf("no test named %s", test_name));
         endcase
 
+        $display("bobr_ce_tb: %0d output samples compared, %0d of them nonzero", outputs_compared,
+                 outputs_nonzero);
         if (errors == 0)
             $display("BENCH PASS");
         else
