@@ -1753,6 +1753,10 @@ module bobr_ce_tb;
                 send_model_keyframe(random_keyframe(k, 40 + k, 40));
             for (int k = 0; k < 8; k++)
                 send_model_keyframe(random_keyframe(k, 60 + k, 40));
+
+            // two keyframes of one tap due in one slot: the second is late by one
+            send_model_keyframe(random_keyframe(3, 90, 40));
+            send_model_keyframe(random_keyframe(3, 90, 40));
             core_cycles(80);
 
             // regular start, then the random cadence
@@ -1760,7 +1764,7 @@ module bobr_ce_tb;
             start_samples();
             wait_slots(60);
             stop_samples();
-            drive_pattern(model_slot_index + 600);
+            drive_pattern(model_slot_index + 1500);
             reg_read(REG_STATUS, data);
             if (data[1:0] != 2'b11)
                 fail($sformatf("STATUS %08h while the engine runs", data));
@@ -1771,8 +1775,8 @@ module bobr_ce_tb;
             quiet_taps(quiet_start);
             wait_time(quiet_start + 4);
             check_model_counters("cadence");
-            if (model_cnt_gap == 0 || model_cnt_realign == 0)
-                fail("the cadence pattern made no gap or no realignment");
+            if (model_cnt_gap == 0 || model_cnt_realign == 0 || model_cnt_late != 1)
+                fail("the cadence pattern made no gap, no realignment or no late keyframe");
 
             // sample time read back within the read window
             window_low = model_time - 2;
