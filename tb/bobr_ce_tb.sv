@@ -1813,11 +1813,6 @@ module bobr_ce_tb;
         forever #5.0 host_clk = ~host_clk;
     end
 
-    initial begin
-        #11.0;
-        forever #20.0 test_clk = ~test_clk;
-    end
-
     // Inputs are driven on the falling edge and sampled here on the rising edge
     always @(posedge core_clk) begin
         bit strobe;
