@@ -229,6 +229,7 @@ module bobr_ce_tb;
     realtime       reset_delay        = 0.0;
     longint        reset_issued       = 0;
     longint        reset_done         = 0;
+    bit            resets_applied     = 1'b0;
 
     // host agent requests and the word record of the last packet
     request_kind_t agent_kind_q    [$];
@@ -674,6 +675,11 @@ module bobr_ce_tb;
             send_words(words);
         endtask
 
+        // K with an exponent of 4 to 19, so that delays move but stay in range
+        static function logic [31:0] random_kscale();
+            return {3'b000, 5'(rnd_range(4, 19)), 24'(rnd())};
+        endfunction
+
         static function keyframe_t silent_keyframe(input int tap, input longint start);
             keyframe_t kf;
             kf.tap     = tap;
@@ -1086,7 +1092,7 @@ module bobr_ce_tb;
             keyframe_t kf;
             stop_samples();
             model_core_reset();
-            setup_core(40'h00_0000_0100, 32'h0B00_0000 | 32'(rnd() & 32'hFFFFFF), 0);
+            setup_core(40'h00_0000_0100, random_kscale(), 0);
             kf = random_keyframe(0, 32'h0000_0104, 12);
             kf.gain = 32'h7000;
             send_model_keyframe(kf);
@@ -1172,7 +1178,7 @@ module bobr_ce_tb;
                 // the core restarts with a time at which the doomed keyframes are due
                 restart_time = doomed_start - 20;
                 model_core_reset();
-                setup_core(restart_time, 32'h0B00_0000 | 32'(rnd() & 32'hFFFFFF), 0);
+                setup_core(restart_time, random_kscale(), 0);
                 if (after_release)
                     model_kf_q.push_back(doomed[3]);
             end
@@ -1390,6 +1396,10 @@ module bobr_ce_tb;
         // Core reset alone: pointer transfer, each word of a keyframe and of a
         // register write, strobes right after the release
         static task test_resets_core();
+            foreach (words_seen[i])
+                words_seen[i] = 1'b0;
+            foreach (register_seen[i])
+                register_seen[i] = 1'b0;
             resets_start();
             start_low_value = 32'h0;
             for (int i = 0; i < ring_trials; i++)
@@ -1787,6 +1797,19 @@ module bobr_ce_tb;
             if (seen < window_low || seen > window_high)
                 fail($sformatf("TIME reads %0d, outside %0d to %0d", seen, window_low, window_high));
             reg_expect(REG_STATUS, 32'h0000_0003, "cadence end");
+
+            // a new sample time while the sequencer runs takes effect at a slot boundary
+            expect_mode = EXPECT_NONE;
+            reg_write(REG_TIME_LO, 32'h8765_4321);
+            reg_write(REG_TIME_HI, 32'h0000_00A5);
+            window_low = model_time;
+            core_cycles(40);
+            reg_read(REG_TIME_LO, data);
+            reg_read(REG_TIME_HI, high);
+            window_high = model_time - window_low + 64'hA5_8765_4321;
+            seen = (longint'(high[7:0]) << 32) | longint'(data);
+            if (seen < 64'hA5_8765_4321 || seen > window_high)
+                fail($sformatf("TIME reads %010h after a load of A5_8765_4321 while running", seen));
             stop_samples();
             core_cycles(OUT_LATENCY + 8);
             check_no_status("cadence");
@@ -1889,8 +1912,8 @@ module bobr_ce_tb;
 
     // cmd_tready changes only on a host clock edge unless the host reset asserts
     always @(cmd_tready) begin
-        if ($realtime != host_rise_time && $realtime != cmd_drive_time && host_rst_n &&
-            $realtime != host_reset_time)
+        if (resets_applied && $realtime != host_rise_time && $realtime != cmd_drive_time &&
+            host_rst_n && $realtime != host_reset_time)
             bench::fail($sformatf("cmd_tready changed to %0b between host clock edges", cmd_tready));
         if (!cmd_tready && tready_fall_edge < 0)
             tready_fall_edge = host_edge;
@@ -1900,6 +1923,8 @@ module bobr_ce_tb;
         #1.0;
         if (!host_rst_n && cmd_tready)
             bench::fail("cmd_tready high while host_rst_n is low");
+        if (out_check_on && scan_out !== 8'h00)
+            bench::fail($sformatf("scan_out reads %02h in functional mode", scan_out));
         if (core_reset_edges >= 3 && cmd_tready)
             bench::fail($sformatf("cmd_tready high %0d host cycles into a core reset", core_reset_edges));
         if (tready_watch && cmd_tvalid && !cmd_tready)
@@ -1969,6 +1994,7 @@ module bobr_ce_tb;
                     wait (packet_words_taken >= reset_count);
                 #(reset_delay);
             end
+            resets_applied = 1'b1;
             if (reset_core)
                 drive_stop = 1'b1;
             if (reset_host) begin
