@@ -769,10 +769,18 @@ module bobr_ce_tb;
                 @(negedge core_clk);
         endtask
 
-        // Both resets together, then the no-op that every host reset needs
+        // Both resets together, then the no-op that every host reset needs.
+        // At power-up the pulse is given twice, 50 ns apart. A synchronized
+        // reset that starts low reaches no flop as an edge in simulation, and
+        // the first pulse gives it a known level.
         static task bring_up();
             logic [31:0] id;
+            if (!resets_applied) begin
+                pulse_resets(1'b1, 1'b1);
+                #50.0;
+            end
             pulse_resets(1'b1, 1'b1);
+            sts_q.delete();
             core_cycles(4);
             out_check_on     = 1'b1;
             expected_cut     = 0;
@@ -1941,7 +1949,8 @@ module bobr_ce_tb;
             sts_stalled     = 1'b0;
             host_reset_seen = !host_rst_n;
         end else begin
-            if (sts_stalled && (!sts_tvalid || {sts_tlast, sts_tdata} != sts_stalled_word))
+            if (resets_applied && sts_stalled &&
+                (!sts_tvalid || {sts_tlast, sts_tdata} != sts_stalled_word))
                 bench::fail("status word changed or withdrew before it was taken");
             if (sts_tvalid && sts_tready) begin
                 if (!sts_have_header) begin
