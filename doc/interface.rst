@@ -73,7 +73,9 @@ follows.
   so the cycle seven cycles after it becomes the new expected cycle. The
   sequencer is idle in between, and no sample time passes while it is idle.
 
-A slot is complete only when all eight taps have been served. The sample time
+The first slot after a core reset has the sample time held in ``TIME_LO`` and
+``TIME_HI`` (0 unless loaded). A slot is complete only when all eight taps
+have been served. The sample time
 and the history advance once for each complete slot, so every tap advances
 exactly once per slot. Strobes in the first three core cycles after
 ``core_rst_n`` rises are ignored, because the reset synchronizer has not yet
@@ -88,7 +90,8 @@ slot n is the sum over the taps of the history interpolated at the tap's delay,
 rotated by its phase and scaled by its gain, rounded and saturated to 16 bits
 (Bobr-CE specification, section 3). While the engine is inactive the output
 samples are zero and still marked valid. Output samples continue through input
-gaps with the same latency.
+gaps with the same latency. A core reset discards every slot in flight, so no
+output strobe follows the reset until the first slot after it.
 
 The output strobe of slot n comes exactly **36 core cycles** after the input
 strobe that supplied the sample of slot n (or after the cycle in which that
@@ -141,7 +144,9 @@ length is discarded and reported with error code 2. A packet that has no
 up to and including the next ``cmd_tlast``, and reported with error code 3. A
 discarded packet has no effect besides the report and the increment of
 ``CNT_PKT_ERR``. A write or read to an address that is not in the register map
-has no effect, a read returns 0, and both are reported with error code 4.
+has no effect and is reported with error code 4. A read of such an address is
+also answered with a read-data packet holding 0, after the error report. A
+write to a read-only register has no effect and no report.
 
 3.3 Flow control
 ----------------
@@ -184,7 +189,8 @@ Code    Meaning
 5       packet cut by a reset, discarded through its ``cmd_tlast``
 ======  =========================================================================
 
-The status queue holds four packets. The words of a packet are presented
+The status queue holds four packets, counting the one being presented on the
+stream. The words of a packet are presented
 back to back as long as ``sts_tready`` is high. While the queue is full the
 decoder does not accept a packet that needs a report, so status back-pressure
 can stall the command stream, and no report is ever lost.
@@ -274,7 +280,7 @@ After every host reset the decoder discards every word up to and including
 the first ``cmd_tlast``, because it cannot know whether that word belongs to a
 packet cut by the reset. The host must therefore send a single-word no-op
 packet as its first packet after a host reset. A discarded stretch that is not
-exactly one no-op word is reported with error code 5.
+exactly one no-op word is reported with error code 5, tag 0 and data 0.
 
 6.3 Ring reset handshake
 ------------------------
@@ -297,7 +303,9 @@ carried to the other domain by a two-flop synchronizer.
    cleared.
 
 ``cmd_tready`` falls on a host clock edge, never in mid-cycle, when a core
-reset alone starts the handshake. It is low from a host reset until the
+reset alone starts the handshake, and at most three host clock edges after
+``core_rst_n`` falls. A word taken on those edges still belongs to the packet
+in progress, which is then cut. It is low from a host reset until the
 handshake has completed.
 
 6.4 Register crossings
