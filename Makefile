@@ -1,0 +1,109 @@
+# ============================================================================
+# Makefile : bobr_ce implementation flow
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS     ?= 4
+B           := build/flow
+RTL_FILES   ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+include flow/settings.mk
+NETLIST     := $(B)/synth/$(TOP).v
+export THREADS RTL_FILES
+
+OPENROAD    := openroad -exit -no_init -no_splash -threads $(THREADS)
+OPENROAD_PY := openroad -python -exit -no_splash -threads $(THREADS)
+STAMP       := python3 flow/stamp.py
+LOAD        := flow/load.tcl constraints/func.sdc
+LOAD_PY     := $(LOAD) flow/odbflow.py flow/arrangement.py
+LIBS        := $(LIB_SLOW) $(SRAM_LIB_SLOW) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
+
+.PHONY: all test flow synth floorplan macros pins scan pdn gpl place grt early \
+        signoff-ci check-floorplan check-floorplan-selftest clean-flow FORCE
+all: grt
+
+synth:     $(NETLIST)
+floorplan: $(B)/1_floorplan.odb
+macros:    $(B)/2_macros.odb
+pins:      $(B)/3_pins.odb
+scan:      $(B)/4_scan.odb
+pdn:       $(B)/5_pdn.odb
+gpl:       $(B)/6_gpl.odb
+place:     $(B)/7_place.odb
+grt:       $(B)/8_grt.odb $(B)/reports/8_grt.png
+
+# CI: lock, design and bench checks, the flow through global placement with
+# its floorplan and scan check, and the early sign-off run on that database
+test: signoff-ci flow check-floorplan-selftest
+	$(MAKE) early PLACED=$(B)/6_gpl.odb
+
+flow: $(B)/6_gpl.odb
+	$(MAKE) check-floorplan PLACED=$(B)/6_gpl.odb
+
+signoff-ci:
+	signoff run signoff/bobr_ce.toml --only lock,design,bench
+
+$(B) $(B)/logs $(B)/reports:
+	mkdir -p $@
+
+# ---------------------------------------------------------------- synthesis
+$(B)/synth.stamp: FORCE | $(B)
+	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl $(SYNTH_LIB) $(SRAM_LIB_SLOW) \
+	    -- "$(DONT_USE)" "$(ABC_SCRIPT)" "$(ABC_PERIOD_PS)" "$(TOP)"
+
+$(NETLIST): $(B)/synth.stamp | $(B)/logs
+	@test -n "$(RTL_FILES)" || { echo "no RTL files"; exit 1; }
+	mkdir -p $(B)/synth
+	OUT_DIR=$(B)/synth yosys -c flow/synth.tcl > $(B)/logs/synth.log
+	@grep -A1 "Chip area" $(B)/synth/synth_stat.txt
+
+# ---------------------------------------------------------------- stages
+# stage(N_name, script, input, extra stamp texts)
+define stage
+$(B)/$(1).stamp: $(3) FORCE | $(B)
+	@$$(STAMP) $$@ $(3) $(2) $$(if $$(filter %.py,$(2)),$$(LOAD_PY),$$(LOAD)) $$(LIBS) -- $(4)
+$(B)/$(1).odb: $(B)/$(1).stamp | $(B)/logs $(B)/reports
+	STAGE=$(1) IN=$(3) OUT=$$@ REPORT=$(B)/reports/$(1) $$(if $$(filter %.py,$(2)),$$(OPENROAD_PY),$$(OPENROAD)) \
+	    $(2) 2>&1 | tee $(B)/logs/$(1).log
+endef
+
+$(eval $(call stage,1_floorplan,flow/floorplan.py,$(NETLIST),"$(FP_UTIL) $(FP_CORE_SIDE) $(NOTCH_FRAC) $(CORE_MARGIN) $(MACRO_CHANNEL) $(SAMPLE_GAP) $(TIE_FANOUT)"))
+$(eval $(call stage,2_macros,flow/macros.py,$(B)/1_floorplan.odb,"$(MACRO_CHANNEL) $(SAMPLE_GAP) $(MACRO_HALO)"))
+$(eval $(call stage,3_pins,flow/pins.py,$(B)/2_macros.odb,"$(PIN_LAYER_H) $(PIN_LAYER_V) $(HOST_PIN_SPAN) $(WEST_PIN_SPAN) $(SAMPLE_GAP) $(MACRO_HALO)"))
+$(eval $(call stage,4_scan,flow/scan.py,$(B)/3_pins.odb,))
+$(eval $(call stage,5_pdn,flow/pdn.tcl,$(B)/4_scan.odb,"$(PDN_TM1_WIDTH) $(PDN_TM1_PITCH) $(PDN_M5_WIDTH) $(PDN_M5_PITCH)"))
+$(eval $(call stage,6_gpl,flow/gpl.tcl,$(B)/5_pdn.odb,"$(PLACE_DENSITY) $(SIGNAL_LAYERS)"))
+$(eval $(call stage,7_place,flow/place.tcl,$(B)/6_gpl.odb,"$(SIGNAL_LAYERS) $(REPAIR_TNS) $(REPAIR_PASSES) $(MACRO_HALO)"))
+$(eval $(call stage,8_grt,flow/grt.tcl,$(B)/7_place.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS)"))
+
+# ---------------------------------------------------------------- pictures
+# KLayout draws the boxes that picture.py takes from the database, with the
+# global router's overflow in red.
+$(B)/reports/%.png: $(B)/%.odb flow/picture.py flow/image.py
+	IN=$< OUT_BOXES=$(B)/reports/$*.boxes CONGESTION=$(B)/reports/$*.congestion.rpt \
+	    $(OPENROAD_PY) flow/picture.py > $(B)/logs/$*_picture.log 2>&1
+	klayout -zz -r flow/image.py -rd boxes=$(B)/reports/$*.boxes -rd out=$@
+
+# ---------------------------------------------------------------- checks
+PLACED ?= $(B)/7_place.odb
+check-floorplan: $(PLACED)
+	IN=$(PLACED) $(OPENROAD_PY) flow/check_floorplan.py 2>&1 | tee $(B)/logs/check_floorplan.log
+
+# The bad case must fail the check; its database is built from the placed one.
+check-floorplan-selftest: $(B)/6_gpl.odb
+	IN=$(B)/6_gpl.odb OUT=$(B)/selftest_bad.odb CASE=tests/cases/floorplan_bad.tcl \
+	    $(OPENROAD) flow/apply_case.tcl > $(B)/logs/selftest_case.log 2>&1
+	@if IN=$(B)/selftest_bad.odb $(OPENROAD_PY) flow/check_floorplan.py \
+	        > $(B)/logs/selftest_check.txt 2>&1; then \
+	    echo "FAIL: check_floorplan passed the bad case"; exit 1; \
+	else \
+	    grep "^FAIL" $(B)/logs/selftest_check.txt; echo "PASS: the bad case was refused"; \
+	fi
+
+early: $(PLACED)
+	signoff run signoff/bobr_ce.toml --early $(PLACED)
+
+clean-flow:
+	rm -rf $(B)/*.odb $(B)/*.stamp $(B)/synth

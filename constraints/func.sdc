@@ -1,0 +1,118 @@
+# ============================================================================
+# func.sdc : functional mode constraints for bobr_ce
+# ============================================================================
+
+# ---------------------------------------------------------------- mode
+# Functional mode holds test_mode low, so both clock muxes pass their
+# functional clock and every reset synchronizer drives its own output, and
+# holds scan_en low, so the flops take D and the clock gates follow GATE.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# ---------------------------------------------------------------- clocks
+set core_period 8.138
+set host_period 10.0
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name host_clk -period $host_period [get_ports host_clk]
+
+set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.30 [get_clocks host_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks {core_clk host_clk}]
+
+# ---------------------------------------------------------------- derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ---------------------------------------------------------------- boundary
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ---------------------------------------------------------------- core_clk ports
+set smp_inputs  [get_ports {smp_in_i[*] smp_in_q[*] smp_in_valid}]
+set smp_outputs [get_ports {smp_out_i[*] smp_out_q[*] smp_out_valid}]
+
+set outside [at_mean_arrival core_clk]
+set_input_delay  {*}$outside -max 3.3 $smp_inputs
+set_input_delay  {*}$outside -min 0.0 $smp_inputs
+set_output_delay {*}$outside -max 3.7 $smp_outputs
+set_output_delay {*}$outside -min 0.0 $smp_outputs
+
+# ---------------------------------------------------------------- host_clk ports
+set host_inputs  [get_ports {cmd_tdata[*] cmd_tvalid cmd_tlast sts_tready}]
+set host_outputs [get_ports {cmd_tready sts_tdata[*] sts_tvalid sts_tlast}]
+
+set outside [at_mean_arrival host_clk]
+set_input_delay  {*}$outside -max 4.5 $host_inputs
+set_input_delay  {*}$outside -min 0.0 $host_inputs
+set_output_delay {*}$outside -max 5.0 $host_outputs
+set_output_delay {*}$outside -min 0.0 $host_outputs
+
+# ---------------------------------------------------------------- resets
+# core_rst_n and host_rst_n assert asynchronously at any time and are released
+# through a reset synchronizer in each domain, so they have no clock of their
+# own. The bound of one core_clk period keeps the assertion within a cycle of
+# every flop it reaches; hold has no meaning for an asynchronous input.
+set reset_ports [get_ports {core_rst_n host_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# ---------------------------------------------------------------- test ports
+# The scan ports carry data only in shift mode (shift.sdc). In this mode
+# scan_in reaches no enabled path, and scan_out is read by no one.
+set_false_path -to [get_ports {scan_out[*]}]
+
+# ---------------------------------------------------------------- crossings
+# core_clk and host_clk are asynchronous. Every path between them starts at a
+# register whose value is held stable while it is sampled (a Gray pointer,
+# a toggle request or held data) and ends at a synchronizer first stage or at
+# a register enabled only after the synchronized request. Each such path is
+# bounded by one core_clk period, counted without clock latency, so that the
+# value settles before the receiving side uses it. Hold is not checked, since
+# the launch and capture edges have no fixed relation.
+#
+# The queries below follow the RTL's names: every synchronizer is a sync_2ff
+# whose first flop is meta_q, and the register bank holds the host's access
+# (held_addr_q, held_write_q, held_data_q) for the core and the core's read
+# data (snapshot_q) for the host. The reset synchronizers (rst_sync) also
+# name their first flop meta_q, but its D input is a constant and is left out.
+proc crossing_sync_pins {} {
+    set pins {}
+    foreach pin [get_pins -of_objects [get_cells -hierarchical *meta_q*] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "D"} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] && [string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} continue
+        lappend pins $pin
+    }
+    if {![llength $pins]} { error "crossings: no synchronizer first stage found" }
+    return $pins
+}
+
+# The held registers' clock pins, split by the domain that launches them.
+proc crossing_hold_clocks {clock} {
+    set clock_pins {}
+    set cells [get_cells -hierarchical {*held_*_q* *snapshot_q*}]
+    foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "CLK"} continue
+        if {[lsearch [get_property $pin clocks] [get_clocks $clock]] < 0} continue
+        lappend clock_pins $pin
+    }
+    if {![llength $clock_pins]} { error "crossings: no held crossing register on $clock" }
+    return $clock_pins
+}
+
+set sync_pins [crossing_sync_pins]
+set_max_delay $core_period -ignore_clock_latency -to $sync_pins
+set_false_path -hold -to $sync_pins
+
+set host_hold [crossing_hold_clocks host_clk]
+set_max_delay $core_period -ignore_clock_latency -from $host_hold -to [get_clocks core_clk]
+set_false_path -hold -from $host_hold -to [get_clocks core_clk]
+
+set core_hold [crossing_hold_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $core_hold -to [get_clocks host_clk]
+set_false_path -hold -from $core_hold -to [get_clocks host_clk]

@@ -1,0 +1,86 @@
+# ============================================================================
+# arrangement.py : macro slots of the floorplan, in core coordinates
+# ============================================================================
+# South layer: upright macros in facing pairs along the south core edge, the
+# channels running north into the logic band, the sample-pin gap between the
+# two history pairs. West layer: flat macros in facing pairs along the west
+# core edge above a strip that takes the corner pair's channel east into the
+# band. Two ring macros back onto the notch's edges with their pins facing
+# the band.
+
+import math
+from dataclasses import dataclass
+
+LONG = 685.49
+SHORT = 219.77
+SITE_X = 0.48
+ROW_Y = 3.78
+BAND_MIN = 150.0
+
+
+@dataclass
+class Slot:
+    role: str       # "hist_even", "hist_odd" or "ring"
+    x: float        # lower left, core coordinates
+    y: float
+    upright: bool   # long edge north-south
+    pins: str       # side the pin edge faces: N, S, E or W
+    reach: float    # distance of the pin edge's mouth from the band corner
+
+
+def snap(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+def pair_pitch(channel):
+    return 2 * SHORT + channel
+
+
+def required_side(channel, gap, notch_frac):
+    pitch = pair_pitch(channel)
+    south = 4 * pitch + gap + 4 * SITE_X
+    west = LONG + channel + 2 * pitch + 2 * ROW_Y
+    arms = (LONG + SHORT + BAND_MIN) / (1 - notch_frac)
+    return max(south, west, arms)
+
+
+def slots(side_x, side_y, notch_x, notch_y, channel, gap):
+    """notch_x, notch_y: the notch's inner corner."""
+    pitch = pair_pitch(channel)
+    band = (LONG + notch_x) / 2, (LONG + notch_y) / 2
+    found = []
+
+    def south_pair(x, role):
+        found.append(Slot(role, x, 0.0, True, "E",
+                          abs(x + SHORT + channel / 2 - band[0]) + band[1] - LONG))
+        found.append(Slot(role, x + SHORT + channel, 0.0, True, "W",
+                          abs(x + SHORT + channel / 2 - band[0]) + band[1] - LONG))
+
+    def west_pair(y, role):
+        found.append(Slot(role, 0.0, y, False, "N",
+                          abs(y + SHORT + channel / 2 - band[1]) + band[0] - LONG))
+        found.append(Slot(role, 0.0, y + SHORT + channel, False, "S",
+                          abs(y + SHORT + channel / 2 - band[1]) + band[0] - LONG))
+
+    # south layer, west to east: ring, history, sample gap, history, ring
+    south_pair(0.0, "ring")
+    south_pair(snap(pitch, SITE_X), "hist_even")
+    east = snap(2 * pitch + gap, SITE_X)
+    south_pair(east, "hist_even")
+    south_pair(snap(east + pitch, SITE_X), "ring")
+
+    # west layer, above the corner strip
+    start = snap(LONG + channel, ROW_Y)
+    west_pair(start, "hist_odd")
+    west_pair(snap(start + pitch, ROW_Y), "hist_odd")
+
+    # ring macros backed onto the notch, flush with the east and north edges
+    found.append(Slot("ring", side_x - LONG, notch_y - SHORT, False, "S", 0.0))
+    found.append(Slot("ring", notch_x - SHORT, side_y - LONG, True, "W", 0.0))
+    return found
+
+
+def sample_gap(channel, gap):
+    """x span of the sample-pin gap in core coordinates."""
+    pitch = pair_pitch(channel)
+    return snap(pitch, SITE_X) + pitch, snap(2 * pitch + gap, SITE_X)

@@ -1,0 +1,18 @@
+# ============================================================================
+# gpl.tcl : timing-driven global placement
+# ============================================================================
+source [file dirname [info script]]/load.tcl
+load_stage $::env(IN)
+set_routing
+set_dont_use_cells
+
+# The flow stops here on an unconstrained endpoint or a missing clock.
+check_constraints
+
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven \
+    -pad_left 1 -pad_right 1
+
+save_stage $::env(OUT)
+
+estimate_parasitics -placement
+report_clock_slack $::env(REPORT).slack.txt

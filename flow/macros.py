@@ -1,0 +1,113 @@
+# ============================================================================
+# macros.py : SRAM placement from the data flow
+# ============================================================================
+
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from odbflow import *  # noqa: E402,F403
+import arrangement  # noqa: E402
+
+start(env("IN"))
+shape = Outline()
+
+# ------------------------------------------------------------------ find
+rams = [m for m in macros() if m.getMaster().getName() == env("SRAM_MASTER")]
+others = [m.getName() for m in macros() if m not in rams]
+if others:
+    fail(f"unexpected macros {others}")
+
+
+def index(inst):
+    return [int(n) for n in re.findall(r"\[(\d+)\\?\]", inst.getName())]
+
+
+hist = sorted((m for m in rams if m.getName().startswith("u_hist")), key=index)
+ring = sorted((m for m in rams if m.getName().startswith("u_ring")), key=index)
+if len(hist) != 8 or len(ring) != 6 or len(rams) != 14:
+    fail(f"expected 8 history and 6 ring macros, found {len(hist)} and {len(ring)} of {len(rams)}")
+even = [m for m in hist if index(m)[0] % 2 == 0]
+odd = [m for m in hist if index(m)[0] % 2 == 1]
+
+# ------------------------------------------------------------------ slots
+channel = env_float("MACRO_CHANNEL")
+slots = arrangement.slots(shape.x1 - shape.x0, shape.y1 - shape.y0,
+                          shape.notch_x - shape.x0, shape.notch_y - shape.y0,
+                          channel, env_float("SAMPLE_GAP"))
+
+
+def by_reach(role):
+    return sorted((s for s in slots if s.role == role), key=lambda s: s.reach)
+
+
+# Bank k of each half goes to the k-th nearest slot of its arm, so even and
+# odd banks of one window lie at matching distances from the interpolator.
+assignment = list(zip(even, by_reach("hist_even"))) + list(zip(odd, by_reach("hist_odd"))) + \
+    list(zip(ring, [s for s in slots if s.role == "ring"]))
+
+
+# ------------------------------------------------------------------ orientation
+# The pin edge is found from the macro's own pins, for each orientation tried.
+def pin_side(inst):
+    box = inst.getBBox()
+    xs, ys = [], []
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        found, x, y = iterm.getAvgXY()
+        if found:
+            xs.append(x)
+            ys.append(y)
+    cx, cy = sum(xs) / len(xs), sum(ys) / len(ys)
+    distance = {"W": cx - box.xMin(), "E": box.xMax() - cx, "S": cy - box.yMin(), "N": box.yMax() - cy}
+    return min(distance, key=distance.get)
+
+
+def place(inst, slot):
+    for orient in ("R0", "MX", "MY", "R180", "R90", "R270", "MXR90", "MYR90"):
+        inst.setOrient(orient)
+        inst.setLocation(0, 0)
+        box = inst.getBBox()
+        upright = box.getDY() > box.getDX()
+        if upright != slot.upright:
+            continue
+        inst.setLocation(to_dbu(shape.x0 + slot.x) - box.xMin(), to_dbu(shape.y0 + slot.y) - box.yMin())
+        if pin_side(inst) == slot.pins:
+            inst.setPlacementStatus("FIRM")
+            return orient
+    fail(f"no orientation of {inst.getName()} faces its pins {slot.pins}")
+
+
+for inst, slot in assignment:
+    orient = place(inst, slot)
+    box = inst.getBBox()
+    print(f"macro {inst.getName():40s} {slot.role:9s} {orient:5s} "
+          f"({to_um(box.xMin()):8.2f} {to_um(box.yMin()):8.2f}) pins {slot.pins}")
+
+# ------------------------------------------------------------------ legality
+grid = db().getTech().getManufacturingGrid()
+core = block().getCoreArea()
+placed = [inst.getBBox() for inst, _ in assignment]
+for inst, _ in assignment:
+    box = inst.getBBox()
+    if box.xMin() % grid or box.yMin() % grid:
+        fail(f"{inst.getName()} is off the manufacturing grid")
+    inside = core.xMin() <= box.xMin() and box.xMax() <= core.xMax() and \
+        core.yMin() <= box.yMin() and box.yMax() <= core.yMax()
+    in_notch = box.xMax() > to_dbu(shape.notch_x) and box.yMax() > to_dbu(shape.notch_y)
+    if not inside or in_notch:
+        fail(f"{inst.getName()} lies outside the core")
+for i, a in enumerate(placed):
+    for b in placed[i + 1:]:
+        if a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax():
+            fail("macros overlap")
+
+# ------------------------------------------------------------------ rows and halo
+# Rows are cut under each macro and a halo around it, so cells keep clear of
+# the macro edges; abutted edges share the halo.
+halo = env_float("MACRO_HALO")
+tcl(f"cut_rows -halo_width_x {halo} -halo_width_y {halo}")
+
+save(env("OUT"))

@@ -1,0 +1,86 @@
+# ============================================================================
+# settings.mk : flow settings for bobr_ce, by stage
+# ============================================================================
+
+# ---------------------------------------------------------------- platform
+export PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
+export SRAM_DIR       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_MASTER    := RM_IHPSG13_2P_512x32_c2_bm_bist
+export TECH_LEF       := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF         := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SRAM_LEF       := $(SRAM_DIR)/lef/$(SRAM_MASTER).lef
+export LIB_SLOW       := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export LIB_FAST       := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SRAM_LIB_SLOW  := $(SRAM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+export SRAM_LIB_FAST  := $(SRAM_DIR)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
+export SITE           := CoreSite
+
+# ---------------------------------------------------------------- synthesis
+# Mapped against the slow corner, where setup is judged. The ABC script
+# named for area maps for delay (map -B 0.9); the other one maps for area.
+export TOP            := bobr_ce
+export SYNTH_LIB      := $(LIB_SLOW)
+export ABC_SCRIPT     := $(FLOW_HOME)/scripts/abc_area.script
+export ABC_PERIOD_PS  := 8138
+export ABC_DRIVER     := sg13g2_buf_4
+export ABC_LOAD_FF    := 6.0
+# Clock gates come only from the RTL's clk_gate wrapper, and scan flops only
+# from the scan stage.
+export DONT_USE       := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold \
+                         sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 \
+                         sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+export TIEHI          := sg13g2_tiehi L_HI
+export TIELO          := sg13g2_tielo L_LO
+
+# ---------------------------------------------------------------- constraints
+export SDC_FUNC       := constraints/func.sdc
+export SDC_SHIFT      := constraints/shift.sdc
+
+# ---------------------------------------------------------------- floorplan
+# Core side C of the square bounding box, the notch taking NOTCH_FRAC of C
+# in x and y (a quarter of the box at 0.5):
+#   core area  A = C^2 (1 - NOTCH_FRAC^2)
+#   free area  F = A - 14 x 685.49 x 219.77 um2
+#   FP_UTIL    = cell area after scan replacement / F
+# so C = sqrt((cells / FP_UTIL + macros) / (1 - NOTCH_FRAC^2)), rounded up
+# to the row grid. FP_CORE_SIDE fixes C at RTL freeze; empty derives it.
+export FP_UTIL        := 0.50
+export FP_CORE_SIDE   :=
+export NOTCH_FRAC     := 0.50
+export CORE_MARGIN    := 10.08
+export ROW_HEIGHT     := 3.78
+export TIE_FANOUT     := 8
+
+# Macro arrangement (flow/arrangement.py): one layer of macros along the
+# south and west core edges in facing pairs, a channel between the pin edges
+# and pairs abutted back to back; a strip of MACRO_CHANNEL between the two
+# layers takes the corner pair's channel into the logic band, and two ring
+# macros back onto the notch. The die is a true L (an OpenDB polygon).
+export MACRO_CHANNEL  := 70.0
+export SAMPLE_GAP     := 100.0
+export MACRO_HALO     := 10.0
+
+# ---------------------------------------------------------------- pins
+export PIN_LAYER_H    := Metal3
+export PIN_LAYER_V    := Metal2
+export HOST_PIN_SPAN  := 400.0
+export WEST_PIN_SPAN  := 200.0
+
+# ---------------------------------------------------------------- power
+export PDN_TM1_WIDTH  := 2.2
+export PDN_TM1_PITCH  := 75.6
+export PDN_M5_WIDTH   := 2.2
+export PDN_M5_PITCH   := 30.0
+
+# ---------------------------------------------------------------- placement
+export PLACE_DENSITY  := 0.60
+# share of failing endpoints that setup repair works on, and its passes
+export REPAIR_TNS     ?= 100
+export REPAIR_PASSES  ?= 10
+export SIGNAL_LAYERS  := Metal2-Metal5
+export TOP_SIGNAL_LAYER := Metal5
+
+# ---------------------------------------------------------------- route trial
+# Metal2 carries the cells' pins and the macros' pins, so it gets the largest
+# capacity reduction.
+export GRT_ADJUST     := Metal2 0.50 Metal3 0.35 Metal4 0.20 Metal5 0.15

@@ -1,0 +1,61 @@
+# ============================================================================
+# synth.tcl : flat Yosys synthesis of bobr_ce
+# ============================================================================
+yosys -import
+
+set out_dir $::env(OUT_DIR)
+set dont_use {}
+foreach cell $::env(DONT_USE) {
+    lappend dont_use -dont_use $cell
+}
+
+# ------------------------------------------------------------------ read
+# Cells and macros come in as black boxes, so the RTL's clock muxes, clock
+# gates and SRAM macros stay exactly as instantiated.
+read_liberty -overwrite -setattr liberty_cell -lib $::env(SYNTH_LIB) $::env(SRAM_LIB_SLOW)
+
+set slang_args [list -D SYNTHESIS --top $::env(TOP) --ignore-assertions]
+foreach module [tee -q -s result.string select -list-mod =A:liberty_cell] {
+    lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $::env(TOP)
+
+# ------------------------------------------------------------------ generic
+# Carry chains map to a Kogge-Stone lookahead: the default ripple takes
+# about 15 ns for a 64-bit sum at the slow corner.
+set extra_map [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -flatten -top $::env(TOP) -run :fine {*}$extra_map
+synth -top $::env(TOP) -run fine: {*}$extra_map
+chformal -remove
+delete t:\$print
+opt -purge
+
+# ------------------------------------------------------------------ map
+# Flops take the name of the register they hold, which the constraints and
+# the scan stage look up. Named here, before mapping, a register that resets
+# to 1 keeps its name although its mapped flop holds the inverse.
+yosys rename -wire -suffix _reg t:\$_DFF* t:\$_SDFF* t:\$_DFFSR* t:\$_ALDFF*
+
+dfflibmap -liberty $::env(SYNTH_LIB) {*}$dont_use
+opt
+setundef -zero
+
+set constr [open $out_dir/abc.constr w]
+puts $constr "set_driving_cell $::env(ABC_DRIVER)"
+puts $constr "set_load $::env(ABC_LOAD_FF)"
+close $constr
+abc -script $::env(ABC_SCRIPT) -liberty $::env(SYNTH_LIB) {*}$dont_use \
+    -constr $out_dir/abc.constr -D $::env(ABC_PERIOD_PS)
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI) -locell {*}$::env(TIELO)
+
+# ------------------------------------------------------------------ check
+tee -o $out_dir/synth_check.txt check
+tee -o $out_dir/synth_stat.txt stat -liberty $::env(SYNTH_LIB) -liberty $::env(SRAM_LIB_SLOW)
+check -assert -mapped
+
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/$::env(TOP).v

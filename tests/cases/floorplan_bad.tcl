@@ -1,0 +1,25 @@
+# ============================================================================
+# floorplan_bad.tcl : floorplan faults that check_floorplan must refuse
+# ============================================================================
+set block [ord::get_db_block]
+
+# history bank 0 turned so its pins face the back of its neighbour
+set ram [$block findInst {u_hist.g_bank\[0\].u_ram.u_macro}]
+set box [$ram getBBox]
+set x [$box xMin]
+set y [$box yMin]
+$ram setPlacementStatus PLACED
+$ram setOrient R270
+set moved [$ram getBBox]
+lassign [$ram getLocation] location_x location_y
+$ram setLocation [expr {$location_x + $x - [$moved xMin]}] [expr {$location_y + $y - [$moved yMin]}]
+$ram setPlacementStatus FIRM
+
+# a sample output moved onto the west edge
+set pin [lindex [[$block findBTerm smp_out_valid] getBPins] 0]
+set shape [lindex [$pin getBoxes] 0]
+set layer [$shape getTechLayer]
+odb::dbBPin_destroy $pin
+set pin [odb::dbBPin_create [$block findBTerm smp_out_valid]]
+odb::dbBox_create $pin $layer 0 1200000 1000 1200200
+$pin setPlacementStatus FIRM
