@@ -8,7 +8,7 @@ import cmath
 import math
 import random
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -224,17 +224,18 @@ def case_kinematics():
 def case_taps():
     rng = random.Random(0xB0B4)
     case = Case("taps", "Eight taps switching together and in sequence",
-                noise_and_tone(rng, 1200, 3000.0, 3000.0, 0.0913), [],
+                noise_and_tone(rng, 2000, 2000.0, 20000.0, 0.0913), [],
                 time0=0x12_3456_789A)
     case.start = case.at(16)
 
-    def segment(offset, tap, anchor=False):
-        return Keyframe(case.at(offset), tap, anchor,
-                        gain_field(rng.uniform(0.03, 0.2)),
-                        delay_field(rng.uniform(0.0, 900.0)),
-                        doppler_field(rng.uniform(-0.2, 0.2)),
-                        rng.randint(-0x80000000, 0x7FFFFFFF),
-                        rng.randint(-0x800000, 0x7FFFFF))
+    def segment(offset, tap, anchor=False, slope=None):
+        keyframe = Keyframe(case.at(offset), tap, anchor,
+                            gain_field(rng.uniform(0.03, 0.2)),
+                            delay_field(rng.uniform(0.0, 900.0)),
+                            doppler_field(rng.uniform(-0.2, 0.2)),
+                            rng.randint(-0x80000000, 0x7FFFFFFF),
+                            rng.randint(-0x800000, 0x7FFFFF))
+        return keyframe if slope is None else replace(keyframe, slope=slope)
 
     keyframes = [segment(40, tap, True) for tap in range(8)]
     keyframes += [segment(200 + tap, tap) for tap in range(8)]
@@ -246,6 +247,14 @@ def case_taps():
     keyframes += [segment(800, 3), segment(801, 5), segment(808, 3),
                   segment(809, 0, True)]
     keyframes += [segment(1000, tap) for tap in range(8)]
+
+    # Slopes of about a third of a gain LSB bring the 40-bit gain close to a
+    # 16-bit boundary every third sample, so that one wrong slope bit moves
+    # the gain across it. The four slopes hold every slope bit at 0 and at 1.
+    for offset, slope in ((1200, 0x555555), (1400, -0x555556),
+                          (1600, 0x555556), (1800, -0x555555)):
+        keyframes += [segment(offset + tap, tap, slope=slope)
+                      for tap in range(8)]
     case.keyframes = sorted_keyframes(case, keyframes)
     return case
 
@@ -514,7 +523,14 @@ tap off its limit, so the counters settle before the end.""",
 All eight taps switch at one start time, at consecutive start times in tap
 order and in reverse tap order, and twice within 40 slots. The sample time
 is loaded with 0x12_3456_789A. Every keyframe must be applied in its own
-slot.""",
+slot. From slot 1,200 every tap runs four segments of 200 slots with the
+slopes 0x555555, -0x555556, 0x555556 and -0x555555. Three samples of such a
+slope change the 40-bit gain by one LSB of the 16-bit gain, give or take one
+or two units, so every third sample the gain lies just below or just above a
+16-bit boundary. A slope with any one bit changed then moves the 16-bit gain
+in those samples, and the input, a tone of amplitude 20,000, makes the change
+visible at the output. Between them the four slopes hold every slope bit at
+0 and at 1.""",
     "chirp": """\
 Tap 0 runs a 1.5 Hz/s chirp at 153.6 kHz with a fade of half the full scale
 per second, tap 1 the largest positive chirp, and tap 2 a negative chirp and

@@ -7,6 +7,7 @@ import io
 import math
 import random
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import pytest
@@ -370,3 +371,27 @@ def test_r5_slow_chirp_and_fade_over_a_million_samples():
     assert abs(drift - 1.5 * seconds) < 1e-6
     fade = (tap.gain - (0xFFFF << 24)) / 2.0 ** 40
     assert abs(fade + 0.5 * seconds) < 1e-6
+
+
+# -----------------------------------------------------------------------------
+# Sensitivity of the vectors
+# -----------------------------------------------------------------------------
+
+def forced_slope(keyframe, bit, value):
+    field = keyframe.slope & 0xFFFFFF
+    field = field | (1 << bit) if value else field & ~(1 << bit)
+    return replace(keyframe, slope=sx(field, 24))
+
+
+@pytest.mark.parametrize("tap", (1, 6))
+def test_taps_case_shows_every_slope_bit(tap):
+    case = gen_cases.case_taps()
+    keyframes = case.keyframes
+    _, reference = gen_cases.simulate(case)
+    for bit in range(24):
+        for value in (0, 1):
+            case.keyframes = [forced_slope(k, bit, value) if k.tap == tap
+                              else k for k in keyframes]
+            model = BobrCe()
+            model.command(case.commands())
+            assert model.run(case.samples) != reference, (bit, value)
