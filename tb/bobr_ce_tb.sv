@@ -235,6 +235,7 @@ module bobr_ce_tb;
     request_kind_t agent_kind_q    [$];
     int            agent_length_q  [$];
     int            agent_timeout_q [$];
+    int            agent_gap_q     [$];
     logic [32:0]   agent_word_q    [$];
     longint        agent_issued       = 0;
     longint        agent_done         = 0;
@@ -606,7 +607,7 @@ module bobr_ce_tb;
         endfunction
 
         static task agent_request(input request_kind_t kind, input logic [32:0] words[$],
-                                  input int timeout_cycles);
+                                  input int timeout_cycles, input int gap_cycles = 0);
             longint ticket;
             packet_words_taken = 0;
             foreach (words[i])
@@ -614,14 +615,17 @@ module bobr_ce_tb;
             agent_kind_q.push_back(kind);
             agent_length_q.push_back(words.size());
             agent_timeout_q.push_back(timeout_cycles);
+            agent_gap_q.push_back(gap_cycles);
             agent_issued++;
             ticket = agent_issued;
             wait (agent_done >= ticket);
         endtask
 
-        // Send a list of words, tlast in bit 32; fails on a stall past the timeout
-        static task send_words(input logic [32:0] words[$], input int timeout_cycles = 4000);
-            agent_request(REQUEST_SEND, words, timeout_cycles);
+        // Send a list of words, tlast in bit 32; fails on a stall past the timeout.
+        // gap_cycles holds cmd_tvalid low after every word taken.
+        static task send_words(input logic [32:0] words[$], input int timeout_cycles = 4000,
+                               input int gap_cycles = 0);
+            agent_request(REQUEST_SEND, words, timeout_cycles, gap_cycles);
         endtask
 
         // --------------------------------------------------------------------
@@ -669,10 +673,10 @@ module bobr_ce_tb;
                       {1'b1, 8'h00, kf.slope[23:0]}};
         endfunction
 
-        static task send_keyframe(input keyframe_t kf);
+        static task send_keyframe(input keyframe_t kf, input int gap_cycles = 0);
             logic [32:0] words[$];
             keyframe_words(kf, take_tag(), words);
-            send_words(words);
+            send_words(words, 4000, gap_cycles);
         endtask
 
         // K with an exponent of 4 to 19, so that delays move but stay in range
@@ -1037,9 +1041,9 @@ module bobr_ce_tb;
             model_enable   = 1'b1;
         endtask
 
-        static task send_model_keyframe(input keyframe_t kf);
+        static task send_model_keyframe(input keyframe_t kf, input int gap_cycles = 0);
             model_kf_q.push_back(kf);
-            send_keyframe(kf);
+            send_keyframe(kf, gap_cycles);
         endtask
 
         // Model counters against the core counters
@@ -1575,6 +1579,13 @@ module bobr_ce_tb;
             reg_expect(REG_CNT_PKT_ERR, expected_pkt_err, "malformed packet count");
             reg_expect(REG_CNT_CUT, 32'h0, "malformed packets");
 
+            // cmd_tvalid low between the two words of a write
+            data = rnd();
+            words = '{{1'b0, header(OP_WRITE, take_tag(), REG_START_LO)}, {1'b1, data}};
+            send_words(words, 4000, 3);
+            reg_expect(REG_START_LO, data, "write with a gap in cmd_tvalid");
+            check_no_status("gap in cmd_tvalid");
+
             // status back-pressure: four reports wait, the fifth read stalls
             sts_ready_hold = 1'b1;
             host_cycles(2);
@@ -1608,6 +1619,38 @@ module bobr_ce_tb;
                     fail($sformatf("read %0d under back-pressure returns %08h", i, packet.data));
             end
             check_no_status("status back-pressure");
+
+            // the zero data of an unknown read waits behind a full status queue
+            sts_ready_hold = 1'b1;
+            host_cycles(2);
+            tags.delete();
+            words.delete();
+            for (int i = 0; i < 4; i++) begin
+                tags.push_back(take_tag());
+                words.push_back({1'b1, header(OP_READ, tags[i], (i < 3) ? REG_ID : unknown_addresses[0])});
+            end
+            fork
+                send_words(words, 100000);
+                begin
+                    host_cycles(400);
+                    if (packet_words_taken != 4)
+                        fail($sformatf("%0d reads taken before the unknown read, not 4",
+                                       packet_words_taken));
+                    if (cmd_tready)
+                        fail("cmd_tready high while the data of an unknown read waits");
+                    sts_ready_hold = 1'b0;
+                end
+            join
+            for (int i = 0; i < 3; i++) begin
+                wait_status(STS_READ, tags[i], packet, found);
+                if (!found || packet.data != (revision == 2 ? ID_FINAL : ID_BASE))
+                    fail($sformatf("read %0d ahead of the unknown read lost or wrong", i));
+            end
+            expect_error(words[3][31:0], 4, "unknown read behind a full status queue");
+            wait_status(STS_READ, tags[3], packet, found);
+            if (!found || packet.data != 32'h0)
+                fail("unknown read behind a full status queue does not return 0");
+            check_no_status("unknown read under back-pressure");
 
             // reports in order under random back-pressure
             sts_ready_random = 1'b1;
@@ -1762,9 +1805,10 @@ module bobr_ce_tb;
             setup_core(0, 32'h0B9D_4952, 10);
             expect_mode = EXPECT_MODEL;
 
-            // eight taps at one start time, again 8 slots later, then one a slot
+            // eight taps at one start time, again 8 slots later, then one a
+            // slot; the first eight with cmd_tvalid low between their words
             for (int k = 0; k < 8; k++)
-                send_model_keyframe(random_keyframe(k, 20, 40));
+                send_model_keyframe(random_keyframe(k, 20, 40), 1 + k % 3);
             for (int k = 0; k < 8; k++)
                 send_model_keyframe(random_keyframe(k, 28, 40));
             for (int k = 0; k < 8; k++)
@@ -2027,7 +2071,7 @@ module bobr_ce_tb;
 
     initial begin : host_agent
         request_kind_t kind;
-        int            length, timeout_cycles;
+        int            length, timeout_cycles, gap_cycles;
         logic [32:0]   word;
         logic [31:0]   head;
         bit            taken, stopped;
@@ -2039,6 +2083,7 @@ module bobr_ce_tb;
             kind           = agent_kind_q.pop_front();
             length         = agent_length_q.pop_front();
             timeout_cycles = agent_timeout_q.pop_front();
+            gap_cycles     = agent_gap_q.pop_front();
             stopped        = 1'b0;
             packet_words_taken = 0;
             head           = agent_word_q[0][31:0];
@@ -2072,6 +2117,11 @@ module bobr_ce_tb;
                         if (i < 8)
                             packet_take_edge[i] = host_edge;
                         packet_words_taken++;
+                        if (gap_cycles > 0 && i < length - 1) begin
+                            cmd_tvalid     = 1'b0;
+                            cmd_drive_time = $realtime;
+                            repeat (gap_cycles) @(negedge host_clk);
+                        end
                     end else begin
                         if (!host_abort)
                             bench::fail($sformatf("command word %08h not taken in %0d host cycles",
