@@ -3,6 +3,12 @@
 # ============================================================================
 
 include = "signoff/bobr_ce.limits.toml"
+name    = "bobr_ce-$variant"
+design  = "$design"
+
+# The final revision: -D variant=final -D design=designs/bobr_ce_final.json
+[vars]
+variant = "base"
 design  = "design.json"
 
 [files]
