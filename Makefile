@@ -7,7 +7,7 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS     ?= 4
-B           := build/flow
+B           ?= build/flow
 RTL_FILES   ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 include flow/settings.mk
 NETLIST     := $(B)/synth/$(TOP).v
@@ -76,7 +76,7 @@ $(eval $(call stage,4_scan,flow/scan.py,$(B)/3_pins.odb,))
 $(eval $(call stage,5_pdn,flow/pdn.tcl,$(B)/4_scan.odb,"$(PDN_TM1_WIDTH) $(PDN_TM1_PITCH) $(PDN_M5_WIDTH) $(PDN_M5_PITCH)"))
 $(eval $(call stage,6_gpl,flow/gpl.tcl,$(B)/5_pdn.odb,"$(PLACE_DENSITY) $(SIGNAL_LAYERS)"))
 $(eval $(call stage,7_place,flow/place.tcl,$(B)/6_gpl.odb,"$(SIGNAL_LAYERS) $(REPAIR_TNS) $(REPAIR_PASSES) $(MACRO_HALO)"))
-$(eval $(call stage,8_grt,flow/grt.tcl,$(B)/7_place.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS)"))
+$(eval $(call stage,8_grt,flow/grt.tcl,$(B)/7_place.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS)"))
 
 # ---------------------------------------------------------------- pictures
 # KLayout draws the boxes that picture.py takes from the database, with the

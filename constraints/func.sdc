@@ -58,13 +58,10 @@ set_output_delay {*}$outside -min 0.0 $host_outputs
 # own. The bound of one core_clk period keeps the assertion within a cycle of
 # every flop it reaches; hold has no meaning for an asynchronous input.
 set reset_ports [get_ports {core_rst_n host_rst_n}]
+# Reset assertion reaches every flop within one core_clk period
 set_max_delay $core_period -ignore_clock_latency -from $reset_ports
+# An asynchronous reset input has no hold relation to any clock
 set_false_path -hold -from $reset_ports
-
-# ---------------------------------------------------------------- test ports
-# The scan ports carry data only in shift mode (shift.sdc). In this mode
-# scan_in reaches no enabled path, and scan_out is read by no one.
-set_false_path -to [get_ports {scan_out[*]}]
 
 # ---------------------------------------------------------------- crossings
 # core_clk and host_clk are asynchronous. Every path between them starts at a
@@ -106,13 +103,19 @@ proc crossing_hold_clocks {clock} {
 }
 
 set sync_pins [crossing_sync_pins]
+# Gray pointers and toggle requests settle at a synchronizer within a period
 set_max_delay $core_period -ignore_clock_latency -to $sync_pins
+# Synchronizer first stages sample asynchronously, so hold does not apply
 set_false_path -hold -to $sync_pins
 
 set host_hold [crossing_hold_clocks host_clk]
+# Held host access settles before the synchronized request enables the core
 set_max_delay $core_period -ignore_clock_latency -from $host_hold -to [get_clocks core_clk]
+# Held host access is stable while the core samples it, so hold does not apply
 set_false_path -hold -from $host_hold -to [get_clocks core_clk]
 
 set core_hold [crossing_hold_clocks core_clk]
+# Held core read data settles before the synchronized acknowledge reaches the host
 set_max_delay $core_period -ignore_clock_latency -from $core_hold -to [get_clocks host_clk]
+# Held core read data is stable while the host samples it, so hold does not apply
 set_false_path -hold -from $core_hold -to [get_clocks host_clk]

@@ -16,6 +16,7 @@ SHORT = 219.77
 SITE_X = 0.48
 ROW_Y = 3.78
 BAND_MIN = 150.0
+CHANNEL_MAX = 80.0
 
 
 @dataclass
@@ -44,17 +45,26 @@ def required_side(channel, gap, notch_frac):
     return max(south, west, arms)
 
 
+def south_channel(side_x, channel, gap):
+    """Width of the south channels: the core's spare width widens them up
+    to CHANNEL_MAX, since their mouths carry the history and ring nets."""
+    spare = side_x - 4 * pair_pitch(channel) - gap - 4 * SITE_X
+    return min(CHANNEL_MAX, channel + max(0.0, spare) / 4)
+
+
 def slots(side_x, side_y, notch_x, notch_y, channel, gap):
     """notch_x, notch_y: the notch's inner corner."""
-    pitch = pair_pitch(channel)
+    west_pitch = pair_pitch(channel)
+    channel_s = south_channel(side_x, channel, gap)
+    pitch = pair_pitch(channel_s)
     band = (LONG + notch_x) / 2, (LONG + notch_y) / 2
     found = []
 
     def south_pair(x, role):
         found.append(Slot(role, x, 0.0, True, "E",
-                          abs(x + SHORT + channel / 2 - band[0]) + band[1] - LONG))
-        found.append(Slot(role, x + SHORT + channel, 0.0, True, "W",
-                          abs(x + SHORT + channel / 2 - band[0]) + band[1] - LONG))
+                          abs(x + SHORT + channel_s / 2 - band[0]) + band[1] - LONG))
+        found.append(Slot(role, x + SHORT + channel_s, 0.0, True, "W",
+                          abs(x + SHORT + channel_s / 2 - band[0]) + band[1] - LONG))
 
     def west_pair(y, role):
         found.append(Slot(role, 0.0, y, False, "N",
@@ -72,7 +82,7 @@ def slots(side_x, side_y, notch_x, notch_y, channel, gap):
     # west layer, above the corner strip
     start = snap(LONG + channel, ROW_Y)
     west_pair(start, "hist_odd")
-    west_pair(snap(start + pitch, ROW_Y), "hist_odd")
+    west_pair(snap(start + west_pitch, ROW_Y), "hist_odd")
 
     # ring macros backed onto the notch, flush with the east and north edges
     found.append(Slot("ring", side_x - LONG, notch_y - SHORT, False, "S", 0.0))
@@ -80,7 +90,7 @@ def slots(side_x, side_y, notch_x, notch_y, channel, gap):
     return found
 
 
-def sample_gap(channel, gap):
+def sample_gap(side_x, channel, gap):
     """x span of the sample-pin gap in core coordinates."""
-    pitch = pair_pitch(channel)
+    pitch = pair_pitch(south_channel(side_x, channel, gap))
     return snap(pitch, SITE_X) + pitch, snap(2 * pitch + gap, SITE_X)

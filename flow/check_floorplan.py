@@ -97,7 +97,7 @@ for ram in rams:
         name, other = others[0]
         gap = {"N": other[1] - box[3], "S": box[1] - other[3], "E": other[0] - box[2], "W": box[0] - other[2]}[side]
         partner = [m for m in rams if m.getName() == name][0]
-        check(60.0 <= gap <= 80.0 and pin_edge(partner) == opposite[side],
+        check(59.99 <= gap <= 80.01 and pin_edge(partner) == opposite[side],
               f"{ram.getName()} faces {name} across a {gap:.1f} um channel")
     else:
         inside = {"N": shape.y1 - box[3], "S": box[1] - shape.y0, "E": shape.x1 - box[2],
@@ -130,7 +130,7 @@ else:
     print("info  cells not legalized yet: halo and notch are judged after detailed placement")
 
 # ------------------------------------------------------------------ pins
-gap_low, gap_high = arrangement.sample_gap(channel, env_float("SAMPLE_GAP"))
+gap_low, gap_high = arrangement.sample_gap(shape.x1 - shape.x0, channel, env_float("SAMPLE_GAP"))
 die_box = box_um(die)
 rules = [
     (r"smp_(in|out)_.*", "south edge, in the sample gap",

@@ -97,14 +97,14 @@ set_param("notch_x", nx)
 set_param("notch_y", ny)
 set_param("cell_area_scan", cells)
 
-# The notch belongs to the host-interface block. Beyond the polygon die, it
-# also gets a placement blockage and obstructions on every layer, since some
-# tools read only the die's bounding box.
+# The notch belongs to the host-interface block. In polygon mode the
+# floorplan puts obstructions on every layer over it; a placement blockage
+# is added for the placer, which spreads cells over the bounding box.
 notch_box = [to_dbu(v) for v in (nx + cx0, ny + cy0, dx1, dy1)]
 odb.dbBlockage_create(block(), *notch_box)
-for layer in db().getTech().getLayers():
-    if layer.getType() == "ROUTING":
-        odb.dbObstruction_create(block(), layer, *notch_box)
+obstructed = {o.getBBox().getTechLayer().getName() for o in block().getObstructions()}
+if not {"Metal1", "Metal5", "TopMetal2"} <= obstructed:
+    fail("the notch is open to routing")
 
 # ------------------------------------------------------------------ tracks
 # Metal1 to Metal5 on the cells' grid (0.48 in x, 0.42 in y); the platform's

@@ -104,6 +104,36 @@ for i, a in enumerate(placed):
         if a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax():
             fail("macros overlap")
 
+# ------------------------------------------------------------------ channels
+# The placer would fill the channels between facing pin edges with logic
+# whose nets then overflow the channel mouths. A soft blockage keeps global
+# placement out of each channel; the read capture registers and repair
+# buffers are still legalized into it.
+channels = set()
+for inst, slot in assignment:
+    box = inst.getBBox()
+    for other, other_slot in assignment:
+        if other_slot.pins != {"N": "S", "S": "N", "E": "W", "W": "E"}[slot.pins]:
+            continue
+        facing = other.getBBox()
+        if slot.pins == "E" and 0 < facing.xMin() - box.xMax() <= to_dbu(80.0):
+            channels.add((box.xMax(), box.yMin(), facing.xMin(), box.yMax()))
+        if slot.pins == "N" and 0 < facing.yMin() - box.yMax() <= to_dbu(80.0):
+            channels.add((box.xMin(), box.yMax(), box.xMax(), facing.yMin()))
+# The core's width left over east of the south layer is a dead end for
+# logic, so it is kept for routing in the same way.
+core = block().getCoreArea()
+south = [i.getBBox() for i, slot in assignment if slot.upright and slot.y == 0.0]
+east_end = max(box.xMax() for box in south)
+if core.xMax() - east_end > to_dbu(1.0):
+    channels.add((east_end, core.yMin(), core.xMax(), max(box.yMax() for box in south)))
+
+for region in sorted(channels):
+    blockage = odb.dbBlockage_create(block(), *region)
+    blockage.setSoft()
+print(f"channels: {len(channels)} soft placement blockages, south channels "
+      f"{arrangement.south_channel(shape.x1 - shape.x0, channel, env_float('SAMPLE_GAP')):.1f} um")
+
 # ------------------------------------------------------------------ rows and halo
 # Rows are cut under each macro and a halo around it, so cells keep clear of
 # the macro edges; abutted edges share the halo.

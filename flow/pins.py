@@ -66,7 +66,7 @@ def spread(names, low, high, pitch):
 # ------------------------------------------------------------------ south: samples
 # Samples enter and leave in a gap of their own between the two south history
 # pairs, right below the interpolator.
-gap_low, gap_high = arrangement.sample_gap(env_float("MACRO_CHANNEL"), env_float("SAMPLE_GAP"))
+gap_low, gap_high = arrangement.sample_gap(shape.x1 - shape.x0, env_float("MACRO_CHANNEL"), env_float("SAMPLE_GAP"))
 halo = env_float("MACRO_HALO")
 sample = ports(r"smp_in_i\[\d+\]", r"smp_in_q\[\d+\]", "smp_in_valid",
                r"smp_out_valid", r"smp_out_i\[\d+\]", r"smp_out_q\[\d+\]")

@@ -12,6 +12,26 @@ set_dont_use_cells
 # to that pin, just outside the halo; legalization keeps it there.
 proc place_capture_registers {} {
     set block [ord::get_db_block]
+
+    # Buffers that placement put between a macro output and its register
+    # go first. An empty list would make remove_buffers strip every buffer.
+    set buffers {}
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        foreach iterm [$macro getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+            foreach other [[$iterm getNet] getITerms] {
+                set cell [$other getInst]
+                if {[$other isInputSignal] && [string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+                    lappend buffers [$cell getName]
+                }
+            }
+        }
+    }
+    if {[llength $buffers] > 0} {
+        remove_buffers {*}$buffers
+    }
+
     set step [ord::microns_to_dbu [expr {$::env(MACRO_HALO) + 2.0}]]
     set moved 0
     foreach macro [$block getInsts] {
@@ -58,8 +78,11 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
+# Rebuffering is left out: it strung dozens of single buffers along side
+# paths that global routing then made worse.
 repair_timing -setup -setup_margin 0.05 -repair_tns $::env(REPAIR_TNS) \
-    -max_passes $::env(REPAIR_PASSES) -skip_last_gasp
+    -max_passes $::env(REPAIR_PASSES) -sequence "unbuffer,sizeup,swap,clone,split" \
+    -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -55,7 +55,10 @@ export TIE_FANOUT     := 8
 # south and west core edges in facing pairs, a channel between the pin edges
 # and pairs abutted back to back; a strip of MACRO_CHANNEL between the two
 # layers takes the corner pair's channel into the logic band, and two ring
-# macros back onto the notch. The die is a true L (an OpenDB polygon).
+# macros back onto the notch. The core's spare width widens the south
+# channels up to 80 um. Every channel, and the strip left east of the south
+# layer, is kept free of logic by a soft blockage. The die is a true L (an
+# OpenDB polygon).
 export MACRO_CHANNEL  := 70.0
 export SAMPLE_GAP     := 100.0
 export MACRO_HALO     := 10.0
@@ -84,3 +87,5 @@ export TOP_SIGNAL_LAYER := Metal5
 # Metal2 carries the cells' pins and the macros' pins, so it gets the largest
 # capacity reduction.
 export GRT_ADJUST     := Metal2 0.50 Metal3 0.35 Metal4 0.20 Metal5 0.15
+# overflow repair passes; each takes about 20 s at this size
+export GRT_ITERATIONS := 20

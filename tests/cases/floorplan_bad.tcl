@@ -4,7 +4,11 @@
 set block [ord::get_db_block]
 
 # history bank 0 turned so its pins face the back of its neighbour
-set ram [$block findInst {u_hist.g_bank\[0\].u_ram.u_macro}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match {u_hist.g_bank\\\[0\\\]*} [$inst getName]]} {
+        set ram $inst
+    }
+}
 set box [$ram getBBox]
 set x [$box xMin]
 set y [$box yMin]
