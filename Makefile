@@ -20,7 +20,7 @@ LOAD        := flow/load.tcl constraints/func.sdc
 LOAD_PY     := $(LOAD) flow/odbflow.py flow/arrangement.py
 LIBS        := $(LIB_SLOW) $(SRAM_LIB_SLOW) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
 
-.PHONY: all test flow synth floorplan macros pins scan pdn gpl place grt early \
+.PHONY: all test model-test flow synth floorplan macros pins scan pdn gpl place grt early \
         signoff-ci check-floorplan check-floorplan-selftest clean-flow FORCE
 all: grt
 
@@ -34,16 +34,21 @@ gpl:       $(B)/6_gpl.odb
 place:     $(B)/7_place.odb
 grt:       $(B)/8_grt.odb $(B)/reports/8_grt.png
 
-# CI: lock, design and bench checks, the flow through global placement with
-# its floorplan and scan check, and the early sign-off run on that database
-test: signoff-ci flow check-floorplan-selftest
+# CI: the model's own tests, the lock, design, bench, mutant and coverage
+# checks, the flow through global placement with its floorplan and scan
+# check, and the early sign-off run on that database
+test: model-test signoff-ci flow check-floorplan-selftest
 	$(MAKE) early PLACED=$(B)/6_gpl.odb
+
+model-test:
+	cd model && python3 -m pytest -q test_model.py
 
 flow: $(B)/6_gpl.odb
 	$(MAKE) check-floorplan PLACED=$(B)/6_gpl.odb
 
 signoff-ci:
-	signoff run signoff/bobr_ce.toml --only lock,design,bench
+	signoff run signoff/bobr_ce.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	    --out build/signoff/ci
 
 $(B) $(B)/logs $(B)/reports:
 	mkdir -p $@
@@ -103,7 +108,7 @@ check-floorplan-selftest: $(B)/6_gpl.odb
 	fi
 
 early: $(PLACED)
-	signoff run signoff/bobr_ce.toml --early $(PLACED)
+	signoff run signoff/bobr_ce.toml --early $(PLACED) -j $(THREADS) --out build/signoff/early
 
 clean-flow:
 	rm -rf $(B)/*.odb $(B)/*.stamp $(B)/synth

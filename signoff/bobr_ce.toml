@@ -26,6 +26,22 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+# ---------------------------------------------------------------- ports
+# Clock, reset and static test pins are driven like every other input
+[[timing.port]]
+name   = ["core_clk", "host_clk", "test_clk", "core_rst_n", "host_rst_n", "test_mode", "scan_en", "scan_in*"]
+driver = "sg13g2_buf_4"
+
+# Scan shift: the tester drives and strobes every data port on test_clk, a
+# quarter of the 40 ns period on each side of the block
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -1,0 +1,79 @@
+.. ===========================================================================
+.. integration.rst : Bobr-CE integration notes for the chip
+.. ===========================================================================
+
+==============================
+Bobr-CE Integration Notes
+==============================
+
+Bobr-CE is delivered as one hard block, ``bobr_ce``, placed in the chip beside
+the host-interface block, which fills the notch of its L-shaped outline. These
+notes give what the chip needs from the block and what the block needs from the
+chip. The ports and their behaviour are specified in the Bobr-CE interface
+specification.
+
+1 Outline and Pins
+==================
+
+The die is an L whose notch takes a quarter of the bounding box at the
+northeast corner. The core side is derived from the trial netlist so that the
+base revision starts at 50% utilization (standard-cell area over the core area
+less the macro footprints), as set out below.
+
+.. code-block:: text
+
+   core area      A = C^2 x (1 - 0.5^2)         notch of C/2 x C/2
+   free area      F = A - 14 x 685.49 x 219.77  = A - 2,109,102 um2
+   utilization    U = cell area with scan flops / F = 0.50
+   core side      C = sqrt((cell area / U + 2,109,102) / 0.75)
+
+The trial netlist gives 937,207 um2 of cells with scan flops, so C is
+2,304.6 um before rounding to the row grid. The outline is fixed at RTL
+freeze, and the final revision keeps it. The measured figures of each run are
+kept in the run records.
+
+The pins are placed by edge, as listed below. Pins are on Metal2 (south edge)
+and Metal3 (west and notch edges).
+
+=============================================  ==============================================
+Edge                                           Ports
+=============================================  ==============================================
+south, in a 100 um gap below the interpolator  ``smp_in_*``, ``smp_out_*``
+notch inner vertical edge, lower 400 um        ``cmd_*``, ``sts_*``
+west, between the macro pairs                  clocks, resets, ``test_mode``, ``scan_*``
+=============================================  ==============================================
+
+The final revision keeps every pin where the base placed it.
+
+2 Clocks and Timing Budgets
+===========================
+
+The block's clocks and port budgets are listed below. Input and output delays
+are counted from the mean clock arrival at the block's port registers. The
+neighbours are taken to drive each input with ``sg13g2_buf_4`` and to load each
+output with 20 fF.
+
+===============  ==========  ===============  =================  ==================
+Ports            Clock       Period           Input delay (max)  Output delay (max)
+===============  ==========  ===============  =================  ==================
+``smp_in_*``     core_clk    8.138 ns         3.3 ns             .
+``smp_out_*``    core_clk    8.138 ns         .                  3.7 ns
+``cmd_*``        host_clk    10.0 ns          4.5 ns             5.0 ns
+``sts_*``        host_clk    10.0 ns          4.5 ns             5.0 ns
+``scan_*``       test_clk    40.0 ns          shift mode only    shift mode only
+===============  ==========  ===============  =================  ==================
+
+``core_clk`` and ``host_clk`` are asynchronous. ``test_clk`` is used only with
+``test_mode`` high. ``test_mode`` and ``scan_en`` must be held low in
+functional use. Both resets are asynchronous and must be held low for at least
+80 ns with both clocks running.
+
+3 Power
+=======
+
+The block's supply pins are TopMetal1 stripes (``VDD`` and ``VSS``) over the
+whole core. The chip feeds them from TopMetal2 straps, which run east-west
+across the block with one ``VDD`` and one ``VSS`` strap every 200 um. The
+block's static drop is judged with the sources at these crossings, and it is
+allowed 3% per rail. TopMetal2 belongs to the chip, and no block signal runs
+above Metal5.
