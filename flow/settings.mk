@@ -76,10 +76,14 @@ export PDN_M5_WIDTH   := 2.2
 export PDN_M5_PITCH   := 30.0
 
 # ---------------------------------------------------------------- placement
-export PLACE_DENSITY  := 0.60
+# The logic fills about half of the free area. At a target density of 0.60
+# the placer spread it over all of that area, and the interpolator's
+# products ran 0.26 pF wires (placed WNS -5.3 ns); at 0.90 each unit stays
+# compact (-0.55 ns) and the free area is left as open space.
+export PLACE_DENSITY  := 0.90
 # share of failing endpoints that setup repair works on, and its passes
 export REPAIR_TNS     ?= 100
-export REPAIR_PASSES  ?= 10
+export REPAIR_PASSES  ?= 60
 export SIGNAL_LAYERS  := Metal2-Metal5
 export TOP_SIGNAL_LAYER := Metal5
 
