@@ -1,0 +1,96 @@
+# Bobr-CE
+
+Bobr-CE is the time-varying fading channel emulator core of a vehicle and
+satellite link emulator ASIC. It plays a motion scenario onto one complex
+stream of 16-bit I/Q samples at 15.36 MS/s. Eight taps each delay the stream
+by a fractional number of samples (cubic Farrow interpolator), rotate it by a
+Doppler phase (CORDIC) and scale it by a gain, and a combiner sums, rounds and
+saturates them. Each tap follows keyframes that the host writes over a 32-bit
+AXI4-Stream into a 512-entry ring. The block is one flat level, `bobr_ce`, in
+IHP SG13G2 at 122.88 MHz, with 14 two-port 512x32 SRAM macros in an L-shaped
+outline. A final revision adds a Gaussian noise injector in the same outline
+and pins (build selection `BOBR_CE_FINAL`).
+
+![Placed base revision with the global-route overflow in red](doc/images/bobr_ce_grt.png)
+
+**The design is not signed off.** The base revision has been taken through
+placement and a global-route trial. Clock tree, detailed routing, GDS and the
+full `signoff` run have not been done yet.
+
+## Targets and results
+
+The table gives each target of the specification against the latest measured
+figure. Timing figures are at the slow corner (1.08 V, 125 C) with 5% derates,
+0.25/0.30 ns setup uncertainty, scan flops and clock gates in, and ideal
+clocks (no clock tree yet). Figures come from commit 8be6251 unless noted.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| core_clk setup | 8.138 ns, WNS >= 0 at sign-off; placed within 5% (>= -0.41 ns) | placed WNS -0.342 ns, TNS -0.897 ns (10 endpoints); -1.27 ns after global route | flow run at density 0.90, runs/README.rst |
+| host_clk setup | 10.0 ns | placed WNS +0.389 ns | same run |
+| Hold | >= 0 at slow and fast | -0.645 ns with ideal clocks (macro input hold), not repaired yet | same run |
+| Cycles per sample | <= 8.0 | 8.0 (47,992 cycles / 5,999 samples) | `+test=workload` |
+| Latency at zero delay | <= 48 core cycles | 44 | `+test=latency` |
+| Cells | about 30,000 (lock: 60,000) | 46,669 after synthesis without ABC buffers, 8,360 flops | flow synthesis |
+| Standard-cell area | 0.70 mm2 planned | 0.915 mm2 with scan flops | flow synthesis |
+| Utilization, base | 50% at RTL freeze | 49.9% at floorplan, 54.0% placed | `make check-floorplan` |
+| Outline | L, notch a quarter of the box | die box 2,312.2 x 2,317.1 um, core box 2,292.0 x 2,294.5 um, notch about 1,146 um square | flow floorplan |
+| Routability | no overflow | global-route overflow 5,516 (Metal3 2,793, Metal4 1,857, Metal5 834) | route trial, runs/route_trial.rst |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set, checked | `make check-floorplan` |
+| Static IR drop | <= 3% per rail | not run | . |
+| DRC, LVS, antennas | clean | not run (no routed layout) | . |
+| Bench, mutants, coverage | pass | 12 of 12 runs; mutants 30/30 and 19/20; lines 97.7%, branches 97.2% | `signoff run --only lock,design,bench,mutants,coverage` |
+
+The final revision's bench (`designs/bobr_ce_final.json`, with `+test=final_noise`)
+passes with the same latency of 44 cycles. It has not been synthesized.
+
+## Open items
+
+- Placed setup meets the 5% target, but global route overflows over the south
+  row of macros. Arrangement trials are recorded in runs/.
+- Clock trees, hold repair (the SRAM input hold needs the early macro clocks
+  of the plan), scan stitching, detailed routing, GDS and `make signoff` are
+  not built yet.
+- The cell count is about 1.6 times the estimate. The interpolator's six
+  multipliers and the trajectory state and pending registers dominate it. The
+  history depth (accepted 2,048 to 4,096) hardly moves the cell count, so it
+  stays at 4,096.
+
+## Tools
+
+The project needs these tools on the machine:
+
+- `signoff`, the sign-off command (`signoff help`), which is the project's
+  sign-off. Only its SIGNOFF PASS counts as signed off.
+- OpenROAD, Yosys with `read_slang`, Verilator 5, KLayout and Python 3 with
+  pytest.
+- The IHP SG13G2 PDK under `$PDK_ROOT` and the OpenROAD flow platform files
+  under `$FLOW_HOME/platforms/ihp-sg13g2`.
+
+## Test
+
+```
+make test
+```
+
+This runs the reference model's tests, `signoff run --only
+lock,design,bench,mutants,coverage`, the flow through global placement with the
+floorplan and scan check (and its self-test on a bad input), and
+`signoff run --early` on the placed database. `.ci/run` installs what it needs
+and calls it. `make grt` continues through placement and the global-route
+trial, with the picture in `build/flow/reports/8_grt.png`. Make `build/` a
+link to a folder outside the checkout to keep results between checkouts.
+
+## Layout
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | top-level self-checking testbench (Verilator) |
+| `model/` | bit-exact Python reference model and vector generator |
+| `tests/cases/` | generated vectors and the floorplan check's bad input |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | synthesis, floorplan, macro, pin, scan, power, placement and route scripts |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | run table and run records |
