@@ -20,7 +20,7 @@ LOAD        := flow/load.tcl constraints/func.sdc
 LOAD_PY     := $(LOAD) flow/odbflow.py flow/arrangement.py
 LIBS        := $(LIB_SLOW) $(SRAM_LIB_SLOW) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
 
-.PHONY: all test model-test flow synth floorplan macros pins scan pdn gpl place grt early \
+.PHONY: all test model-test four-state four-state-selftest flow synth floorplan macros pins scan pdn gpl place grt early \
         signoff-ci check-floorplan check-floorplan-selftest clean-flow FORCE
 all: grt
 
@@ -37,7 +37,7 @@ grt:       $(B)/8_grt.odb $(B)/reports/8_grt.png
 # CI: the model's own tests, the lock, design, bench, mutant and coverage
 # checks, the flow through global placement with its floorplan and scan
 # check, and the early sign-off run on that database
-test: model-test signoff-ci flow check-floorplan-selftest
+test: model-test signoff-ci flow check-floorplan-selftest four-state four-state-selftest
 	$(MAKE) early PLACED=$(B)/6_gpl.odb
 
 model-test:
@@ -105,6 +105,28 @@ check-floorplan-selftest: $(B)/6_gpl.odb
 	    echo "FAIL: check_floorplan passed the bad case"; exit 1; \
 	else \
 	    grep "^FAIL" $(B)/logs/selftest_check.txt; echo "PASS: the bad case was refused"; \
+	fi
+
+# ---------------------------------------------------------------- four-state
+# Icarus on the synthesized netlist with the kit's cell and SRAM models; the
+# self-test leaves the resets high and must see unknown outputs.
+SIM_CELLS := $(PLATFORM_DIR)/verilog/sg13g2_stdcell.v $(SRAM_DIR)/verilog/$(SRAM_MASTER).v \
+             $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+$(B)/four_state.vvp: $(NETLIST) tb/four_state_tb.v
+	iverilog -g2012 -DFUNCTIONAL -s four_state_tb -o $@ tb/four_state_tb.v $(NETLIST) $(SIM_CELLS) \
+	    > $(B)/logs/four_state_build.log 2>&1
+
+four-state: $(B)/four_state.vvp
+	vvp -n $< | tee $(B)/logs/four_state.log
+	@grep -q "^FOUR-STATE PASS" $(B)/logs/four_state.log
+
+four-state-selftest: $(B)/four_state.vvp
+	@if vvp -n $< +no_reset > $(B)/logs/four_state_bad.log 2>&1 && \
+	        grep -q "^FOUR-STATE PASS" $(B)/logs/four_state_bad.log; then \
+	    echo "FAIL: the four-state check passed without a reset"; exit 1; \
+	else \
+	    grep "^FOUR-STATE FAIL" $(B)/logs/four_state_bad.log; echo "PASS: the run without a reset was refused"; \
 	fi
 
 early: $(PLACED)
