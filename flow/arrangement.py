@@ -18,6 +18,9 @@ ROW_Y = 3.78
 BAND_MIN = 150.0
 CHANNEL_MAX = 80.0
 
+# south layer, west to east: facing pairs and the sample-pin gap
+SOUTH_LAYER = ("ring", "hist_even", "gap", "hist_even", "ring")
+
 
 @dataclass
 class Slot:
@@ -72,12 +75,9 @@ def slots(side_x, side_y, notch_x, notch_y, channel, gap):
         found.append(Slot(role, 0.0, y + SHORT + channel, False, "S",
                           abs(y + SHORT + channel / 2 - band[1]) + band[0] - LONG))
 
-    # south layer, west to east: ring, history, sample gap, history, ring
-    south_pair(0.0, "ring")
-    south_pair(snap(pitch, SITE_X), "hist_even")
-    east = snap(2 * pitch + gap, SITE_X)
-    south_pair(east, "hist_even")
-    south_pair(snap(east + pitch, SITE_X), "ring")
+    # south layer
+    for x, role in south_layout(side_x, channel, gap)[0]:
+        south_pair(x, role)
 
     # west layer, above the corner strip
     start = snap(LONG + channel, ROW_Y)
@@ -90,7 +90,20 @@ def slots(side_x, side_y, notch_x, notch_y, channel, gap):
     return found
 
 
+def south_layout(side_x, channel, gap):
+    """Pair origins and roles of the south layer, and the sample gap's x span."""
+    pitch = pair_pitch(south_channel(side_x, channel, gap))
+    pairs, span, x = [], None, 0.0
+    for item in SOUTH_LAYER:
+        if item == "gap":
+            span = (x, snap(x + gap, SITE_X))
+            x = span[1]
+        else:
+            pairs.append((x, item))
+            x = snap(x + pitch, SITE_X)
+    return pairs, span
+
+
 def sample_gap(side_x, channel, gap):
     """x span of the sample-pin gap in core coordinates."""
-    pitch = pair_pitch(south_channel(side_x, channel, gap))
-    return snap(pitch, SITE_X) + pitch, snap(2 * pitch + gap, SITE_X)
+    return south_layout(side_x, channel, gap)[1]

@@ -128,6 +128,20 @@ east_end = max(box.xMax() for box in south)
 if core.xMax() - east_end > to_dbu(1.0):
     channels.add((east_end, core.yMin(), core.xMax(), max(box.yMax() for box in south)))
 
+# Cells in the sample gap reached the channels on both sides straight across
+# the macros, so the gap is closed to logic above the rows that hold the
+# sample registers, which must stay within 100 um of their pins.
+sample_rows = 120.0
+gap_low, gap_high = arrangement.sample_gap(shape.x1 - shape.x0, channel, env_float("SAMPLE_GAP"))
+top = max(box.yMax() for box in south)
+channels.add((to_dbu(shape.x0 + gap_low), core.yMin() + to_dbu(sample_rows), to_dbu(shape.x0 + gap_high), top))
+
+# The strip between the two layers takes the corner pair's channel east into
+# the band. Cells placed in it drove the west history pins through their
+# macros, where no layer runs north-south, so it is kept for routing.
+west = [i.getBBox() for i, slot in assignment if not slot.upright and slot.x == 0.0]
+channels.add((core.xMin(), top, max(box.xMax() for box in west), min(box.yMin() for box in west)))
+
 for region in sorted(channels):
     blockage = odb.dbBlockage_create(block(), *region)
     blockage.setSoft()

@@ -56,9 +56,10 @@ export TIE_FANOUT     := 8
 # and pairs abutted back to back; a strip of MACRO_CHANNEL between the two
 # layers takes the corner pair's channel into the logic band, and two ring
 # macros back onto the notch. The core's spare width widens the south
-# channels up to 80 um. Every channel, and the strip left east of the south
-# layer, is kept free of logic by a soft blockage. The die is a true L (an
-# OpenDB polygon).
+# channels up to 80 um. Soft blockages keep logic out of every channel, the
+# strip between the layers, the strip left east of the south layer and the
+# sample gap above its register rows. The die is a true L (an OpenDB
+# polygon).
 export MACRO_CHANNEL  := 70.0
 export SAMPLE_GAP     := 100.0
 export MACRO_HALO     := 10.0
@@ -79,8 +80,11 @@ export PDN_M5_PITCH   := 30.0
 # The logic fills about half of the free area. At a target density of 0.60
 # the placer spread it over all of that area, and the interpolator's
 # products ran 0.26 pF wires (placed WNS -5.3 ns); at 0.90 each unit stays
-# compact (-0.55 ns) and the free area is left as open space.
-export PLACE_DENSITY  := 0.90
+# compact (-0.55 ns) and the free area is left as open space. With the
+# sample gap and the strip between the macro layers closed to logic, the
+# history bank logic moves into the band, and 0.95 keeps the interpolator
+# compact enough to hold -0.20 ns (0.90 gave -1.61 ns there).
+export PLACE_DENSITY  := 0.95
 # share of failing endpoints that setup repair works on, and its passes
 export REPAIR_TNS     ?= 100
 export REPAIR_PASSES  ?= 60

@@ -39,5 +39,62 @@ DRC count exists yet.
      - -0.62
      - 7,898
      - 54.0%
+   * - base arrangement, density 0.90
+     - global route
+     - -1.27 / -48.0
+     - 0.19
+     - -0.61
+     - 5,516
+     - not measured
+   * - gap east, density 0.90
+     - global route
+     - -4.40 / -118.0
+     - 0.28
+     - -0.62
+     - 2,971
+     - not measured
+   * - gap closed, density 0.90
+     - global route
+     - -7.57 / -228.3
+     - 0.39
+     - -0.63
+     - 1,547
+     - not measured
+   * - gap and strip closed, density 0.90
+     - global route
+     - -2.23 / -96.3
+     - -0.18
+     - -0.63
+     - 350
+     - not measured
+   * - gap east, gap and strip closed, density 0.90
+     - global route
+     - -2.45 / -84.7
+     - 0.36
+     - -0.62
+     - 427
+     - not measured
+   * - base arrangement, density 0.95
+     - global route
+     - -2.33 / -49.1
+     - -0.12
+     - -0.62
+     - 5,548
+     - not measured
+   * - gap east, gap and strip closed, density 0.95
+     - global route
+     - -1.29 / -64.7
+     - 0.24
+     - -0.62
+     - 553
+     - not measured
+   * - gap and strip closed, density 0.95
+     - global route
+     - -0.76 / -46.7
+     - 0.33
+     - -0.62
+     - 395
+     - 53.4%
 
-The record of these runs is in route_trial.rst.
+The first three runs are recorded in First route trial on the RTL, and the
+others in Macro arrangement trials. The last row is the committed floorplan.
