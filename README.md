@@ -22,20 +22,20 @@ full `signoff` run have not been done yet.
 The table gives each target of the specification against the latest measured
 figure. Timing figures are at the slow corner (1.08 V, 125 C) with 5% derates,
 0.25/0.30 ns setup uncertainty, scan flops and clock gates in, and ideal
-clocks (no clock tree yet). Figures come from commit 8be6251 unless noted.
+clocks (no clock tree yet). Figures come from commit 881251c unless noted.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup | 8.138 ns, WNS >= 0 at sign-off; placed within 5% (>= -0.41 ns) | placed WNS -0.342 ns, TNS -0.897 ns (10 endpoints); -1.27 ns after global route | flow run at density 0.90, runs/README.rst |
-| host_clk setup | 10.0 ns | placed WNS +0.389 ns | same run |
-| Hold | >= 0 at slow and fast | -0.645 ns with ideal clocks (macro input hold), not repaired yet | same run |
+| core_clk setup | 8.138 ns, WNS >= 0 at sign-off; placed within 5% (>= -0.41 ns) | placed WNS -0.200 ns, TNS -0.200 ns (1 endpoint); -0.76 ns after global route | flow run f, runs/arrangement_trials.rst |
+| host_clk setup | 10.0 ns | +0.33 ns after global route | same run |
+| Hold | >= 0 at slow and fast | -0.62 ns with ideal clocks (SRAM input hold), not repaired yet | same run |
 | Cycles per sample | <= 8.0 | 8.0 (47,992 cycles / 5,999 samples) | `+test=workload` |
 | Latency at zero delay | <= 48 core cycles | 44 | `+test=latency` |
 | Cells | about 30,000 (lock: 60,000) | 46,669 after synthesis without ABC buffers, 8,360 flops | flow synthesis |
 | Standard-cell area | 0.70 mm2 planned | 0.915 mm2 with scan flops | flow synthesis |
-| Utilization, base | 50% at RTL freeze | 49.9% at floorplan, 54.0% placed | `make check-floorplan` |
+| Utilization, base | 50% at RTL freeze | 49.9% at floorplan, 53.4% placed | `make check-floorplan` |
 | Outline | L, notch a quarter of the box | die box 2,312.2 x 2,317.1 um, core box 2,292.0 x 2,294.5 um, notch about 1,146 um square | flow floorplan |
-| Routability | no overflow | global-route overflow 5,516 (Metal3 2,793, Metal4 1,857, Metal5 834) | route trial, runs/route_trial.rst |
+| Routability | no overflow | global-route overflow 395 (Metal3 3, Metal4 79, Metal5 313) | route trial, runs/arrangement_trials.rst |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set, checked | `make check-floorplan` |
 | Static IR drop | <= 3% per rail | not run | . |
 | DRC, LVS, antennas | clean | not run (no routed layout) | . |
@@ -46,8 +46,12 @@ passes with the same latency of 44 cycles. It has not been synthesized.
 
 ## Open items
 
-- Placed setup meets the 5% target, but global route overflows over the south
-  row of macros. Arrangement trials are recorded in runs/.
+- Placed setup meets the 5% target with 0.21 ns to spare, and the worst path
+  (the interpolator's second product) moves by over 1 ns between placements
+  of the same netlist. It needs one more pipeline register, which moves the
+  strobe-to-output latency from 36 to 37 cycles (45 against the limit of 48).
+- Global route still overflows 395 times, thinly over the south macros.
+  Arrangement trials are recorded in runs/.
 - Clock trees, hold repair (the SRAM input hold needs the early macro clocks
   of the plan), scan stitching, detailed routing, GDS and `make signoff` are
   not built yet.
@@ -75,8 +79,10 @@ make test
 
 This runs the reference model's tests, `signoff run --only
 lock,design,bench,mutants,coverage`, the flow through global placement with the
-floorplan and scan check (and its self-test on a bad input), and
-`signoff run --early` on the placed database. `.ci/run` installs what it needs
+floorplan and scan check (and its self-test on a bad input), a four-state
+Icarus run of the synthesized netlist in which no control output may be
+unknown after reset (and its self-test), and `signoff run --early` on the
+placed database. `.ci/run` installs what it needs
 and calls it. `make grt` continues through placement and the global-route
 trial, with the picture in `build/flow/reports/8_grt.png`. Make `build/` a
 link to a folder outside the checkout to keep results between checkouts.
