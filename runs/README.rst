@@ -95,6 +95,43 @@ DRC count exists yet.
      - -0.62
      - 395
      - 53.4%
+   * - Booth netlist, density 0.60
+     - placement
+     - -5.30 / -108.9
+     - 0.66
+     - -0.65
+     - not routed
+     - not measured
+   * - Booth netlist, density 0.90
+     - placement
+     - -0.55 / -2.15
+     - 0.39
+     - -0.65
+     - not routed
+     - not measured
+   * - Booth netlist, density 0.95
+     - placement
+     - -0.45 / -2.15
+     - 0.34
+     - -0.65
+     - not routed
+     - not measured
+   * - density 0.90, 60 repair passes
+     - placement
+     - -0.34 / -0.90
+     - 0.39
+     - -0.65
+     - not routed
+     - not measured
+   * - gap and strip closed, density 0.95
+     - placement
+     - -0.20 / -0.20
+     - not measured
+     - -0.62
+     - not routed
+     - 53.4%
 
 The first three runs are recorded in First route trial on the RTL, and the
-others in Macro arrangement trials. The last row is the committed floorplan.
+others in Macro arrangement trials. The placement rows are recorded in Placed
+Setup Closure on core_clk, and the last two rows are the committed floorplan
+at global route and at placement.
