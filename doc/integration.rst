@@ -27,9 +27,9 @@ less the macro footprints), as set out below.
    utilization    U = cell area with scan flops / F = 0.50
    core side      C = sqrt((cell area / U + 2,109,102) / 0.75)
 
-The trial netlist gives 915,330 um2 of cells with scan flops, so C is
-2,291.9 um before rounding to the row grid (core bounding box 2,292.0 x
-2,294.5 um, die bounding box 2,312.2 x 2,317.1 um). The outline is fixed at RTL
+The trial netlist gives 937,207 um2 of cells with scan flops, so C is
+2,304.6 um before rounding to the row grid (core bounding box 2,305.0 x
+2,305.8 um, die bounding box 2,325.1 x 2,328.5 um). The outline is fixed at RTL
 freeze, and the final revision keeps it. The measured figures of each run are
 kept in the run records.
 

@@ -24,12 +24,12 @@ hierarchy -check -top $::env(TOP)
 
 # ------------------------------------------------------------------ generic
 # Carry chains map to a Kogge-Stone lookahead: the default ripple takes
-# about 15 ns for a 64-bit sum at the slow corner. Multipliers are built as
-# radix-4 Booth trees, which took the interpolator's 20x9 products from
-# about 35 gate levels to about 15.
+# about 15 ns for a 64-bit sum at the slow corner. Multipliers keep Yosys's
+# default array mapping: radix-4 Booth trees left the interpolator 0.9 ns
+# less slack in a unit run and 0.10 ns less once placed.
 set extra_map [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -booth -top $::env(TOP) -run :fine {*}$extra_map
-synth -booth -top $::env(TOP) -run fine: {*}$extra_map
+synth -flatten -top $::env(TOP) -run :fine {*}$extra_map
+synth -top $::env(TOP) -run fine: {*}$extra_map
 chformal -remove
 delete t:\$print
 opt -purge

@@ -130,8 +130,22 @@ DRC count exists yet.
      - -0.62
      - not routed
      - 53.4%
+   * - gap and strip closed, density 0.95, no Booth
+     - global route
+     - -0.78 / -19.4
+     - 0.80
+     - -0.62
+     - 319
+     - 53.0%
+   * - gap and strip closed, density 0.95, no Booth
+     - placement
+     - -0.10 / -0.10
+     - 1.00
+     - -0.65
+     - not routed
+     - 53.0%
 
 The first three runs are recorded in First route trial on the RTL, and the
 others in Macro arrangement trials. The placement rows are recorded in Placed
-Setup Closure on core_clk, and the last two rows are the committed floorplan
-at global route and at placement.
+Setup Closure on core_clk. The last two rows are the committed flow at global
+route and at placement, after Booth multipliers were dropped.

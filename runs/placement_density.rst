@@ -20,8 +20,9 @@ with wires of 0.15 to 0.69 pF driven by single-strength gates, for example
 1 Cause
 =======
 
-Two causes were found. Yosys mapped each 20 x 9 product of the interpolator as
-an array of adders, about 35 gate levels deep. The logic fills about half of
+Two causes were found. Yosys maps each 20 x 9 product of the interpolator as
+an array of adders, about 35 gate levels deep, which leaves little time for
+wire. The logic fills about half of
 the free core area, and at a target density of 0.60 the placer spread it over
 nearly all of that area, so the cells of one multiplier ended up hundreds of
 microns apart. Setup repair with ten passes could not recover either.
@@ -29,16 +30,20 @@ microns apart. Setup repair with ten passes could not recover either.
 2 Fix
 =====
 
-Synthesis now builds multipliers as radix-4 Booth trees (``synth -booth``),
-which gave the interpolator 0.9 ns more slack in a unit run with ideal wires.
 Global placement runs at a target density of 0.90, so each unit is placed
-compactly and the rest of the free area is left open. Setup repair runs 60
-passes instead of 10, still without rebuffering.
+compactly and the rest of the free area is left open, and setup repair runs
+60 passes instead of 10, still without rebuffering. Radix-4 Booth multipliers
+(``synth -booth``) were tried on the way and then dropped: a unit run of the
+interpolator with ideal wires gave 1.50 ns of slack with them against 2.40 ns
+without, and the final placement below gave -0.200 ns with them against
+-0.097 ns without.
 
 3 Results
 =========
 
-The runs below start from the same netlist (Booth multipliers) and outline.
+The first four runs below start from the same netlist (Booth multipliers)
+and outline. The last two add the soft blockages of the macro arrangement
+trials at density 0.95, with and without Booth multipliers.
 
 =================================  ===============  ===============  ==========
 Run                                gpl WNS (ns)     placed WNS (ns)  placed TNS
@@ -47,9 +52,14 @@ density 0.60, 10 passes            -5.995           -5.302           -108.9
 density 0.90, 10 passes            -0.943           -0.548           -2.15
 density 0.95, 10 passes            -0.816           -0.448           -2.15
 density 0.90, 60 passes            -0.943           -0.342           -0.90
+blockages, 0.95, Booth             .                -0.200           -0.20
+blockages, 0.95, no Booth          .                -0.097           -0.10
 =================================  ===============  ===============  ==========
 
-The last run is the committed setting. Its worst path is the interpolator's
+The last run is the committed flow. Its route trial gave -0.78 ns of setup
+slack with global-route parasitics, +0.80 ns on ``host_clk``, and 319
+overflows (Metal3 3, Metal4 71, Metal5 245). In the density 0.90 run with 60
+passes the worst path was the interpolator's
 second product (``u_farrow.mu_high`` to ``u_farrow.g_lane[1].second_high``):
 1.4 ns of fanout buffering of one ``mu`` bit into both lanes, 2.8 ns of Booth
 encoding and compression, and 2.7 ns of the final adder. ``host_clk`` has
