@@ -52,6 +52,27 @@ set_input_delay  {*}$outside -min 0.0 $host_inputs
 set_output_delay {*}$outside -max 5.0 $host_outputs
 set_output_delay {*}$outside -min 0.0 $host_outputs
 
+# ---------------------------------------------------------------- scan ports
+# The scan ports carry no data in functional use, but each scan_out follows
+# its chain's last flop. Chains 0 to 6 hold core_clk flops and chain 7 the
+# host_clk flops, so each port is budgeted on its chain's clock.
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set host_scan_in  [get_ports {scan_in[7]}]
+set host_scan_out [get_ports {scan_out[7]}]
+
+set outside [at_mean_arrival core_clk]
+set_input_delay  {*}$outside -max 2.0 $core_scan_in
+set_input_delay  {*}$outside -min 0.0 $core_scan_in
+set_output_delay {*}$outside -max 2.0 $core_scan_out
+set_output_delay {*}$outside -min 0.0 $core_scan_out
+
+set outside [at_mean_arrival host_clk]
+set_input_delay  {*}$outside -max 2.0 $host_scan_in
+set_input_delay  {*}$outside -min 0.0 $host_scan_in
+set_output_delay {*}$outside -max 2.0 $host_scan_out
+set_output_delay {*}$outside -min 0.0 $host_scan_out
+
 # ---------------------------------------------------------------- resets
 # core_rst_n and host_rst_n assert asynchronously at any time and are released
 # through a reset synchronizer in each domain, so they have no clock of their

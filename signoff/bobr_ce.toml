@@ -42,6 +42,15 @@ output_ns = [0.0, 10.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 
+# Functional use: scan ports carry no data, on their chain's domain clock
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
