@@ -20,7 +20,8 @@ LOAD        := flow/load.tcl constraints/func.sdc
 LOAD_PY     := $(LOAD) flow/odbflow.py flow/arrangement.py
 LIBS        := $(LIB_SLOW) $(SRAM_LIB_SLOW) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
 
-.PHONY: all test model-test four-state four-state-selftest flow synth floorplan macros pins scan pdn gpl place grt early \
+.PHONY: all test model-test four-state four-state-selftest flow synth floorplan macros pins scan pdn gpl place chains grt early \
+        scan-sim scan-sim-selftest \
         signoff-ci check-floorplan check-floorplan-selftest clean-flow FORCE
 all: grt
 
@@ -32,6 +33,7 @@ scan:      $(B)/4_scan.odb
 pdn:       $(B)/5_pdn.odb
 gpl:       $(B)/6_gpl.odb
 place:     $(B)/7_place.odb
+chains:    $(B)/7_scan.odb
 grt:       $(B)/8_grt.odb $(B)/reports/8_grt.png
 
 # CI: the model's own tests, the lock, design, bench, mutant and coverage
@@ -81,7 +83,8 @@ $(eval $(call stage,4_scan,flow/scan.py,$(B)/3_pins.odb,))
 $(eval $(call stage,5_pdn,flow/pdn.tcl,$(B)/4_scan.odb,"$(PDN_TM1_WIDTH) $(PDN_TM1_PITCH) $(PDN_M5_WIDTH) $(PDN_M5_PITCH)"))
 $(eval $(call stage,6_gpl,flow/gpl.tcl,$(B)/5_pdn.odb,"$(PLACE_DENSITY) $(SIGNAL_LAYERS)"))
 $(eval $(call stage,7_place,flow/place.tcl,$(B)/6_gpl.odb,"$(SIGNAL_LAYERS) $(REPAIR_TNS) $(REPAIR_PASSES) $(MACRO_HALO)"))
-$(eval $(call stage,8_grt,flow/grt.tcl,$(B)/7_place.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS)"))
+$(eval $(call stage,7_scan,flow/scan_stitch.py,$(B)/7_place.odb,))
+$(eval $(call stage,8_grt,flow/grt.tcl,$(B)/7_scan.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS)"))
 
 # ---------------------------------------------------------------- pictures
 # KLayout draws the boxes that picture.py takes from the database, with the
@@ -92,7 +95,7 @@ $(B)/reports/%.png: $(B)/%.odb flow/picture.py flow/image.py
 	klayout -zz -r flow/image.py -rd boxes=$(B)/reports/$*.boxes -rd out=$@
 
 # ---------------------------------------------------------------- checks
-PLACED ?= $(B)/7_place.odb
+PLACED ?= $(B)/7_scan.odb
 check-floorplan: $(PLACED)
 	IN=$(PLACED) $(OPENROAD_PY) flow/check_floorplan.py 2>&1 | tee $(B)/logs/check_floorplan.log
 
@@ -128,6 +131,41 @@ four-state-selftest: $(B)/four_state.vvp
 	else \
 	    grep "^FOUR-STATE FAIL" $(B)/logs/four_state_bad.log; echo "PASS: the run without a reset was refused"; \
 	fi
+
+# ---------------------------------------------------------------- scan shift
+# Icarus on the stitched netlist. The scan flops' Q gets 0.1 ns in a
+# generated copy of the cell models, since with zero delay a flop behind a
+# clock gate takes its neighbour's new value. The self-test must fail twice:
+# with chain 0 expected one flop longer, and with one link of chain 3 cut.
+$(B)/scan_broken.odb: $(B)/7_scan.odb tests/cases/scan_broken.tcl
+	IN=$< OUT=$@ CASE=tests/cases/scan_broken.tcl $(OPENROAD) flow/apply_case.tcl \
+	    > $(B)/logs/scan_broken_case.log 2>&1
+
+$(B)/7_scan.v $(B)/scan_broken.v: $(B)/%.v: $(B)/%.odb flow/netlist.tcl
+	IN=$< OUT=$@ $(OPENROAD) flow/netlist.tcl > $(B)/logs/$*_netlist.log 2>&1
+
+$(B)/scan_cells.v: $(PLATFORM_DIR)/verilog/sg13g2_stdcell.v
+	sed 's/buf (Q, int_fwire_IQ);/buf #0.1 (Q, int_fwire_IQ);/' $< > $@
+	@grep -q "buf #0.1 (Q" $@ || { echo "scan_cells.v: no flop output found to delay"; exit 1; }
+
+$(B)/7_scan.vvp $(B)/scan_broken.vvp: $(B)/%.vvp: $(B)/%.v $(B)/scan_cells.v tb/scan_shift_tb.v
+	iverilog -g2012 -DFUNCTIONAL -s scan_shift_tb -o $@ tb/scan_shift_tb.v $< $(B)/scan_cells.v \
+	    $(filter-out %/sg13g2_stdcell.v,$(SIM_CELLS)) > $(B)/logs/$*_build.log 2>&1
+
+SCAN_LENGTHS := +lengths=$(B)/reports/7_scan.lengths.txt
+
+scan-sim: $(B)/7_scan.vvp
+	vvp -n $< $(SCAN_LENGTHS) | tee $(B)/logs/scan_shift.log
+	@grep -q "^SCAN-SHIFT PASS" $(B)/logs/scan_shift.log
+
+scan-sim-selftest: $(B)/7_scan.vvp $(B)/scan_broken.vvp
+	@for run in "$(B)/7_scan.vvp +length_error=1" "$(B)/scan_broken.vvp"; do \
+	    if vvp -n $$run $(SCAN_LENGTHS) > $(B)/logs/scan_shift_bad.log 2>&1 && \
+	            grep -q "^SCAN-SHIFT PASS" $(B)/logs/scan_shift_bad.log; then \
+	        echo "FAIL: the scan check passed $$run"; exit 1; \
+	    fi; \
+	    grep "^SCAN-SHIFT FAIL" $(B)/logs/scan_shift_bad.log; echo "PASS: $$run was refused"; \
+	done
 
 early: $(PLACED)
 	signoff run signoff/bobr_ce.toml --early $(PLACED) -j $(THREADS) --out build/signoff/early
