@@ -166,9 +166,56 @@ check(not plain, f"every flop is a scan flop ({len(scan)} scan flops, {len(plain
 enable = block().findBTerm("scan_en").getNet()
 loose = [i.getName() for i in scan if i.findITerm("SCE").getNet() is None]
 check(not loose, f"every scan flop has its scan enable connected ({len(loose)} open)")
-chains = [t.getName() for t in block().getBTerms() if t.getName().startswith("scan_in")
-          and t.getNet() is not None and any(i.getMTerm().getName() == "SCD" for i in t.getNet().getITerms())]
-print(f"info  {len(chains)} of 8 scan inputs start a chain (chains are stitched after placement)")
+
+# ------------------------------------------------------------------ scan chains
+# Chains are stitched after detailed placement: an unstitched database is
+# only reported.
+def follow(index):
+    net = block().findBTerm(f"scan_in[{index}]").getNet()
+    chain = []
+    while net is not None:
+        loads = [i for i in net.getITerms() if i.getMTerm().getName() == "SCD"]
+        if len(loads) != 1 or loads[0].getInst() in chain:
+            break
+        chain.append(loads[0].getInst())
+        net = chain[-1].findITerm("Q").getNet()
+    reaches = False
+    if chain and net is not None:
+        for iterm in net.getITerms():
+            out = iterm.getInst().getMaster().getName().startswith("sg13g2_buf") and iterm.isInputSignal()
+            after = iterm.getInst().findITerm("X").getNet() if out else None
+            if after is not None and any(t.getName() == f"scan_out[{index}]" for t in after.getBTerms()):
+                reaches = True
+        reaches = reaches or any(t.getName() == f"scan_out[{index}]" for t in net.getBTerms())
+    return chain, reaches
+
+
+def reset_from_logic(flop):
+    net = flop.findITerm("RESET_B").getNet()
+    if net is None:
+        return False
+    source = [i for i in net.getITerms() if i.isOutputSignal()]
+    return not (source and source[0].getInst().getMaster().getName().startswith("sg13g2_tie"))
+
+
+traced = [follow(index) for index in range(8)]
+stitched = [chain for chain, _ in traced if chain]
+if not stitched:
+    print("info  0 of 8 scan inputs start a chain (chains are stitched after placement)")
+else:
+    lengths = [len(chain) for chain, _ in traced]
+    print(f"info  chain lengths {lengths}")
+    check(len(stitched) == 8 and all(reaches for _, reaches in traced),
+          f"8 chains from scan_in to scan_out ({sum(r for _, r in traced)} reach their scan_out)")
+    check(sum(lengths) == len(scan), f"every scan flop on a chain ({sum(lengths)} of {len(scan)})")
+    core = lengths[:7]
+    check(min(core) > 0 and max(core) <= 1.10 * min(core),
+          f"core chains within 10% of each other ({min(core)} to {max(core)})")
+    check(lengths[7] <= max(core), f"host chain no longer than the core chains ({lengths[7]})")
+    ends = [chain[-1] for chain, _ in traced if chain]
+    check(all(reset_from_logic(end) for end in ends), "every chain ends on a flop with a reset")
+    edges = [f.getName() for chain, _ in traced if chain for f in (chain[0], chain[-1]) if "meta_q" in f.getName()]
+    check(not edges, f"no chain starts or ends on a synchronizer first stage ({len(edges)} found {edges[:3]})")
 
 # ------------------------------------------------------------------ layers
 top = env("SIGNAL_LAYERS").split("-")[-1]
