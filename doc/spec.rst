@@ -290,8 +290,13 @@ Every flop is a scan flop. In ``shift`` mode ``test_mode`` is 1, both domains
 run on ``test_clk`` through ``clk_mux`` wrappers at the domain roots, resets are
 held inactive, and clock gates are transparent through their test enable
 (``scan_en``). Core and host flops are on separate chains (seven and one),
-balanced within 10% of each other's length, each ending on a flop with a reset
-and none on a synchronizer's first stage. Clock gates (``sg13g2_slgcp_1``
+each ending on a flop with a reset and none starting or ending on a
+synchronizer. The chains are stitched by placement after detailed placement.
+The seven core chains are balanced within 10% of each other (1,099 to 1,100
+flops in the base). The host domain has only 666 flops, so its chain is
+shorter than the core chains, and the shift length is set by the core
+chains. Balancing it within 10% would need core flops on the host chain
+behind a lockup latch, which is not done. Clock gates (``sg13g2_slgcp_1``
 behind ``clk_gate``) gate the trajectory unit and datapath while the engine is
 inactive, the keyframe assembly buffer, and register groups.
 

@@ -55,8 +55,12 @@ passes with the same latency of 44 cycles. It has not been synthesized.
 - Global route still overflows 319 times, thinly over the south macros.
   Arrangement trials are recorded in runs/.
 - Clock trees, hold repair (the SRAM input hold needs the early macro clocks
-  of the plan), scan stitching, detailed routing, GDS and `make signoff` are
-  not built yet.
+  of the plan), detailed routing, GDS and `make signoff` are not built yet.
+- The eight scan chains are stitched after placement and shift correctly in
+  an Icarus run of the stitched netlist (`make scan-sim`, with its self-test
+  `make scan-sim-selftest`). The seven core chains hold 1,099 to 1,100 flops,
+  but the host chain holds all 666 host flops, so the 10% balance between the
+  host chain and the core chains is missed.
 - The cell count is about 1.6 times the estimate. The interpolator's six
   multipliers and the trajectory state and pending registers dominate it. The
   history depth (accepted 2,048 to 4,096) hardly moves the cell count, so it
@@ -86,7 +90,8 @@ Icarus run of the synthesized netlist in which no control output may be
 unknown after reset (and its self-test), and `signoff run --early` on the
 placed database. `.ci/run` installs what it needs
 and calls it. `make grt` continues through placement and the global-route
-trial, with the picture in `build/flow/reports/8_grt.png`. Make `build/` a
+trial, with the picture in `build/flow/reports/8_grt.png`; `make chains`
+stitches the scan chains after placement. Make `build/` a
 link to a folder outside the checkout to keep results between checkouts.
 
 ## Layout
