@@ -144,8 +144,25 @@ DRC count exists yet.
      - -0.65
      - not routed
      - 53.0%
+   * - committed flow with scan chains
+     - global route
+     - -0.71 / -15.4
+     - 0.79
+     - -0.61
+     - 556
+     - 53.0%
+   * - committed flow with scan chains
+     - placement
+     - +0.07 / 0
+     - 0.94
+     - -0.66
+     - not routed
+     - 53.0%
 
 The first three runs are recorded in First route trial on the RTL, and the
 others in Macro arrangement trials. The placement rows are recorded in Placed
-Setup Closure on core_clk. The last two rows are the committed flow at global
-route and at placement, after Booth multipliers were dropped.
+Setup Closure on core_clk. The two rows before the last two are the flow
+after Booth multipliers were dropped. The last two rows are the committed
+flow with the scan chains stitched after placement, whose scan wiring adds
+about 240 overflows. Its placement differs from the run before it by
+0.17 ns of worst slack on the same netlist.

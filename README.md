@@ -22,22 +22,22 @@ full `signoff` run have not been done yet.
 The table gives each target of the specification against the latest measured
 figure. Timing figures are at the slow corner (1.08 V, 125 C) with 5% derates,
 0.25/0.30 ns setup uncertainty, scan flops and clock gates in, and ideal
-clocks (no clock tree yet). Timing, utilization and overflow come from the
-route trial of the committed flow (synthesis without Booth multipliers, run
-record Placed Setup Closure on core_clk).
+clocks (no clock tree yet). Timing, utilization and overflow come from a
+`make grt` run of the committed flow, scan stitching included (runs/README.rst,
+last rows).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup | 8.138 ns, WNS >= 0 at sign-off; placed within 5% (>= -0.41 ns) | placed WNS -0.097 ns, TNS -0.097 ns (1 endpoint); -0.78 ns after global route | `make grt`, runs/placement_density.rst |
-| host_clk setup | 10.0 ns | placed +1.00 ns, +0.80 ns after global route | same run |
-| Hold | >= 0 at slow and fast | -0.62 ns with ideal clocks (SRAM input hold), not repaired yet | same run |
+| core_clk setup | 8.138 ns, WNS >= 0 at sign-off; placed within 5% (>= -0.41 ns) | placed WNS +0.072 ns (an earlier placement of the same netlist gave -0.097 ns); -0.71 ns after global route | `make grt`, runs/README.rst |
+| host_clk setup | 10.0 ns | placed +0.94 ns, +0.79 ns after global route | same run |
+| Hold | >= 0 at slow and fast | -0.655 ns with ideal clocks (SRAM input hold), not repaired yet | same run |
 | Cycles per sample | <= 8.0 | 8.0 (47,992 cycles / 5,999 samples) | `+test=workload` |
 | Latency at zero delay | <= 48 core cycles | 44 | `+test=latency` |
 | Cells | about 30,000 (lock: 60,000) | 49,453 after synthesis without ABC buffers, 8,360 flops | flow synthesis |
 | Standard-cell area | 0.70 mm2 planned | 0.937 mm2 with scan flops | flow synthesis |
 | Utilization, base | 50% at RTL freeze | 49.9% at floorplan, 53.0% placed | `make check-floorplan` |
 | Outline | L, notch a quarter of the box | die box 2,325.1 x 2,328.5 um, core box 2,305.0 x 2,305.8 um, notch about 1,152 um square | flow floorplan |
-| Routability | no overflow | global-route overflow 319 (Metal3 3, Metal4 71, Metal5 245) | route trial, runs/arrangement_trials.rst |
+| Routability | no overflow | global-route overflow 556 (Metal3 31, Metal4 151, Metal5 374) with the scan chains, 319 without | route trial, runs/README.rst |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set, checked | `make check-floorplan` |
 | Static IR drop | <= 3% per rail | not run | . |
 | DRC, LVS, antennas | clean | not run (no routed layout) | . |
@@ -48,11 +48,10 @@ passes with the same latency of 44 cycles. It has not been synthesized.
 
 ## Open items
 
-- Placed setup meets the 5% target with 0.31 ns to spare, but the worst path
-  (the interpolator's products) moves by over 1 ns between placements of the
-  same netlist. It needs one more pipeline register, which moves the
+- Placed setup meets the 5% target, but the worst path (the interpolator's
+  products) moves by up to 1 ns between placements of the same netlist. It needs one more pipeline register, which moves the
   strobe-to-output latency from 36 to 37 cycles (45 against the limit of 48).
-- Global route still overflows 319 times, thinly over the south macros.
+- Global route still overflows 556 times, thinly over the south macros.
   Arrangement trials are recorded in runs/.
 - Clock trees, hold repair (the SRAM input hold needs the early macro clocks
   of the plan), detailed routing, GDS and `make signoff` are not built yet.
