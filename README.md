@@ -23,12 +23,12 @@ The table gives each target of the specification against the latest measured
 figure. Timing figures are at the slow corner (1.08 V, 125 C) with 5% derates,
 0.25/0.30 ns setup uncertainty, scan flops and clock gates in, and ideal
 clocks (no clock tree yet). Timing, utilization and overflow come from a
-`make grt` run of the committed flow, scan stitching included (runs/README.rst,
+`make grt` run of the committed flow, scan stitching included (Runs table in runs/,
 last rows).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup | 8.138 ns, WNS >= 0 at sign-off; placed within 5% (>= -0.41 ns) | placed WNS +0.072 ns (an earlier placement of the same netlist gave -0.097 ns); -0.71 ns after global route | `make grt`, runs/README.rst |
+| core_clk setup | 8.138 ns, WNS >= 0 at sign-off; placed within 5% (>= -0.41 ns) | placed WNS +0.072 ns (an earlier placement of the same netlist gave -0.097 ns); -0.71 ns after global route | `make grt`, Runs table |
 | host_clk setup | 10.0 ns | placed +0.94 ns, +0.79 ns after global route | same run |
 | Hold | >= 0 at slow and fast | -0.655 ns with ideal clocks (SRAM input hold), not repaired yet | same run |
 | Cycles per sample | <= 8.0 | 8.0 (47,992 cycles / 5,999 samples) | `+test=workload` |
@@ -37,7 +37,7 @@ last rows).
 | Standard-cell area | 0.70 mm2 planned | 0.937 mm2 with scan flops | flow synthesis |
 | Utilization, base | 50% at RTL freeze | 49.9% at floorplan, 53.0% placed | `make check-floorplan` |
 | Outline | L, notch a quarter of the box | die box 2,325.1 x 2,328.5 um, core box 2,305.0 x 2,305.8 um, notch about 1,152 um square | flow floorplan |
-| Routability | no overflow | global-route overflow 556 (Metal3 31, Metal4 151, Metal5 374) with the scan chains, 319 without | route trial, runs/README.rst |
+| Routability | no overflow | global-route overflow 556 (Metal3 31, Metal4 151, Metal5 374) with the scan chains, 319 without | route trial, Runs table |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set, checked | `make check-floorplan` |
 | Static IR drop | <= 3% per rail | not run | . |
 | DRC, LVS, antennas | clean | not run (no routed layout) | . |
