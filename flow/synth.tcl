@@ -22,6 +22,11 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $::env(TOP)
 
+# Registers named *_dup* duplicate another register on purpose, to split its
+# fanout; keep stops Yosys from merging the equal flops again.
+yosys proc
+setattr -set keep 1 {w:*_dup*} {%ci1:+$dff[Q]} {t:$dff} %i
+
 # ------------------------------------------------------------------ generic
 # Carry chains map to a Kogge-Stone lookahead: the default ripple takes
 # about 15 ns for a 64-bit sum at the slow corner. Multipliers keep Yosys's

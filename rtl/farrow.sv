@@ -76,12 +76,12 @@ module farrow (
     // Parameters
     // ------------------------------------------------------------------------
 
-    logic [15:0] mu_stage [5];
+    logic [15:0] mu_stage [4];
     logic [33:0] rotation_stage [STAGES];
 
     always_ff @(posedge gated_clk) begin
         mu_stage[0] <= in_mu;
-        for (int s = 1; s < 5; s++)
+        for (int s = 1; s < 4; s++)
             mu_stage[s] <= mu_stage[s-1];
 
         rotation_stage[0] <= {in_phase, in_gain};
@@ -98,17 +98,29 @@ module farrow (
 
     // Every product by mu is split on the byte boundary of mu and the two
     // halves are added in the next stage, so one multiply-add takes two stages.
-    logic signed [8:0] mu_high [3];
-    logic signed [8:0] mu_low [3];
-
-    for (genvar m = 0; m < 3; m++) begin : g_mu
-        assign mu_high[m] = $signed({1'b0, mu_stage[2*m][15:8]});
-        assign mu_low[m]  = $signed({1'b0, mu_stage[2*m][7:0]});
-    end
-
     logic [17:0] lane_out [2];
 
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+        // Each lane takes mu from registers of its own, at stages 0, 2 and 4
+        // of the mu pipeline: shared, each mu bit drove both lanes'
+        // partial products, and its buffer tree took 1.4 ns of the worst
+        // placed-and-routed path. Synthesis keeps registers named *_dup*
+        // apart although they hold equal values.
+        logic [15:0]       mu_dup [3];
+        logic signed [8:0] mu_high [3];
+        logic signed [8:0] mu_low [3];
+
+        always_ff @(posedge gated_clk) begin
+            mu_dup[0] <= in_mu;
+            mu_dup[1] <= mu_stage[1];
+            mu_dup[2] <= mu_stage[3];
+        end
+
+        for (genvar m = 0; m < 3; m++) begin : g_mu
+            assign mu_high[m] = $signed({1'b0, mu_dup[m][15:8]});
+            assign mu_low[m]  = $signed({1'b0, mu_dup[m][7:0]});
+        end
+
         logic [63:0]        window;
         logic signed [19:0] q0;
         logic signed [19:0] q1;
