@@ -21,6 +21,7 @@ LOAD_PY     := $(LOAD) flow/odbflow.py flow/arrangement.py
 LIBS        := $(LIB_SLOW) $(SRAM_LIB_SLOW) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
 
 .PHONY: all test model-test four-state four-state-selftest flow synth floorplan macros pins scan pdn gpl place chains grt early \
+        cts route final signoff scan-sim-final power-sources \
         scan-sim scan-sim-selftest \
         signoff-ci check-floorplan check-floorplan-selftest clean-flow FORCE
 all: grt
@@ -35,6 +36,8 @@ gpl:       $(B)/6_gpl.odb
 place:     $(B)/7_place.odb
 chains:    $(B)/7_scan.odb
 grt:       $(B)/8_grt.odb $(B)/reports/8_grt.png
+cts:       $(B)/9_cts.odb
+route:     $(B)/11_route.odb
 
 # CI: the model's own tests, the lock, design, bench, mutant and coverage
 # checks, the flow through global placement with its floorplan and scan
@@ -67,12 +70,12 @@ $(NETLIST): $(B)/synth.stamp | $(B)/logs
 	@grep -A1 "Chip area" $(B)/synth/synth_stat.txt
 
 # ---------------------------------------------------------------- stages
-# stage(N_name, script, input, extra stamp texts)
+# stage(N_name, script, input, extra stamp texts, environment)
 define stage
 $(B)/$(1).stamp: $(3) FORCE | $(B)
-	@$$(STAMP) $$@ $(3) $(2) $$(if $$(filter %.py,$(2)),$$(LOAD_PY),$$(LOAD)) $$(LIBS) -- $(4)
+	@$$(STAMP) $$@ $(3) $(2) $$(if $$(filter %.py,$(2)),$$(LOAD_PY),$$(LOAD)) $$(LIBS) -- $(4) $(5)
 $(B)/$(1).odb: $(B)/$(1).stamp | $(B)/logs $(B)/reports
-	STAGE=$(1) IN=$(3) OUT=$$@ REPORT=$(B)/reports/$(1) $$(if $$(filter %.py,$(2)),$$(OPENROAD_PY),$$(OPENROAD)) \
+	$(5) STAGE=$(1) IN=$(3) OUT=$$@ REPORT=$(B)/reports/$(1) $$(if $$(filter %.py,$(2)),$$(OPENROAD_PY),$$(OPENROAD)) \
 	    $(2) 2>&1 | tee $(B)/logs/$(1).log
 endef
 
@@ -85,6 +88,42 @@ $(eval $(call stage,6_gpl,flow/gpl.tcl,$(B)/5_pdn.odb,"$(PLACE_DENSITY) $(SIGNAL
 $(eval $(call stage,7_place,flow/place.tcl,$(B)/6_gpl.odb,"$(SIGNAL_LAYERS) $(REPAIR_TNS) $(REPAIR_PASSES) $(MACRO_HALO)"))
 $(eval $(call stage,7_scan,flow/scan_stitch.py,$(B)/7_place.odb,))
 $(eval $(call stage,8_grt,flow/grt.tcl,$(B)/7_scan.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS)"))
+
+# From the clock tree on, a session holds the fast corner too, and the SDC
+# is read with the tree built.
+POST_TREE := CORNERS="slow fast"
+$(eval $(call stage,9_cts,flow/cts.tcl,$(B)/7_scan.odb,"$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_TRUNK_REPEAT) $(HOLD_MARGIN) $(REPAIR_TNS) $(REPAIR_PASSES) $(MACRO_HALO) $(LIB_FAST) $(SRAM_LIB_FAST)",$(POST_TREE)))
+$(eval $(call stage,10_grt,flow/groute.tcl,$(B)/9_cts.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(HOLD_MARGIN) $(ANTENNA_MARGIN)",$(POST_TREE) TREE=1))
+$(eval $(call stage,11_route,flow/droute.tcl,$(B)/10_grt.odb,"$(TOP_SIGNAL_LAYER) $(DRT_ITERATIONS) $(ANTENNA_MARGIN)",$(POST_TREE) TREE=1))
+
+# ---------------------------------------------------------------- final
+# Fill, the final database and DEF, and the GDS streamed from that DEF
+FINAL := $(B)/final/$(TOP)
+final: $(FINAL).gds $(B)/reports/final.png
+
+$(B)/final.stamp: $(B)/11_route.odb FORCE | $(B)
+	@$(STAMP) $@ $(B)/11_route.odb flow/final.tcl $(LOAD) $(LIBS) -- "$(FILL_CELLS)"
+$(FINAL).odb: $(B)/final.stamp | $(B)/logs $(B)/reports
+	mkdir -p $(B)/final
+	CORNERS="slow fast" TREE=1 STAGE=final IN=$(B)/11_route.odb OUT=$@ REPORT=$(B)/reports/final \
+	    $(OPENROAD) flow/final.tcl 2>&1 | tee $(B)/logs/final.log
+$(FINAL).def: $(FINAL).odb
+$(FINAL).gds: $(FINAL).def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def=$< -rd out=$@ -rd top=$(TOP) \
+	    -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" \
+	    -rd gds="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_MASTER).gds" \
+	    2>&1 | tee $(B)/logs/gds.log
+
+# Feed points for the IR check, at the chip's TopMetal2 crossings; the file
+# is committed, so this runs by hand after a change of the grid.
+power-sources: $(FINAL).odb flow/power_sources.py
+	IN=$< OUT=signoff/bobr_ce.power.toml $(OPENROAD_PY) flow/power_sources.py 2>&1 \
+	    | tee $(B)/logs/power_sources.log
+$(B)/reports/final.png: $(FINAL).odb flow/picture.py flow/image.py
+	IN=$< OUT_BOXES=$(B)/reports/final.boxes CONGESTION=$(B)/reports/10_grt.congestion.rpt \
+	    $(OPENROAD_PY) flow/picture.py > $(B)/logs/final_picture.log 2>&1
+	klayout -zz -r flow/image.py -rd boxes=$(B)/reports/final.boxes -rd out=$@
 
 # ---------------------------------------------------------------- pictures
 # KLayout draws the boxes that picture.py takes from the database, with the
@@ -166,6 +205,26 @@ scan-sim-selftest: $(B)/7_scan.vvp $(B)/scan_broken.vvp
 	    fi; \
 	    grep "^SCAN-SHIFT FAIL" $(B)/logs/scan_shift_bad.log; echo "PASS: $$run was refused"; \
 	done
+
+# The final netlist shifts through every chain too.
+$(FINAL).v: $(FINAL).odb flow/netlist.tcl
+	IN=$< OUT=$@ $(OPENROAD) flow/netlist.tcl > $(B)/logs/final_netlist.log 2>&1
+$(FINAL).vvp: $(FINAL).v $(B)/scan_cells.v tb/scan_shift_tb.v
+	iverilog -g2012 -DFUNCTIONAL -s scan_shift_tb -o $@ tb/scan_shift_tb.v $< $(B)/scan_cells.v \
+	    $(filter-out %/sg13g2_stdcell.v,$(SIM_CELLS)) > $(B)/logs/final_scan_build.log 2>&1
+
+scan-sim-final: $(FINAL).vvp
+	vvp -n $< $(SCAN_LENGTHS) | tee $(B)/logs/final_scan_shift.log
+	@grep -q "^SCAN-SHIFT PASS" $(B)/logs/final_scan_shift.log
+
+# ---------------------------------------------------------------- sign-off
+# Everything from the RTL to the GDS, the project's own runs, and then every
+# check of the sign-off tool in both modes and at both corners. The target
+# fails while the tool's verdict is FAIL.
+signoff:
+	$(MAKE) final scan-sim-final scan-sim-selftest four-state four-state-selftest
+	signoff run signoff/bobr_ce.toml -j $(THREADS) --out build/signoff/bobr_ce 2>&1 \
+	    | tee $(B)/logs/signoff.log
 
 early: $(PLACED)
 	signoff run signoff/bobr_ce.toml --early $(PLACED) -j $(THREADS) --out build/signoff/early

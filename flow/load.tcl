@@ -3,12 +3,29 @@
 # ============================================================================
 
 # ------------------------------------------------------------------ libraries
-# One session holds the slow corner only, where setup is judged.
+# A session holds the slow corner, where setup is judged, and from the clock
+# tree on also the fast one (CORNERS="slow fast"), where hold is judged.
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 read_lef $::env(SRAM_LEF)
-read_liberty $::env(LIB_SLOW)
-read_liberty $::env(SRAM_LIB_SLOW)
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne "slow"} {
+    if {$::env(CORNERS) ne "slow fast"} { error "CORNERS: 'slow' or 'slow fast', not '$::env(CORNERS)'" }
+    define_corners slow fast
+    read_liberty -corner slow $::env(LIB_SLOW)
+    read_liberty -corner slow $::env(SRAM_LIB_SLOW)
+    read_liberty -corner fast $::env(LIB_FAST)
+    read_liberty -corner fast $::env(SRAM_LIB_FAST)
+} else {
+    read_liberty $::env(LIB_SLOW)
+    read_liberty $::env(SRAM_LIB_SLOW)
+}
+
+# Stages after the clock tree read the SDC with the tree marked built, so
+# that clocks propagate and port budgets count from the registers' mean
+# clock arrival.
+if {[info exists ::env(TREE)] && $::env(TREE)} {
+    set ::clock_tree_built 1
+}
 
 # ------------------------------------------------------------------ helpers
 # with_output_to_variable runs its body at global level and drops its
@@ -102,31 +119,69 @@ proc set_dont_use_cells {} {
 }
 
 # ------------------------------------------------------------------ reports
-# Worst and total negative setup slack of each clock's endpoints.
+# Worst and total negative setup slack of each clock's endpoints, and the
+# worst hold slack at each corner.
 proc report_clock_slack {file} {
     set out [open $file w]
     foreach clock [lsort [lmap c [all_clocks] {get_name $c}]] {
-        set worst ""
+        set worst [find_timing_paths -path_group $clock -path_delay max -group_path_count 1]
+        set worst [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
         set total 0.0
         set count 0
-        foreach path [find_timing_paths -path_group $clock -path_delay max \
+        foreach path [find_timing_paths -path_group $clock -path_delay max -slack_max 0.0 \
                           -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-            set slack [get_property $path slack]
-            if {$worst eq "" || $slack < $worst} { set worst $slack }
-            if {$slack < 0} {
-                set total [expr {$total + $slack}]
-                incr count
-            }
+            set total [expr {$total + [get_property $path slack]}]
+            incr count
         }
-        set line [format "%-10s setup WNS %8.3f ns  TNS %10.3f ns  failing endpoints %d" $clock $worst $total $count]
+        set line [format "%-10s setup WNS %8s ns  TNS %10.3f ns  failing endpoints %d" $clock $worst $total $count]
         puts $line
         puts $out $line
     }
-    set hold [sta::worst_slack_cmd min]
-    set line [format "all        hold  WNS %8.3f ns" [sta::time_sta_ui $hold]]
-    puts $line
-    puts $out $line
+    foreach scene [sta::scenes] {
+        set worst [find_timing_paths -path_delay min -scenes $scene -group_path_count 1]
+        set worst [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
+        set line [format "%-10s hold  WNS %8s ns  (corner %s)" all $worst $scene]
+        puts $line
+        puts $out $line
+    }
     close $out
+}
+
+# Clock arrival at each corner: the registers' spread and mean for each
+# clock, and each macro clock pin's arrival against that mean.
+proc report_tree {file} {
+    set out [open $file w]
+    set ::report_tree_macros [::clock_arrival::macros]
+    set latencies [::clock_arrival::latencies $::report_tree_macros]
+    set means [dict create]
+    dict for {clock pins} $latencies {
+        set times [dict create]
+        dict for {pin corners} $pins {
+            dict for {corner time} $corners { dict lappend times $corner $time }
+        }
+        dict for {corner values} $times {
+            set values [lsort -real $values]
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            dict set means $clock $corner $mean
+            puts $out [format "%-10s %-6s registers %5d  insertion min %.3f mean %.3f max %.3f ns  spread %.3f ns" \
+                $clock $corner [llength $values] [sta::time_sta_ui [lindex $values 0]] [sta::time_sta_ui $mean] \
+                [sta::time_sta_ui [lindex $values end]] [sta::time_sta_ui [expr {[lindex $values end] - [lindex $values 0]}]]]
+        }
+    }
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(SRAM_MASTER)" *] -filter "direction == input"] {
+        set name [get_full_name $pin]
+        if {![string match */?_CLK $name]} continue
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        dict for {clock corners} $arrivals {
+            dict for {corner time} $corners {
+                set early [expr {[dict get $means $clock $corner] - $time}]
+                puts $out [format "%-10s %-6s %-50s arrival %.3f ns, %.3f ns ahead of the registers' mean" \
+                    $clock $corner $name [sta::time_sta_ui $time] [sta::time_sta_ui $early]]
+            }
+        }
+    }
+    close $out
+    puts [read [open $file]]
 }
 
 proc report_sram_paths {file} {

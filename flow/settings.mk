@@ -97,3 +97,22 @@ export TOP_SIGNAL_LAYER := Metal5
 export GRT_ADJUST     := Metal2 0.50 Metal3 0.35 Metal4 0.20 Metal5 0.15
 # overflow repair passes; each takes about 20 s at this size
 export GRT_ITERATIONS := 20
+
+# ---------------------------------------------------------------- clock tree
+# Liberty's fanout limit of 8 binds the tree's leaves; the root is buffered
+# every CTS_BUF_DISTANCE um. Hold is repaired at the fast corner with
+# HOLD_MARGIN to spare.
+export CTS_CLUSTER_SIZE     := 8
+export CTS_CLUSTER_DIAMETER := 60
+export CTS_BUF_DISTANCE     := 200
+# the macro clock trunks are repeated every CTS_TRUNK_REPEAT um; the clock
+# buffers' own optimum is about 1,470 um
+export CTS_TRUNK_REPEAT     := 600
+export HOLD_MARGIN          := 0.05
+
+# ---------------------------------------------------------------- routing
+# Signals on Metal1 to Metal5; antenna repair keeps a margin below the rule.
+export ANTENNA_MARGIN := 20
+export DRT_ITERATIONS := 64
+# Plain fill only: the kit's decap cells break Metal1 spacing.
+export FILL_CELLS     := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -2,9 +2,12 @@
 # bobr_ce.toml : sign-off configuration of the bobr_ce block
 # ============================================================================
 
-include = "signoff/bobr_ce.limits.toml"
-name    = "bobr_ce-$variant"
-design  = "$design"
+include = ["signoff/bobr_ce.limits.toml", "signoff/bobr_ce.power.toml"]
+name     = "bobr_ce-$variant"
+design   = "$design"
+# Over 2 mm on a side, extraction, the decks and the gate-level runs take
+# several times a small block's time.
+patience = 3
 
 # The final revision: -D variant=final -D design=designs/bobr_ce_final.json
 [vars]
@@ -61,3 +64,8 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; test_mode and scan_en are held low in functional use"
+
+# ---------------------------------------------------------------- decks
+# Over 10,000 cells the kit's extra rules run only at a release, as there.
+[decks]
+extra_rules = false
