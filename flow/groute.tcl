@@ -10,17 +10,12 @@ set_dont_use_cells
 global_route -allow_congestion -verbose -congestion_iterations $::env(GRT_ITERATIONS) \
     -congestion_report_file $::env(REPORT).congestion.rpt
 estimate_parasitics -global_routing
-report_clock_slack $::env(REPORT).slack_before_repair.txt
 
-# ------------------------------------------------------------------ repair
-# Hold is repaired again on routed wires, scan shift paths included.
-global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations \
-    -max_buffer_percent 20
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORT).congestion_after_repair.rpt
+# ------------------------------------------------------------------ hold
+# Hold on the routed clock trees is repaired on the routed database
+# (eco.tcl), with extracted wires. Here, with global-route parasitics, the
+# repair reroutes each changed net, and had not finished a pass after 20
+# minutes.
 
 # ------------------------------------------------------------------ antennas
 repair_antennas -iterations 3 -ratio_margin $::env(ANTENNA_MARGIN)
