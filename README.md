@@ -71,7 +71,7 @@ The project needs these tools on the machine:
 
 - `signoff`, the sign-off command (`signoff help`), which is the project's
   sign-off. Only its SIGNOFF PASS counts as signed off.
-- OpenROAD, Yosys with `read_slang`, Verilator 5, KLayout and Python 3 with
+- OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and Python 3 with
   pytest.
 - The IHP SG13G2 PDK under `$PDK_ROOT` and the OpenROAD flow platform files
   under `$FLOW_HOME/platforms/ihp-sg13g2`.
@@ -87,11 +87,27 @@ lock,design,bench,mutants,coverage`, the flow through global placement with the
 floorplan and scan check (and its self-test on a bad input), a four-state
 Icarus run of the synthesized netlist in which no control output may be
 unknown after reset (and its self-test), and `signoff run --early` on the
-placed database. `.ci/run` installs what it needs
-and calls it. `make grt` continues through placement and the global-route
-trial, with the picture in `build/flow/reports/8_grt.png`; `make chains`
-stitches the scan chains after placement. Make `build/` a
-link to a folder outside the checkout to keep results between checkouts.
+placed database. `.ci/run` installs what it needs and calls it.
+
+```
+make signoff THREADS=8
+```
+
+This builds everything from the RTL to the GDS (`build/flow/final/bobr_ce.gds`,
+picture in `build/flow/reports/final.png`), runs the project's own checks on
+the result (scan shift through every chain of the final netlist, the four-state
+run, both with their self-tests, and the clock-tree, utilization and slack
+reports of `flow/final.tcl`), and then `signoff run signoff/bobr_ce.toml` with
+every check in both modes at both corners. It fails while the sign-off verdict
+is FAIL. Stages are rebuilt when the content of their inputs changes, so a
+second run continues from the first stage that changed. Make `build/` a link to
+a folder outside the checkout to keep results between checkouts.
+
+The stages are `synth`, `floorplan`, `macros`, `pins`, `scan`, `pdn`, `gpl`,
+`place`, `chains` (scan stitching), `cts` (clock trees and repair), `route`
+(global and detailed routing with antenna repair), `eco` (repair on the routed
+database) and `final` (fill, database, DEF and GDS). `make grt` runs the
+global-route trial on the placed database without a clock tree.
 
 ## Layout
 
@@ -102,7 +118,7 @@ link to a folder outside the checkout to keep results between checkouts.
 | `model/` | bit-exact Python reference model and vector generator |
 | `tests/cases/` | generated vectors and the floorplan check's bad input |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | synthesis, floorplan, macro, pin, scan, power, placement and route scripts |
+| `flow/` | synthesis, floorplan, macro, pin, scan, power, placement, clock-tree, route, ECO and GDS scripts |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
