@@ -27,6 +27,11 @@ proc cell_state {} {
 set before [cell_state]
 
 # ------------------------------------------------------------------ repair
+# Changed nets are routed again with two congestion passes and the
+# remaining overflow allowed, as in the global-route stage.
+grt::set_congestion_iterations 2
+grt::set_allow_congestion 1
+
 # Sizing and swapping first; buffers only where hold needs them.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $::env(REPAIR_PASSES) \
