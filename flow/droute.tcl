@@ -11,16 +11,7 @@ set route_args [list -bottom_routing_layer Metal1 -top_routing_layer $::env(TOP_
 detailed_route {*}$route_args
 
 # ------------------------------------------------------------------ antennas
-# Changed nets are routed again with two congestion passes and the
-# remaining overflow allowed, as in the global-route stage.
-grt::set_congestion_iterations 2
-grt::set_allow_congestion 1
-
-# Each repair round reroutes only the changed nets, at the cost of the
-# router's first passes.
-for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
-    repair_antennas -ratio_margin $::env(ANTENNA_MARGIN)
-    detailed_route {*}$route_args
-}
+# What the jumpers left is reported, not repaired: diodes would move the
+# cells around them and send their nets back to the router.
 check_antennas -report_file $::env(REPORT).antenna.txt
 save_stage $::env(OUT)

@@ -39,7 +39,7 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $::env(REPAIR
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.02 -allow_setup_violations -max_buffer_percent 5
 set_case_analysis 0 [get_ports scan_en]
-detailed_placement
+detailed_placement -incremental
 
 # ------------------------------------------------------------------ reroute
 # Every net on a new, moved or resized cell loses its wires and is routed again.

@@ -18,11 +18,9 @@ estimate_parasitics -global_routing
 # minutes.
 
 # ------------------------------------------------------------------ antennas
-# The diodes' legalization moves the cells of about 22,000 nets, which the
-# router takes up again with the congestion passes of the first route. At 20
-# passes that ran over 25 minutes, so the reroute gets two.
-grt::set_congestion_iterations 2
-repair_antennas -iterations 2 -ratio_margin $::env(ANTENNA_MARGIN)
+# Jumpers only: the diodes' legalization moved the cells of 22,636 nets, and
+# the router had not taken them up again after 25 minutes.
+repair_antennas -jumper_only -iterations 3 -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement -verbose
 check_antennas -report_file $::env(REPORT).antenna.txt
 
