@@ -11,7 +11,6 @@ set route_args [list -bottom_routing_layer Metal1 -top_routing_layer $::env(TOP_
 detailed_route {*}$route_args
 
 # ------------------------------------------------------------------ antennas
-# What the jumpers left is reported, not repaired: diodes would move the
-# cells around them and send their nets back to the router.
+# Reported only, as at global route.
 check_antennas -report_file $::env(REPORT).antenna.txt
 save_stage $::env(OUT)

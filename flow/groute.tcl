@@ -18,10 +18,9 @@ estimate_parasitics -global_routing
 # minutes.
 
 # ------------------------------------------------------------------ antennas
-# Jumpers only: the diodes' legalization moved the cells of 22,636 nets, and
-# the router had not taken them up again after 25 minutes.
-repair_antennas -jumper_only -iterations 3 -ratio_margin $::env(ANTENNA_MARGIN)
-check_placement -verbose
+# Reported only. Diode repair moved the cells of 22,636 nets at legalization
+# and their reroute had not finished after 25 minutes, and a jumper-only
+# repair (115 of 423 nets) left no global routes to estimate from.
 check_antennas -report_file $::env(REPORT).antenna.txt
 
 # ------------------------------------------------------------------ reports
