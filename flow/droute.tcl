@@ -6,9 +6,7 @@ load_stage $::env(IN)
 set_routing
 
 # ------------------------------------------------------------------ route
-set route_args [list -bottom_routing_layer Metal1 -top_routing_layer $::env(TOP_SIGNAL_LAYER) \
-    -droute_end_iter $::env(DRT_ITERATIONS) -output_drc $::env(REPORT).drc.rpt -verbose 1]
-detailed_route {*}$route_args
+detailed_route -droute_end_iter $::env(DRT_ITERATIONS) -output_drc $::env(REPORT).drc.rpt -verbose 1
 
 # ------------------------------------------------------------------ antennas
 # Reported only, as at global route.

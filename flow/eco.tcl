@@ -117,8 +117,7 @@ dict for {name net} $touched {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORT).congestion.rpt
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::env(TOP_SIGNAL_LAYER) \
-    -droute_end_iter $::env(DRT_ITERATIONS) -output_drc $::env(REPORT).drc.rpt -verbose 1
+detailed_route -droute_end_iter $::env(DRT_ITERATIONS) -output_drc $::env(REPORT).drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORT).antenna.txt
 save_stage $::env(OUT)
 
