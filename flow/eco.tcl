@@ -6,6 +6,17 @@ load_stage $::env(IN)
 set_routing
 set_dont_use_cells
 
+# ------------------------------------------------------------------ names
+# The SPEF reader refuses a backslash before a letter, digit or underscore,
+# which the macro clock branches' names carried from their macros' names.
+foreach object [concat [[ord::get_db_block] getNets] [[ord::get_db_block] getInsts]] {
+    set name [$object getName]
+    if {[regexp {\\[A-Za-z0-9_]} $name]} {
+        $object rename [string map {\\ {}} $name]
+        puts "eco: renamed $name"
+    }
+}
+
 # ------------------------------------------------------------------ extracted parasitics
 set spef [file rootname $::env(OUT)].spef
 define_process_corner -ext_model_index 0 X
