@@ -39,13 +39,7 @@ proc cell_state {} {
 set before [cell_state]
 
 # ------------------------------------------------------------------ repair
-# Changed nets are routed again with two congestion passes and the
-# remaining overflow allowed, as in the global-route stage.
-grt::set_congestion_iterations 2
-grt::set_allow_congestion 1
-
 # Sizing and swapping first; buffers only where hold needs them.
-global_route -start_incremental
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $::env(REPAIR_PASSES) \
     -sequence "sizeup,swap" -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
@@ -127,7 +121,11 @@ dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORT).congestion.rpt
+# The guides are made afresh for every net, which takes about two minutes:
+# an incremental route of the 1,181 touched nets had not ended after 15.
+# Nets that keep their wires are left as they are by the detailed router.
+global_route -allow_congestion -congestion_iterations $::env(GRT_ITERATIONS) \
+    -congestion_report_file $::env(REPORT).congestion.rpt
 detailed_route -droute_end_iter $::env(DRT_ITERATIONS) -output_drc $::env(REPORT).drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORT).antenna.txt
 save_stage $::env(OUT)
