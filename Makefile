@@ -38,7 +38,7 @@ chains:    $(B)/7_scan.odb
 grt:       $(B)/8_grt.odb $(B)/reports/8_grt.png
 cts:       $(B)/9_cts.odb
 route:     $(B)/11_route.odb
-eco:       $(B)/12_eco.odb
+eco:       $(B)/13_reroute.odb
 
 # CI: the model's own tests, the lock, design, bench, mutant and coverage
 # checks, the flow through global placement with its floorplan and scan
@@ -96,18 +96,19 @@ POST_TREE := CORNERS="slow fast"
 $(eval $(call stage,9_cts,flow/cts.tcl,$(B)/7_scan.odb,"$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_TRUNK_REPEAT) $(HOLD_MARGIN) $(REPAIR_TNS) $(REPAIR_PASSES) $(MACRO_HALO) $(LIB_FAST) $(SRAM_LIB_FAST)",$(POST_TREE)))
 $(eval $(call stage,10_grt,flow/groute.tcl,$(B)/9_cts.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(HOLD_MARGIN) $(ANTENNA_MARGIN)",$(POST_TREE) TREE=1))
 $(eval $(call stage,11_route,flow/droute.tcl,$(B)/10_grt.odb,"$(TOP_SIGNAL_LAYER) $(DRT_ITERATIONS) $(ANTENNA_MARGIN)",$(POST_TREE) TREE=1))
-$(eval $(call stage,12_eco,flow/eco.tcl,$(B)/11_route.odb,"$(TOP_SIGNAL_LAYER) $(DRT_ITERATIONS) $(REPAIR_PASSES)",$(POST_TREE) TREE=1))
+$(eval $(call stage,12_eco,flow/eco.tcl,$(B)/11_route.odb,"$(REPAIR_PASSES) $(MACRO_HALO)",$(POST_TREE) TREE=1))
+$(eval $(call stage,13_reroute,flow/reroute.tcl,$(B)/12_eco.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(DRT_ITERATIONS)",$(POST_TREE) TREE=1))
 
 # ---------------------------------------------------------------- final
 # Fill, the final database and DEF, and the GDS streamed from that DEF
 FINAL := $(B)/final/$(TOP)
 final: $(FINAL).gds $(B)/reports/final.png
 
-$(B)/final.stamp: $(B)/12_eco.odb FORCE | $(B)
-	@$(STAMP) $@ $(B)/12_eco.odb flow/final.tcl $(LOAD) $(LIBS) -- "$(FILL_CELLS)"
+$(B)/final.stamp: $(B)/13_reroute.odb FORCE | $(B)
+	@$(STAMP) $@ $(B)/13_reroute.odb flow/final.tcl $(LOAD) $(LIBS) -- "$(FILL_CELLS)"
 $(FINAL).odb: $(B)/final.stamp | $(B)/logs $(B)/reports
 	mkdir -p $(B)/final
-	CORNERS="slow fast" TREE=1 STAGE=final IN=$(B)/12_eco.odb OUT=$@ REPORT=$(B)/reports/final \
+	CORNERS="slow fast" TREE=1 STAGE=final IN=$(B)/13_reroute.odb OUT=$@ REPORT=$(B)/reports/final \
 	    $(OPENROAD) flow/final.tcl 2>&1 | tee $(B)/logs/final.log
 $(FINAL).def: $(FINAL).odb
 $(FINAL).gds: $(FINAL).def flow/gds.py

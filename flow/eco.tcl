@@ -39,7 +39,12 @@ proc cell_state {} {
 set before [cell_state]
 
 # ------------------------------------------------------------------ repair
-# Sizing and swapping first; buffers only where hold needs them.
+# Sizing and swapping first; buffers only where hold needs them. The
+# resizer's edits reach the global router, which must be started first (a
+# resize crashed in GlobalRouter::addDirtyNet without it); its incremental
+# reroute of 1,181 nets had not ended after 15 minutes, so the touched nets
+# are routed in the next stage from a fresh global route.
+global_route -start_incremental
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $::env(REPAIR_PASSES) \
     -sequence "sizeup,swap" -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
@@ -101,8 +106,8 @@ puts "eco: $diodes antenna diodes on [llength [lsort -unique [lmap {k v} $victim
 global_connect
 detailed_placement -incremental
 
-# ------------------------------------------------------------------ reroute
-# Every net on a new, moved or resized cell loses its wires and is routed again.
+# ------------------------------------------------------------------ touched nets
+# Every net on a new, moved or resized cell loses its wires.
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -116,24 +121,9 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
-puts "eco: [dict size $touched] nets rerouted"
+puts "eco: [dict size $touched] nets lose their wires"
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-# The guides are made afresh for every net, which takes about two minutes:
-# an incremental route of the 1,181 touched nets had not ended after 15.
-# Nets that keep their wires are left as they are by the detailed router.
-global_route -allow_congestion -congestion_iterations $::env(GRT_ITERATIONS) \
-    -congestion_report_file $::env(REPORT).congestion.rpt
-detailed_route -droute_end_iter $::env(DRT_ITERATIONS) -output_drc $::env(REPORT).drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORT).antenna.txt
 save_stage $::env(OUT)
-
-# ------------------------------------------------------------------ reports
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
-foreach corner [sta::scenes] {
-    read_spef -corner $corner $spef
-}
-report_clock_slack $::env(REPORT).slack.txt

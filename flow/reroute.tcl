@@ -1,0 +1,25 @@
+# ============================================================================
+# reroute.tcl : routing of the nets that the ECO touched
+# ============================================================================
+source [file dirname [info script]]/load.tcl
+load_stage $::env(IN)
+set_routing
+
+# ------------------------------------------------------------------ route
+# Guides are made afresh for every net (about two minutes); the detailed
+# router keeps the wires of the nets that have them.
+global_route -allow_congestion -congestion_iterations $::env(GRT_ITERATIONS) \
+    -congestion_report_file $::env(REPORT).congestion.rpt
+detailed_route -droute_end_iter $::env(DRT_ITERATIONS) -output_drc $::env(REPORT).drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORT).antenna.txt
+save_stage $::env(OUT)
+
+# ------------------------------------------------------------------ reports
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef [file rootname $::env(OUT)].spef
+write_spef $spef
+foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+}
+report_clock_slack $::env(REPORT).slack.txt
