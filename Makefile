@@ -96,6 +96,9 @@ POST_TREE := CORNERS="slow fast"
 $(eval $(call stage,9_cts,flow/cts.tcl,$(B)/7_scan.odb,"$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_TRUNK_REPEAT) $(HOLD_MARGIN) $(REPAIR_TNS) $(REPAIR_PASSES) $(MACRO_HALO) $(LIB_FAST) $(SRAM_LIB_FAST)",$(POST_TREE)))
 $(eval $(call stage,10_grt,flow/groute.tcl,$(B)/9_cts.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(HOLD_MARGIN) $(ANTENNA_MARGIN)",$(POST_TREE) TREE=1))
 $(eval $(call stage,11_route,flow/droute.tcl,$(B)/10_grt.odb,"$(TOP_SIGNAL_LAYER) $(DRT_ITERATIONS) $(ANTENNA_MARGIN)",$(POST_TREE) TREE=1))
+$(B)/11_route.spef: $(B)/11_route.odb flow/extract.tcl
+	CORNERS="slow fast" TREE=1 IN=$< OUT=$@ $(OPENROAD) flow/extract.tcl > $(B)/logs/11_extract.log 2>&1
+$(B)/12_eco.stamp: $(B)/11_route.spef
 $(eval $(call stage,12_eco,flow/eco.tcl,$(B)/11_route.odb,"$(REPAIR_PASSES) $(MACRO_HALO)",$(POST_TREE) TREE=1))
 $(eval $(call stage,13_reroute,flow/reroute.tcl,$(B)/12_eco.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(DRT_ITERATIONS)",$(POST_TREE) TREE=1))
 

@@ -13,17 +13,15 @@ foreach object [concat [[ord::get_db_block] getNets] [[ord::get_db_block] getIns
     set name [$object getName]
     if {[regexp {\\[A-Za-z0-9_]} $name]} {
         $object rename [string map {\\ {}} $name]
-        puts "eco: renamed $name"
+        puts "renamed $name"
     }
 }
 
 # ------------------------------------------------------------------ extracted parasitics
-set spef [file rootname $::env(OUT)].spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
+# From extract.tcl: extracting here dropped the router's patches, and the
+# saved wires had diagonal segments that the router then refused (DRT-1010).
 foreach corner [sta::scenes] {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner [file rootname $::env(IN)].spef
 }
 report_clock_slack $::env(REPORT).slack_before.txt
 
