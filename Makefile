@@ -38,7 +38,7 @@ chains:    $(B)/7_scan.odb
 grt:       $(B)/8_grt.odb $(B)/reports/8_grt.png
 cts:       $(B)/9_cts.odb
 route:     $(B)/11_route.odb
-eco:       $(B)/13_reroute.odb
+eco:       $(B)/15_reroute.odb
 
 # CI: the model's own tests, the lock, design, bench, mutant and coverage
 # checks, the flow through global placement with its floorplan and scan
@@ -101,17 +101,19 @@ $(B)/11_route.spef: $(B)/11_route.odb flow/extract.tcl
 $(B)/12_eco.stamp: $(B)/11_route.spef
 $(eval $(call stage,12_eco,flow/eco.tcl,$(B)/11_route.odb,"$(REPAIR_PASSES) $(MACRO_HALO)",$(POST_TREE) TREE=1))
 $(eval $(call stage,13_reroute,flow/reroute.tcl,$(B)/12_eco.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(DRT_ITERATIONS)",$(POST_TREE) TREE=1))
+$(eval $(call stage,14_scan_out,flow/scan_out.tcl,$(B)/13_reroute.odb,,$(POST_TREE) TREE=1))
+$(eval $(call stage,15_reroute,flow/reroute.tcl,$(B)/14_scan_out.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(DRT_ITERATIONS)",$(POST_TREE) TREE=1))
 
 # ---------------------------------------------------------------- final
 # Fill, the final database and DEF, and the GDS streamed from that DEF
 FINAL := $(B)/final/$(TOP)
 final: $(FINAL).gds $(B)/reports/final.png
 
-$(B)/final.stamp: $(B)/13_reroute.odb FORCE | $(B)
-	@$(STAMP) $@ $(B)/13_reroute.odb flow/final.tcl $(LOAD) $(LIBS) -- "$(FILL_CELLS)"
+$(B)/final.stamp: $(B)/15_reroute.odb FORCE | $(B)
+	@$(STAMP) $@ $(B)/15_reroute.odb flow/final.tcl $(LOAD) $(LIBS) -- "$(FILL_CELLS)"
 $(FINAL).odb: $(B)/final.stamp | $(B)/logs $(B)/reports
 	mkdir -p $(B)/final
-	CORNERS="slow fast" TREE=1 STAGE=final IN=$(B)/13_reroute.odb OUT=$@ REPORT=$(B)/reports/final \
+	CORNERS="slow fast" TREE=1 STAGE=final IN=$(B)/15_reroute.odb OUT=$@ REPORT=$(B)/reports/final \
 	    $(OPENROAD) flow/final.tcl 2>&1 | tee $(B)/logs/final.log
 $(FINAL).def: $(FINAL).odb
 $(FINAL).gds: $(FINAL).def flow/gds.py
@@ -226,10 +228,11 @@ scan-sim-final: $(FINAL).vvp
 # ---------------------------------------------------------------- sign-off
 # Everything from the RTL to the GDS, the project's own runs, and then every
 # check of the sign-off tool in both modes and at both corners. The target
-# fails while the tool's verdict is FAIL.
+# fails while the tool's verdict is FAIL. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 signoff:
 	$(MAKE) final scan-sim-final scan-sim-selftest four-state four-state-selftest
-	signoff run signoff/bobr_ce.toml -j $(THREADS) --out build/signoff/bobr_ce 2>&1 \
+	signoff run signoff/bobr_ce.toml -j $(THREADS) --out build/signoff/bobr_ce $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee $(B)/logs/signoff.log
 
 early: $(PLACED)
