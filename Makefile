@@ -115,9 +115,10 @@ $(FINAL).odb: $(B)/final.stamp | $(B)/logs $(B)/reports
 	mkdir -p $(B)/final
 	CORNERS="slow fast" TREE=1 STAGE=final IN=$(B)/15_reroute.odb OUT=$@ REPORT=$(B)/reports/final \
 	    $(OPENROAD) flow/final.tcl 2>&1 | tee $(B)/logs/final.log
-$(FINAL).def: $(FINAL).odb
-$(FINAL).gds: $(FINAL).def flow/gds.py
-	klayout -zz -r flow/gds.py -rd def=$< -rd out=$@ -rd top=$(TOP) \
+# The DEF is written with the database; a rule of its own without a recipe
+# left make with the old DEF's date, and a stale GDS.
+$(FINAL).gds: $(FINAL).odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def=$(FINAL).def -rd out=$@ -rd top=$(TOP) \
 	    -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
 	    -rd lefs="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" \
 	    -rd gds="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_MASTER).gds" \
