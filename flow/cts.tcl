@@ -96,7 +96,7 @@ dict for {root iterms} $roots {
             S { set y [expr {[$box yMin] - $halo_step - 4000}] }
             N { set y [expr {[$box yMax] + $halo_step}] }
         }
-        set leaf [make_clock_buffer $block sg13g2_buf_8 macro_${root}_[string map {. _ [ _ ] _} $macro] $trunk $x $y]
+        set leaf [make_clock_buffer $block sg13g2_buf_8 macro_${root}_[string map {\\ {} . _ [ _ ] _} $macro] $trunk $x $y]
         foreach iterm $pins { $iterm connect $leaf }
     }
     puts "macro clocks: [$trunk getName] feeds [dict size $by_macro] macros ([llength $iterms] clock pins) from $root"
