@@ -27,11 +27,21 @@ less the macro footprints), as set out below.
    utilization    U = cell area with scan flops / F = 0.50
    core side      C = sqrt((cell area / U + 2,109,102) / 0.75)
 
-The trial netlist gives 937,207 um2 of cells with scan flops, so C is
-2,304.6 um before rounding to the row grid (core bounding box 2,305.0 x
-2,305.8 um, die bounding box 2,325.1 x 2,328.5 um). The outline is fixed at RTL
-freeze, and the final revision keeps it. The measured figures of each run are
-kept in the run records.
+The frozen RTL gives 936,913 um2 of cells with scan flops, so C is
+2,304.5 um. Rounded to the site and row grid, the outline is fixed at RTL
+freeze as below, and the final revision keeps it. The measured figures of
+each run are kept in the run records.
+
+=====================  ===========  ===========  ==============
+Outline                x (um)       y (um)       Area (um2)
+=====================  ===========  ===========  ==============
+die bounding box       2,324.64     2,328.48     5,412,877.7
+core bounding box      2,304.48     2,305.80     5,313,670.0
+notch                  1,152.48     1,152.90     1,328,694.2
+die (L)                .            .            4,084,183.5
+core (L)               .            .            3,984,975.8
+core less macros       .            .            1,875,873.9
+=====================  ===========  ===========  ==============
 
 The pins are placed by edge, as listed below. Pins are on Metal2 (south edge)
 and Metal3 (west and notch edges).

@@ -303,10 +303,10 @@ inactive, the keyframe assembly buffer, and register groups.
 The SRAM read data are captured in a register at the macro pins with no logic
 in between, because the macro's slow-corner clock-to-output is 6.6 to 6.7 ns.
 The macro clock pins are fed from each domain root by a short tree of their
-own, so they are clocked at least 0.5 ns ahead of the register leaves, which
-adds read time and covers most of the macro input hold of 0.85 to 1.0 ns. The
-macro inputs have more than 5 ns of setup slack with ideal clocks, so they
-can give up the same lead.
+own, so they are clocked ahead of the register leaves, which adds read time
+and covers most of the macro input hold of 0.85 to 1.0 ns. The macro inputs
+have more than 5 ns of setup slack with ideal clocks, so they can give up
+the same lead.
 
 5 Floorplan
 ===========

@@ -5,8 +5,9 @@ Runs
 The table lists the flow's runs on the integrated RTL, at the slow corner
 (1.08 V, 125 C) with 5% derates and ideal clocks. Overflow is the global
 router's total over Metal2 to Metal5. Area is the placed standard-cell area
-over the core less the macros. No run has reached detailed routing, so no
-DRC count exists yet.
+over the core less the macros. Rows up to the first pass have ideal clocks;
+from the clock tree on, clocks are propagated, hold is the worst of the slow
+and fast corners, and the routed rows are read with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -158,11 +159,47 @@ DRC count exists yet.
      - -0.66
      - not routed
      - 53.0%
+   * - first pass, per-lane mu registers
+     - placement
+     - +0.01 / 0
+     - 0.41
+     - ideal clocks
+     - not routed
+     - 53%
+   * - first pass
+     - clock tree and repair
+     - -1.02 / -4.6
+     - 0.26
+     - +0.83
+     - not routed
+     - .
+   * - first pass
+     - global route
+     - -1.57 / -50.3
+     - 0.03
+     - +0.77
+     - 760
+     - .
+   * - first pass
+     - detailed route, extracted
+     - -1.91 / -24.5
+     - 0.03
+     - +0.77 (func)
+     - 8 router shorts
+     - .
+   * - first pass, sign-off run 1
+     - final layout
+     - -2.65 (125 endpoints)
+     - met
+     - -1.28 (shift)
+     - 8 shorts
+     - 57.0%
 
 The first three runs are recorded in First route trial on the RTL, and the
 others in Macro arrangement trials. The placement rows are recorded in Placed
-Setup Closure on core_clk. The two rows before the last two are the flow
-after Booth multipliers were dropped. The last two rows are the committed
+Setup Closure on core_clk. The two rows before those are the flow
+after Booth multipliers were dropped. The two rows after them are the committed
 flow with the scan chains stitched after placement, whose scan wiring adds
 about 240 overflows. Its placement differs from the run before it by
-0.17 ns of worst slack on the same netlist.
+0.17 ns of worst slack on the same netlist. The first-pass rows are recorded
+in First full pass to GDS.

@@ -11,59 +11,109 @@ IHP SG13G2 at 122.88 MHz, with 14 two-port 512x32 SRAM macros in an L-shaped
 outline. A final revision adds a Gaussian noise injector in the same outline
 and pins (build selection `BOBR_CE_FINAL`).
 
-![Placed base revision with the global-route overflow in red](doc/images/bobr_ce_grt.png)
+![Base revision, final layout with fill; the global route's overflow in red](doc/images/bobr_ce_final.png)
 
-**The design is not signed off.** The base revision has been taken through
-placement and a global-route trial. Clock tree, detailed routing, GDS and the
-full `signoff` run have not been done yet.
+**The design is not signed off.** The base revision has been taken from RTL
+to GDS and through the whole sign-off once (`make signoff` from a clean
+checkout). The verdict is SIGNOFF OPEN, not PASS: 21 checks pass, and every
+check that fails is on the open-item list. Setup misses by 2.63 ns at the slow
+corner, shift-mode hold and output hold miss, and routing, antennas, DRC,
+LVS, crossings, clocks and electrical limits have open misses. Every miss is
+listed in `signoff/pending` with its figure, and the pass is recorded in
+runs/ (First full pass to GDS).
 
 ## Targets and results
 
-The table gives each target of the specification against the latest measured
-figure. Timing figures are at the slow corner (1.08 V, 125 C) with 5% derates,
-0.25/0.30 ns setup uncertainty, scan flops and clock gates in, and ideal
-clocks (no clock tree yet). Timing, utilization and overflow come from a
-`make grt` run of the committed flow, scan stitching included (Runs table in runs/,
-last rows).
+The table gives each target of the specification against the third
+`make signoff` run of the pass, at commit 8b96e9d. The pass started from a
+clean checkout, and runs two and three continued in it from the first stage
+whose inputs had changed. Later commits fix the outline setting at the
+value that run derived and rename the macro clock branches, which the ECO
+stage had already renamed. Timing is with extracted parasitics, propagated clocks,
+5% derates and the specification's uncertainty, at the slow (1.08 V, 125 C),
+typical and fast (1.32 V, -40 C) corners.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup | 8.138 ns, WNS >= 0 at sign-off; placed within 5% (>= -0.41 ns) | placed WNS +0.072 ns (an earlier placement of the same netlist gave -0.097 ns); -0.71 ns after global route | `make grt`, Runs table |
-| host_clk setup | 10.0 ns | placed +0.94 ns, +0.79 ns after global route | same run |
-| Hold | >= 0 at slow and fast | -0.655 ns with ideal clocks (SRAM input hold), not repaired yet | same run |
-| Cycles per sample | <= 8.0 | 8.0 (47,992 cycles / 5,999 samples) | `+test=workload` |
-| Latency at zero delay | <= 48 core cycles | 44 | `+test=latency` |
-| Cells | about 30,000 (lock: 60,000) | 49,453 after synthesis without ABC buffers, 8,360 flops | flow synthesis |
-| Standard-cell area | 0.70 mm2 planned | 0.937 mm2 with scan flops | flow synthesis |
-| Utilization, base | 50% at RTL freeze | 49.9% at floorplan, 53.0% placed | `make check-floorplan` |
-| Outline | L, notch a quarter of the box | die box 2,325.1 x 2,328.5 um, core box 2,305.0 x 2,305.8 um, notch about 1,152 um square | flow floorplan |
-| Routability | no overflow | global-route overflow 556 (Metal3 31, Metal4 151, Metal5 374) with the scan chains, 319 without | route trial, Runs table |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set, checked | `make check-floorplan` |
-| Static IR drop | <= 3% per rail | not run | . |
-| DRC, LVS, antennas | clean | not run (no routed layout) | . |
-| Bench, mutants, coverage | pass | 12 of 12 runs; mutants 30/30 and 19/20; lines 97.7%, branches 97.2% | `signoff run --only lock,design,bench,mutants,coverage` |
+| core_clk setup | 8.138 ns, WNS >= 0 | -2.63 ns at slow (124 endpoints, worst CORDIC stage to rotated_y); met at typical (+1.72) and fast | `signoff` slack |
+| host_clk setup | 10.0 ns | met | `signoff` slack |
+| Hold, func | >= 0 at every corner | met at every corner (+0.004 ns worst, fast) | `signoff` slack |
+| Hold, shift | >= 0 at every corner | -1.27 ns slow, -0.59 ns fast on the ring write synchronizer; output hold -0.42 ns at sts_tdata | `signoff` slack |
+| Cycles per sample | <= 8.0 | 8.0 (47,992 cycles / 5,999 samples) | bench `+test=workload` |
+| Latency at zero delay | <= 48 core cycles | 44 | bench `+test=latency` |
+| Cells | about 30,000 (lock: 60,000) | 49,522 logic cells after synthesis, 8,360 flops; 61,206 placed with tree, repair, diodes and ties | `signoff` size, placement |
+| Standard-cell area | 0.70 mm2 planned | 0.937 mm2 with scan flops after synthesis, 1.069 mm2 placed | flow synthesis, `signoff` placement |
+| Utilization, base | 50% at RTL freeze | 49.9% at floorplan, 57.0% final (standard cells over the core less the macros) | flow floorplan, `signoff` areas |
+| Clock tree | fanout <= 8, macros ahead of the registers | core_clk insertion 4.00 ns mean at slow (spread 0.94 ns), 1.82 ns at fast, host_clk 2.92 ns at slow (spread 0.92 ns); macro clock pins ahead of the registers' mean by 1.62 to 2.21 ns (core_clk) and 0.50 to 0.94 ns (host_clk) at slow, 0.16 to 0.97 ns at fast | `flow/final.tcl` tree report |
+| Clock-pin slew | <= 150 ps at typical | 490 ps on 2 of 8,360 clock pins, the rest within | `signoff` clocks |
+| Port registers | within 2% of the period or 300 ps of the mean (3% or 500 ps with macros) | met in func; 1.26 ns in shift (test_clk) against 1.2 ns | `signoff` clocks |
+| Routing | Metal1 to Metal5, no violation | 4.58 m of wire, 1 Metal5 short left by the router | `signoff` routing |
+| Antennas | none | 26 nets over the ratio (worst 483 against 200) | `signoff` antenna |
+| DRC, LVS | clean | 396 NW.b1 markers, all inside three SRAM macros; 1 short (the router's) | `signoff` drc, lvs |
+| Power, static IR drop | <= 3% per rail | 107.3 mW on the workload; 0.21% (2.5 mV) static drop, fed at the TopMetal2 crossings | `signoff` power, ir |
+| Bench, mutants, coverage | pass | 12 of 12 runs; mutants 30/30 and 19/20; lines 97.7%, branches 97.2% | `signoff` bench, mutants, coverage |
+| Gate-level runs | every run on both netlists | 24 of 24 (12 runs on each netlist, four starts each) | `signoff` gatesim |
+| Equivalence | final = synthesized = RTL | proved (25 of 29,774 compare points by 20,000 random cycles), scan_en and test_mode at 0 | `signoff` equiv, rtl |
+
+The SDC sets no clock-path slew limit, so the project has no clock-slew
+script of its own; the tool's clocks check judges the clock pins at the
+typical corner.
 
 The final revision's bench (`designs/bobr_ce_final.json`, with `+test=final_noise`)
 passes with the same latency of 44 cycles. It has not been synthesized.
 
+## RTL freeze
+
+The RTL is frozen at commit 016e06f (the interpolator's per-lane mu
+registers). From here an RTL change needs a reason from a report, a review
+or a failing test. The outline is fixed with it (`FP_CORE_SIDE` in
+`flow/settings.mk`), sized so that the synthesized cells with scan flops
+fill 50% of the core less the macros:
+
+| Outline | x (um) | y (um) | Area (um2) |
+|---|---|---|---|
+| Die box | 2,324.64 | 2,328.48 | 5,412,877.7 |
+| Core box | 2,304.48 | 2,305.80 | 5,313,670.0 |
+| Notch (northeast) | 1,152.48 | 1,152.90 | 1,328,694.2 |
+| Die (L) | . | . | 4,084,183.5 |
+| Core (L) | . | . | 3,984,975.8 |
+| Core less the 14 macros | . | . | 1,875,873.9 |
+
 ## Open items
 
-- Placed setup meets the 5% target, but the worst path (the interpolator's
-  products) moves by up to 1 ns between placements of the same netlist. It needs one more pipeline register, which moves the
-  strobe-to-output latency from 36 to 37 cycles (45 against the limit of 48).
-- Global route still overflows 556 times, thinly over the south macros.
-  Arrangement trials are recorded in runs/.
-- Clock trees, hold repair (the SRAM input hold needs the early macro clocks
-  of the plan), detailed routing, GDS and `make signoff` are not built yet.
-- The eight scan chains are stitched after placement and shift correctly in
-  an Icarus run of the stitched netlist (`make scan-sim`, with its self-test
-  `make scan-sim-selftest`). The seven core chains hold 1,099 to 1,100 flops,
-  but the host chain holds all 666 host flops, so the 10% balance between the
-  host chain and the core chains is missed.
+The base revision misses its targets in these places. Each is a row of
+`signoff/pending` with its figure, and the run record gives the causes found
+so far.
+
+- Setup at the slow corner misses by 2.63 ns (124 endpoints). The worst
+  path runs from the CORDIC's stage-6 angle register to the rotated output
+  register (9.3 ns of data path, 0.42 ns of skew against it), and the next
+  ones through the sequencer's 40-bit time increment. The worst slack was
+  +0.01 ns placed with ideal clocks, -1.02 ns after the tree, -1.57 ns at
+  global route and -1.91 ns on the first extracted layout.
+- Shift-mode hold misses by up to 1.27 ns on the ring write synchronizer and
+  other domain crossings, because in shift mode test_clk drives both the
+  host tree (2.9 ns) and the core tree (4.0 ns). The same gap puts 32 port
+  registers outside the shift-mode skew window.
+- The macros' BIST inputs are tied through shared tie cells, whose long wires
+  break the slew limit (212 pins at slow, worst 4.26 ns), and a few nets
+  break the capacitance limit.
+- One Metal5 short is left by the router, with its LVS short, and 26 nets
+  break the antenna ratio after the diode ECO.
+- 396 NW.b1 markers lie inside three SRAM macros' bit-cell arrays. The
+  kit's wells rules find none in the macro's own GDS, and the cause is not
+  traced yet.
+- The 500 clock-domain crossings are not yet listed as [[crossing]] entries.
+- The scan outputs were found following the chains in functional mode by the
+  gate-level bench. They are gated with `test_mode` by an ECO stage on the
+  routed database; the gating belongs in the scan stitching, where it is not
+  yet.
+- The host scan chain (666 flops) is shorter than the core chains (1,099 to
+  1,100), outside the 10% balance.
+- The global route overflows 760 times, mostly in cells of no capacity over
+  the south macros; the detailed router resolves all but one of them.
 - The cell count is about 1.6 times the estimate. The interpolator's six
-  multipliers and the trajectory state and pending registers dominate it. The
-  history depth (accepted 2,048 to 4,096) hardly moves the cell count, so it
-  stays at 4,096.
+  multipliers and the trajectory state and pending registers dominate it.
 
 ## Tools
 
