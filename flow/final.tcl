@@ -17,6 +17,36 @@ file mkdir [file dirname $::env(OUT)]
 save_stage $::env(OUT)
 write_def [file rootname $::env(OUT)].def
 
+# ------------------------------------------------------------------ utilization
+# Standard cells without fill over the L core less the macros, as the
+# outline was sized.
+set block [ord::get_db_block]
+set cells 0.0
+set macros 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / pow([$block getDbUnitsPerMicron], 2)}]
+    if {[$master isBlock]} {
+        set macros [expr {$macros + $area}]
+    } elseif {![$master isFiller]} {
+        set cells [expr {$cells + $area}]
+    }
+}
+set core [$block getCoreAreaPolygon]
+set points [$core getPoints]
+set twice 0.0
+set count [$points size]
+for {set i 0} {$i < $count} {incr i} {
+    set a [$points get $i]
+    set b [$points get [expr {($i + 1) % $count}]]
+    set twice [expr {$twice + double([$a getX]) * [$b getY] - double([$b getX]) * [$a getY]}]
+}
+set core_area [expr {abs($twice) / 2.0 / pow([$block getDbUnitsPerMicron], 2)}]
+set out [open $::env(REPORT).utilization.txt w]
+puts $out [format "cells %.1f um2  core %.1f um2  macros %.1f um2  utilization %.1f%%" \
+    $cells $core_area $macros [expr {100.0 * $cells / ($core_area - $macros)}]]
+close $out
+
 # ------------------------------------------------------------------ extracted timing
 # Read back at each corner: annotated straight from the extractor, the
 # slow corner kept no wires and read 3.6 ns better than the routed stage.

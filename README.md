@@ -43,7 +43,7 @@ typical and fast (1.32 V, -40 C) corners.
 | Latency at zero delay | <= 48 core cycles | 44 | bench `+test=latency` |
 | Cells | about 30,000 (lock: 60,000) | 49,522 logic cells after synthesis, 8,360 flops; 61,206 placed with tree, repair, diodes and ties | `signoff` size, placement |
 | Standard-cell area | 0.70 mm2 planned | 0.937 mm2 with scan flops after synthesis, 1.069 mm2 placed | flow synthesis, `signoff` placement |
-| Utilization, base | 50% at RTL freeze | 49.9% at floorplan, 57.0% final (standard cells over the core less the macros) | flow floorplan, `signoff` areas |
+| Utilization, base | 50% at RTL freeze | 49.9% at floorplan, 57.0% final (standard cells without fill over the core less the macros) | flow floorplan; utilization report of `flow/final.tcl`, added after the run and run on its final database |
 | Clock tree | fanout <= 8, macros ahead of the registers | core_clk insertion 4.00 ns mean at slow (spread 0.94 ns), 1.82 ns at fast, host_clk 2.92 ns at slow (spread 0.92 ns); macro clock pins ahead of the registers' mean by 1.62 to 2.21 ns (core_clk) and 0.50 to 0.94 ns (host_clk) at slow, 0.16 to 0.97 ns at fast | `flow/final.tcl` tree report |
 | Clock-pin slew | <= 150 ps at typical | 490 ps on 2 of 8,360 clock pins, the rest within | `signoff` clocks |
 | Port registers | within 2% of the period or 300 ps of the mean (3% or 500 ps with macros) | met in func; 1.26 ns in shift (test_clk) against 1.2 ns | `signoff` clocks |
