@@ -28,7 +28,7 @@ less the macro footprints), as set out below.
    core side      C = sqrt((cell area / U + 2,109,102) / 0.75)
 
 The frozen RTL gives 936,913 um2 of cells with scan flops, so C is
-2,304.5 um. Rounded to the site and row grid, the outline is fixed at RTL
+2,304.5 um (2,304.48 um set in the flow). Rounded to the site and row grid, the outline is fixed at RTL
 freeze as below, and the final revision keeps it. The measured figures of
 each run are kept in the run records.
 

@@ -44,9 +44,9 @@ export SDC_SHIFT      := constraints/shift.sdc
 #   FP_UTIL    = cell area after scan replacement / F
 # so C = sqrt((cells / FP_UTIL + macros) / (1 - NOTCH_FRAC^2)), rounded up
 # to the row grid. FP_CORE_SIDE fixes C at RTL freeze; empty derives it.
-# 2,304.5 um is the side derived from the frozen RTL's netlist.
+# 2,304.48 um reproduces the outline derived from the frozen RTL's netlist.
 export FP_UTIL        := 0.50
-export FP_CORE_SIDE   := 2304.5
+export FP_CORE_SIDE   := 2304.48
 export NOTCH_FRAC     := 0.50
 export CORE_MARGIN    := 10.08
 export ROW_HEIGHT     := 3.78
