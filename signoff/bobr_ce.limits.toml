@@ -62,3 +62,10 @@ max = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 48
+
+# outline fixed at RTL freeze: bounding box 2,324.64 x 2,328.48 um of the L
+# (5,412,877.7 um2), held to within one placement site either way
+[[goal]]
+figure = "die_area_um2"
+min = 5412400
+max = 5413400
