@@ -2,7 +2,7 @@
 # bobr_ce.toml : sign-off configuration of the bobr_ce block
 # ============================================================================
 
-include = ["signoff/bobr_ce.limits.toml", "signoff/bobr_ce.power.toml"]
+include = ["signoff/bobr_ce.limits.toml", "signoff/bobr_ce.power.toml", "signoff/bobr_ce.crossings.toml"]
 name     = "bobr_ce-$variant"
 design   = "$design"
 # Over 2 mm on a side, extraction, the decks and the gate-level runs take
