@@ -74,7 +74,7 @@ $(NETLIST): $(B)/synth.stamp | $(B)/logs
 # stage(N_name, script, input, extra stamp texts, environment)
 define stage
 $(B)/$(1).stamp: $(3) FORCE | $(B)
-	@$$(STAMP) $$@ $(3) $(2) $$(if $$(filter %.py,$(2)),$$(LOAD_PY),$$(LOAD)) $$(LIBS) -- $(4) $(5)
+	@$$(STAMP) $$@ $(3) $(2) $$(if $$(filter %.py,$(2)),$$(LOAD_PY),$$(LOAD)) $$(LIBS) -- $(4) $(5) "$(RC_SCALE)"
 $(B)/$(1).odb: $(B)/$(1).stamp | $(B)/logs $(B)/reports
 	$(5) STAGE=$(1) IN=$(3) OUT=$$@ REPORT=$(B)/reports/$(1) $$(if $$(filter %.py,$(2)),$$(OPENROAD_PY),$$(OPENROAD)) \
 	    $(2) 2>&1 | tee $(B)/logs/$(1).log
@@ -96,8 +96,10 @@ POST_TREE := CORNERS="slow fast"
 $(eval $(call stage,9_cts,flow/cts.tcl,$(B)/7_scan.odb,"$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_TRUNK_REPEAT) $(HOLD_MARGIN) $(REPAIR_TNS) $(REPAIR_PASSES) $(MACRO_HALO) $(LIB_FAST) $(SRAM_LIB_FAST)",$(POST_TREE)))
 $(eval $(call stage,10_grt,flow/groute.tcl,$(B)/9_cts.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(HOLD_MARGIN) $(ANTENNA_MARGIN)",$(POST_TREE) TREE=1))
 $(eval $(call stage,11_route,flow/droute.tcl,$(B)/10_grt.odb,"$(TOP_SIGNAL_LAYER) $(DRT_ITERATIONS) $(ANTENNA_MARGIN)",$(POST_TREE) TREE=1))
-$(B)/11_route.spef: $(B)/11_route.odb flow/extract.tcl
-	CORNERS="slow fast" TREE=1 IN=$< OUT=$@ $(OPENROAD) flow/extract.tcl > $(B)/logs/11_extract.log 2>&1
+$(B)/11_extract.stamp: $(B)/11_route.odb FORCE | $(B)
+	@$(STAMP) $@ $(B)/11_route.odb flow/extract.tcl $(LOAD) $(TECH_LEF) -- "$(RC_SCALE)"
+$(B)/11_route.spef: $(B)/11_extract.stamp
+	CORNERS="slow fast" TREE=1 IN=$(B)/11_route.odb OUT=$(B)/11_route $(OPENROAD) flow/extract.tcl > $(B)/logs/11_extract.log 2>&1
 $(B)/12_eco.stamp: $(B)/11_route.spef
 $(eval $(call stage,12_eco,flow/eco.tcl,$(B)/11_route.odb,"$(REPAIR_PASSES) $(MACRO_HALO)",$(POST_TREE) TREE=1))
 $(eval $(call stage,13_reroute,flow/reroute.tcl,$(B)/12_eco.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(DRT_ITERATIONS)",$(POST_TREE) TREE=1))
@@ -110,7 +112,7 @@ FINAL := $(B)/final/$(TOP)
 final: $(FINAL).gds $(B)/reports/final.png
 
 $(B)/final.stamp: $(B)/15_reroute.odb FORCE | $(B)
-	@$(STAMP) $@ $(B)/15_reroute.odb flow/final.tcl $(LOAD) $(LIBS) -- "$(FILL_CELLS)"
+	@$(STAMP) $@ $(B)/15_reroute.odb flow/final.tcl $(LOAD) $(LIBS) -- "$(FILL_CELLS)" "$(RC_SCALE)"
 $(FINAL).odb: $(B)/final.stamp | $(B)/logs $(B)/reports
 	mkdir -p $(B)/final
 	CORNERS="slow fast" TREE=1 STAGE=final IN=$(B)/15_reroute.odb OUT=$@ REPORT=$(B)/reports/final \

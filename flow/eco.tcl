@@ -20,9 +20,7 @@ foreach object [concat [[ord::get_db_block] getNets] [[ord::get_db_block] getIns
 # ------------------------------------------------------------------ extracted parasitics
 # From extract.tcl: extracting here dropped the router's patches, and the
 # saved wires had diagonal segments that the router then refused (DRT-1010).
-foreach corner [sta::scenes] {
-    read_spef -corner $corner [file rootname $::env(IN)].spef
-}
+read_corner_parasitics [file rootname $::env(IN)]
 report_clock_slack $::env(REPORT).slack_before.txt
 
 # ------------------------------------------------------------------ snapshot

@@ -14,6 +14,4 @@ foreach object [concat [[ord::get_db_block] getNets] [[ord::get_db_block] getIns
         puts "renamed $name"
     }
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(OUT)
+extract_corners $::env(OUT)

@@ -50,13 +50,8 @@ close $out
 # ------------------------------------------------------------------ extracted timing
 # Read back at each corner: annotated straight from the extractor, the
 # slow corner kept no wires and read 3.6 ns better than the routed stage.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef [file rootname $::env(OUT)].spef
-write_spef $spef
-foreach corner [sta::scenes] {
-    read_spef -corner $corner $spef
-}
+extract_corners [file rootname $::env(OUT)]
+read_corner_parasitics [file rootname $::env(OUT)]
 report_tree $::env(REPORT).tree.txt
 report_clock_slack $::env(REPORT).slack.txt
 report_sram_paths $::env(REPORT).sram.txt

@@ -55,8 +55,71 @@ proc read_constraints {sdc} {
     }
 }
 
+# ------------------------------------------------------------------ parasitics
+# Wire values follow sign-off at each corner: the tech LEF's cut resistance
+# (the platform's setRC.tcl writes 2 ohm cuts, a tenth of the LEF's, into
+# the database) and capacitance scaled by RC_SCALE for the scene's corner.
+# A session of the slow corner alone takes the slow scale.
+proc corner_of {scene} {
+    expr {$scene eq "default" ? "slow" : $scene}
+}
+
+proc cut_resistances {} {
+    set lef [open $::env(TECH_LEF)]
+    set cuts [dict create]
+    set layer ""
+    foreach line [split [read $lef] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} { set layer $name; set cut 0 }
+        if {[regexp {^\s*TYPE\s+CUT\s*;} $line]} { set cut 1 }
+        if {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            dict set cuts $layer $ohms
+        }
+        if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} { set layer "" }
+    }
+    close $lef
+    if {[dict size $cuts] < 7} { error "tech LEF: [dict size $cuts] cut resistances found, expected 7" }
+    return $cuts
+}
+
 proc set_layer_parasitics {} {
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    set platform [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set lines [split [read $platform] \n]
+    close $platform
+    set cuts [cut_resistances]
+    foreach scene [sta::scenes] {
+        set scale [dict get $::env(RC_SCALE) [corner_of $scene]]
+        foreach line $lines {
+            if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]} {
+                set_layer_rc -corner $scene -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}]
+            } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind ohms farads]} {
+                set_wire_rc -corner $scene $kind -resistance $ohms -capacitance [expr {$farads * $scale}]
+            }
+        }
+        dict for {layer ohms} $cuts {
+            if {$layer ne "Cont"} { set_layer_rc -corner $scene -via $layer -resistance [expr {$ohms / 1000.0}] }
+        }
+    }
+    dict for {layer ohms} $cuts { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+}
+
+# Extracted once with the platform's rules, then written for each corner
+# with its capacitance scale in the SPEF's C_UNIT, as sign-off does.
+proc extract_corners {base} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $base.spef
+    dict for {corner scale} $::env(RC_SCALE) {
+        exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $base.spef > $base.$corner.spef
+        if {[catch {exec grep -c "^\\*C_UNIT $scale PF" $base.$corner.spef}]} {
+            error "$base.$corner.spef: no C_UNIT line to scale"
+        }
+    }
+}
+
+proc read_corner_parasitics {base} {
+    foreach scene [sta::scenes] {
+        read_spef -corner $scene $base.[corner_of $scene].spef
+    }
 }
 
 # Every endpoint must be constrained, and no clock may be missing.
@@ -138,8 +201,10 @@ proc report_clock_slack {file} {
         puts $out $line
     }
     foreach scene [sta::scenes] {
-        set worst [find_timing_paths -path_delay min -scenes $scene -group_path_count 1]
-        set worst [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
+        set slacks [lmap path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1] {
+            get_property $path slack
+        }]
+        set worst [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]
         set line [format "%-10s hold  WNS %8s ns  (corner %s)" all $worst $scene]
         puts $line
         puts $out $line

@@ -15,11 +15,6 @@ check_antennas -report_file $::env(REPORT).antenna.txt
 save_stage $::env(OUT)
 
 # ------------------------------------------------------------------ reports
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef [file rootname $::env(OUT)].spef
-write_spef $spef
-foreach corner [sta::scenes] {
-    read_spef -corner $corner $spef
-}
+extract_corners [file rootname $::env(OUT)]
+read_corner_parasitics [file rootname $::env(OUT)]
 report_clock_slack $::env(REPORT).slack.txt

@@ -15,6 +15,12 @@ export SRAM_LIB_SLOW  := $(SRAM_DIR)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
 export SRAM_LIB_FAST  := $(SRAM_DIR)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
 export SITE           := CoreSite
 
+# ---------------------------------------------------------------- parasitics
+# Capacitance scale of each corner's extraction and wire estimates, the
+# sign-off's own: max RC at the slow corner, min RC at the fast one, read
+# from the C_UNIT of its SPEF files.
+export RC_SCALE       := slow 1.12 fast 0.88
+
 # ---------------------------------------------------------------- synthesis
 # Mapped against the slow corner, where setup is judged. The ABC script
 # named for area maps for delay (map -B 0.9); the other one maps for area.
