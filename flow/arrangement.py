@@ -17,6 +17,10 @@ SITE_X = 0.48
 ROW_Y = 3.78
 BAND_MIN = 150.0
 CHANNEL_MAX = 80.0
+# Pairs stand back to back with this gap. The bit arrays' NWell runs up to
+# the macro's back edge, and sign-off, which reads a macro as its edge
+# shapes only, takes each side's NWell for a net of its own (NW.b1, 1.8 um).
+BACK_GAP = 1.8
 
 # south layer, west to east: facing pairs and the sample-pin gap
 SOUTH_LAYER = ("ring", "hist_even", "gap", "hist_even", "ring")
@@ -42,8 +46,8 @@ def pair_pitch(channel):
 
 def required_side(channel, gap, notch_frac):
     pitch = pair_pitch(channel)
-    south = 4 * pitch + gap + 4 * SITE_X
-    west = LONG + channel + 2 * pitch + 2 * ROW_Y
+    south = 4 * pitch + gap + 2 * BACK_GAP + 4 * SITE_X
+    west = LONG + channel + 2 * pitch + BACK_GAP + 2 * ROW_Y
     arms = (LONG + SHORT + BAND_MIN) / (1 - notch_frac)
     return max(south, west, arms)
 
@@ -51,7 +55,7 @@ def required_side(channel, gap, notch_frac):
 def south_channel(side_x, channel, gap):
     """Width of the south channels: the core's spare width widens them up
     to CHANNEL_MAX, since their mouths carry the history and ring nets."""
-    spare = side_x - 4 * pair_pitch(channel) - gap - 4 * SITE_X
+    spare = side_x - 4 * pair_pitch(channel) - gap - 2 * BACK_GAP - 4 * SITE_X
     return min(CHANNEL_MAX, channel + max(0.0, spare) / 4)
 
 
@@ -82,7 +86,7 @@ def slots(side_x, side_y, notch_x, notch_y, channel, gap):
     # west layer, above the corner strip
     start = snap(LONG + channel, ROW_Y)
     west_pair(start, "hist_odd")
-    west_pair(snap(start + west_pitch, ROW_Y), "hist_odd")
+    west_pair(snap(start + west_pitch + BACK_GAP, ROW_Y), "hist_odd")
 
     # ring macros backed onto the notch, flush with the east and north edges
     found.append(Slot("ring", side_x - LONG, notch_y - SHORT, False, "S", 0.0))
@@ -94,13 +98,14 @@ def south_layout(side_x, channel, gap):
     """Pair origins and roles of the south layer, and the sample gap's x span."""
     pitch = pair_pitch(south_channel(side_x, channel, gap))
     pairs, span, x = [], None, 0.0
-    for item in SOUTH_LAYER:
+    for index, item in enumerate(SOUTH_LAYER):
         if item == "gap":
             span = (x, snap(x + gap, SITE_X))
             x = span[1]
         else:
             pairs.append((x, item))
-            x = snap(x + pitch, SITE_X)
+            following = SOUTH_LAYER[index + 1] if index + 1 < len(SOUTH_LAYER) else "gap"
+            x = snap(x + pitch + (BACK_GAP if following != "gap" else 0.0), SITE_X)
     return pairs, span
 
 

@@ -104,6 +104,17 @@ for ram in rams:
                   "W": box[0] - shape.x0}[side]
         check(inside >= 60.0, f"{ram.getName()} pins face the logic, {inside:.1f} um from the core edge")
 
+# macros side by side keep the NWell spacing between their edges
+for name, box in boxes.items():
+    for other_name, other in boxes.items():
+        if other_name <= name:
+            continue
+        dx = max(other[0] - box[2], box[0] - other[2])
+        dy = max(other[1] - box[3], box[1] - other[3])
+        if max(dx, dy) < 10.0:
+            check(max(dx, dy) >= arrangement.BACK_GAP - 0.001,
+                  f"{name} and {other_name} {max(dx, dy):.2f} um apart, at least {arrangement.BACK_GAP} um")
+
 # ------------------------------------------------------------------ keep-outs
 # Cells are held to the halo and the notch once they are legalized; global
 # placement leaves them between rows.

@@ -69,6 +69,85 @@ proc place_capture_registers {} {
 set scan_flops {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
 place_capture_registers
 
+# ------------------------------------------------------------------ macro ties
+# The macros' test, mask and delay inputs are constants. Shared tie cells
+# ran long wires to them (4.3 ns slew, 644 fF), so each run of up to
+# TIE_FANOUT neighbouring pins of one value gets a tie cell of its own, just
+# outside the halo in front of those pins.
+set block [ord::get_db_block]
+set step [ord::microns_to_dbu [expr {$::env(MACRO_HALO) + 2.0}]]
+set old_ties {}
+set made 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    set groups [dict create]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || ![string match sg13g2_tie* [[$driver getMaster] getName]]} continue
+        dict set old_ties [$driver getName] 1
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        dict lappend groups [[$driver getMaster] getName] [list $iterm $x $y]
+    }
+    dict for {tie_master pins} $groups {
+        set upright [expr {[$box getDX] < [$box getDY]}]
+        set along [expr {$upright ? 2 : 1}]
+        set pins [lsort -integer -index $along $pins]
+        set output [expr {$tie_master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]
+        for {set start 0} {$start < [llength $pins]} {incr start $::env(TIE_FANOUT)} {
+            set chunk [lrange $pins $start [expr {$start + $::env(TIE_FANOUT) - 1}]]
+            set macro_name [string map {\\ {} . _ [ _ ] _} [$macro getName]]
+            set name tie_${macro_name}_[string range $output 2 end]_[expr {$start / $::env(TIE_FANOUT)}]
+            set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            [$tie findITerm $output] connect $net
+            set x 0
+            set y 0
+            foreach entry $chunk {
+                lassign $entry iterm pin_x pin_y
+                $iterm disconnect
+                $iterm connect $net
+                incr x $pin_x
+                incr y $pin_y
+            }
+            set x [expr {$x / [llength $chunk]}]
+            set y [expr {$y / [llength $chunk]}]
+            set side [lindex [lsort -integer -index 1 [list \
+                [list W [expr {$x - [$box xMin]}]] [list E [expr {[$box xMax] - $x}]] \
+                [list S [expr {$y - [$box yMin]}]] [list N [expr {[$box yMax] - $y}]]]] 0 0]
+            switch $side {
+                W { set x [expr {[$box xMin] - $step - [[$tie getMaster] getWidth]}] }
+                E { set x [expr {[$box xMax] + $step}] }
+                S { set y [expr {[$box yMin] - $step - [[$tie getMaster] getHeight]}] }
+                N { set y [expr {[$box yMax] + $step}] }
+            }
+            $tie setLocation $x $y
+            $tie setPlacementStatus PLACED
+            incr made
+        }
+    }
+}
+set removed 0
+foreach name [dict keys $old_ties] {
+    set tie [$block findInst $name]
+    set output [expr {[[$tie getMaster] getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]
+    set net [[$tie findITerm $output] getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+global_connect
+puts "macro ties: $made tie cells placed at the macros' pins, $removed shared ones removed"
+
 # ------------------------------------------------------------------ repair
 # scan_en is held by case analysis, which repair would leave unbuffered, so
 # it is set free while the nets are repaired.

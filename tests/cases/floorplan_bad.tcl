@@ -27,3 +27,21 @@ odb::dbBPin_destroy $pin
 set pin [odb::dbBPin_create [$block findBTerm smp_out_valid]]
 odb::dbBox_create $pin $layer 0 1200000 1000 1200200
 $pin setPlacementStatus FIRM
+
+# ring word 2 moved back against history bank 6, 0.3 um apart
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {[string match {u_ring.g_word\\\[2\\\]*} [$inst getName]]} { set ring $inst }
+    if {[string match {u_hist.g_bank\\\[6\\\]*} [$inst getName]]} { set bank $inst }
+}
+set ring_box [$ring getBBox]
+set bank_box [$bank getBBox]
+lassign [$ring getLocation] location_x location_y
+if {[$ring_box xMin] > [$bank_box xMax]} {
+    set shift [expr {[$bank_box xMax] + 300 - [$ring_box xMin]}]
+} else {
+    set shift [expr {[$bank_box xMin] - 300 - [$ring_box xMax]}]
+}
+$ring setPlacementStatus PLACED
+$ring setLocation [expr {$location_x + $shift}] $location_y
+$ring setPlacementStatus FIRM
