@@ -16,7 +16,7 @@ export THREADS RTL_FILES
 OPENROAD    := openroad -exit -no_init -no_splash -threads $(THREADS)
 OPENROAD_PY := openroad -python -exit -no_splash -threads $(THREADS)
 STAMP       := python3 flow/stamp.py
-LOAD        := flow/load.tcl constraints/func.sdc
+LOAD        := flow/load.tcl constraints/func.sdc constraints/shift.sdc
 LOAD_PY     := $(LOAD) flow/odbflow.py flow/arrangement.py
 LIBS        := $(LIB_SLOW) $(SRAM_LIB_SLOW) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
 
@@ -36,7 +36,7 @@ gpl:       $(B)/6_gpl.odb
 place:     $(B)/7_place.odb
 chains:    $(B)/7_scan.odb
 grt:       $(B)/8_grt.odb $(B)/reports/8_grt.png
-cts:       $(B)/9_cts.odb
+cts:       $(B)/9_shift.odb
 route:     $(B)/11_route.odb
 eco:       $(B)/15_reroute.odb
 
@@ -93,8 +93,9 @@ $(eval $(call stage,8_grt,flow/grt.tcl,$(B)/7_scan.odb,"$(GRT_ADJUST) $(SIGNAL_L
 # From the clock tree on, a session holds the fast corner too, and the SDC
 # is read with the tree built.
 POST_TREE := CORNERS="slow fast"
-$(eval $(call stage,9_cts,flow/cts.tcl,$(B)/7_scan.odb,"$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_TRUNK_REPEAT) $(HOLD_MARGIN) $(REPAIR_TNS) $(REPAIR_PASSES) $(MACRO_HALO) $(LIB_FAST) $(SRAM_LIB_FAST)",$(POST_TREE)))
-$(eval $(call stage,10_grt,flow/groute.tcl,$(B)/9_cts.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(HOLD_MARGIN) $(ANTENNA_MARGIN)",$(POST_TREE) TREE=1))
+$(eval $(call stage,9_cts,flow/cts.tcl,$(B)/7_scan.odb,"$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_TRUNK_REPEAT) $(CTS_MACRO_LEAD) $(HOLD_MARGIN) $(REPAIR_TNS) $(REPAIR_PASSES) $(MACRO_HALO) $(LIB_FAST) $(SRAM_LIB_FAST)",$(POST_TREE)))
+$(eval $(call stage,9_shift,flow/shift_hold.tcl,$(B)/9_cts.odb,"$(HOLD_MARGIN)",$(POST_TREE) TREE=1 SDC=$(SDC_SHIFT)))
+$(eval $(call stage,10_grt,flow/groute.tcl,$(B)/9_shift.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(HOLD_MARGIN) $(ANTENNA_MARGIN)",$(POST_TREE) TREE=1))
 $(eval $(call stage,11_route,flow/droute.tcl,$(B)/10_grt.odb,"$(TOP_SIGNAL_LAYER) $(DRT_ITERATIONS) $(ANTENNA_MARGIN)",$(POST_TREE) TREE=1))
 $(B)/11_extract.stamp: $(B)/11_route.odb FORCE | $(B)
 	@$(STAMP) $@ $(B)/11_route.odb flow/extract.tcl $(LOAD) $(TECH_LEF) -- "$(RC_SCALE)"
@@ -102,9 +103,9 @@ $(B)/11_route.spef: $(B)/11_extract.stamp
 	CORNERS="slow fast" TREE=1 IN=$(B)/11_route.odb OUT=$(B)/11_route $(OPENROAD) flow/extract.tcl > $(B)/logs/11_extract.log 2>&1
 $(B)/12_eco.stamp: $(B)/11_route.spef
 $(eval $(call stage,12_eco,flow/eco.tcl,$(B)/11_route.odb,"$(REPAIR_PASSES) $(MACRO_HALO)",$(POST_TREE) TREE=1))
-$(eval $(call stage,13_reroute,flow/reroute.tcl,$(B)/12_eco.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(DRT_ITERATIONS)",$(POST_TREE) TREE=1))
+$(eval $(call stage,13_reroute,flow/reroute.tcl,$(B)/12_eco.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(DRT_ITERATIONS) $(ANTENNA_ROUNDS)",$(POST_TREE) TREE=1))
 $(eval $(call stage,14_scan_out,flow/scan_out.tcl,$(B)/13_reroute.odb,,$(POST_TREE) TREE=1))
-$(eval $(call stage,15_reroute,flow/reroute.tcl,$(B)/14_scan_out.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(DRT_ITERATIONS)",$(POST_TREE) TREE=1))
+$(eval $(call stage,15_reroute,flow/reroute.tcl,$(B)/14_scan_out.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(DRT_ITERATIONS) $(ANTENNA_ROUNDS)",$(POST_TREE) TREE=1))
 
 # ---------------------------------------------------------------- final
 # Fill, the final database and DEF, and the GDS streamed from that DEF

@@ -59,30 +59,45 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 -tree_buf 
     -balance_levels -repair_clock_nets -apply_ndr none
 
 # ------------------------------------------------------------------ macro tree
-# Each root clock net gets one more branch: a buffer beside the root's
-# driver feeds a buffer at each macro's clock pins, and long wires between
-# them are buffered. These few levels reach the macros ahead of the
-# registers' deeper tree.
-set macro_nets {}
+# Each root gets trunk buffers beside its driver, seven macros to a trunk
+# within Liberty's fanout limit of 8. A trunk reaches each macro through
+# repeaters every CTS_TRUNK_REPEAT um along an L path whose last leg runs
+# down the macro's channel, and a buffer in front of its clock pins.
+proc point_on_path {x0 y0 x1 y1 x_first distance} {
+    set dx [expr {$x1 - $x0}]
+    set dy [expr {$y1 - $y0}]
+    if {$x_first} {
+        if {$distance <= abs($dx)} { return [list [expr {$x0 + ($dx < 0 ? -1 : 1) * $distance}] $y0] }
+        return [list $x1 [expr {$y0 + ($dy < 0 ? -1 : 1) * ($distance - abs($dx))}]]
+    }
+    if {$distance <= abs($dy)} { return [list $x0 [expr {$y0 + ($dy < 0 ? -1 : 1) * $distance}]] }
+    return [list [expr {$x0 + ($dx < 0 ? -1 : 1) * ($distance - abs($dy))}] $y1]
+}
+
+set macro_leaves [dict create]
 set roots [dict create]
 foreach entry $macro_clock_pins {
     lassign $entry iterm root
     dict lappend roots $root $iterm
 }
 set halo_step [ord::microns_to_dbu [expr {$::env(MACRO_HALO) + 2.0}]]
+set repeat [ord::microns_to_dbu $::env(CTS_TRUNK_REPEAT)]
 dict for {root iterms} $roots {
     set root_net [$block findNet $root]
     set driver ""
     foreach iterm [$root_net getITerms] {
         if {[$iterm isOutputSignal]} { set driver $iterm }
     }
-    lassign [[$driver getInst] getLocation] x y
-    set trunk [make_clock_buffer $block sg13g2_buf_16 macro_${root} $root_net $x $y]
-    lappend macro_nets [$trunk getName]
+    lassign [[$driver getInst] getLocation] root_x root_y
 
     set by_macro [dict create]
     foreach iterm $iterms { dict lappend by_macro [[$iterm getInst] getName] $iterm }
+    set index 0
     dict for {macro pins} $by_macro {
+        if {$index % 7 == 0} {
+            set trunk [make_clock_buffer $block sg13g2_buf_16 macro_${root}_[expr {$index / 7}] $root_net $root_x $root_y]
+        }
+        incr index
         set box [[$block findInst $macro] getBBox]
         set pin [[lindex $pins 0] getBBox]
         set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -96,12 +111,21 @@ dict for {root iterms} $roots {
             S { set y [expr {[$box yMin] - $halo_step - 4000}] }
             N { set y [expr {[$box yMax] + $halo_step}] }
         }
-        set leaf [make_clock_buffer $block sg13g2_buf_8 macro_${root}_[string map {\\ {} . _ [ _ ] _} $macro] $trunk $x $y]
+        set name macro_${root}_[string map {\\ {} . _ [ _ ] _} $macro]
+        set x_first [expr {$side in {E W}}]
+        set length [expr {abs($x - $root_x) + abs($y - $root_y)}]
+        set count [expr {int(ceil(double($length) / $repeat)) - 1}]
+        set net $trunk
+        for {set k 1} {$k <= $count} {incr k} {
+            lassign [point_on_path $root_x $root_y $x $y $x_first [expr {$length * $k / ($count + 1)}]] px py
+            set net [make_clock_buffer $block sg13g2_buf_8 ${name}_repeat$k $net $px $py]
+        }
+        set leaf [make_clock_buffer $block sg13g2_buf_8 $name $net $x $y]
         foreach iterm $pins { $iterm connect $leaf }
+        dict set macro_leaves ${name}_buf $root
     }
-    puts "macro clocks: [$trunk getName] feeds [dict size $by_macro] macros ([llength $iterms] clock pins) from $root"
+    puts "macro clocks: [dict size $by_macro] macros ([llength $iterms] clock pins) on [expr {($index + 6) / 7}] trunks from $root"
 }
-repair_clock_nets -max_wire_length $::env(CTS_TRUNK_REPEAT)
 global_connect
 detailed_placement
 
@@ -110,6 +134,104 @@ detailed_placement
 # marked built, so at_mean_arrival names a reference register.
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------ clock delays
+# Arrivals are judged at the slow corner, as the mean of early and late.
+# A pin that the clock does not reach gives an empty arrival. The slack
+# query brings the timer's arrivals up to date after an edit.
+proc slow_arrival {pin clock} {
+    sta::worst_slack_cmd max
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals $clock slow]} { return "" }
+    return [sta::time_sta_ui [dict get $arrivals $clock slow]]
+}
+
+proc register_mean {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(SRAM_MASTER)} continue
+        set time [slow_arrival $pin $clock]
+        if {$time eq ""} continue
+        set total [expr {$total + $time}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+# Delay cells go in at iterm (an input, or the driver's output) until the
+# measure, a script giving the shortfall in ns, falls within 50 ps. Each
+# new cell takes the largest delay that does not overshoot.
+proc add_clock_delay {iterm name measure} {
+    set block [ord::get_db_block]
+    set masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+    lassign [[$iterm getInst] getLocation] x y
+    for {set count 0} {$count < 24 && [uplevel #0 $measure] > 0.05} {incr count} {
+        set old [$iterm getNet]
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $masters 0]] ${name}_delay$count]
+        set new [odb::dbNet_create $block ${name}_delay${count}_net]
+        $new setSigType CLOCK
+        $iterm disconnect
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $new
+            [$cell findITerm A] connect $new
+            [$cell findITerm X] connect $old
+        } else {
+            $iterm connect $new
+            [$cell findITerm A] connect $old
+            [$cell findITerm X] connect $new
+        }
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set fits 0
+        foreach master $masters {
+            if {[[$cell getMaster] getName] ne $master} {
+                $cell swapMaster [[ord::get_db] findMaster $master]
+            }
+            if {[uplevel #0 $measure] > -0.05} { set fits 1; break }
+        }
+        if {!$fits} {
+            $iterm disconnect
+            [$cell findITerm A] disconnect
+            [$cell findITerm X] disconnect
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $new
+            $iterm connect $old
+            break
+        }
+    }
+    return $count
+}
+
+# In shift mode test_clk drives both trees, and the host tree is the
+# shorter. Delay after the host root's select evens the two trees, so that
+# shift paths between the domains see no skew. Both clock ports have the
+# same driver and select cell, so the functional means stand for the
+# trees' depths.
+set ::core_mean [register_mean core_clk]
+set host_output [[$block findInst u_host_clk_mux.u_cell] findITerm X]
+set added [add_clock_delay $host_output host_root {
+    expr {$::core_mean - [register_mean host_clk]}
+}]
+puts [format "clock delays: %d cells after the host select, register means core %.3f host %.3f ns" $added \
+    $::core_mean [register_mean host_clk]]
+
+# Each macro is clocked CTS_MACRO_LEAD ahead of its domain's registers:
+# enough for the read capture, and no more, since the lead is taken from
+# the macro's input timing and from hold on its read data.
+foreach clock {core_clk host_clk} { set ::register_means($clock) [register_mean $clock] }
+dict for {leaf root} $macro_leaves {
+    set ::leaf_pin [get_pins -of_objects [get_nets -of_objects [get_pins $leaf/X]] -filter "direction == input"]
+    set ::leaf_pin [lindex $::leaf_pin 0]
+    set ::leaf_clock [expr {$root eq "host_root_clk" ? "host_clk" : "core_clk"}]
+    set added [add_clock_delay [[$block findInst $leaf] findITerm A] [string range $leaf 0 end-4] {
+        expr {$::register_means($::leaf_clock) - $::env(CTS_MACRO_LEAD) - [slow_arrival $::leaf_pin $::leaf_clock]}
+    }]
+    puts [format "clock delays: %d cells before %s, lead %.3f ns" $added $leaf \
+        [expr {$::register_means($::leaf_clock) - [slow_arrival $::leaf_pin $::leaf_clock]}]]
+}
+detailed_placement
 estimate_parasitics -placement
 report_tree $::env(REPORT).tree_before_repair.txt
 

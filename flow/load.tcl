@@ -159,10 +159,11 @@ proc check_crossings {} {
     }
 }
 
+# SDC names the mode's constraints where a stage works in another mode.
 proc load_stage {db} {
     read_db $db
     set_layer_parasitics
-    read_constraints $::env(SDC_FUNC)
+    read_constraints [expr {[info exists ::env(SDC)] ? $::env(SDC) : $::env(SDC_FUNC)}]
 }
 
 proc save_stage {db} {
@@ -180,6 +181,92 @@ proc set_dont_use_cells {} {
     set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
                   sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_dfrbp_1}
 }
+
+# ------------------------------------------------------------------ routed ECO
+proc cell_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    }
+    return $state
+}
+
+# Every net on a new, moved or resized cell loses its wires.
+proc unroute_changed_cells {before} {
+    set touched [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] &&
+            [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    puts "eco: [dict size $touched] nets lose their wires"
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    return [dict size $touched]
+}
+
+# A diode goes beside each gate that a check_antennas report names, or just
+# outside the macro at a macro pin. Returns the number of diodes placed.
+proc add_antenna_diodes {file} {
+    set block [ord::get_db_block]
+    set report [open $file]
+    set victims [dict create]
+    set net ""
+    set pin ""
+    while {[gets $report line] >= 0} {
+        if {[regexp {^Net: (\S+)} $line -> net]} continue
+        if {[regexp {^\s+Pin:\s+(\S+) } $line -> pin]} continue
+        if {[string match "*VIOLATED*" $line] && $net ne "" && $pin ne ""} {
+            dict set victims "$net $pin" [list $net $pin]
+        }
+    }
+    close $report
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set halo_step [ord::microns_to_dbu [expr {$::env(MACRO_HALO) + 2.0}]]
+    set diodes 0
+    dict for {key victim} $victims {
+        lassign $victim net_name pin_name
+        set split [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} { error "eco: no instance for antenna pin $pin_name" }
+        set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+        set box [$inst getBBox]
+        lassign [$inst getLocation] x y
+        if {[[$inst getMaster] isBlock]} {
+            set pin_box [$iterm getBBox]
+            set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            set side [lindex [lsort -integer -index 1 [list \
+                [list W [expr {$x - [$box xMin]}]] [list E [expr {[$box xMax] - $x}]] \
+                [list S [expr {$y - [$box yMin]}]] [list N [expr {[$box yMax] - $y}]]]] 0 0]
+            switch $side {
+                W { set x [expr {[$box xMin] - $halo_step - 2000}] }
+                E { set x [expr {[$box xMax] + $halo_step}] }
+                S { set y [expr {[$box yMin] - $halo_step - 4000}] }
+                N { set y [expr {[$box yMax] + $halo_step}] }
+            }
+        }
+        while {[$block findInst eco_antenna_$::antenna_diodes] ne "NULL"} { incr ::antenna_diodes }
+        set diode [odb::dbInst_create $block $diode_master eco_antenna_$::antenna_diodes]
+        [$diode findITerm A] connect [$iterm getNet]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr diodes
+    }
+    puts "eco: $diodes antenna diodes on [llength [lsort -unique [lmap {k v} $victims {lindex $v 0}]]] nets"
+    global_connect
+    return $diodes
+}
+set ::antenna_diodes 0
 
 # ------------------------------------------------------------------ reports
 # Worst and total negative setup slack of each clock's endpoints, and the

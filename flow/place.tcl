@@ -148,6 +148,58 @@ foreach name [dict keys $old_ties] {
 global_connect
 puts "macro ties: $made tie cells placed at the macros' pins, $removed shared ones removed"
 
+# ------------------------------------------------------------------ macro diodes
+# The macro's LEF gives its inputs no antenna values, so the router cannot
+# judge those nets. Each signal input gets a diode in front of its pin, and
+# each gate that a macro output drives gets one beside it. Clock pins are
+# left out: the tree puts a buffer within 30 um of them.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set loads {}
+        if {[$iterm isInputSignal]} {
+            if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} continue
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { set driver [$other getInst] }
+            }
+            if {$driver ne "" && [string match sg13g2_tie* [[$driver getMaster] getName]]} continue
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            set side [lindex [lsort -integer -index 1 [list \
+                [list W [expr {$x - [$box xMin]}]] [list E [expr {[$box xMax] - $x}]] \
+                [list S [expr {$y - [$box yMin]}]] [list N [expr {[$box yMax] - $y}]]]] 0 0]
+            switch $side {
+                W { set x [expr {[$box xMin] - $step - [$diode_master getWidth]}] }
+                E { set x [expr {[$box xMax] + $step}] }
+                S { set y [expr {[$box yMin] - $step - [$diode_master getHeight]}] }
+                N { set y [expr {[$box yMax] + $step}] }
+            }
+            lappend loads [list $x $y]
+        } elseif {[$iterm isOutputSignal]} {
+            foreach other [$net getITerms] {
+                if {![$other isInputSignal] || [[$other getInst] getName] eq [$macro getName]} continue
+                lappend loads [[$other getInst] getLocation]
+            }
+        }
+        foreach location $loads {
+            set diode [odb::dbInst_create $block $diode_master macro_antenna_$diodes]
+            [$diode findITerm A] connect $net
+            $diode setLocation {*}$location
+            $diode setPlacementStatus PLACED
+            incr diodes
+        }
+    }
+}
+global_connect
+puts "macro diodes: $diodes antenna diodes at the macros' signal pins and read capture gates"
+
 # ------------------------------------------------------------------ repair
 # scan_en is held by case analysis, which repair would leave unbuffered, so
 # it is set free while the nets are repaired.

@@ -112,14 +112,20 @@ export GRT_ITERATIONS := 20
 export CTS_CLUSTER_SIZE     := 8
 export CTS_CLUSTER_DIAMETER := 60
 export CTS_BUF_DISTANCE     := 200
-# the macro clock trunks are repeated every CTS_TRUNK_REPEAT um; the clock
-# buffers' own optimum is about 1,470 um
-export CTS_TRUNK_REPEAT     := 600
+# The macro clock trunks are repeated every CTS_TRUNK_REPEAT um, short of
+# the clock buffers' own optimum (about 1,470 um) so that a trunk's far end
+# keeps its slew. Macros are clocked CTS_MACRO_LEAD ns ahead of their
+# registers at the slow corner: the read capture had about 0.1 ns to spare
+# with no lead, and 0.6 ns more covers the tree's spread.
+export CTS_TRUNK_REPEAT     := 500
+export CTS_MACRO_LEAD       := 0.70
 export HOLD_MARGIN          := 0.05
 
 # ---------------------------------------------------------------- routing
 # Signals on Metal1 to Metal5; antenna repair keeps a margin below the rule.
 export ANTENNA_MARGIN := 20
 export DRT_ITERATIONS := 64
+# diode rounds after the ECO's reroute, each a global and detailed route
+export ANTENNA_ROUNDS := 3
 # Plain fill only: the kit's decap cells break Metal1 spacing.
 export FILL_CELLS     := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,0 +1,20 @@
+# ============================================================================
+# shift_hold.tcl : hold repair with the scan shift constraints
+# ============================================================================
+# The stage reads shift.sdc in place of func.sdc. Shift paths between the
+# two domains and to the ports are timed only there.
+source [file dirname [info script]]/load.tcl
+load_stage $::env(IN)
+set_routing
+set_dont_use_cells
+
+estimate_parasitics -placement
+report_clock_slack $::env(REPORT).slack_before.txt
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 5
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_clock_slack $::env(REPORT).slack.txt
+save_stage $::env(OUT)
