@@ -53,9 +53,10 @@ set_output_delay {*}$outside -max 5.0 $host_outputs
 set_output_delay {*}$outside -min 0.0 $host_outputs
 
 # ---------------------------------------------------------------- scan ports
-# The scan ports carry no data in functional use, but each scan_out follows
-# its chain's last flop. Chains 0 to 6 hold core_clk flops and chain 7 the
-# host_clk flops, so each port is budgeted on its chain's clock.
+# The scan ports carry no data in functional use, and a gate with test_mode
+# holds each scan_out low. The ports keep the budgets of the sign-off
+# configuration on their chain's clock, which is core_clk for chains 0 to 6
+# and host_clk for chain 7.
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set host_scan_in  [get_ports {scan_in[7]}]

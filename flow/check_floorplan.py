@@ -169,7 +169,11 @@ check(not loose, f"every scan flop has its scan enable connected ({len(loose)} o
 
 # ------------------------------------------------------------------ scan chains
 # Chains are stitched after detailed placement: an unstitched database is
-# only reported.
+# only reported. Each chain must reach its scan_out through an AND with
+# test_mode.
+test_mode = block().findBTerm("test_mode").getNet()
+
+
 def follow(index):
     net = block().findBTerm(f"scan_in[{index}]").getNet()
     chain = []
@@ -182,11 +186,15 @@ def follow(index):
     reaches = False
     if chain and net is not None:
         for iterm in net.getITerms():
-            out = iterm.getInst().getMaster().getName().startswith("sg13g2_buf") and iterm.isInputSignal()
-            after = iterm.getInst().findITerm("X").getNet() if out else None
-            if after is not None and any(t.getName() == f"scan_out[{index}]" for t in after.getBTerms()):
+            gate = iterm.getInst()
+            if not gate.getMaster().getName().startswith("sg13g2_and2") or not iterm.isInputSignal():
+                continue
+            others = [i.getNet() for i in gate.getITerms()
+                      if i.isInputSignal() and i.getMTerm().getName() != iterm.getMTerm().getName()]
+            after = gate.findITerm("X").getNet()
+            if [n.getName() if n else None for n in others] == [test_mode.getName()] and after is not None and \
+                    any(t.getName() == f"scan_out[{index}]" for t in after.getBTerms()):
                 reaches = True
-        reaches = reaches or any(t.getName() == f"scan_out[{index}]" for t in net.getBTerms())
     return chain, reaches
 
 
@@ -206,7 +214,7 @@ else:
     lengths = [len(chain) for chain, _ in traced]
     print(f"info  chain lengths {lengths}")
     check(len(stitched) == 8 and all(reaches for _, reaches in traced),
-          f"8 chains from scan_in to scan_out ({sum(r for _, r in traced)} reach their scan_out)")
+          f"8 chains from scan_in to scan_out ({sum(r for _, r in traced)} reach their scan_out through a gate with test_mode)")
     check(sum(lengths) == len(scan), f"every scan flop on a chain ({sum(lengths)} of {len(scan)})")
     core = lengths[:7]
     check(min(core) > 0 and max(core) <= 1.10 * min(core),

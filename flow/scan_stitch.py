@@ -13,7 +13,6 @@ tcl(f"source {FLOW_DIR}/load.tcl")
 tcl(f"load_stage {env('IN')}")
 CHAINS = 8
 CORE_CHAINS = 7
-OUT_BUFFER = "sg13g2_buf_4"
 
 
 def driver(net):
@@ -174,8 +173,6 @@ for name in ties:
         print(f"scan: tie cell {name} removed")
 
 # ------------------------------------------------------------------ stitch
-# Each chain's last Q drives its scan_out port through a buffer placed on
-# the flop, so the functional net carries no port wire.
 for index, chain in enumerate(chains):
     for flop in chain:
         flop.findITerm("SCD").disconnect()
@@ -183,19 +180,45 @@ for index, chain in enumerate(chains):
     for previous, flop in zip(chain, chain[1:]):
         flop.findITerm("SCD").connect(previous.findITerm("Q").getNet())
 
+# ------------------------------------------------------------------ scan_out gates
+# Each last Q reaches its port through an AND with test_mode, which holds
+# scan_out low in functional mode. The gate sits beside the flop and drives
+# the port wire, so the functional net stays short. Above 150 fF of port and
+# wire load (half the and2_1's limit) the and2_2 is used.
+PORT_LOAD_FF = 20.0
+WIRE_FF_PER_UM = 0.173
+GATE_LIMIT_FF = 150.0
+
+test_mode = block().findBTerm("test_mode").getNet()
+gates = []
+for index, chain in enumerate(chains):
     tail = chain[-1]
-    buffer = odb.dbInst_create(block(), master(OUT_BUFFER), f"scan_out_buffer_{index}")
-    buffer.setLocation(*tail.getLocation())
-    buffer.setPlacementStatus("PLACED")
-    buffer.findITerm("A").connect(tail.findITerm("Q").getNet())
     port = block().findBTerm(f"scan_out[{index}]")
+    pin = port.getBPins()[0].getBBox()
+    x, y = center(tail)
+    distance = abs((pin.xMin() + pin.xMax()) // 2 - x) + abs((pin.yMin() + pin.yMax()) // 2 - y)
+    load = PORT_LOAD_FF + WIRE_FF_PER_UM * to_um(distance)
+    cell = "sg13g2_and2_1" if load <= GATE_LIMIT_FF else "sg13g2_and2_2"
+
+    gate = odb.dbInst_create(block(), master(cell), f"scan_out_gate_{index}")
+    gate.setLocation(tail.getBBox().xMax(), tail.getLocation()[1])
+    gate.setPlacementStatus("PLACED")
+    gate.findITerm("A").connect(tail.findITerm("Q").getNet())
+    gate.findITerm("B").connect(test_mode)
     net = block().findNet(f"scan_out[{index}]") or odb.dbNet_create(block(), f"scan_out[{index}]")
     port.connect(net)
-    buffer.findITerm("X").connect(net)
+    gate.findITerm("X").connect(net)
+    gates.append(gate)
+    print(f"scan: scan_out[{index}] gated by {cell}, {load:.0f} fF estimated")
 
 tcl("global_connect")
 tcl("detailed_placement")
 tcl("check_placement -verbose")
+
+unpowered = [g.getName() for g in gates
+             for iterm in g.getITerms() if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None]
+if unpowered:
+    fail(f"scan_out gates without supplies: {unpowered}")
 
 # ------------------------------------------------------------------ report
 lines = []
