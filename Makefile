@@ -181,22 +181,26 @@ four-state-selftest: $(B)/four_state.vvp
 	fi
 
 # ---------------------------------------------------------------- scan shift
-# Icarus on the stitched netlist. The scan flops' Q gets 0.1 ns in a
-# generated copy of the cell models, since with zero delay a flop behind a
-# clock gate takes its neighbour's new value. The self-test must fail twice:
-# with chain 0 expected one flop longer, and with one link of chain 3 cut.
-$(B)/scan_broken.odb: $(B)/7_scan.odb tests/cases/scan_broken.tcl
-	IN=$< OUT=$@ CASE=tests/cases/scan_broken.tcl $(OPENROAD) flow/apply_case.tcl \
-	    > $(B)/logs/scan_broken_case.log 2>&1
+# Icarus on the stitched netlist, shifting every chain and then holding
+# functional mode. The scan flops' Q gets 0.1 ns in a generated copy of the
+# cell models, since with zero delay a flop behind a clock gate takes its
+# neighbour's new value. The self-test must fail three times: with chain 0
+# expected one flop longer, with one link of chain 3 cut, and with the
+# scan_out gate of chain 5 bypassed.
+SCAN_CASES := $(B)/scan_broken $(B)/scan_ungated
 
-$(B)/7_scan.v $(B)/scan_broken.v: $(B)/%.v: $(B)/%.odb flow/netlist.tcl
+$(addsuffix .odb,$(SCAN_CASES)): $(B)/%.odb: $(B)/7_scan.odb tests/cases/%.tcl
+	IN=$< OUT=$@ CASE=tests/cases/$*.tcl $(OPENROAD) flow/apply_case.tcl \
+	    > $(B)/logs/$*_case.log 2>&1
+
+$(B)/7_scan.v $(addsuffix .v,$(SCAN_CASES)): $(B)/%.v: $(B)/%.odb flow/netlist.tcl
 	IN=$< OUT=$@ $(OPENROAD) flow/netlist.tcl > $(B)/logs/$*_netlist.log 2>&1
 
 $(B)/scan_cells.v: $(PLATFORM_DIR)/verilog/sg13g2_stdcell.v
 	sed 's/buf (Q, int_fwire_IQ);/buf #0.1 (Q, int_fwire_IQ);/' $< > $@
 	@grep -q "buf #0.1 (Q" $@ || { echo "scan_cells.v: no flop output found to delay"; exit 1; }
 
-$(B)/7_scan.vvp $(B)/scan_broken.vvp: $(B)/%.vvp: $(B)/%.v $(B)/scan_cells.v tb/scan_shift_tb.v
+$(B)/7_scan.vvp $(addsuffix .vvp,$(SCAN_CASES)): $(B)/%.vvp: $(B)/%.v $(B)/scan_cells.v tb/scan_shift_tb.v
 	iverilog -g2012 -DFUNCTIONAL -s scan_shift_tb -o $@ tb/scan_shift_tb.v $< $(B)/scan_cells.v \
 	    $(filter-out %/sg13g2_stdcell.v,$(SIM_CELLS)) > $(B)/logs/$*_build.log 2>&1
 
@@ -206,8 +210,8 @@ scan-sim: $(B)/7_scan.vvp
 	vvp -n $< $(SCAN_LENGTHS) | tee $(B)/logs/scan_shift.log
 	@grep -q "^SCAN-SHIFT PASS" $(B)/logs/scan_shift.log
 
-scan-sim-selftest: $(B)/7_scan.vvp $(B)/scan_broken.vvp
-	@for run in "$(B)/7_scan.vvp +length_error=1" "$(B)/scan_broken.vvp"; do \
+scan-sim-selftest: $(B)/7_scan.vvp $(addsuffix .vvp,$(SCAN_CASES))
+	@for run in "$(B)/7_scan.vvp +length_error=1" $(addsuffix .vvp,$(SCAN_CASES)); do \
 	    if vvp -n $$run $(SCAN_LENGTHS) > $(B)/logs/scan_shift_bad.log 2>&1 && \
 	            grep -q "^SCAN-SHIFT PASS" $(B)/logs/scan_shift_bad.log; then \
 	        echo "FAIL: the scan check passed $$run"; exit 1; \

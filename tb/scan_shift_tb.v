@@ -5,24 +5,32 @@
 
 module scan_shift_tb;
 
-    localparam CHAINS     = 8;
-    localparam MAX_CYCLES = 4096;
-    localparam EXTRA      = 200;
+    localparam CHAINS      = 8;
+    localparam MAX_CYCLES  = 4096;
+    localparam EXTRA       = 200;
+    localparam FUNC_CYCLES = 32;
 
-    reg        test_clk = 1'b0;
-    reg  [7:0] scan_in  = 8'd0;
+    reg        test_clk   = 1'b0;
+    reg        core_clk   = 1'b0;
+    reg        host_clk   = 1'b0;
+    reg        test_mode  = 1'b1;
+    reg        scan_en    = 1'b1;
+    reg        functional = 1'b0;
+    reg  [7:0] scan_in    = 8'd0;
     wire [7:0] scan_out;
 
     always #20.0 test_clk = ~test_clk;
+    always #4.069 if (functional) core_clk = ~core_clk;
+    always #5.0   if (functional) host_clk = ~host_clk;
 
     bobr_ce dut (
-        .core_clk      (1'b0),
-        .host_clk      (1'b0),
+        .core_clk      (core_clk),
+        .host_clk      (host_clk),
         .test_clk      (test_clk),
         .core_rst_n    (1'b1),
         .host_rst_n    (1'b1),
-        .test_mode     (1'b1),
-        .scan_en       (1'b1),
+        .test_mode     (test_mode),
+        .scan_en       (scan_en),
         .scan_in       (scan_in),
         .scan_out      (scan_out),
         .smp_in_i      (16'd0),
@@ -78,7 +86,9 @@ module scan_shift_tb;
 
     // ------------------------------------------------------------ stimulus
     // A 31-bit LFSR gives each chain its own bit stream. The bit sent before
-    // rising edge n must leave the chain after edge n + length - 1.
+    // rising edge n must leave the chain after edge n + length - 1. The bit
+    // that reaches scan_out at the last compare is forced to 1, so that an
+    // ungated port is seen high when functional mode begins.
     reg [30:0] lfsr = 31'h2a5f_0c31;
     reg [7:0]  sent [0:MAX_CYCLES-1];
     integer    cycle = 0;
@@ -94,7 +104,7 @@ module scan_shift_tb;
     end
 
     always @(negedge test_clk) begin
-        if (cycle > 0) begin
+        if (cycle > 0 && test_mode) begin
             for (chain = 0; chain < CHAINS; chain = chain + 1) begin
                 if (cycle > length[chain]) begin
                     compared[chain] = compared[chain] + 1;
@@ -109,14 +119,28 @@ module scan_shift_tb;
         end
         lfsr    = {lfsr[29:0], lfsr[30] ^ lfsr[27]};
         scan_in = {lfsr[28], lfsr[24], lfsr[20], lfsr[16], lfsr[12], lfsr[8], lfsr[4], lfsr[0]};
+        for (chain = 0; chain < CHAINS; chain = chain + 1)
+            if (cycle + 1 == longest + EXTRA + 2 - length[chain])
+                scan_in[chain] = 1'b1;
         sent[cycle + 1] = scan_in;
     end
 
     always @(posedge test_clk)
         cycle = cycle + 1;
 
+    // ------------------------------------------------------------ functional mode
+    // After the flush every chain's last flop holds 1. test_mode and scan_en
+    // fall, both functional clocks run, and scan_out must stay low.
+    reg [7:0] raised = 8'd0;
+
+    always @(scan_out)
+        if (functional)
+            for (chain = 0; chain < CHAINS; chain = chain + 1)
+                if (scan_out[chain] !== 1'b0)
+                    raised[chain] = 1'b1;
+
     // ------------------------------------------------------------ verdict
-    integer failed;
+    integer failed, high;
 
     initial begin
         #1;
@@ -129,11 +153,43 @@ module scan_shift_tb;
             if (compared[index] < EXTRA || wrong[index] != 0)
                 failed = failed + 1;
         end
-        if (failed != 0) begin
-            $display("SCAN-SHIFT FAIL: %0d of %0d chains did not reproduce scan_in", failed, CHAINS);
+
+        // The reset synchronizers drive their scanned state once test_mode
+        // falls and can clear the end flops, whose Q moves 0.1 ns later in
+        // the cell copy. The ports are therefore sampled 50 ps after the
+        // switch, while an ungated port would still show its flop's 1.
+        #1;
+        high = 0;
+        for (index = 0; index < CHAINS; index = index + 1) begin
+            if (scan_out[index] !== 1'b1) begin
+                $display("chain %0d: scan_out %b before functional mode, expected 1", index, scan_out[index]);
+                raised[index] = 1'b1;
+            end
+        end
+        test_mode = 1'b0;
+        scan_en   = 1'b0;
+        #0.05;
+        for (index = 0; index < CHAINS; index = index + 1)
+            if (scan_out[index] !== 1'b0)
+                raised[index] = 1'b1;
+        functional = 1'b1;
+        repeat (FUNC_CYCLES) @(posedge core_clk);
+        #1;
+        functional = 1'b0;
+        for (index = 0; index < CHAINS; index = index + 1) begin
+            if (raised[index]) begin
+                $display("chain %0d: scan_out not low in functional mode", index);
+                high = high + 1;
+            end
+        end
+
+        if (failed != 0 || high != 0) begin
+            $display("SCAN-SHIFT FAIL: %0d of %0d chains did not reproduce scan_in, %0d failed in functional mode",
+                     failed, CHAINS, high);
             $fatal(1);
         end
-        $display("SCAN-SHIFT PASS: %0d chains reproduce scan_in after exactly their length", CHAINS);
+        $display("SCAN-SHIFT PASS: %0d chains reproduce scan_in after exactly their length, scan_out low for %0d functional cycles",
+                 CHAINS, FUNC_CYCLES);
         $finish;
     end
 
