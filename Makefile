@@ -38,7 +38,7 @@ chains:    $(B)/7_scan.odb
 grt:       $(B)/8_grt.odb $(B)/reports/8_grt.png
 cts:       $(B)/9_cts.odb
 route:     $(B)/11_route.odb
-eco:       $(B)/15_reroute.odb
+eco:       $(B)/13_reroute.odb
 
 # CI: the model's own tests, the lock, design, bench, mutant and coverage
 # checks, the flow through global placement with its floorplan and scan
@@ -101,19 +101,17 @@ $(B)/11_route.spef: $(B)/11_route.odb flow/extract.tcl
 $(B)/12_eco.stamp: $(B)/11_route.spef
 $(eval $(call stage,12_eco,flow/eco.tcl,$(B)/11_route.odb,"$(REPAIR_PASSES) $(MACRO_HALO)",$(POST_TREE) TREE=1))
 $(eval $(call stage,13_reroute,flow/reroute.tcl,$(B)/12_eco.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(DRT_ITERATIONS)",$(POST_TREE) TREE=1))
-$(eval $(call stage,14_scan_out,flow/scan_out.tcl,$(B)/13_reroute.odb,,$(POST_TREE) TREE=1))
-$(eval $(call stage,15_reroute,flow/reroute.tcl,$(B)/14_scan_out.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(DRT_ITERATIONS)",$(POST_TREE) TREE=1))
 
 # ---------------------------------------------------------------- final
 # Fill, the final database and DEF, and the GDS streamed from that DEF
 FINAL := $(B)/final/$(TOP)
 final: $(FINAL).gds $(B)/reports/final.png
 
-$(B)/final.stamp: $(B)/15_reroute.odb FORCE | $(B)
-	@$(STAMP) $@ $(B)/15_reroute.odb flow/final.tcl $(LOAD) $(LIBS) -- "$(FILL_CELLS)"
+$(B)/final.stamp: $(B)/13_reroute.odb FORCE | $(B)
+	@$(STAMP) $@ $(B)/13_reroute.odb flow/final.tcl $(LOAD) $(LIBS) -- "$(FILL_CELLS)"
 $(FINAL).odb: $(B)/final.stamp | $(B)/logs $(B)/reports
 	mkdir -p $(B)/final
-	CORNERS="slow fast" TREE=1 STAGE=final IN=$(B)/15_reroute.odb OUT=$@ REPORT=$(B)/reports/final \
+	CORNERS="slow fast" TREE=1 STAGE=final IN=$(B)/13_reroute.odb OUT=$@ REPORT=$(B)/reports/final \
 	    $(OPENROAD) flow/final.tcl 2>&1 | tee $(B)/logs/final.log
 # The DEF is written with the database; a rule of its own without a recipe
 # left make with the old DEF's date, and a stale GDS.

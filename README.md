@@ -104,10 +104,6 @@ so far.
   kit's wells rules find none in the macro's own GDS, and the cause is not
   traced yet.
 - The 500 clock-domain crossings are not yet listed as [[crossing]] entries.
-- The scan outputs were found following the chains in functional mode by the
-  gate-level bench. They are gated with `test_mode` by an ECO stage on the
-  routed database; the gating belongs in the scan stitching, where it is not
-  yet.
 - The host scan chain (666 flops) is shorter than the core chains (1,099 to
   1,100), outside the 10% balance.
 - The global route overflows 760 times, mostly in cells of no capacity over
@@ -145,9 +141,10 @@ make signoff THREADS=8
 
 This builds everything from the RTL to the GDS (`build/flow/final/bobr_ce.gds`,
 picture in `build/flow/reports/final.png`), runs the project's own checks on
-the result (scan shift through every chain of the final netlist, the four-state
-run, both with their self-tests, and the clock-tree, utilization and slack
-reports of `flow/final.tcl`), and then `signoff run signoff/bobr_ce.toml` with
+the result (scan shift through every chain of the final netlist with
+`scan_out` held low in functional mode, the four-state run, both with their
+self-tests, and the clock-tree, utilization and slack reports of
+`flow/final.tcl`), and then `signoff run signoff/bobr_ce.toml` with
 every check in both modes at both corners. It fails while the sign-off verdict
 is FAIL. Stages are rebuilt when the content of their inputs changes, so a
 second run continues from the first stage that changed. Make `build/` a link to
