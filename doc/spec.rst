@@ -286,19 +286,9 @@ own domain. The ring reset follows the handshake of the interface
 specification, section 6.3, so neither side ever reads a pointer in mid-jump
 and no flop that a running domain reads is cleared asynchronously.
 
-Every flop is a scan flop. In ``shift`` mode ``test_mode`` is 1, both domains
-run on ``test_clk`` through ``clk_mux`` wrappers at the domain roots, resets are
-held inactive, and clock gates are transparent through their test enable
-(``scan_en``). Core and host flops are on separate chains (seven and one),
-each ending on a flop with a reset and none starting or ending on a
-synchronizer. The chains are stitched by placement after detailed placement.
-The seven core chains are balanced within 10% of each other (1,099 to 1,100
-flops in the base). The host domain has only 666 flops, so its chain is
-shorter than the core chains, and the shift length is set by the core
-chains. Balancing it within 10% would need core flops on the host chain
-behind a lockup latch, which is not done. Clock gates (``sg13g2_slgcp_1``
-behind ``clk_gate``) gate the trajectory unit and datapath while the engine is
-inactive, the keyframe assembly buffer, and register groups.
+Clock gates (``sg13g2_slgcp_1`` behind ``clk_gate``) gate the trajectory unit
+and datapath while the engine is inactive, the keyframe assembly buffer, and
+register groups.
 
 The SRAM read data are captured in a register at the macro pins with no logic
 in between, because the macro's slow-corner clock-to-output is 6.6 to 6.7 ns.
@@ -307,6 +297,36 @@ own, so they are clocked ahead of the register leaves, which adds read time
 and covers most of the macro input hold of 0.85 to 1.0 ns. The macro inputs
 have more than 5 ns of setup slack with ideal clocks, so they can give up
 the same lead.
+
+4.1 Scan chains
+---------------
+
+Every flop is a scan flop. In ``shift`` mode ``test_mode`` is 1, both domains
+run on ``test_clk`` through ``clk_mux`` wrappers at the domain roots, resets are
+held inactive, and clock gates are transparent through their test enable
+(``scan_en``). The chains are stitched by placement after detailed placement.
+Core and host flops are on separate chains, each ending on a flop with a
+reset and none starting or ending on a synchronizer. The last flop of each
+chain drives its ``scan_out`` port through an AND gate with ``test_mode``, which
+holds the port low in functional mode.
+
+The seven core chains must be balanced within 10% of each other. The host
+chain holds every ``host_clk`` flop and can be shorter than the core chains,
+but not longer, because the longest chain sets the shift time. Filling it up
+would need core flops behind a lockup latch and would not shorten the shift.
+The chains of the base revision are listed below.
+
+=======  ============  =====
+Chain    Clock domain  Flops
+=======  ============  =====
+0        ``core_clk``  1,100
+1 to 6   ``core_clk``  1,099
+7        ``host_clk``  666
+=======  ============  =====
+
+A full load of the chains, overlapped with the unload of the previous
+pattern, takes 1,100 ``test_clk`` cycles. At the 40 ns period of ``test_clk``
+this is 44.0 us per pattern.
 
 5 Floorplan
 ===========

@@ -104,8 +104,6 @@ so far.
   kit's wells rules find none in the macro's own GDS, and the cause is not
   traced yet.
 - The 500 clock-domain crossings are not yet listed as [[crossing]] entries.
-- The host scan chain (666 flops) is shorter than the core chains (1,099 to
-  1,100), outside the 10% balance.
 - The global route overflows 760 times, mostly in cells of no capacity over
   the south macros; the detailed router resolves all but one of them.
 - The cell count is about 1.6 times the estimate. The interpolator's six
