@@ -88,3 +88,22 @@ across the block with one ``VDD`` and one ``VSS`` strap every 200 um. The
 block's static drop is judged with the sources at these crossings, and it is
 allowed 3% per rail. TopMetal2 belongs to the chip, and no block signal runs
 above Metal5.
+
+4 Memories
+==========
+
+The block contains 14 two-port SRAM macros (``RM_IHPSG13_2P_512x32_c2_bm_bist``)
+along its south and west core edges, placed in facing pairs with their pin
+edges towards a channel. Pairs that stand back to back are at least 1.8 um
+apart, since the bit arrays' NWell reaches the macro's back edge.
+
+The macro's LEF gives its pins no antenna values, so neither the router nor
+the sign-off's antenna check can judge the nets that reach them. Every
+signal input of a macro therefore has an ``sg13g2_antennanp`` diode placed in
+front of its pin, and every gate that a macro output drives has one placed
+beside it. The clock pins have none, because the clock tree drives each macro
+from a buffer within 30 um of its pins. The test, mask and delay inputs are
+constants, each run of up to eight neighbouring pins tied by its own tie cell
+in front of those pins. ``A_DLY`` and ``B_DLY`` are tied high, as the macro
+datasheet requires.
+

@@ -232,6 +232,9 @@ dict for {leaf root} $macro_leaves {
         [expr {$::register_means($::leaf_clock) - [slow_arrival $::leaf_pin $::leaf_clock]}]]
 }
 detailed_placement
+
+# The port budgets' reference registers were chosen before the delays.
+read_constraints $::env(SDC_FUNC)
 estimate_parasitics -placement
 report_tree $::env(REPORT).tree_before_repair.txt
 

@@ -126,6 +126,6 @@ export HOLD_MARGIN          := 0.05
 export ANTENNA_MARGIN := 20
 export DRT_ITERATIONS := 64
 # diode rounds after the ECO's reroute, each a global and detailed route
-export ANTENNA_ROUNDS := 3
+export ANTENNA_ROUNDS := 2
 # Plain fill only: the kit's decap cells break Metal1 spacing.
 export FILL_CELLS     := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
