@@ -162,7 +162,9 @@ proc register_mean {clock} {
 
 # Delay cells go in at iterm (an input, or the driver's output) until the
 # measure, a script giving the shortfall in ns, falls within 50 ps. Each
-# new cell takes the largest delay that does not overshoot.
+# new cell takes the largest delay that does not overshoot. Wires are
+# estimated again after each insertion, since the last cell of a chain
+# after a root's select drives the whole root net.
 proc add_clock_delay {iterm name measure} {
     set block [ord::get_db_block]
     set masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
@@ -184,6 +186,7 @@ proc add_clock_delay {iterm name measure} {
         }
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
+        estimate_parasitics -placement
         set fits 0
         foreach master $masters {
             if {[[$cell getMaster] getName] ne $master} {
