@@ -194,6 +194,20 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -1.28 (shift)
      - 8 shorts
      - 57.0%
+   * - closure, b3188a7 (sign-off wire values)
+     - clock tree
+     - -1.63 / -16.6
+     - -0.86
+     - +0.04 (func, fast); +0.04 (shift)
+     - .
+     - .
+   * - closure, b3188a7 (sign-off wire values)
+     - global route
+     - -3.42 / -185.9
+     - -2.33
+     - -0.30 (fast)
+     - 1,054
+     - .
 
 The first three runs are recorded in First route trial on the RTL, and the
 others in Macro arrangement trials. The placement rows are recorded in Placed
@@ -202,4 +216,6 @@ after Booth multipliers were dropped. The two rows after them are the committed
 flow with the scan chains stitched after placement, whose scan wiring adds
 about 240 overflows. Its placement differs from the run before it by
 0.17 ns of worst slack on the same netlist. The first-pass rows are recorded
-in First full pass to GDS.
+in First full pass to GDS. The closure rows are recorded in Closure of the Base Revision; from
+them on the flow uses the sign-off's cut resistance and per-corner
+capacitance, so they are not comparable with the rows above.

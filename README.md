@@ -15,12 +15,13 @@ and pins (build selection `BOBR_CE_FINAL`).
 
 **The design is not signed off.** The base revision has been taken from RTL
 to GDS and through the whole sign-off once (`make signoff` from a clean
-checkout). The verdict is SIGNOFF OPEN, not PASS: 21 checks pass, and every
-check that fails is on the open-item list. Setup misses by 2.63 ns at the slow
-corner, shift-mode hold and output hold miss, and routing, antennas, DRC,
-LVS, crossings, clocks and electrical limits have open misses. Every miss is
-listed in `signoff/pending` with its figure, and the pass is recorded in
-runs/ (First full pass to GDS).
+checkout, commit 8b96e9d). The verdict was SIGNOFF OPEN, not PASS: 21 checks
+passed, and every check that failed is on the open-item list. A first round
+of closure followed (runs/ closure record): the crossings are listed and
+pass, scan_out is gated in the scan stitching, the flow's timing now equals
+the sign-off's, and the floorplan, clock tree, macro ties and antenna
+protection were changed. No sign-off run has been completed on those
+changes, so the figures below are still the first pass's.
 
 ## Targets and results
 
@@ -82,30 +83,32 @@ fill 50% of the core less the macros:
 ## Open items
 
 The base revision misses its targets in these places. Each is a row of
-`signoff/pending` with its figure, and the run record gives the causes found
-so far.
+`signoff/pending` with its figure. The first pass's record and the closure
+record in runs/ give the causes found so far. The sign-off figures are still
+those of the first pass: the closure changes below were judged at placement,
+clock tree and global route, and no `make signoff` has run to the end on them.
 
-- Setup at the slow corner misses by 2.63 ns (124 endpoints). The worst
-  path runs from the CORDIC's stage-6 angle register to the rotated output
-  register (9.3 ns of data path, 0.42 ns of skew against it), and the next
-  ones through the sequencer's 40-bit time increment. The worst slack was
-  +0.01 ns placed with ideal clocks, -1.02 ns after the tree, -1.57 ns at
-  global route and -1.91 ns on the first extracted layout.
-- Shift-mode hold misses by up to 1.27 ns on the ring write synchronizer and
-  other domain crossings, because in shift mode test_clk drives both the
-  host tree (2.9 ns) and the core tree (4.0 ns). The same gap puts 32 port
-  registers outside the shift-mode skew window.
-- The macros' BIST inputs are tied through shared tie cells, whose long wires
-  break the slew limit (212 pins at slow, worst 4.26 ns), and a few nets
-  break the capacitance limit.
-- One Metal5 short is left by the router, with its LVS short, and 26 nets
-  break the antenna ratio after the diode ECO.
-- 396 NW.b1 markers lie inside three SRAM macros' bit-cell arrays. The
-  kit's wells rules find none in the macro's own GDS, and the cause is not
-  traced yet.
-- The 500 clock-domain crossings are not yet listed as [[crossing]] entries.
-- The global route overflows 760 times, mostly in cells of no capacity over
-  the south macros; the detailed router resolves all but one of them.
+- Setup at the slow corner missed by 2.63 ns on the first pass (124
+  endpoints, worst from the CORDIC's stage-6 angle register to the rotated
+  output). The flow now uses the sign-off's wire values (20 ohm cuts,
+  capacitance scaled per corner) and reads the same slack as sign-off on the
+  same database. With them, global route of b3188a7 estimates -3.42 ns
+  (core_clk) and -2.33 ns (host_clk). The RTL changes for the long paths
+  (CORDIC directions, the sequencer's time increment, history bank
+  addresses) are not done.
+- The core register tree spreads over 1.4 ns at slow. The macros now lead
+  their registers by 0.5 to 0.6 ns (1.6 to 2.2 ns before), and the host tree
+  is evened with the core tree for shift mode, with a stage that repairs
+  shift hold. Neither has been judged by a sign-off run.
+- One Metal5 short and 26 antenna nets were left on the first pass. The
+  reroute now repeats the diode insertion twice, and every SRAM signal pin
+  has a diode, not yet judged.
+- The 396 NW.b1 markers came from back-to-back macro gaps of 0.30 and
+  0.76 um. The floorplan now keeps 1.8 um there; no DRC run has confirmed it.
+- The macro pins' slew and capacitance misses came from shared tie cells.
+  Each pin group now has its own tie cell, not yet judged.
+- Global route overflows 1,054 times on b3188a7 (760 on the first pass). The
+  overflow cells are not yet traced to their nets.
 - The cell count is about 1.6 times the estimate. The interpolator's six
   multipliers and the trajectory state and pending registers dominate it.
 
