@@ -95,12 +95,40 @@ module cordic_rot (
     assign out_gain = gain_stage[STAGES-1];
 
     // ------------------------------------------------------------------------
+    // Rotation directions
+    // ------------------------------------------------------------------------
+
+    // The directions of a stage depend on the residual angle alone, so the
+    // angle pipeline decides them one stage ahead and registers them with
+    // the angle. Each x and y stage then starts its two adds from a register
+    // and not from a 16-bit compare. Every direction is held three times,
+    // for the x adders, the y adders and the angle (the last stage needs no
+    // angle), and synthesis keeps the copies apart (*_dup*). The copies are
+    // plain vectors of each stage: Yosys reads a register array as a memory,
+    // whose flops it would merge again.
+    function automatic logic [1:0] directions(input logic signed [15:0] z,
+                                              input int                 angle_even);
+        logic signed [15:0] angle;
+        logic               turn_even;
+        logic               turn_odd;
+
+        angle     = 16'(angle_even);
+        turn_even = ~z[15];
+        turn_odd  = turn_even ? (z >= angle) : (z >= -angle);
+        return {turn_even, turn_odd};
+    endfunction
+
+    // directions of stages 1 to STAGES-1, decided in the stage before and
+    // registered at its end (bit 1: even iteration, bit 0: odd iteration)
+    logic [1:0] turn_next [1:STAGES-1];
+
+    // ------------------------------------------------------------------------
     // Pre-rotation and iterations 0 and 1
     // ------------------------------------------------------------------------
 
     logic signed [19:0] x_stage [STAGES];
     logic signed [19:0] y_stage [STAGES];
-    logic signed [15:0] z_stage [STAGES-1];
+    logic signed [15:0] z_stage [STAGES-2];
 
     // The quadrant step and iteration 0 together rotate by a multiple of
     // 90 degrees plus 45 degrees, chosen by phase bits 17:16 alone, so both
@@ -134,10 +162,11 @@ module cordic_rot (
                    + 20'(negate_y_i) + 20'(negate_y_q);
     assign z_first = $signed({~in_phase[15], in_phase[14:0]});
 
-    assign turn_first = ~z_first[15];
-    assign x_second   = rotate_step(x_first, y_first >>> 1, turn_first);
-    assign y_second   = rotate_step(y_first, x_first >>> 1, ~turn_first);
-    assign z_second   = turn_first ? z_first - 16'(ANGLE[1]) : z_first + 16'(ANGLE[1]);
+    assign turn_first  = ~z_first[15];
+    assign x_second    = rotate_step(x_first, y_first >>> 1, turn_first);
+    assign y_second    = rotate_step(y_first, x_first >>> 1, ~turn_first);
+    assign z_second    = turn_first ? z_first - 16'(ANGLE[1]) : z_first + 16'(ANGLE[1]);
+    assign turn_next[1] = directions(z_second, ANGLE[2]);
 
     always_ff @(posedge gated_clk) begin
         x_stage[0] <= x_second;
@@ -154,20 +183,22 @@ module cordic_rot (
         localparam int ODD   = 2 * k + 1;
         localparam int WIDTH = 16 - 2 * k;
 
-        logic               turn_even;
-        logic               turn_odd;
+        logic [1:0]         turn_x_dup;
+        logic [1:0]         turn_y_dup;
         logic signed [19:0] x_mid;
         logic signed [19:0] y_mid;
         logic signed [19:0] x_end;
         logic signed [19:0] y_end;
 
-        assign turn_even = ~z_stage[k-1][15];
-        assign turn_odd  = turn_even ? (z_stage[k-1] >= 16'(ANGLE[EVEN]))
-                                     : (z_stage[k-1] >= -16'(ANGLE[EVEN]));
-        assign x_mid     = rotate_step(x_stage[k-1], y_stage[k-1] >>> EVEN, turn_even);
-        assign y_mid     = rotate_step(y_stage[k-1], x_stage[k-1] >>> EVEN, ~turn_even);
-        assign x_end     = rotate_step(x_mid, y_mid >>> ODD, turn_odd);
-        assign y_end     = rotate_step(y_mid, x_mid >>> ODD, ~turn_odd);
+        always_ff @(posedge gated_clk) begin
+            turn_x_dup <= turn_next[k];
+            turn_y_dup <= turn_next[k];
+        end
+
+        assign x_mid = rotate_step(x_stage[k-1], y_stage[k-1] >>> EVEN, turn_x_dup[1]);
+        assign y_mid = rotate_step(y_stage[k-1], x_stage[k-1] >>> EVEN, ~turn_y_dup[1]);
+        assign x_end = rotate_step(x_mid, y_mid >>> ODD, turn_x_dup[0]);
+        assign y_end = rotate_step(y_mid, x_mid >>> ODD, ~turn_y_dup[0]);
 
         always_ff @(posedge gated_clk) begin
             x_stage[k] <= x_end;
@@ -175,17 +206,29 @@ module cordic_rot (
         end
 
         // The residual angle shrinks by two bits a stage, so only its low
-        // WIDTH bits are kept and the rest follow its sign.
+        // WIDTH bits are kept and the rest follow its sign. The last stage
+        // needs no angle, so the stage before it keeps only the directions.
         if (k < STAGES - 1) begin : g_angle
+            logic [1:0]              turn_z_dup;
             logic signed [15:0]      z_mid;
             logic signed [WIDTH-1:0] z_end;
-
-            assign z_mid    = turn_even ? z_stage[k-1] - 16'(ANGLE[EVEN])
-                                        : z_stage[k-1] + 16'(ANGLE[EVEN]);
-            assign z_end    = WIDTH'(turn_odd ? z_mid - 16'(ANGLE[ODD]) : z_mid + 16'(ANGLE[ODD]));
+            logic signed [15:0]      z_next;
 
             always_ff @(posedge gated_clk)
-                z_stage[k] <= 16'(z_end);
+                turn_z_dup <= turn_next[k];
+
+            assign z_mid  = turn_z_dup[1] ? z_stage[k-1] - 16'(ANGLE[EVEN])
+                                          : z_stage[k-1] + 16'(ANGLE[EVEN]);
+            assign z_end  = WIDTH'(turn_z_dup[0] ? z_mid - 16'(ANGLE[ODD])
+                                                 : z_mid + 16'(ANGLE[ODD]));
+            assign z_next = 16'(z_end);
+
+            assign turn_next[k+1] = directions(z_next, ANGLE[EVEN+2]);
+
+            if (k < STAGES - 2) begin : g_keep
+                always_ff @(posedge gated_clk)
+                    z_stage[k] <= z_next;
+            end
         end
     end
 
