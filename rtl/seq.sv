@@ -104,27 +104,53 @@ module seq (
 
     // next_time is the time of the next slot to open, so a load is simply
     // written there. A load in the cycle that opens a slot goes to that slot.
+    //
+    // The increment is split into two 20-bit halves, and the carry between
+    // them, that the low half of next_time is all ones, is held in a
+    // register of its own. Both the held time and the load value are
+    // incremented from their registers, and the load and the slot opening
+    // only select among the results, so neither drives an adder.
+    localparam logic [19:0] LOW_LAST = 20'hFFFFE;
+
     logic [39:0] next_time;
+    logic        next_low_ones;
     logic [39:0] base_time;
     logic        engine_waiting;
+    logic [39:0] next_plus_one;
+    logic [39:0] load_plus_one;
+    logic        load_low_ones;
+    logic [19:0] next_high_plus_one;
+    logic [19:0] load_high_plus_one;
 
     assign base_time      = time_load ? time_load_value : next_time;
     assign engine_waiting = 1'((base_time - cfg_start) >> 39);
 
+    assign load_low_ones      = &time_load_value[19:0];
+    assign next_high_plus_one = next_time[39:20] + 20'd1;
+    assign load_high_plus_one = time_load_value[39:20] + 20'd1;
+    assign next_plus_one      = {next_low_ones ? next_high_plus_one : next_time[39:20],
+                                 next_time[19:0] + 20'd1};
+    assign load_plus_one      = {load_low_ones ? load_high_plus_one : time_load_value[39:20],
+                                 time_load_value[19:0] + 20'd1};
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            next_time   <= '0;
-            slot_time   <= '0;
-            slot_active <= 1'b0;
-            slot_sample <= '0;
+            next_time     <= '0;
+            next_low_ones <= 1'b0;
+            slot_time     <= '0;
+            slot_active   <= 1'b0;
+            slot_sample   <= '0;
         end else begin
             if (open) begin
-                next_time   <= base_time + 40'd1;
-                slot_time   <= base_time;
-                slot_active <= cfg_enable & ~engine_waiting;
-                slot_sample <= strobe ? sample : '0;
+                next_time     <= time_load ? load_plus_one : next_plus_one;
+                next_low_ones <= time_load ? (time_load_value[19:0] == LOW_LAST)
+                                           : (next_time[19:0] == LOW_LAST);
+                slot_time     <= base_time;
+                slot_active   <= cfg_enable & ~engine_waiting;
+                slot_sample   <= strobe ? sample : '0;
             end else begin
-                next_time   <= base_time;
+                next_time     <= base_time;
+                next_low_ones <= time_load ? load_low_ones : next_low_ones;
             end
         end
     end
