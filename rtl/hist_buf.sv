@@ -39,6 +39,7 @@ module hist_buf (
 
     logic [1:0]  open_delay;
     logic [11:0] slot_count;
+    logic [11:0] slot_count_before;
     logic [12:0] fill;
     logic        write_pending;
     logic [11:0] write_slot;
@@ -46,21 +47,25 @@ module hist_buf (
 
     // The read side takes the new slot count two cycles after the slot opens,
     // in the cycle before tap 0, because taps 5 to 7 of a slot are presented
-    // after the next slot has opened.
+    // after the next slot has opened. slot_count_before, one row (eight
+    // slots) behind, is loaded with it, so the row before the newest comes
+    // from a subtraction of its own and not after the newest row's.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            open_delay    <= '0;
-            slot_count    <= '1;
-            fill          <= '0;
-            write_pending <= 1'b0;
-            write_slot    <= '0;
+            open_delay        <= '0;
+            slot_count        <= '1;
+            slot_count_before <= 12'hFF7;
+            fill              <= '0;
+            write_pending     <= 1'b0;
+            write_slot        <= '0;
         end else begin
-            open_delay    <= {open_delay[0], slot_open};
-            write_pending <= slot_open;
+            open_delay        <= {open_delay[0], slot_open};
+            write_pending     <= slot_open;
             if (slot_open)
                 write_slot <= slot_count + 12'd1;
             if (open_delay[1]) begin
-                slot_count <= write_slot;
+                slot_count        <= write_slot;
+                slot_count_before <= write_slot - 12'd8;
                 if (fill != FILL_FULL)
                     fill <= fill + 13'd1;
             end
@@ -92,7 +97,7 @@ module hist_buf (
     assign newest      = slot_count - tap_delay;
     assign written     = $signed({1'b0, fill}) - $signed({2'b0, tap_delay});
     assign row         = newest[11:3];
-    assign row_before  = row - 9'd1;
+    assign row_before  = 9'((slot_count_before - tap_delay) >> 3);
 
     // samples older than the first slot read as zero
     always_comb begin
