@@ -170,9 +170,12 @@ module farrow (
                       + (wide3 <<< 5) + (wide3 <<< 2) - wide3;
 
         always_ff @(posedge gated_clk) begin
-            // coefficients
-            coef3    <= 19'(q3 - q0 + 20'sd3 * (q1 - q2));
-            coef2[0] <= 20'sd3 * (q0 + q2) - 20'sd6 * q1;
+            // coefficients, each written as one sum of scaled window words,
+            // so that synthesis builds one carry-save tree and one carry
+            // chain; a factor taken out of a sum or a difference put a
+            // carry chain before the tree
+            coef3    <= 19'(q3 - q0 + 20'sd3 * q1 - 20'sd3 * q2);
+            coef2[0] <= 20'sd3 * q0 + 20'sd3 * q2 - 20'sd6 * q1;
             coef1[0] <= 20'sd6 * q2 - 20'sd2 * q0 - 20'sd3 * q1 - q3;
             base[0]  <= 16'(q1);
 
