@@ -17,8 +17,9 @@ module traj_pending (
     input  logic         take,
     output logic         check_valid,
     output logic [39:0]  check_start,
+    output logic         check_anchor,
+    output logic         check_limited,
     input  logic [7:0]   apply_select,
-    output logic         apply_anchor,
     output logic [15:0]  apply_gain,
     output logic [31:0]  apply_delay,
     output logic [31:0]  apply_doppler,
@@ -26,6 +27,8 @@ module traj_pending (
     output logic [23:0]  apply_slope,
     output logic [7:0]   pending_valid
 );
+
+    localparam logic [31:0] KEYFRAME_DELAY_LIMIT = 32'(4090) << 20;
 
     // ------------------------------------------------------------------------
     // Head fields
@@ -78,13 +81,20 @@ module traj_pending (
     // Pending registers
     // ------------------------------------------------------------------------
 
+    // Each entry also holds whether its delay is past the keyframe limit,
+    // judged as it loads, so the anchor's limit is known at the check.
+    logic         head_limited;
     logic [39:0]  start   [8];
     logic [136:0] segment [8];
+    logic [7:0]   limited;
+
+    assign head_limited = kf_head[95:64] > KEYFRAME_DELAY_LIMIT;
 
     for (genvar tap = 0; tap < 8; tap++) begin : g_tap
         logic         entry_clk;
         logic [39:0]  entry_start;
         logic [136:0] entry_segment;
+        logic         entry_limited;
 
         clk_gate u_gate (
             .clk         (clk),
@@ -97,33 +107,43 @@ module traj_pending (
             if (!rst_n) begin
                 entry_start   <= '0;
                 entry_segment <= '0;
+                entry_limited <= 1'b0;
             end else begin
                 entry_start   <= head_start;
                 entry_segment <= head_segment;
+                entry_limited <= head_limited;
             end
         end
 
         assign start[tap]   = entry_start;
         assign segment[tap] = entry_segment;
+        assign limited[tap] = entry_limited;
     end
 
     // ------------------------------------------------------------------------
     // Selection
     // ------------------------------------------------------------------------
 
-    logic [136:0] applied;
+    // The anchor flag and the delay limit are taken at the check, a cycle
+    // before the keyframe applies. A pending register cannot load between
+    // its check and its apply: it is full at the check that takes it.
+    logic [7:0]   anchor;
+    logic [135:0] applied;
 
     always_comb begin
         check_start = '0;
         applied     = '0;
         for (int tap = 0; tap < 8; tap++) begin
+            anchor[tap] = segment[tap][136];
             check_start = check_start | ({40{check_select[tap]}} & start[tap]);
-            applied     = applied | ({137{apply_select[tap]}} & segment[tap]);
+            applied     = applied | ({136{apply_select[tap]}} & segment[tap][135:0]);
         end
     end
 
-    assign check_valid = |(check_select & pending_valid);
+    assign check_valid   = |(check_select & pending_valid);
+    assign check_anchor  = |(check_select & anchor);
+    assign check_limited = |(check_select & limited);
 
-    assign {apply_anchor, apply_gain, apply_delay, apply_doppler, apply_chirp, apply_slope} = applied;
+    assign {apply_gain, apply_delay, apply_doppler, apply_chirp, apply_slope} = applied;
 
 endmodule

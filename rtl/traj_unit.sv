@@ -30,7 +30,6 @@ module traj_unit (
     output logic         cnt_sat_doppler_inc
 );
 
-    localparam logic [31:0] KEYFRAME_DELAY_LIMIT = 32'(4090) << 20;
     localparam logic [47:0] DELAY_LIMIT          = 48'(4090) << 36;
     localparam logic [63:0] DOPPLER_MAX          = {1'b0, {63{1'b1}}};
     localparam logic [63:0] DOPPLER_MIN          = {1'b1, {63{1'b0}}};
@@ -67,6 +66,8 @@ module traj_unit (
 
     logic        check_valid;
     logic [39:0] check_start;
+    logic        check_anchor;
+    logic        check_limited;
     logic        check_waiting;
     logic        check_late;
     logic        due;
@@ -75,7 +76,9 @@ module traj_unit (
     logic        apply;
     logic [2:0]  apply_index;
     logic [7:0]  apply_select;
-    logic        apply_anchor;
+    logic        anchor_load;
+    logic        anchor_phase_dup;
+    logic        anchor_limited;
     logic [15:0] apply_gain;
     logic [31:0] apply_delay;
     logic [31:0] apply_doppler;
@@ -94,8 +97,9 @@ module traj_unit (
         .take          (due),
         .check_valid   (check_valid),
         .check_start   (check_start),
+        .check_anchor  (check_anchor),
+        .check_limited (check_limited),
         .apply_select  (apply_select),
-        .apply_anchor  (apply_anchor),
         .apply_gain    (apply_gain),
         .apply_delay   (apply_delay),
         .apply_doppler (apply_doppler),
@@ -112,21 +116,31 @@ module traj_unit (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            apply_turn   <= 1'b0;
-            apply_active <= 1'b0;
-            apply        <= 1'b0;
-            apply_index  <= '0;
-            apply_select <= '0;
-            cnt_late_inc <= 1'b0;
+            apply_turn     <= 1'b0;
+            apply_active   <= 1'b0;
+            apply          <= 1'b0;
+            apply_index    <= '0;
+            apply_select   <= '0;
+            anchor_load    <= 1'b0;
+            anchor_limited <= 1'b0;
+            cnt_late_inc   <= 1'b0;
         end else begin
-            apply_turn   <= check_turn;
-            apply_active <= check_active;
-            apply        <= due;
-            apply_index  <= check_index;
-            apply_select <= check_select;
-            cnt_late_inc <= due & check_late;
+            apply_turn     <= check_turn;
+            apply_active   <= check_active;
+            apply          <= due;
+            apply_index    <= check_index;
+            apply_select   <= check_select;
+            anchor_load    <= due & check_anchor;
+            anchor_limited <= check_limited;
+            cnt_late_inc   <= due & check_late;
         end
     end
+
+    // A copy of anchor_load clears the phase. Synthesis keeps apart only
+    // copies without a reset (flow/synth.tcl), so this one has none: it
+    // takes 0 on every edge of the core reset, while due is low.
+    always_ff @(posedge clk)
+        anchor_phase_dup <= due & check_anchor;
 
     // ------------------------------------------------------------------------
     // Live state ring
@@ -173,17 +187,18 @@ module traj_unit (
         .gated_clk   (ring_clk)
     );
 
-    // Keyframe switch, stage 0
-    logic        anchor_load;
-    logic        anchor_limited;
+    // Keyframe switch, stage 0. Whether an anchor loads, and whether its
+    // delay is limited, are registered from the check, so neither the
+    // selection of the pending register nor the delay compare lies before
+    // the 112 bits that an anchor load steers. anchor_load steers the
+    // delay, its copy anchor_phase_dup the phase.
     logic [47:0] anchor_delay;
 
-    assign anchor_load    = apply & apply_anchor;
-    assign anchor_limited = apply_delay > KEYFRAME_DELAY_LIMIT;
-    assign anchor_delay   = anchor_limited ? DELAY_LIMIT : {apply_delay, 16'b0};
+    assign anchor_delay = anchor_limited ? DELAY_LIMIT : {apply_delay, 16'b0};
 
     // Phase, gain and Doppler-to-delay product, stage 1
     logic        update_1;
+    logic        update_1_dup;
     logic        clamp_1;
     logic [63:0] phase_sum;
     logic [41:0] gain_sum;
@@ -192,7 +207,9 @@ module traj_unit (
     logic [63:0] tree_sum;
     logic [63:0] tree_carry;
 
-    assign phase_sum  = phase[1] + (doppler[1] & {64{update_1}});
+    // update_1 masks the 24 slope bits, its copy update_1_dup the 64
+    // Doppler bits.
+    assign phase_sum  = phase[1] + (doppler[1] & {64{update_1_dup}});
     assign gain_sum   = {2'b00, gain[1]} + 42'(signed'(slope[1] & {24{update_1}}));
     assign gain_under = gain_sum[41];
     assign gain_over  = gain_sum[40];
@@ -262,10 +279,10 @@ module traj_unit (
             gain_next[0]    = {apply_gain, 24'b0};
             slope_next[0]   = apply_slope;
         end
-        if (anchor_load) begin
+        if (anchor_phase_dup)
             phase_next[0] = '0;
+        if (anchor_load)
             delay_next[0] = anchor_delay;
-        end
 
         phase_next[1] = phase_sum;
         gain_next[1]  = gain_sum[39:0];
@@ -307,6 +324,16 @@ module traj_unit (
                 slope[(stage+1)%8]   <= slope_next[stage];
             end
         end
+    end
+
+    // A copy of update_1 masks the Doppler bits. It runs on the core clock
+    // and loads when the ring moves, which is when ring_clk ticks, so it
+    // always equals update_1, and synthesis cannot merge the two.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            update_1_dup <= 1'b0;
+        else if (ring_shift)
+            update_1_dup <= apply_active;
     end
 
     // Values in flight beside the ring
