@@ -76,3 +76,31 @@ the bank that is written in the same slot, and must not be raised. An
 assertion in ``hist_buf`` checks it. The latency test keeps the input running
 after its impulse. The engine enable takes effect at a programmed start time,
 so it cannot overtake keyframes in the ring.
+
+4 Timing Review
+===============
+
+The first sign-off static timing of the routed base revision (slow corner,
+extracted wires) missed setup on 124 endpoints. The paths with a cause in the
+RTL were restructured as listed below. Each change keeps every port's
+behaviour cycle for cycle, and every unit keeps its number of stages (Bobr-CE
+specification, section 1.1).
+
+=====  ============================================================  ========  ==============================================================  ================================
+Ref    Failing case                                                  Severity  Fix                                                             Covered by
+=====  ============================================================  ========  ==============================================================  ================================
+T1     Each rotator stage decided its directions from a 16-bit       high      The angle pipeline decides each stage's directions one stage    every bench run (bit-exact),
+       compare of the residual angle and fanned them out to about              ahead and registers them with the angle, in three copies (x     placement run
+       40 operand inverters ahead of two chained 20-bit adds:                  adders, y adders, angle); the last stage keeps directions
+       -2.63 ns, the worst path.                                               only, no angle.
+T2     The sequencer's 40-bit ``next_time`` increment followed the   high      Both the held time and the load value are incremented from      ``wrap``, every bench run,
+       load multiplexer: -2.45 ns from ``time_load``.                          their registers in two 20-bit halves, the low half's carry      placement run
+                                                                               held in a register; the load and the slot opening only select.
+T3     The history read address took the row before the newest       medium    ``slot_count_before``, eight slots behind ``slot_count`` and    every bench run,
+       by a decrement after the newest row's subtraction:                      loaded with it, gives that row by a subtraction of its own.     placement run
+       -1.04 ns.
+T4     An anchor keyframe's load and its delay limit came from the   medium    Anchor and limit are registered from the check a cycle          ``kinematics``, ``taps``,
+       pending selection and a 32-bit compare ahead of the 112                 earlier, the limit judged per pending register as it loads; a   placement run
+       bits it steers, and ``update_1`` drove 88 mask gates:                   pending register cannot load between its check and its apply.
+       -0.45 ns.                                                               Copies of the anchor load and of ``update_1`` split the loads.
+=====  ============================================================  ========  ==============================================================  ================================
