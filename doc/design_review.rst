@@ -100,7 +100,15 @@ T3     The history read address took the row before the newest       medium    `
        by a decrement after the newest row's subtraction:                      loaded with it, gives that row by a subtraction of its own.     placement run
        -1.04 ns.
 T4     An anchor keyframe's load and its delay limit came from the   medium    Anchor and limit are registered from the check a cycle          ``kinematics``, ``taps``,
-       pending selection and a 32-bit compare ahead of the 112                 earlier, the limit judged per pending register as it loads; a   placement run
-       bits it steers, and ``update_1`` drove 88 mask gates:                   pending register cannot load between its check and its apply.
-       -0.45 ns.                                                               Copies of the anchor load and of ``update_1`` split the loads.
+       pending selection and a 32-bit compare ahead of the 112                 earlier, the limit judged per pending register as it loads; a   two assertions in
+       bits it steers, and ``update_1`` drove 88 mask gates:                   pending register cannot load between its check and its apply.   ``traj_unit`` (each copy
+       -0.45 ns.                                                               Copies of the anchor load and of ``update_1`` split the loads.  equals its original),
+                                                                                                                                               placement run
 =====  ============================================================  ========  ==============================================================  ================================
+
+The mutant run after T3 has one new survivor: ``open_delay[1]`` stuck at 1
+where it loads ``slot_count_before``. It is equivalent. The mutant loads
+``slot_count_before`` one cycle early, one slot ahead. The row before the
+newest then changes only when the newest slot ends a row
+(``newest[2:0]`` = 7), and in that case every bank reads the newest row.
+No bench run can tell it apart.

@@ -336,6 +336,10 @@ module traj_unit (
             update_1_dup <= apply_active;
     end
 
+    // Each copy equals its original in every cycle out of reset.
+    assert property (@(posedge clk) disable iff (!rst_n) update_1_dup == update_1);
+    assert property (@(posedge clk) disable iff (!rst_n) anchor_phase_dup == anchor_load);
+
     // Values in flight beside the ring
     always_ff @(posedge ring_clk or negedge rst_n) begin
         if (!rst_n) begin
