@@ -58,6 +58,30 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 -tree_buf 
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -balance_levels -repair_clock_nets -apply_ndr none
 
+# ------------------------------------------------------------------ select clones
+# The tree builder clones a clock cell whose sinks lie far apart, and it
+# cloned the host select once. The delay that evens the two trees in shift
+# mode goes after that select, so each clone's loads go back to it.
+foreach select {u_host_clk_mux.u_cell u_core_clk_mux.u_cell} {
+    set original [$block findInst $select]
+    if {$original eq "NULL"} { error "clock select $select not found" }
+    set input [[$original findITerm A0] getNet]
+    set output [[$original findITerm X] getNet]
+    foreach iterm [$input getITerms] {
+        set clone [$iterm getInst]
+        if {$clone eq $original || [[$clone getMaster] getName] ne [[$original getMaster] getName]} continue
+        set clone_output [[$clone findITerm X] getNet]
+        foreach load [$clone_output getITerms] {
+            if {[$load getInst] eq $clone} continue
+            $load disconnect
+            $load connect $output
+        }
+        puts "select clones: [$clone getName] merged into $select"
+        odb::dbInst_destroy $clone
+        odb::dbNet_destroy $clone_output
+    }
+}
+
 # ------------------------------------------------------------------ macro tree
 # Each root gets trunk buffers beside its driver, seven macros to a trunk
 # within Liberty's fanout limit of 8. A trunk reaches each macro through
@@ -219,6 +243,9 @@ set added [add_clock_delay $host_output host_root {
 }]
 puts [format "clock delays: %d cells after the host select, register means core %.3f host %.3f ns" $added \
     $::core_mean [register_mean host_clk]]
+if {abs($::core_mean - [register_mean host_clk]) > 0.1} {
+    error "clock delays: the host tree is not evened with the core tree"
+}
 
 # Each macro is clocked CTS_MACRO_LEAD ahead of its domain's registers:
 # enough for the read capture, and no more, since the lead is taken from
@@ -248,9 +275,11 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
+hold_clock_cells 1
 repair_timing -setup -setup_margin 0.05 -repair_tns $::env(REPAIR_TNS) \
     -max_passes $::env(REPAIR_PASSES) -sequence "unbuffer,sizeup,swap,clone,split" \
     -skip_last_gasp
+hold_clock_cells 0
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations \

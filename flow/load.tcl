@@ -183,6 +183,15 @@ proc set_dont_use_cells {} {
 }
 
 # ------------------------------------------------------------------ routed ECO
+# Setup repair once cloned the host clock select, which split the host
+# tree over two roots. The RTL's clock selects and gates are held during
+# setup repair only, since repair_design must still buffer their enables.
+proc hold_clock_cells {flag} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match *.u_cell [$inst getName]]} { $inst setDoNotTouch $flag }
+    }
+}
+
 proc cell_state {} {
     set state [dict create]
     foreach inst [[ord::get_db_block] getInsts] {

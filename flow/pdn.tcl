@@ -40,6 +40,42 @@ add_pdn_connect -grid sram_upright -layers {Metal4 TopMetal1}
 
 pdngen
 
+# ------------------------------------------------------------------ upright stacks
+# Over an upright macro, Metal5 is the only free signal layer, and a stack
+# at every crossing of TopMetal1 with a supply bar left it no track across
+# the TopMetal1 columns. Every PDN_STACK_KEEP-th stack of a column is kept.
+set block [ord::get_db_block]
+set removed 0
+foreach macro [$block getInsts] {
+    set box [$macro getBBox]
+    if {![[$macro getMaster] isBlock] || [$box getDX] > [$box getDY]} continue
+    foreach net {VDD VSS} {
+        set stacks [dict create]
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia] || [$shape xMin] < [$box xMin] || [$shape xMax] > [$box xMax]
+                    || [$shape yMin] < [$box yMin] || [$shape yMax] > [$box yMax]} continue
+                set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                set y [expr {round(([$shape yMin] + [$shape yMax]) / 4000.0)}]
+                dict lappend stacks $x [list $y $shape]
+            }
+        }
+        dict for {x column} $stacks {
+            set rank -1
+            set last ""
+            foreach entry [lsort -integer -index 0 $column] {
+                lassign $entry y shape
+                if {$y ne $last} { incr rank; set last $y }
+                if {$rank % $::env(PDN_STACK_KEEP) != 0} {
+                    odb::dbSBox_destroy $shape
+                    incr removed
+                }
+            }
+        }
+    }
+}
+puts "upright macros: $removed via shapes removed"
+
 # ------------------------------------------------------------------ checks
 # Every supply pin on a net, and each net one connected grid.
 set open_pins 0

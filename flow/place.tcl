@@ -211,9 +211,11 @@ detailed_placement
 estimate_parasitics -placement
 # Rebuffering is left out: it strung dozens of single buffers along side
 # paths that global routing then made worse.
+hold_clock_cells 1
 repair_timing -setup -setup_margin 0.05 -repair_tns $::env(REPAIR_TNS) \
     -max_passes $::env(REPAIR_PASSES) -sequence "unbuffer,sizeup,swap,clone,split" \
     -skip_last_gasp
+hold_clock_cells 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -70,6 +70,7 @@ export TIE_FANOUT     := 8
 export MACRO_CHANNEL  := 70.0
 export SAMPLE_GAP     := 100.0
 export MACRO_HALO     := 10.0
+export NOTCH_PIN_STRIP := 100.0
 
 # ---------------------------------------------------------------- pins
 export PIN_LAYER_H    := Metal3
@@ -82,6 +83,9 @@ export PDN_TM1_WIDTH  := 2.2
 export PDN_TM1_PITCH  := 75.6
 export PDN_M5_WIDTH   := 2.2
 export PDN_M5_PITCH   := 30.0
+# Upright macros keep one via stack in PDN_STACK_KEEP along each TopMetal1
+# stripe, so that Metal5 keeps tracks across them.
+export PDN_STACK_KEEP := 4
 
 # ---------------------------------------------------------------- placement
 # The logic fills about half of the free area. At a target density of 0.60
