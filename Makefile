@@ -81,7 +81,7 @@ $(B)/$(1).odb: $(B)/$(1).stamp | $(B)/logs $(B)/reports
 endef
 
 $(eval $(call stage,1_floorplan,flow/floorplan.py,$(NETLIST),"$(FP_UTIL) $(FP_CORE_SIDE) $(NOTCH_FRAC) $(CORE_MARGIN) $(MACRO_CHANNEL) $(SAMPLE_GAP) $(TIE_FANOUT)"))
-$(eval $(call stage,2_macros,flow/macros.py,$(B)/1_floorplan.odb,"$(MACRO_CHANNEL) $(SAMPLE_GAP) $(MACRO_HALO) $(NOTCH_PIN_STRIP)"))
+$(eval $(call stage,2_macros,flow/macros.py,$(B)/1_floorplan.odb,"$(MACRO_CHANNEL) $(SAMPLE_GAP) $(MACRO_HALO)"))
 $(eval $(call stage,3_pins,flow/pins.py,$(B)/2_macros.odb,"$(PIN_LAYER_H) $(PIN_LAYER_V) $(HOST_PIN_SPAN) $(WEST_PIN_SPAN) $(SAMPLE_GAP) $(MACRO_HALO)"))
 $(eval $(call stage,4_scan,flow/scan.py,$(B)/3_pins.odb,))
 $(eval $(call stage,5_pdn,flow/pdn.tcl,$(B)/4_scan.odb,"$(PDN_TM1_WIDTH) $(PDN_TM1_PITCH) $(PDN_M5_WIDTH) $(PDN_M5_PITCH) $(PDN_STACK_KEEP)"))

@@ -142,17 +142,6 @@ channels.add((to_dbu(shape.x0 + gap_low), core.yMin() + to_dbu(sample_rows), to_
 west = [i.getBBox() for i, slot in assignment if not slot.upright and slot.x == 0.0]
 channels.add((core.xMin(), top, max(box.xMax() for box in west), min(box.yMin() for box in west)))
 
-# The pocket north of the west layer reaches the band only through the
-# passage between that layer and the notch ring's pins. Logic placed there
-# ran its nets through the passage and over both macros, so only a strip of
-# NOTCH_PIN_STRIP in front of the notch ring's pins stays open to logic.
-notch_ring = [i.getBBox() for i, slot in assignment if slot.upright and slot.y != 0.0]
-west_top = max(box.yMax() for box in west)
-for box in notch_ring:
-    if box.xMin() - to_dbu(env_float("NOTCH_PIN_STRIP")) > core.xMin() and box.yMin() < core.yMax():
-        channels.add((core.xMin(), west_top + to_dbu(env_float("MACRO_HALO")),
-                      box.xMin() - to_dbu(env_float("NOTCH_PIN_STRIP")), core.yMax()))
-
 for region in sorted(channels):
     blockage = odb.dbBlockage_create(block(), *region)
     blockage.setSoft()

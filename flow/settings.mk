@@ -70,7 +70,6 @@ export TIE_FANOUT     := 8
 export MACRO_CHANNEL  := 70.0
 export SAMPLE_GAP     := 100.0
 export MACRO_HALO     := 10.0
-export NOTCH_PIN_STRIP := 100.0
 
 # ---------------------------------------------------------------- pins
 export PIN_LAYER_H    := Metal3
