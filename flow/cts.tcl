@@ -60,25 +60,50 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 -tree_buf 
 
 # ------------------------------------------------------------------ select clones
 # The tree builder clones a clock cell whose sinks lie far apart, and it
-# cloned the host select once. The delay that evens the two trees in shift
-# mode goes after that select, so each clone's loads go back to it.
+# cloned the host select once, behind buffers of its own on the port's net.
+# The delay that evens the two trees in shift mode goes after that select,
+# so each clone's loads go back to it, and the clone's input buffers go.
+proc clock_source {net} {
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return $net }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc remove_unloaded_buffers {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} return
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
 foreach select {u_host_clk_mux.u_cell u_core_clk_mux.u_cell} {
     set original [$block findInst $select]
     if {$original eq "NULL"} { error "clock select $select not found" }
-    set input [[$original findITerm A0] getNet]
+    set source [clock_source [[$original findITerm A0] getNet]]
     set output [[$original findITerm X] getNet]
-    foreach iterm [$input getITerms] {
-        set clone [$iterm getInst]
+    foreach clone [$block getInsts] {
         if {$clone eq $original || [[$clone getMaster] getName] ne [[$original getMaster] getName]} continue
+        if {[clock_source [[$clone findITerm A0] getNet]] ne $source} continue
         set clone_output [[$clone findITerm X] getNet]
         foreach load [$clone_output getITerms] {
             if {[$load getInst] eq $clone} continue
             $load disconnect
             $load connect $output
         }
+        set inputs [list [[$clone findITerm A0] getNet] [[$clone findITerm A1] getNet]]
         puts "select clones: [$clone getName] merged into $select"
         odb::dbInst_destroy $clone
         odb::dbNet_destroy $clone_output
+        foreach net $inputs { remove_unloaded_buffers $net }
     }
 }
 

@@ -10,7 +10,7 @@ set_dont_use_cells
 check_constraints
 
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven \
-    -pad_left 1 -pad_right 1
+    -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
 
 save_stage $::env(OUT)
 

@@ -95,6 +95,8 @@ export PDN_STACK_KEEP := 4
 # history bank logic moves into the band, and 0.95 keeps the interpolator
 # compact enough to hold -0.20 ns (0.90 gave -1.61 ns there).
 export PLACE_DENSITY  := 0.95
+# sites of padding on each side of a cell in global placement
+export PLACE_PAD      := 1
 # share of failing endpoints that setup repair works on, and its passes
 export REPAIR_TNS     ?= 100
 export REPAIR_PASSES  ?= 60
