@@ -62,7 +62,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 -tree_buf 
 # The tree builder clones a clock cell whose sinks lie far apart, and it
 # cloned the host select once, behind buffers of its own on the port's net.
 # The delay that evens the two trees in shift mode goes after that select,
-# so each clone's loads go back to it, and the clone's input buffers go.
+# so each clone's loads go back to it, the clone's input buffers go, and
+# the select moves to the middle of its loads.
 proc clock_source {net} {
     while 1 {
         set driver ""
@@ -104,6 +105,15 @@ foreach select {u_host_clk_mux.u_cell u_core_clk_mux.u_cell} {
         odb::dbInst_destroy $clone
         odb::dbNet_destroy $clone_output
         foreach net $inputs { remove_unloaded_buffers $net }
+        set x 0
+        set y 0
+        set loads [lsearch -all -inline -not [$output getITerms] [$original findITerm X]]
+        foreach load $loads {
+            lassign [[$load getInst] getLocation] load_x load_y
+            incr x $load_x
+            incr y $load_y
+        }
+        $original setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
     }
 }
 
@@ -256,20 +266,25 @@ proc add_clock_delay {iterm name measure} {
     return $count
 }
 
-# In shift mode test_clk drives both trees, and the host tree is the
-# shorter. Delay after the host root's select evens the two trees, so that
-# shift paths between the domains see no skew. Both clock ports have the
-# same driver and select cell, so the functional means stand for the
-# trees' depths.
+# In shift mode test_clk drives both trees. Delay after the select of the
+# shorter tree evens the two, so that shift paths between the domains see
+# no skew. Both clock ports have the same driver and select cell, so the
+# functional means stand for the trees' depths.
 set ::core_mean [register_mean core_clk]
-set host_output [[$block findInst u_host_clk_mux.u_cell] findITerm X]
-set added [add_clock_delay $host_output host_root {
-    expr {$::core_mean - [register_mean host_clk]}
-}]
-puts [format "clock delays: %d cells after the host select, register means core %.3f host %.3f ns" $added \
-    $::core_mean [register_mean host_clk]]
-if {abs($::core_mean - [register_mean host_clk]) > 0.1} {
-    error "clock delays: the host tree is not evened with the core tree"
+set ::host_mean [register_mean host_clk]
+if {$::core_mean > $::host_mean} {
+    set shorter host
+    set measure {expr {$::core_mean - [register_mean host_clk]}}
+} else {
+    set shorter core
+    set measure {expr {$::host_mean - [register_mean core_clk]}}
+}
+set select_output [[$block findInst u_${shorter}_clk_mux.u_cell] findITerm X]
+set added [add_clock_delay $select_output ${shorter}_root $measure]
+puts [format "clock delays: %d cells after the %s select, register means core %.3f host %.3f ns" $added \
+    $shorter [register_mean core_clk] [register_mean host_clk]]
+if {abs([register_mean core_clk] - [register_mean host_clk]) > 0.1} {
+    error "clock delays: the host and core trees are not evened"
 }
 
 # Each macro is clocked CTS_MACRO_LEAD ahead of its domain's registers:

@@ -1,0 +1,106 @@
+.. ===========================================================================
+.. closure_round2.rst : closure of the base revision, second round
+.. ===========================================================================
+
+=========================================
+Closure of the Base Revision, Second Round
+=========================================
+
+This round changed the RTL for the long paths, fixed a clock tree fault that
+the new placement brought out, and traced the global-route overflow to its
+nets. Changes were judged at global route before the tree (stage 8_grt),
+with the sign-off's wire values, ideal clocks and placement estimates of the
+slow corner. Section 6 gives the clean run.
+
+1 RTL Long Paths
+================
+
+The first pass's 124 failing endpoints were classified by unit. Four units
+had a cause in the RTL, and each was restructured as listed in the design
+review's timing section (T1 to T4): the rotator's directions one stage ahead,
+the sequencer's time increment in two halves from registers, a row-before
+register in the history buffer, and the trajectory unit's anchor decision at
+the check. The interpolator's coefficient sums were rewritten as single sums
+of scaled words. Latency stays at 44 cycles.
+
+The bench, the mutants and the coverage passed on the changed RTL
+(``signoff run --only design,bench,mutants,coverage``: 17 of 17 bench runs,
+mutants 2 of 2 items, coverage 3 of 3), and so did the four-state run on its
+netlist. The mutant run has one new survivor, which is equivalent (design
+review, section 4). Two assertions check that each new register copy in the
+trajectory unit equals its original. With the Doppler mask's copy loading
+on every edge, the bench failed on the first of them (``cadence`` run).
+
+At global route before the tree, the worst path is now in the interpolator
+(``mu_dup`` to ``second_high``, -2.02 ns). Its cells are close in logic
+depth to the clock, but two of its gates drive 0.11 pF and 0.18 pF wires
+(1.2 ns and 0.7 ns), which lie in the congested region of section 4.
+
+2 Clock Select Clones
+=====================
+
+The first tree of the new netlist left the host register mean at 3.13 ns
+against 4.30 ns for the core, with 24 delay cells after the host select, the
+host macros clocked 14 to 16 ns late, and 7,272 hold buffers that
+legalization could not place (DPL-0036). The tree builder had cloned the
+host select (``clonenet_1_host_root_clk``), since its sinks lie far apart,
+and hung the registers and macros on the clone, behind buffers of its own on
+the port's net. The delay chain after the original select then reached two
+sinks only.
+
+The clock stage now merges every clone of a clock select back into the
+select, traced through the tree builder's buffers to the same port, and
+removes the clone's input buffers. It stops with an error when the host
+tree is not within 0.1 ns of the core tree after the delay chain, and it
+did so on the run before the tracing was added. Setup repair at placement
+also holds the RTL's clock selects and gates.
+
+3 Supply Stacks over Upright Macros
+===================================
+
+Over an upright macro, Metal5 is the only free signal layer, and it runs
+across the macro. TopMetal1 reached each supply bar of the macro through a
+stack at every crossing (120 stacks a net on each macro), whose Metal5 pads
+left no track across each TopMetal1 column. The global router reported those
+cells with a capacity of 0. Nets between the channels on either side of a
+south macro then overflowed there, for example the write data and address of
+``u_hist.g_bank[2]``, whose drivers lay in the gap east of the macro while
+its pins face west.
+
+The grid now keeps every fourth stack along each TopMetal1 stripe over an
+upright macro (``PDN_STACK_KEEP``), which removed 3,192 of 3,840 via shapes.
+The IR drop of the macros' supply has not yet been judged with it.
+
+4 Global-Route Overflow
+=======================
+
+Most of the remaining overflow lies in one place: the passage between the
+west layer's top macro (``u_hist.g_bank[7]``) and the notch ring
+(``u_ring.g_word[5]``), at x 695 to 942 um and y 1,571 to 1,800 um, and over
+those two macros, where no layer runs north to south. Of the 874 nets in
+that region's overflowing cells, 298 have every pin in the passage and 258
+join it to the pocket north of the west layer. The passage holds 2,575
+cells at a cell density of 0.69, most of them unnamed logic of the
+trajectory unit and its neighbours.
+
+Three attempts are recorded below. Closing the pocket to logic left the
+placer 137% utilization (GPL-0301), since the logic needs about half of the
+free area and the pocket is a quarter of it. A lower density spread every
+unit and doubled the overflow. Padding of two sites on each side of every
+cell did not fit either.
+
+==================================  =========  ===============  =========  ========
+Run (stage 8_grt)                   Overflow   core_clk (ns)    host_clk   Hold
+==================================  =========  ===============  =========  ========
+new RTL, density 0.95               383        -2.02 / -70.7    +0.03      -0.57
+same placement, stacks thinned      333        -2.20 / -80.5    +0.03      -0.57
+density 0.80                        1,130      -3.10 / -96.6    +0.12      -0.56
+pocket closed to logic              not run    GPL-0301         .          .
+padding 2 sites                     not run    GPL-0301         .          .
+committed flow (df731b9 settings)   450        -2.38 / -78.4    -0.14      -0.55
+==================================  =========  ===============  =========  ========
+
+The overflow of the two runs at density 0.95 differs by more than the
+thinning gained, because the placement differs between them (setup repair
+no longer touches the clock cells). Of the 450, 420 lie in or beside the
+passage. The passage was not changed in this round.
