@@ -7,6 +7,24 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS     ?= 4
+
+# ---------------------------------------------------------------- revision
+# The final revision takes its RTL and defines from its own design file and
+# builds in its own folder. Every setting is the base's, and its pins are
+# copied from the base's final database.
+REVISION    ?= base
+ifeq ($(REVISION),final)
+DESIGN_JSON := designs/bobr_ce_final.json
+B           ?= build/final
+else ifeq ($(REVISION),base)
+DESIGN_JSON := design.json
+else
+$(error REVISION is base or final, not '$(REVISION)')
+endif
+RTL_FILES   ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+RTL_DEFINES := $(shell python3 -c "import json; print(' '.join(f'{k}={v}' for k, v in (json.load(open('$(DESIGN_JSON)')).get('defines') or {}).items()))")
+export RTL_DEFINES
+
 B           ?= build/flow
 RTL_FILES   ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 include flow/settings.mk
@@ -23,7 +41,8 @@ LIBS        := $(LIB_SLOW) $(SRAM_LIB_SLOW) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
 .PHONY: all test model-test four-state four-state-selftest flow synth floorplan macros pins scan pdn gpl place chains grt early \
         cts route eco final signoff scan-sim-final power-sources \
         scan-sim scan-sim-selftest \
-        signoff-ci check-floorplan check-floorplan-selftest clean-flow FORCE
+        signoff-ci check-floorplan check-floorplan-selftest clean-flow FORCE \
+        pins-copy-selftest
 all: grt
 
 synth:     $(NETLIST)
@@ -64,6 +83,10 @@ $(B)/synth.stamp: FORCE | $(B)
 	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl $(SYNTH_LIB) $(SRAM_LIB_SLOW) \
 	    -- "$(DONT_USE)" "$(ABC_SCRIPT)" "$(ABC_PERIOD_PS)" "$(TOP)"
 
+$(B)/defines.stamp: FORCE | $(B)
+	@$(STAMP) $@ -- "$(RTL_DEFINES)"
+$(NETLIST): $(B)/defines.stamp
+
 $(NETLIST): $(B)/synth.stamp | $(B)/logs
 	@test -n "$(RTL_FILES)" || { echo "no RTL files"; exit 1; }
 	mkdir -p $(B)/synth
@@ -82,7 +105,19 @@ endef
 
 $(eval $(call stage,1_floorplan,flow/floorplan.py,$(NETLIST),"$(FP_UTIL) $(FP_CORE_SIDE) $(NOTCH_FRAC) $(CORE_MARGIN) $(MACRO_CHANNEL) $(SAMPLE_GAP) $(TIE_FANOUT)"))
 $(eval $(call stage,2_macros,flow/macros.py,$(B)/1_floorplan.odb,"$(MACRO_CHANNEL) $(SAMPLE_GAP) $(MACRO_HALO)"))
-$(eval $(call stage,3_pins,flow/pins.py,$(B)/2_macros.odb,"$(PIN_LAYER_H) $(PIN_LAYER_V) $(HOST_PIN_SPAN) $(WEST_PIN_SPAN) $(SAMPLE_GAP) $(MACRO_HALO)"))
+# The final revision's pins are the base's, shape by shape.
+PINS_SCRIPT := flow/pins.py
+PINS_ENV    :=
+ifeq ($(REVISION),final)
+PINS_FROM   ?= build/flow/final/$(TOP).odb
+PINS_SCRIPT := flow/pins_copy.py
+PINS_ENV    := PINS_FROM=$(PINS_FROM)
+$(B)/pins_from.stamp: FORCE | $(B)
+	@test -f $(PINS_FROM) || { echo "no base database $(PINS_FROM) to copy the pins from"; exit 1; }
+	@$(STAMP) $@ $(PINS_FROM)
+$(B)/3_pins.odb: $(B)/pins_from.stamp
+endif
+$(eval $(call stage,3_pins,$(PINS_SCRIPT),$(B)/2_macros.odb,"$(PIN_LAYER_H) $(PIN_LAYER_V) $(HOST_PIN_SPAN) $(WEST_PIN_SPAN) $(SAMPLE_GAP) $(MACRO_HALO)",$(PINS_ENV)))
 $(eval $(call stage,4_scan,flow/scan.py,$(B)/3_pins.odb,))
 $(eval $(call stage,5_pdn,flow/pdn.tcl,$(B)/4_scan.odb,"$(PDN_TM1_WIDTH) $(PDN_TM1_PITCH) $(PDN_M5_WIDTH) $(PDN_M5_PITCH)"))
 $(eval $(call stage,6_gpl,flow/gpl.tcl,$(B)/5_pdn.odb,"$(PLACE_DENSITY) $(SIGNAL_LAYERS)"))
@@ -157,6 +192,19 @@ check-floorplan-selftest: $(B)/6_gpl.odb
 	    echo "FAIL: check_floorplan passed the bad case"; exit 1; \
 	else \
 	    grep "^FAIL" $(B)/logs/selftest_check.txt; echo "PASS: the bad case was refused"; \
+	fi
+
+# The pin copy must refuse a base database with a port renamed, which is
+# missing on both sides.
+pins-copy-selftest: $(B)/2_macros.odb
+	@test "$(REVISION)" = final || { echo "pins-copy-selftest needs REVISION=final"; exit 1; }
+	IN=$(PINS_FROM) OUT=$(B)/pins_bad_base.odb CASE=tests/cases/pins_renamed.tcl \
+	    $(OPENROAD) flow/apply_case.tcl > $(B)/logs/pins_bad_case.log 2>&1
+	@if PINS_FROM=$(B)/pins_bad_base.odb IN=$(B)/2_macros.odb OUT=$(B)/pins_bad.odb \
+	        $(OPENROAD_PY) flow/pins_copy.py > $(B)/logs/pins_bad.log 2>&1; then \
+	    echo "FAIL: the pin copy passed a base with a renamed port"; exit 1; \
+	else \
+	    grep "^ERROR" $(B)/logs/pins_bad.log; echo "PASS: the base with a renamed port was refused"; \
 	fi
 
 # ---------------------------------------------------------------- four-state

@@ -15,6 +15,9 @@ foreach cell $::env(DONT_USE) {
 read_liberty -overwrite -setattr liberty_cell -lib $::env(SYNTH_LIB) $::env(SRAM_LIB_SLOW)
 
 set slang_args [list -D SYNTHESIS --top $::env(TOP) --ignore-assertions]
+foreach define $::env(RTL_DEFINES) {
+    lappend slang_args -D $define
+}
 foreach module [tee -q -s result.string select -list-mod =A:liberty_cell] {
     lappend slang_args --blackboxed-module $module
 }
