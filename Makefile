@@ -42,7 +42,7 @@ LIBS        := $(LIB_SLOW) $(SRAM_LIB_SLOW) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
         cts route eco final signoff scan-sim-final power-sources \
         scan-sim scan-sim-selftest \
         signoff-ci check-floorplan check-floorplan-selftest clean-flow FORCE \
-        pins-copy-selftest
+        views views-selftest pins-copy-selftest
 all: grt
 
 synth:     $(NETLIST)
@@ -169,6 +169,98 @@ $(B)/reports/final.png: $(FINAL).odb flow/picture.py flow/image.py
 	IN=$< OUT_BOXES=$(B)/reports/final.boxes CONGESTION=$(B)/reports/10_grt.congestion.rpt \
 	    $(OPENROAD_PY) flow/picture.py > $(B)/logs/final_picture.log 2>&1
 	klayout -zz -r flow/image.py -rd boxes=$(B)/reports/final.boxes -rd out=$@
+
+# ---------------------------------------------------------------- views
+# Hand-off views of a routed database and the DEF beside it (VIEWS_FROM,
+# without extension), by default the revision's own final database. The GDS
+# is the one the final stage streams from that DEF.
+VIEWS_FROM   ?= $(FINAL)
+VIEWS        ?= build/views/$(REVISION)
+VIEW         := $(VIEWS)/$(TOP)
+VIEW_WORK    := $(VIEWS)/work
+VIEW_CORNERS := slow fast
+VIEW_MODES   := func shift
+SUPPLY_LAYER := TopMetal1
+CORNER_LIBS_slow := $(LIB_SLOW) $(SRAM_LIB_SLOW)
+CORNER_LIBS_fast := $(LIB_FAST) $(SRAM_LIB_FAST)
+
+views: $(VIEW).gds $(VIEW).lef $(VIEW).v $(addprefix $(VIEW).,$(addsuffix .spef,$(VIEW_CORNERS))) \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).lib) $(addprefix $(VIEWS)/,$(addsuffix .sdc,$(VIEW_MODES))) \
+       $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/reports/$(mode)_$(corner).slack.txt))
+
+$(VIEWS) $(VIEW_WORK) $(VIEWS)/reports:
+	mkdir -p $@
+
+$(VIEW).gds: $(VIEWS_FROM).gds | $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/%.sdc: constraints/%.sdc | $(VIEWS)
+	cp $< $@
+
+$(VIEW_WORK)/netlist.stamp: $(VIEWS_FROM).odb FORCE | $(VIEW_WORK)
+	@$(STAMP) $@ $(VIEWS_FROM).odb flow/netlist.tcl
+$(VIEW).v: $(VIEW_WORK)/netlist.stamp
+	IN=$(VIEWS_FROM).odb OUT=$@ $(OPENROAD) flow/netlist.tcl > $(VIEW_WORK)/netlist.log 2>&1
+
+# The abstract is checked against its database before it is kept.
+$(VIEW_WORK)/lef.stamp: $(VIEWS_FROM).odb FORCE | $(VIEW_WORK)
+	@$(STAMP) $@ $(VIEWS_FROM).odb flow/abstract.py flow/check_lef.py flow/odbflow.py -- "$(TOP_SIGNAL_LAYER) $(SUPPLY_LAYER)"
+$(VIEW).lef: $(VIEW_WORK)/lef.stamp
+	IN=$(VIEWS_FROM).odb OUT=$@ $(OPENROAD_PY) flow/abstract.py > $(VIEW_WORK)/lef.log 2>&1
+	IN=$(VIEWS_FROM).odb LEF=$@ SUPPLY_LAYER=$(SUPPLY_LAYER) $(OPENROAD_PY) flow/check_lef.py 2>&1 \
+	    | tee $(VIEW_WORK)/check_lef.log | grep "^PASS\|^FAIL\|^ERROR"
+
+# Each corner's SPEF carries its capacitance scale in C_UNIT, as in the flow;
+# the unscaled extraction is not kept.
+$(VIEW_WORK)/extract.stamp: $(VIEWS_FROM).odb FORCE | $(VIEW_WORK)
+	@$(STAMP) $@ $(VIEWS_FROM).odb flow/extract.tcl $(LOAD) $(TECH_LEF) -- "$(RC_SCALE)"
+$(addprefix $(VIEW).,$(addsuffix .spef,$(VIEW_CORNERS))) &: $(VIEW_WORK)/extract.stamp
+	CORNERS="slow fast" TREE=1 IN=$(VIEWS_FROM).odb OUT=$(VIEW) $(OPENROAD) flow/extract.tcl \
+	    > $(VIEW_WORK)/extract.log 2>&1
+	rm -f $(VIEW).spef
+
+# write_timing_model counts the clock port's driving cell into every arc, so
+# the models are written without one on the clock ports.
+$(VIEW_WORK)/model.sdc: $(SDC_FUNC) | $(VIEW_WORK)
+	sed 's/^\(set_driving_cell .*\) \[all_inputs\]$$/\1 [all_inputs -no_clocks]/' $< > $@
+	@grep -q "^set_driving_cell .*\[all_inputs -no_clocks\]$$" $@ || \
+	    { echo "$<: no set_driving_cell on [all_inputs] to take the clocks from"; rm -f $@; exit 1; }
+
+# view_model(corner): Liberty model of the functional mode, in a session of
+# its own
+define view_model
+$(VIEW_WORK)/$(1)_model.stamp: $(VIEW).$(1).spef $(VIEW_WORK)/model.sdc FORCE | $(VIEW_WORK)
+	@$$(STAMP) $$@ $(VIEWS_FROM).odb $(VIEW).$(1).spef $(VIEW_WORK)/model.sdc flow/corner.tcl flow/load.tcl \
+	    $(CORNER_LIBS_$(1)) $(TECH_LEF) -- "$(RC_SCALE)"
+$(VIEW)_$(1).lib: $(VIEW_WORK)/$(1)_model.stamp
+	CORNER=$(1) IN=$(VIEWS_FROM).odb SDC=$(VIEW_WORK)/model.sdc PARASITICS=$(VIEW) LIB=$$@ \
+	    $$(OPENROAD) flow/corner.tcl > $(VIEW_WORK)/$(1)_model.log 2>&1
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(corner))))
+
+# view_timing(mode, corner): slack and path reports from the views' SPEF
+define view_timing
+$(VIEW_WORK)/$(1)_$(2)_timing.stamp: $(VIEW).$(2).spef FORCE | $(VIEW_WORK)
+	@$$(STAMP) $$@ $(VIEWS_FROM).odb $(VIEW).$(2).spef constraints/$(1).sdc flow/corner.tcl flow/load.tcl \
+	    $(CORNER_LIBS_$(2)) $(TECH_LEF) -- "$(RC_SCALE)"
+$(VIEWS)/reports/$(1)_$(2).slack.txt: $(VIEW_WORK)/$(1)_$(2)_timing.stamp | $(VIEWS)/reports
+	CORNER=$(2) IN=$(VIEWS_FROM).odb SDC=constraints/$(1).sdc PARASITICS=$(VIEW) REPORT=$(VIEWS)/reports/$(1)_$(2) \
+	    $$(OPENROAD) flow/corner.tcl > $(VIEW_WORK)/$(1)_$(2)_timing.log 2>&1
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing,$(mode),$(corner)))))
+
+# The abstract check must refuse the stock abstract, which blocks the notch
+# and TopMetal2, and an abstract that lost a pin.
+views-selftest: $(VIEW).lef
+	IN=$(VIEWS_FROM).odb OUT=$(VIEW_WORK)/stock.lef $(OPENROAD) flow/stock_abstract.tcl > $(VIEW_WORK)/stock.log 2>&1
+	sed '/^  PIN scan_en$$/,/^  END scan_en$$/d' $(VIEW).lef > $(VIEW_WORK)/pinless.lef
+	@for lef in $(VIEW_WORK)/stock.lef $(VIEW_WORK)/pinless.lef; do \
+	    if IN=$(VIEWS_FROM).odb LEF=$$lef SUPPLY_LAYER=$(SUPPLY_LAYER) $(OPENROAD_PY) flow/check_lef.py \
+	            > $(VIEW_WORK)/check_lef_bad.log 2>&1; then \
+	        echo "FAIL: the abstract check passed $$lef"; exit 1; \
+	    fi; \
+	    grep "^FAIL" $(VIEW_WORK)/check_lef_bad.log; echo "PASS: $$lef was refused"; \
+	done
 
 # ---------------------------------------------------------------- pictures
 # KLayout draws the boxes that picture.py takes from the database, with the
