@@ -54,7 +54,9 @@ notch inner vertical edge, lower 400 um        ``cmd_*``, ``sts_*``
 west, between the macro pairs                  clocks, resets, ``test_mode``, ``scan_*``
 =============================================  ==============================================
 
-The final revision keeps every pin where the base placed it.
+The final revision keeps every pin where the base placed it. Its flow copies
+each pin shape from the base's final database instead of placing the pins
+again, and sign-off holds its pins, pin order and outline to that database.
 
 2 Clocks and Timing Budgets
 ===========================
@@ -107,3 +109,103 @@ constants, each run of up to eight neighbouring pins tied by its own tie cell
 in front of those pins. ``A_DLY`` and ``B_DLY`` are tied high, as the macro
 datasheet requires.
 
+5 Views
+=======
+
+The block is handed to the chip as the views listed below. They are written
+by ``make views REVISION=base`` (or ``final``) into ``build/views/REVISION``
+from the revision's routed database and the DEF beside it. ``VIEWS_FROM``
+names another database, without its extension. Each view is written again
+when the content of its inputs changes.
+
+===========================  =============================  ===================================================
+File                         Built from                     Method
+===========================  =============================  ===================================================
+``bobr_ce.gds``              DEF of the final stage         the final stage's GDS rule, copied unchanged
+``bobr_ce.lef``              final database                 ``write_abstract_lef``, obstructions redrawn
+``bobr_ce.v``                final database                 ``write_verilog``, as for the gate-level runs
+``bobr_ce.slow.spef``        final database                 flow extraction, capacitance scaled by 1.12
+``bobr_ce.fast.spef``        final database                 flow extraction, capacitance scaled by 0.88
+``bobr_ce_slow.lib``         database, slow SPEF, ``func``  ``write_timing_model`` with the slow corner alone
+``bobr_ce_fast.lib``         database, fast SPEF, ``func``  ``write_timing_model`` with the fast corner alone
+``func.sdc``, ``shift.sdc``  ``constraints/``               copied unchanged
+``reports/MODE_CORNER.*``    database, SPEF, mode SDC       slack summary and worst paths, one corner a session
+===========================  =============================  ===================================================
+
+5.1 Abstract
+------------
+
+A LEF macro is a rectangle, but the block is an L whose notch holds the
+host-interface block. OpenROAD's abstract blocks the whole bounding box on
+every layer up to TopMetal2, so its obstructions are replaced. Every layer up
+to Metal5 is blocked over the L only, and an ``OVERLAP`` shape of the same L
+tells the chip's placer which area the block takes. TopMetal1 carries only
+the ``VDD`` and ``VSS`` stripes, which are the supply pins, and TopMetal2 is
+left to the chip. The signal pins are on Metal2 and Metal3 as placed.
+
+The abstract is checked against its database before it is kept. The size,
+every pin shape and layer, the supply pins' use and layer, and the
+obstructions of each layer up to Metal5 and of ``OVERLAP`` must match the
+die. ``make views-selftest`` must see the check refuse OpenROAD's unedited
+abstract and an abstract without ``scan_en``.
+
+5.2 Timing Models and Parasitics
+--------------------------------
+
+The Liberty models describe the functional mode. Each corner is written in an
+OpenROAD session that loads only that corner's libraries and SPEF. With both
+corners loaded, the fast model takes the slow corner's clock-to-output, which
+would hide hold misses at the chip. The models are also written from a copy
+of ``func.sdc`` without a driving cell on the clock ports, because
+``write_timing_model`` counts that cell into every arc. Both effects were
+measured on the first pass's database and are given below for
+``smp_out_valid`` (clock-to-output, rising, smallest load).
+
+=========================================================  ================
+Fast model of ``smp_out_valid``                            Delay (ns)
+=========================================================  ================
+fast corner alone, no driving cell on the clock ports      2.334
+fast corner alone, ``sg13g2_buf_4`` on the clock ports     2.382
+both corners loaded, no driving cell on the clock ports    5.767
+=========================================================  ================
+
+The SPEF files come from the flow's own extraction (``flow/extract.tcl``).
+Cut resistances are taken from the technology LEF, and each corner's
+capacitance scale is written into the file's ``C_UNIT``, as sign-off reads
+it. The timing reports read these files back, one corner and mode at a time.
+
+5.3 Reports on the First Pass
+-----------------------------
+
+The views were written from the first pass's final database (commit
+``8b96e9d``) to test the target. The reports give the worst slack listed
+below. They describe that database, which predates the shift hold stage and
+the later pipeline changes, and are not figures of a release.
+
+=======  ======  ===================  ===================  ===========
+Mode     Corner  core_clk setup (ns)  host_clk setup (ns)  Hold (ns)
+=======  ======  ===================  ===================  ===========
+func     slow    -2.633               -0.294               +0.101
+func     fast    +3.466               +3.215               +0.004
+shift    slow    +23.237 (test_clk)   .                    -1.271
+shift    fast    +27.324 (test_clk)   .                    -0.594
+=======  ======  ===================  ===================  ===========
+
+5.4 Limits
+----------
+
+The following was not checked.
+
+- No view has been written from a routed database of the current flow or
+  of the final revision.
+- The GDS was copied from the first pass, not streamed again.
+- The abstract has not been placed or routed in a chip, and the handling of
+  the ``OVERLAP`` shape by the chip's placer has not been tried.
+- The Liberty models have not been read by a chip-level timing run or
+  compared with flat timing of the block.
+- The netlist contains the fill cells and has no supply ports.
+- The extraction renames nets and instances whose names hold a backslash
+  before a letter, digit or underscore, so such names differ between the
+  netlist and the SPEF. The first pass's database has none.
+- The mode SDCs source the sign-off tool's ``sdc.tcl`` and expect
+  ``clock_tree_built`` set to 1.
