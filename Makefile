@@ -287,17 +287,20 @@ check-floorplan-selftest: $(B)/6_gpl.odb
 	fi
 
 # The pin copy must refuse a base database with a port renamed, which is
-# missing on both sides.
+# missing on both sides, and one whose die lost its notch.
+PINS_CASES := pins_renamed outline_boxed
+
 pins-copy-selftest: $(B)/2_macros.odb
 	@test "$(REVISION)" = final || { echo "pins-copy-selftest needs REVISION=final"; exit 1; }
-	IN=$(PINS_FROM) OUT=$(B)/pins_bad_base.odb CASE=tests/cases/pins_renamed.tcl \
-	    $(OPENROAD) flow/apply_case.tcl > $(B)/logs/pins_bad_case.log 2>&1
-	@if PINS_FROM=$(B)/pins_bad_base.odb IN=$(B)/2_macros.odb OUT=$(B)/pins_bad.odb \
-	        $(OPENROAD_PY) flow/pins_copy.py > $(B)/logs/pins_bad.log 2>&1; then \
-	    echo "FAIL: the pin copy passed a base with a renamed port"; exit 1; \
-	else \
-	    grep "^ERROR" $(B)/logs/pins_bad.log; echo "PASS: the base with a renamed port was refused"; \
-	fi
+	@for case in $(PINS_CASES); do \
+	    IN=$(PINS_FROM) OUT=$(B)/$${case}_base.odb CASE=tests/cases/$$case.tcl \
+	        $(OPENROAD) flow/apply_case.tcl > $(B)/logs/$${case}_case.log 2>&1 || exit 1; \
+	    if PINS_FROM=$(B)/$${case}_base.odb IN=$(B)/2_macros.odb OUT=$(B)/pins_bad.odb \
+	            $(OPENROAD_PY) flow/pins_copy.py > $(B)/logs/pins_bad.log 2>&1; then \
+	        echo "FAIL: the pin copy passed the base of $$case"; exit 1; \
+	    fi; \
+	    grep "^ERROR" $(B)/logs/pins_bad.log; echo "PASS: the base of $$case was refused"; \
+	done
 
 # ---------------------------------------------------------------- four-state
 # Icarus on the synthesized netlist with the kit's cell and SRAM models; the
