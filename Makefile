@@ -15,9 +15,11 @@ THREADS     ?= 4
 REVISION    ?= base
 ifeq ($(REVISION),final)
 DESIGN_JSON := designs/bobr_ce_final.json
+SIGNOFF_NAME := bobr_ce_final
 B           ?= build/final
 else ifeq ($(REVISION),base)
 DESIGN_JSON := design.json
+SIGNOFF_NAME := bobr_ce
 else
 $(error REVISION is base or final, not '$(REVISION)')
 endif
@@ -72,7 +74,7 @@ flow: $(B)/6_gpl.odb
 	$(MAKE) check-floorplan PLACED=$(B)/6_gpl.odb
 
 signoff-ci:
-	signoff run signoff/bobr_ce.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	signoff run signoff/$(SIGNOFF_NAME).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	    --out build/signoff/ci
 
 $(B) $(B)/logs $(B)/reports:
@@ -381,11 +383,11 @@ scan-sim-final: $(FINAL).vvp
 # runs/signoff.csv.
 signoff:
 	$(MAKE) final scan-sim-final scan-sim-selftest four-state four-state-selftest
-	signoff run signoff/bobr_ce.toml -j $(THREADS) --out build/signoff/bobr_ce $(SIGNOFF_FLAGS) 2>&1 \
+	signoff run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --out build/signoff/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee $(B)/logs/signoff.log
 
 early: $(PLACED)
-	signoff run signoff/bobr_ce.toml --early $(PLACED) -j $(THREADS) --out build/signoff/early
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(PLACED) -j $(THREADS) --out build/signoff/early
 
 clean-flow:
 	rm -rf $(B)/*.odb $(B)/*.stamp $(B)/synth
