@@ -157,6 +157,13 @@ The stages are `synth`, `floorplan`, `macros`, `pins`, `scan`, `pdn`, `gpl`,
 database) and `final` (fill, database, DEF and GDS). `make grt` runs the
 global-route trial on the placed database without a clock tree.
 
+`REVISION=final` builds the final revision into `build/final` with the same
+settings and outline, its pins copied from the base's final database
+(`PINS_FROM`, by default `build/flow/final/bobr_ce.odb`), and signs it off
+with `signoff/bobr_ce_final.toml`. `make views` writes the hand-off views of
+the revision's final database into `build/views/REVISION`, as described in
+section 5 of the integration notes.
+
 ## Layout
 
 | Folder | Contents |
