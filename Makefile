@@ -117,7 +117,8 @@ PINS_ENV    := PINS_FROM=$(PINS_FROM)
 $(B)/pins_from.stamp: FORCE | $(B)
 	@test -f $(PINS_FROM) || { echo "no base database $(PINS_FROM) to copy the pins from"; exit 1; }
 	@$(STAMP) $@ $(PINS_FROM)
-$(B)/3_pins.odb: $(B)/pins_from.stamp
+# The base must be there before the stage's own stamp takes its path.
+$(B)/3_pins.stamp $(B)/3_pins.odb: $(B)/pins_from.stamp
 endif
 $(eval $(call stage,3_pins,$(PINS_SCRIPT),$(B)/2_macros.odb,"$(PIN_LAYER_H) $(PIN_LAYER_V) $(HOST_PIN_SPAN) $(WEST_PIN_SPAN) $(SAMPLE_GAP) $(MACRO_HALO)",$(PINS_ENV)))
 $(eval $(call stage,4_scan,flow/scan.py,$(B)/3_pins.odb,))
