@@ -7,6 +7,26 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS     ?= 4
+
+# ---------------------------------------------------------------- revision
+# The final revision takes its RTL and defines from its own design file and
+# builds in its own folder. Every setting is the base's, and its pins are
+# copied from the base's final database.
+REVISION    ?= base
+ifeq ($(REVISION),final)
+DESIGN_JSON := designs/bobr_ce_final.json
+SIGNOFF_NAME := bobr_ce_final
+B           ?= build/final
+else ifeq ($(REVISION),base)
+DESIGN_JSON := design.json
+SIGNOFF_NAME := bobr_ce
+else
+$(error REVISION is base or final, not '$(REVISION)')
+endif
+RTL_FILES   ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+RTL_DEFINES := $(shell python3 -c "import json; print(' '.join(f'{k}={v}' for k, v in (json.load(open('$(DESIGN_JSON)')).get('defines') or {}).items()))")
+export RTL_DEFINES
+
 B           ?= build/flow
 RTL_FILES   ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 include flow/settings.mk
@@ -23,7 +43,8 @@ LIBS        := $(LIB_SLOW) $(SRAM_LIB_SLOW) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
 .PHONY: all test model-test four-state four-state-selftest flow synth floorplan macros pins scan pdn gpl place chains grt early \
         cts route eco final signoff scan-sim-final power-sources \
         scan-sim scan-sim-selftest \
-        signoff-ci check-floorplan check-floorplan-selftest clean-flow FORCE
+        signoff-ci check-floorplan check-floorplan-selftest clean-flow FORCE \
+        views views-selftest pins-copy-selftest
 all: grt
 
 synth:     $(NETLIST)
@@ -53,7 +74,7 @@ flow: $(B)/6_gpl.odb
 	$(MAKE) check-floorplan PLACED=$(B)/6_gpl.odb
 
 signoff-ci:
-	signoff run signoff/bobr_ce.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	signoff run signoff/$(SIGNOFF_NAME).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	    --out build/signoff/ci
 
 $(B) $(B)/logs $(B)/reports:
@@ -63,6 +84,10 @@ $(B) $(B)/logs $(B)/reports:
 $(B)/synth.stamp: FORCE | $(B)
 	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl $(SYNTH_LIB) $(SRAM_LIB_SLOW) \
 	    -- "$(DONT_USE)" "$(ABC_SCRIPT)" "$(ABC_PERIOD_PS)" "$(TOP)"
+
+$(B)/defines.stamp: FORCE | $(B)
+	@$(STAMP) $@ -- "$(RTL_DEFINES)"
+$(NETLIST): $(B)/defines.stamp
 
 $(NETLIST): $(B)/synth.stamp | $(B)/logs
 	@test -n "$(RTL_FILES)" || { echo "no RTL files"; exit 1; }
@@ -82,7 +107,20 @@ endef
 
 $(eval $(call stage,1_floorplan,flow/floorplan.py,$(NETLIST),"$(FP_UTIL) $(FP_CORE_SIDE) $(NOTCH_FRAC) $(CORE_MARGIN) $(MACRO_CHANNEL) $(SAMPLE_GAP) $(TIE_FANOUT)"))
 $(eval $(call stage,2_macros,flow/macros.py,$(B)/1_floorplan.odb,"$(MACRO_CHANNEL) $(SAMPLE_GAP) $(MACRO_HALO)"))
-$(eval $(call stage,3_pins,flow/pins.py,$(B)/2_macros.odb,"$(PIN_LAYER_H) $(PIN_LAYER_V) $(HOST_PIN_SPAN) $(WEST_PIN_SPAN) $(SAMPLE_GAP) $(MACRO_HALO)"))
+# The final revision's pins are the base's, shape by shape.
+PINS_SCRIPT := flow/pins.py
+PINS_ENV    :=
+ifeq ($(REVISION),final)
+PINS_FROM   ?= build/flow/final/$(TOP).odb
+PINS_SCRIPT := flow/pins_copy.py
+PINS_ENV    := PINS_FROM=$(PINS_FROM)
+$(B)/pins_from.stamp: FORCE | $(B)
+	@test -f $(PINS_FROM) || { echo "no base database $(PINS_FROM) to copy the pins from"; exit 1; }
+	@$(STAMP) $@ $(PINS_FROM)
+# The base must be there before the stage's own stamp takes its path.
+$(B)/3_pins.stamp $(B)/3_pins.odb: $(B)/pins_from.stamp
+endif
+$(eval $(call stage,3_pins,$(PINS_SCRIPT),$(B)/2_macros.odb,"$(PIN_LAYER_H) $(PIN_LAYER_V) $(HOST_PIN_SPAN) $(WEST_PIN_SPAN) $(SAMPLE_GAP) $(MACRO_HALO)",$(PINS_ENV)))
 $(eval $(call stage,4_scan,flow/scan.py,$(B)/3_pins.odb,))
 $(eval $(call stage,5_pdn,flow/pdn.tcl,$(B)/4_scan.odb,"$(PDN_TM1_WIDTH) $(PDN_TM1_PITCH) $(PDN_M5_WIDTH) $(PDN_M5_PITCH) $(PDN_STACK_KEEP)"))
 $(eval $(call stage,6_gpl,flow/gpl.tcl,$(B)/5_pdn.odb,"$(PLACE_DENSITY) $(PLACE_PAD) $(SIGNAL_LAYERS)"))
@@ -135,6 +173,98 @@ $(B)/reports/final.png: $(FINAL).odb flow/picture.py flow/image.py
 	    $(OPENROAD_PY) flow/picture.py > $(B)/logs/final_picture.log 2>&1
 	klayout -zz -r flow/image.py -rd boxes=$(B)/reports/final.boxes -rd out=$@
 
+# ---------------------------------------------------------------- views
+# Hand-off views of a routed database and the DEF beside it (VIEWS_FROM,
+# without extension), by default the revision's own final database. The GDS
+# is the one the final stage streams from that DEF.
+VIEWS_FROM   ?= $(FINAL)
+VIEWS        ?= build/views/$(REVISION)
+VIEW         := $(VIEWS)/$(TOP)
+VIEW_WORK    := $(VIEWS)/work
+VIEW_CORNERS := slow fast
+VIEW_MODES   := func shift
+SUPPLY_LAYER := TopMetal1
+CORNER_LIBS_slow := $(LIB_SLOW) $(SRAM_LIB_SLOW)
+CORNER_LIBS_fast := $(LIB_FAST) $(SRAM_LIB_FAST)
+
+views: $(VIEW).gds $(VIEW).lef $(VIEW).v $(addprefix $(VIEW).,$(addsuffix .spef,$(VIEW_CORNERS))) \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).lib) $(addprefix $(VIEWS)/,$(addsuffix .sdc,$(VIEW_MODES))) \
+       $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/reports/$(mode)_$(corner).slack.txt))
+
+$(VIEWS) $(VIEW_WORK) $(VIEWS)/reports:
+	mkdir -p $@
+
+$(VIEW).gds: $(VIEWS_FROM).gds | $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/%.sdc: constraints/%.sdc | $(VIEWS)
+	cp $< $@
+
+$(VIEW_WORK)/netlist.stamp: $(VIEWS_FROM).odb FORCE | $(VIEW_WORK)
+	@$(STAMP) $@ $(VIEWS_FROM).odb flow/netlist.tcl
+$(VIEW).v: $(VIEW_WORK)/netlist.stamp
+	IN=$(VIEWS_FROM).odb OUT=$@ $(OPENROAD) flow/netlist.tcl > $(VIEW_WORK)/netlist.log 2>&1
+
+# The abstract is checked against its database before it is kept.
+$(VIEW_WORK)/lef.stamp: $(VIEWS_FROM).odb FORCE | $(VIEW_WORK)
+	@$(STAMP) $@ $(VIEWS_FROM).odb flow/abstract.py flow/check_lef.py flow/odbflow.py -- "$(TOP_SIGNAL_LAYER) $(SUPPLY_LAYER)"
+$(VIEW).lef: $(VIEW_WORK)/lef.stamp
+	IN=$(VIEWS_FROM).odb OUT=$@ $(OPENROAD_PY) flow/abstract.py > $(VIEW_WORK)/lef.log 2>&1
+	IN=$(VIEWS_FROM).odb LEF=$@ SUPPLY_LAYER=$(SUPPLY_LAYER) $(OPENROAD_PY) flow/check_lef.py 2>&1 \
+	    | tee $(VIEW_WORK)/check_lef.log | grep "^PASS\|^FAIL\|^ERROR"
+
+# Each corner's SPEF carries its capacitance scale in C_UNIT, as in the flow;
+# the unscaled extraction is not kept.
+$(VIEW_WORK)/extract.stamp: $(VIEWS_FROM).odb FORCE | $(VIEW_WORK)
+	@$(STAMP) $@ $(VIEWS_FROM).odb flow/extract.tcl $(LOAD) $(TECH_LEF) -- "$(RC_SCALE)"
+$(addprefix $(VIEW).,$(addsuffix .spef,$(VIEW_CORNERS))) &: $(VIEW_WORK)/extract.stamp
+	CORNERS="slow fast" TREE=1 IN=$(VIEWS_FROM).odb OUT=$(VIEW) $(OPENROAD) flow/extract.tcl \
+	    > $(VIEW_WORK)/extract.log 2>&1
+	rm -f $(VIEW).spef
+
+# write_timing_model counts the clock port's driving cell into every arc, so
+# the models are written without one on the clock ports.
+$(VIEW_WORK)/model.sdc: $(SDC_FUNC) | $(VIEW_WORK)
+	sed 's/^\(set_driving_cell .*\) \[all_inputs\]$$/\1 [all_inputs -no_clocks]/' $< > $@
+	@grep -q "^set_driving_cell .*\[all_inputs -no_clocks\]$$" $@ || \
+	    { echo "$<: no set_driving_cell on [all_inputs] to take the clocks from"; rm -f $@; exit 1; }
+
+# view_model(corner): Liberty model of the functional mode, in a session of
+# its own
+define view_model
+$(VIEW_WORK)/$(1)_model.stamp: $(VIEW).$(1).spef $(VIEW_WORK)/model.sdc FORCE | $(VIEW_WORK)
+	@$$(STAMP) $$@ $(VIEWS_FROM).odb $(VIEW).$(1).spef $(VIEW_WORK)/model.sdc flow/corner.tcl flow/load.tcl \
+	    $(CORNER_LIBS_$(1)) $(TECH_LEF) -- "$(RC_SCALE)"
+$(VIEW)_$(1).lib: $(VIEW_WORK)/$(1)_model.stamp
+	CORNER=$(1) IN=$(VIEWS_FROM).odb SDC=$(VIEW_WORK)/model.sdc PARASITICS=$(VIEW) LIB=$$@ \
+	    $$(OPENROAD) flow/corner.tcl > $(VIEW_WORK)/$(1)_model.log 2>&1
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(corner))))
+
+# view_timing(mode, corner): slack and path reports from the views' SPEF
+define view_timing
+$(VIEW_WORK)/$(1)_$(2)_timing.stamp: $(VIEW).$(2).spef FORCE | $(VIEW_WORK)
+	@$$(STAMP) $$@ $(VIEWS_FROM).odb $(VIEW).$(2).spef constraints/$(1).sdc flow/corner.tcl flow/load.tcl \
+	    $(CORNER_LIBS_$(2)) $(TECH_LEF) -- "$(RC_SCALE)"
+$(VIEWS)/reports/$(1)_$(2).slack.txt: $(VIEW_WORK)/$(1)_$(2)_timing.stamp | $(VIEWS)/reports
+	CORNER=$(2) IN=$(VIEWS_FROM).odb SDC=constraints/$(1).sdc PARASITICS=$(VIEW) REPORT=$(VIEWS)/reports/$(1)_$(2) \
+	    $$(OPENROAD) flow/corner.tcl > $(VIEW_WORK)/$(1)_$(2)_timing.log 2>&1
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing,$(mode),$(corner)))))
+
+# The abstract check must refuse the stock abstract, which blocks the notch
+# and TopMetal2, and an abstract that lost a pin.
+views-selftest: $(VIEW).lef
+	IN=$(VIEWS_FROM).odb OUT=$(VIEW_WORK)/stock.lef $(OPENROAD) flow/stock_abstract.tcl > $(VIEW_WORK)/stock.log 2>&1
+	sed '/^  PIN scan_en$$/,/^  END scan_en$$/d' $(VIEW).lef > $(VIEW_WORK)/pinless.lef
+	@for lef in $(VIEW_WORK)/stock.lef $(VIEW_WORK)/pinless.lef; do \
+	    if IN=$(VIEWS_FROM).odb LEF=$$lef SUPPLY_LAYER=$(SUPPLY_LAYER) $(OPENROAD_PY) flow/check_lef.py \
+	            > $(VIEW_WORK)/check_lef_bad.log 2>&1; then \
+	        echo "FAIL: the abstract check passed $$lef"; exit 1; \
+	    fi; \
+	    grep "^FAIL" $(VIEW_WORK)/check_lef_bad.log; echo "PASS: $$lef was refused"; \
+	done
+
 # ---------------------------------------------------------------- pictures
 # KLayout draws the boxes that picture.py takes from the database, with the
 # global router's overflow in red.
@@ -158,6 +288,22 @@ check-floorplan-selftest: $(B)/6_gpl.odb
 	else \
 	    grep "^FAIL" $(B)/logs/selftest_check.txt; echo "PASS: the bad case was refused"; \
 	fi
+
+# The pin copy must refuse a base database with a port renamed, which is
+# missing on both sides, and one whose die lost its notch.
+PINS_CASES := pins_renamed outline_boxed
+
+pins-copy-selftest: $(B)/2_macros.odb
+	@test "$(REVISION)" = final || { echo "pins-copy-selftest needs REVISION=final"; exit 1; }
+	@for case in $(PINS_CASES); do \
+	    IN=$(PINS_FROM) OUT=$(B)/$${case}_base.odb CASE=tests/cases/$$case.tcl \
+	        $(OPENROAD) flow/apply_case.tcl > $(B)/logs/$${case}_case.log 2>&1 || exit 1; \
+	    if PINS_FROM=$(B)/$${case}_base.odb IN=$(B)/2_macros.odb OUT=$(B)/pins_bad.odb \
+	            $(OPENROAD_PY) flow/pins_copy.py > $(B)/logs/pins_bad.log 2>&1; then \
+	        echo "FAIL: the pin copy passed the base of $$case"; exit 1; \
+	    fi; \
+	    grep "^ERROR" $(B)/logs/pins_bad.log; echo "PASS: the base of $$case was refused"; \
+	done
 
 # ---------------------------------------------------------------- four-state
 # Icarus on the synthesized netlist with the kit's cell and SRAM models; the
@@ -238,11 +384,11 @@ scan-sim-final: $(FINAL).vvp
 # runs/signoff.csv.
 signoff:
 	$(MAKE) final scan-sim-final scan-sim-selftest four-state four-state-selftest
-	signoff run signoff/bobr_ce.toml -j $(THREADS) --out build/signoff/bobr_ce $(SIGNOFF_FLAGS) 2>&1 \
+	signoff run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --out build/signoff/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee $(B)/logs/signoff.log
 
 early: $(PLACED)
-	signoff run signoff/bobr_ce.toml --early $(PLACED) -j $(THREADS) --out build/signoff/early
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(PLACED) -j $(THREADS) --out build/signoff/early
 
 clean-flow:
 	rm -rf $(B)/*.odb $(B)/*.stamp $(B)/synth
