@@ -28,7 +28,6 @@ RTL_DEFINES := $(shell python3 -c "import json; print(' '.join(f'{k}={v}' for k,
 export RTL_DEFINES
 
 B           ?= build/flow
-RTL_FILES   ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 include flow/settings.mk
 NETLIST     := $(B)/synth/$(TOP).v
 export THREADS RTL_FILES

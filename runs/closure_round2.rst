@@ -49,11 +49,15 @@ the port's net. The delay chain after the original select then reached two
 sinks only.
 
 The clock stage now merges every clone of a clock select back into the
-select, traced through the tree builder's buffers to the same port, and
-removes the clone's input buffers. It stops with an error when the host
-tree is not within 0.1 ns of the core tree after the delay chain, and it
-did so on the run before the tracing was added. Setup repair at placement
-also holds the RTL's clock selects and gates.
+select, traced through the tree builder's buffers to the same port, removes
+the clone's input buffers and moves the select to the middle of its loads.
+The host tree then came out longer than the core tree (5.55 ns against
+4.22 ns), since the tree builder had balanced the clone's branch against
+the original's. The delay chain therefore now goes after the select of
+whichever tree is shorter. The stage stops with an error when the two
+register means differ by more than 0.1 ns after the chain, and it did so on
+each of the runs before these two fixes. Setup repair at placement also
+holds the RTL's clock selects and gates.
 
 3 Supply Stacks over Upright Macros
 ===================================
