@@ -206,11 +206,26 @@ proc slow_arrival {pin clock} {
     return [sta::time_sta_ui [dict get $arrivals $clock slow]]
 }
 
+# The mean is taken over at most 500 registers, evenly drawn from the
+# clock's list, since each arrival is a separate query and the core clock's
+# 7,700 made every delay cell take minutes.
 proc register_mean {clock} {
+    if {![info exists ::mean_pins($clock)]} {
+        set pins {}
+        foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+            if {[get_property [get_cells -of_objects $pin] ref_name] ne $::env(SRAM_MASTER)} {
+                lappend pins $pin
+            }
+        }
+        set step [expr {max(1, [llength $pins] / 500)}]
+        set ::mean_pins($clock) {}
+        for {set k 0} {$k < [llength $pins]} {incr k $step} {
+            lappend ::mean_pins($clock) [lindex $pins $k]
+        }
+    }
     set total 0.0
     set count 0
-    foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(SRAM_MASTER)} continue
+    foreach pin $::mean_pins($clock) {
         set time [slow_arrival $pin $clock]
         if {$time eq ""} continue
         set total [expr {$total + $time}]
