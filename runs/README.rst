@@ -208,6 +208,34 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.30 (fast)
      - 1,054
      - .
+   * - closure round 2, new RTL, density 0.95
+     - global route before the tree
+     - -2.02 / -70.7
+     - 0.03
+     - -0.57
+     - 383
+     - .
+   * - same placement, upright stacks thinned
+     - global route before the tree
+     - -2.20 / -80.5
+     - 0.03
+     - -0.57
+     - 333
+     - .
+   * - closure round 2, density 0.80
+     - global route before the tree
+     - -3.10 / -96.6
+     - 0.12
+     - -0.56
+     - 1,130
+     - .
+   * - closure round 2, committed settings
+     - global route before the tree
+     - -2.38 / -78.4
+     - -0.14
+     - -0.55
+     - 450
+     - .
 
 The first three runs are recorded in First route trial on the RTL, and the
 others in Macro arrangement trials. The placement rows are recorded in Placed
@@ -218,4 +246,5 @@ about 240 overflows. Its placement differs from the run before it by
 0.17 ns of worst slack on the same netlist. The first-pass rows are recorded
 in First full pass to GDS. The closure rows are recorded in Closure of the Base Revision; from
 them on the flow uses the sign-off's cut resistance and per-corner
-capacitance, so they are not comparable with the rows above.
+capacitance, so they are not comparable with the rows above. The second
+round's rows are recorded in Closure of the Base Revision, Second Round.

@@ -2,9 +2,9 @@
 .. closure_round2.rst : closure of the base revision, second round
 .. ===========================================================================
 
-=========================================
+==========================================
 Closure of the Base Revision, Second Round
-=========================================
+==========================================
 
 This round changed the RTL for the long paths, fixed a clock tree fault that
 the new placement brought out, and traced the global-route overflow to its
