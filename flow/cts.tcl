@@ -225,10 +225,11 @@ proc register_mean {clock} {
     }
     set total 0.0
     set count 0
+    sta::worst_slack_cmd max
     foreach pin $::mean_pins($clock) {
-        set time [slow_arrival $pin $clock]
-        if {$time eq ""} continue
-        set total [expr {$total + $time}]
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $arrivals $clock slow]} continue
+        set total [expr {$total + [sta::time_sta_ui [dict get $arrivals $clock slow]]}]
         incr count
     }
     return [expr {$total / $count}]
