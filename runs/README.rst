@@ -236,6 +236,20 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.55
      - 450
      - .
+   * - clean run of 5cc1a6c
+     - clock tree
+     - -1.08 / -17.9
+     - -1.24
+     - +0.040 (fast)
+     - .
+     - .
+   * - clean run of 5cc1a6c
+     - global route, stopped
+     - -12.08 / -253.5
+     - -3.19
+     - -0.24 (fast)
+     - 6,820
+     - .
 
 The first three runs are recorded in First route trial on the RTL, and the
 others in Macro arrangement trials. The placement rows are recorded in Placed

@@ -108,3 +108,59 @@ The overflow of the two runs at density 0.95 differs by more than the
 thinning gained, because the placement differs between them (setup repair
 no longer touches the clock cells). Of the 450, 420 lie in or beside the
 passage. The passage was not changed in this round.
+
+5 Clock Trees
+=============
+
+With the select clones merged and the delay after the core select, the
+clock stage of the clean run below gave these arrivals at the slow corner
+(flow tree report of 9_cts, placement estimates). The core spread fell from
+1.41 ns to 0.82 ns, and the host tree now carries the larger spread. The
+delay cells after the core select raised both trees' insertion by about
+1.4 ns.
+
+==========================  ===============  ===============
+Figure                      9_cts (b3188a7)  9_cts (5cc1a6c)
+==========================  ===============  ===============
+core register mean          4.21 ns          5.60 ns
+core register spread        1.41 ns          0.82 ns
+host register mean          4.72 ns          5.52 ns
+host register spread        0.41 ns          1.11 ns
+core macro lead             0.51 to 0.60 ns  0.65 to 0.75 ns
+==========================  ===============  ===============
+
+Functional hold after the tree was +0.076 ns (slow) and +0.040 ns (fast),
+with 685 hold buffers. The shift stage found shift hold short and added 397
+buffers, leaving +0.072 ns and +0.034 ns.
+
+6 Clean Run of 5cc1a6c
+======================
+
+``make signoff THREADS=8`` was started on a clean checkout of 5cc1a6c with
+an empty build folder. It built every stage up to global route after the
+tree, and was stopped there, because that route could not lead to a routed
+design:
+
+==================  ============================  ==========  =========
+Stage               core_clk WNS / TNS (ns)       host_clk    Overflow
+==================  ============================  ==========  =========
+7_place             -0.57 / -1.3                  +0.35       .
+9_cts               -1.08 / -17.9                 -1.24       .
+10_grt              -12.08 / -253.5               -3.19       6,820
+==================  ============================  ==========  =========
+
+The router's picture (``doc/images/bobr_ce_10_grt_round2.png``, overflow in
+red) shows the cause. About half of the logic lies in the pocket north of
+the west layer, and that pocket reaches the band only through the passage
+of section 4 between the west layer's top macro and the upright notch ring.
+Once the tree's and hold repair's cells were added, the passage was full,
+and the router took nets straight over the west macro, where no layer runs
+north to south, and into the notch. The worst setup path, in the
+interpolator, then ran through wires of 0.1 to 0.24 pF. Hold was -0.24 ns
+at fast with global-route estimates.
+
+The host paths from ``sts_tready`` to ``sts_tdata`` missed by 1.24 ns after
+the tree. The locked input budget takes 4.5 ns of the 10 ns period, and the
+path then holds a 0.66 ns hold buffer at the input and 14 cells of logic
+(4.95 ns), with the capture register's clock 0.44 ns earlier than the
+reference register's.
