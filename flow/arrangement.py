@@ -5,8 +5,8 @@
 # channels running north into the logic band, the sample-pin gap between the
 # two history pairs. West layer: flat macros in facing pairs along the west
 # core edge above a strip that takes the corner pair's channel east into the
-# band. Two ring macros back onto the notch's edges with their pins facing
-# the band.
+# band. Two ring macros lie flat against the notch's edges with their pins
+# facing the logic.
 
 import math
 from dataclasses import dataclass
@@ -88,9 +88,12 @@ def slots(side_x, side_y, notch_x, notch_y, channel, gap):
     west_pair(start, "hist_odd")
     west_pair(snap(start + west_pitch + BACK_GAP, ROW_Y), "hist_odd")
 
-    # ring macros backed onto the notch, flush with the east and north edges
+    # ring macros backed onto the notch, flush with the east and north edges.
+    # The north one lies flat: upright beside the notch it narrowed the only
+    # passage between the logic north of the west layer and the band to
+    # 250 um, and global routing overflowed there.
     found.append(Slot("ring", side_x - LONG, notch_y - SHORT, False, "S", 0.0))
-    found.append(Slot("ring", notch_x - SHORT, side_y - LONG, True, "W", 0.0))
+    found.append(Slot("ring", notch_x - LONG, side_y - SHORT, False, "S", 0.0))
     return found
 
 
