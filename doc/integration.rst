@@ -94,9 +94,11 @@ above Metal5.
 4 Memories
 ==========
 
-The block contains 14 two-port SRAM macros (``RM_IHPSG13_2P_512x32_c2_bm_bist``)
-along its south and west core edges, placed in facing pairs with their pin
-edges towards a channel. Pairs that stand back to back are at least 1.8 um
+The block contains 14 two-port SRAM macros (``RM_IHPSG13_2P_512x32_c2_bm_bist``).
+Twelve stand along its south and west core edges, placed in facing pairs with
+their pin edges towards a channel. The other two lie flat against the notch,
+one below it and one west of it along the north edge, with their pins facing
+the logic. Pairs that stand back to back are at least 1.8 um
 apart, since the bit arrays' NWell reaches the macro's back edge.
 
 The macro's LEF gives its pins no antenna values, so neither the router nor

@@ -62,7 +62,7 @@ export TIE_FANOUT     := 8
 # south and west core edges in facing pairs, a channel between the pin edges
 # and pairs abutted back to back; a strip of MACRO_CHANNEL between the two
 # layers takes the corner pair's channel into the logic band, and two ring
-# macros back onto the notch. The core's spare width widens the south
+# macros lie flat against the notch. The core's spare width widens the south
 # channels up to 80 um. Soft blockages keep logic out of every channel, the
 # strip between the layers, the strip left east of the south layer and the
 # sample gap above its register rows. The die is a true L (an OpenDB

@@ -250,6 +250,27 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.24 (fast)
      - 6,820
      - .
+   * - flat north ring, 67bd81a
+     - global route before the tree
+     - -1.00 / -49.0
+     - -0.20
+     - -0.58
+     - 0
+     - .
+   * - flat north ring, 67bd81a
+     - clock tree
+     - -0.55 / -4.8
+     - -0.88
+     - +0.027 (fast)
+     - .
+     - .
+   * - flat north ring, 67bd81a
+     - global route
+     - -1.16 / -74.2
+     - -0.82
+     - -0.12 (fast)
+     - 0
+     - .
 
 The first three runs are recorded in First route trial on the RTL, and the
 others in Macro arrangement trials. The placement rows are recorded in Placed

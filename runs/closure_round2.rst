@@ -164,3 +164,33 @@ the tree. The locked input budget takes 4.5 ns of the 10 ns period, and the
 path then holds a 0.66 ns hold buffer at the input and 14 cells of logic
 (4.95 ns), with the capture register's clock 0.44 ns earlier than the
 reference register's.
+
+7 Flat North Ring
+=================
+
+The passage was narrow because the north ring macro (``u_ring.g_word[5]``)
+stood upright beside the notch, 686 um tall, between the logic north of the
+west layer and the band. It now lies flat against the north edge and the
+notch, with its pins facing south into that logic (commit 67bd81a). The
+passage is then 477 um wide from the west layer's top macro to the notch.
+The same RTL and settings gave these figures in the flow's own build folder
+(``doc/images/bobr_ce_10_grt_flat_ring.png`` shows global route after the
+tree, with no overflow):
+
+============================  ==========================  ==========================
+Stage                         Upright ring (5cc1a6c)      Flat ring (67bd81a)
+============================  ==========================  ==========================
+7_place, core / host          -0.57 / +0.35 ns            +0.06 / +0.25 ns
+8_grt overflow                450                         0
+8_grt, core / host            -2.38 / -0.14 ns            -1.00 / -0.20 ns
+9_cts, core / host            -1.08 / -1.24 ns            -0.55 / -0.88 ns
+9_cts hold, slow / fast       +0.076 / +0.040 ns          +0.087 / +0.027 ns
+10_grt overflow               6,820                       0
+10_grt, core / host           -12.08 / -3.19 ns           -1.16 / -0.82 ns
+10_grt hold, slow / fast      -0.17 / -0.24 ns            -0.08 / -0.12 ns
+core register mean, spread    5.60 / 0.82 ns              3.76 / 1.02 ns
+============================  ==========================  ==========================
+
+With the flat ring the tree builder did not clone the host select, and the
+delay went after the host select again (2 cells). A clean run of 67bd81a was
+started from an empty build folder with 12 threads.

@@ -16,12 +16,15 @@ and pins (build selection `BOBR_CE_FINAL`).
 **The design is not signed off.** The base revision has been taken from RTL
 to GDS and through the whole sign-off once (`make signoff` from a clean
 checkout, commit 8b96e9d). The verdict was SIGNOFF OPEN, not PASS: 21 checks
-passed, and every check that failed is on the open-item list. A first round
-of closure followed (runs/ closure record): the crossings are listed and
-pass, scan_out is gated in the scan stitching, the flow's timing now equals
-the sign-off's, and the floorplan, clock tree, macro ties and antenna
-protection were changed. No sign-off run has been completed on those
-changes, so the figures below are still the first pass's.
+passed, and every check that failed is on the open-item list. Two rounds of
+closure followed (runs/ closure records). The first made the flow's timing
+equal the sign-off's and changed the floorplan, clock tree, macro ties and
+antenna protection. The second restructured the RTL's long paths, fixed a
+clock select that the tree builder cloned, thinned the supply stacks over
+the upright macros, and laid the north ring macro flat, which took global
+route after the clock tree from 6,820 overflows to none. No sign-off run
+has been completed on either round, so the figures below are still the
+first pass's.
 
 ## Targets and results
 
@@ -61,7 +64,9 @@ script of its own; the tool's clocks check judges the clock pins at the
 typical corner.
 
 The final revision's bench (`designs/bobr_ce_final.json`, with `+test=final_noise`)
-passes with the same latency of 44 cycles. It has not been synthesized.
+passes with the same latency of 44 cycles. It has been synthesized and
+placed to global placement only, with its pins copied from the first pass's
+database.
 
 ## RTL freeze
 
@@ -83,23 +88,23 @@ fill 50% of the core less the macros:
 ## Open items
 
 The base revision misses its targets in these places. Each is a row of
-`signoff/pending` with its figure. The first pass's record and the closure
-record in runs/ give the causes found so far. The sign-off figures are still
-those of the first pass: the closure changes below were judged at placement,
-clock tree and global route, and no `make signoff` has run to the end on them.
+`signoff/pending` with its figure. The first pass's record and the two
+closure records in runs/ give the causes found so far. The sign-off figures
+are still those of the first pass, since no `make signoff` has run to the
+end on the closure changes.
 
 - Setup at the slow corner missed by 2.63 ns on the first pass (124
-  endpoints, worst from the CORDIC's stage-6 angle register to the rotated
-  output). The flow now uses the sign-off's wire values (20 ohm cuts,
-  capacitance scaled per corner) and reads the same slack as sign-off on the
-  same database. With them, global route of b3188a7 estimates -3.42 ns
-  (core_clk) and -2.33 ns (host_clk). The RTL changes for the long paths
-  (CORDIC directions, the sequencer's time increment, history bank
-  addresses) are not done.
-- The core register tree spreads over 1.4 ns at slow. The macros now lead
-  their registers by 0.5 to 0.6 ns (1.6 to 2.2 ns before), and the host tree
-  is evened with the core tree for shift mode, with a stage that repairs
-  shift hold. Neither has been judged by a sign-off run.
+  endpoints). The paths with a cause in the RTL are restructured (design
+  review, timing review), and the flow reads the same slack as sign-off on
+  the same database. With the flat north ring, global route after the tree
+  reads -1.16 ns (core_clk, 214 endpoints) and -0.82 ns (host_clk), with no
+  overflow (commit 67bd81a). The routed ECO has not yet run on it.
+- The host input path from `sts_tready` to `sts_tdata` misses by 0.8 to
+  1.2 ns after the tree: the locked input budget leaves 5.5 ns for a hold
+  buffer and 14 cells of logic.
+- The core register tree spreads over 1.0 ns at slow on 67bd81a (target
+  0.3 ns), and the macros lead their registers by 0.57 to 0.73 ns. Neither
+  has been judged by a sign-off run.
 - One Metal5 short and 26 antenna nets were left on the first pass. The
   reroute now repeats the diode insertion twice, and every SRAM signal pin
   has a diode, not yet judged.
@@ -107,8 +112,10 @@ clock tree and global route, and no `make signoff` has run to the end on them.
   0.76 um. The floorplan now keeps 1.8 um there; no DRC run has confirmed it.
 - The macro pins' slew and capacitance misses came from shared tie cells.
   Each pin group now has its own tie cell, not yet judged.
-- Global route overflows 1,054 times on b3188a7 (760 on the first pass). The
-  overflow cells are not yet traced to their nets.
+- The final revision has been synthesized and placed with the base's pins
+  (to global placement only), and its sign-off configuration holds the
+  frozen comparison. It has not been routed or signed off, and release 1.0
+  has not been made.
 - The cell count is about 1.6 times the estimate. The interpolator's six
   multipliers and the trajectory state and pending registers dominate it.
 
