@@ -271,6 +271,20 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.12 (fast)
      - 0
      - .
+   * - clean run of 67bd81a
+     - detailed route, extracted
+     - -1.68 / -40.6
+     - -1.22
+     - -0.38 (slow)
+     - 0 router violations
+     - .
+   * - clean run of 67bd81a, sign-off
+     - final layout
+     - -4.20 (76 endpoints)
+     - -0.47
+     - -0.038 (fast)
+     - DRC clean
+     - 57.7%
 
 The first three runs are recorded in First route trial on the RTL, and the
 others in Macro arrangement trials. The placement rows are recorded in Placed

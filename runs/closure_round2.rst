@@ -194,3 +194,65 @@ core register mean, spread    5.60 / 0.82 ns              3.76 / 1.02 ns
 With the flat ring the tree builder did not clone the host select, and the
 delay went after the host select again (2 cells). A clean run of 67bd81a was
 started from an empty build folder with 12 threads.
+
+8 Clean Run of 67bd81a
+======================
+
+``make signoff THREADS=12`` ran on a clean checkout of 67bd81a with an empty
+build folder. Every stage up to global route gave the same figures as the
+flow's 8-thread build of section 7. Detailed routing ended with no violation
+after 18 minutes, where the first round's run had reached 70% in 1.7 hours.
+
+==============================  ============================  ==========  =====================
+Stage                           core_clk WNS / TNS (ns)       host_clk    Hold, slow / fast (ns)
+==============================  ============================  ==========  =====================
+10_grt                          -1.16 / -74.2                 -0.82       -0.08 / -0.12
+11_route, extracted             -1.68 / -40.6                 -1.22       -0.38 / -0.22
+12_eco, estimate after repair   -0.32                         .           +0.02 (98 buffers)
+13_reroute and final            -4.20 / -34.8                 -0.47       +0.073 / -0.038
+==============================  ============================  ==========  =====================
+
+The routed ECO sized 105 cells and inserted 98 hold buffers, and the reroute
+stage routed the 957 changed nets again, with two antenna rounds (21, then
+3, then 1 net over the ratio; the detailed router ended with none of its own
+violations). Setup then fell to -4.20 ns on three endpoints of the
+sequencer's ``next_time``, from ``time_load_value``. The path's cells lie
+within 150 um of each other, but the resized ones were moved by the ECO's
+legalization, and their rerouted nets carry 0.09 to 0.20 pF, the length of
+700 to 900 um of wire: the reroute detoured them around the routed wires.
+The next path is 2 ns better. Repairing setup and hold again on the rerouted
+database, and rerouting changed nets with their neighbours' wires released,
+are the next steps.
+
+The final database gives these clock figures at slow: core registers
+3.87 ns mean with 0.94 ns spread, host registers 3.81 ns with 0.58 ns. The
+standard cells fill 57.7% of the core less the macros. The scan shift run
+on the final netlist passed through all 8 chains with ``scan_out`` low in
+functional mode, its three bad cases were refused, and the four-state run
+passed with its self-test.
+
+The sign-off run of ``make signoff`` gave SIGNOFF FAIL with 20 checks
+passed. DRC was clean, so its open item (the NW.b1 markers) is closed. The
+failures were these:
+
+==============  ================================================================
+Check           Finding on 67bd81a
+==============  ================================================================
+slack           setup -4.20 ns at slow (76 endpoints), hold -0.038 ns at fast
+                (2 endpoints) and -0.004 ns at typical (1 scan input)
+grid            VDD and VSS each with one cut-off piece: hold buffer
+                ``hold24934`` at 1,593.6 x 1,133.8 um, placed by the routed ECO
+                where the Metal1 rails are missing
+ir              stopped, since neither supply net is in one piece
+routing         1 VDD to VSS short on Metal1 at that hold buffer
+lvs             1 VDD to VSS short at filler ``FILLER_289_2538``
+antenna         1 net, ratio 538.9 against 200
+clocks          26 clock pins over 150 ps at typical (358 ps worst)
+electrical      46 pins over the slew limit and 8 over the capacitance limit
+                at slow
+record          the recorded figures were the first pass's
+==============  ================================================================
+
+The open-item list was then brought up to date (the DRC row removed, grid
+and IR rows added) and ``signoff run --record`` was run on the same build
+to renew the recorded figures.

@@ -11,53 +11,65 @@ IHP SG13G2 at 122.88 MHz, with 14 two-port 512x32 SRAM macros in an L-shaped
 outline. A final revision adds a Gaussian noise injector in the same outline
 and pins (build selection `BOBR_CE_FINAL`).
 
-![Base revision, final layout with fill; the global route's overflow in red](doc/images/bobr_ce_final.png)
+![Base revision, final layout with fill, clean run of 67bd81a](doc/images/bobr_ce_final.png)
 
-**The design is not signed off.** The base revision has been taken from RTL
-to GDS and through the whole sign-off once (`make signoff` from a clean
-checkout, commit 8b96e9d). The verdict was SIGNOFF OPEN, not PASS: 21 checks
-passed, and every check that failed is on the open-item list. Two rounds of
-closure followed (runs/ closure records). The first made the flow's timing
-equal the sign-off's and changed the floorplan, clock tree, macro ties and
-antenna protection. The second restructured the RTL's long paths, fixed a
-clock select that the tree builder cloned, thinned the supply stacks over
-the upright macros, and laid the north ring macro flat, which took global
-route after the clock tree from 6,820 overflows to none. No sign-off run
-has been completed on either round, so the figures below are still the
-first pass's.
+**The design is not signed off.** A clean `make signoff` of the base
+revision at commit 67bd81a, from an empty build folder with 12 threads, gave
+SIGNOFF FAIL: 20 checks passed, and the failures are in setup timing, the
+supply grid, a few slew and antenna pins, two supply shorts, the stale DRC
+open item and the recorded figures. The layout is DRC clean. With the
+open-item list brought up to date and the figures recorded, `signoff run
+--record` on the same build gave SIGNOFF OPEN: 21 checks passed, and every
+remaining miss is listed in `signoff/pending` with its figure. The open
+items below give the causes found. The first
+full pass (8b96e9d) and two rounds of closure led here, and runs/ holds
+their records.
 
 ## Targets and results
 
-The table gives each target of the specification against the third
-`make signoff` run of the pass, at commit 8b96e9d. The pass started from a
-clean checkout, and runs two and three continued in it from the first stage
-whose inputs had changed. Later commits fix the outline setting at the
-value that run derived and rename the macro clock branches, which the ECO
-stage had already renamed. Timing is with extracted parasitics, propagated clocks,
-5% derates and the specification's uncertainty, at the slow (1.08 V, 125 C),
-typical and fast (1.32 V, -40 C) corners.
+The table gives each target of the specification against the clean run of
+67bd81a. Timing is with extracted parasitics, propagated clocks, 5% derates
+and the specification's uncertainty, at the slow (1.08 V, 125 C), typical
+and fast (1.32 V, -40 C) corners. The sign-off run named `signoff` in the
+table is that run's; `flow` figures come from the reports of
+`flow/final.tcl` on the same database.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core_clk setup | 8.138 ns, WNS >= 0 | -2.63 ns at slow (124 endpoints, worst CORDIC stage to rotated_y); met at typical (+1.72) and fast | `signoff` slack |
-| host_clk setup | 10.0 ns | met | `signoff` slack |
-| Hold, func | >= 0 at every corner | met at every corner (+0.004 ns worst, fast) | `signoff` slack |
-| Hold, shift | >= 0 at every corner | -1.27 ns slow, -0.59 ns fast on the ring write synchronizer; output hold -0.42 ns at sts_tdata | `signoff` slack |
+| core_clk setup | 8.138 ns, WNS >= 0 | -4.20 ns at slow (76 endpoints, 38.2 ns in all; worst `time_load_value[3]` to `u_seq.next_time[39]`, the next path about 2 ns better); +1.06 ns at typical, +3.13 ns at fast | `signoff` slack |
+| host_clk setup | 10.0 ns | -0.47 ns at slow (13 endpoints, `sts_tready` to `sts_tdata`) | flow final report |
+| Hold, func | >= 0 at every corner | +0.022 ns slow, -0.004 ns typical (1 endpoint, `scan_in[5]`), -0.038 ns fast (2 endpoints) | `signoff` slack |
+| Hold, shift | >= 0 at every corner | +0.026 ns slow, -0.007 ns typical, -0.038 ns fast | `signoff` slack |
 | Cycles per sample | <= 8.0 | 8.0 (47,992 cycles / 5,999 samples) | bench `+test=workload` |
 | Latency at zero delay | <= 48 core cycles | 44 | bench `+test=latency` |
-| Cells | about 30,000 (lock: 60,000) | 49,522 logic cells after synthesis, 8,360 flops; 61,206 placed with tree, repair, diodes and ties | `signoff` size, placement |
-| Standard-cell area | 0.70 mm2 planned | 0.937 mm2 with scan flops after synthesis, 1.069 mm2 placed | flow synthesis, `signoff` placement |
-| Utilization, base | 50% at RTL freeze | 49.9% at floorplan, 57.0% final (standard cells without fill over the core less the macros) | flow floorplan; utilization report of `flow/final.tcl`, added after the run and run on its final database |
-| Clock tree | fanout <= 8, macros ahead of the registers | core_clk insertion 4.00 ns mean at slow (spread 0.94 ns), 1.82 ns at fast, host_clk 2.92 ns at slow (spread 0.92 ns); macro clock pins ahead of the registers' mean by 1.62 to 2.21 ns (core_clk) and 0.50 to 0.94 ns (host_clk) at slow, 0.16 to 0.97 ns at fast | `flow/final.tcl` tree report |
-| Clock-pin slew | <= 150 ps at typical | 490 ps on 2 of 8,360 clock pins, the rest within | `signoff` clocks |
-| Port registers | within 2% of the period or 300 ps of the mean (3% or 500 ps with macros) | met in func; 1.26 ns in shift (test_clk) against 1.2 ns | `signoff` clocks |
-| Routing | Metal1 to Metal5, no violation | 4.58 m of wire, 1 Metal5 short left by the router | `signoff` routing |
-| Antennas | none | 26 nets over the ratio (worst 483 against 200) | `signoff` antenna |
-| DRC, LVS | clean | 396 NW.b1 markers, all inside three SRAM macros; 1 short (the router's) | `signoff` drc, lvs |
-| Power, static IR drop | <= 3% per rail | 107.3 mW on the workload; 0.21% (2.5 mV) static drop, fed at the TopMetal2 crossings | `signoff` power, ir |
-| Bench, mutants, coverage | pass | 12 of 12 runs; mutants 30/30 and 19/20; lines 97.7%, branches 97.2% | `signoff` bench, mutants, coverage |
-| Gate-level runs | every run on both netlists | 24 of 24 (12 runs on each netlist, four starts each) | `signoff` gatesim |
-| Equivalence | final = synthesized = RTL | proved (25 of 29,774 compare points by 20,000 random cycles), scan_en and test_mode at 0 | `signoff` equiv, rtl |
+| Cells | about 30,000 (lock: 60,000) | 49,360 logic cells after synthesis, 8,406 registers; 62,646 placed with tree, repair, diodes and ties | `signoff` size, placement |
+| Standard-cell area | 0.70 mm2 planned | 1.082 mm2 placed | `signoff` placement |
+| Utilization, base | 50% at RTL freeze | 57.7% final (standard cells without fill over the core less the macros) | flow utilization report |
+| Clock tree | fanout <= 8, macros ahead of the registers | core_clk 3.87 ns mean at slow (spread 0.94 ns), 1.61 ns at fast; host_clk 3.81 ns at slow (spread 0.58 ns), 1.56 ns at fast; macro clock pins ahead of their registers' mean by 0.71 to 0.85 ns (core_clk) and 0.58 to 0.78 ns (host_clk) at slow | flow tree report |
+| Clock-pin slew | <= 150 ps at typical | 358 ps worst, 26 of 8,406 clock pins over | `signoff` clocks |
+| Port registers | within 2% of the period or 300 ps of the mean (3% or 500 ps with macros) | met in both modes (0.29 ns) | `signoff` clocks |
+| Routing | Metal1 to Metal5, no violation | 4.47 m of wire, no router violation; 1 VDD to VSS short on Metal1 at a cut-off hold buffer | `signoff` routing |
+| Supply grid | one connected grid per net | one cut-off hold buffer on each net | `signoff` grid |
+| Antennas | none | 1 net over the ratio (538.9 against 200) | `signoff` antenna |
+| DRC | clean | clean (0 violations) | `signoff` drc |
+| LVS | clean | 1 VDD to VSS short at a filler cell | `signoff` lvs |
+| Power, static IR drop | <= 3% per rail | 108.7 mW on the workload; the drop was not computed, since neither supply net is in one piece | `signoff` power, ir |
+| Bench, mutants, coverage | pass | 17 of 17 runs; mutants 100% and control 90%; lines 97.8%, branches 96.6% | `signoff` bench, mutants, coverage |
+| Gate-level runs | every run on both netlists | 24 of 24 | `signoff` gatesim |
+| Equivalence | final = synthesized = RTL | passed (6 of 6 items) | `signoff` equiv, rtl |
+| Scan, four-state | every chain shifts; no unknown control output | 8 of 8 chains on the final netlist, `scan_out` low in functional mode; four-state passed; each with its bad cases refused | flow `scan-sim-final`, `four-state` |
+
+The worst paths, from the flow's final report on the same database
+(runs/excerpts/clean_67bd81a_paths.txt holds them in full):
+
+```
+slow, setup  time_load_value[3]_reg/CLK -> u_seq.next_time[39]_reg/D
+             arrival 15.922  required 11.720  slack -4.202 (VIOLATED)
+             _176333_/Y (nor2_2) 0.195 pF, 1.183 ns; _176338_/Y (nand3_1) 1.469 ns
+fast, hold   u_traj.u_pending.g_tap[1].entry_segment[23]_reg/CLK
+             -> hold24144 (dlygate4sd3_1) -> u_seq.next_time[37]_reg/SCD
+             arrival 1.824  required 1.862  slack -0.038 (VIOLATED)
+```
 
 The SDC sets no clock-path slew limit, so the project has no clock-slew
 script of its own; the tool's clocks check judges the clock pins at the
@@ -88,30 +100,29 @@ fill 50% of the core less the macros:
 ## Open items
 
 The base revision misses its targets in these places. Each is a row of
-`signoff/pending` with its figure. The first pass's record and the two
-closure records in runs/ give the causes found so far. The sign-off figures
-are still those of the first pass, since no `make signoff` has run to the
-end on the closure changes.
+`signoff/pending` with its figure, and the closure record of the second
+round gives the causes.
 
-- Setup at the slow corner missed by 2.63 ns on the first pass (124
-  endpoints). The paths with a cause in the RTL are restructured (design
-  review, timing review), and the flow reads the same slack as sign-off on
-  the same database. With the flat north ring, global route after the tree
-  reads -1.16 ns (core_clk, 214 endpoints) and -0.82 ns (host_clk), with no
-  overflow (commit 67bd81a). The routed ECO has not yet run on it.
-- The host input path from `sts_tready` to `sts_tdata` misses by 0.8 to
-  1.2 ns after the tree: the locked input budget leaves 5.5 ns for a hold
-  buffer and 14 cells of logic.
-- The core register tree spreads over 1.0 ns at slow on 67bd81a (target
-  0.3 ns), and the macros lead their registers by 0.57 to 0.73 ns. Neither
-  has been judged by a sign-off run.
-- One Metal5 short and 26 antenna nets were left on the first pass. The
-  reroute now repeats the diode insertion twice, and every SRAM signal pin
-  has a diode, not yet judged.
-- The 396 NW.b1 markers came from back-to-back macro gaps of 0.30 and
-  0.76 um. The floorplan now keeps 1.8 um there; no DRC run has confirmed it.
-- The macro pins' slew and capacitance misses came from shared tie cells.
-  Each pin group now has its own tie cell, not yet judged.
+- Setup at slow misses by 4.20 ns on three `u_seq.next_time` endpoints.
+  Global route after the tree read -1.16 ns, and the routed ECO's estimate
+  was -0.32 ns. The ECO then moved resized cells on that path, and the
+  reroute detoured their nets to 0.09 to 0.20 pF. The other 73 failing
+  endpoints miss by about 2 ns or less, the worst of them in the trajectory
+  unit's gain update (`update_1` to `cnt_sat_gain_inc`).
+- The host input path from `sts_tready` to `sts_tdata` misses by 0.47 ns:
+  the locked input budget leaves 5.5 ns for a hold buffer and 14 cells of
+  logic.
+- Hold misses by 0.038 ns at fast on two endpoints and by 0.004 ns at
+  typical on one scan input.
+- The routed ECO placed one hold buffer (`hold24934`) where the Metal1 rails
+  are cut off. That gives the VDD to VSS short on Metal1, the grid check's
+  cut-off pieces, and the IR check's stop. LVS finds a second VDD to VSS
+  short at a filler cell, not yet traced.
+- 26 clock pins exceed the 150 ps slew limit at typical (358 ps worst), and
+  46 pins the slew limit at slow (3.12 ns worst), 8 of them the capacitance
+  limit.
+- One net is over the antenna ratio after two diode rounds.
+- The core register tree spreads over 0.94 ns at slow (target 0.3 ns).
 - The final revision has been synthesized and placed with the base's pins
   (to global placement only), and its sign-off configuration holds the
   frozen comparison. It has not been routed or signed off, and release 1.0
