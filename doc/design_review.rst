@@ -104,6 +104,14 @@ T4     An anchor keyframe's load and its delay limit came from the   medium    A
        bits it steers, and ``update_1`` drove 88 mask gates:                   pending register cannot load between its check and its apply.   ``traj_unit`` (each copy
        -0.45 ns.                                                               Copies of the anchor load and of ``update_1`` split the loads.  equals its original),
                                                                                                                                                placement run
+T5     The trajectory unit's stage-1 gain step added the 24-bit      high      Only the low 24 bits are summed; the high 16 bits are formed    ``make traj-equiv`` (proof by
+       slope to the 40-bit gain in one 42-bit sum, whose carry ran             unchanged, one up and one down beside that sum, and its carry   induction against the earlier
+       on to the limit flags: -1.16 ns at global route on the clean            and the slope's sign select one and set the flags.              unit), every bench run
+       run of 67bd81a (``update_1`` to ``cnt_sat_gain_inc``).
+T6     ``sts_tready`` reached the status output register through     medium    When the output register loads and holds no header, a packet    ``make sts-equiv`` (proof by
+       the queue's pop, the next header's index and a 4-to-1 word              leaves exactly when the register is valid, so the next          induction against the earlier
+       select: -0.47 ns under the input budget on the clean run of             header's index and the count left come from registers, and the  encoder), every bench run
+       67bd81a.                                                                port only enables the load.
 =====  ============================================================  ========  ==============================================================  ================================
 
 The mutant run after T3 has one new survivor: ``open_delay[1]`` stuck at 1

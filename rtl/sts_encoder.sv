@@ -77,6 +77,8 @@ module sts_encoder (
     logic        take;
     logic        pop;
     logic        load;
+    logic [1:0]  header_index;
+    logic [2:0]  header_left;
 
     // A packet leaves the queue when its data word is taken
     assign take            = tvalid_q & sts_tready;
@@ -87,6 +89,14 @@ module sts_encoder (
     assign count_next      = count_left + {2'b0, report_valid};
     assign report_room     = (count_next != 3'(DEPTH));
     assign report_full     = (count_q == 3'(DEPTH));
+
+    // When the output register loads and holds no header, a packet leaves
+    // exactly when the register is valid: a valid register then holds a
+    // data word (tlast_q), and load means it is taken. So the next header's
+    // index and the count left follow from registers alone, and sts_tready
+    // reaches the output register only through load.
+    assign header_index    = read_index_q + {1'b0, tvalid_q};
+    assign header_left     = count_q - {2'b0, tvalid_q};
 
     always_ff @(posedge host_clk or negedge host_rst_n) begin
         if (!host_rst_n) begin
@@ -115,10 +125,10 @@ module sts_encoder (
             if (tvalid_q && !tlast_q) begin
                 tlast_q <= 1'b1;
                 tdata_q <= entry_data[read_index_q];
-            end else if (count_left != 3'd0) begin
+            end else if (header_left != 3'd0) begin
                 tvalid_q <= 1'b1;
                 tlast_q  <= 1'b0;
-                tdata_q  <= entry_header[read_index_next];
+                tdata_q  <= entry_header[header_index];
             end else begin
                 tvalid_q <= 1'b0;
                 tlast_q  <= 1'b0;

@@ -202,6 +202,13 @@ module traj_unit (
     logic        clamp_1;
     logic [63:0] phase_sum;
     logic [41:0] gain_sum;
+    logic [23:0] slope_1;
+    logic        slope_negative;
+    logic [24:0] gain_low_sum;
+    logic        gain_carry;
+    logic [15:0] gain_high;
+    logic [15:0] gain_high_up;
+    logic [15:0] gain_high_down;
     logic        gain_under;
     logic        gain_over;
     logic [63:0] tree_sum;
@@ -210,7 +217,24 @@ module traj_unit (
     // update_1 masks the 24 slope bits, its copy update_1_dup the 64
     // Doppler bits.
     assign phase_sum  = phase[1] + (doppler[1] & {64{update_1_dup}});
-    assign gain_sum   = {2'b00, gain[1]} + 42'(signed'(slope[1] & {24{update_1}}));
+    // The 24-bit slope moves the 40-bit gain. Only the low 24 bits take a
+    // sum; the high 16 bits step by the carry out of it and the slope's
+    // sign, up, down or not at all, and both steps are formed beside the low
+    // sum, so that its carry only selects. This equals
+    //   {2'b00, gain[1]} + 42'(signed'(slope_1)),
+    // bits 41 and 40 included (make gain-equiv).
+    assign slope_1        = slope[1] & {24{update_1}};
+    assign slope_negative = slope_1[23];
+    assign gain_low_sum   = {1'b0, gain[1][23:0]} + {1'b0, slope_1};
+    assign gain_carry     = gain_low_sum[24];
+    assign gain_high      = gain[1][39:24];
+    assign gain_high_up   = gain_high + 16'd1;
+    assign gain_high_down = gain_high - 16'd1;
+    assign gain_sum[23:0]  = gain_low_sum[23:0];
+    assign gain_sum[39:24] = (slope_negative == gain_carry) ? gain_high
+                           : gain_carry ? gain_high_up : gain_high_down;
+    assign gain_sum[41]    = slope_negative & ~gain_carry & (gain_high == 16'd0);
+    assign gain_sum[40]    = (~slope_negative & gain_carry & (&gain_high)) | gain_sum[41];
     assign gain_under = gain_sum[41];
     assign gain_over  = gain_sum[40];
 
