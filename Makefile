@@ -43,7 +43,7 @@ LIBS        := $(LIB_SLOW) $(SRAM_LIB_SLOW) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
         cts route eco final signoff scan-sim-final power-sources \
         scan-sim scan-sim-selftest \
         signoff-ci check-floorplan check-floorplan-selftest clean-flow FORCE \
-        views views-selftest pins-copy-selftest
+        views views-selftest pins-copy-selftest orientation orientation-selftest sts-equiv sts-equiv-selftest traj-equiv traj-equiv-selftest
 all: grt
 
 synth:     $(NETLIST)
@@ -63,7 +63,7 @@ eco:       $(B)/13_reroute.odb
 # CI: the model's own tests, the lock, design, bench, mutant and coverage
 # checks, the flow through global placement with its floorplan and scan
 # check, and the early sign-off run on that database
-test: model-test signoff-ci flow check-floorplan-selftest four-state four-state-selftest
+test: model-test sts-equiv sts-equiv-selftest traj-equiv traj-equiv-selftest signoff-ci flow check-floorplan-selftest four-state four-state-selftest
 	$(MAKE) early PLACED=$(B)/6_gpl.odb
 
 model-test:
@@ -123,24 +123,24 @@ $(eval $(call stage,3_pins,$(PINS_SCRIPT),$(B)/2_macros.odb,"$(PIN_LAYER_H) $(PI
 $(eval $(call stage,4_scan,flow/scan.py,$(B)/3_pins.odb,))
 $(eval $(call stage,5_pdn,flow/pdn.tcl,$(B)/4_scan.odb,"$(PDN_TM1_WIDTH) $(PDN_TM1_PITCH) $(PDN_M5_WIDTH) $(PDN_M5_PITCH) $(PDN_STACK_KEEP)"))
 $(eval $(call stage,6_gpl,flow/gpl.tcl,$(B)/5_pdn.odb,"$(PLACE_DENSITY) $(PLACE_PAD) $(SIGNAL_LAYERS)"))
-$(eval $(call stage,7_place,flow/place.tcl,$(B)/6_gpl.odb,"$(SIGNAL_LAYERS) $(REPAIR_TNS) $(REPAIR_PASSES) $(MACRO_HALO)"))
+$(eval $(call stage,7_place,flow/place.tcl,$(B)/6_gpl.odb,"$(SIGNAL_LAYERS) $(REPAIR_TNS) $(REPAIR_PASSES) $(MACRO_HALO) $(PLACE_SETUP_MARGIN)"))
 $(eval $(call stage,7_scan,flow/scan_stitch.py,$(B)/7_place.odb,))
 $(eval $(call stage,8_grt,flow/grt.tcl,$(B)/7_scan.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS)"))
 
 # From the clock tree on, a session holds the fast corner too, and the SDC
 # is read with the tree built.
 POST_TREE := CORNERS="slow fast"
-$(eval $(call stage,9_cts,flow/cts.tcl,$(B)/7_scan.odb,"$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_TRUNK_REPEAT) $(CTS_MACRO_LEAD) $(HOLD_MARGIN) $(REPAIR_TNS) $(REPAIR_PASSES) $(MACRO_HALO) $(LIB_FAST) $(SRAM_LIB_FAST)",$(POST_TREE)))
+$(eval $(call stage,9_cts,flow/cts.tcl,$(B)/7_scan.odb,"$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_TRUNK_REPEAT) $(CTS_SINK_REACH) $(CTS_MACRO_LEAD) $(HOLD_MARGIN) $(CTS_SETUP_MARGIN) $(REPAIR_TNS) $(REPAIR_PASSES) $(MACRO_HALO) $(LIB_FAST) $(SRAM_LIB_FAST)",$(POST_TREE)))
 $(eval $(call stage,9_shift,flow/shift_hold.tcl,$(B)/9_cts.odb,"$(HOLD_MARGIN)",$(POST_TREE) TREE=1 SDC=$(SDC_SHIFT)))
-$(eval $(call stage,10_grt,flow/groute.tcl,$(B)/9_shift.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(HOLD_MARGIN) $(ANTENNA_MARGIN)",$(POST_TREE) TREE=1))
+$(eval $(call stage,10_grt,flow/groute.tcl,$(B)/9_shift.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(HOLD_MARGIN) $(ANTENNA_MARGIN) $(GRT_SETUP_MARGIN) $(REPAIR_PASSES) $(GRT_MAX_MOVE) $(DIODE_REACH)",$(POST_TREE) TREE=1))
 $(eval $(call stage,11_route,flow/droute.tcl,$(B)/10_grt.odb,"$(TOP_SIGNAL_LAYER) $(DRT_ITERATIONS) $(ANTENNA_MARGIN)",$(POST_TREE) TREE=1))
 $(B)/11_extract.stamp: $(B)/11_route.odb FORCE | $(B)
 	@$(STAMP) $@ $(B)/11_route.odb flow/extract.tcl $(LOAD) $(TECH_LEF) -- "$(RC_SCALE)"
 $(B)/11_route.spef: $(B)/11_extract.stamp
 	CORNERS="slow fast" TREE=1 IN=$(B)/11_route.odb OUT=$(B)/11_route $(OPENROAD) flow/extract.tcl > $(B)/logs/11_extract.log 2>&1
 $(B)/12_eco.stamp: $(B)/11_route.spef
-$(eval $(call stage,12_eco,flow/eco.tcl,$(B)/11_route.odb,"$(REPAIR_PASSES) $(MACRO_HALO)",$(POST_TREE) TREE=1))
-$(eval $(call stage,13_reroute,flow/reroute.tcl,$(B)/12_eco.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(DRT_ITERATIONS) $(ANTENNA_ROUNDS)",$(POST_TREE) TREE=1))
+$(eval $(call stage,12_eco,flow/eco.tcl,$(B)/11_route.odb,"$(REPAIR_PASSES) $(MACRO_HALO) $(HOLD_MARGIN) $(ECO_MAX_MOVE) $(DIODE_REACH)",$(POST_TREE) TREE=1))
+$(eval $(call stage,13_reroute,flow/reroute.tcl,$(B)/12_eco.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(DRT_ITERATIONS) $(ANTENNA_ROUNDS) $(ECO_MAX_MOVE) $(DIODE_REACH)",$(POST_TREE) TREE=1))
 
 # ---------------------------------------------------------------- final
 # Fill, the final database and DEF, and the GDS streamed from that DEF
@@ -376,13 +376,67 @@ scan-sim-final: $(FINAL).vvp
 	vvp -n $< $(SCAN_LENGTHS) | tee $(B)/logs/final_scan_shift.log
 	@grep -q "^SCAN-SHIFT PASS" $(B)/logs/final_scan_shift.log
 
+# ---------------------------------------------------------------- equivalence
+# The status encoder's output register takes the next header from registers
+# alone; a proof by induction shows it equal to its earlier form, and the
+# self-test sees the proof fail on a copy with the next header index wrong.
+sts-equiv:
+	@mkdir -p build
+	STS_RTL=rtl/sts_encoder.sv yosys -q -l build/sts_equiv.log -c tests/cases/sts_encoder_equiv.tcl
+	@grep -q "^STS-EQUIV PASS" build/sts_equiv.log
+
+sts-equiv-selftest:
+	@mkdir -p build
+	sed 's/read_index_q + {1.b0, tvalid_q};/read_index_q;/' rtl/sts_encoder.sv > build/sts_encoder_bad.sv
+	@! cmp -s rtl/sts_encoder.sv build/sts_encoder_bad.sv || { echo "FAIL: no broken copy was made"; exit 1; }
+	@if STS_RTL=build/sts_encoder_bad.sv yosys -q -l build/sts_equiv_bad.log -c tests/cases/sts_encoder_equiv.tcl \
+	        > /dev/null 2>&1; then \
+	    echo "FAIL: the equivalence proof passed a broken copy"; exit 1; \
+	else \
+	    grep "unproven" build/sts_equiv_bad.log | tail -1; echo "PASS: the broken copy was refused"; \
+	fi
+
+# The trajectory unit's stage-1 gain step sums the low 24 bits only; a proof
+# by induction shows the unit equal to its earlier form, and the self-test
+# sees the proof fail on a copy with the underflow test wrong.
+traj-equiv:
+	@mkdir -p build
+	TRAJ_RTL=rtl/traj_unit.sv yosys -q -l build/traj_equiv.log -c tests/cases/traj_unit_equiv.tcl
+	@grep -q "^TRAJ-EQUIV PASS" build/traj_equiv.log
+
+traj-equiv-selftest:
+	@mkdir -p build
+	sed "s/(gain_high == 16'd0)/(gain_high == 16'd1)/" rtl/traj_unit.sv > build/traj_unit_bad.sv
+	@! cmp -s rtl/traj_unit.sv build/traj_unit_bad.sv || { echo "FAIL: no broken copy was made"; exit 1; }
+	@if TRAJ_RTL=build/traj_unit_bad.sv yosys -q -l build/traj_equiv_bad.log -c tests/cases/traj_unit_equiv.tcl \
+	        > /dev/null 2>&1; then \
+	    echo "FAIL: the equivalence proof passed a broken copy"; exit 1; \
+	else \
+	    grep "unproven" build/traj_equiv_bad.log | tail -1; echo "PASS: the broken copy was refused"; \
+	fi
+
+# ---------------------------------------------------------------- orientation
+# Every standard cell of the final database lies in an orientation that its
+# row allows; the self-test mirrors one cell and must see the check fail.
+orientation: $(FINAL).odb flow/orientation.tcl
+	IN=$< $(OPENROAD) flow/orientation.tcl 2>&1 | tee $(B)/logs/orientation.log
+	@grep -q "^ORIENTATION PASS" $(B)/logs/orientation.log
+
+orientation-selftest: $(FINAL).odb flow/orientation.tcl
+	@if IN=$< BREAK=1 $(OPENROAD) flow/orientation.tcl > $(B)/logs/orientation_bad.log 2>&1 && \
+	        grep -q "^ORIENTATION PASS" $(B)/logs/orientation_bad.log; then \
+	    echo "FAIL: the orientation check passed a mirrored cell"; exit 1; \
+	else \
+	    grep "ORIENTATION FAIL" $(B)/logs/orientation_bad.log; echo "PASS: the mirrored cell was refused"; \
+	fi
+
 # ---------------------------------------------------------------- sign-off
 # Everything from the RTL to the GDS, the project's own runs, and then every
 # check of the sign-off tool in both modes and at both corners. The target
 # fails while the tool's verdict is FAIL. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv.
 signoff:
-	$(MAKE) final scan-sim-final scan-sim-selftest four-state four-state-selftest
+	$(MAKE) final orientation orientation-selftest scan-sim-final scan-sim-selftest four-state four-state-selftest
 	signoff run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --out build/signoff/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee $(B)/logs/signoff.log
 

@@ -76,6 +76,11 @@ Ports            Clock       Period           Input delay (max)  Output delay (m
 ``scan_*``       test_clk    40.0 ns          shift mode only    shift mode only
 ===============  ==========  ===============  =================  ==================
 
+Every port other than the three clocks meets a buffer inside the block
+(``sg13g2_buf_4``, or a hold delay cell ahead of it), never logic, so its load
+and drive do not change with the logic behind it. The clock ports meet the
+block's clock selects.
+
 ``core_clk`` and ``host_clk`` are asynchronous. ``test_clk`` is used only with
 ``test_mode`` high. ``test_mode`` and ``scan_en`` must be held low in
 functional use. Both resets are asynchronous and must be held low for at least

@@ -26,6 +26,16 @@ proc make_clock_buffer {block master name input x y} {
     return $net
 }
 
+# ------------------------------------------------------------------ port buffers
+# Every port that switches meets a buffer, not logic (the sign-off's
+# electrical check). The stitching just before made the scan ports, and
+# buffer_ports skips inputs under case analysis, so test_mode and scan_en
+# are set free for it. Clock ports keep their clock selects, and the new
+# buffers are legalized with the tree below.
+unset_case_analysis [get_ports {test_mode scan_en}]
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
 # ------------------------------------------------------------------ macro clocks off
 # The plan clocks the SRAMs ahead of the registers: their read data then
 # has longer to reach its capture register, and their inputs, launched by
@@ -116,6 +126,65 @@ foreach select {u_host_clk_mux.u_cell u_core_clk_mux.u_cell} {
         $original setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
     }
 }
+
+# ------------------------------------------------------------------ far sinks
+# The tree builder left leaf nets with sinks several hundred um from their
+# buffer, on the gated trees of the pending registers and on the host reset
+# synchronizer (1,100 um from its leaf buffer, 358 ps of clock-pin slew at
+# typical against 150 on the first clean run). Sinks further than
+# CTS_SINK_REACH um from their buffer, other than the tree's own buffers,
+# are grouped by distance, and each group gets a buffer of its own at its
+# middle, fed from the same net.
+proc split_far_sinks {block reach} {
+    set limit [ord::microns_to_dbu $reach]
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend sinks $iterm }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        lassign [$driver getAvgXY] ok x0 y0
+        set far {}
+        foreach sink $sinks {
+            if {[string match sg13g2_buf_* [[[$sink getInst] getMaster] getName]]} continue
+            lassign [$sink getAvgXY] ok x y
+            if {abs($x - $x0) + abs($y - $y0) > $limit} { lappend far [list $sink $x $y] }
+        }
+        while {[llength $far]} {
+            lassign [lindex $far 0] first fx fy
+            set group {}
+            set rest {}
+            foreach entry $far {
+                lassign $entry sink x y
+                if {abs($x - $fx) + abs($y - $fy) <= $limit} { lappend group $entry } else { lappend rest $entry }
+            }
+            set far $rest
+            set sx 0
+            set sy 0
+            foreach entry $group { incr sx [lindex $entry 1]; incr sy [lindex $entry 2] }
+            set name farclk_$added
+            set buffer [odb::dbInst_create $block $master ${name}_buf]
+            set output [odb::dbNet_create $block $name]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $output
+            foreach entry $group {
+                set sink [lindex $entry 0]
+                $sink disconnect
+                $sink connect $output
+            }
+            $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            incr added
+        }
+    }
+    return $added
+}
+puts "far sinks: [split_far_sinks $block $::env(CTS_SINK_REACH)] buffers for sinks over $::env(CTS_SINK_REACH) um from their leaf"
 
 # ------------------------------------------------------------------ macro tree
 # Each root gets trunk buffers beside its driver, seven macros to a trunk
@@ -332,7 +401,7 @@ repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
 hold_clock_cells 1
-repair_timing -setup -setup_margin 0.05 -repair_tns $::env(REPAIR_TNS) \
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
     -max_passes $::env(REPAIR_PASSES) -sequence "unbuffer,sizeup,swap,clone,split" \
     -skip_last_gasp
 hold_clock_cells 0

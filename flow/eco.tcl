@@ -34,20 +34,28 @@ set before [cell_state]
 # reroute of 1,181 nets had not ended after 15 minutes, so the touched nets
 # are routed in the next stage from a fresh global route.
 global_route -start_incremental
+# Slew and capacitance on the extracted wires first: the first clean run
+# left 46 pins over the slew limit and 8 over capacitance at slow, on
+# routed wires that the estimates had made shorter.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $::env(REPAIR_PASSES) \
     -sequence "sizeup,swap" -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 # The buffer cap ends the repair with an error; what was inserted stays.
-if {[catch {repair_timing -hold -hold_margin 0.02 -allow_setup_violations -max_buffer_percent 5} message]} {
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 5} message]} {
     puts "eco: hold repair stopped: $message"
 }
 set_case_analysis 0 [get_ports scan_en]
 
 # ------------------------------------------------------------------ antenna diodes
-# Only the new cells are legalized, since a full legalization moved the
-# cells of 22,636 nets.
 check_antennas -report_file $::env(REPORT).antenna_before.txt
 add_antenna_diodes $::env(REPORT).antenna_before.txt
-detailed_placement -incremental
+
+# ------------------------------------------------------------------ legalization
+# Only new and resized cells move (legalize_changed in load.tcl), and each
+# cell then lies in its row's orientation.
+legalize_changed $before $::env(ECO_MAX_MOVE)
+drop_far_diodes $before $::env(DIODE_REACH)
+fix_row_orientation
 unroute_changed_cells $before
 save_stage $::env(OUT)

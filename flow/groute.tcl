@@ -1,5 +1,5 @@
 # ============================================================================
-# groute.tcl : global routing, hold repair and antenna repair
+# groute.tcl : global routing, setup and antenna repair
 # ============================================================================
 source [file dirname [info script]]/load.tcl
 load_stage $::env(IN)
@@ -11,16 +11,35 @@ global_route -allow_congestion -verbose -congestion_iterations $::env(GRT_ITERAT
     -congestion_report_file $::env(REPORT).congestion.rpt
 estimate_parasitics -global_routing
 
-# ------------------------------------------------------------------ hold
-# Hold on the routed clock trees is repaired on the routed database
-# (eco.tcl), with extracted wires. Here, with global-route parasitics, the
-# repair reroutes each changed net, and had not finished a pass after 20
-# minutes.
+report_clock_slack $::env(REPORT).slack_before.txt
+
+# ------------------------------------------------------------------ setup
+# Setup is repaired on the global routes by sizing and pin swaps, with
+# GRT_SETUP_MARGIN to spare for what extraction adds. Buffering here strung
+# chains of up to 19 buffers on one path (-3.04 ns once legalized), and a
+# slew repair on a globally routed block with 170 overflows had not ended
+# its first pass after 20 minutes; slew and capacitance are repaired after
+# the tree and on the routed wires (eco.tcl). Only new and resized cells
+# move at legalization (legalize_changed), and only their nets are routed
+# again. The clock cells are held, as after the tree.
+global_route -start_incremental
+set before [cell_state]
+hold_clock_cells 1
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 \
+    -max_passes $::env(REPAIR_PASSES) -sequence "unbuffer,sizeup,swap" -skip_last_gasp
+hold_clock_cells 0
 
 # ------------------------------------------------------------------ antennas
-# Reported only. Diode repair moved the cells of 22,636 nets at legalization
-# and their reroute had not finished after 25 minutes, and a jumper-only
-# repair (115 of 423 nets) left no global routes to estimate from.
+# Diodes at the pins over the ratio on the global routes. Hold on the routed
+# clock trees is repaired on the routed database (eco.tcl), with extracted
+# wires.
+check_antennas -report_file $::env(REPORT).antenna_before.txt
+add_antenna_diodes $::env(REPORT).antenna_before.txt
+legalize_changed $before $::env(GRT_MAX_MOVE)
+drop_far_diodes $before $::env(DIODE_REACH)
+fix_row_orientation
+global_route -end_incremental -congestion_report_file $::env(REPORT).congestion_repair.rpt
+estimate_parasitics -global_routing
 check_antennas -report_file $::env(REPORT).antenna.txt
 
 # ------------------------------------------------------------------ reports

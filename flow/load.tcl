@@ -223,6 +223,133 @@ proc unroute_changed_cells {before} {
     return [dict size $touched]
 }
 
+# Only new and resized cells move at legalization: every other placed cell
+# is LOCKED around detailed_placement, since a free legalization after
+# the routed ECO moved the cells of 22,636 nets. A resized cell that the
+# legalizer then takes further than max_move um from its place gets its old
+# master and place back, as its nets would be rerouted as detours through
+# the routed block (up to 0.20 pF each on the first run's worst path); any
+# new cell that took that place is legalized again. Returns the number of
+# cells put back.
+proc legalize_changed {before max_move} {
+    set block [ord::get_db_block]
+    set limit [ord::microns_to_dbu $max_move]
+    set locked [lock_unchanged $before]
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set reverted {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        lassign [dict get $before $name] location master orient
+        if {$master eq [[$inst getMaster] getName]} continue
+        lassign $location x0 y0
+        lassign [$inst getLocation] x1 y1
+        if {abs($x1 - $x0) + abs($y1 - $y0) <= $limit} continue
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setOrient $orient
+        $inst setLocation $x0 $y0
+        lappend reverted $name
+    }
+    if {[llength $reverted]} {
+        set locked [lock_unchanged $before]
+        detailed_placement
+        foreach inst $locked { $inst setPlacementStatus PLACED }
+    }
+    puts "legalize: [llength $reverted] resized cells moved over $max_move um and were put back"
+    return [llength $reverted]
+}
+
+# A diode that legalization took more than reach um from every other pin of
+# its net protects little and lengthens the net: on the first clean run's
+# ECO, 70 of 349 diodes landed over 20 um away and 44 over 50 um. Such new
+# diodes are removed again, and their pins are left to the next antenna
+# check. Returns the number removed.
+proc drop_far_diodes {before reach} {
+    set limit [ord::microns_to_dbu $reach]
+    set dropped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $before [$inst getName]]} continue
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+        lassign [$inst getLocation] x y
+        set net [[$inst findITerm A] getNet]
+        set nearest ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            lassign [$iterm getAvgXY] ok px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest ne "" && $nearest <= $limit} continue
+        odb::dbInst_destroy $inst
+        incr dropped
+    }
+    puts "diodes: $dropped new diodes over $reach um from their net's pins removed"
+    return $dropped
+}
+
+# Locks each placed cell whose place, master and orientation are those of
+# the snapshot, and returns them.
+proc lock_unchanged {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[dict exists $before $name] &&
+            [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+# Standard cells whose orientation is not one their row allows (R0 or MY on
+# an R0 row, MX or R180 on an MX row): their supply pins then lie on the
+# other rail. The routed ECO of the first clean run left one hold buffer so,
+# which shorted VDD to VSS on Metal1. Returns the cells.
+proc row_orientation_faults {} {
+    set block [ord::get_db_block]
+    set rows [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+    }
+    set faults {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+        set box [$inst getBBox]
+        set allowed {}
+        if {[dict exists $rows [$box yMin]]} {
+            foreach row [dict get $rows [$box yMin]] {
+                lassign $row x0 x1 orient
+                if {[$box xMin] >= $x0 && [$box xMax] <= $x1} {
+                    set allowed [dict get {R0 {R0 MY} MX {MX R180}} $orient]
+                }
+            }
+        }
+        if {[$inst getOrient] ni $allowed} { lappend faults $inst }
+    }
+    return $faults
+}
+
+# Flips each cell of row_orientation_faults about x to its row's
+# orientation, in place; errors if a fault is left.
+proc fix_row_orientation {} {
+    set faults [row_orientation_faults]
+    puts "orientation: [llength $faults] cells against their row: [lmap inst $faults {$inst getName}]"
+    foreach inst $faults {
+        set location [$inst getLocation]
+        $inst setOrient [dict get {R0 MX MY R180 MX R0 R180 MY} [$inst getOrient]]
+        $inst setLocation {*}$location
+    }
+    set left [row_orientation_faults]
+    if {[llength $left]} {
+        error "orientation: [llength $left] cells still against their row: [lmap inst $left {$inst getName}]"
+    }
+    return [llength $faults]
+}
+
 # A diode goes beside each gate that a check_antennas report names, or just
 # outside the macro at a macro pin. Returns the number of diodes placed.
 proc add_antenna_diodes {file} {

@@ -212,7 +212,7 @@ estimate_parasitics -placement
 # Rebuffering is left out: it strung dozens of single buffers along side
 # paths that global routing then made worse.
 hold_clock_cells 1
-repair_timing -setup -setup_margin 0.05 -repair_tns $::env(REPAIR_TNS) \
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS) \
     -max_passes $::env(REPAIR_PASSES) -sequence "unbuffer,sizeup,swap,clone,split" \
     -skip_last_gasp
 hold_clock_cells 0

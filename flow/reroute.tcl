@@ -6,8 +6,23 @@ load_stage $::env(IN)
 set_routing
 
 # ------------------------------------------------------------------ route
-# Guides are made afresh for every net (about two minutes); the detailed
-# router keeps the wires of the nets that have them.
+# Every signal net is routed again from fresh guides. Routing only the
+# nets that the ECO touched, around the wires of the rest, detoured them
+# and the nets that the router ripped up beside them: on the first clean
+# run the worst path's nets went from 0.02-0.04 pF to 0.09-0.20 pF, and
+# setup from the ECO's -0.32 ns estimate to -4.20 ns at sign-off; with
+# unchanged cells locked and far-moved cells put back, still -3.63 ns on the
+# same routed database.
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unrouted
+    }
+}
+puts "reroute: $unrouted nets lose their wires"
 global_route -allow_congestion -congestion_iterations $::env(GRT_ITERATIONS) \
     -congestion_report_file $::env(REPORT).congestion.rpt
 detailed_route -droute_end_iter $::env(DRT_ITERATIONS) -output_drc $::env(REPORT).drc.rpt -verbose 1
@@ -19,9 +34,12 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     check_antennas -report_file $::env(REPORT).antenna_round$round.txt
     set before [cell_state]
     if {[add_antenna_diodes $::env(REPORT).antenna_round$round.txt] == 0} break
-    detailed_placement -incremental
+    legalize_changed $before $::env(ECO_MAX_MOVE)
+    drop_far_diodes $before $::env(DIODE_REACH)
+    fix_row_orientation
     unroute_changed_cells $before
-    global_route -allow_congestion -congestion_iterations $::env(GRT_ITERATIONS)
+    global_route -allow_congestion -congestion_iterations $::env(GRT_ITERATIONS) \
+        -congestion_report_file $::env(REPORT).congestion_round$round.rpt
     detailed_route -droute_end_iter $::env(DRT_ITERATIONS) -output_drc $::env(REPORT).drc.rpt -verbose 1
 }
 check_antennas -report_file $::env(REPORT).antenna.txt

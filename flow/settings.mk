@@ -27,7 +27,13 @@ export RC_SCALE       := slow 1.12 fast 0.88
 export TOP            := bobr_ce
 export SYNTH_LIB      := $(LIB_SLOW)
 export ABC_SCRIPT     := $(FLOW_HOME)/scripts/abc_area.script
-export ABC_PERIOD_PS  := 8138
+# ABC's delay target is tighter than the clock. Its delays leave out the
+# wires, and mapped at the period it kept a 36-level incrementer chain from
+# time_load_value to next_time that took about 10 ns at global route. With
+# 4,500 ps and a placement repair margin of 0.20 ns the placed worst slack
+# was +0.21 ns (core) and +0.37 ns (host), and the cell area after
+# synthesis stayed at 3.43 mm2.
+export ABC_PERIOD_PS  := 4500
 export ABC_DRIVER     := sg13g2_buf_4
 export ABC_LOAD_FF    := 6.0
 # Clock gates come only from the RTL's clk_gate wrapper, and scan flops only
@@ -97,6 +103,11 @@ export PDN_STACK_KEEP := 4
 export PLACE_DENSITY  := 0.95
 # sites of padding on each side of a cell in global placement
 export PLACE_PAD      := 1
+# Setup margins of the repairs on placement estimates: on the first clean
+# run the worst slack fell by 0.6 ns from the tree to global route and by
+# 0.5 ns more once extracted, so each stage keeps part of that in hand.
+export PLACE_SETUP_MARGIN := 0.20
+export CTS_SETUP_MARGIN   := 0.40
 # share of failing endpoints that setup repair works on, and its passes
 export REPAIR_TNS     ?= 100
 export REPAIR_PASSES  ?= 60
@@ -123,6 +134,10 @@ export CTS_BUF_DISTANCE     := 200
 # registers at the slow corner: the read capture had about 0.1 ns to spare
 # with no lead, and 0.6 ns more covers the tree's spread.
 export CTS_TRUNK_REPEAT     := 500
+# Sinks further than this (um) from their leaf buffer get a buffer of their
+# own. At 200 um, 190 such buffers widened the core registers' arrival
+# spread at slow from 0.80 to 1.14 ns.
+export CTS_SINK_REACH       := 350
 export CTS_MACRO_LEAD       := 0.70
 export HOLD_MARGIN          := 0.05
 
@@ -132,5 +147,18 @@ export ANTENNA_MARGIN := 20
 export DRT_ITERATIONS := 64
 # diode rounds after the ECO's reroute, each a global and detailed route
 export ANTENNA_ROUNDS := 2
+# A resized cell that legalization after a repair on routed or globally
+# routed wires takes further than this (um) gets its old master and place
+# back (legalize_changed in flow/load.tcl).
+export ECO_MAX_MOVE   := 8.0
+# The same limit on global routes, where a moved cell only lengthens its
+# estimate until detailed routing.
+export GRT_MAX_MOVE   := 40.0
+# A new antenna diode further than this (um) from its net's other pins after
+# legalization is removed again (drop_far_diodes in flow/load.tcl).
+export DIODE_REACH    := 20.0
+# Setup margin of the repair on global-route parasitics: on the first clean
+# run the worst slack fell from -1.16 ns there to -1.68 ns once extracted.
+export GRT_SETUP_MARGIN := 0.30
 # Plain fill only: the kit's decap cells break Metal1 spacing.
 export FILL_CELLS     := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
