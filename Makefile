@@ -43,7 +43,7 @@ LIBS        := $(LIB_SLOW) $(SRAM_LIB_SLOW) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
         cts route eco final signoff scan-sim-final power-sources \
         scan-sim scan-sim-selftest \
         signoff-ci check-floorplan check-floorplan-selftest clean-flow FORCE \
-        views views-selftest pins-copy-selftest orientation orientation-selftest sts-equiv sts-equiv-selftest traj-equiv traj-equiv-selftest
+        views views-selftest pins-copy-selftest orientation orientation-selftest sts-equiv sts-equiv-selftest traj-equiv traj-equiv-selftest pin-table
 all: grt
 
 synth:     $(NETLIST)
@@ -414,6 +414,13 @@ traj-equiv-selftest:
 	else \
 	    grep "unproven" build/traj_equiv_bad.log | tail -1; echo "PASS: the broken copy was refused"; \
 	fi
+
+# ---------------------------------------------------------------- pin table
+# The integration notes' pin table, from the final databases of both
+# revisions (written by hand after both are built, and committed).
+pin-table: flow/pin_table.py
+	BASE=build/flow/final/$(TOP).odb FINAL=build/final/final/$(TOP).odb OUT=doc/pin_table.rst \
+	    $(OPENROAD_PY) flow/pin_table.py
 
 # ---------------------------------------------------------------- orientation
 # Every standard cell of the final database lies in an orientation that its

@@ -141,3 +141,30 @@ set core_hold [crossing_hold_clocks core_clk]
 set_max_delay $core_period -ignore_clock_latency -from $core_hold -to [get_clocks host_clk]
 # Held core read data is stable while the host samples it, so hold does not apply
 set_false_path -hold -from $core_hold -to [get_clocks host_clk]
+
+# ---------------------------------------------------------------- multicycle
+# The low word of a loaded sample time (the register bank's time_low_q,
+# time_load_value[0] to [31] in the flat netlist) reaches the sequencer only
+# in the cycle of a time load, through selects that time_load_q drives. A
+# load follows the TIME_HI write, a host access of its own after the
+# TIME_LO write, and an assertion in reg_bank.sv checks in every bench run
+# that time_low_q has not changed in the cycle before a load. Its paths
+# into the sequencer, 36 cells deep through the load increment, get two
+# cycles.
+proc time_low_cells {} {
+    set cells {}
+    foreach cell [get_cells -quiet time_load_value*_reg] {
+        if {[regexp {^time_load_value\[([0-9]+)\]_reg$} [get_full_name $cell] -> bit] && $bit < 32} {
+            lappend cells $cell
+        }
+    }
+    if {[llength $cells] != 32} { error "multicycle: [llength $cells] time_low_q registers found, not 32" }
+    return $cells
+}
+set time_low [time_low_cells]
+set sequencer [get_cells u_seq.*]
+if {![llength $sequencer]} { error "multicycle: no sequencer register found" }
+# The stable low time word has two core_clk cycles into the sequencer
+set_multicycle_path -setup 2 -from $time_low -to $sequencer
+# Its hold check stays at the launch edge
+set_multicycle_path -hold 1 -from $time_low -to $sequencer

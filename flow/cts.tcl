@@ -132,8 +132,8 @@ foreach select {u_host_clk_mux.u_cell u_core_clk_mux.u_cell} {
 # buffer, on the gated trees of the pending registers and on the host reset
 # synchronizer (1,100 um from its leaf buffer, 358 ps of clock-pin slew at
 # typical against 150 on the first clean run). Sinks further than
-# CTS_SINK_REACH um from their buffer, other than the tree's own buffers,
-# are grouped by distance, and each group gets a buffer of its own at its
+# CTS_SINK_REACH um from their buffer, other than the tree's own buffers and
+# the clock selects, are grouped by distance, and each group gets a buffer of its own at its
 # middle, fed from the same net.
 proc split_far_sinks {block reach} {
     set limit [ord::microns_to_dbu $reach]
@@ -151,6 +151,7 @@ proc split_far_sinks {block reach} {
         set far {}
         foreach sink $sinks {
             if {[string match sg13g2_buf_* [[[$sink getInst] getMaster] getName]]} continue
+            if {[string match *_clk_mux.u_cell [[$sink getInst] getName]]} continue
             lassign [$sink getAvgXY] ok x y
             if {abs($x - $x0) + abs($y - $y0) > $limit} { lappend far [list $sink $x $y] }
         }

@@ -463,6 +463,13 @@ module reg_bank #(
     assign time_load       = time_load_q;
     assign time_load_value = {time_high_q, time_low_q};
 
+    // The sequencer sees time_low_q only in the cycle of a time load, and
+    // the functional SDC gives those paths two cycles. A load follows the
+    // TIME_HI write, a host access of its own after the TIME_LO write, so
+    // time_low_q must not have changed in the cycle before a load.
+    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+        time_load_q |-> $stable(time_low_q));
+
     // ------------------------------------------------------------------------
     // Core counters
     // ------------------------------------------------------------------------

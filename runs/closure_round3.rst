@@ -1,0 +1,183 @@
+.. ===========================================================================
+.. closure_round3.rst : closure of the base revision, third round
+.. ===========================================================================
+
+=========================================
+Closure of the Base Revision, Third Round
+=========================================
+
+The clean run of 67bd81a (Closure of the Base Revision, Second Round,
+section 8) left setup at -4.20 ns, a VDD to VSS short behind the grid, IR and
+LVS faults, 46 slew pins, 26 clock pins over their slew limit and 56 ports
+without a buffer. This round traced each to its cause on that run's
+databases and changed the flow and the RTL. Section 9 gives the release
+run, which is the first clean run with every change.
+
+1 The Routed ECO
+================
+
+The ECO of the clean run estimated -0.32 ns after its repair; sign-off read
+-4.20 ns. Its worst path (``time_load_value[3]`` to ``u_seq.next_time[39]``)
+was traced cell by cell through the databases before and after the ECO.
+
+- The legalization after the repair moved 1,054 cells, up to 235.6 um. On
+  the worst path five cells moved 14 to 85 um, one of them (``_176273_``)
+  without a change of size.
+- The nets that the ECO touched were routed around the wires of all the
+  others. With the cells kept in place (the second row below), the worst
+  path's net from ``_176276_`` still went from 0.038 pF before the ECO to
+  0.095 pF after the reroute, and the one from ``_176333_`` from 0.022 to
+  0.091 pF.
+
+Three changes were tried on the clean run's own routed database
+(``11_route.odb`` with its extracted parasitics), each through the ECO, the
+reroute and extraction:
+
+=====================================================  ================  =====================  ==================
+ECO variant                                            Estimate (ns)     After reroute (ns)     Hold, fast (ns)
+=====================================================  ================  =====================  ==================
+as in the clean run (free legalization)                -0.317            -4.20 (sign-off)       -0.038 (sign-off)
+unchanged cells locked, 70 far-moved cells put back    -0.317            -3.63                  +0.032
+same ECO, every net routed again from fresh guides     -0.317            -1.44                  +0.008
+=====================================================  ================  =====================  ==================
+
+The rows after the first are the flow's own reports (``flow/reroute.tcl``
+and ``flow/final.tcl``, extracted at each corner), not sign-off runs. The
+host clock read -1.06 ns and -1.23 ns in the second and third rows, and the
+worst hold at slow -0.0001 ns in the third.
+
+Locking helped little, because the damage came from rerouting around
+routed wires. Routing every net again removed the detours but not the gap
+to the ECO's estimate: the new routes differ from those that the ECO
+repaired against, by about as much as the first routes differed from
+global route (-1.68 ns against -1.16 ns). The flow now routes every net
+again after the ECO (``flow/reroute.tcl``), a detailed route from scratch on
+fresh guides, which took 24.5 minutes at 6 threads; keeping the unchanged
+nets' guides was not tried.
+
+Legalization after any repair (``legalize_changed`` in ``flow/load.tcl``)
+now locks every cell whose place, master and orientation are unchanged, so
+only new and resized cells move, and a resized cell that moves more than
+``ECO_MAX_MOVE`` (8 um) gets its old master and place back. In the ECO on
+the clean run's database, 70 of 105 resized cells came back.
+
+Antenna diodes that legalization took far from their nets protect little
+and lengthen the net: 70 of the ECO's 349 diodes landed more than 20 um
+from every other pin of their net, 44 more than 50 um. A new diode further
+than ``DIODE_REACH`` (20 um) is now removed again (``drop_far_diodes``), and
+its pin is left to the next antenna check.
+
+2 Supply Short at a Hold Buffer
+===============================
+
+The grid check found ``hold24934`` cut off from both supplies, the IR check
+stopped on it, and LVS reported a VDD to VSS short at a filler 360 um away.
+The rows and rails at the buffer are intact. The buffer stood in orientation
+R0 on an MX row, so its VDD pin lay on the VSS rail: one Metal1 short joined
+the two nets, and LVS named the first device that it found on the joined
+net. The ECO's legalization had left the buffer where the hold repair put
+it.
+
+Every legalization is now followed by ``fix_row_orientation``, which flips
+a cell that its row does not allow and stops the stage if one is left.
+``make orientation`` checks the final database (``flow/orientation.tcl``)
+and is part of ``make signoff``; ``make orientation-selftest`` mirrors one
+cell and must see the check fail. On the clean run's final database the
+check failed on ``hold24934`` alone, 1 of 129,894 cells; on its
+``11_route.odb`` it passed, 62,173 cells.
+
+3 RTL: Gain Step and Status Ready
+=================================
+
+At global route of the clean run, the worst core path ran from
+``u_traj.update_1`` through the trajectory unit's 42-bit gain sum to the
+limit flags (-1.16 ns, 38 cells), and the worst host path from
+``sts_tready`` through the status queue's pop and next-header select
+(-0.82 ns; -0.47 ns at sign-off). Both were restructured (design review,
+rows T5 and T6) and proven equal to their earlier forms by induction over
+the matched registers (``make traj-equiv``, ``make sts-equiv``; each
+self-test gives the proof a broken copy and sees it fail). The design,
+bench, mutants and coverage checks passed on the changed RTL
+(``signoff run --only design,bench,mutants,coverage``: 4 of 4; the two
+mutant survivors are those of the second round).
+
+4 Setup Repair on Global Routes
+===============================
+
+The flow repaired setup after the tree on placement estimates only, and
+lost about 0.6 ns to global route and 0.5 ns more to extraction. A repair on
+the global routes (``flow/groute.tcl``) was tried on the clean run's
+``9_shift.odb``, from -1.16 ns:
+
+=========================================  ==================  =====================================
+Repair at global route                     After repair (ns)   After legalization and reroute (ns)
+=========================================  ==================  =====================================
+sizing, swaps and buffering, margin 0.30   -0.144              -3.04 (a chain of 19 buffers)
+sizing and swaps, margin 0.30              -1.097              -1.17 (61 resized cells put back)
+=========================================  ==================  =====================================
+
+Buffering strung single buffers along one side path, as after the tree in
+the first round, so the stage repairs by sizing and pin swaps alone. The
+margins of the earlier repairs were raised to keep the loss in hand: 0.20 ns
+after placement and 0.40 ns after the tree (``PLACE_SETUP_MARGIN``,
+``CTS_SETUP_MARGIN``).
+
+5 Synthesis Target
+==================
+
+ABC mapped against the clock period, with delays that leave out wires. The
+incrementer from ``time_load_value`` to ``next_time`` came out as a chain of
+36 cells, about 10 ns at global route in a trial with the new RTL. ABC's
+target was tightened; each row is a run to placement of the new RTL:
+
+===================  =====================  =======================  =====================  ===============
+ABC target (ps)      Placement margin (ns)  Cell area after          Global placement       Placement
+                                            synthesis (um2)          WNS (ns)               WNS (ns)
+===================  =====================  =======================  =====================  ===============
+8,138 (clean run,    0.05                   3,436,040                -0.41                  +0.06
+old RTL)
+5,800                0.05                   3,444,793                -0.62                  -0.26
+4,500                0.20                   3,431,884                -0.63                  +0.21
+===================  =====================  =======================  =====================  ===============
+
+The flow keeps 4,500 ps (``ABC_PERIOD_PS``). The last two rows differ in
+the placement margin as well, so the table does not separate the two
+settings.
+
+6 Port Buffers
+==============
+
+The electrical check found 56 ports that meet logic: the scan ports, which
+the stitching adds after placement, ``test_mode`` and ``scan_en``, which
+``buffer_ports`` skips under case analysis, the resets, and outputs driven
+straight from their registers. The tree stage now runs ``buffer_ports`` on
+inputs and outputs with those two inputs set free (``flow/cts.tcl``). In the
+trial run it inserted 48 input and 76 output buffers.
+
+7 Clock Sinks Far from Their Leaf
+=================================
+
+The worst of the 26 clock pins over 150 ps at typical, the host reset
+synchronizer, sat 1,100 um from its leaf buffer. In the clean run's final
+database 252 clock nets reach a sink more than 250 um from their driver,
+the furthest 1,242 um; among them are leaf nets of the trajectory unit's
+pending registers that reach up to 600 um. After the tree,
+sinks further than ``CTS_SINK_REACH`` from their leaf buffer are grouped,
+and each group gets a buffer at its middle. At 200 um the trial inserted
+190 buffers and the core registers' arrival spread at slow grew from 0.80
+to 1.14 ns, so the flow uses 350 um.
+
+8 A Trial Stopped
+=================
+
+A trial from synthesis with the changes up to section 7 (before sections 4
+and 5 took their final form) reached global route with 170 overflows and
+-5.29 ns, on the incrementer path of section 5, and its slew repair on the
+global routes had not ended its first pass after 20 minutes. It was
+stopped; the slew repair now runs only after the tree and on the routed
+wires.
+
+9 Release Run
+=============
+
+To be completed from the release run.
