@@ -42,7 +42,7 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $::env(REPAIR
     -sequence "sizeup,swap" -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 # The buffer cap ends the repair with an error; what was inserted stays.
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 5} message]} {
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 5} message]} {
     puts "eco: hold repair stopped: $message"
 }
 set_case_analysis 0 [get_ports scan_en]

@@ -152,6 +152,10 @@ export ANTENNA_ROUNDS := 2
 # routed wires takes further than this (um) gets its old master and place
 # back (legalize_changed in flow/load.tcl).
 export ECO_MAX_MOVE   := 8.0
+# Hold margin of the routed ECO: routing every net again after it took about
+# 0.05 ns of hold (0.05 ns asked, +0.008 ns at fast and -0.0001 ns at slow
+# after the reroute on the first clean run's database).
+export ECO_HOLD_MARGIN := 0.10
 # The same limit on global routes, where a moved cell only lengthens its
 # estimate until detailed routing.
 export GRT_MAX_MOVE   := 40.0
