@@ -112,6 +112,10 @@ T6     ``sts_tready`` reached the status output register through     medium    W
        the queue's pop, the next header's index and a 4-to-1 word              leaves exactly when the register is valid, so the next          induction against the earlier
        select: -0.47 ns under the input budget on the clean run of             header's index and the count left come from registers, and the  encoder), every bench run
        67bd81a.                                                                port only enables the load.
+T7     The load increment from ``time_low_q``                        high      No logic change. ``time_low_q`` reaches the sequencer only      an assertion in ``reg_bank.sv``
+       (``time_load_value[0]`` to ``[31]``) into ``next_time`` came            through selects that ``time_load_q`` drives, after a host       (``time_low_q`` stable in the
+       out of synthesis 36 cells deep: -2.85 ns at global route on             access of its own; the functional SDC gives those paths two     cycle before a load), every
+       the first release attempt.                                              cycles, hold at the launch edge.                                bench run
 =====  ============================================================  ========  ==============================================================  ================================
 
 The mutant run after T3 has one new survivor: ``open_delay[1]`` stuck at 1

@@ -27,13 +27,13 @@ export RC_SCALE       := slow 1.12 fast 0.88
 export TOP            := bobr_ce
 export SYNTH_LIB      := $(LIB_SLOW)
 export ABC_SCRIPT     := $(FLOW_HOME)/scripts/abc_area.script
-# ABC's delay target is tighter than the clock. Its delays leave out the
-# wires, and mapped at the period it kept a 36-level incrementer chain from
-# time_load_value to next_time that took about 10 ns at global route. With
-# 4,500 ps and a placement repair margin of 0.20 ns the placed worst slack
-# was +0.21 ns (core) and +0.37 ns (host), and the cell area after
-# synthesis stayed at 3.43 mm2.
-export ABC_PERIOD_PS  := 4500
+# ABC maps against the clock period. A target of 4,500 ps with placement
+# and tree repair margins of 0.20 and 0.40 ns gave +0.21 ns at placement,
+# but a release attempt with them (3cbd459) reached global route with 1,164
+# overflows in the trajectory unit's pending registers (-6.17 ns, hold
+# -1.12 ns), against none on the clean run of 67bd81a at the period with
+# 0.05 ns margins; those settings are kept.
+export ABC_PERIOD_PS  := 8138
 export ABC_DRIVER     := sg13g2_buf_4
 export ABC_LOAD_FF    := 6.0
 # Clock gates come only from the RTL's clk_gate wrapper, and scan flops only
@@ -103,11 +103,13 @@ export PDN_STACK_KEEP := 4
 export PLACE_DENSITY  := 0.95
 # sites of padding on each side of a cell in global placement
 export PLACE_PAD      := 1
-# Setup margins of the repairs on placement estimates: on the first clean
-# run the worst slack fell by 0.6 ns from the tree to global route and by
-# 0.5 ns more once extracted, so each stage keeps part of that in hand.
-export PLACE_SETUP_MARGIN := 0.20
-export CTS_SETUP_MARGIN   := 0.40
+# Setup margins of the repairs on placement estimates. On the clean run of
+# 67bd81a the worst slack fell by 0.6 ns from the tree to global route and
+# by 0.5 ns more once extracted; margins of 0.20 and 0.40 ns upsized the
+# dense units further and went with 1,164 overflows at global route (see
+# ABC_PERIOD_PS), so the repair at global route keeps the margin instead.
+export PLACE_SETUP_MARGIN := 0.05
+export CTS_SETUP_MARGIN   := 0.05
 # share of failing endpoints that setup repair works on, and its passes
 export REPAIR_TNS     ?= 100
 export REPAIR_PASSES  ?= 60

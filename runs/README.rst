@@ -285,6 +285,62 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.038 (fast)
      - DRC clean
      - 57.7%
+   * - ECO on 67bd81a's routed database, unchanged cells locked
+     - ECO and reroute of the touched nets, extracted
+     - -3.63 / -40.9
+     - -1.06
+     - +0.032 (fast)
+     - .
+     - .
+   * - same ECO, every net routed again
+     - ECO and full reroute, extracted
+     - -1.44 / -28.2
+     - -1.23
+     - -0.0001 (slow)
+     - .
+     - .
+   * - repair on global routes, 67bd81a's tree database
+     - global route, sizing, swaps and buffering
+     - -3.04
+     - .
+     - .
+     - .
+     - .
+   * - repair on global routes, 67bd81a's tree database
+     - global route, sizing and swaps
+     - -1.17 / -27.0
+     - -0.62
+     - -0.12 (fast)
+     - .
+     - .
+   * - new RTL, ABC 5,800 ps
+     - placement
+     - -0.26
+     - .
+     - .
+     - .
+     - .
+   * - new RTL, ABC 4,500 ps, margin 0.20
+     - placement
+     - +0.21
+     - +0.37
+     - .
+     - .
+     - .
+   * - first release attempt, 3461d02
+     - clock tree
+     - -0.29 / -2.4
+     - +0.43
+     - +0.036 (fast)
+     - .
+     - .
+   * - first release attempt, 3461d02
+     - global route, before repair (stopped)
+     - -4.71 / -85.7
+     - +0.03
+     - -0.88 (fast)
+     - 85
+     - .
 
 The first three runs are recorded in First route trial on the RTL, and the
 others in Macro arrangement trials. The placement rows are recorded in Placed
@@ -296,4 +352,5 @@ about 240 overflows. Its placement differs from the run before it by
 in First full pass to GDS. The closure rows are recorded in Closure of the Base Revision; from
 them on the flow uses the sign-off's cut resistance and per-corner
 capacitance, so they are not comparable with the rows above. The second
-round's rows are recorded in Closure of the Base Revision, Second Round.
+round's rows are recorded in Closure of the Base Revision, Second Round, and
+the third round's in Closure of the Base Revision, Third Round.

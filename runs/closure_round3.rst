@@ -144,6 +144,23 @@ The flow keeps 4,500 ps (``ABC_PERIOD_PS``). The last two rows differ in
 the placement margin as well, so the table does not separate the two
 settings.
 
+The tighter target did not shorten the incrementer: in the first release
+attempt (commit 3461d02, stopped at global route) the path from
+``time_load_value[4]`` to ``u_seq.next_time[39]`` was still 36 cells and
+read -2.85 ns at global route (five congestion passes) and -4.71 ns in the
+stage's own report. Its start, the register bank's ``time_low_q``, reaches
+the sequencer only through selects that ``time_load_q`` drives, and a load
+follows the TIME_HI write, a host access of its own after the TIME_LO
+write. The functional SDC therefore gives the paths from ``time_low_q``
+(``time_load_value[0]`` to ``[31]``) into the sequencer's registers two
+cycles, with the hold check at the launch edge, and an assertion in
+``reg_bank.sv`` checks in every bench run that ``time_low_q`` has not
+changed in the cycle before a load. The bench passed with it (17 of 17).
+A copy whose ``time_low_q`` also loads on the TIME_HI write failed the
+assertion in 6 of the 17 runs (``taps``, ``wrap``, ``cadence`` and the
+three reset runs). With the exception, that path read +6.49 ns on the same
+tree database with placement estimates.
+
 6 Port Buffers
 ==============
 
@@ -167,8 +184,8 @@ and each group gets a buffer at its middle. At 200 um the trial inserted
 190 buffers and the core registers' arrival spread at slow grew from 0.80
 to 1.14 ns, so the flow uses 350 um.
 
-8 A Trial Stopped
-=================
+8 Trials Stopped
+================
 
 A trial from synthesis with the changes up to section 7 (before sections 4
 and 5 took their final form) reached global route with 170 overflows and
@@ -176,6 +193,12 @@ and 5 took their final form) reached global route with 170 overflows and
 global routes had not ended its first pass after 20 minutes. It was
 stopped; the slew repair now runs only after the tree and on the routed
 wires.
+
+The first release attempt (3461d02) was stopped at global route for the
+path above: -4.71 ns and a hold miss of -0.86 ns at both corners there, with
+a core register spread of 1.21 ns at slow. Its far-sink pass had also put a
+buffer between the ``core_clk`` port's buffer and the core clock select,
+which the pass now skips. The release run starts from 3cbd459.
 
 9 Release Run
 =============
