@@ -138,9 +138,12 @@ export CTS_BUF_DISTANCE     := 200
 export CTS_TRUNK_REPEAT     := 500
 # Sinks further than this (um) from their leaf buffer get a buffer of their
 # own. At 200 um, 190 such buffers widened the core registers' arrival
-# spread at slow from 0.80 to 1.14 ns, and at 350 um 67 buffers gave 1.21 ns
-# at global route, so only the furthest sinks get one.
-export CTS_SINK_REACH       := 600
+# spread at slow from 0.80 to 1.14 ns. At 600 um (12 buffers) the pending
+# registers' gated clock leaves kept their 300 to 600 um reach, and global
+# route found 1,141 overflows, 403 of its 542 congested boxes in one 200 um
+# square over them; at 350 um (65 buffers), on the same placement, 81
+# boxes and none there.
+export CTS_SINK_REACH       := 350
 export CTS_MACRO_LEAD       := 0.70
 export HOLD_MARGIN          := 0.05
 
