@@ -27,12 +27,11 @@ export RC_SCALE       := slow 1.12 fast 0.88
 export TOP            := bobr_ce
 export SYNTH_LIB      := $(LIB_SLOW)
 export ABC_SCRIPT     := $(FLOW_HOME)/scripts/abc_area.script
-# ABC maps against the clock period. A target of 4,500 ps with placement
-# and tree repair margins of 0.20 and 0.40 ns gave +0.21 ns at placement,
-# but a release attempt with them (3cbd459) reached global route with 1,164
-# overflows in the trajectory unit's pending registers (-6.17 ns, hold
-# -1.12 ns), against none on the clean run of 67bd81a at the period with
-# 0.05 ns margins; those settings are kept.
+# ABC maps against the clock period, as on the clean run of 67bd81a. A
+# target of 4,500 ps with placement and tree repair margins of 0.20 and
+# 0.40 ns gave +0.21 ns at placement; it was left after a release attempt
+# with them overflowed at global route, a fault later traced to the far
+# clock sinks (CTS_SINK_REACH), so it has not been judged past placement.
 export ABC_PERIOD_PS  := 8138
 export ABC_DRIVER     := sg13g2_buf_4
 export ABC_LOAD_FF    := 6.0
@@ -103,11 +102,10 @@ export PDN_STACK_KEEP := 4
 export PLACE_DENSITY  := 0.95
 # sites of padding on each side of a cell in global placement
 export PLACE_PAD      := 1
-# Setup margins of the repairs on placement estimates. On the clean run of
-# 67bd81a the worst slack fell by 0.6 ns from the tree to global route and
-# by 0.5 ns more once extracted; margins of 0.20 and 0.40 ns upsized the
-# dense units further and went with 1,164 overflows at global route (see
-# ABC_PERIOD_PS), so the repair at global route keeps the margin instead.
+# Setup margins of the repairs on placement estimates, as on the clean run
+# of 67bd81a (see ABC_PERIOD_PS for the 0.20 and 0.40 ns tried). There the
+# worst slack fell by 0.6 ns from the tree to global route and by 0.5 ns
+# more once extracted; the repair at global route keeps a margin instead.
 export PLACE_SETUP_MARGIN := 0.05
 export CTS_SETUP_MARGIN   := 0.05
 # share of failing endpoints that setup repair works on, and its passes

@@ -140,9 +140,19 @@ old RTL)
 4,500                0.20                   3,431,884                -0.63                  +0.21
 ===================  =====================  =======================  =====================  ===============
 
-The flow keeps 4,500 ps (``ABC_PERIOD_PS``). The last two rows differ in
-the placement margin as well, so the table does not separate the two
-settings.
+The last two rows differ in the placement margin as well, so the table
+does not separate the two settings. The second release attempt (3cbd459,
+with 4,500 ps and margins of 0.20 ns at placement and 0.40 ns after the
+tree) reached global route with 1,164 overflows, 412 of its 541 congested
+boxes in one 200 um square at x 2,000 to 2,200 um, y 600 to 800 um, on the
+trajectory unit's pending registers and their gated clocks (-6.17 ns, hold
+-1.12 ns at slow). The first attempt (3461d02, same settings) had 85. The
+flow went back to the period and to margins of 0.05 ns (``ABC_PERIOD_PS``,
+``PLACE_SETUP_MARGIN``, ``CTS_SETUP_MARGIN``), the settings of the clean run
+of 67bd81a; the repair on global routes keeps its 0.30 ns margin. The third
+attempt, with those settings, overflowed in the same square, and section 7
+traces it to the far-sink reach, which the second attempt shared. So the
+4,500 ps target and the larger margins were not judged past placement.
 
 The tighter target did not shorten the incrementer: in the first release
 attempt (commit 3461d02, stopped at global route) the path from
@@ -182,7 +192,25 @@ pending registers that reach up to 600 um. After the tree,
 sinks further than ``CTS_SINK_REACH`` from their leaf buffer are grouped,
 and each group gets a buffer at its middle. At 200 um the trial inserted
 190 buffers and the core registers' arrival spread at slow grew from 0.80
-to 1.14 ns, so the flow uses 350 um.
+to 1.14 ns. With 350 um the first release attempt still read a spread of
+1.21 ns, so the spread does not come from these buffers, and 600 um was
+tried next (12 buffers). The third attempt (ff031fa) then reached global
+route with 1,141 overflows, 403 of its 542 congested boxes in the same
+200 um square as in the second attempt. From that attempt's placement, the
+tree stage was run again twice, each followed by a global route of 20
+congestion passes:
+
+=============================================  ===============  =================  ==============
+Tree stage on the third attempt's placement    Congested boxes  In the hot square  Setup WNS (ns)
+=============================================  ===============  =================  ==============
+600 um, functional SDC without the exception   435              325                -3.14
+350 um, functional SDC as committed            81               9                  -1.95
+=============================================  ===============  =================  ==============
+
+The pending registers' gated clock leaves, left at their 300 to 600 um
+reach, crowd that square; buffers at their far sinks clear it. The flow
+uses 350 um again (``CTS_SINK_REACH``). The worst hold of the second row was
+-0.60 ns at fast on the global routes; the routed ECO repairs hold.
 
 8 Trials Stopped
 ================
@@ -198,7 +226,8 @@ The first release attempt (3461d02) was stopped at global route for the
 path above: -4.71 ns and a hold miss of -0.86 ns at both corners there, with
 a core register spread of 1.21 ns at slow. Its far-sink pass had also put a
 buffer between the ``core_clk`` port's buffer and the core clock select,
-which the pass now skips. The release run starts from 3cbd459.
+which the pass now skips. The second attempt is described in section 5 and
+the third in section 7; each was stopped at global route.
 
 9 Release Run
 =============
