@@ -57,16 +57,10 @@ west, between the macro pairs                  clocks, resets, ``test_mode``, ``
 The final revision keeps every pin where the base placed it. Its flow copies
 each pin shape from a database of the base (``PINS_FROM``, by default the
 base's final database) instead of placing the pins again, and sign-off holds
-its pins, pin order and outline to the base's final database. For release
-1.0 both revisions ran side by side, so the final revision copied the pins
-from the base's pin-placement database (``build/flow/3_pins.odb``), whose
-pin shapes the base's later stages do not change.
-
-The table below lists every signal pin of the base with its centre and
-width, and whether the final revision's shape is the same. It is generated
-from the final databases of both revisions of release 1.0.
-
-.. include:: pin_table.rst
+its pins, pin order and outline to the base's final database. A table of
+every pin with its centre and width is written by ``make pin-table`` from the
+final databases of both revisions; it has not been written yet, since the
+final revision has not been routed.
 
 2 Clocks and Timing Budgets
 ===========================
