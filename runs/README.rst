@@ -341,6 +341,48 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.88 (fast)
      - 85
      - .
+   * - third release attempt, ff031fa
+     - global route (stopped)
+     - -6.25 / -154.1
+     - -0.53
+     - -0.82 (fast)
+     - 1,141
+     - .
+   * - fourth release attempt, f70b0bf
+     - global route (stopped, GRT-0232)
+     - -4.74 / -125.0
+     - -0.45
+     - -0.87 (slow)
+     - 83
+     - .
+   * - clean run of 0906316
+     - placement
+     - +0.12
+     - +0.37
+     - .
+     - .
+     - .
+   * - clean run of 0906316
+     - clock tree
+     - -0.44 / -7.3
+     - +0.04
+     - +0.036 (fast)
+     - .
+     - .
+   * - clean run of 0906316
+     - global route
+     - -4.74 / -125.0
+     - -0.45
+     - -0.87 (slow)
+     - 83
+     - .
+   * - clean run of 0906316
+     - detailed route, extracted
+     - -5.06 / -133.6
+     - -0.45
+     - -0.23 (fast)
+     - .
+     - .
 
 The first three runs are recorded in First route trial on the RTL, and the
 others in Macro arrangement trials. The placement rows are recorded in Placed

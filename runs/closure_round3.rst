@@ -229,7 +229,55 @@ buffer between the ``core_clk`` port's buffer and the core clock select,
 which the pass now skips. The second attempt is described in section 5 and
 the third in section 7; each was stopped at global route.
 
-9 Release Run
-=============
+The fourth attempt (f70b0bf, far sinks at 350 um again) reached global
+route with 83 overflows and no hot square, but -4.74 ns and a hold miss of
+-0.87 ns at slow on the global routes, and the repair there stopped the
+stage: its incremental routing of the changed nets failed with GRT-0232
+(routing congestion too high). The stage now repairs only where global
+route leaves no overflow, and otherwise only reports, leaving setup, hold
+and antennas to the routed ECO, as in the clean run of 67bd81a. The
+repair on global routes has therefore been judged only on that run's tree
+database (section 4), never in a full run. The fifth attempt (0906316) is
+the run of section 9.
 
-To be completed from the release run.
+9 Clean Run of 0906316
+======================
+
+``make signoff THREADS=14 SIGNOFF_FLAGS="--release --record"`` was started
+on a clean clone of 0906316 with an empty build folder, as the base
+revision's run for release 1.0. The final revision was to follow. Its
+figures, from the flow's own reports (slow corner for setup):
+
+=========================  =======================  =================  =============  ========
+Stage                      core_clk WNS / TNS (ns)  host_clk WNS (ns)  Hold WNS (ns)  Overflow
+=========================  =======================  =================  =============  ========
+placement                  +0.12 / 0                +0.37              .              .
+clock tree                 -0.44 / -7.3             +0.04              +0.036 (fast)  .
+global route, no repair    -4.74 / -125.0           -0.45              -0.87 (slow)   83
+detailed route, extracted  -5.06 / -133.6           -0.45              -0.23 (fast)   .
+ECO estimate               -1.74                    .                  .              .
+=========================  =======================  =================  =============  ========
+
+Global route left overflow, so its repair was skipped (section 8).
+
+- The tree stage inserted 48 input and 76 output port buffers and 65
+  far-sink buffers. At global route the core registers' arrival spread was
+  1.94 ns at slow (3.47 to 5.41 ns), against 0.80 ns on the clean run of
+  67bd81a; the hold miss at global route and much of the setup miss follow
+  from it. Its cause was not found. The same settings on the same
+  placement, run at 6 threads in section 7's trial, read -1.95 ns and
+  -0.60 ns at global route; the difference was not traced either.
+- The worst path at global route and after routing ends at
+  ``slot_sample[31]``: an ``o21ai_1`` drives 0.55 pF (8.3 ns of slew at
+  slow) to that register.
+- Detailed routing took 17 minutes at 14 threads and left 398 antenna
+  violations for the ECO.
+- The ECO repaired 55 slew misses with 58 buffers, resized 206 cells (134
+  put back after moving over 8 um), swapped 60 pins, inserted 678 hold
+  buffers, and removed 78 diodes that landed over 20 um away; 1,846 nets
+  lost their wires before every net was routed again.
+
+The run was stopped during the full reroute after the ECO, when the time
+left for the session would not have covered the rest of the run, the
+sign-off and the final revision. Neither revision has a sign-off run from
+this round's flow, and release 1.0 was not made.

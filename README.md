@@ -13,22 +13,35 @@ and pins (build selection `BOBR_CE_FINAL`).
 
 ![Base revision, final layout with fill, clean run of 67bd81a](doc/images/bobr_ce_final.png)
 
-**The design is not signed off.** A clean `make signoff` of the base
-revision at commit 67bd81a, from an empty build folder with 12 threads, gave
-SIGNOFF FAIL: 20 checks passed, and the failures are in setup timing, the
-supply grid, a few slew and antenna pins, two supply shorts, the stale DRC
-open item and the recorded figures. The layout is DRC clean. With the
-open-item list brought up to date and the figures recorded, `signoff run
---record` on the same build gave SIGNOFF OPEN: 21 checks passed, and every
-remaining miss is listed in `signoff/pending` with its figure. The open
-items below give the causes found. The first
-full pass (8b96e9d) and two rounds of closure led here, and runs/ holds
-their records.
+**The design is not signed off, and release 1.0 has not been made.** The
+last sign-off run is still the clean `make signoff` of the base revision at
+commit 67bd81a (12 threads, empty build folder): SIGNOFF FAIL with 20 checks
+passed, and SIGNOFF OPEN with 21 passed once the open items were brought up
+to date and the figures recorded. The table below and `signoff/pending`
+give that run's figures.
+
+The third closure round (runs/closure_round3.rst) traced that run's misses
+on its own databases and changed the flow and the RTL: every ECO
+legalization keeps unchanged cells in place, a cell against its row's
+orientation (the cause of the supply short, the grid and IR faults and the
+LVS short) is flipped and checked (`make orientation`), every net is routed
+again after the ECO (which removed the ECO's detours: -3.63 to -1.44 ns on
+the same database), the ECO repairs slew and capacitance, every data port
+has a buffer, far clock sinks get their own buffer, two long paths were
+restructured in the RTL with proofs of equivalence, and the loaded time's
+low word has a two-cycle path with an assertion. A clean run of 0906316
+with all of it was stopped during the reroute after the ECO, before
+sign-off: its clock tree spread over 1.94 ns at global route (0.80 ns on
+67bd81a), and routing read -5.06 ns, with an ECO estimate of -1.74 ns. The
+final revision has been placed (to global placement) but not routed in this
+flow. The first full pass (8b96e9d) and three rounds of closure led here,
+and runs/ holds their records.
 
 ## Targets and results
 
 The table gives each target of the specification against the clean run of
-67bd81a. Timing is with extracted parasitics, propagated clocks, 5% derates
+67bd81a, the last run with a sign-off; the flow has changed since (see
+above), and no run of the current flow has reached sign-off. Timing is with extracted parasitics, propagated clocks, 5% derates
 and the specification's uncertainty, at the slow (1.08 V, 125 C), typical
 and fast (1.32 V, -40 C) corners. The sign-off run named `signoff` in the
 table is that run's; `flow` figures come from the reports of
@@ -100,33 +113,36 @@ fill 50% of the core less the macros:
 ## Open items
 
 The base revision misses its targets in these places. Each is a row of
-`signoff/pending` with its figure, and the closure record of the second
-round gives the causes.
+`signoff/pending` with the figure of the clean run of 67bd81a; the closure
+records of the second and third rounds give the causes found.
 
-- Setup at slow misses by 4.20 ns on three `u_seq.next_time` endpoints.
-  Global route after the tree read -1.16 ns, and the routed ECO's estimate
-  was -0.32 ns. The ECO then moved resized cells on that path, and the
-  reroute detoured their nets to 0.09 to 0.20 pF. The other 73 failing
-  endpoints miss by about 2 ns or less, the worst of them in the trajectory
-  unit's gain update (`update_1` to `cnt_sat_gain_inc`).
-- The host input path from `sts_tready` to `sts_tdata` misses by 0.47 ns:
-  the locked input budget leaves 5.5 ns for a hold buffer and 14 cells of
-  logic.
-- Hold misses by 0.038 ns at fast on two endpoints and by 0.004 ns at
-  typical on one scan input.
-- The routed ECO placed one hold buffer (`hold24934`) where the Metal1 rails
-  are cut off. That gives the VDD to VSS short on Metal1, the grid check's
-  cut-off pieces, and the IR check's stop. LVS finds a second VDD to VSS
-  short at a filler cell, not yet traced.
-- 26 clock pins exceed the 150 ps slew limit at typical (358 ps worst), and
-  46 pins the slew limit at slow (3.12 ns worst), 8 of them the capacitance
-  limit.
-- One net is over the antenna ratio after two diode rounds.
-- The core register tree spreads over 0.94 ns at slow (target 0.3 ns).
+- Setup at slow misses by 4.20 ns on 67bd81a. Most of that came from the
+  ECO's reroute, which the flow no longer does that way. On the clean run of
+  0906316 (stopped before sign-off) routing read -5.06 ns, led by one gate
+  driving 0.55 pF to `slot_sample[31]`, and the ECO estimated -1.74 ns; the
+  core clock tree spread over 1.94 ns there, cause not found.
+- The host input path from `sts_tready` to `sts_tdata` missed by 0.47 ns
+  on 67bd81a; the RTL now reaches that register only through its load
+  enable (design review, row T6), and the host clock read +0.37 ns at
+  placement and -0.45 ns at global route on 0906316 (other host paths).
+- Hold missed by 0.038 ns at fast on 67bd81a. The ECO now repairs with a
+  0.10 ns margin; not yet judged after routing.
+- The VDD to VSS short on Metal1, the grid's cut-off pieces, the IR stop
+  and the LVS short all come from one hold buffer in the wrong orientation
+  for its row on 67bd81a. The flow now flips such cells and checks the
+  final database; not yet judged by a sign-off run.
+- 26 clock pins over 150 ps at typical, 46 pins over the slew limit and 8
+  over the capacitance limit at slow, 56 ports without a buffer and one net
+  over the antenna ratio on 67bd81a. The flow now buffers far clock sinks
+  and every data port and repairs slew on the routed wires; not yet judged.
+- The core register tree spreads over 0.94 ns at slow on 67bd81a and
+  1.94 ns at global route on 0906316 (target 0.3 ns).
 - The final revision has been synthesized and placed with the base's pins
   (to global placement only), and its sign-off configuration holds the
-  frozen comparison. It has not been routed or signed off, and release 1.0
-  has not been made.
+  frozen comparison. It has not been routed or signed off, no hand-off view
+  has been written from a routed database of the current flow, the pin
+  table of the integration notes is not written, and release 1.0 has not
+  been made.
 - The cell count is about 1.6 times the estimate. The interpolator's six
   multipliers and the trajectory state and pending registers dominate it.
 
@@ -147,7 +163,9 @@ The project needs these tools on the machine:
 make test
 ```
 
-This runs the reference model's tests, `signoff run --only
+This runs the reference model's tests, the two proofs of equivalence of
+RTL changes against their earlier forms (`make sts-equiv`, `make
+traj-equiv`, each with a self-test on a broken copy), `signoff run --only
 lock,design,bench,mutants,coverage`, the flow through global placement with the
 floorplan and scan check (and its self-test on a bad input), a four-state
 Icarus run of the synthesized netlist in which no control output may be
@@ -160,9 +178,10 @@ make signoff THREADS=8
 
 This builds everything from the RTL to the GDS (`build/flow/final/bobr_ce.gds`,
 picture in `build/flow/reports/final.png`), runs the project's own checks on
-the result (scan shift through every chain of the final netlist with
-`scan_out` held low in functional mode, the four-state run, both with their
-self-tests, and the clock-tree, utilization and slack reports of
+the result (every cell in an orientation its row allows, scan shift through
+every chain of the final netlist with `scan_out` held low in functional
+mode, the four-state run, each with its self-test, and the clock-tree,
+utilization and slack reports of
 `flow/final.tcl`), and then `signoff run signoff/bobr_ce.toml` with
 every check in both modes at both corners. It fails while the sign-off verdict
 is FAIL. Stages are rebuilt when the content of their inputs changes, so a
@@ -170,9 +189,11 @@ second run continues from the first stage that changed. Make `build/` a link to
 a folder outside the checkout to keep results between checkouts.
 
 The stages are `synth`, `floorplan`, `macros`, `pins`, `scan`, `pdn`, `gpl`,
-`place`, `chains` (scan stitching), `cts` (clock trees and repair), `route`
-(global and detailed routing with antenna repair), `eco` (repair on the routed
-database) and `final` (fill, database, DEF and GDS). `make grt` runs the
+`place`, `chains` (scan stitching), `cts` (port buffers, clock trees and
+repair), `route` (global routing with setup repair and diodes where no
+overflow is left, and detailed routing), `eco` (slew, setup, hold and
+antenna repair on the extracted routed database, then every net routed
+again) and `final` (fill, database, DEF and GDS). `make grt` runs the
 global-route trial on the placed database without a clock tree.
 
 `REVISION=final` builds the final revision into `build/final` with the same
@@ -189,7 +210,7 @@ section 5 of the integration notes.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level self-checking testbench (Verilator) |
 | `model/` | bit-exact Python reference model and vector generator |
-| `tests/cases/` | generated vectors and the floorplan check's bad input |
+| `tests/cases/` | generated vectors, the bad inputs of the flow's checks, and the earlier RTL forms with the equivalence scripts |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, macro, pin, scan, power, placement, clock-tree, route, ECO and GDS scripts |
 | `signoff/` | sign-off configuration and the locked limits |
