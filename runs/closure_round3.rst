@@ -277,7 +277,14 @@ Global route left overflow, so its repair was skipped (section 8).
   buffers, and removed 78 diodes that landed over 20 um away; 1,846 nets
   lost their wires before every net was routed again.
 
-The run was stopped during the full reroute after the ECO, when the time
-left for the session would not have covered the rest of the run, the
-sign-off and the final revision. Neither revision has a sign-off run from
-this round's flow, and release 1.0 was not made.
+The full reroute after the ECO did not converge like the first route. The
+detailed route of the routed stage went from 25,786 violations to 308 by
+its fourth pass and to 1 by its eighth, in 17 minutes; the reroute went
+from 11,872 to 2,847 by its third pass and then only to 2,285 by its
+seventh, 31 minutes in, with the ECO's 678 hold buffers and 58 repair
+buffers among the dense units. The run was stopped there, since the time
+left would not have covered the reroute, the sign-off and the final
+revision. Neither revision has a sign-off run from this round's flow, and
+release 1.0 was not made. The next steps that these figures point to: the
+clock tree's spread at global route, the gate that drives 0.55 pF to
+``slot_sample[31]``, and an ECO whose hold repair fits the space it has.

@@ -32,7 +32,9 @@ restructured in the RTL with proofs of equivalence, and the loaded time's
 low word has a two-cycle path with an assertion. A clean run of 0906316
 with all of it was stopped during the reroute after the ECO, before
 sign-off: its clock tree spread over 1.94 ns at global route (0.80 ns on
-67bd81a), and routing read -5.06 ns, with an ECO estimate of -1.74 ns. The
+67bd81a), routing read -5.06 ns with an ECO estimate of -1.74 ns, and the
+reroute after the ECO's 678 hold buffers still had 2,285 violations after
+seven passes. The
 final revision has been placed (to global placement) but not routed in this
 flow. The first full pass (8b96e9d) and three rounds of closure led here,
 and runs/ holds their records.
