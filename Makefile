@@ -43,7 +43,8 @@ LIBS        := $(LIB_SLOW) $(SRAM_LIB_SLOW) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
         cts route eco final signoff scan-sim-final power-sources \
         scan-sim scan-sim-selftest \
         signoff-ci check-floorplan check-floorplan-selftest clean-flow FORCE \
-        views views-selftest pins-copy-selftest orientation orientation-selftest sts-equiv sts-equiv-selftest traj-equiv traj-equiv-selftest pin-table
+        views views-selftest pins-copy-selftest orientation orientation-selftest sts-equiv sts-equiv-selftest traj-equiv traj-equiv-selftest pin-table \
+        counter-equiv counter-equiv-selftest
 all: grt
 
 synth:     $(NETLIST)
@@ -63,7 +64,8 @@ eco:       $(B)/13_reroute.odb
 # CI: the model's own tests, the lock, design, bench, mutant and coverage
 # checks, the flow through global placement with its floorplan and scan
 # check, and the early sign-off run on that database
-test: model-test sts-equiv sts-equiv-selftest traj-equiv traj-equiv-selftest signoff-ci flow check-floorplan-selftest four-state four-state-selftest
+test: model-test sts-equiv sts-equiv-selftest traj-equiv traj-equiv-selftest counter-equiv counter-equiv-selftest \
+      signoff-ci flow check-floorplan-selftest four-state four-state-selftest
 	$(MAKE) early PLACED=$(B)/6_gpl.odb
 
 model-test:
@@ -413,6 +415,28 @@ traj-equiv-selftest:
 	    echo "FAIL: the equivalence proof passed a broken copy"; exit 1; \
 	else \
 	    grep "unproven" build/traj_equiv_bad.log | tail -1; echo "PASS: the broken copy was refused"; \
+	fi
+
+# The event counter increments its count as two bytes, with the carry into
+# the high byte and the full flag held in registers. The proof first shows
+# the flags' invariant (an assertion in the RTL) by induction from reset,
+# then assumes it in the induction over the matched registers. The
+# self-test sees the proof fail on a copy whose high byte takes its carry
+# from the full flag.
+counter-equiv:
+	@mkdir -p build
+	COUNTER_RTL=rtl/event_counter.sv yosys -q -l build/counter_equiv.log -c tests/cases/event_counter_equiv.tcl
+	@grep -q "^COUNTER-EQUIV PASS" build/counter_equiv.log
+
+counter-equiv-selftest:
+	@mkdir -p build
+	sed 's/{7.d0, low_ones_q}/{7'"'"'d0, full_q}/' rtl/event_counter.sv > build/event_counter_bad.sv
+	@! cmp -s rtl/event_counter.sv build/event_counter_bad.sv || { echo "FAIL: no broken copy was made"; exit 1; }
+	@if COUNTER_RTL=build/event_counter_bad.sv yosys -q -l build/counter_equiv_bad.log -c tests/cases/event_counter_equiv.tcl \
+	        > /dev/null 2>&1; then \
+	    echo "FAIL: the equivalence proof passed a broken copy"; exit 1; \
+	else \
+	    grep "unproven\|proof did fail" build/counter_equiv_bad.log | tail -1; echo "PASS: the broken copy was refused"; \
 	fi
 
 # ---------------------------------------------------------------- pin table
