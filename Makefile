@@ -44,7 +44,7 @@ LIBS        := $(LIB_SLOW) $(SRAM_LIB_SLOW) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
         scan-sim scan-sim-selftest \
         signoff-ci check-floorplan check-floorplan-selftest clean-flow FORCE \
         views views-selftest pins-copy-selftest orientation orientation-selftest sts-equiv sts-equiv-selftest traj-equiv traj-equiv-selftest pin-table \
-        counter-equiv counter-equiv-selftest
+        counter-equiv counter-equiv-selftest seq-equiv seq-equiv-selftest
 all: grt
 
 synth:     $(NETLIST)
@@ -65,7 +65,7 @@ eco:       $(B)/13_reroute.odb
 # checks, the flow through global placement with its floorplan and scan
 # check, and the early sign-off run on that database
 test: model-test sts-equiv sts-equiv-selftest traj-equiv traj-equiv-selftest counter-equiv counter-equiv-selftest \
-      signoff-ci flow check-floorplan-selftest four-state four-state-selftest
+      seq-equiv seq-equiv-selftest signoff-ci flow check-floorplan-selftest four-state four-state-selftest
 	$(MAKE) early PLACED=$(B)/6_gpl.odb
 
 model-test:
@@ -437,6 +437,26 @@ counter-equiv-selftest:
 	    echo "FAIL: the equivalence proof passed a broken copy"; exit 1; \
 	else \
 	    grep "unproven\|proof did fail" build/counter_equiv_bad.log | tail -1; echo "PASS: the broken copy was refused"; \
+	fi
+
+# The sequencer increments next_time in four 10-bit groups, with the carry
+# into each group held in a register. The proof is built as the counter's,
+# and the self-test sees it fail on a copy whose flags ignore a load in a
+# cycle that opens no slot.
+seq-equiv:
+	@mkdir -p build
+	SEQ_RTL=rtl/seq.sv yosys -q -l build/seq_equiv.log -c tests/cases/seq_equiv.tcl
+	@grep -q "^SEQ-EQUIV PASS" build/seq_equiv.log
+
+seq-equiv-selftest:
+	@mkdir -p build
+	sed 's/next_ones   <= time_load ? load_ones : next_ones;/next_ones   <= next_ones;/' rtl/seq.sv > build/seq_bad.sv
+	@! cmp -s rtl/seq.sv build/seq_bad.sv || { echo "FAIL: no broken copy was made"; exit 1; }
+	@if SEQ_RTL=build/seq_bad.sv yosys -q -l build/seq_equiv_bad.log -c tests/cases/seq_equiv.tcl \
+	        > /dev/null 2>&1; then \
+	    echo "FAIL: the equivalence proof passed a broken copy"; exit 1; \
+	else \
+	    grep "unproven\|proof did fail" build/seq_equiv_bad.log | tail -1; echo "PASS: the broken copy was refused"; \
 	fi
 
 # ---------------------------------------------------------------- pin table

@@ -105,52 +105,67 @@ module seq (
     // next_time is the time of the next slot to open, so a load is simply
     // written there. A load in the cycle that opens a slot goes to that slot.
     //
-    // The increment is split into two 20-bit halves, and the carry between
-    // them, that the low half of next_time is all ones, is held in a
-    // register of its own. Both the held time and the load value are
+    // The increment is split into four 10-bit groups. The carry into each
+    // group, that all bits of next_time below it are ones, is held in a
+    // register of its own (next_ones) and is loaded from a compare with the
+    // value one below. Both the held time and the load value are
     // incremented from their registers, and the load and the slot opening
     // only select among the results, so neither drives an adder.
-    localparam logic [19:0] LOW_LAST = 20'hFFFFE;
+    localparam int          GROUPS    = 4;
+    localparam int          WIDTH     = 10;
+    localparam logic [39:0] TIME_LAST = 40'hFF_FFFF_FFFE;
 
-    logic [39:0] next_time;
-    logic        next_low_ones;
-    logic [39:0] base_time;
-    logic        engine_waiting;
-    logic [39:0] next_plus_one;
-    logic [39:0] load_plus_one;
-    logic        load_low_ones;
-    logic [19:0] next_high_plus_one;
-    logic [19:0] load_high_plus_one;
+    logic [39:0]       next_time;
+    logic [GROUPS-1:1] next_ones;
+    logic [39:0]       base_time;
+    logic              engine_waiting;
+    logic [39:0]       next_plus_one;
+    logic [39:0]       load_plus_one;
+    logic [GROUPS-1:1] next_plus_one_ones;
+    logic [GROUPS-1:1] load_plus_one_ones;
+    logic [GROUPS-1:1] load_ones;
 
     assign base_time      = time_load ? time_load_value : next_time;
     assign engine_waiting = 1'((base_time - cfg_start) >> 39);
 
-    assign load_low_ones      = &time_load_value[19:0];
-    assign next_high_plus_one = next_time[39:20] + 20'd1;
-    assign load_high_plus_one = time_load_value[39:20] + 20'd1;
-    assign next_plus_one      = {next_low_ones ? next_high_plus_one : next_time[39:20],
-                                 next_time[19:0] + 20'd1};
-    assign load_plus_one      = {load_low_ones ? load_high_plus_one : time_load_value[39:20],
-                                 time_load_value[19:0] + 20'd1};
+    // Group increments and boundary flags
+    assign next_plus_one[WIDTH-1:0] = next_time[WIDTH-1:0] + 1'b1;
+    assign load_plus_one[WIDTH-1:0] = time_load_value[WIDTH-1:0] + 1'b1;
+
+    for (genvar g = 1; g < GROUPS; g++) begin : g_group
+        localparam int LOW  = g * WIDTH;
+        localparam int HIGH = LOW + WIDTH - 1;
+
+        assign load_ones[g]          = &time_load_value[LOW-1:0];
+        assign next_plus_one_ones[g] = (next_time[LOW-1:0] == TIME_LAST[LOW-1:0]);
+        assign load_plus_one_ones[g] = (time_load_value[LOW-1:0] == TIME_LAST[LOW-1:0]);
+
+        assign next_plus_one[HIGH:LOW] = next_time[HIGH:LOW] + {{(WIDTH-1){1'b0}}, next_ones[g]};
+        assign load_plus_one[HIGH:LOW] = time_load_value[HIGH:LOW] + {{(WIDTH-1){1'b0}}, load_ones[g]};
+
+        // Each flag agrees with next_time in every step, and the
+        // equivalence proof assumes so once it has proven it.
+        always_comb
+            assert (next_ones[g] == (&next_time[LOW-1:0]));
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            next_time     <= '0;
-            next_low_ones <= 1'b0;
-            slot_time     <= '0;
-            slot_active   <= 1'b0;
-            slot_sample   <= '0;
+            next_time   <= '0;
+            next_ones   <= '0;
+            slot_time   <= '0;
+            slot_active <= 1'b0;
+            slot_sample <= '0;
         end else begin
             if (open) begin
-                next_time     <= time_load ? load_plus_one : next_plus_one;
-                next_low_ones <= time_load ? (time_load_value[19:0] == LOW_LAST)
-                                           : (next_time[19:0] == LOW_LAST);
-                slot_time     <= base_time;
-                slot_active   <= cfg_enable & ~engine_waiting;
-                slot_sample   <= strobe ? sample : '0;
+                next_time   <= time_load ? load_plus_one : next_plus_one;
+                next_ones   <= time_load ? load_plus_one_ones : next_plus_one_ones;
+                slot_time   <= base_time;
+                slot_active <= cfg_enable & ~engine_waiting;
+                slot_sample <= strobe ? sample : '0;
             end else begin
-                next_time     <= base_time;
-                next_low_ones <= time_load ? load_low_ones : next_low_ones;
+                next_time   <= base_time;
+                next_ones   <= time_load ? load_ones : next_ones;
             end
         end
     end

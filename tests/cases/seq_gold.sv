@@ -1,0 +1,182 @@
+// seq as it was before next_time was incremented in 10-bit groups with a
+// registered carry flag at each group boundary; the reference side of
+// make seq-equiv. Module renamed seq_gold, otherwise unchanged.
+// ============================================================================
+// seq.sv : slot sequencer and sample time
+// ============================================================================
+
+module seq_gold (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic [15:0] smp_in_i,
+    input  logic [15:0] smp_in_q,
+    input  logic        smp_in_valid,
+    input  logic        cfg_enable,
+    input  logic [39:0] cfg_start,
+    input  logic        time_load,
+    input  logic [39:0] time_load_value,
+    output logic        slot_open,
+    output logic [31:0] slot_sample,
+    output logic        turn_valid,
+    output logic [2:0]  turn,
+    output logic [39:0] slot_time,
+    output logic        slot_active,
+    output logic [39:0] last_time,
+    output logic        running,
+    output logic        cnt_gap_inc,
+    output logic        cnt_realign_inc
+);
+
+    // ------------------------------------------------------------------------
+    // Input register
+    // ------------------------------------------------------------------------
+
+    // The synchronized reset releases two edges after core_rst_n rises.
+    // Holding the strobe off for one more edge ignores the input on the
+    // first three edges, so a strobe never meets a flop in mid-release.
+    logic        armed;
+    logic        strobe;
+    logic [31:0] sample;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            armed  <= 1'b0;
+            strobe <= 1'b0;
+            sample <= '0;
+        end else begin
+            armed  <= 1'b1;
+            strobe <= smp_in_valid & armed;
+            sample <= {smp_in_i, smp_in_q};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Cadence
+    // ------------------------------------------------------------------------
+
+    // beat is 7 in the cycle in which a registered strobe is on the cadence.
+    // An off-cadence strobe restarts it at 1, so the strobe seven cycles
+    // later is the next one expected.
+    logic [2:0] beat;
+    logic       due;
+    logic       open;
+    logic       gap;
+    logic       realign;
+    logic       last_turn;
+
+    assign due       = running & (beat == 3'd7);
+    assign open      = due | (~running & strobe);
+    assign gap       = due & ~strobe;
+    assign realign   = running & strobe & ~due;
+    assign last_turn = turn_valid & (turn == 3'd7);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running <= 1'b0;
+            beat    <= '0;
+        end else begin
+            running <= running | strobe;
+            if (!running)
+                beat <= '0;
+            else if (realign)
+                beat <= 3'd1;
+            else
+                beat <= beat + 3'd1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Turns
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_open  <= 1'b0;
+            turn_valid <= 1'b0;
+            turn       <= '0;
+        end else begin
+            slot_open  <= open;
+            turn_valid <= open | (turn_valid & ~last_turn);
+            turn       <= turn + {2'b0, turn_valid};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Sample time and engine activity
+    // ------------------------------------------------------------------------
+
+    // next_time is the time of the next slot to open, so a load is simply
+    // written there. A load in the cycle that opens a slot goes to that slot.
+    //
+    // The increment is split into two 20-bit halves, and the carry between
+    // them, that the low half of next_time is all ones, is held in a
+    // register of its own. Both the held time and the load value are
+    // incremented from their registers, and the load and the slot opening
+    // only select among the results, so neither drives an adder.
+    localparam logic [19:0] LOW_LAST = 20'hFFFFE;
+
+    logic [39:0] next_time;
+    logic        next_low_ones;
+    logic [39:0] base_time;
+    logic        engine_waiting;
+    logic [39:0] next_plus_one;
+    logic [39:0] load_plus_one;
+    logic        load_low_ones;
+    logic [19:0] next_high_plus_one;
+    logic [19:0] load_high_plus_one;
+
+    assign base_time      = time_load ? time_load_value : next_time;
+    assign engine_waiting = 1'((base_time - cfg_start) >> 39);
+
+    assign load_low_ones      = &time_load_value[19:0];
+    assign next_high_plus_one = next_time[39:20] + 20'd1;
+    assign load_high_plus_one = time_load_value[39:20] + 20'd1;
+    assign next_plus_one      = {next_low_ones ? next_high_plus_one : next_time[39:20],
+                                 next_time[19:0] + 20'd1};
+    assign load_plus_one      = {load_low_ones ? load_high_plus_one : time_load_value[39:20],
+                                 time_load_value[19:0] + 20'd1};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_time     <= '0;
+            next_low_ones <= 1'b0;
+            slot_time     <= '0;
+            slot_active   <= 1'b0;
+            slot_sample   <= '0;
+        end else begin
+            if (open) begin
+                next_time     <= time_load ? load_plus_one : next_plus_one;
+                next_low_ones <= time_load ? (time_load_value[19:0] == LOW_LAST)
+                                           : (next_time[19:0] == LOW_LAST);
+                slot_time     <= base_time;
+                slot_active   <= cfg_enable & ~engine_waiting;
+                slot_sample   <= strobe ? sample : '0;
+            end else begin
+                next_time     <= base_time;
+                next_low_ones <= time_load ? load_low_ones : next_low_ones;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            last_time <= '0;
+        else if (last_turn)
+            last_time <= slot_time;
+    end
+
+    // ------------------------------------------------------------------------
+    // Counter pulses
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cnt_gap_inc     <= 1'b0;
+            cnt_realign_inc <= 1'b0;
+        end else begin
+            cnt_gap_inc     <= gap;
+            cnt_realign_inc <= realign;
+        end
+    end
+
+endmodule
