@@ -116,6 +116,16 @@ T7     The load increment from ``time_low_q``                        high      N
        (``time_load_value[0]`` to ``[31]``) into ``next_time`` came            through selects that ``time_load_q`` drives, after a host       (``time_low_q`` stable in the
        out of synthesis 36 cells deep: -2.85 ns at global route on             access of its own; the functional SDC gives those paths two     cycle before a load), every
        the first release attempt.                                              cycles, hold at the launch edge.                                bench run
+T8     The event counter's 16-bit increment was one ripple chain     high      The count is incremented as two bytes. The carry into the high  ``make counter-equiv`` (proof by
+       (``cnt_late[0]`` to ``[15]``, 15 stages, 7.4 ns of data),               byte and the full flag are registers of their own, loaded from  induction against the earlier
+       and the full-scale detect ``&count_q`` ahead of the clock               a compare with the value one below, so the gate's enable is     counter, with the flags'
+       gate's enable shared it: -2.94 ns at the gate's GATE pin on             ``increment`` and ``full_q`` alone.                             invariant asserted in the RTL),
+       the clean run of 0906316, routed.                                                                                                       every bench run
+T9     Each 20-bit half of the ``next_time`` increment (T2) was      high      The increment is split into four 10-bit groups. The carry into  ``make seq-equiv`` (proof by
+       still a 20-stage ripple chain: ``next_time[20]`` to ``[37]``            each group (all bits below it ones) is a register of its own,   induction against the earlier
+       was 9.9 ns of data, -2.86 ns on the clean run of 0906316,               for the held time and the load value alike. Loads still reach   sequencer, with the flags'
+       routed.                                                                 the sequencer only through ``time_load`` selects (T7).          invariant asserted in the RTL),
+                                                                                                                                               ``wrap``, every bench run
 =====  ============================================================  ========  ==============================================================  ================================
 
 The mutant run after T3 has one new survivor: ``open_delay[1]`` stuck at 1
@@ -124,3 +134,14 @@ where it loads ``slot_count_before``. It is equivalent. The mutant loads
 newest then changes only when the newest slot ends a row
 (``newest[2:0]`` = 7), and in that case every bank reads the newest row.
 No bench run can tell it apart.
+
+The carry and full flags of T8 and T9 have no counterpart in the earlier
+forms, so an induction over the matched registers alone does not close. Each
+flag is asserted in the RTL to equal the AND of the bits it stands for. That
+assertion is proven first, by induction from the reset state, and the
+equivalence induction then assumes it.
+
+The mutant run after T8 and T9 has one new survivor: ``full_q`` stuck at 0
+in the ``CNT_GAP`` counter. It is not equivalent. The counter then wraps to
+zero instead of holding at full scale, which shows only after 65,535 gaps,
+and no bench run counts that far.
