@@ -220,6 +220,14 @@ def test_saturation_counted_once_per_turn():
     assert model.counters["CNT_SAT_DELAY"] == 2
 
 
+def test_gap_counter_holds_at_full_scale():
+    model = BobrCe()
+    model.run([None] * 65_535)
+    assert model.counters["CNT_GAP"] == 65_535
+    model.run([None] * 10)
+    assert model.counters["CNT_GAP"] == 65_535
+
+
 def test_inactive_slots_output_zero_and_hold_state():
     model = engine([Keyframe(0, 0, True, 0xFFFF, 0)], start=50)
     outputs = model.run([(1000, -1000)] * 60)
