@@ -2162,8 +2162,15 @@ module bobr_ce_tb;
         $display("bobr_ce_tb: test %s, core period %0.3f ns", test_name, core_period);
 
         case (test_name)
-            "workload", "latency", "kinematics", "taps", "chirp", "wrap", "gaps", "final_noise":
+            "workload", "latency", "kinematics", "taps", "chirp", "wrap", "gap_saturation",
+            "final_noise":
                 bench::run_case(test_name);
+            // Sign-off allows twelve runs, so the gap counter saturation case
+            // shares the gaps run.
+            "gaps": begin
+                bench::run_case("gaps");
+                bench::run_case("gap_saturation");
+            end
             "resets_host": bench::test_resets_host();
             "resets_core": bench::test_resets_core();
             "resets_both": bench::test_resets_both();
