@@ -144,4 +144,9 @@ equivalence induction then assumes it.
 The mutant run after T8 and T9 has one new survivor: ``full_q`` stuck at 0
 in the ``CNT_GAP`` counter. It is not equivalent. The counter then wraps to
 zero instead of holding at full scale, which shows only after 65,535 gaps,
-and no bench run counts that far.
+and no bench run counted that far. The ``gaps`` run now also plays the
+``gap_saturation`` case, whose 65,600 gaps must leave ``CNT_GAP`` at 65,535.
+With the mutant the counter reads 64 there, and the run fails. The mutant run
+that followed caught all 30 mutants of the full draw and 18 of 20 in control
+logic. Both survivors are in ``hist_buf`` (``open_delay[1]`` stuck at 1 and
+``write_pending`` without its reset).
