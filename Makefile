@@ -125,23 +125,23 @@ $(eval $(call stage,3_pins,$(PINS_SCRIPT),$(B)/2_macros.odb,"$(PIN_LAYER_H) $(PI
 $(eval $(call stage,4_scan,flow/scan.py,$(B)/3_pins.odb,))
 $(eval $(call stage,5_pdn,flow/pdn.tcl,$(B)/4_scan.odb,"$(PDN_TM1_WIDTH) $(PDN_TM1_PITCH) $(PDN_M5_WIDTH) $(PDN_M5_PITCH) $(PDN_STACK_KEEP)"))
 $(eval $(call stage,6_gpl,flow/gpl.tcl,$(B)/5_pdn.odb,"$(PLACE_DENSITY) $(PLACE_PAD) $(SIGNAL_LAYERS)"))
-$(eval $(call stage,7_place,flow/place.tcl,$(B)/6_gpl.odb,"$(SIGNAL_LAYERS) $(REPAIR_TNS) $(REPAIR_PASSES) $(MACRO_HALO) $(PLACE_SETUP_MARGIN)"))
+$(eval $(call stage,7_place,flow/place.tcl,$(B)/6_gpl.odb,"$(SIGNAL_LAYERS) $(REPAIR_TNS) $(REPAIR_PASSES) $(MACRO_HALO) $(PLACE_SETUP_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN)"))
 $(eval $(call stage,7_scan,flow/scan_stitch.py,$(B)/7_place.odb,))
 $(eval $(call stage,8_grt,flow/grt.tcl,$(B)/7_scan.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS)"))
 
 # From the clock tree on, a session holds the fast corner too, and the SDC
 # is read with the tree built.
 POST_TREE := CORNERS="slow fast"
-$(eval $(call stage,9_cts,flow/cts.tcl,$(B)/7_scan.odb,"$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_TRUNK_REPEAT) $(CTS_SINK_REACH) $(CTS_MACRO_LEAD) $(HOLD_MARGIN) $(CTS_SETUP_MARGIN) $(REPAIR_TNS) $(REPAIR_PASSES) $(MACRO_HALO) $(LIB_FAST) $(SRAM_LIB_FAST)",$(POST_TREE)))
-$(eval $(call stage,9_shift,flow/shift_hold.tcl,$(B)/9_cts.odb,"$(HOLD_MARGIN)",$(POST_TREE) TREE=1 SDC=$(SDC_SHIFT)))
-$(eval $(call stage,10_grt,flow/groute.tcl,$(B)/9_shift.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(HOLD_MARGIN) $(ANTENNA_MARGIN) $(GRT_SETUP_MARGIN) $(REPAIR_PASSES) $(GRT_MAX_MOVE) $(DIODE_REACH)",$(POST_TREE) TREE=1))
+$(eval $(call stage,9_cts,flow/cts.tcl,$(B)/7_scan.odb,"$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_TRUNK_REPEAT) $(CTS_SINK_REACH) $(CTS_BRANCH_MIN) $(CTS_BRANCH_TOLERANCE) $(CTS_MACRO_LEAD) $(HOLD_MARGIN) $(CTS_SETUP_MARGIN) $(REPAIR_TNS) $(REPAIR_PASSES) $(MACRO_HALO) $(LIB_FAST) $(SRAM_LIB_FAST)",$(POST_TREE)))
+$(eval $(call stage,9_shift,flow/shift_hold.tcl,$(B)/9_cts.odb,"$(HOLD_MARGIN) $(ECO_MAX_MOVE)",$(POST_TREE) TREE=1 SDC=$(SDC_SHIFT)))
+$(eval $(call stage,10_grt,flow/groute.tcl,$(B)/9_shift.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(HOLD_MARGIN) $(ANTENNA_MARGIN) $(GRT_SETUP_MARGIN) $(REPAIR_PASSES) $(GRT_MAX_MOVE) $(DIODE_REACH) $(GRT_REPAIR_OVERFLOW)",$(POST_TREE) TREE=1))
 $(eval $(call stage,11_route,flow/droute.tcl,$(B)/10_grt.odb,"$(TOP_SIGNAL_LAYER) $(DRT_ITERATIONS) $(ANTENNA_MARGIN)",$(POST_TREE) TREE=1))
 $(B)/11_extract.stamp: $(B)/11_route.odb FORCE | $(B)
 	@$(STAMP) $@ $(B)/11_route.odb flow/extract.tcl $(LOAD) $(TECH_LEF) -- "$(RC_SCALE)"
 $(B)/11_route.spef: $(B)/11_extract.stamp
 	CORNERS="slow fast" TREE=1 IN=$(B)/11_route.odb OUT=$(B)/11_route $(OPENROAD) flow/extract.tcl > $(B)/logs/11_extract.log 2>&1
 $(B)/12_eco.stamp: $(B)/11_route.spef
-$(eval $(call stage,12_eco,flow/eco.tcl,$(B)/11_route.odb,"$(REPAIR_PASSES) $(MACRO_HALO) $(ECO_HOLD_MARGIN) $(ECO_MAX_MOVE) $(DIODE_REACH)",$(POST_TREE) TREE=1))
+$(eval $(call stage,12_eco,flow/eco.tcl,$(B)/11_route.odb,"$(REPAIR_PASSES) $(MACRO_HALO) $(ECO_HOLD_MARGIN) $(ECO_MAX_MOVE) $(DIODE_REACH) $(SLEW_MARGIN) $(CAP_MARGIN)",$(POST_TREE) TREE=1))
 $(eval $(call stage,13_reroute,flow/reroute.tcl,$(B)/12_eco.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(DRT_ITERATIONS) $(ANTENNA_ROUNDS) $(ECO_MAX_MOVE) $(DIODE_REACH)",$(POST_TREE) TREE=1))
 
 # ---------------------------------------------------------------- final

@@ -352,6 +352,108 @@ proc add_clock_delay {iterm name measure} {
     return $count
 }
 
+# ------------------------------------------------------------------ gated branches
+# The tree builder balances the branches behind the clock gates coarsely:
+# on 0906316 their registers' mean arrivals at slow ran from 3.67 ns (the
+# ring gate, 2,391 registers) to 4.19 ns (the ungated registers), which
+# every path between them paid as skew. Delay cells go in front of each
+# early gate's clock input until its registers' mean comes within
+# CTS_BRANCH_TOLERANCE of the latest large branch (CTS_BRANCH_MIN registers
+# or more). Each round inserts at most one cell per gate, the largest whose
+# nominal delay at slow fits the shortfall, and then times the tree again.
+proc clock_branch {iterm} {
+    while 1 {
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_slgcp* $master]} { return [$inst getName] }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} { return "" }
+        set iterm [$inst findITerm A]
+    }
+}
+
+proc branch_mean {pins clock} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $arrivals $clock slow]} continue
+        set total [expr {$total + [sta::time_sta_ui [dict get $arrivals $clock slow]]}]
+        incr count
+    }
+    return [expr {$count ? $total / $count : ""}]
+}
+
+set branch_delays {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.42 sg13g2_dlygate4sd1_1 0.24 sg13g2_buf_2 0.13}
+set inserted 0
+foreach clock {core_clk host_clk} {
+    set branches [dict create]
+    foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(SRAM_MASTER)} continue
+        dict lappend branches [clock_branch [sta::sta_to_db_pin $pin]] $pin
+    }
+    set samples [dict create]
+    dict for {gate pins} $branches {
+        set step [expr {max(1, [llength $pins] / 40)}]
+        set sample {}
+        for {set k 0} {$k < [llength $pins]} {incr k $step} { lappend sample [lindex $pins $k] }
+        dict set samples $gate $sample
+    }
+    set first $inserted
+    for {set round 0} {$round < 8} {incr round} {
+        sta::worst_slack_cmd max
+        set means [dict create]
+        set target ""
+        dict for {gate pins} $samples {
+            set mean [branch_mean $pins $clock]
+            if {$mean eq ""} continue
+            dict set means $gate $mean
+            if {[llength [dict get $branches $gate]] >= $::env(CTS_BRANCH_MIN) && ($target eq "" || $mean > $target)} {
+                set target $mean
+            }
+        }
+        if {$round == 0} {
+            dict for {gate mean} $means {
+                puts [format "clock branches: %s %-45s %5d registers, mean %.3f ns" $clock \
+                    [expr {$gate eq "" ? "ungated" : $gate}] [llength [dict get $branches $gate]] $mean]
+            }
+        }
+        set added 0
+        dict for {gate mean} $means {
+            if {$gate eq ""} continue
+            set shortfall [expr {$target - $mean}]
+            if {$shortfall <= $::env(CTS_BRANCH_TOLERANCE)} continue
+            set master ""
+            foreach {name delay} $branch_delays {
+                if {$delay <= $shortfall} { set master $name; break }
+            }
+            if {$master eq ""} continue
+            set input [[$block findInst $gate] findITerm CLK]
+            set old [$input getNet]
+            set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] branch_delay_${inserted}]
+            set new [odb::dbNet_create $block branch_delay_${inserted}_net]
+            $new setSigType CLOCK
+            $input disconnect
+            [$cell findITerm A] connect $old
+            [$cell findITerm X] connect $new
+            $input connect $new
+            $cell setLocation {*}[[$block findInst $gate] getLocation]
+            $cell setPlacementStatus PLACED
+            incr inserted
+            incr added
+        }
+        if {$added == 0} break
+        estimate_parasitics -placement
+    }
+    set spread [lmap gate [dict keys $means] {dict get $means $gate}]
+    puts [format "clock branches: %s %d delay cells, branch means %.3f to %.3f ns, target %.3f ns" $clock [expr {$inserted - $first}] \
+        [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $target]
+}
+
 # In shift mode test_clk drives both trees. Delay after the select of the
 # shorter tree evens the two, so that shift paths between the domains see
 # no skew. Both clock ports have the same driver and select cell, so the
@@ -398,7 +500,7 @@ report_tree $::env(REPORT).tree_before_repair.txt
 # scan_en is set free while the nets and hold are repaired, so that the
 # shift paths get hold repair too.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 estimate_parasitics -placement
 hold_clock_cells 1

@@ -37,7 +37,7 @@ global_route -start_incremental
 # Slew and capacitance on the extracted wires first: the first clean run
 # left 46 pins over the slew limit and 8 over capacitance at slow, on
 # routed wires that the estimates had made shorter.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $::env(REPAIR_PASSES) \
     -sequence "sizeup,swap" -skip_last_gasp
 unset_case_analysis [get_ports scan_en]

@@ -17,14 +17,21 @@ estimate_parasitics -global_routing
 report_clock_slack $::env(REPORT).slack_before.txt
 
 # ------------------------------------------------------------------ repair gate
-# The repair below routes each changed net incrementally, and with overflow
-# left that routing stopped the stage with GRT-0232 (83 overflows, release
-# attempt f70b0bf). With overflow the stage only reports, and setup, hold
-# and antennas are left to the routed ECO.
-set congested [expr {[file exists $::env(REPORT).congestion.rpt] && [file size $::env(REPORT).congestion.rpt] > 0}]
-if {$congested} {
-    puts "groute: overflow left after global route; the repair on global routes is skipped"
+# The repair below routes each changed net incrementally, and with 83
+# overflows left that routing stopped the stage with GRT-0232 (release
+# attempt f70b0bf). With more than GRT_REPAIR_OVERFLOW congested boxes the
+# stage only reports, and setup, hold and antennas are left to the routed
+# ECO.
+set congested 0
+if {[file exists $::env(REPORT).congestion.rpt]} {
+    set report [open $::env(REPORT).congestion.rpt]
+    set congested [regexp -all -line {^violation type:} [read $report]]
+    close $report
+}
+if {$congested > $::env(GRT_REPAIR_OVERFLOW)} {
+    puts "groute: $congested congested boxes after global route; the repair on global routes is skipped"
 } else {
+    puts "groute: $congested congested boxes after global route; repairing on global routes"
     # ------------------------------------------------------------------ setup
     # Setup is repaired on the global routes by sizing and pin swaps, with
     # GRT_SETUP_MARGIN to spare for what extraction adds. Buffering here strung
@@ -41,14 +48,10 @@ if {$congested} {
         -max_passes $::env(REPAIR_PASSES) -sequence "unbuffer,sizeup,swap" -skip_last_gasp
     hold_clock_cells 0
 
-    # ------------------------------------------------------------------ antennas
-    # Diodes at the pins over the ratio on the global routes. Hold on the routed
-    # clock trees is repaired on the routed database (eco.tcl), with extracted
-    # wires.
-    check_antennas -report_file $::env(REPORT).antenna_before.txt
-    add_antenna_diodes $::env(REPORT).antenna_before.txt
+    # Antennas are only reported here: check_antennas finds no routes while
+    # the incremental global route is open (ANT-0008), and the routed ECO
+    # and the reroute's antenna rounds place the diodes.
     legalize_changed $before $::env(GRT_MAX_MOVE)
-    drop_far_diodes $before $::env(DIODE_REACH)
     fix_row_orientation
     global_route -end_incremental -congestion_report_file $::env(REPORT).congestion_repair.rpt
     estimate_parasitics -global_routing

@@ -205,7 +205,7 @@ puts "macro diodes: $diodes antenna diodes at the macros' signal pins and read c
 # it is set free while the nets are repaired.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement

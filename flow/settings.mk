@@ -107,6 +107,12 @@ export PLACE_PAD      := 1
 # worst slack fell by 0.6 ns from the tree to global route and by 0.5 ns
 # more once extracted; the repair at global route keeps a margin instead.
 export PLACE_SETUP_MARGIN := 0.05
+# Slew and capacitance repair aims below Liberty's limits (2.51 ns and
+# 0.30 pF at slow) by these percentages. At 10% the routed clean run of
+# 0906316 kept buffers driving 0.29 to 0.38 pF at 0.9 to 1.2 ns of slew on
+# its worst paths; 60% repairs to about 1.0 ns.
+export SLEW_MARGIN        := 60
+export CAP_MARGIN         := 20
 export CTS_SETUP_MARGIN   := 0.05
 # share of failing endpoints that setup repair works on, and its passes
 export REPAIR_TNS     ?= 100
@@ -142,6 +148,10 @@ export CTS_TRUNK_REPEAT     := 500
 # square over them; at 350 um (65 buffers), on the same placement, 81
 # boxes and none there.
 export CTS_SINK_REACH       := 350
+# Branches behind clock gates are delayed to the latest branch of at least
+# CTS_BRANCH_MIN registers, to within CTS_BRANCH_TOLERANCE ns at slow.
+export CTS_BRANCH_MIN       := 64
+export CTS_BRANCH_TOLERANCE := 0.06
 export CTS_MACRO_LEAD       := 0.70
 export HOLD_MARGIN          := 0.05
 
@@ -162,6 +172,9 @@ export ECO_HOLD_MARGIN := 0.10
 # The same limit on global routes, where a moved cell only lengthens its
 # estimate until detailed routing.
 export GRT_MAX_MOVE   := 40.0
+# The repair on global routes runs with at most this many congested boxes
+# left (1 on the trial of the balanced clock branches, 83 on f70b0bf).
+export GRT_REPAIR_OVERFLOW := 10
 # A new antenna diode further than this (um) from its net's other pins after
 # legalization is removed again (drop_far_diodes in flow/load.tcl).
 export DIODE_REACH    := 20.0

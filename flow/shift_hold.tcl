@@ -10,8 +10,13 @@ set_dont_use_cells
 
 estimate_parasitics -placement
 report_clock_slack $::env(REPORT).slack_before.txt
+# Only the new hold buffers move at legalization. A free legalization here
+# moved the sequencer's time increment apart on 0906316 (-0.06 to -1.72 ns
+# on placement estimates).
+set before [cell_state]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 5
-detailed_placement
+legalize_changed $before $::env(ECO_MAX_MOVE)
+fix_row_orientation
 check_placement -verbose
 global_connect
 
