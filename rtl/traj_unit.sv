@@ -205,6 +205,9 @@ module traj_unit (
     logic [23:0] slope_1;
     logic        slope_negative;
     logic [24:0] gain_low_sum;
+    logic [12:0] gain_low_half;
+    logic [13:0] gain_middle_plain;
+    logic [13:0] gain_middle_carry;
     logic        gain_carry;
     logic [15:0] gain_high;
     logic [15:0] gain_high_up;
@@ -222,10 +225,20 @@ module traj_unit (
     // sign, up, down or not at all, and both steps are formed beside the low
     // sum, so that its carry only selects. This equals
     //   {2'b00, gain[1]} + 42'(signed'(slope_1)),
-    // bits 41 and 40 included (make gain-equiv).
+    // bits 41 and 40 included (make traj-equiv).
     assign slope_1        = slope[1] & {24{update_1}};
     assign slope_negative = slope_1[23];
-    assign gain_low_sum   = {1'b0, gain[1][23:0]} + {1'b0, slope_1};
+
+    // Carry select on the low sum: bits 23:12 are summed with a carry in of
+    // 0 and of 1 beside bits 11:0, whose carry picks one. The carry-in of 1
+    // rides in an extra low bit, so synthesis cannot share the two adders.
+    // As one 24-bit sum it was mapped as a ripple chain of 30 gates (-1.80 ns
+    // at global route).
+    assign gain_low_half     = {1'b0, gain[1][11:0]} + {1'b0, slope_1[11:0]};
+    assign gain_middle_plain = {1'b0, gain[1][23:12], 1'b0} + {1'b0, slope_1[23:12], 1'b0};
+    assign gain_middle_carry = {1'b0, gain[1][23:12], 1'b1} + {1'b0, slope_1[23:12], 1'b1};
+    assign gain_low_sum      = {gain_low_half[12] ? gain_middle_carry[13:1] : gain_middle_plain[13:1],
+                                gain_low_half[11:0]};
     assign gain_carry     = gain_low_sum[24];
     assign gain_high      = gain[1][39:24];
     assign gain_high_up   = gain_high + 16'd1;
