@@ -126,6 +126,10 @@ T9     Each 20-bit half of the ``next_time`` increment (T2) was      high      T
        was 9.9 ns of data, -2.86 ns on the clean run of 0906316,               for the held time and the load value alike. Loads still reach   sequencer, with the flags'
        routed.                                                                 the sequencer only through ``time_load`` selects (T7).          invariant asserted in the RTL),
                                                                                                                                                ``wrap``, every bench run
+T10    The gain step's 24-bit low sum (T5) was mapped as one         high      Bits 23:12 are summed twice, with a carry in of 0 and of 1,     ``make traj-equiv`` (proof by
+       ripple chain of 30 gates: ``update_1`` to ``gain[239]``                 beside bits 11:0, and the low half's carry selects one. The     induction against the earlier
+       -1.80 ns at global route on the carry RTL of T8 and T9.                 carry in of 1 rides in an extra low bit, so that synthesis      unit), every bench run
+                                                                               cannot share the two sums.
 =====  ============================================================  ========  ==============================================================  ================================
 
 The mutant run after T3 has one new survivor: ``open_delay[1]`` stuck at 1
