@@ -124,8 +124,10 @@ export TOP_SIGNAL_LAYER := Metal5
 # Metal2 carries the cells' pins and the macros' pins, so it gets the largest
 # capacity reduction.
 export GRT_ADJUST     := Metal2 0.50 Metal3 0.35 Metal4 0.20 Metal5 0.15
-# overflow repair passes; each takes about 20 s at this size
-export GRT_ITERATIONS := 20
+# Overflow repair passes, each about 15 s at this size. On the carry-select
+# RTL, 20 passes left 33 congested boxes (cells over the history banks
+# without capacity), too many for the repair on global routes; 50 left none.
+export GRT_ITERATIONS := 50
 
 # ---------------------------------------------------------------- clock tree
 # Liberty's fanout limit of 8 binds the tree's leaves; the root is buffered
@@ -167,8 +169,10 @@ export ANTENNA_ROUNDS := 2
 export ECO_MAX_MOVE   := 8.0
 # Hold margin of the routed ECO: routing every net again after it took about
 # 0.05 ns of hold (0.05 ns asked, +0.008 ns at fast and -0.0001 ns at slow
-# after the reroute on the first clean run's database).
-export ECO_HOLD_MARGIN := 0.10
+# after the reroute on the first clean run's database). At 0.10 ns the ECO
+# of the balanced-branch trial put 471 hold buffers into a routed block, and
+# the reroute around them left 35 congested boxes and detours of up to 2 mm.
+export ECO_HOLD_MARGIN := 0.05
 # The same limit on global routes, where a moved cell only lengthens its
 # estimate until detailed routing.
 export GRT_MAX_MOVE   := 40.0

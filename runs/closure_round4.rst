@@ -1,0 +1,123 @@
+.. ===========================================================================
+.. closure_round4.rst : closure of the base revision, fourth round
+.. ===========================================================================
+
+=========================================
+Closure of the Base Revision, Fourth Round
+=========================================
+
+The clean run of 0906316 (Closure of the Base Revision, Third Round,
+section 9) read -5.06 ns once routed and stalled in the reroute after its
+ECO. This round traced its misses on that run's own databases, changed the
+clock tree, three RTL units and four flow stages, and judged each change at
+global route before a full run. Section 6 gives the runs.
+
+1 Causes on the Clean Run of 0906316
+====================================
+
+The routed database (``11_route.odb`` with its extracted parasitics) had
+177 failing core endpoints. Grouped by start and end, they fall into the
+classes below. Each figure is the worst slack of its class at slow.
+
+========================================================  ===============  =========  ======================================
+Class                                                     Worst (ns)       Endpoints  Cause
+========================================================  ===============  =========  ======================================
+``u_seq.strobe`` to ``slot_sample``                       -5.06            3          one net routed 3,030 um for a 109 um
+                                                                                      box (0.53 pF)
+event counters (``cnt_late``, ``cnt_sat_*``)              -2.94            12         16-bit ripple increment, shared by the
+                                                                                      full-scale detect
+``u_seq.next_time``                                       -2.86            18         20-bit ripple in each half
+trajectory unit ``apply_select`` to ``delay``, ``doppler``  -1.51          76         0.29 to 0.38 pF on ``buf_2`` and
+                                                                                      ``buf_1``, 1.3 ns of clock skew
+``u_hist.slot_count`` to ``bank_read_address``            -1.38            12         ``xor2_1`` driving 0.21 pF
+``term_i`` to ``smp_out_i``                               -1.05            15         30 gates of sum and saturation
+========================================================  ===============  =========  ======================================
+
+The clock tree made most of the skew. After the tree the core registers'
+arrivals at slow fell in two groups, 6,400 registers between 3.6 and
+3.9 ns and 1,300 between 4.0 and 4.3 ns. Grouped by the clock gate in front
+of them, the branches' means ran from 3.67 ns (the trajectory ring's gate,
+2,391 registers) to 4.19 ns (the 646 ungated registers), while the spread
+inside each branch stayed between 0.1 and 0.5 ns. The tree builder balances
+the gated branches against each other only coarsely.
+
+The shift-mode hold stage made the sequencer's path worse. Its repair added
+83 hold buffers, and the free legalization after it spread the increment's
+cells: ``next_time[21]`` to ``next_time[37]`` went from -0.06 ns after the
+tree to -1.72 ns on the same placement estimates.
+
+The detoured nets lie mostly in the 100 um pocket between history banks 2
+and 4 below y = 131 um, where the sample registers sit beside both banks'
+pins. On the routed database 46 nets were routed over 1 mm longer than
+their bounding box, against 20 on the clean run of 67bd81a. The tree stage's
+legalization had moved the driver of ``slot_sample[31]`` 106 um away from
+its register. This class was not changed in this round.
+
+2 Gated Clock Branches
+======================
+
+After the tree, each clock gate's branch is now delayed to the latest
+branch of at least ``CTS_BRANCH_MIN`` (64) registers, to within
+``CTS_BRANCH_TOLERANCE`` (0.06 ns) at slow (``flow/cts.tcl``). Delay cells
+go in front of the gate's clock input, one a round, each the largest whose
+nominal delay fits the shortfall, and the tree is timed again after each
+round. The balancing runs before the two trees are evened for shift mode
+and before the macro leads are set.
+
+The change was first tried on the clean run of 0906316's placement, from
+the tree stage on:
+
+==========================================  ===========  ===========
+Figure (slow corner)                        0906316      Balanced
+==========================================  ===========  ===========
+core branch means after the tree (ns)       3.67 - 4.24  4.08 - 4.24
+core registers' spread at global route (ns)  1.94        0.81
+core setup WNS at global route (ns)          -4.74       -1.18
+core setup TNS at global route (ns)          -125.0      -68.6
+host setup WNS at global route (ns)          -0.45       -0.82
+hold WNS at global route, fast (ns)          -0.76       -0.12
+congested boxes after global route           83          1
+==========================================  ===========  ===========
+
+The balancing inserted 27 delay cells on the core tree and 1 on the host
+tree. The host clock lost 0.4 ns on its input ports, whose budgets count
+from the registers' mean arrival, and a hold buffer of 0.68 ns stands at
+some of them.
+
+3 RTL
+=====
+
+Three long paths were restructured, each proven equal to its earlier form
+(design review, rows T8 to T10):
+
+- The event counter increments as two bytes, with the carry into the high
+  byte and the full flag in registers of their own (``make counter-equiv``).
+- The sequencer increments ``next_time`` in four 10-bit groups, with the
+  carry into each group in a register (``make seq-equiv``).
+- The gain step's 24-bit low sum is a carry select of two 12-bit halves
+  (``make traj-equiv``).
+
+Timed without wires at slow after synthesis, the sequencer's longest
+increment path fell from 5.63 to 3.20 ns and the counter's from 3.55 to
+1.69 ns; the path into the counter's clock gate fell from 3.49 to 0.53 ns.
+The mutant run found one new survivor, ``full_q`` stuck at 0 in the
+``CNT_GAP`` counter, which shows only past 65,535 gaps. The ``gaps`` run
+now also plays a case of 65,600 gaps (``gap_saturation``), which the
+mutant fails, and the following mutant run caught every mutant of the full
+draw. Design, bench and mutants passed on the changed RTL.
+
+4 Flow
+======
+
+- The shift-mode hold repair moves only its new buffers
+  (``legalize_changed``).
+- Slew and capacitance repair after placement, after the tree and on the
+  routed wires aims 60% and 20% below Liberty's limits (``SLEW_MARGIN``,
+  ``CAP_MARGIN``), about 1.0 ns and 0.24 pF at slow, since the worst paths
+  of section 1 ran through 0.3 pF nets within the 2.5 ns limit.
+- The repair on global routes runs with up to ``GRT_REPAIR_OVERFLOW`` (10)
+  congested boxes left, and no longer checks antennas while the incremental
+  route is open, where ``check_antennas`` stopped the stage with ANT-0008.
+  With 33 boxes the resizer's own incremental routing stopped the repair
+  with GRT-0232, also with ``-allow_congestion`` on the route, so the stage
+  still skips the repair then.
