@@ -121,3 +121,47 @@ draw. Design, bench and mutants passed on the changed RTL.
   With 33 boxes the resizer's own incremental routing stopped the repair
   with GRT-0232, also with ``-allow_congestion`` on the route, so the stage
   still skips the repair then.
+
+5 Trial Runs
+============
+
+Two trial runs took the changes from synthesis on, each in a build folder of
+its own at 8 and 6 threads. The first had the RTL of T8 and T9 and the flow
+of sections 2 and 4, the second added T10. The figures are the flow's own
+reports at slow for setup:
+
+==============================  =====================  =====================
+Stage                           T8, T9                 T8 to T10
+==============================  =====================  =====================
+placement, core / host (ns)     -0.67 / +0.85          -0.09 / +0.74
+clock tree, core / host (ns)    -0.88 / -1.18          -0.46 / -1.01
+global route, congested boxes   4                      33 (20 passes), 0 (50)
+global route, core / host (ns)  -1.69 / -1.16          -3.61 / -1.78 (50)
+after its repair (ns)           -1.80 / -0.09          -1.17 / -2.85
+core spread at global route     0.71 ns                1.75 ns
+routed, extracted (ns)          -1.68 / -1.07          not routed
+==============================  =====================  =====================
+
+The first trial routed without a violation after seven passes. Its routed
+hold was -0.17 ns at slow and -0.13 ns at fast, with 79 core endpoints
+failing (TNS -38.1 ns). The ECO repaired 335 slew misses with 93 buffers,
+resized 261 cells and swapped 81 pins, and inserted 471 hold buffers at a
+margin of 0.10 ns and 396 antenna diodes; 173 resized cells were put back
+after moving over 8 um. Its estimate was -1.18 ns. The reroute after it
+converged in nine passes, but its global route left 35 congested boxes, 12
+of them in one 200 um square above ring words 2 and 3, and nets there were
+routed up to 2 mm longer than before (``_062545_``, 167 um before and
+2,124 um after, 0.42 pF). The result was -3.67 ns for the core clock and
+-1.54 ns for the host clock, hold -0.21 ns at fast and 60 nets over the
+antenna ratio. The ECO's hold margin is now 0.05 ns.
+
+In the second trial the repair on global routes stopped with GRT-0232 at
+33 congested boxes, with and without ``-allow_congestion`` on the
+incremental route, inside ``repair_timing`` itself. With 50 congestion
+passes the route left no congested box and the repair ran. Its worst core
+path is still the gain step (``update_1`` to ``gain[239]``, -1.17 ns) and
+its worst host path the ring's free count from the Gray pointer
+(``read_gray_seen[8]`` to ``ring_free[9]``, -2.85 ns, a chain of nine
+XOR gates and a subtraction). The clock spread of 1.75 ns there comes from a
+few late registers (maximum 5.43 ns against a mean of 4.07 ns), which were
+not traced.
