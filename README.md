@@ -165,9 +165,10 @@ The project needs these tools on the machine:
 make test
 ```
 
-This runs the reference model's tests, the two proofs of equivalence of
+This runs the reference model's tests, the four proofs of equivalence of
 RTL changes against their earlier forms (`make sts-equiv`, `make
-traj-equiv`, each with a self-test on a broken copy), `signoff run --only
+traj-equiv`, `make counter-equiv`, `make seq-equiv`, each with a self-test
+on a broken copy), `signoff run --only
 lock,design,bench,mutants,coverage`, the flow through global placement with the
 floorplan and scan check (and its self-test on a bad input), a four-state
 Icarus run of the synthesized netlist in which no control output may be
@@ -191,9 +192,10 @@ second run continues from the first stage that changed. Make `build/` a link to
 a folder outside the checkout to keep results between checkouts.
 
 The stages are `synth`, `floorplan`, `macros`, `pins`, `scan`, `pdn`, `gpl`,
-`place`, `chains` (scan stitching), `cts` (port buffers, clock trees and
-repair), `route` (global routing with setup repair and diodes where no
-overflow is left, and detailed routing), `eco` (slew, setup, hold and
+`place`, `chains` (scan stitching), `cts` (port buffers, clock trees with
+the gated branches balanced, and repair), `route` (global routing with
+setup repair where at most 10 congested boxes are left, and detailed
+routing), `eco` (slew, setup, hold and
 antenna repair on the extracted routed database, then every net routed
 again) and `final` (fill, database, DEF and GDS). `make grt` runs the
 global-route trial on the placed database without a clock tree.
