@@ -383,6 +383,55 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.23 (fast)
      - .
      - .
+   * - balanced branches on 0906316's placement
+     - global route
+     - -1.18 / -68.6
+     - -0.82
+     - -0.12 (fast)
+     - 1 box
+     - .
+   * - trial, RTL T8 and T9
+     - placement
+     - -0.67 / -2.3
+     - +0.85
+     - .
+     - .
+     - .
+   * - trial, RTL T8 and T9
+     - clock tree
+     - -0.88 / -9.6
+     - -1.18
+     - +0.043 (fast)
+     - .
+     - .
+   * - trial, RTL T8 and T9
+     - global route, repaired
+     - -1.80 / -31.1
+     - -0.09
+     - -0.09 (fast)
+     - 4 boxes
+     - .
+   * - trial, RTL T8 and T9
+     - detailed route, extracted
+     - -1.68 / -38.1
+     - -1.07
+     - -0.17 (slow)
+     - .
+     - .
+   * - trial, RTL T8 and T9
+     - ECO and reroute, extracted
+     - -3.67 / -83.3
+     - -1.54
+     - -0.21 (fast)
+     - 35 boxes
+     - .
+   * - trial, RTL T8 to T10
+     - global route, 50 passes, repaired
+     - -1.17 / -36.2
+     - -2.85
+     - -0.79 (slow)
+     - 0
+     - .
 
 The first three runs are recorded in First route trial on the RTL, and the
 others in Macro arrangement trials. The placement rows are recorded in Placed
@@ -395,4 +444,6 @@ in First full pass to GDS. The closure rows are recorded in Closure of the Base 
 them on the flow uses the sign-off's cut resistance and per-corner
 capacitance, so they are not comparable with the rows above. The second
 round's rows are recorded in Closure of the Base Revision, Second Round, and
-the third round's in Closure of the Base Revision, Third Round.
+the third round's in Closure of the Base Revision, Third Round. The fourth
+round's rows are recorded in Closure of the Base Revision, Fourth Round,
+where overflow is counted in the router's congested boxes.
