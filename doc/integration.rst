@@ -59,8 +59,8 @@ each pin shape from a database of the base (``PINS_FROM``, by default the
 base's final database) instead of placing the pins again, and sign-off holds
 its pins, pin order and outline to the base's final database. A table of
 every pin with its centre and width is written by ``make pin-table`` from the
-final databases of both revisions; it has not been written yet, since the
-final revision has not been routed.
+final databases of both revisions. It has not been written, since the
+final revision was not routed in the release run.
 
 2 Clocks and Timing Budgets
 ===========================
@@ -185,31 +185,42 @@ Cut resistances are taken from the technology LEF, and each corner's
 capacitance scale is written into the file's ``C_UNIT``, as sign-off reads
 it. The timing reports read these files back, one corner and mode at a time.
 
-5.3 Reports on the First Pass
------------------------------
+5.3 Reports of the Release Run
+------------------------------
 
-The views were written from the first pass's final database (commit
-``8b96e9d``) to test the target. The reports give the worst slack listed
-below. They describe that database, which predates the shift hold stage and
-the later pipeline changes, and are not figures of a release.
+The base revision's views were written from the final database of the
+release run of 6c18bec (``make views REVISION=base`` in a clean clone). The
+reports give the worst slack listed below.
 
 =======  ======  ===================  ===================  ===========
 Mode     Corner  core_clk setup (ns)  host_clk setup (ns)  Hold (ns)
 =======  ======  ===================  ===================  ===========
-func     slow    -2.633               -0.294               +0.101
-func     fast    +3.466               +3.215               +0.004
-shift    slow    +23.237 (test_clk)   .                    -1.271
-shift    fast    +27.324 (test_clk)   .                    -0.594
+func     slow    -1.671               -4.773               -0.125
+func     fast    +3.132               +2.538               -0.177
+shift    slow    +23.285 (test_clk)   .                    -0.595
+shift    fast    +27.284 (test_clk)   .                    -0.177
 =======  ======  ===================  ===================  ===========
+
+The mean clock arrival at the registers, which the chip's tree must allow
+for, is given below for the same database in functional mode (flow tree
+report, registers only).
+
+==========  =======================  =======================
+Clock       Slow corner (ns)         Fast corner (ns)
+==========  =======================  =======================
+core_clk    4.295 (3.981 to 5.258)   1.824 (1.683 to 2.304)
+host_clk    4.714 (4.603 to 5.164)   1.910 (1.847 to 2.136)
+==========  =======================  =======================
 
 5.4 Limits
 ----------
 
 The following was not checked.
 
-- No view has been written from a routed database of the current flow or
-  of the final revision.
-- The GDS was copied from the first pass, not streamed again.
+- No view has been written for the final revision, which was not routed
+  in the release run.
+- The GDS is the final stage's stream of the release run, copied
+  unchanged.
 - The abstract has not been placed or routed in a chip, and the handling of
   the ``OVERLAP`` shape by the chip's placer has not been tried.
 - The Liberty models have not been read by a chip-level timing run or
@@ -217,6 +228,6 @@ The following was not checked.
 - The netlist contains the fill cells and has no supply ports.
 - The extraction renames nets and instances whose names hold a backslash
   before a letter, digit or underscore, so such names differ between the
-  netlist and the SPEF. The first pass's database has none.
+  netlist and the SPEF. The routed ECO renames them in the database.
 - The mode SDCs source the sign-off tool's ``sdc.tcl`` and expect
   ``clock_tree_built`` set to 1.

@@ -11,89 +11,81 @@ IHP SG13G2 at 122.88 MHz, with 14 two-port 512x32 SRAM macros in an L-shaped
 outline. A final revision adds a Gaussian noise injector in the same outline
 and pins (build selection `BOBR_CE_FINAL`).
 
-![Base revision, final layout with fill, clean run of 67bd81a](doc/images/bobr_ce_final.png)
+![Base revision, final layout with fill, release run of 6c18bec](doc/images/bobr_ce_final.png)
 
-**The design is not signed off, and release 1.0 has not been made.** The
-last sign-off run is still the clean `make signoff` of the base revision at
-commit 67bd81a (12 threads, empty build folder): SIGNOFF FAIL with 20 checks
-passed, and SIGNOFF OPEN with 21 passed once the open items were brought up
-to date and the figures recorded. The table below and `signoff/pending`
-give that run's figures.
+**The design is not signed off.** Release 1.0 is declared at commit
+163fb2a, whose flow is that of 6c18bec (the later commits change only the
+sign-off record, the open items and documents). From one clean clone, the
+base revision was built by `make signoff THREADS=7` and signed off with
+`signoff run signoff/bobr_ce.toml --record` (SIGNOFF FAIL, 21 checks
+passed, failed only on open items that had been fixed) and then, with the
+open items brought up to date, `signoff run signoff/bobr_ce.toml --release`
+at 163fb2a: RELEASE_VERDICT. Routing, DRC, LVS, the supply grid and IR drop
+are clean; setup, hold, antennas, clock-pin slew and the electrical limits
+are open (`signoff/pending`).
 
-The third closure round (runs/closure_round3.rst) traced that run's misses
-on its own databases and changed the flow and the RTL: every ECO
-legalization keeps unchanged cells in place, a cell against its row's
-orientation (the cause of the supply short, the grid and IR faults and the
-LVS short) is flipped and checked (`make orientation`), every net is routed
-again after the ECO (which removed the ECO's detours: -3.63 to -1.44 ns on
-the same database), the ECO repairs slew and capacitance, every data port
-has a buffer, far clock sinks get their own buffer, two long paths were
-restructured in the RTL with proofs of equivalence, and the loaded time's
-low word has a two-cycle path with an assertion. A clean run of 0906316
-with all of it was stopped during the reroute after the ECO, before
-sign-off: its clock tree spread over 1.94 ns at global route (0.80 ns on
-67bd81a), routing read -5.06 ns with an ECO estimate of -1.74 ns, and the
-reroute after the ECO's 678 hold buffers still had 2,285 violations after
-seven passes. The
-final revision has been placed (to global placement) but not routed in this
-flow. The first full pass (8b96e9d) and three rounds of closure led here,
-and runs/ holds their records.
+The final revision did not reach sign-off in that run. Its global route
+left 14,189 overflows (6,750 congested boxes, 8.09 m of wire against
+4.79 m for the base), mostly over the south-east macros, and its detailed
+route still had 20,507 violations after three passes when it was stopped
+to leave time for the base's sign-off. Its bench, design and equivalence
+checks pass, but it has no routed database, no sign-off verdict and no
+hand-off views.
+
+The fourth closure round (runs/closure_round4.rst) balanced the clock
+tree's gated branches, restructured three long RTL paths with proofs of
+equivalence (design review, rows T8 to T10), kept the shift-mode hold
+repair from moving placed cells, tightened slew repair and gave global
+routing 50 congestion passes. Against the last sign-off (67bd81a), core
+setup at slow went from -4.20 to -1.67 ns and the supply short, grid, IR
+and LVS faults are gone, while a host-clock path (-4.77 ns) and shift-mode
+hold at slow (-0.47 ns) got worse.
 
 ## Targets and results
 
-The table gives each target of the specification against the clean run of
-67bd81a, the last run with a sign-off; the flow has changed since (see
-above), and no run of the current flow has reached sign-off. Timing is with extracted parasitics, propagated clocks, 5% derates
-and the specification's uncertainty, at the slow (1.08 V, 125 C), typical
-and fast (1.32 V, -40 C) corners. The sign-off run named `signoff` in the
-table is that run's; `flow` figures come from the reports of
-`flow/final.tcl` on the same database.
+The table gives each target of the specification against the release run
+of 163fb2a (flow of 6c18bec). Timing is with extracted parasitics,
+propagated clocks, 5% derates and the specification's uncertainty, at the
+slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C) corners. `signoff`
+figures come from that run; `flow` figures from the reports of
+`flow/final.tcl` and of `make views` on the same database.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| core_clk setup | 8.138 ns, WNS >= 0 | -4.20 ns at slow (76 endpoints, 38.2 ns in all; worst `time_load_value[3]` to `u_seq.next_time[39]`, the next path about 2 ns better); +1.06 ns at typical, +3.13 ns at fast | `signoff` slack |
-| host_clk setup | 10.0 ns | -0.47 ns at slow (13 endpoints, `sts_tready` to `sts_tdata`) | flow final report |
-| Hold, func | >= 0 at every corner | +0.022 ns slow, -0.004 ns typical (1 endpoint, `scan_in[5]`), -0.038 ns fast (2 endpoints) | `signoff` slack |
-| Hold, shift | >= 0 at every corner | +0.026 ns slow, -0.007 ns typical, -0.038 ns fast | `signoff` slack |
-| Cycles per sample | <= 8.0 | 8.0 (47,992 cycles / 5,999 samples) | bench `+test=workload` |
-| Latency at zero delay | <= 48 core cycles | 44 | bench `+test=latency` |
-| Cells | about 30,000 (lock: 60,000) | 49,360 logic cells after synthesis, 8,406 registers; 62,646 placed with tree, repair, diodes and ties | `signoff` size, placement |
-| Standard-cell area | 0.70 mm2 planned | 1.082 mm2 placed | `signoff` placement |
-| Utilization, base | 50% at RTL freeze | 57.7% final (standard cells without fill over the core less the macros) | flow utilization report |
-| Clock tree | fanout <= 8, macros ahead of the registers | core_clk 3.87 ns mean at slow (spread 0.94 ns), 1.61 ns at fast; host_clk 3.81 ns at slow (spread 0.58 ns), 1.56 ns at fast; macro clock pins ahead of their registers' mean by 0.71 to 0.85 ns (core_clk) and 0.58 to 0.78 ns (host_clk) at slow | flow tree report |
-| Clock-pin slew | <= 150 ps at typical | 358 ps worst, 26 of 8,406 clock pins over | `signoff` clocks |
-| Port registers | within 2% of the period or 300 ps of the mean (3% or 500 ps with macros) | met in both modes (0.29 ns) | `signoff` clocks |
-| Routing | Metal1 to Metal5, no violation | 4.47 m of wire, no router violation; 1 VDD to VSS short on Metal1 at a cut-off hold buffer | `signoff` routing |
-| Supply grid | one connected grid per net | one cut-off hold buffer on each net | `signoff` grid |
-| Antennas | none | 1 net over the ratio (538.9 against 200) | `signoff` antenna |
-| DRC | clean | clean (0 violations) | `signoff` drc |
-| LVS | clean | 1 VDD to VSS short at a filler cell | `signoff` lvs |
-| Power, static IR drop | <= 3% per rail | 108.7 mW on the workload; the drop was not computed, since neither supply net is in one piece | `signoff` power, ir |
-| Bench, mutants, coverage | pass | 17 of 17 runs; mutants 100% and control 90%; lines 97.8%, branches 96.6% | `signoff` bench, mutants, coverage |
-| Gate-level runs | every run on both netlists | 24 of 24 | `signoff` gatesim |
-| Equivalence | final = synthesized = RTL | passed (6 of 6 items) | `signoff` equiv, rtl |
-| Scan, four-state | every chain shifts; no unknown control output | 8 of 8 chains on the final netlist, `scan_out` low in functional mode; four-state passed; each with its bad cases refused | flow `scan-sim-final`, `four-state` |
+| Target | Specification | Base revision | Final revision | Source |
+|---|---|---|---|---|
+| core_clk setup | 8.138 ns, WNS >= 0 | -1.67 ns at slow (`u_traj.apply_select[6]` to `u_traj.delay[313]`); +3.13 ns at fast | not routed (-11.33 ns at global route, repair skipped) | `signoff` slack, views |
+| host_clk setup | 10.0 ns | -4.77 ns at slow (`u_ring.read_gray_seen[8]` to `ring_free[9]`; 98 endpoints of both clocks miss, 76.5 ns in all); +2.54 ns at fast | not routed | `signoff` slack |
+| Hold, func | >= 0 at every corner | -0.12 ns slow (3 endpoints), -0.16 ns typical (5), -0.18 ns fast (22) | not routed | `signoff` slack |
+| Hold, shift | >= 0 at every corner | -0.47 ns slow (97 endpoints, `cmd_tdata` inputs), -0.24 ns typical, -0.18 ns fast | not routed | `signoff` slack |
+| Cycles per sample | <= 8.0 | 8.0 (47,992 cycles / 5,999 samples) | 8.0 | bench `+test=workload` |
+| Latency at zero delay | <= 48 core cycles | 44 | 44 | bench `+test=latency` |
+| Cells | about 30,000 (lock: 60,000) | 97,466 cells in the synthesized netlist | 103,277 | `signoff` size, synthesis report |
+| Standard-cell area | 0.70 mm2 planned | 1.112 mm2 placed | not routed | `signoff` record |
+| Utilization | 50% at RTL freeze | 59.3% final (standard cells without fill over the core less the macros) | not routed | flow utilization report |
+| Clock tree | fanout <= 8, macros ahead of the registers | core_clk 4.30 ns mean at slow (spread 1.28 ns), 1.82 ns at fast; host_clk 4.71 ns at slow (spread 0.56 ns), 1.91 ns at fast; macro clock pins 0.75 to 0.79 ns ahead of their registers' mean at slow | not routed | flow tree report |
+| Clock-pin slew | <= 150 ps at typical | 248 ps worst, 17 of 8,428 clock pins over | not routed | `signoff` clocks |
+| Port registers | within 0.5 ns of the mean | met in both modes (0.36 ns core, 0.40 ns host at slow) | not routed | `signoff` clocks |
+| Routing | Metal1 to Metal5, no violation | 4.79 m of wire, no violation | 20,507 violations after 3 passes (stopped) | `signoff` routing, router log |
+| Supply grid | one connected grid per net | clean | not routed | `signoff` grid |
+| Antennas | none | 63 nets over the ratio (worst 315 against 200) | not routed | `signoff` antenna |
+| DRC | clean | clean | not routed | `signoff` drc |
+| LVS | clean | clean | not routed | `signoff` lvs |
+| Power, static IR drop | <= 3% per rail | 110.4 mW on the workload; 0.27% on VSS, 0.23% on VDD | not routed | `signoff` power, ir |
+| Bench, mutants, coverage | pass | 17 of 17 runs; mutants pass (two survivors in `hist_buf`); coverage pass | bench and design pass | `signoff` bench, mutants, coverage |
+| Gate-level runs | every run on both netlists | 24 of 24 | not run | `signoff` gatesim |
+| Equivalence | final = synthesized = RTL | 6 of 6 items | not run | `signoff` equiv |
+| Scan, four-state | every chain shifts; no unknown control output | 8 of 8 chains on the final netlist; four-state passed; each with its bad cases refused | not run | flow `scan-sim-final`, `four-state` |
 
-The worst paths, from the flow's final report on the same database
-(runs/excerpts/clean_67bd81a_paths.txt holds them in full):
+The worst paths at slow and fast, from the hand-off views of the same
+database (runs/excerpts/views_base_6c18bec.txt):
 
 ```
-slow, setup  time_load_value[3]_reg/CLK -> u_seq.next_time[39]_reg/D
-             arrival 15.922  required 11.720  slack -4.202 (VIOLATED)
-             _176333_/Y (nor2_2) 0.195 pF, 1.183 ns; _176338_/Y (nand3_1) 1.469 ns
-fast, hold   u_traj.u_pending.g_tap[1].entry_segment[23]_reg/CLK
-             -> hold24144 (dlygate4sd3_1) -> u_seq.next_time[37]_reg/SCD
-             arrival 1.824  required 1.862  slack -0.038 (VIOLATED)
+slow, setup  u_ring.read_gray_seen[8]_reg -> ring_free[9]_reg     slack -4.773
+             xnor2_1 driving 0.139 pF at 1.82 ns of slew
+slow, setup  u_traj.apply_select[6]_reg -> u_traj.delay[313]_reg  slack -1.671
+fast, hold   u_traj.u_pending.g_tap[5].entry_segment[52]_reg
+             -> kf_head[156]_reg/SCD                              slack -0.177
+slow, hold   cmd_tdata[24] -> kf_data[88]_reg (shift mode)        slack -0.595
 ```
-
-The SDC sets no clock-path slew limit, so the project has no clock-slew
-script of its own; the tool's clocks check judges the clock pins at the
-typical corner.
-
-The final revision's bench (`designs/bobr_ce_final.json`, with `+test=final_noise`)
-passes with the same latency of 44 cycles. It has been synthesized and
-placed to global placement only, with its pins copied from the first pass's
-database.
 
 ## RTL freeze
 
@@ -114,39 +106,32 @@ fill 50% of the core less the macros:
 
 ## Open items
 
-The base revision misses its targets in these places. Each is a row of
-`signoff/pending` with the figure of the clean run of 67bd81a; the closure
-records of the second and third rounds give the causes found.
+Each item below is a row of `signoff/pending` with the release run's
+figure; runs/closure_round4.rst gives the causes found.
 
-- Setup at slow misses by 4.20 ns on 67bd81a. Most of that came from the
-  ECO's reroute, which the flow no longer does that way. On the clean run of
-  0906316 (stopped before sign-off) routing read -5.06 ns, led by one gate
-  driving 0.55 pF to `slot_sample[31]`, and the ECO estimated -1.74 ns; the
-  core clock tree spread over 1.94 ns there, cause not found.
-- The host input path from `sts_tready` to `sts_tdata` missed by 0.47 ns
-  on 67bd81a; the RTL now reaches that register only through its load
-  enable (design review, row T6), and the host clock read +0.37 ns at
-  placement and -0.45 ns at global route on 0906316 (other host paths).
-- Hold missed by 0.038 ns at fast on 67bd81a. The ECO now repairs with a
-  0.10 ns margin; not yet judged after routing.
-- The VDD to VSS short on Metal1, the grid's cut-off pieces, the IR stop
-  and the LVS short all come from one hold buffer in the wrong orientation
-  for its row on 67bd81a. The flow now flips such cells and checks the
-  final database; not yet judged by a sign-off run.
-- 26 clock pins over 150 ps at typical, 46 pins over the slew limit and 8
-  over the capacitance limit at slow, 56 ports without a buffer and one net
-  over the antenna ratio on 67bd81a. The flow now buffers far clock sinks
-  and every data port and repairs slew on the routed wires; not yet judged.
-- The core register tree spreads over 0.94 ns at slow on 67bd81a and
-  1.94 ns at global route on 0906316 (target 0.3 ns).
-- The final revision has been synthesized and placed with the base's pins
-  (to global placement only), and its sign-off configuration holds the
-  frozen comparison. It has not been routed or signed off, no hand-off view
-  has been written from a routed database of the current flow, the pin
-  table of the integration notes is not written, and release 1.0 has not
-  been made.
-- The cell count is about 1.6 times the estimate. The interpolator's six
-  multipliers and the trajectory state and pending registers dominate it.
+- Host setup misses by 4.77 ns at slow on the ring's free count, which the
+  host computes from the synchronized Gray read pointer through nine XOR
+  gates and a subtraction in one cycle. Registering the converted pointer
+  is the next RTL step; it was not made in this round.
+- Core setup misses by 1.67 ns at slow on the trajectory unit's
+  `apply_select` fan-out, after the reroute following the ECO lengthened
+  nets (the ECO's estimate was -0.86 ns for the worst path of either
+  clock).
+- Hold misses by up to 0.18 ns at fast in functional mode and by 0.47 ns at
+  slow in shift mode, where the routed ECO does not repair (its hold repair
+  runs with the functional constraints).
+- 63 nets stay over the antenna ratio after the reroute's two diode rounds.
+- 17 clock pins over 150 ps at typical, and 75 pins over the slew limit and
+  11 over the capacitance limit at slow, all on wires that the reroute made
+  after the ECO's repair.
+- The core register tree spreads over 1.28 ns at slow (target 0.3 ns). The
+  gated branches' means are balanced to within 0.06 ns after the tree, but
+  the history buffer's gated tree reaches its read capture registers at all
+  eight banks across the die, and those arrive up to 1.0 ns after the mean.
+- The final revision overflows at global route and was not routed, signed
+  off or written as views; the pin table of the integration notes is
+  therefore not written.
+- The cell count is about three times the estimate.
 
 ## Tools
 
