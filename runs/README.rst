@@ -432,6 +432,48 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.79 (slow)
      - 0
      - .
+   * - release run of 6c18bec, base
+     - placement
+     - -0.09 / -0.1
+     - +0.74
+     - .
+     - .
+     - .
+   * - release run of 6c18bec, base
+     - clock tree
+     - -0.46 / -2.4
+     - -1.01
+     - +0.015 (fast)
+     - .
+     - .
+   * - release run of 6c18bec, base
+     - global route, repaired
+     - -1.17 / -36.2
+     - -2.85
+     - -0.79 (slow)
+     - 0
+     - .
+   * - release run of 6c18bec, base
+     - detailed route, extracted
+     - -1.28 / -14.2
+     - -3.56
+     - -0.43 (slow)
+     - .
+     - .
+   * - release run of 6c18bec, base
+     - final, sign-off
+     - -1.67 / -20.6
+     - -4.77
+     - -0.18 (fast)
+     - 6 boxes
+     - 59.3%
+   * - release run of 6c18bec, final revision
+     - global route, no repair
+     - -11.33 / -412.8
+     - -0.81
+     - -1.44 (slow)
+     - 6,750 boxes
+     - .
 
 The first three runs are recorded in First route trial on the RTL, and the
 others in Macro arrangement trials. The placement rows are recorded in Placed

@@ -197,7 +197,9 @@ was made in two parts: ``signoff run --record`` on the clone (SIGNOFF FAIL,
 21 checks passed), after which the open items of routing, grid, IR and LVS
 were removed, since those checks passed, and the others were brought up to
 the new figures (163fb2a); then ``signoff run --release`` on the clone
-checked out at 163fb2a, with no stage rebuilt. Its verdict is in the README.
+checked out at 163fb2a, with no stage rebuilt: SIGNOFF FAIL with 26
+checks passed, failed on the open items of antenna, slack, clocks and
+electrical, whose figures the record check found unchanged.
 ``make views REVISION=base`` wrote every hand-off view of the base, and
 runs/excerpts/views_base_6c18bec.txt gives their timing.
 

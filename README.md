@@ -20,7 +20,8 @@ base revision was built by `make signoff THREADS=7` and signed off with
 `signoff run signoff/bobr_ce.toml --record` (SIGNOFF FAIL, 21 checks
 passed, failed only on open items that had been fixed) and then, with the
 open items brought up to date, `signoff run signoff/bobr_ce.toml --release`
-at 163fb2a: RELEASE_VERDICT. Routing, DRC, LVS, the supply grid and IR drop
+at 163fb2a: SIGNOFF FAIL, 26 checks passed, failed on the open items of
+antenna, slack, clocks and electrical (runs/excerpts/release_1.0_base.txt). Routing, DRC, LVS, the supply grid and IR drop
 are clean; setup, hold, antennas, clock-pin slew and the electrical limits
 are open (`signoff/pending`).
 
