@@ -142,6 +142,13 @@ T12    The trajectory unit's stage-4 delay step subtracted the       high      T
        ``delay[145]`` to ``cnt_sat_delay_inc``, to ``delay_over_5``            a carry-save step and a carry select of its own, beside the
        and to ``delay[143]``, -1.90, -1.68 and -1.40 ns at global              difference rather than after it.
        route on the T11 RTL (3504951).
+T13    Synthesis merged the ring's write and read pointers into      high      Each ring macro takes its write and read addresses from copies  ``ring``, ``resets_host``,
+       the macro wrappers' address nets, so each pointer's flops               of the two pointers of its own (``g_word[N].write_addr_dup_q``  ``resets_both``, mutants,
+       sat by one macro and drove all six: its increment's gates               and ``read_addr_dup_q``), loaded with the same next value as    assertions in the RTL that each
+       drove 0.05 to 0.13 pF, from ``write_ptr_q`` to the write                the pointer. The pointer's increment and Gray code then stay    copy equals its pointer after
+       Gray register -4.36 ns (host) and from ``read_ptr_q`` to                beside it. The copies have no reset, like the pointers, and     the first ring reset, every
+       ``read_gray_q[7]`` -0.97 ns (core) at slow on the run of                equal them from the first ring reset on; the ``*_dup*`` keep    bench run
+       2c7b5a1.                                                                of synthesis holds them apart.
 =====  ============================================================  ========  ==============================================================  ================================
 
 The mutant run after T3 has one new survivor: ``open_delay[1]`` stuck at 1

@@ -254,15 +254,31 @@ module kf_ring (
     // Ring macros and read capture
     // ------------------------------------------------------------------------
 
+    // Each macro takes its addresses from copies of the two pointers of its
+    // own, loaded with the same next values, so that each pointer's
+    // increment and Gray code stay beside the pointer and only the copies
+    // drive the wires to the six macros. The copies have no reset, like the
+    // pointers, and equal them from the first ring reset on.
     for (genvar word = 0; word < 6; word++) begin : g_word
+        logic [8:0] write_addr_dup_q;
+        logic [8:0] read_addr_dup_q;
+
+        always_ff @(posedge host_clk) begin
+            write_addr_dup_q <= write_ptr_next[8:0];
+        end
+
+        always_ff @(posedge core_clk) begin
+            read_addr_dup_q <= read_ptr_next[8:0];
+        end
+
         sram_2p_512x32 u_sram (
             .write_clk  (host_clk),
             .write_en   (kf_write),
-            .write_addr (write_ptr_q[8:0]),
+            .write_addr (write_addr_dup_q),
             .write_data (kf_data[32*word +: 32]),
             .read_clk   (core_clk),
             .read_en    (read_en_q),
-            .read_addr  (read_ptr_q[8:0]),
+            .read_addr  (read_addr_dup_q),
             .read_data  (read_data[32*word +: 32])
         );
     end
@@ -280,5 +296,32 @@ module kf_ring (
     end
 
     assign kf_head = head_q;
+
+    // Each address copy equals its pointer once the ring has been reset:
+    // the host side from the first synchronized request, the core side from
+    // the first pointer clear.
+    logic write_copies_valid_q;
+    logic read_copies_valid_q;
+
+    always_ff @(posedge host_clk or negedge host_rst_n) begin
+        if (!host_rst_n)
+            write_copies_valid_q <= 1'b0;
+        else if (request_seen)
+            write_copies_valid_q <= 1'b1;
+    end
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n)
+            read_copies_valid_q <= 1'b0;
+        else if (clear_ptr_q)
+            read_copies_valid_q <= 1'b1;
+    end
+
+    for (genvar word = 0; word < 6; word++) begin : g_copy_check
+        assert property (@(posedge host_clk) disable iff (!write_copies_valid_q)
+                         g_word[word].write_addr_dup_q == write_ptr_q[8:0]);
+        assert property (@(posedge core_clk) disable iff (!read_copies_valid_q)
+                         g_word[word].read_addr_dup_q == read_ptr_q[8:0]);
+    end
 
 endmodule
