@@ -116,13 +116,22 @@ ifeq ($(REVISION),final)
 PINS_FROM   ?= build/flow/final/$(TOP).odb
 PINS_SCRIPT := flow/pins_copy.py
 PINS_ENV    := PINS_FROM=$(PINS_FROM)
-$(B)/pins_from.stamp: FORCE | $(B)
+# The stamp follows what pins_copy.py reads from the base (pin_digest.py),
+# so any base database from its pin stage on serves alike.
+$(B)/pins_from.stamp: FORCE | $(B)/logs
 	@test -f $(PINS_FROM) || { echo "no base database $(PINS_FROM) to copy the pins from"; exit 1; }
-	@$(STAMP) $@ $(PINS_FROM)
-# The base must be there before the stage's own stamp takes its path.
-$(B)/3_pins.stamp $(B)/3_pins.odb: $(B)/pins_from.stamp
+	@PINS_FROM=$(PINS_FROM) OUT=$(B)/pins_from.txt $(OPENROAD_PY) flow/pin_digest.py > $(B)/logs/pin_digest.log 2>&1 \
+	    || { cat $(B)/logs/pin_digest.log; exit 1; }
+	@$(STAMP) $@ $(B)/pins_from.txt flow/pin_digest.py
+# The stage's stamp takes the digest, not the base database's path.
+$(B)/3_pins.stamp: $(B)/2_macros.odb $(B)/pins_from.stamp FORCE | $(B)
+	@$(STAMP) $@ $(B)/2_macros.odb $(PINS_SCRIPT) $(LOAD_PY) $(LIBS) $(B)/pins_from.txt -- "$(RC_SCALE)"
+$(B)/3_pins.odb: $(B)/3_pins.stamp | $(B)/logs $(B)/reports
+	$(PINS_ENV) STAGE=3_pins IN=$(B)/2_macros.odb OUT=$@ REPORT=$(B)/reports/3_pins $(OPENROAD_PY) \
+	    $(PINS_SCRIPT) 2>&1 | tee $(B)/logs/3_pins.log
+else
+$(eval $(call stage,3_pins,$(PINS_SCRIPT),$(B)/2_macros.odb,"$(PIN_LAYER_H) $(PIN_LAYER_V) $(HOST_PIN_SPAN) $(WEST_PIN_SPAN) $(SAMPLE_GAP) $(PIN_INSET)",$(PINS_ENV)))
 endif
-$(eval $(call stage,3_pins,$(PINS_SCRIPT),$(B)/2_macros.odb,"$(PIN_LAYER_H) $(PIN_LAYER_V) $(HOST_PIN_SPAN) $(WEST_PIN_SPAN) $(SAMPLE_GAP) $(MACRO_HALO)",$(PINS_ENV)))
 $(eval $(call stage,4_scan,flow/scan.py,$(B)/3_pins.odb,))
 $(eval $(call stage,5_pdn,flow/pdn.tcl,$(B)/4_scan.odb,"$(PDN_TM1_WIDTH) $(PDN_TM1_PITCH) $(PDN_M5_WIDTH) $(PDN_M5_PITCH) $(PDN_STACK_KEEP)"))
 # The final revision's global placement starts from the base's (seed.py),
@@ -155,7 +164,7 @@ $(B)/11_route.spef: $(B)/11_extract.stamp
 	CORNERS="slow fast" TREE=1 IN=$(B)/11_route.odb OUT=$(B)/11_route $(OPENROAD) flow/extract.tcl > $(B)/logs/11_extract.log 2>&1
 $(B)/12_eco.stamp: $(B)/11_route.spef
 $(eval $(call stage,12_eco,flow/eco.tcl,$(B)/11_route.odb,"$(REPAIR_PASSES) $(MACRO_HALO) $(ECO_HOLD_MARGIN) $(ECO_MAX_MOVE) $(DIODE_REACH) $(SLEW_MARGIN) $(CAP_MARGIN)",$(POST_TREE) TREE=1))
-$(eval $(call stage,13_reroute,flow/reroute.tcl,$(B)/12_eco.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(DRT_ITERATIONS) $(ANTENNA_ROUNDS) $(ECO_MAX_MOVE) $(DIODE_REACH)",$(POST_TREE) TREE=1))
+$(eval $(call stage,13_reroute,flow/reroute.tcl,$(B)/12_eco.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(DRT_ITERATIONS) $(ANTENNA_ROUNDS) $(ECO_MAX_MOVE) $(DIODE_REACH) $(JUMPER_ROUNDS) $(ANTENNA_DIODE) $(ANTENNA_MARGIN)",$(POST_TREE) TREE=1))
 # A last round on the rerouted wires: hold in shift mode, then slew,
 # capacitance, setup sizing, functional hold and antenna diodes, and the
 # routing of only the nets that these touched.

@@ -148,7 +148,10 @@ T13    Synthesis merged the ring's write and read pointers into      high      E
        drove 0.05 to 0.13 pF, from ``write_ptr_q`` to the write                the pointer. The pointer's increment and Gray code then stay    copy equals its pointer after
        Gray register -4.36 ns (host) and from ``read_ptr_q`` to                beside it. The copies have no reset, like the pointers, and     the first ring reset, every
        ``read_gray_q[7]`` -0.97 ns (core) at slow on the run of                equal them from the first ring reset on; the ``*_dup*`` keep    bench run
-       2c7b5a1.                                                                of synthesis holds them apart.
+       2c7b5a1.                                                                of synthesis holds them apart. Synthesis still merges each
+                                                                               pointer's bits 8:0 with word 0's copy, an equal register that
+                                                                               the keep holds, so word 0's macro is driven by the pointer's
+                                                                               own flops and the other five by their copies.
 =====  ============================================================  ========  ==============================================================  ================================
 
 The mutant run after T3 has one new survivor: ``open_delay[1]`` stuck at 1

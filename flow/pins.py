@@ -67,7 +67,9 @@ def spread(names, low, high, pitch):
 # Samples enter and leave in a gap of their own between the two south history
 # pairs, right below the interpolator.
 gap_low, gap_high = arrangement.sample_gap(shape.x1 - shape.x0, env_float("MACRO_CHANNEL"), env_float("SAMPLE_GAP"))
-halo = env_float("MACRO_HALO")
+# The pins keep clear of the macros by PIN_INSET, the macro halo of the
+# release runs that froze them, whatever the halo is now.
+halo = env_float("PIN_INSET")
 sample = ports(r"smp_in_i\[\d+\]", r"smp_in_q\[\d+\]", "smp_in_valid",
                r"smp_out_valid", r"smp_out_i\[\d+\]", r"smp_out_q\[\d+\]")
 low, high = shape.x0 + gap_low + halo, shape.x0 + gap_high - halo

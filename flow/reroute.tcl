@@ -25,6 +25,17 @@ foreach net [[ord::get_db_block] getNets] {
 puts "reroute: $unrouted nets lose their wires"
 global_route -allow_congestion -congestion_iterations $::env(GRT_ITERATIONS) \
     -congestion_report_file $::env(REPORT).congestion.rpt
+
+# ------------------------------------------------------------------ jumpers
+# Diodes need free sites beside their pins, which a full placement area
+# lacks (the rounds below kept 14 of 329 on 9048649). A jumper needs none:
+# the global route of a net over the ratio climbs to the next layer near
+# the gate, so that the long wire joins the gate only through the top of
+# the stack. On the ECO database of 9048649 jumpers took the global
+# routes' antenna count from 202 to 144 nets; the rest are left to the
+# diode rounds.
+repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(JUMPER_ROUNDS) -ratio_margin $::env(ANTENNA_MARGIN) \
+    -jumper_only -allow_congestion
 detailed_route -droute_end_iter $::env(DRT_ITERATIONS) -output_drc $::env(REPORT).drc.rpt -verbose 1
 
 # ------------------------------------------------------------------ antenna rounds

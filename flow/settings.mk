@@ -69,12 +69,19 @@ export TIE_FANOUT     := 8
 # layers takes the corner pair's channel into the logic band, and two ring
 # macros lie flat against the notch. The core's spare width widens the south
 # channels up to 80 um. Soft blockages keep logic out of every channel, the
-# strip between the layers, the strip left east of the south layer and the
-# sample gap above its register rows. The die is a true L (an OpenDB
-# polygon).
+# strip left east of the south layer and the sample gap above its register
+# rows; the strip between the layers is open to logic (flow/macros.py). The
+# die is a true L (an OpenDB polygon).
 export MACRO_CHANNEL  := 70.0
 export SAMPLE_GAP     := 100.0
-export MACRO_HALO     := 10.0
+# Rows are cut MACRO_HALO around each macro. 10 um cost about 63,000 um2 of
+# free area outside the blockages, 4 um about 31,500 (flow/macros.py
+# geometry on the final revision's 5_pdn of 9048649); the read capture
+# registers and macro diodes sit 2 um outside it.
+export MACRO_HALO     := 4.0
+# The pins keep clear of the macro edges by this much (the halo of the
+# runs that froze them), so that the pins do not move with the halo.
+export PIN_INSET      := 10.0
 
 # ---------------------------------------------------------------- pins
 export PIN_LAYER_H    := Metal3
@@ -163,6 +170,10 @@ export ANTENNA_MARGIN := 20
 export DRT_ITERATIONS := 64
 # diode rounds after the ECO's reroute, each a global and detailed route
 export ANTENNA_ROUNDS := 2
+# Jumper passes on the reroute's global routes, ahead of its detailed
+# routing (the second and third passes of a trial on 9048649 added none)
+export JUMPER_ROUNDS  := 2
+export ANTENNA_DIODE  := sg13g2_antennanp
 # The touch-up round puts its second diodes in before its own routing and
 # then runs no diode round: the reroute's two rounds on 9048649 kept only 6
 # and 8 of their 101 and 228 diodes, the rest legalized over DIODE_REACH
