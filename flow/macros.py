@@ -137,14 +137,15 @@ top = max(box.yMax() for box in south)
 channels.add((to_dbu(shape.x0 + gap_low), core.yMin() + to_dbu(sample_rows), to_dbu(shape.x0 + gap_high), top))
 
 # The strip between the two layers takes the corner pair's channel east into
-# the band. It is open to logic: closed, it kept 0.048 mm2 from a placement
-# area that global placement filled to 93% for the base and 95% for the
-# final revision, whose global routes then overflowed at the band's east
-# end (410 and 7,013 overflows on 21a3fab and 9048649). Cells in it can
-# reach the west history pins only across their macros, where no layer runs
-# north-south; a trial of the final revision with the strip and the sample
-# gap open left 25 congested boxes beside the west macros and none at the
-# east end.
+# the band. Cells placed in it drove the west history pins through their
+# macros, where no layer runs north-south, so it is kept for routing. Open
+# together with a halo of 4 um, it left 1,986 overflows for the base and
+# 2,879 for the final revision on 245d0ca, round the south-west corner and
+# still at the band's east end (410 on 21a3fab with it closed).
+STRIP_OPEN = env("STRIP_OPEN") == "1"
+west = [i.getBBox() for i, slot in assignment if not slot.upright and slot.x == 0.0]
+if not STRIP_OPEN:
+    channels.add((core.xMin(), top, max(box.xMax() for box in west), min(box.yMin() for box in west)))
 
 for region in sorted(channels):
     blockage = odb.dbBlockage_create(block(), *region)

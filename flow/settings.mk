@@ -69,16 +69,21 @@ export TIE_FANOUT     := 8
 # layers takes the corner pair's channel into the logic band, and two ring
 # macros lie flat against the notch. The core's spare width widens the south
 # channels up to 80 um. Soft blockages keep logic out of every channel, the
-# strip left east of the south layer and the sample gap above its register
-# rows; the strip between the layers is open to logic (flow/macros.py). The
-# die is a true L (an OpenDB polygon).
+# strip between the layers (unless STRIP_OPEN), the strip left east of the
+# south layer and the sample gap above its register rows. The die is a true
+# L (an OpenDB polygon).
 export MACRO_CHANNEL  := 70.0
 export SAMPLE_GAP     := 100.0
 # Rows are cut MACRO_HALO around each macro. 10 um cost about 63,000 um2 of
 # free area outside the blockages, 4 um about 31,500 (flow/macros.py
 # geometry on the final revision's 5_pdn of 9048649); the read capture
-# registers and macro diodes sit 2 um outside it.
-export MACRO_HALO     := 4.0
+# registers and macro diodes sit 2 um outside it. With 4 um and the strip
+# between the layers open, global route overflowed more, not less (1,986
+# for the base on 245d0ca, against 410 on 21a3fab): cells then crowded the
+# macros' pin edges.
+export MACRO_HALO     := 10.0
+# 1 opens the strip between the macro layers to logic (flow/macros.py).
+export STRIP_OPEN     := 0
 # The pins keep clear of the macro edges by this much (the halo of the
 # runs that froze them), so that the pins do not move with the halo.
 export PIN_INSET      := 10.0
