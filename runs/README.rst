@@ -628,6 +628,97 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -1.05 (slow)
      - 7,013
      - .
+   * - run of 21a3fab, base
+     - placement
+     - -0.61 / -0.6
+     - +0.82
+     - .
+     - .
+     - .
+   * - run of 21a3fab, base
+     - clock tree
+     - -2.14 / -21.7
+     - -1.20
+     - +0.038 (fast)
+     - .
+     - .
+   * - run of 21a3fab, base
+     - global route, no repair
+     - -3.05 / -107.7
+     - -2.21
+     - -1.92 (slow)
+     - 410
+     - .
+   * - run of 245d0ca (strip open, halo 4 um), base
+     - placement
+     - -0.22 / -0.5
+     - +0.68
+     - .
+     - .
+     - .
+   * - run of 245d0ca (strip open, halo 4 um), base
+     - clock tree
+     - -0.28 / -1.9
+     - -0.49
+     - +0.033 (fast)
+     - .
+     - .
+   * - run of 245d0ca (strip open, halo 4 um), base
+     - global route, no repair
+     - -5.89 / -155.3
+     - -1.73
+     - -1.85 (slow)
+     - 1,986
+     - .
+   * - run of 245d0ca (strip open, halo 4 um), final revision, seeded
+     - placement
+     - -0.41 / -1.1
+     - +0.79
+     - .
+     - .
+     - .
+   * - run of 245d0ca (strip open, halo 4 um), final revision, seeded
+     - clock tree
+     - -0.72 / -5.3
+     - -0.54
+     - +0.037 (fast)
+     - .
+     - .
+   * - run of 245d0ca (strip open, halo 4 um), final revision, seeded
+     - global route, no repair
+     - -7.82 / -225.3
+     - -1.49
+     - -3.00 (slow)
+     - 2,879
+     - .
+   * - run of c41a9af with STRIP_OPEN=1, base
+     - clock tree
+     - -0.31 / -1.0
+     - -0.09
+     - .
+     - .
+     - .
+   * - run of c41a9af with STRIP_OPEN=1, base
+     - global route, no repair
+     - -5.62 / -154.1
+     - -0.48
+     - -1.73 (slow)
+     - 964
+     - .
+   * - run of c41a9af with STRIP_OPEN=1, final revision, seeded
+     - clock tree
+     - -0.49 / -1.5
+     - -0.44
+     - .
+     - .
+     - .
+   * - run of c41a9af with STRIP_OPEN=1, final revision, seeded
+     - global route, no repair
+     - -4.91 / -147.4
+     - -0.72
+     - -0.68 (slow)
+     - 2,696
+     - .
 
 The first three runs are recorded in First route trial on the RTL, and the
 others in Macro arrangement trials. The placement rows are recorded in Placed
@@ -645,3 +736,5 @@ round's rows are recorded in Closure of the Base Revision, Fourth Round,
 where overflow is counted in the router's congested boxes. The fifth
 round's rows (from the trial of 3504951 on) are recorded in Closure of
 Both Revisions, Fifth Round, where overflow is again the router's total.
+The sixth round's rows (from the run of 21a3fab on) are recorded in
+Closure of Both Revisions, Sixth Round.
