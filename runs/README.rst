@@ -719,6 +719,48 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.68 (slow)
      - 2,696
      - .
+   * - run of c41a9af, final revision, seeded
+     - placement
+     - -0.47 / -2.0
+     - +0.97
+     - .
+     - .
+     - .
+   * - run of c41a9af, final revision, seeded
+     - clock tree
+     - -0.93 / -10.6
+     - -0.40
+     - .
+     - .
+     - .
+   * - run of c41a9af, final revision, seeded
+     - global route, no repair
+     - -13.12 / -557.7
+     - -1.86
+     - -0.84 (slow)
+     - 10,501
+     - .
+   * - trial of c41a9af, final revision, placer's buffers not kept
+     - placement
+     - -0.59 / -2.0
+     - +0.16
+     - .
+     - .
+     - .
+   * - trial of c41a9af, final revision, placer's buffers not kept
+     - clock tree
+     - -6.24 / -164.7
+     - -0.93
+     - .
+     - .
+     - .
+   * - trial of c41a9af, final revision, placer's buffers not kept
+     - global route, no repair
+     - -22.64 / -930.4
+     - -1.87
+     - -1.58 (slow)
+     - 39,294
+     - .
 
 The first three runs are recorded in First route trial on the RTL, and the
 others in Macro arrangement trials. The placement rows are recorded in Placed

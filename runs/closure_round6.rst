@@ -170,3 +170,60 @@ the base's ``3_pins.odb`` (``PINS_FROM``) and the base's global placement
 ``PINS_FROM`` (the base's final database) reuses the final revision's
 stages. The sign-off's frozen comparison still reads the base's final
 database.
+
+5 Runs of c41a9af
+=================
+
+The base revision was built again from the synthesized netlist of 21a3fab
+with the flow of c41a9af (the floorplan of 21a3fab, jumpers in the
+reroute) at 7 threads, and the final revision, seeded from that base's
+global placement and with its pins from that base's pin database, was
+taken to global route at 4 threads.
+
+The final revision's global placement read 96.1% utilization (the base
+93.1%), and its global route left 10,501 overflows in 6,958 boxes, with
+7.60 m of wire and -13.12 ns core; it was not routed.
+
+The base's global route left 430 overflows in 356 boxes (the repair on
+global routes skipped), with two nets of the trajectory unit's delay
+selection detoured to 0.48 and 0.61 pF (-14.31 ns, from
+``u_traj.apply_select[1]`` to ``u_traj.delay[333]``). Detailed routing
+ended without a violation after 14 passes. The extracted routed database
+read -14.79 ns core and -2.53 ns host before the ECO; its setup sizing
+reached -8.86 ns on its own estimate, and it put 591 hold buffers and 421
+antenna diodes in. The reroute's global route found 237 nets over the
+antenna ratio and put 98 jumpers on 91 of them (147 left). Its detailed
+routing went from 21,631 violations after the first pass to 17 after the
+fortieth and stood there through pass 51 (of at most 64); the run was
+stopped there, without the reroute's
+diode rounds, the touch-up stages or a final database.
+
+The final revision's global placement on that run kept the buffers of
+its timing-driven step (5,205 and 714 buffers in two passes, +8.87% of
+area), which raised its target density. A trial on the same seeded
+database that keeps none of them (``-keep_resize_below_overflow 0``)
+read -15.92 ns after global placement; the placement stage's repair then
+inserted 7,120 buffers in 1,404 nets instead (-0.59 ns core and +0.16 ns
+host after it, -6.24 and -0.93 ns after the tree), and global route left
+39,294 overflows (the stage counted 20,000 congested boxes) with 8.54 m of
+wire. Dropped.
+
+6 Not Done
+==========
+
+- No run of this round reached sign-off: the base run of c41a9af was
+  stopped in the reroute's detailed routing (17 violations left, not
+  converging), so the sign-off record (runs/signoff.csv) and
+  ``signoff/pending`` keep the figures of 2c7b5a1. Whether the ring address
+  copies remove the host path of -4.36 ns is therefore not known from a
+  routed and extracted run: the copies' flops were placed, but the routed
+  database of c41a9af before the ECO is dominated by the two detoured
+  nets.
+- The base's routability: with the T13 netlist its global route overflows
+  again, and the two detoured nets of the trajectory unit's delay
+  selection dominate its routed slack. No floorplan change tried in this
+  round removed the overflow.
+- The final revision is not routed, signed off or written as views, and
+  the integration notes have no pin table for it.
+- Reducing the cells' area, which the trials point to, was not tried
+  beyond the trial of the placer's timing-driven buffers below.

@@ -69,12 +69,32 @@ channel blockages is 95% full for it (92% for the base), and its trajectory
 unit packs the band's east end. It has no routed database, sign-off verdict
 or views from this round.
 
+The sixth closure round (runs/closure_round6.rst) gave each ring macro
+copies of the ring's pointers of its own (design review, row T13), so the
+pointers' increments no longer drive the wires to all six macros, and put
+antenna jumpers on the reroute's global routes, which need no free sites
+(98 jumpers on 91 of 237 nets in the base run of c41a9af). The new
+netlist fills the base's placement area to 93.1% (91.8% before), and its
+global route overflowed again (410 and 430 overflows at the band's east
+end, with two detoured nets at -14.3 ns), so the base run of c41a9af read
+-14.79 ns core and -2.53 ns host once routed and extracted, and its
+reroute's detailed routing stalled at 17 violations and was stopped; it
+was not taken to sign-off in this round, and `signoff/pending` and
+runs/signoff.csv keep the figures of 2c7b5a1. Opening more placement area
+(the strip between the macro layers, the sample gap, a 4 um macro halo)
+was tried on both revisions at global route and moved the overflow into
+the opened corridors instead of removing it (964 to 2,879 overflows), so
+the floorplan was kept. The final revision, at 96.1% of its placement
+area, left 10,501 overflows at global route and was not routed. Less cell
+area or a macro arrangement that widens the band's east end is what is
+left to try.
+
 ## Targets and results
 
 The table gives each target of the specification against the sign-off
 run of 2c7b5a1 for the base revision (`signoff run --record` on a clean
 clone; the release run of 163fb2a is in runs/excerpts/release_1.0_base.txt)
-and the run of 9048649 for the final revision, which was not routed.
+and the run of c41a9af for the final revision, which was not routed.
 Timing is with extracted parasitics, propagated clocks, 5% derates and the
 specification's uncertainty, at the slow (1.08 V, 125 C), typical and fast
 (1.32 V, -40 C) corners. `signoff` figures come from that run; `flow`
@@ -83,19 +103,19 @@ same database.
 
 | Target | Specification | Base revision | Final revision | Source |
 |---|---|---|---|---|
-| core_clk setup | 8.138 ns, WNS >= 0 | -0.97 ns at slow (`u_ring.g_word[0].u_sram.read_addr[0]` to `u_ring.read_gray_q[7]`; next -0.49 ns, `u_traj.update_1` to `u_traj.gain[239]`); +3.27 ns at fast | not routed (-11.27 ns at global route, 7,013 overflows, repair skipped) | `signoff` slack, views |
+| core_clk setup | 8.138 ns, WNS >= 0 | -0.97 ns at slow (`u_ring.g_word[0].u_sram.read_addr[0]` to `u_ring.read_gray_q[7]`; next -0.49 ns, `u_traj.update_1` to `u_traj.gain[239]`); +3.27 ns at fast | not routed (-13.12 ns at global route, 10,501 overflows, repair skipped) | `signoff` slack, views |
 | host_clk setup | 10.0 ns | -4.36 ns at slow (`u_ring.g_word[0].u_sram.write_addr[0]` to `u_ring.u_write_sync.d[8]`; 118 endpoints of both clocks miss, 65 ns in all); +2.99 ns at fast | not routed | `signoff` slack |
 | Hold, func | >= 0 at every corner | +0.088 ns slow, +0.052 ns typical, +0.045 ns fast | not routed | `signoff` slack |
 | Hold, shift | >= 0 at every corner | +0.088 ns slow, +0.052 ns typical, +0.045 ns fast | not routed | `signoff` slack |
 | Cycles per sample | <= 8.0 | 8.0 (47,992 cycles / 5,999 samples) | 8.0 | bench `+test=workload` |
 | Latency at zero delay | <= 48 core cycles | 44 | 44 | bench `+test=latency` |
-| Cells | about 30,000 (lock: 60,000) | 98,126 cells in the synthesized netlist (49,023 logic cells, 8,438 registers) | 102,782 | `signoff` size, synthesis report |
+| Cells | about 30,000 (lock: 60,000) | 98,126 cells in the synthesized netlist (49,023 logic cells, 8,438 registers) | 103,681 (c41a9af; its base: 99,071) | `signoff` size, synthesis report |
 | Standard-cell area | 0.70 mm2 planned | 1.105 mm2 placed | not routed | `signoff` record |
-| Utilization | 50% at RTL freeze | 58.9% final (standard cells without fill over the core less the macros) | 95.0% of the free placement area in global placement (base: 91.8%) | flow utilization report, placer log |
-| Clock tree | fanout <= 8, macros ahead of the registers | core_clk 4.15 ns mean at slow (spread 1.06 ns), 1.72 ns at fast; host_clk 4.19 ns at slow (spread 0.48 ns), 1.73 ns at fast; history macro clock pins 0.77 to 0.81 ns ahead of their registers' mean at slow | -0.94 ns core after the tree | flow tree report |
+| Utilization | 50% at RTL freeze | 58.9% final (standard cells without fill over the core less the macros) | 96.1% of the free placement area in global placement (base of the same run: 93.1%) | flow utilization report, placer log |
+| Clock tree | fanout <= 8, macros ahead of the registers | core_clk 4.15 ns mean at slow (spread 1.06 ns), 1.72 ns at fast; host_clk 4.19 ns at slow (spread 0.48 ns), 1.73 ns at fast; history macro clock pins 0.77 to 0.81 ns ahead of their registers' mean at slow | -0.93 ns core, -0.40 ns host after the tree | flow tree report |
 | Clock-pin slew | <= 150 ps at typical | 149 ps worst, none over | not routed | `signoff` clocks |
 | Port registers | within 0.5 ns of the mean | core_clk 0.59 ns at slow (`u_hist.capture[5][12]`, 1 of 73); host and shift mode met | not routed | `signoff` clocks |
-| Routing | Metal1 to Metal5, no violation | 4.41 m of wire, no violation | 7,013 overflows at global route | `signoff` routing, router log |
+| Routing | Metal1 to Metal5, no violation | 4.41 m of wire, no violation | 10,501 overflows at global route | `signoff` routing, router log |
 | Supply grid | one connected grid per net | clean | not routed | `signoff` grid |
 | Antennas | none | 107 nets over the ratio (for example 310 against 200) | not routed | `signoff` antenna |
 | Electrical | Liberty and macro limits | 30 slew pins at slow (worst 3.66 ns against 2.51), 13 at typical and 4 at fast on history `A_DIN[12]`; capacitance met | not routed | `signoff` electrical |
@@ -144,9 +164,9 @@ sign-off run of 2c7b5a1; runs/closure_round5.rst gives the causes found.
   ring's pointers: synthesis merged the write and read pointers with word
   0's macro-wrapper address registers, which lie by that macro, so each
   10-bit increment's gates drive long wires (0.05 to 0.13 pF at up to
-  1.2 ns of slew) into the Gray registers. Keeping the wrappers' registers
-  apart is the next RTL step; it was not made in this round. The next core
-  path is the gain step (-0.49 ns).
+  1.2 ns of slew) into the Gray registers. The ring address copies of the
+  sixth round (T13) remove that structure, but no run with them has
+  reached sign-off. The next core path is the gain step (-0.49 ns).
 - 107 nets stay over the antenna ratio: legalization in a full placement
   area moves most new diodes over 20 um from their pins, where they are
   dropped.
@@ -155,11 +175,16 @@ sign-off run of 2c7b5a1; runs/closure_round5.rst gives the causes found.
   its read capture registers at all eight banks.
 - 30 pins over the slew limit at slow, and history macro `A_DIN[12]` pins
   over the macro's limit at typical and fast.
-- The final revision overflows at global route (7,013 overflows with its
-  placement seeded from the base's, 18,727 without) and was not routed,
-  signed off or written as views; the pin table of the integration notes
-  is therefore not written. Global placement has 95% of its free area
-  filled for it, and its trajectory unit packs the band's east end.
+- The final revision overflows at global route (10,501 overflows on
+  c41a9af, 7,013 on 9048649, both seeded from the base's placement) and
+  was not routed, signed off or written as views; the pin table of the
+  integration notes is therefore not written. Global placement has 96% of
+  its free area filled for it; the openings tried in the sixth round moved
+  the overflow rather than removing it.
+- With the ring address copies (T13) the base's global route overflows
+  again (430 on c41a9af, at the band's east end), and its routed database
+  read -14.79 ns core before the ECO on two detoured nets; that run's
+  reroute stalled at 17 routing violations and it was not signed off.
 - The cell count is about three times the estimate.
 
 ## Tools
@@ -211,7 +236,8 @@ the gated branches balanced, and repair), `route` (global routing with
 setup repair where at most 10 congested boxes are left, and detailed
 routing), `eco` (slew, setup, hold and
 antenna repair on the extracted routed database, then every net routed
-again), `touchup` (on the rerouted wires: hold in shift mode, then slew,
+again, with antenna jumpers on its global routes and two diode rounds),
+`touchup` (on the rerouted wires: hold in shift mode, then slew,
 capacitance, setup sizing, functional hold and a second diode at each pin
 still over the antenna ratio, and the routing of only the nets these
 touched) and `final` (fill, database, DEF and GDS). `make grt` runs the
@@ -222,7 +248,10 @@ settings and outline, its pins copied from the base's final database
 (`PINS_FROM`, by default `build/flow/final/bobr_ce.odb`) and its global
 placement started from the base's (`SEED_FROM`, by default
 `build/flow/6_gpl.odb`, through `flow/seed.py`), and signs it off
-with `signoff/bobr_ce_final.toml`. `make views` writes the hand-off views of
+with `signoff/bobr_ce_final.toml`. Its pin stage follows a digest of what
+it copies (`flow/pin_digest.py`: outlines, macro places, pin shapes), so
+`PINS_FROM=build/flow/3_pins.odb` lets it run beside the base, and the
+default reuses those stages once the base is done. `make views` writes the hand-off views of
 the revision's final database into `build/views/REVISION`, as described in
 section 5 of the integration notes.
 
