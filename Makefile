@@ -143,9 +143,9 @@ $(B)/seed_from.stamp: FORCE | $(B)
 	@$(STAMP) $@ $(SEED_FROM)
 $(B)/5_seed.stamp $(B)/5_seed.odb: $(B)/seed_from.stamp
 $(eval $(call stage,5_seed,flow/seed.py,$(B)/5_pdn.odb,,SEED_FROM=$(SEED_FROM)))
-$(eval $(call stage,6_gpl,flow/gpl.tcl,$(B)/5_seed.odb,"$(PLACE_DENSITY) $(PLACE_PAD) $(SIGNAL_LAYERS)",GPL_ARGS=-skip_initial_place))
+$(eval $(call stage,6_gpl,flow/gpl.tcl,$(B)/5_seed.odb,"$(PLACE_DENSITY) $(PLACE_PAD) $(SIGNAL_LAYERS) $(PLACE_ADJUST)",GPL_ARGS=-skip_initial_place))
 else
-$(eval $(call stage,6_gpl,flow/gpl.tcl,$(B)/5_pdn.odb,"$(PLACE_DENSITY) $(PLACE_PAD) $(SIGNAL_LAYERS)",GPL_ARGS=))
+$(eval $(call stage,6_gpl,flow/gpl.tcl,$(B)/5_pdn.odb,"$(PLACE_DENSITY) $(PLACE_PAD) $(SIGNAL_LAYERS) $(PLACE_ADJUST)",GPL_ARGS=))
 endif
 $(eval $(call stage,7_place,flow/place.tcl,$(B)/6_gpl.odb,"$(SIGNAL_LAYERS) $(REPAIR_TNS) $(REPAIR_PASSES) $(MACRO_HALO) $(PLACE_SETUP_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN)"))
 $(eval $(call stage,7_scan,flow/scan_stitch.py,$(B)/7_place.odb,))

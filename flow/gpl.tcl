@@ -4,6 +4,12 @@
 source [file dirname [info script]]/load.tcl
 load_stage $::env(IN)
 set_routing
+# The routability mode reads the layers' capacity reserve. It keeps its own
+# (PLACE_ADJUST), the reserve with which the placement was judged, while the
+# router's (GRT_ADJUST) is set from the routed runs.
+foreach {layer adjustment} $::env(PLACE_ADJUST) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 set_dont_use_cells
 
 # The flow stops here on an unconstrained endpoint or a missing clock.

@@ -34,8 +34,10 @@ global_route -allow_congestion -congestion_iterations $::env(GRT_ITERATIONS) \
 # the stack. On the ECO database of 9048649 jumpers took the global
 # routes' antenna count from 202 to 144 nets; the rest are left to the
 # diode rounds.
-repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(JUMPER_ROUNDS) -ratio_margin $::env(ANTENNA_MARGIN) \
-    -jumper_only -allow_congestion
+if {$::env(JUMPER_ROUNDS) > 0} {
+    repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(JUMPER_ROUNDS) -ratio_margin $::env(ANTENNA_MARGIN) \
+        -jumper_only -allow_congestion
+}
 detailed_route -droute_end_iter $::env(DRT_ITERATIONS) -output_drc $::env(REPORT).drc.rpt -verbose 1
 
 # ------------------------------------------------------------------ antenna rounds

@@ -133,13 +133,23 @@ export SIGNAL_LAYERS  := Metal2-Metal5
 export TOP_SIGNAL_LAYER := Metal5
 
 # ---------------------------------------------------------------- route trial
-# Metal2 carries the cells' pins and the macros' pins, so it gets the largest
-# capacity reduction.
-export GRT_ADJUST     := Metal2 0.50 Metal3 0.35 Metal4 0.20 Metal5 0.15
-# Overflow repair passes, each about 15 s at this size. On the carry-select
-# RTL, 20 passes left 33 congested boxes (cells over the history banks
-# without capacity), too many for the repair on global routes; 50 left none.
-export GRT_ITERATIONS := 50
+# Capacity that the router keeps back on each layer for the detailed router.
+# Metal2 carries the cells' pins and the macros' pins, so it keeps the most.
+# Global placement's routability mode reads its own (PLACE_ADJUST), the
+# values with which the placement was judged in every run up to c41a9af.
+# The router's reserve on Metal3 to Metal5 is smaller than that: on the
+# clock-tree database of c41a9af the old reserve left 430 overflows, all of
+# one or two tracks in a box (horizontal, at the band's east end), and the
+# detailed router then cleared them in 14 passes, so the old reserve
+# understated what the layers hold; the kit's own flow keeps 5% on every
+# layer. With these values the same database left 33 (runs/closure_round7.rst).
+export PLACE_ADJUST   := Metal2 0.50 Metal3 0.35 Metal4 0.20 Metal5 0.15
+export GRT_ADJUST     := Metal2 0.50 Metal3 0.20 Metal4 0.10 Metal5 0.05
+# Overflow repair passes. On that database 50 passes left 33 overflows but
+# detoured two nets of the trajectory unit's delay selection, 70 um apart at
+# their pins, down the macro channels (0.52 and 0.61 pF, -17.9 ns); 15
+# passes left 55 overflows and no such detour (-2.94 ns), and 5 left 503.
+export GRT_ITERATIONS := 15
 
 # ---------------------------------------------------------------- clock tree
 # Liberty's fanout limit of 8 binds the tree's leaves; the root is buffered
@@ -176,8 +186,12 @@ export DRT_ITERATIONS := 64
 # diode rounds after the ECO's reroute, each a global and detailed route
 export ANTENNA_ROUNDS := 2
 # Jumper passes on the reroute's global routes, ahead of its detailed
-# routing (the second and third passes of a trial on 9048649 added none)
-export JUMPER_ROUNDS  := 2
+# routing (the second and third passes of a trial on 9048649 added none).
+# None: in the one run with jumpers (c41a9af) the reroute's detailed routing
+# stalled at 17 shorts on Metal5, the layer that jumpers from Metal4 climb
+# to, from its 40th pass to its 59th, where the runs without them had
+# routed clean.
+export JUMPER_ROUNDS  := 0
 export ANTENNA_DIODE  := sg13g2_antennanp
 # The touch-up round puts its second diodes in before its own routing and
 # then runs no diode round: the reroute's two rounds on 9048649 kept only 6
