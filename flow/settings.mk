@@ -27,11 +27,13 @@ export RC_SCALE       := slow 1.12 fast 0.88
 export TOP            := bobr_ce
 export SYNTH_LIB      := $(LIB_SLOW)
 export ABC_SCRIPT     := $(FLOW_HOME)/scripts/abc_area.script
-# ABC maps against the clock period, as on the clean run of 67bd81a. A
-# target of 4,500 ps with placement and tree repair margins of 0.20 and
-# 0.40 ns gave +0.21 ns at placement; it was left after a release attempt
-# with them overflowed at global route, a fault later traced to the far
-# clock sinks (CTS_SINK_REACH), so it has not been judged past placement.
+# ABC is given the clock period as its delay target (-D), but the script
+# file above does not read it: Yosys puts the target only into its own
+# scripts and inline ones, and a script file runs as written. The
+# trajectory unit synthesized alone with 8,138, 4,000 and 3,000 ps gave the
+# same netlist (runs/closure_round7.rst). So the 4,500 ps target tried on
+# the release attempts (with placement and tree repair margins of 0.20 and
+# 0.40 ns, +0.21 ns at placement) changed only the margins.
 export ABC_PERIOD_PS  := 8138
 export ABC_DRIVER     := sg13g2_buf_4
 export ABC_LOAD_FF    := 6.0

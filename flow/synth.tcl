@@ -32,7 +32,12 @@ setattr -set keep 1 {w:*_dup*} {%ci1:+$dff[Q]} {t:$dff} %i
 
 # ------------------------------------------------------------------ generic
 # Carry chains map to a Kogge-Stone lookahead: the default ripple takes
-# about 15 ns for a 64-bit sum at the slow corner. Multipliers keep Yosys's
+# about 15 ns for a 64-bit sum at the slow corner. The generic ABC pass of
+# synth's fine step then remaps much of it to a ripple: a 32-bit sum alone
+# came out at 3.14 ns, 33 gates deep, against 1.42 ns with -noabc on
+# that pass, but -noabc grew the design's logic by a quarter (401,767 to
+# 504,857 um2 without buffers and flops), more than its free area holds
+# (runs/closure_round7.rst), so the pass stays. Multipliers keep Yosys's
 # default array mapping: radix-4 Booth trees left the interpolator 0.9 ns
 # less slack in a unit run and 0.10 ns less once placed.
 set extra_map [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
