@@ -152,13 +152,6 @@ T13    Synthesis merged the ring's write and read pointers into      high      E
                                                                                pointer's bits 8:0 with word 0's copy, an equal register that
                                                                                the keep holds, so word 0's macro is driven by the pointer's
                                                                                own flops and the other five by their copies.
-T14    The gain step's low sum (T10) and its high step still formed  high      The low sum is four blocks of six bits. Each higher block is    ``make traj-equiv`` (proof by
-       one chain after synthesis, which folded the step, written as            summed with a carry in of 0 and of 1, and each block's carry    induction against the earlier
-       a multiplexer of the two steps, into the carry's ripple:                picks the next block's sum; the high bits step up, down or not  unit), every bench run
-       ``update_1`` to ``gain[239]`` -2.94 ns at global route on               at all beside the low sum. The picks and the step are AND-OR
-       b1fa52f (4.81 ns unplaced, the unit synthesized alone).                 terms, and the block sums and both steps are kept, so that
-                                                                               synthesis maps each on its own (3.59 ns unplaced; without the
-                                                                               keep 4.71 ns).
 =====  ============================================================  ========  ==============================================================  ================================
 
 The mutant run after T3 has one new survivor: ``open_delay[1]`` stuck at 1

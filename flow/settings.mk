@@ -191,7 +191,7 @@ export ANTENNA_ROUNDS := 2
 # routing (the second and third passes of a trial on 9048649 added none).
 # None: in the one run with jumpers (c41a9af) the reroute's detailed routing
 # stalled at 17 shorts on Metal5, the layer that jumpers from Metal4 climb
-# to, from its 40th pass to its 59th, where the runs without them had
+# to, from its 39th pass to its 59th, where the runs without them had
 # routed clean.
 export JUMPER_ROUNDS  := 0
 export ANTENNA_DIODE  := sg13g2_antennanp

@@ -204,20 +204,14 @@ module traj_unit (
     logic [41:0] gain_sum;
     logic [23:0] slope_1;
     logic        slope_negative;
-    (* keep *) logic [6:0]  gain_block_0;
-    (* keep *) logic [7:0]  gain_block_1_plain;
-    (* keep *) logic [7:0]  gain_block_1_lifted;
-    (* keep *) logic [7:0]  gain_block_2_plain;
-    (* keep *) logic [7:0]  gain_block_2_lifted;
-    (* keep *) logic [7:0]  gain_block_3_plain;
-    (* keep *) logic [7:0]  gain_block_3_lifted;
-    logic        gain_block_carry_0;
-    logic        gain_block_carry_1;
-    logic        gain_block_carry_2;
+    logic [24:0] gain_low_sum;
+    logic [12:0] gain_low_half;
+    logic [13:0] gain_middle_plain;
+    logic [13:0] gain_middle_carry;
     logic        gain_carry;
     logic [15:0] gain_high;
-    (* keep *) logic [15:0] gain_high_up;
-    (* keep *) logic [15:0] gain_high_down;
+    logic [15:0] gain_high_up;
+    logic [15:0] gain_high_down;
     logic        gain_under;
     logic        gain_over;
     logic [63:0] tree_sum;
@@ -235,42 +229,23 @@ module traj_unit (
     assign slope_1        = slope[1] & {24{update_1}};
     assign slope_negative = slope_1[23];
 
-    // Carry select on the low sum, in four blocks of six bits: bits 5:0
-    // are summed alone, and each higher block twice, with a carry in of 0
-    // (plain) and of 1 (lifted), the 1 riding in an extra low bit. Each
-    // block's carry out picks the next block's sum. Synthesis folded the
-    // high step, written as a multiplexer of the two steps, into the
-    // carry's ripple, and without the keep it merges the block sums again,
-    // so the picks and the step are AND-OR terms and the block sums and
-    // both steps are kept (keep). Synthesized alone, the unit's longest
-    // path into the gain went from 4.81 to 3.59 ns unplaced.
-    assign gain_block_0        = {1'b0, gain[1][5:0]} + {1'b0, slope_1[5:0]};
-    assign gain_block_1_plain  = {1'b0, gain[1][11:6], 1'b0} + {1'b0, slope_1[11:6], 1'b0};
-    assign gain_block_1_lifted = {1'b0, gain[1][11:6], 1'b1} + {1'b0, slope_1[11:6], 1'b1};
-    assign gain_block_2_plain  = {1'b0, gain[1][17:12], 1'b0} + {1'b0, slope_1[17:12], 1'b0};
-    assign gain_block_2_lifted = {1'b0, gain[1][17:12], 1'b1} + {1'b0, slope_1[17:12], 1'b1};
-    assign gain_block_3_plain  = {1'b0, gain[1][23:18], 1'b0} + {1'b0, slope_1[23:18], 1'b0};
-    assign gain_block_3_lifted = {1'b0, gain[1][23:18], 1'b1} + {1'b0, slope_1[23:18], 1'b1};
-    assign gain_block_carry_0  = gain_block_0[6];
-    assign gain_block_carry_1  = (gain_block_carry_0 & gain_block_1_lifted[7])
-                               | (~gain_block_carry_0 & gain_block_1_plain[7]);
-    assign gain_block_carry_2  = (gain_block_carry_1 & gain_block_2_lifted[7])
-                               | (~gain_block_carry_1 & gain_block_2_plain[7]);
-    assign gain_carry          = (gain_block_carry_2 & gain_block_3_lifted[7])
-                               | (~gain_block_carry_2 & gain_block_3_plain[7]);
+    // Carry select on the low sum: bits 23:12 are summed with a carry in of
+    // 0 and of 1 beside bits 11:0, whose carry picks one. The carry-in of 1
+    // rides in an extra low bit, so synthesis cannot share the two adders.
+    // As one 24-bit sum it was mapped as a ripple chain of 30 gates (-1.80 ns
+    // at global route).
+    assign gain_low_half     = {1'b0, gain[1][11:0]} + {1'b0, slope_1[11:0]};
+    assign gain_middle_plain = {1'b0, gain[1][23:12], 1'b0} + {1'b0, slope_1[23:12], 1'b0};
+    assign gain_middle_carry = {1'b0, gain[1][23:12], 1'b1} + {1'b0, slope_1[23:12], 1'b1};
+    assign gain_low_sum      = {gain_low_half[12] ? gain_middle_carry[13:1] : gain_middle_plain[13:1],
+                                gain_low_half[11:0]};
+    assign gain_carry     = gain_low_sum[24];
     assign gain_high      = gain[1][39:24];
     assign gain_high_up   = gain_high + 16'd1;
     assign gain_high_down = gain_high - 16'd1;
-    assign gain_sum[5:0]   = gain_block_0[5:0];
-    assign gain_sum[11:6]  = ({6{gain_block_carry_0}} & gain_block_1_lifted[6:1])
-                           | ({6{~gain_block_carry_0}} & gain_block_1_plain[6:1]);
-    assign gain_sum[17:12] = ({6{gain_block_carry_1}} & gain_block_2_lifted[6:1])
-                           | ({6{~gain_block_carry_1}} & gain_block_2_plain[6:1]);
-    assign gain_sum[23:18] = ({6{gain_block_carry_2}} & gain_block_3_lifted[6:1])
-                           | ({6{~gain_block_carry_2}} & gain_block_3_plain[6:1]);
-    assign gain_sum[39:24] = ({16{slope_negative == gain_carry}} & gain_high)
-                           | ({16{gain_carry & ~slope_negative}} & gain_high_up)
-                           | ({16{~gain_carry & slope_negative}} & gain_high_down);
+    assign gain_sum[23:0]  = gain_low_sum[23:0];
+    assign gain_sum[39:24] = (slope_negative == gain_carry) ? gain_high
+                           : gain_carry ? gain_high_up : gain_high_down;
     assign gain_sum[41]    = slope_negative & ~gain_carry & (gain_high == 16'd0);
     assign gain_sum[40]    = (~slope_negative & gain_carry & (&gain_high)) | gain_sum[41];
     assign gain_under = gain_sum[41];

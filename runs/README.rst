@@ -761,6 +761,69 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -1.58 (slow)
      - 39,294
      - .
+   * - trial of c41a9af, base, router reserve 0.50/0.20/0.10/0.05, 50 passes
+     - global route, no repair
+     - -17.90 / -146.4
+     - -2.71
+     - -0.77 (slow)
+     - 33
+     - .
+   * - trial of c41a9af, base, same reserve, 5 passes
+     - global route, no repair
+     - -2.90 / -86.2
+     - -1.52
+     - -0.15 (fast)
+     - 503
+     - .
+   * - trial of c41a9af, final revision, same reserve, 50 passes
+     - global route, no repair
+     - -16.95 / -680.4
+     - -1.12
+     - -4.52 (slow)
+     - 8,169
+     - .
+   * - trial of b1fa52f, final revision, no placement padding
+     - placement
+     - -0.05 / -0.1
+     - +0.59
+     - .
+     - .
+     - 79.3%
+   * - trial of b1fa52f, final revision, no placement padding
+     - clock tree
+     - -5.72 / -342.6
+     - -0.92
+     - +0.030 (fast)
+     - .
+     - .
+   * - trial of b1fa52f, final revision, no placement padding
+     - global route, no repair
+     - -10.17 / -910.0
+     - -1.45
+     - -0.59 (fast)
+     - 32,103
+     - .
+   * - run of a6c2f85 (T14, reverted), base
+     - placement
+     - -0.34 / -0.7
+     - +0.39
+     - .
+     - .
+     - 93.3%
+   * - run of a6c2f85 (T14, reverted), base
+     - clock tree
+     - -4.39 / -34.4
+     - -2.18
+     - +0.032 (fast)
+     - .
+     - .
+   * - run of a6c2f85 (T14, reverted), base
+     - global route, no repair
+     - -4.39 / -108.7
+     - -2.22
+     - -0.084 (slow)
+     - 46
+     - .
 
 The first three runs are recorded in First route trial on the RTL, and the
 others in Macro arrangement trials. The placement rows are recorded in Placed
@@ -779,4 +842,8 @@ where overflow is counted in the router's congested boxes. The fifth
 round's rows (from the trial of 3504951 on) are recorded in Closure of
 Both Revisions, Fifth Round, where overflow is again the router's total.
 The sixth round's rows (from the run of 21a3fab on) are recorded in
-Closure of Both Revisions, Sixth Round.
+Closure of Both Revisions, Sixth Round, and the seventh round's (from the
+trials of c41a9af with the router's smaller reserve on) in Closure of Both
+Revisions, Seventh Round. The placement utilization of the trial without
+padding is the placer's own figure, which counts padding where there is
+some.

@@ -1,0 +1,175 @@
+.. ===========================================================================
+.. closure_round7.rst : closure of both revisions, seventh round
+.. ===========================================================================
+
+==========================================
+Closure of Both Revisions, Seventh Round
+==========================================
+
+The sixth round (Closure of Both Revisions, Sixth Round) left the base
+revision with 430 overflows at global route on the T13 netlist (c41a9af),
+two detoured nets of the trajectory unit at -14.3 ns, and a reroute whose
+detailed routing stalled at 17 shorts; the final revision overflowed 10,501
+times. This round changed the router's capacity reserve and its congestion
+passes, turned the antenna jumpers off, tried a new form of the gain
+step's sum and reverted it, and ran the base again. Every figure names the run or trial that
+gave it; the flow's own reports give setup at the slow corner with the
+stage's parasitics.
+
+1 Router Capacity and Congestion Passes
+=======================================
+
+The router kept back 50% of Metal2, 35% of Metal3, 20% of Metal4 and 15%
+of Metal5 (``GRT_ADJUST``), values set in the first global-route trial and
+never measured since. Global placement reads the same values in its
+routability mode. On the clock-tree database of c41a9af (stage
+``9_shift``), the 430 overflows of its global route were all of one or two
+tracks in a box, horizontal, most at the band's east end, and the detailed
+router of that run cleared them in 14 passes. The reserve therefore held
+back capacity that the detailed router used. The kit's own flow keeps 5% on
+every layer.
+
+Each trial below is the flow's ``groute.tcl`` on that database, with the
+settings named (7 threads for the first two, 4 for the rest):
+
+==========================================  =========  ==============  ============  ===============================
+Reserve, passes                             Overflow   Core setup      Host setup    Remark
+==========================================  =========  ==============  ============  ===============================
+0.50/0.35/0.20/0.15, 50 (run of c41a9af)    430        -14.31 ns       not kept      two nets detoured
+0.50/0.20/0.10/0.05, 50                     33         -17.90 ns       -2.71 ns      the same two nets detoured
+same, 50, 10% critical nets first           33         -17.90 ns       -2.71 ns      no change at all
+same, router CUGR                           see right  -4.13 ns        -1.98 ns      17,743 by its own count
+same, 15                                    55         -2.94 ns        -1.52 ns      no detour
+same, 5                                     503        -2.90 ns        -1.52 ns      no detour
+==========================================  =========  ==============  ============  ===============================
+
+The smaller reserve gave Metal3 20%, Metal4 9% and Metal5 14% more
+capacity (407,785 to 487,851, 425,200 to 463,148 and 589,106 to 670,891
+tracks' worth), and the overflow fell from 430 to 33. Of the 31 congested
+boxes left, 12 stand in one column at x 2,016 um over ring macro 3, 11 of
+them a single net in a box where the router counts no horizontal capacity
+(the supply grid has no shape there; the cause was not found), 17 at the
+band's east end (x 2,016 to 2,180 um, y 680 to 750 um), most one track
+over, and 2 in the west (x 734 and 777 um, y 1,425 and 1,454 um).
+
+With 50 passes the router then detoured two nets of the trajectory unit's
+delay selection, ``_067391_`` and ``_067393_``, whose pins lie 70 um
+apart at (2,026, 779) and (2,060, 711) um: their guides ran down the macro
+channels to y 58 um and west to x 1,368 um, 0.52 and 0.61 pF on a
+``nand3_1`` and a ``nor2_1``, and ``u_traj.apply_select[6]`` to
+``u_traj.delay[333]`` read -17.90 ns. The same nets were detoured on the
+old reserve (-14.31 ns), so the detour comes from the passes, not from the
+reserve: each pass rips up the nets in overflowing boxes and routes them
+again at a higher cost there, and after enough passes these two found
+their way round the band. With 15 passes the router stopped at 55
+overflows and routed both nets short; its total demand was 667,973 tracks
+against 687,245 with 50 passes, so the later passes had added about 3% of
+wire. ``-critical_nets_percentage 10`` changed nothing (the two nets were
+not among the critical ones before routing). The router CUGR
+(``-use_cugr``) finished in 8 seconds but reported 17,743 of its own
+overflow on 21,951 nets and writes no congestion report, so the flow's
+gate read none; it was not used.
+
+The flow now keeps 50%, 20%, 10% and 5% (``GRT_ADJUST``) and runs 15
+congestion passes (``GRT_ITERATIONS``), in the routing stages, the
+reroute and the touch-up alike. Global placement keeps the old values as
+``PLACE_ADJUST``, which its stage's stamp now includes (it read
+``GRT_ADJUST`` before without stamping it), so the placement of every run
+so far stands.
+
+2 Antenna Jumpers Off
+=====================
+
+The one reroute with antenna jumpers (c41a9af) stalled at 17 shorts, all
+on Metal5, from its 39th detailed-routing pass to its 59th, when it was
+stopped (the sixth round's record gives pass 51, where it was read); the
+runs without jumpers had routed clean. A jumper from Metal4 climbs to Metal5, the
+layer of those shorts, and its guide does not avoid the macro grid's
+straps. The report of that routing was not kept (the run was stopped), so
+the link is not shown. ``JUMPER_ROUNDS`` is 0 until it is; the reroute then
+skips the step.
+
+3 Sums after Synthesis: a Gain Step Tried and Reverted
+======================================================
+
+The worst core path at global route in the trials above, ``update_1`` to
+``gain[239]`` (-2.94 ns), runs through the gain step's 24-bit low sum and
+the step of the high 16 bits. T10 had made the low sum a carry select and
+formed both high steps beside it. The trajectory unit synthesized alone
+with the flow's script (``flow/synth.tcl``, OpenSTA at slow without wires)
+gave 4.81 ns for that path, 44 gates, and a chain of two-input gates after
+the carry: synthesis had folded the high step, written as a multiplexer of
+the two steps, into the carry's ripple. Marking the steps and sums ``keep``
+alone gave 4.84 ns, since the multiplexer no longer used them.
+
+Trials on the unit alone (unplaced, slow corner):
+
+==============================================================  ================  ===============
+Form of the gain step                                           Gain path         Unit area
+==============================================================  ================  ===============
+T10 (halves, multiplexers)                                      4.81 ns           288,728 um2
+T10 with the steps and sums kept                                4.84 ns           289,559 um2
+high step as AND-OR terms, steps and sums kept                  3.60 ns           289,520 um2
+and the halves' pick as AND-OR terms                            3.60 ns           289,520 um2
+four six-bit blocks, AND-OR picks, nothing kept                 4.71 ns           288,092 um2
+four six-bit blocks, AND-OR picks, block sums and steps kept    3.38 ns (3.59     290,484 um2
+                                                                into any gain)
+==============================================================  ================  ===============
+
+The last form was committed as RTL T14 (a6c2f85): ``make traj-equiv``
+proved it against the earlier unit, lock, design, bench (17 of 17 runs),
+mutants (the same survivor in ``hist_buf``) and coverage passed, and the
+design's logic without buffers and flops went from 401,767 to 401,419 um2.
+Judged in the flow (a6c2f85 from synthesis to global route, 4 threads), it
+was worse: -4.39 ns core after the tree (b1fa52f: -2.14 ns) and -4.39 ns
+core, -2.22 ns host and 46 overflows at global route (b1fa52f: -2.94 ns,
+-1.52 ns, 55). The worst path, ``u_traj.gain[264]`` (the high part's bit
+0) to ``cnt_sat_gain_inc``, ran through a chain of twelve ``nor2_1`` and
+``inv_1`` pairs at 0.4 to 0.6 ns each on 0.02 to 0.05 pF: the kept
+increment's carry chain, which synthesis shares for the all-ones test of
+the overflow flag. Without wires the chain costs little, so the unplaced
+figures did not show it. T14 was reverted; its row is not in the design
+review. The high steps would need a lookahead that synthesis keeps, which
+was not tried.
+
+The same trials showed why the flow's sums are ripples: synth's generic ABC
+pass, ahead of the mapping to the library, turns the Kogge-Stone lookahead
+that ``synth.tcl`` maps into a ripple. A registered 32-bit sum alone came
+out 33 gates deep (3.14 ns); without that pass (``-noabc``) 1.42 ns. For the
+whole design that costs a quarter more logic (401,767 to 504,857 um2 without
+buffers and flops), more than the free area holds, so the pass stays. Two
+area-mapping scripts for ABC (``amap``, ``map -a``) gave more logic, not
+less (428,596 and 478,946 um2). The clock period given to ABC as its
+target (``ABC_PERIOD_PS``) reaches no command: Yosys puts the target only
+into its own scripts and inline ones, and the unit synthesized with 8,138,
+4,000 and 3,000 ps gave the same netlist. The comments of ``synth.tcl`` and
+``settings.mk`` now say so.
+
+4 Final Revision
+================
+
+The final revision's clock-tree database of c41a9af, routed globally with
+the smaller reserve and 50 passes, left 8,169 overflows (10,501 with the
+old reserve), at -16.95 ns core. Most of its boxes lie over and between
+the south macros (x 1,200 to 2,200 um, y 0 to 700 um), where the base has
+12, all in the column at x 2,016 um. The final revision's global placement
+reads 96.1% of its free area, against 93.1% for the base, and with the
+timing-driven step's buffers its target density rose to 1.069, which the
+placer could not reach. The macro channels, soft blockages that the
+placer keeps free, held about 400 cells each after the placement stage in
+both revisions alike (the base's channel at x 1,372 um: 440 cells, 7,047
+um2; the final's: 442, 7,185 um2), so the final's extra crossings do not
+come from cells legalized into them; what routes its nets over the macros
+was not found.
+
+The placer's utilization counts each cell one site wider on either side
+(``PLACE_PAD``): 183,000 um2 of the base's 1,222,000 um2, besides 89,000
+um2 that it adds for pin density. A trial of the final revision without
+the padding (b1fa52f's flow, ``PLACE_PAD=0``, from the floorplan on, 4
+threads) read 79.3% and met the target density, but the cells then packed
+to it locally: -0.05 ns after placement, -5.72 ns after the tree
+(``u_traj.update_2`` to ``cnt_sat_doppler_inc``), and 32,103 overflows at
+global route, four times as many. The padding stays; it is the whitespace
+that the routing uses. The final revision needs about 27,000 um2 of cells
+less (its synthesized cells without buffers are 2.8% more than the base's)
+or more free area, and neither was found in this round.
