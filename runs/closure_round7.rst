@@ -173,3 +173,35 @@ global route, four times as many. The padding stays; it is the whitespace
 that the routing uses. The final revision needs about 27,000 um2 of cells
 less (its synthesized cells without buffers are 2.8% more than the base's)
 or more free area, and neither was found in this round.
+
+5 Displacement at the Clock Tree
+================================
+
+Core setup loses 1.5 to 4 ns between placement and the clock tree in every
+run of this round (b1fa52f: -0.61 to -2.14 ns; a6c2f85: -0.34 to -4.39 ns).
+A script that compares each cell's position before and after a stage
+(odb, run by hand, not in the flow) gave, for the base of b1fa52f:
+
+==================================  ============  ============  ============  ==========
+Stage                               Cells moved   Over 20 um    Over 50 um    99th pct.
+==================================  ============  ============  ============  ==========
+placement (global to legal)         55,968        1,316         664           81.8 um
+clock tree (scan chains to tree)    12,413        5,411         3,043         149.2 um
+==================================  ============  ============  ============  ==========
+
+The clock-tree stage adds 3,746 cells of 73,897 um2 to a placement that
+its placer had packed to a target density above 1 (1,221 ``buf_4`` leaf
+buffers, 903 ``buf_8`` and 474 ``buf_16`` in the tree and its repeaters,
+518 ``dlygate4sd3_1`` for hold), and the legalization that follows pushes
+the logic aside: a fifth of the cells move, 5,411 of them over 20 um. On
+a6c2f85 the gates of the worst path, placed within 35 um of each other,
+moved 30 to 130 um each. The placement leaves no room for the tree.
+
+Padding only the flops, beside which the leaf buffers go, cannot be given
+to this global placer: with ``set_placement_padding -masters`` for the
+scan flops (3 sites a side) its count of the cells' area stayed 1,133,091
+um2, as with its own uniform padding alone, and without that uniform
+padding it fell to 949,999 um2, the cells' bare area, so it reads no
+padding but its own (two trials of the placement stage on the base of
+b1fa52f, stopped after the count). A placement that reserves room for the
+tree otherwise, or a tree of less area, was not tried in this round.
