@@ -236,7 +236,8 @@ the gated branches balanced, and repair), `route` (global routing with
 setup repair where at most 10 congested boxes are left, and detailed
 routing), `eco` (slew, setup, hold and
 antenna repair on the extracted routed database, then every net routed
-again, with antenna jumpers on its global routes and two diode rounds),
+again, and two diode rounds; antenna jumpers on its global routes are off,
+`JUMPER_ROUNDS` turns them on),
 `touchup` (on the rerouted wires: hold in shift mode, then slew,
 capacitance, setup sizing, functional hold and a second diode at each pin
 still over the antenna ratio, and the routing of only the nets these
