@@ -205,3 +205,47 @@ padding it fell to 949,999 um2, the cells' bare area, so it reads no
 padding but its own (two trials of the placement stage on the base of
 b1fa52f, stopped after the count). A placement that reserves room for the
 tree otherwise, or a tree of less area, was not tried in this round.
+
+6 Run of b1fa52f, Base
+======================
+
+The base revision was built at b1fa52f (``make signoff THREADS=7``) in the
+build folder of c41a9af: the stages up to the clock tree have the same
+inputs, global placement was run again for its new stamp and gave the
+same database, and the rest was rebuilt from global routing on.
+
+- Clock tree (the database of c41a9af): -2.14 ns core, -1.20 ns host,
+  hold +0.038 ns at fast; shift-mode hold after its repair +0.050 ns at
+  fast.
+- Global route: 55 overflows in 47 boxes, -2.94 ns core (``update_1`` to
+  ``gain[239]``), -1.52 ns host (``cmd_tlast`` to ``u_sts.entry_data``),
+  hold -0.41 ns at fast; the repair on global routes was skipped (more
+  than 10 boxes).
+- Detailed routing: 31,778 violations after the first pass, 34 from the
+  13th to the 15th pass (Metal2 spacing and shorts), 2 after the 16th and
+  none after the 19th.
+- Extracted, before the ECO: -3.52 ns core (``u_traj.gain[239]``) and
+  -2.61 ns host, hold -0.17 ns at slow and -0.22 ns at fast. The worst
+  host paths run from ``cmd_tdata`` to ``reg_rdata`` (the register bank's
+  read data): the register address comes straight from the incoming
+  header word (``header_word`` is ``cmd_tdata`` in the idle state), so the
+  4.5 ns input budget is followed by the address decode and the read
+  multiplexer in the same cycle, through ``inv_1`` and ``a21oi_1`` gates
+  on 0.08 to 0.11 pF.
+- The ring pointers' paths, read from the same database: into the write
+  Gray register ``u_ring.u_write_sync.d[8]`` -0.54 ns (host; -4.36 ns on
+  2c7b5a1) and into ``u_ring.read_gray_q[8]`` -1.63 ns (core; -0.97 ns
+  on 2c7b5a1). Both start at word 5's copies
+  (``g_word[5].u_sram.write_addr[1]``, ``g_word[5].read_addr_dup_q[1]``):
+  synthesis merged each pointer into the copy of word 5, whose macro is
+  the north one, rather than into word 0's as the design review's row T13
+  says of 21a3fab, and the increment runs from there to the Gray
+  registers through 14 gates on 0.02 to 0.23 pF. Keeping the pointers
+  apart from their copies, so that the increment stays by the Gray
+  registers, was not done in this round.
+- ECO: slew repair resized 206 cells and put 91 buffers on 140 nets;
+  setup sizing resized 235 cells and swapped 168 pins, reaching -2.38 ns on
+  its own estimate; 245 hold buffers; 454 antenna diodes on 413 nets, of
+  which 113 were legalized over 20 um from their pins and removed.
+- Reroute: the global route of every signal net left 75 congested boxes,
+  in the same places as before.
