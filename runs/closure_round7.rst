@@ -249,3 +249,22 @@ same database, and the rest was rebuilt from global routing on.
   which 113 were legalized over 20 um from their pins and removed.
 - Reroute: the global route of every signal net left 75 congested boxes,
   in the same places as before.
+
+7 Not Done
+==========
+
+- The run of b1fa52f was stopped in its reroute's detailed routing when
+  the round ended (see section 6 for where it stood), so no run of this
+  round reached sign-off: ``signoff/pending`` and runs/signoff.csv keep
+  the figures of 2c7b5a1, and the README's targets table stays on that
+  run.
+- The detailed routing of b1fa52f took 1 h 42 min at 7 threads (6 h 30
+  min of processor time), beside trials on the other cores; the smaller
+  reserve's effect on the router's time was not measured apart from that.
+- The gain step, the register read from the incoming command word, and the
+  ring pointers merged into word 5's copies remain the worst paths; none
+  was changed in this round after T14's reversal.
+- The clock tree's room in the placement (section 5) and the final
+  revision's area (section 4) were measured, not fixed.
+- The column of boxes without horizontal capacity at x 2,016 um over ring
+  macro 3 was not explained.

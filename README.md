@@ -89,6 +89,21 @@ area, left 10,501 overflows at global route and was not routed. Less cell
 area or a macro arrangement that widens the band's east end is what is
 left to try.
 
+The seventh closure round (runs/closure_round7.rst) gave the router less
+capacity reserve on Metal3 to Metal5 and 15 congestion passes instead of
+50, and turned the antenna jumpers off. On the same clock-tree database
+the base's global route went from 430 overflows with two detoured nets
+(-14.31 ns) to 55 overflows without a detour (-2.94 ns core, -1.52 ns
+host), and the base run of b1fa52f routed without a violation after 19
+passes; extracted, it read -3.52 ns core (the gain step) and -2.61 ns host
+(the register read from the incoming command word) before the ECO. That
+run was stopped in its reroute when this round ended, so it has no
+sign-off verdict, and `signoff/pending` and runs/signoff.csv still hold
+the figures of 2c7b5a1. A new form of the gain step (T14) looked 1.2 ns
+faster synthesized alone but was 1.45 ns slower in the flow and was
+reverted. The final revision still overflows (8,169 with the new reserve;
+32,103 without the placer's cell padding).
+
 ## Targets and results
 
 The table gives each target of the specification against the sign-off
@@ -180,11 +195,18 @@ sign-off run of 2c7b5a1; runs/closure_round5.rst gives the causes found.
   was not routed, signed off or written as views; the pin table of the
   integration notes is therefore not written. Global placement has 96% of
   its free area filled for it; the openings tried in the sixth round moved
-  the overflow rather than removing it.
-- With the ring address copies (T13) the base's global route overflows
-  again (430 on c41a9af, at the band's east end), and its routed database
-  read -14.79 ns core before the ECO on two detoured nets; that run's
-  reroute stalled at 17 routing violations and it was not signed off.
+  the overflow rather than removing it, and with the seventh round's router
+  reserve it still overflows 8,169 times (32,103 without cell padding).
+- With the ring address copies (T13) and the router's new reserve and
+  passes, the base's routed database of b1fa52f read -3.52 ns core (the
+  gain step, `update_1` to `gain[239]`) and -2.61 ns host (`cmd_tdata` to
+  `reg_rdata`: the register address comes straight from the incoming
+  command word) before the ECO. The ring pointers' paths read -0.54 ns
+  (host) and -1.63 ns (core) there: synthesis merged each pointer into
+  word 5's copy, at the north macro. That run has no sign-off verdict.
+- The clock-tree stage moves a fifth of the cells (5,411 over 20 um on
+  b1fa52f), which costs core setup 1.5 ns or more between placement and
+  the tree.
 - The cell count is about three times the estimate.
 
 ## Tools
