@@ -142,16 +142,17 @@ T12    The trajectory unit's stage-4 delay step subtracted the       high      T
        ``delay[145]`` to ``cnt_sat_delay_inc``, to ``delay_over_5``            a carry-save step and a carry select of its own, beside the
        and to ``delay[143]``, -1.90, -1.68 and -1.40 ns at global              difference rather than after it.
        route on the T11 RTL (3504951).
-T13    Synthesis merged the ring's write and read pointers into      high      Each ring macro takes its write and read addresses from copies  ``ring``, ``resets_host``,
-       the macro wrappers' address nets, so each pointer's flops               of the two pointers of its own (``g_word[N].write_addr_dup_q``  ``resets_both``, mutants,
-       sat by one macro and drove all six: its increment's gates               and ``read_addr_dup_q``), loaded with the same next value as    assertions in the RTL that each
-       drove 0.05 to 0.13 pF, from ``write_ptr_q`` to the write                the pointer. The pointer's increment and Gray code then stay    copy equals its pointer after
-       Gray register -4.36 ns (host) and from ``read_ptr_q`` to                beside it. The copies have no reset, like the pointers, and     the first ring reset, every
+T13    Synthesis merged the ring's write and read pointers into the  high      Each ring macro takes its write and read addresses from copies  ``ring``, ``resets_host``,
+       macro wrappers' address nets, so each pointer's flops sat by            of the two pointers of its own (``g_word[N].write_addr_dup_q``  ``resets_both``, mutants,
+       one macro and drove all six: its increment's gates drove                and ``read_addr_dup_q``), loaded with the same next value as    assertions in the RTL that each
+       0.05 to 0.13 pF, from ``write_ptr_q`` to the write Gray                 the pointer. The pointer's increment and Gray code then stay    copy equals its pointer after
+       register -4.36 ns (host) and from ``read_ptr_q`` to                     beside it. The copies have no reset, like the pointers, and     the first ring reset, every
        ``read_gray_q[7]`` -0.97 ns (core) at slow on the run of                equal them from the first ring reset on; the ``*_dup*`` keep    bench run
        2c7b5a1.                                                                of synthesis holds them apart. Synthesis still merges each
-                                                                               pointer's bits 8:0 with word 0's copy, an equal register that
-                                                                               the keep holds, so word 0's macro is driven by the pointer's
-                                                                               own flops and the other five by their copies.
+                                                                               pointer's bits 8:0 with word 5's copy, an equal register that
+                                                                               the keep holds, so word 5's macro (the north one) is driven by
+                                                                               the pointer's own flops and the other five by their copies,
+                                                                               and the increment starts there.
 =====  ============================================================  ========  ==============================================================  ================================
 
 The mutant run after T3 has one new survivor: ``open_delay[1]`` stuck at 1

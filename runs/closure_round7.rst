@@ -12,9 +12,9 @@ two detoured nets of the trajectory unit at -14.3 ns, and a reroute whose
 detailed routing stalled at 17 shorts; the final revision overflowed 10,501
 times. This round changed the router's capacity reserve and its congestion
 passes, turned the antenna jumpers off, tried a new form of the gain
-step's sum and reverted it, and ran the base again. Every figure names the run or trial that
-gave it; the flow's own reports give setup at the slow corner with the
-stage's parasitics.
+step's sum and reverted it, and ran the base again. Every figure names the
+run or trial that gave it; the flow's own reports give setup at the slow
+corner with the stage's parasitics.
 
 1 Router Capacity and Congestion Passes
 =======================================
@@ -57,15 +57,16 @@ delay selection, ``_067391_`` and ``_067393_``, whose pins lie 70 um
 apart at (2,026, 779) and (2,060, 711) um: their guides ran down the macro
 channels to y 58 um and west to x 1,368 um, 0.52 and 0.61 pF on a
 ``nand3_1`` and a ``nor2_1``, and ``u_traj.apply_select[6]`` to
-``u_traj.delay[333]`` read -17.90 ns. The same nets were detoured on the
-old reserve (-14.31 ns), so the detour comes from the passes, not from the
-reserve: each pass rips up the nets in overflowing boxes and routes them
+``u_traj.delay[333]`` read -17.90 ns. The path into the same register was
+detoured on the old reserve too (-14.31 ns, 0.48 and 0.61 pF), so the
+detour comes from the passes, not from the reserve: each pass rips up the
+nets in overflowing boxes and routes them
 again at a higher cost there, and after enough passes these two found
 their way round the band. With 15 passes the router stopped at 55
 overflows and routed both nets short; its total demand was 667,973 tracks
 against 687,245 with 50 passes, so the later passes had added about 3% of
-wire. ``-critical_nets_percentage 10`` changed nothing (the two nets were
-not among the critical ones before routing). The router CUGR
+wire. ``-critical_nets_percentage 10`` changed nothing; which nets the
+router took as critical was not read out. The router CUGR
 (``-use_cugr``) finished in 8 seconds but reported 17,743 of its own
 overflow on 21,951 nets and writes no congestion report, so the flow's
 gate read none; it was not used.
@@ -125,10 +126,10 @@ was worse: -4.39 ns core after the tree (b1fa52f: -2.14 ns) and -4.39 ns
 core, -2.22 ns host and 46 overflows at global route (b1fa52f: -2.94 ns,
 -1.52 ns, 55). The worst path, ``u_traj.gain[264]`` (the high part's bit
 0) to ``cnt_sat_gain_inc``, ran through a chain of twelve ``nor2_1`` and
-``inv_1`` pairs at 0.4 to 0.6 ns each on 0.02 to 0.05 pF: the kept
-increment's carry chain, which synthesis shares for the all-ones test of
-the overflow flag. Without wires the chain costs little, so the unplaced
-figures did not show it. T14 was reverted; its row is not in the design
+``inv_1`` pairs at 0.4 to 0.6 ns each on 0.02 to 0.05 pF, most likely
+the kept increment's carry chain, which the all-ones test of the overflow
+flag can share (the gates were not traced one by one). Without wires such
+a chain costs little, so the unplaced figures did not show it. T14 was reverted; its row is not in the design
 review. The high steps would need a lookahead that synthesis keeps, which
 was not tried.
 
@@ -171,7 +172,7 @@ to it locally: -0.05 ns after placement, -5.72 ns after the tree
 (``u_traj.update_2`` to ``cnt_sat_doppler_inc``), and 32,103 overflows at
 global route, four times as many. The padding stays; it is the whitespace
 that the routing uses. The final revision needs about 27,000 um2 of cells
-less (its synthesized cells without buffers are 2.8% more than the base's)
+less (its synthesized cells without buffers are 3.1% more than the base's)
 or more free area, and neither was found in this round.
 
 5 Displacement at the Clock Tree
@@ -194,8 +195,8 @@ its placer had packed to a target density above 1 (1,221 ``buf_4`` leaf
 buffers, 903 ``buf_8`` and 474 ``buf_16`` in the tree and its repeaters,
 518 ``dlygate4sd3_1`` for hold), and the legalization that follows pushes
 the logic aside: a fifth of the cells move, 5,411 of them over 20 um. On
-a6c2f85 the gates of the worst path, placed within 35 um of each other,
-moved 30 to 130 um each. The placement leaves no room for the tree.
+a6c2f85 eight gates of the worst path, placed within 35 um of each other,
+moved 70 to 140 um each (along x plus y). The placement leaves no room for the tree.
 
 Padding only the flops, beside which the leaf buffers go, cannot be given
 to this global placer: with ``set_placement_padding -masters`` for the
@@ -238,9 +239,11 @@ same database, and the rest was rebuilt from global routing on.
   on 2c7b5a1). Both start at word 5's copies
   (``g_word[5].u_sram.write_addr[1]``, ``g_word[5].read_addr_dup_q[1]``):
   synthesis merged each pointer into the copy of word 5, whose macro is
-  the north one, rather than into word 0's as the design review's row T13
-  says of 21a3fab, and the increment runs from there to the Gray
-  registers through 14 gates on 0.02 to 0.23 pF. Keeping the pointers
+  the north one, and the increment runs from there to the Gray registers
+  through 14 gates on 0.02 to 0.23 pF. In the synthesized netlist every
+  bit of both pointers sits in word 5's copy (its output has 3 to 6
+  loads, each other copy's 2); the design review's row T13 said word 0's
+  and is corrected. Keeping the pointers
   apart from their copies, so that the increment stays by the Gray
   registers, was not done in this round.
 - ECO: slew repair resized 206 cells and put 91 buffers on 140 nets;
