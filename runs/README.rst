@@ -824,6 +824,27 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.084 (slow)
      - 46
      - .
+   * - run of b1fa52f, base
+     - global route, no repair
+     - -2.94 / -87.9
+     - -1.52
+     - -0.41 (fast)
+     - 55
+     - .
+   * - run of b1fa52f, base
+     - detailed route, extracted
+     - -3.52 / -92.0
+     - -2.61
+     - -0.22 (fast)
+     - .
+     - .
+   * - run of b1fa52f, base
+     - ECO, setup sizing estimate
+     - -2.38 / -37.4
+     - .
+     - .
+     - .
+     - .
 
 The first three runs are recorded in First route trial on the RTL, and the
 others in Macro arrangement trials. The placement rows are recorded in Placed

@@ -251,7 +251,13 @@ same database, and the rest was rebuilt from global routing on.
   its own estimate; 245 hold buffers; 454 antenna diodes on 413 nets, of
   which 113 were legalized over 20 um from their pins and removed.
 - Reroute: the global route of every signal net left 75 congested boxes,
-  in the same places as before.
+  in the same places as before. Its detailed routing went from 33,295
+  violations after the first pass to 692 after the tenth (mostly Metal2
+  shorts and spacing), against 235 at that pass in the first routing, and
+  its passes grew to 28 minutes (the tenth used 1.2 cores of 7 on
+  average). It was stopped in its eleventh pass, without its diode
+  rounds, the touch-up stages or a final database; ``12_eco.odb`` is kept
+  in the build folder for the next run.
 
 7 Not Done
 ==========
