@@ -96,9 +96,10 @@ the base's global route went from 430 overflows with two detoured nets
 (-14.31 ns) to 55 overflows without a detour (-2.94 ns core, -1.52 ns
 host), and the base run of b1fa52f routed without a violation after 19
 passes; extracted, it read -3.52 ns core (the gain step) and -2.61 ns host
-(the register read from the incoming command word) before the ECO. That
-run was stopped in its reroute when this round ended, so it has no
-sign-off verdict, and `signoff/pending` and runs/signoff.csv still hold
+(the register read from the incoming command word) before the ECO. Its
+reroute, which routes every net again after the ECO, stood at 692
+violations after ten passes and was stopped when this round ended, so the
+run has no sign-off verdict, and `signoff/pending` and runs/signoff.csv still hold
 the figures of 2c7b5a1. A new form of the gain step (T14) looked 1.2 ns
 faster synthesized alone but was 1.45 ns slower in the flow and was
 reverted. The final revision still overflows (8,169 with the new reserve;
@@ -205,7 +206,7 @@ sign-off run of 2c7b5a1; runs/closure_round5.rst gives the causes found.
   (host) and -1.63 ns (core) there: synthesis merged each pointer into
   word 5's copy, at the north macro. That run has no sign-off verdict.
 - The clock-tree stage moves a fifth of the cells (5,411 over 20 um on
-  b1fa52f), which costs core setup 1.5 ns or more between placement and
+  b1fa52f), and core setup drops by 1.5 ns or more between placement and
   the tree.
 - The cell count is about three times the estimate.
 
