@@ -30,6 +30,12 @@ hierarchy -check -top $::env(TOP)
 yosys proc
 setattr -set keep 1 {w:*_dup*} {%ci1:+$dff[Q]} {t:$dff} %i
 
+# Each ring macro's address copies equal the ring's pointers, and Yosys
+# merged every pointer bit into one macro's copy, so that the increment and
+# Gray code ran from that macro (runs/closure_round7.rst). The pointers are
+# kept as well.
+setattr -set keep 1 {w:write_ptr_q} {w:read_ptr_q} %u {%ci1:+$dff[Q]} {t:$dff} %i
+
 # ------------------------------------------------------------------ generic
 # Carry chains map to a Kogge-Stone lookahead: the default ripple takes
 # about 15 ns for a 64-bit sum at the slow corner. The generic ABC pass of

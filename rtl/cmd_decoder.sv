@@ -70,6 +70,7 @@ module cmd_decoder (
         IDLE,
         WRITE_DATA,
         KEYFRAME,
+        READ_ADDR,
         WAIT_REG,
         READ_ZERO,
         DISCARD,
@@ -106,10 +107,6 @@ module cmd_decoder (
         state_next   = state_q;
         store        = 1'b0;
         report_valid = 1'b0;
-        report_type  = REPORT_ERROR;
-        report_tag   = header_word[23:16];
-        report_info  = ERROR_CUT;
-        report_data  = header_word;
         reg_start    = 1'b0;
 
         case (state_q)
@@ -118,8 +115,6 @@ module cmd_decoder (
                     state_next = IDLE;
                     if (!(flush_first_q && opcode == OPCODE_NOOP)) begin
                         report_valid = 1'b1;
-                        report_tag   = 8'd0;
-                        report_data  = 32'd0;
                     end
                 end
             end
@@ -128,7 +123,6 @@ module cmd_decoder (
                 if (accept && cut_q) begin
                     if (cmd_tlast) begin
                         report_valid = 1'b1;
-                        report_data  = 32'd0;
                     end else begin
                         state_next = DISCARD_CUT;
                     end
@@ -137,39 +131,33 @@ module cmd_decoder (
                         OPCODE_NOOP: begin
                             if (!cmd_tlast) begin
                                 report_valid = 1'b1;
-                                report_info  = ERROR_LONG;
                                 state_next   = DISCARD;
                             end
                         end
                         OPCODE_WRITE: begin
                             if (cmd_tlast) begin
                                 report_valid = 1'b1;
-                                report_info  = ERROR_SHORT;
                             end else begin
                                 state_next = WRITE_DATA;
                             end
                         end
                         OPCODE_READ: begin
                             if (cmd_tlast) begin
-                                reg_start  = 1'b1;
-                                state_next = WAIT_REG;
+                                state_next = READ_ADDR;
                             end else begin
                                 report_valid = 1'b1;
-                                report_info  = ERROR_LONG;
                                 state_next   = DISCARD;
                             end
                         end
                         OPCODE_KEYFRAME: begin
                             if (cmd_tlast) begin
                                 report_valid = 1'b1;
-                                report_info  = ERROR_SHORT;
                             end else begin
                                 state_next = KEYFRAME;
                             end
                         end
                         default: begin
                             report_valid = 1'b1;
-                            report_info  = ERROR_OPCODE;
                             if (!cmd_tlast) begin
                                 state_next = DISCARD;
                             end
@@ -182,7 +170,6 @@ module cmd_decoder (
                 if (cut_q) begin
                     if (accept && cmd_tlast) begin
                         report_valid = 1'b1;
-                        report_data  = 32'd0;
                         state_next   = IDLE;
                     end else begin
                         state_next = DISCARD_CUT;
@@ -193,7 +180,6 @@ module cmd_decoder (
                         state_next = WAIT_REG;
                     end else begin
                         report_valid = 1'b1;
-                        report_info  = ERROR_LONG;
                         state_next   = DISCARD;
                     end
                 end
@@ -203,7 +189,6 @@ module cmd_decoder (
                 if (cut_q) begin
                     if (accept && cmd_tlast) begin
                         report_valid = 1'b1;
-                        report_data  = 32'd0;
                         state_next   = IDLE;
                     end else begin
                         state_next = DISCARD_CUT;
@@ -212,18 +197,13 @@ module cmd_decoder (
                     if (word_count_q != LAST_WORD) begin
                         if (cmd_tlast) begin
                             report_valid = 1'b1;
-                            report_info  = ERROR_SHORT;
                             state_next   = IDLE;
                         end
                     end else if (!cmd_tlast) begin
                         report_valid = 1'b1;
-                        report_info  = ERROR_LONG;
                         state_next   = DISCARD;
                     end else if (ring_full) begin
                         report_valid = 1'b1;
-                        report_type  = REPORT_DROP;
-                        report_info  = {5'd0, kf_data[42:40]};
-                        report_data  = kf_data[31:0];
                         state_next   = IDLE;
                     end else begin
                         store      = 1'b1;
@@ -232,20 +212,24 @@ module cmd_decoder (
                 end
             end
 
+            // The read starts from the registered header, so that the
+            // address decode and read multiplexer never follow the input
+            // port in one cycle.
+            READ_ADDR: begin
+                reg_start  = 1'b1;
+                state_next = WAIT_REG;
+            end
+
             WAIT_REG: begin
                 if (reg_done) begin
                     state_next = IDLE;
                     if (reg_error) begin
                         report_valid = 1'b1;
-                        report_info  = ERROR_ADDRESS;
                         if (header_q[31:28] == OPCODE_READ) begin
                             state_next = READ_ZERO;
                         end
                     end else if (header_q[31:28] == OPCODE_READ) begin
                         report_valid = 1'b1;
-                        report_type  = REPORT_READ;
-                        report_info  = header_q[7:0];
-                        report_data  = reg_rdata;
                     end
                 end
             end
@@ -254,9 +238,6 @@ module cmd_decoder (
             READ_ZERO: begin
                 if (!report_full) begin
                     report_valid = 1'b1;
-                    report_type  = REPORT_READ;
-                    report_info  = header_q[7:0];
-                    report_data  = 32'd0;
                     state_next   = IDLE;
                 end
             end
@@ -270,7 +251,6 @@ module cmd_decoder (
             DISCARD_CUT: begin
                 if (accept && cmd_tlast) begin
                     report_valid = 1'b1;
-                    report_data  = 32'd0;
                     state_next   = IDLE;
                 end
             end
@@ -281,10 +261,82 @@ module cmd_decoder (
         endcase
     end
 
+    // Report content follows the state, the cut and the opcode, and
+    // report_valid says when it is taken, so that cmd_tlast reaches the
+    // status queue's data only through the last keyframe word's choice.
+    always_comb begin
+        report_type = REPORT_ERROR;
+        report_tag  = header_word[23:16];
+        report_info = ERROR_CUT;
+        report_data = header_word;
+
+        case (state_q)
+            FLUSH: begin
+                report_tag  = 8'd0;
+                report_data = 32'd0;
+            end
+
+            IDLE,
+            WRITE_DATA: begin
+                if (cut_q) begin
+                    report_data = 32'd0;
+                end else if (state_q == WRITE_DATA) begin
+                    report_info = ERROR_LONG;
+                end else begin
+                    case (opcode)
+                        OPCODE_NOOP,
+                        OPCODE_READ:     report_info = ERROR_LONG;
+                        OPCODE_WRITE,
+                        OPCODE_KEYFRAME: report_info = ERROR_SHORT;
+                        default:         report_info = ERROR_OPCODE;
+                    endcase
+                end
+            end
+
+            KEYFRAME: begin
+                if (cut_q) begin
+                    report_data = 32'd0;
+                end else if (word_count_q != LAST_WORD) begin
+                    report_info = ERROR_SHORT;
+                end else if (cmd_tlast) begin
+                    report_type = REPORT_DROP;
+                    report_info = {5'd0, kf_data[42:40]};
+                    report_data = kf_data[31:0];
+                end else begin
+                    report_info = ERROR_LONG;
+                end
+            end
+
+            WAIT_REG: begin
+                if (reg_error) begin
+                    report_info = ERROR_ADDRESS;
+                end else begin
+                    report_type = REPORT_READ;
+                    report_info = header_q[7:0];
+                    report_data = reg_rdata;
+                end
+            end
+
+            READ_ZERO: begin
+                report_type = REPORT_READ;
+                report_info = header_q[7:0];
+                report_data = 32'd0;
+            end
+
+            DISCARD_CUT: begin
+                report_data = 32'd0;
+            end
+
+            default: begin
+            end
+        endcase
+    end
+
     // Ready is registered, so it is decided on the state after this edge.
     // The cut follows one edge behind the ring, so a word taken on the edge
     // where ready falls still belongs to the packet before the reset.
-    assign ready_next = ring_ready & report_room & ~reg_busy & (state_next != WAIT_REG) & (state_next != READ_ZERO);
+    assign ready_next = ring_ready & report_room & ~reg_busy & (state_next != READ_ADDR)
+                      & (state_next != WAIT_REG) & (state_next != READ_ZERO);
 
     always_ff @(posedge host_clk or negedge host_rst_n) begin
         if (!host_rst_n) begin
@@ -365,7 +417,7 @@ module cmd_decoder (
     // ------------------------------------------------------------------------
 
     assign reg_write = (state_q == WRITE_DATA);
-    assign reg_addr  = header_word[7:0];
+    assign reg_addr  = header_q[7:0];
     assign reg_wdata = cmd_tdata;
 
     assign cnt_kf_drop_inc = report_valid & (report_type == REPORT_DROP);

@@ -201,7 +201,7 @@ module traj_unit (
     logic        update_1_dup;
     logic        clamp_1;
     logic [63:0] phase_sum;
-    logic [41:0] gain_sum;
+    logic [41:0] gain_stepped;
     logic [23:0] slope_1;
     logic        slope_negative;
     logic [24:0] gain_low_sum;
@@ -217,8 +217,9 @@ module traj_unit (
     logic [63:0] tree_sum;
     logic [63:0] tree_carry;
 
-    // update_1 masks the 24 slope bits, its copy update_1_dup the 64
-    // Doppler bits.
+    // update_1_dup masks the 64 Doppler bits. The gain sum takes the slope
+    // unmasked, and update_1 picks the sum or the held gain after it, so that
+    // its fanout stays off the carry path.
     assign phase_sum  = phase[1] + (doppler[1] & {64{update_1_dup}});
     // The 24-bit slope moves the 40-bit gain. Only the low 24 bits take a
     // sum; the high 16 bits step by the carry out of it and the slope's
@@ -226,7 +227,7 @@ module traj_unit (
     // sum, so that its carry only selects. This equals
     //   {2'b00, gain[1]} + 42'(signed'(slope_1)),
     // bits 41 and 40 included (make traj-equiv).
-    assign slope_1        = slope[1] & {24{update_1}};
+    assign slope_1        = slope[1];
     assign slope_negative = slope_1[23];
 
     // Carry select on the low sum: bits 23:12 are summed with a carry in of
@@ -243,13 +244,13 @@ module traj_unit (
     assign gain_high      = gain[1][39:24];
     assign gain_high_up   = gain_high + 16'd1;
     assign gain_high_down = gain_high - 16'd1;
-    assign gain_sum[23:0]  = gain_low_sum[23:0];
-    assign gain_sum[39:24] = (slope_negative == gain_carry) ? gain_high
-                           : gain_carry ? gain_high_up : gain_high_down;
-    assign gain_sum[41]    = slope_negative & ~gain_carry & (gain_high == 16'd0);
-    assign gain_sum[40]    = (~slope_negative & gain_carry & (&gain_high)) | gain_sum[41];
-    assign gain_under = gain_sum[41];
-    assign gain_over  = gain_sum[40];
+    assign gain_stepped[23:0]  = gain_low_sum[23:0];
+    assign gain_stepped[39:24] = (slope_negative == gain_carry) ? gain_high
+                               : gain_carry ? gain_high_up : gain_high_down;
+    assign gain_stepped[41]    = slope_negative & ~gain_carry & (gain_high == 16'd0);
+    assign gain_stepped[40]    = (~slope_negative & gain_carry & (&gain_high)) | gain_stepped[41];
+    assign gain_under          = update_1 & gain_stepped[41];
+    assign gain_over           = update_1 & gain_stepped[40];
 
     traj_product_tree u_tree (
         .factor   (doppler[1][63:24]),
@@ -362,7 +363,7 @@ module traj_unit (
             delay_next[0] = anchor_delay;
 
         phase_next[1] = phase_sum;
-        gain_next[1]  = gain_sum[39:0];
+        gain_next[1]  = update_1 ? gain_stepped[39:0] : gain[1];
 
         doppler_next[2] = doppler_sum[63:0];
         if (gain_under_2)
