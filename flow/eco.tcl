@@ -27,6 +27,17 @@ report_clock_slack $::env(REPORT).slack_before.txt
 set block [ord::get_db_block]
 set before [cell_state]
 
+# Net on each pin, to find the pins that setup repair swaps
+set pin_nets [dict create]
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            dict set pin_nets [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
+        }
+    }
+}
+
 # ------------------------------------------------------------------ repair
 # Sizing and swapping first; buffers only where hold needs them. The
 # resizer's edits reach the global router, which must be started first (a
@@ -58,4 +69,24 @@ legalize_changed $before $::env(ECO_MAX_MOVE)
 drop_far_diodes $before $::env(DIODE_REACH)
 fix_row_orientation
 unroute_changed_cells $before
+
+# A pin swap keeps the cell's place and master, so the nets that it
+# exchanges lose their wires here, since the reroute keeps every other wire
+# and would fail its connectivity check on them (DRT-0206).
+set rewired [dict create]
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set pin [$inst getName]/[[$iterm getMTerm] getName]
+        if {[dict exists $pin_nets $pin] && [dict get $pin_nets $pin] ne [$net getName]} {
+            dict set rewired [$net getName] $net
+        }
+    }
+}
+dict for {name net} $rewired {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $rewired] nets on swapped pins lose their wires"
 save_stage $::env(OUT)

@@ -6,23 +6,17 @@ load_stage $::env(IN)
 set_routing
 
 # ------------------------------------------------------------------ route
-# Every signal net is routed again from fresh guides. Routing only the
-# nets that the ECO touched, around the wires of the rest, detoured them
-# and the nets that the router ripped up beside them: on the first clean
-# run the worst path's nets went from 0.02-0.04 pF to 0.09-0.20 pF, and
-# setup from the ECO's -0.32 ns estimate to -4.20 ns at sign-off; with
-# unchanged cells locked and far-moved cells put back, still -3.63 ns on the
-# same routed database.
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr unrouted
-    }
-}
-puts "reroute: $unrouted nets lose their wires"
+# Only the nets that the ECO unrouted are routed, around the wires of the
+# rest. The run of b1fa52f routed every net again from fresh guides: its
+# detailed routing stood at 692 violations after ten passes of up to 28
+# minutes, against 235 at that pass of the first routing, and was stopped.
+# On that run's ECO database the routing of the unrouted nets alone went
+# from 21,646 violations after the first pass to 106 after the ninth and 3
+# after the last (64 passes, 60 minutes at 4 threads; runs/
+# closure_round8.rst). The first clean run had routed every net again
+# because the ECO then moved 1,054 cells, up to 235 um, and the routing
+# around them detoured the worst path's nets; the ECO now locks every
+# unchanged cell and puts back resized cells that move over ECO_MAX_MOVE.
 global_route -allow_congestion -congestion_iterations $::env(GRT_ITERATIONS) \
     -congestion_report_file $::env(REPORT).congestion.rpt
 
@@ -53,6 +47,40 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     unroute_changed_cells $before
     global_route -allow_congestion -congestion_iterations $::env(GRT_ITERATIONS) \
         -congestion_report_file $::env(REPORT).congestion_round$round.rpt
+    detailed_route -droute_end_iter $::env(DRT_ITERATIONS) -output_drc $::env(REPORT).drc.rpt -verbose 1
+}
+# ------------------------------------------------------------------ last violations
+# Nets that the router leaves in violation lose their wires and are routed
+# again from new guides. On the ECO database of b1fa52f one net, detoured
+# 300 um west of its pins, kept three Metal5 shorts with the supply straps
+# through the last 40 passes (runs/closure_round8.rst).
+proc violation_nets {report_file} {
+    set nets [dict create]
+    set report [open $report_file]
+    set text [read $report]
+    close $report
+    foreach {- names} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+        foreach source [split [string trim $names] " "] {
+            if {![regexp {^net:(.*)$} $source - name]} continue
+            set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL"} { set net [[ord::get_db_block] findNet [string map {\\ {}} $name]] }
+            if {$net eq "NULL"} { error "reroute: net $name of the DRC report not found" }
+            if {![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+    }
+    return $nets
+}
+
+for {set attempt 1} {$attempt <= 2} {incr attempt} {
+    set nets [violation_nets $::env(REPORT).drc.rpt]
+    if {[dict size $nets] == 0} break
+    puts "reroute: [dict size $nets] nets in violation lose their wires"
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -allow_congestion -congestion_iterations $::env(GRT_ITERATIONS) \
+        -congestion_report_file $::env(REPORT).congestion_last$attempt.rpt
     detailed_route -droute_end_iter $::env(DRT_ITERATIONS) -output_drc $::env(REPORT).drc.rpt -verbose 1
 }
 check_antennas -report_file $::env(REPORT).antenna.txt
