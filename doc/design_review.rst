@@ -155,20 +155,21 @@ T13    Synthesis merged the ring's write and read pointers into the  high      E
                                                                                the pointer's own flops and the other five by their copies,
                                                                                and the increment starts there. Synthesis now keeps the
                                                                                pointers too, so that no copy absorbs them.
-T15    A register read took its address straight from cmd_tdata in   high      The read starts one host cycle after its header, from the       ``ring``, ``cadence``,
-       the cycle that the read header arrived, so the 4.5 ns input             header register (decoder state READ_ADDR), and the register     ``resets_host``, mutants, every
-       budget was followed by the address decode and the read                  address never comes from the command bus. A read is answered    bench run
-       multiplexer into reg_rdata: -2.61 ns (host) from cmd_tdata,             one host cycle later, and cmd_tready stays low meanwhile, as
-       extracted, on the run of b1fa52f.                                       it did while a read crossed.
+T15    A register read took its address straight from ``cmd_tdata``  high      The read starts one host cycle after its header, from the       ``ring``, ``cadence``,
+       in the cycle that the read header arrived, so the 4.5 ns                header register (decoder state ``READ_ADDR``), and the          ``resets_host``, mutants, every
+       input budget was followed by the address decode and the read            register address never comes from the command bus. A read is    bench run
+       multiplexer into ``reg_rdata``: -2.61 ns (host) from                    answered one host cycle later, and ``cmd_tready`` stays low
+       ``cmd_tdata``, extracted, on the run of b1fa52f.                        meanwhile, as it did while a read crossed.
 T16    The status report's type, tag, code and data were chosen by   medium    The report's content follows the decoder state, the cut flag    ``ring`` (error codes 1 to 4,
-       cmd_tlast along with the report strobe, so cmd_tlast ran                and the opcode alone, and report_valid says when the queue      dropped keyframes),
-       through eight gates of state decode into the status queue's             takes it. Only the last keyframe word still chooses by          ``resets_host`` (code 5),
-       data registers: -1.52 ns (host) from cmd_tlast to                       cmd_tlast between the long-packet error and the dropped         mutants, every bench run
-       u_sts.entry_data at global route on the run of b1fa52f.                 keyframe.
-T17    The gain step masked the 24 slope bits with update_1 ahead    high      The slope is summed unmasked, and update_1 selects the stepped  ``make traj-equiv`` (proof by
-       of the carry select, so the flop's fanout of 24 AND gates               or the held gain after the sum, and masks the limit flags.      induction against the earlier
-       came first on the path: update_1 to gain[239] -2.94 ns at                                                                               unit), every bench run
-       global route on the run of b1fa52f.
+       ``cmd_tlast`` along with the report strobe, so ``cmd_tlast``            and the opcode alone, and ``report_valid`` says when the queue  dropped keyframes),
+       ran through eight gates of state decode into the status                 takes it. Only the last keyframe word still chooses by          ``resets_host`` (code 5),
+       queue's data registers: -1.52 ns (host) from ``cmd_tlast``              ``cmd_tlast`` between the long-packet error and the dropped     mutants, every bench run
+       to ``u_sts.entry_data`` at global route on the run of                   keyframe.
+       b1fa52f.
+T17    The gain step masked the 24 slope bits with ``update_1``      high      The slope is summed unmasked, and ``update_1`` selects the      ``make traj-equiv`` (proof by
+       ahead of the carry select, so the flop's fanout of 24 AND               stepped or the held gain after the sum, and masks the limit     induction against the earlier
+       gates came first on the path: ``update_1`` to ``gain[239]``             flags.                                                          unit), every bench run
+       -2.94 ns at global route on the run of b1fa52f.
 =====  ============================================================  ========  ==============================================================  ================================
 
 The mutant run after T3 has one new survivor: ``open_delay[1]`` stuck at 1

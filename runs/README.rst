@@ -845,6 +845,83 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - .
      - .
      - .
+   * - run of e8ad34f, base
+     - placement
+     - 0.05 / 0.0
+     - 1.01
+     - .
+     - .
+     - .
+   * - run of e8ad34f, base
+     - clock tree
+     - -0.33 / -1.3
+     - -0.13
+     - -0.003 (fast)
+     - .
+     - .
+   * - run of e8ad34f, base
+     - global route, no repair
+     - -1.03 / -76.8
+     - -0.66
+     - -0.126 (fast)
+     - 99
+     - .
+   * - trial, base, fast carries in the trajectory unit
+     - placement
+     - -0.04 / -0.0
+     - 1.12
+     - .
+     - .
+     - .
+   * - trial, base, fast carries in the trajectory unit
+     - clock tree
+     - -0.69 / -6.0
+     - 0.32
+     - 0.026 (fast)
+     - .
+     - .
+   * - trial, base, fast carries in the trajectory unit
+     - global route, no repair
+     - -1.38 / -93.8
+     - -0.51
+     - -0.358 (fast)
+     - 13
+     - .
+   * - trial of e8ad34f, final revision
+     - clock tree
+     - -0.67 / -5.2
+     - -0.71
+     - 0.030 (fast)
+     - .
+     - .
+   * - trial of e8ad34f, final revision
+     - global route, no repair
+     - -5.83 / -160.5
+     - -0.69
+     - -0.383 (fast)
+     - 8,290
+     - .
+   * - trial, final revision, fast carries
+     - clock tree
+     - -3.85 / -205.0
+     - 0.32
+     - 0.034 (fast)
+     - .
+     - .
+   * - trial, final revision, fast carries
+     - global route, no repair
+     - -4.18 / -279.9
+     - -0.73
+     - -0.515 (fast)
+     - 1,090
+     - .
+   * - trial on the ECO database of b1fa52f
+     - reroute of the ECO's nets only, extracted
+     - -4.20 / -109.6
+     - -4.10
+     - -0.30 (slow)
+     - .
+     - .
 
 The first three runs are recorded in First route trial on the RTL, and the
 others in Macro arrangement trials. The placement rows are recorded in Placed
@@ -867,4 +944,5 @@ Closure of Both Revisions, Sixth Round, and the seventh round's (from the
 trials of c41a9af with the router's smaller reserve on) in Closure of Both
 Revisions, Seventh Round. The placement utilization of the trial without
 padding is the placer's own figure, which counts padding where there is
-some.
+some. The eighth round's rows (from the run of e8ad34f on) are recorded in
+Closure of Both Revisions, Eighth Round.

@@ -9,7 +9,7 @@ Closure of Both Revisions, Eighth Round
 The seventh round (Closure of Both Revisions, Seventh Round) left the base
 revision of b1fa52f at -3.52 ns (core) and -2.61 ns (host) once extracted,
 with a reroute that was stopped at 692 violations, and the final revision
-overflowing 8,169 times at global route. This round changed four RTL paths
+overflowing 8,169 times at global route. This round changed three RTL paths
 and the synthesis of the ring pointers, tried a faster carry mapping for
 the trajectory unit, and made the reroute after the ECO route only the nets
 that the ECO touched. Every figure names the run or trial that gave it; the
@@ -39,19 +39,20 @@ and its coverage (rows T13 and T15 to T17):
 
 The bench (17 runs), the mutants and coverage
 (``signoff run --only design,bench`` and ``--only mutants,coverage``) and
-``make traj-equiv`` passed on this RTL. The trajectory unit synthesized
+``make traj-equiv`` passed on this RTL, and again in a dry run of the
+continuous integration on a clean clone of e8ad34f (8 min 38 s). The trajectory unit synthesized
 alone, with ideal wires, had its gain path fall out of the worst three
 (worst endpoint 4.81 ns of data before, ``doppler[317]`` at 4.74 ns after).
 The synthesized cell area without buffers and flops was 400,098 um2,
 against 400,377 um2 for b1fa52f.
 
-The trial below is the flow from an empty build folder up to global route
-at 7 threads, on this RTL (the netlist is identical to that of the commit
-that carries the change; a later renaming of ``gain_sum`` left it unchanged
-byte for byte):
+The run of e8ad34f below was built from an empty build folder at 7
+threads. Its stages up to detailed routing ran before the commit, on files
+of the same content except that ``gain_sum`` was renamed later, which left
+the synthesized netlist unchanged byte for byte:
 
 ==================  ========================  ========================  ========================
-Stage               b1fa52f                   this RTL                  fast carries (s. 2)
+Stage               b1fa52f                   e8ad34f                   fast carries (s. 2)
 ==================  ========================  ========================  ========================
 placement           -0.61 / 0.82 / ideal      0.05 / 1.01 / ideal       -0.04 / 1.12 / ideal
 clock tree          -2.14 / -1.20 / 0.038     -0.33 / -0.13 / -0.003    -0.69 / 0.32 / 0.026
@@ -62,12 +63,13 @@ wire length         6.21 m                    6.03 m                    5.80 m
 
 Each cell gives core setup, host setup and hold in ns (hold with ideal
 clocks is not given for placement). At global route the
-worst core paths of this RTL are the interpolator's third coefficient
+worst core paths of e8ad34f are the interpolator's third coefficient
 (``u_farrow.g_lane[0].q2[0]`` to ``coef3[18]``, -1.03 ns) and the
 trajectory unit's delay step (``delay[145]`` to ``delay[143]``, -0.99 ns);
 the worst host paths run from ``cmd_tvalid`` to ``cmd_tready`` and to the
 status queue's clock gates (-0.66 and -0.54 ns). No ring pointer path is
-among them. The core registers' arrivals spread over 0.81 ns at slow
+among them. The interpolator path has 7.5 ns of data and pays 0.68 ns of
+clock skew (launch at 4.77 ns, capture at 4.10 ns). The core registers' arrivals spread over 0.81 ns at slow
 (insertion 4.12 to 4.94 ns).
 
 2 Fast Carries in the Trajectory Unit
@@ -81,12 +83,28 @@ with Brent-Kung carries (301,228 against 289,254 um2) and 8.5% more with
 Kogge-Stone. Left out for the whole design with Brent-Kung carries, the
 logic grew by 5% (420,585 um2) and the buffers by a third.
 
-A trial left out the generic pass for the trajectory unit's sums alone: the
-unit's adders were mapped first, and the generic pass then ran on every
-other object (``flow/synth.tcl`` of the trial; a selection by source
-attribute matched too few objects, since mapped cells lose it, and its
-first form left the phase sum a ripple of 90 gates, -8.83 ns at
-placement). The logic came to 393,229 um2. The table in section 1 gives
+A trial left out the generic pass for the trajectory unit's sums alone.
+Their adders were mapped first, and the generic pass then ran on every
+other object, in place of the two ``synth`` calls of ``flow/synth.tcl``::
+
+  synth -top $::env(TOP) -run :fine
+  select -set before */*
+  techmap -map +/techmap.v a:src=*traj_unit.sv* a:src=*traj_product_tree.sv* %u t:\$alu %i
+  select -set fast_carry */* @before %d
+  synth -top $::env(TOP) -run fine: -noabc {*}$extra_map
+  select -set generic */* @fast_carry %d
+  abc @generic
+  opt -fast
+  flatten
+  opt
+
+A first form took its selection of the unit's cells, by their source
+attribute, before the sums were mapped. The cells that the mapping made
+were not in it, so the generic pass ran on the sums as well and left the
+phase sum a ripple of about 90 gates (-8.83 ns at placement). Selecting
+by source attribute after the fine step matched 7,852 objects only, since
+mapped cells lose the attribute, and was not taken further.
+The logic came to 393,229 um2. The table in section 1 gives
 the trial up to global route: overflow fell from 99 to 13 and the wire
 length by 4%, but core setup was 0.35 ns worse and hold 0.23 ns worse at
 global route, with the phase sum from ``update_1_dup`` and the anchor
@@ -141,3 +159,32 @@ reroute routes only the unrouted nets, and nets left in violation are
 routed again, twice at most (``flow/eco.tcl``, ``flow/reroute.tcl``). The
 touch-up stages after it repair slew, capacitance, setup by sizing and
 hold on the rerouted wires.
+
+4 Final Revision
+================
+
+The final revision was taken to global route with the files of e8ad34f, its
+pins and seed from the base trial of section 1 (7 threads), and again with
+the fast carries of section 2 (pins and seed from that trial):
+
+==================  ========================  ========================
+Stage               e8ad34f                   fast carries
+==================  ========================  ========================
+clock tree          -0.67 / -0.71 / 0.030     -3.85 / 0.32 / 0.034
+global route        -5.83 / -0.69 / -0.383    -4.18 / -0.73 / -0.515
+overflow (boxes)    8,290 (3,296)             1,090 (700)
+wire length         6.98 m                    6.27 m
+==================  ========================  ========================
+
+With e8ad34f the overflow is that of the seventh round (8,169).
+Binned in 200 um squares, 3,007 of the 8,290 lie at x 2,000 to 2,200 um,
+y 600 to 800 um, and 7,736 in all at x 1,800 to 2,400 um, y 0 to 800 um:
+the band's east end and the strip below it beside the south-east macros.
+The nets named most often in the congested boxes are the trajectory unit's
+pending registers (``u_traj.u_pending.g_tap[N].entry_segment``), their
+gated clock leaves and the ring's head and data (``kf_head``,
+``kf_data``). Global placement reported a minimum feasible density of 0.97
+(cell area over free area, with padding). With the fast carries the
+overflow fell to 1,090 and the wire length by 10%, for the same cell area
+within 0.2%, but core setup after the tree was 3.2 ns worse. Neither was
+routed.
