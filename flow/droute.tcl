@@ -7,6 +7,7 @@ set_routing
 
 # ------------------------------------------------------------------ route
 detailed_route -droute_end_iter $::env(DRT_ITERATIONS) -output_drc $::env(REPORT).drc.rpt -verbose 1
+route_violations $::env(REPORT).drc.rpt $::env(REPORT).congestion_last
 
 # ------------------------------------------------------------------ antennas
 # Reported only, as at global route.

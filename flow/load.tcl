@@ -177,6 +177,44 @@ proc set_routing {} {
     }
 }
 
+# Nets named in a detailed-routing report of violations, supply nets aside
+proc violation_nets {report_file} {
+    set nets [dict create]
+    set report [open $report_file]
+    set text [read $report]
+    close $report
+    foreach {- names} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+        foreach source [split [string trim $names] " "] {
+            if {![regexp {^net:(.*)$} $source - name]} continue
+            set net [[ord::get_db_block] findNet $name]
+            if {$net eq "NULL"} { set net [[ord::get_db_block] findNet [string map {\\ {}} $name]] }
+            if {$net eq "NULL"} { error "route: net $name of the DRC report not found" }
+            if {![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+    }
+    return $nets
+}
+
+# Nets that detailed routing leaves in violation lose their wires and are
+# routed again from a new global route, twice at most. On the ECO database
+# of b1fa52f one net, detoured 300 um west of its pins, kept four and then
+# three Metal5 shorts with the supply straps from the 31st of 64 passes to
+# the last, and was routed clean so in four passes (runs/closure_round8.rst).
+proc route_violations {report_file congestion_base} {
+    for {set attempt 1} {$attempt <= 2} {incr attempt} {
+        set nets [violation_nets $report_file]
+        if {[dict size $nets] == 0} return
+        puts "route: [dict size $nets] nets in violation lose their wires"
+        dict for {name net} $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -allow_congestion -congestion_iterations $::env(GRT_ITERATIONS) \
+            -congestion_report_file $congestion_base$attempt.rpt
+        detailed_route -droute_end_iter $::env(DRT_ITERATIONS) -output_drc $report_file -verbose 1
+    }
+}
+
 proc set_dont_use_cells {} {
     set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
                   sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_dfrbp_1}

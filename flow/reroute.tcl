@@ -50,39 +50,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     detailed_route -droute_end_iter $::env(DRT_ITERATIONS) -output_drc $::env(REPORT).drc.rpt -verbose 1
 }
 # ------------------------------------------------------------------ last violations
-# Nets that the router leaves in violation lose their wires and are routed
-# again from new guides. On the ECO database of b1fa52f one net, detoured
-# 300 um west of its pins, kept three Metal5 shorts with the supply straps
-# through the last 40 passes (runs/closure_round8.rst).
-proc violation_nets {report_file} {
-    set nets [dict create]
-    set report [open $report_file]
-    set text [read $report]
-    close $report
-    foreach {- names} [regexp -all -inline {srcs: ([^\n]*)} $text] {
-        foreach source [split [string trim $names] " "] {
-            if {![regexp {^net:(.*)$} $source - name]} continue
-            set net [[ord::get_db_block] findNet $name]
-            if {$net eq "NULL"} { set net [[ord::get_db_block] findNet [string map {\\ {}} $name]] }
-            if {$net eq "NULL"} { error "reroute: net $name of the DRC report not found" }
-            if {![$net isSpecial]} { dict set nets [$net getName] $net }
-        }
-    }
-    return $nets
-}
-
-for {set attempt 1} {$attempt <= 2} {incr attempt} {
-    set nets [violation_nets $::env(REPORT).drc.rpt]
-    if {[dict size $nets] == 0} break
-    puts "reroute: [dict size $nets] nets in violation lose their wires"
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    global_route -allow_congestion -congestion_iterations $::env(GRT_ITERATIONS) \
-        -congestion_report_file $::env(REPORT).congestion_last$attempt.rpt
-    detailed_route -droute_end_iter $::env(DRT_ITERATIONS) -output_drc $::env(REPORT).drc.rpt -verbose 1
-}
+route_violations $::env(REPORT).drc.rpt $::env(REPORT).congestion_last
 check_antennas -report_file $::env(REPORT).antenna.txt
 save_stage $::env(OUT)
 

@@ -184,7 +184,13 @@ export HOLD_MARGIN          := 0.05
 # ---------------------------------------------------------------- routing
 # Signals on Metal1 to Metal5; antenna repair keeps a margin below the rule.
 export ANTENNA_MARGIN := 20
-export DRT_ITERATIONS := 64
+# Detailed-routing passes; the nets still in violation after them are routed
+# again from a new global route (route_violations in flow/load.tcl). The run
+# of b1fa52f routed clean after 19 passes. The run of e8ad34f reached 3
+# violations at its 33rd pass and held them to the 41st and later, in
+# passes of 3 s to 9 minutes, and the reroute trial on b1fa52f held 3 or 4
+# from its 31st pass to its 64th.
+export DRT_ITERATIONS := 32
 # diode rounds after the ECO's reroute, each a global and detailed route
 export ANTENNA_ROUNDS := 2
 # Jumper passes on the reroute's global routes, ahead of its detailed

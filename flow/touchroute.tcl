@@ -32,6 +32,7 @@ for {set round 1} {$round <= $::env(TOUCH_ANTENNA_ROUNDS)} {incr round} {
         -congestion_report_file $::env(REPORT).congestion_round$round.rpt
     detailed_route -droute_end_iter $::env(DRT_ITERATIONS) -output_drc $::env(REPORT).drc.rpt -verbose 1
 }
+route_violations $::env(REPORT).drc.rpt $::env(REPORT).congestion_last
 check_antennas -report_file $::env(REPORT).antenna.txt
 save_stage $::env(OUT)
 

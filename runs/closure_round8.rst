@@ -188,3 +188,25 @@ gated clock leaves and the ring's head and data (``kf_head``,
 overflow fell to 1,090 and the wire length by 10%, for the same cell area
 within 0.2%, but core setup after the tree was 3.2 ns worse. Neither was
 routed.
+
+5 Run of e8ad34f, Base
+======================
+
+The base run of e8ad34f (``make THREADS=7``, from an empty build folder)
+went on from global route (section 1) into detailed routing at 08:24. Its
+violations fell from 29,860 after the first pass to 564 after the tenth,
+96 after the 16th, 36 after the 27th and 3 at the 33rd, where they stayed
+(two Metal2 shorts and one Metal4 spacing) to the 41st pass and later. The
+passes took 3 s to 15 minutes, most of the later ones on one core, against
+19 passes to no violation for b1fa52f.
+
+Both routings that held a few violations for many passes ended with the
+same kind of remainder: a handful of nets whose wires the router could not
+mend in place. The flow now stops detailed routing after 32 passes
+(``DRT_ITERATIONS``, 64 before) and routes every net still in violation
+again from a new global route, twice at most (``route_violations`` in
+``flow/load.tcl``), in the first routing, the reroute and the touch-up's
+routing. On the reroute trial's database (9 shorts of one net after its
+diode rounds) the one net lost its wires and was routed clean in four
+passes, about 12 minutes at 4 threads, most of it in global routing and
+pin access.
