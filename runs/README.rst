@@ -18,6 +18,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - host_clk WNS (ns)
      - Hold WNS (ns)
      - Overflow
+     - Route violations
      - Utilization
    * - open channels
      - global route
@@ -25,6 +26,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 0.60
      - -0.60
      - 17,191
+     - .
      - not measured
    * - soft channels
      - global route
@@ -32,6 +34,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 0.71
      - -0.62
      - 7,830
+     - .
      - 53.8%
    * - 80 um channels
      - global route
@@ -39,6 +42,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 0.65
      - -0.62
      - 7,898
+     - .
      - 54.0%
    * - base arrangement, density 0.90
      - global route
@@ -46,6 +50,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 0.19
      - -0.61
      - 5,516
+     - .
      - not measured
    * - gap east, density 0.90
      - global route
@@ -53,6 +58,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 0.28
      - -0.62
      - 2,971
+     - .
      - not measured
    * - gap closed, density 0.90
      - global route
@@ -60,6 +66,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 0.39
      - -0.63
      - 1,547
+     - .
      - not measured
    * - gap and strip closed, density 0.90
      - global route
@@ -67,6 +74,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.18
      - -0.63
      - 350
+     - .
      - not measured
    * - gap east, gap and strip closed, density 0.90
      - global route
@@ -74,6 +82,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 0.36
      - -0.62
      - 427
+     - .
      - not measured
    * - base arrangement, density 0.95
      - global route
@@ -81,6 +90,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.12
      - -0.62
      - 5,548
+     - .
      - not measured
    * - gap east, gap and strip closed, density 0.95
      - global route
@@ -88,6 +98,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 0.24
      - -0.62
      - 553
+     - .
      - not measured
    * - gap and strip closed, density 0.95
      - global route
@@ -95,6 +106,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 0.33
      - -0.62
      - 395
+     - .
      - 53.4%
    * - Booth netlist, density 0.60
      - placement
@@ -102,6 +114,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 0.66
      - -0.65
      - not routed
+     - .
      - not measured
    * - Booth netlist, density 0.90
      - placement
@@ -109,6 +122,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 0.39
      - -0.65
      - not routed
+     - .
      - not measured
    * - Booth netlist, density 0.95
      - placement
@@ -116,6 +130,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 0.34
      - -0.65
      - not routed
+     - .
      - not measured
    * - density 0.90, 60 repair passes
      - placement
@@ -123,6 +138,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 0.39
      - -0.65
      - not routed
+     - .
      - not measured
    * - gap and strip closed, density 0.95
      - placement
@@ -130,6 +146,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - not measured
      - -0.62
      - not routed
+     - .
      - 53.4%
    * - gap and strip closed, density 0.95, no Booth
      - global route
@@ -137,6 +154,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 0.80
      - -0.62
      - 319
+     - .
      - 53.0%
    * - gap and strip closed, density 0.95, no Booth
      - placement
@@ -144,6 +162,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 1.00
      - -0.65
      - not routed
+     - .
      - 53.0%
    * - committed flow with scan chains
      - global route
@@ -151,6 +170,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 0.79
      - -0.61
      - 556
+     - .
      - 53.0%
    * - committed flow with scan chains
      - placement
@@ -158,6 +178,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 0.94
      - -0.66
      - not routed
+     - .
      - 53.0%
    * - first pass, per-lane mu registers
      - placement
@@ -165,6 +186,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 0.41
      - ideal clocks
      - not routed
+     - .
      - 53%
    * - first pass
      - clock tree and repair
@@ -173,12 +195,14 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - +0.83
      - not routed
      - .
+     - .
    * - first pass
      - global route
      - -1.57 / -50.3
      - 0.03
      - +0.77
      - 760
+     - .
      - .
    * - first pass
      - detailed route, extracted
@@ -187,18 +211,21 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - +0.77 (func)
      - 8 router shorts
      - .
+     - .
    * - first pass, sign-off run 1
      - final layout
      - -2.65 (125 endpoints)
      - met
      - -1.28 (shift)
      - 8 shorts
+     - .
      - 57.0%
    * - closure, b3188a7 (sign-off wire values)
      - clock tree
      - -1.63 / -16.6
      - -0.86
      - +0.04 (func, fast); +0.04 (shift)
+     - .
      - .
      - .
    * - closure, b3188a7 (sign-off wire values)
@@ -208,12 +235,14 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.30 (fast)
      - 1,054
      - .
+     - .
    * - closure round 2, new RTL, density 0.95
      - global route before the tree
      - -2.02 / -70.7
      - 0.03
      - -0.57
      - 383
+     - .
      - .
    * - same placement, upright stacks thinned
      - global route before the tree
@@ -222,12 +251,14 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.57
      - 333
      - .
+     - .
    * - closure round 2, density 0.80
      - global route before the tree
      - -3.10 / -96.6
      - 0.12
      - -0.56
      - 1,130
+     - .
      - .
    * - closure round 2, committed settings
      - global route before the tree
@@ -236,11 +267,13 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.55
      - 450
      - .
+     - .
    * - clean run of 5cc1a6c
      - clock tree
      - -1.08 / -17.9
      - -1.24
      - +0.040 (fast)
+     - .
      - .
      - .
    * - clean run of 5cc1a6c
@@ -250,6 +283,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.24 (fast)
      - 6,820
      - .
+     - .
    * - flat north ring, 67bd81a
      - global route before the tree
      - -1.00 / -49.0
@@ -257,11 +291,13 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.58
      - 0
      - .
+     - .
    * - flat north ring, 67bd81a
      - clock tree
      - -0.55 / -4.8
      - -0.88
      - +0.027 (fast)
+     - .
      - .
      - .
    * - flat north ring, 67bd81a
@@ -271,6 +307,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.12 (fast)
      - 0
      - .
+     - .
    * - clean run of 67bd81a
      - detailed route, extracted
      - -1.68 / -40.6
@@ -278,18 +315,21 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.38 (slow)
      - 0 router violations
      - .
+     - .
    * - clean run of 67bd81a, sign-off
      - final layout
      - -4.20 (76 endpoints)
      - -0.47
      - -0.038 (fast)
      - DRC clean
+     - .
      - 57.7%
    * - ECO on 67bd81a's routed database, unchanged cells locked
      - ECO and reroute of the touched nets, extracted
      - -3.63 / -40.9
      - -1.06
      - +0.032 (fast)
+     - .
      - .
      - .
    * - same ECO, every net routed again
@@ -299,9 +339,11 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.0001 (slow)
      - .
      - .
+     - .
    * - repair on global routes, 67bd81a's tree database
      - global route, sizing, swaps and buffering
      - -3.04
+     - .
      - .
      - .
      - .
@@ -313,9 +355,11 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.12 (fast)
      - .
      - .
+     - .
    * - new RTL, ABC 5,800 ps
      - placement
      - -0.26
+     - .
      - .
      - .
      - .
@@ -327,11 +371,13 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - .
      - .
      - .
+     - .
    * - first release attempt, 3461d02
      - clock tree
      - -0.29 / -2.4
      - +0.43
      - +0.036 (fast)
+     - .
      - .
      - .
    * - first release attempt, 3461d02
@@ -341,12 +387,14 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.88 (fast)
      - 85
      - .
+     - .
    * - third release attempt, ff031fa
      - global route (stopped)
      - -6.25 / -154.1
      - -0.53
      - -0.82 (fast)
      - 1,141
+     - .
      - .
    * - fourth release attempt, f70b0bf
      - global route (stopped, GRT-0232)
@@ -355,10 +403,12 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.87 (slow)
      - 83
      - .
+     - .
    * - clean run of 0906316
      - placement
      - +0.12
      - +0.37
+     - .
      - .
      - .
      - .
@@ -369,6 +419,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - +0.036 (fast)
      - .
      - .
+     - .
    * - clean run of 0906316
      - global route
      - -4.74 / -125.0
@@ -376,11 +427,13 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.87 (slow)
      - 83
      - .
+     - .
    * - clean run of 0906316
      - detailed route, extracted
      - -5.06 / -133.6
      - -0.45
      - -0.23 (fast)
+     - .
      - .
      - .
    * - balanced branches on 0906316's placement
@@ -390,10 +443,12 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.12 (fast)
      - 1 box
      - .
+     - .
    * - trial, RTL T8 and T9
      - placement
      - -0.67 / -2.3
      - +0.85
+     - .
      - .
      - .
      - .
@@ -404,6 +459,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - +0.043 (fast)
      - .
      - .
+     - .
    * - trial, RTL T8 and T9
      - global route, repaired
      - -1.80 / -31.1
@@ -411,11 +467,13 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.09 (fast)
      - 4 boxes
      - .
+     - .
    * - trial, RTL T8 and T9
      - detailed route, extracted
      - -1.68 / -38.1
      - -1.07
      - -0.17 (slow)
+     - .
      - .
      - .
    * - trial, RTL T8 and T9
@@ -425,6 +483,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.21 (fast)
      - 35 boxes
      - .
+     - .
    * - trial, RTL T8 to T10
      - global route, 50 passes, repaired
      - -1.17 / -36.2
@@ -432,10 +491,12 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.79 (slow)
      - 0
      - .
+     - .
    * - release run of 6c18bec, base
      - placement
      - -0.09 / -0.1
      - +0.74
+     - .
      - .
      - .
      - .
@@ -446,12 +507,14 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - +0.015 (fast)
      - .
      - .
+     - .
    * - release run of 6c18bec, base
      - global route, repaired
      - -1.17 / -36.2
      - -2.85
      - -0.79 (slow)
      - 0
+     - .
      - .
    * - release run of 6c18bec, base
      - detailed route, extracted
@@ -460,12 +523,14 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.43 (slow)
      - .
      - .
+     - .
    * - release run of 6c18bec, base
      - final, sign-off
      - -1.67 / -20.6
      - -4.77
      - -0.18 (fast)
      - 6 boxes
+     - .
      - 59.3%
    * - release run of 6c18bec, final revision
      - global route, no repair
@@ -474,10 +539,12 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -1.44 (slow)
      - 6,750 boxes
      - .
+     - .
    * - trial of 3504951 (T11), base
      - placement
      - -0.04 / -0.0
      - +0.54
+     - .
      - .
      - .
      - .
@@ -488,6 +555,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - +0.034 (fast)
      - .
      - .
+     - .
    * - trial of 3504951 (T11), base
      - global route, repaired
      - -1.90 / -23.0
@@ -495,10 +563,12 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.07 (slow)
      - 0
      - .
+     - .
    * - trial of 3504951 (T11), final revision
      - placement
      - -1.58 / -16.0
      - +0.74
+     - .
      - .
      - .
      - .
@@ -509,6 +579,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - +0.038 (fast)
      - .
      - .
+     - .
    * - trial of 3504951 (T11), final revision
      - global route, no repair
      - -15.59 / -560.9
@@ -516,10 +587,12 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -1.96 (slow)
      - 18,727
      - .
+     - .
    * - trial of 241ddbb (T12), base
      - placement
      - +0.04 / 0.0
      - +0.39
+     - .
      - .
      - .
      - .
@@ -530,11 +603,13 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - .
      - .
      - .
+     - .
    * - run of 674b6de (east strip open), base
      - clock tree
      - -1.97 / -46.5
      - -0.96
      - +0.043 (fast)
+     - .
      - .
      - .
    * - run of 674b6de (east strip open), base
@@ -544,10 +619,12 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -2.27 (slow)
      - 4,415
      - .
+     - .
    * - run of 674b6de (east strip open), final revision
      - placement
      - -0.69 / -4.3
      - +0.67
+     - .
      - .
      - .
      - .
@@ -558,10 +635,12 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - +0.015 (fast)
      - .
      - .
+     - .
    * - run of 9048649, base
      - placement
      - +0.04 / 0.0
      - +0.39
+     - .
      - .
      - .
      - .
@@ -572,6 +651,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - +0.028 (fast)
      - .
      - .
+     - .
    * - run of 9048649, base
      - global route, repaired
      - -0.94 / -22.3
@@ -579,12 +659,14 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.26 (fast)
      - 0
      - .
+     - .
    * - run of 9048649, base
      - detailed route, extracted
      - -1.19 / -4.8
      - -2.57
      - -0.16 (fast)
      - .
+     - 0
      - .
    * - run of 9048649, base
      - ECO and reroute, extracted
@@ -593,11 +675,13 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.01 (fast)
      - .
      - .
+     - .
    * - run of 2c7b5a1, base
      - touch-up, extracted
      - -0.97 / -5.3
      - -4.36
      - +0.045 (fast)
+     - .
      - .
      - 58.9%
    * - run of 2c7b5a1, base
@@ -606,11 +690,13 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -4.36
      - +0.045 (fast)
      - .
+     - .
      - 58.9%
    * - run of 9048649, final revision, seeded
      - placement
      - -0.04 / -0.0
      - +0.87
+     - .
      - .
      - .
      - .
@@ -621,6 +707,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - +0.045 (fast)
      - .
      - .
+     - .
    * - run of 9048649, final revision, seeded
      - global route, no repair
      - -11.27 / -328.6
@@ -628,10 +715,12 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -1.05 (slow)
      - 7,013
      - .
+     - .
    * - run of 21a3fab, base
      - placement
      - -0.61 / -0.6
      - +0.82
+     - .
      - .
      - .
      - .
@@ -642,6 +731,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - +0.038 (fast)
      - .
      - .
+     - .
    * - run of 21a3fab, base
      - global route, no repair
      - -3.05 / -107.7
@@ -649,10 +739,12 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -1.92 (slow)
      - 410
      - .
+     - .
    * - run of 245d0ca (strip open, halo 4 um), base
      - placement
      - -0.22 / -0.5
      - +0.68
+     - .
      - .
      - .
      - .
@@ -663,6 +755,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - +0.033 (fast)
      - .
      - .
+     - .
    * - run of 245d0ca (strip open, halo 4 um), base
      - global route, no repair
      - -5.89 / -155.3
@@ -670,10 +763,12 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -1.85 (slow)
      - 1,986
      - .
+     - .
    * - run of 245d0ca (strip open, halo 4 um), final revision, seeded
      - placement
      - -0.41 / -1.1
      - +0.79
+     - .
      - .
      - .
      - .
@@ -684,6 +779,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - +0.037 (fast)
      - .
      - .
+     - .
    * - run of 245d0ca (strip open, halo 4 um), final revision, seeded
      - global route, no repair
      - -7.82 / -225.3
@@ -691,10 +787,12 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -3.00 (slow)
      - 2,879
      - .
+     - .
    * - run of c41a9af with STRIP_OPEN=1, base
      - clock tree
      - -0.31 / -1.0
      - -0.09
+     - .
      - .
      - .
      - .
@@ -705,10 +803,12 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -1.73 (slow)
      - 964
      - .
+     - .
    * - run of c41a9af with STRIP_OPEN=1, final revision, seeded
      - clock tree
      - -0.49 / -1.5
      - -0.44
+     - .
      - .
      - .
      - .
@@ -719,10 +819,12 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.68 (slow)
      - 2,696
      - .
+     - .
    * - run of c41a9af, final revision, seeded
      - placement
      - -0.47 / -2.0
      - +0.97
+     - .
      - .
      - .
      - .
@@ -733,6 +835,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - .
      - .
      - .
+     - .
    * - run of c41a9af, final revision, seeded
      - global route, no repair
      - -13.12 / -557.7
@@ -740,10 +843,12 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.84 (slow)
      - 10,501
      - .
+     - .
    * - trial of c41a9af, final revision, placer's buffers not kept
      - placement
      - -0.59 / -2.0
      - +0.16
+     - .
      - .
      - .
      - .
@@ -754,12 +859,14 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - .
      - .
      - .
+     - .
    * - trial of c41a9af, final revision, placer's buffers not kept
      - global route, no repair
      - -22.64 / -930.4
      - -1.87
      - -1.58 (slow)
      - 39,294
+     - .
      - .
    * - trial of c41a9af, base, router reserve 0.50/0.20/0.10/0.05, 50 passes
      - global route, no repair
@@ -768,12 +875,14 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.77 (slow)
      - 33
      - .
+     - .
    * - trial of c41a9af, base, same reserve, 5 passes
      - global route, no repair
      - -2.90 / -86.2
      - -1.52
      - -0.15 (fast)
      - 503
+     - .
      - .
    * - trial of c41a9af, final revision, same reserve, 50 passes
      - global route, no repair
@@ -782,10 +891,12 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -4.52 (slow)
      - 8,169
      - .
+     - .
    * - trial of b1fa52f, final revision, no placement padding
      - placement
      - -0.05 / -0.1
      - +0.59
+     - .
      - .
      - .
      - 79.3%
@@ -796,6 +907,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - +0.030 (fast)
      - .
      - .
+     - .
    * - trial of b1fa52f, final revision, no placement padding
      - global route, no repair
      - -10.17 / -910.0
@@ -803,10 +915,12 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.59 (fast)
      - 32,103
      - .
+     - .
    * - run of a6c2f85 (T14, reverted), base
      - placement
      - -0.34 / -0.7
      - +0.39
+     - .
      - .
      - .
      - 93.3%
@@ -817,12 +931,14 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - +0.032 (fast)
      - .
      - .
+     - .
    * - run of a6c2f85 (T14, reverted), base
      - global route, no repair
      - -4.39 / -108.7
      - -2.22
      - -0.084 (slow)
      - 46
+     - .
      - .
    * - run of b1fa52f, base
      - global route, no repair
@@ -831,16 +947,19 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.41 (fast)
      - 55
      - .
+     - .
    * - run of b1fa52f, base
      - detailed route, extracted
      - -3.52 / -92.0
      - -2.61
      - -0.22 (fast)
      - .
+     - 0
      - .
    * - run of b1fa52f, base
      - ECO, setup sizing estimate
      - -2.38 / -37.4
+     - .
      - .
      - .
      - .
@@ -852,11 +971,13 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - .
      - .
      - .
+     - .
    * - run of e8ad34f, base
      - clock tree
      - -0.33 / -1.3
      - -0.13
      - -0.003 (fast)
+     - .
      - .
      - .
    * - run of e8ad34f, base
@@ -866,10 +987,12 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.126 (fast)
      - 99
      - .
+     - .
    * - trial, base, fast carries in the trajectory unit
      - placement
      - -0.04 / -0.0
      - 1.12
+     - .
      - .
      - .
      - .
@@ -880,6 +1003,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 0.026 (fast)
      - .
      - .
+     - .
    * - trial, base, fast carries in the trajectory unit
      - global route, no repair
      - -1.38 / -93.8
@@ -887,11 +1011,13 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.358 (fast)
      - 13
      - .
+     - .
    * - trial of e8ad34f, final revision
      - clock tree
      - -0.67 / -5.2
      - -0.71
      - 0.030 (fast)
+     - .
      - .
      - .
    * - trial of e8ad34f, final revision
@@ -901,11 +1027,13 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.383 (fast)
      - 8,290
      - .
+     - .
    * - trial, final revision, fast carries
      - clock tree
      - -3.85 / -205.0
      - 0.32
      - 0.034 (fast)
+     - .
      - .
      - .
    * - trial, final revision, fast carries
@@ -915,16 +1043,28 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - -0.515 (fast)
      - 1,090
      - .
+     - .
+   * - run of e8ad34f, base
+     - detailed route, stopped in the 41st pass
+     - .
+     - .
+     - .
+     - .
+     - 3
+     - .
    * - trial on the ECO database of b1fa52f
      - reroute of the ECO's nets only, extracted
      - -4.20 / -109.6
      - -4.10
      - -0.30 (slow)
      - .
+     - 9
      - .
 
-The first three runs are recorded in First route trial on the RTL, and the
-others in Macro arrangement trials. The placement rows are recorded in Placed
+Route violations are the detailed router's own count at the end of the
+stage, given where the round's record states it; the sign-off runs' DRC
+results are in their records. The first three runs are recorded in First
+route trial on the RTL, and the others in Macro arrangement trials. The placement rows are recorded in Placed
 Setup Closure on core_clk. The two rows before those are the flow
 after Booth multipliers were dropped. The two rows after them are the committed
 flow with the scan chains stitched after placement, whose scan wiring adds

@@ -186,7 +186,10 @@ gated clock leaves and the ring's head and data (``kf_head``,
 ``kf_data``). Global placement reported a minimum feasible density of 0.97
 (cell area over free area, with padding). With the fast carries the
 overflow fell to 1,090 and the wire length by 10%, for the same cell area
-within 0.2%, but core setup after the tree was 3.2 ns worse. Neither was
+within 0.2%, but core setup after the tree was 3.2 ns worse. The detailed
+routing of the trial with fast carries went from 34,248 violations after
+the first pass to 13,851, 4,837 and 3,152 after the second, fourth and
+ninth (2 h 20 min at 7 threads) and was stopped; the other was not
 routed.
 
 5 Run of e8ad34f, Base
@@ -196,9 +199,11 @@ The base run of e8ad34f (``make THREADS=7``, from an empty build folder)
 went on from global route (section 1) into detailed routing at 08:24. Its
 violations fell from 29,860 after the first pass to 564 after the tenth,
 96 after the 16th, 36 after the 27th and 3 at the 33rd, where they stayed
-(two Metal2 shorts and one Metal4 spacing) to the 41st pass and later. The
-passes took 3 s to 15 minutes, most of the later ones on one core, against
-19 passes to no violation for b1fa52f.
+(two Metal2 shorts and one Metal4 spacing) through the 41st pass, which
+was stopped after 20 minutes, when the round ended. The passes took 3 s to
+15 minutes, most of the later ones on one core, against 19 passes to no
+violation for b1fa52f. The run has no extracted database, ECO or sign-off
+verdict.
 
 Both routings that held a few violations for many passes ended with the
 same kind of remainder: a handful of nets whose wires the router could not
@@ -210,3 +215,21 @@ routing. On the reroute trial's database (9 shorts of one net after its
 diode rounds) the one net lost its wires and was routed clean in four
 passes, about 12 minutes at 4 threads, most of it in global routing and
 pin access.
+
+6 Not Done
+==========
+
+- No run of this round reached extraction, the ECO or sign-off:
+  ``signoff/pending`` and runs/signoff.csv keep the figures of 2c7b5a1,
+  and the README's targets table stays on that run.
+- The stop after 32 passes and ``route_violations`` were tried only on
+  the reroute trial's database, not in a full run.
+- The timing cost of routing only the ECO's nets (section 3) was measured
+  on b1fa52f only; the touch-up stages' repair after it was not run on
+  that database.
+- The fast carries were not kept, and why they lower the overflow in both
+  revisions was not found.
+- The core registers' arrival spread (0.81 ns at slow on e8ad34f) and the
+  clock tree's displacement of placed cells were not changed.
+- The final revision was not routed, so it has no sign-off, views or pin
+  table.

@@ -14,103 +14,50 @@ and pins (build selection `BOBR_CE_FINAL`).
 ![Base revision, final layout with fill, run of 2c7b5a1](doc/images/bobr_ce_final.png)
 
 **The design is not signed off.** Release 1.0 is declared at commit
-163fb2a, whose flow is that of 6c18bec (the later commits change only the
-sign-off record, the open items and documents). From one clean clone, the
-base revision was built by `make signoff THREADS=7` and signed off with
-`signoff run signoff/bobr_ce.toml --record` (SIGNOFF FAIL, 21 checks
-passed, failed only on open items that had been fixed) and then, with the
-open items brought up to date, `signoff run signoff/bobr_ce.toml --release`
-at 163fb2a: SIGNOFF FAIL, 26 checks passed, failed on the open items of
-antenna, slack, clocks and electrical (runs/excerpts/release_1.0_base.txt). In that run routing, DRC, LVS, the supply grid and IR drop
-were clean, and setup, hold, antennas, clock-pin slew and the electrical
-limits were open; `signoff/pending` now holds the figures of the later run
-of 2c7b5a1 described below.
+163fb2a, whose flow is that of 6c18bec. From one clean clone the base
+revision was built by `make signoff THREADS=7`, and
+`signoff run signoff/bobr_ce.toml --release` at 163fb2a gave SIGNOFF FAIL
+with 26 checks passed, failing on the open items of antenna, slack, clocks
+and electrical (runs/excerpts/release_1.0_base.txt). Routing, DRC, LVS, the
+supply grid and IR drop were clean in that run.
 
-The final revision did not reach sign-off in that run. Its global route
-left 14,189 overflows (6,750 congested boxes, 8.09 m of wire against
-4.79 m for the base), mostly over the south-east macros, and its detailed
-route still had 20,507 violations after three passes when it was stopped
-to leave time for the base's sign-off. Its bench, design and equivalence
-checks pass, but it has no routed database, no sign-off verdict and no
-hand-off views.
+The last sign-off run is that of 2c7b5a1 (`signoff run --record` on a
+clean clone): SIGNOFF OPEN, 24 checks passed, open on antenna, slack,
+clocks and electrical (runs/excerpts/signoff_2c7b5a1_base.txt).
+`signoff/pending`, runs/signoff.csv and the targets table below hold its
+figures. No later run has reached sign-off. The run of b1fa52f (seventh
+round) was stopped in its reroute, and the run of e8ad34f (eighth round,
+RTL T15 to T17 and the ring pointers kept apart) was stopped in its first
+detailed routing at the 41st pass, with 3 violations left from the 33rd
+pass on. At global route e8ad34f read -1.03 ns (core) and -0.66 ns (host),
+against -2.94 and -1.52 ns for b1fa52f (runs/closure_round8.rst).
 
-The fourth closure round (runs/closure_round4.rst) balanced the clock
-tree's gated branches, restructured three long RTL paths with proofs of
-equivalence (design review, rows T8 to T10), kept the shift-mode hold
-repair from moving placed cells, tightened slew repair and gave global
-routing 50 congestion passes. Against the last sign-off (67bd81a), core
-setup at slow went from -4.20 to -1.67 ns and the supply short, grid, IR
-and LVS faults are gone, while a host-clock path (-4.77 ns) and shift-mode
-hold at slow (-0.47 ns) got worse.
+The final revision has never been routed to the end. With the flow of this
+round its global route left 8,290 overflows in 3,296 congested boxes, nearly all at
+the band's east end (x 1,800 to 2,400 um, y 0 to 800 um), on the
+trajectory unit's pending registers and the ring's head and data nets. It
+has no sign-off verdict, no hand-off views and no pin table. A trial with
+the trajectory unit's sums kept out of synthesis's generic ABC pass left
+1,090 overflows (runs/closure_round8.rst, section 2), which is the lead
+for the next round.
 
-The fifth closure round (runs/closure_round5.rst) split two more RTL
-paths (design review, rows T11 and T12: the ring's free count and the
-trajectory unit's delay step), added a touch-up round of repairs and
-routing after the reroute (shift-mode hold, slew, capacitance, setup
-sizing, functional hold, antenna diodes), and seeded the final revision's
-placement from the base's. In a clean run of 9048649 the base routed
-without a violation and read -0.84 ns core and -3.67 ns host after the
-reroute (release run: -1.67 and -4.77 ns); the host's worst paths are now
-the ring's write-pointer increment, which synthesis merged into one macro
-wrapper's address register. The touch-up round then took hold to margin
-in both modes at every corner.
-`signoff run signoff/bobr_ce.toml --record` on that database (a clean
-clone of 2c7b5a1; its stages up to `14_shift` were built at 9048649, whose
-scripts for them are the same) gave **SIGNOFF OPEN, 24 checks passed**,
-open on antenna (107 nets), slack (setup at slow only: -4.36 ns host,
--0.97 ns core, both on the ring's pointer increments), clocks (one port
-register 0.59 ns after the mean, against 0.5 ns) and electrical (30 slew
-pins at slow); DRC, LVS, routing, grid, IR, hold, clock-pin slew and
-capacitance pass (runs/excerpts/signoff_2c7b5a1_base.txt). That run is not
-declared a release.
-The final revision's global route still overflows (7,013 overflows with
-the seed, 18,727 without): the placement area left by the macros, halos and
-channel blockages is 95% full for it (92% for the base), and its trajectory
-unit packs the band's east end. It has no routed database, sign-off verdict
-or views from this round.
+Each closure round has a record in runs/ with the tool's lines, the cause
+found, the fix and the figures before and after:
 
-The sixth closure round (runs/closure_round6.rst) gave each ring macro
-copies of the ring's pointers of its own (design review, row T13), so the
-pointers' increments no longer drive the wires to all six macros, and put
-antenna jumpers on the reroute's global routes, which need no free sites
-(98 jumpers on 91 of 237 nets in the base run of c41a9af). The new
-netlist fills the base's placement area to 93.1% (91.8% before), and its
-global route overflowed again (410 and 430 overflows at the band's east
-end, with two detoured nets at -14.3 ns), so the base run of c41a9af read
--14.79 ns core and -2.53 ns host once routed and extracted, and its
-reroute's detailed routing stalled at 17 violations and was stopped; it
-was not taken to sign-off in this round, and `signoff/pending` and
-runs/signoff.csv keep the figures of 2c7b5a1. Opening more placement area
-(the strip between the macro layers, the sample gap, a 4 um macro halo)
-was tried on both revisions at global route and moved the overflow into
-the opened corridors instead of removing it (964 to 2,879 overflows), so
-the floorplan was kept. The final revision, at 96.1% of its placement
-area, left 10,501 overflows at global route and was not routed. Less cell
-area or a macro arrangement that widens the band's east end is what is
-left to try.
-
-The seventh closure round (runs/closure_round7.rst) gave the router less
-capacity reserve on Metal3 to Metal5 and 15 congestion passes instead of
-50, and turned the antenna jumpers off. On the same clock-tree database
-the base's global route went from 430 overflows with two detoured nets
-(-14.31 ns) to 55 overflows without a detour (-2.94 ns core, -1.52 ns
-host), and the base run of b1fa52f routed without a violation after 19
-passes; extracted, it read -3.52 ns core (the gain step) and -2.61 ns host
-(the register read from the incoming command word) before the ECO. Its
-reroute, which routes every net again after the ECO, stood at 692
-violations after ten passes and was stopped when this round ended, so the
-run has no sign-off verdict, and `signoff/pending` and runs/signoff.csv still hold
-the figures of 2c7b5a1. A new form of the gain step (T14) looked 1.2 ns
-faster synthesized alone but was 1.45 ns slower in the flow and was
-reverted. The final revision still overflows (8,169 with the new reserve;
-32,103 without the placer's cell padding).
+| Round | Record | Main changes | Outcome |
+|---|---|---|---|
+| 4 | runs/closure_round4.rst | gated clock branches balanced; RTL T8 to T10 | release 1.0 run: -1.67 ns core, -4.77 ns host |
+| 5 | runs/closure_round5.rst | RTL T11, T12; touch-up round after the reroute | run of 2c7b5a1: SIGNOFF OPEN, 24 checks passed |
+| 6 | runs/closure_round6.rst | ring address copies (T13); antenna jumpers | base run of c41a9af overflowed (430), not signed off |
+| 7 | runs/closure_round7.rst | router reserve and 15 congestion passes; jumpers off | base run of b1fa52f routed clean, reroute stopped |
+| 8 | runs/closure_round8.rst | RTL T15 to T17; ring pointers kept; reroute of the ECO's nets only | run of e8ad34f: -1.03 / -0.66 ns at global route (b1fa52f: -2.94 / -1.52); its first detailed routing was stopped at 3 violations |
 
 ## Targets and results
 
 The table gives each target of the specification against the sign-off
 run of 2c7b5a1 for the base revision (`signoff run --record` on a clean
 clone; the release run of 163fb2a is in runs/excerpts/release_1.0_base.txt)
-and the run of c41a9af for the final revision, which was not routed.
+and the trial of e8ad34f for the final revision, which was taken to global route only.
 Timing is with extracted parasitics, propagated clocks, 5% derates and the
 specification's uncertainty, at the slow (1.08 V, 125 C), typical and fast
 (1.32 V, -40 C) corners. `signoff` figures come from that run; `flow`
@@ -119,19 +66,19 @@ same database.
 
 | Target | Specification | Base revision | Final revision | Source |
 |---|---|---|---|---|
-| core_clk setup | 8.138 ns, WNS >= 0 | -0.97 ns at slow (`u_ring.g_word[0].u_sram.read_addr[0]` to `u_ring.read_gray_q[7]`; next -0.49 ns, `u_traj.update_1` to `u_traj.gain[239]`); +3.27 ns at fast | not routed (-13.12 ns at global route, 10,501 overflows, repair skipped) | `signoff` slack, views |
+| core_clk setup | 8.138 ns, WNS >= 0 | -0.97 ns at slow (`u_ring.g_word[0].u_sram.read_addr[0]` to `u_ring.read_gray_q[7]`; next -0.49 ns, `u_traj.update_1` to `u_traj.gain[239]`); +3.27 ns at fast | not routed (-5.83 ns at global route, 8,290 overflows, repair skipped) | `signoff` slack, views |
 | host_clk setup | 10.0 ns | -4.36 ns at slow (`u_ring.g_word[0].u_sram.write_addr[0]` to `u_ring.u_write_sync.d[8]`; 118 endpoints of both clocks miss, 65 ns in all); +2.99 ns at fast | not routed | `signoff` slack |
 | Hold, func | >= 0 at every corner | +0.088 ns slow, +0.052 ns typical, +0.045 ns fast | not routed | `signoff` slack |
 | Hold, shift | >= 0 at every corner | +0.088 ns slow, +0.052 ns typical, +0.045 ns fast | not routed | `signoff` slack |
 | Cycles per sample | <= 8.0 | 8.0 (47,992 cycles / 5,999 samples) | 8.0 | bench `+test=workload` |
 | Latency at zero delay | <= 48 core cycles | 44 | 44 | bench `+test=latency` |
-| Cells | about 30,000 (lock: 60,000) | 98,126 cells in the synthesized netlist (49,023 logic cells, 8,438 registers) | 103,681 (c41a9af; its base: 99,071) | `signoff` size, synthesis report |
+| Cells | about 30,000 (lock: 60,000) | 98,126 cells in the synthesized netlist (49,023 logic cells, 8,438 registers) | 104,311 (e8ad34f; its base: 99,732) | `signoff` size, synthesis report |
 | Standard-cell area | 0.70 mm2 planned | 1.105 mm2 placed | not routed | `signoff` record |
-| Utilization | 50% at RTL freeze | 58.9% final (standard cells without fill over the core less the macros) | 96.1% of the free placement area in global placement (base of the same run: 93.1%) | flow utilization report, placer log |
-| Clock tree | fanout <= 8, macros ahead of the registers | core_clk 4.15 ns mean at slow (spread 1.06 ns), 1.72 ns at fast; host_clk 4.19 ns at slow (spread 0.48 ns), 1.73 ns at fast; history macro clock pins 0.77 to 0.81 ns ahead of their registers' mean at slow | -0.93 ns core, -0.40 ns host after the tree | flow tree report |
+| Utilization | 50% at RTL freeze | 58.9% final (standard cells without fill over the core less the macros) | 96.8% of the free placement area in global placement (base of the same run: 93.2%) | flow utilization report, placer log |
+| Clock tree | fanout <= 8, macros ahead of the registers | core_clk 4.15 ns mean at slow (spread 1.06 ns), 1.72 ns at fast; host_clk 4.19 ns at slow (spread 0.48 ns), 1.73 ns at fast; history macro clock pins 0.77 to 0.81 ns ahead of their registers' mean at slow | -0.67 ns core, -0.71 ns host after the tree | flow tree report |
 | Clock-pin slew | <= 150 ps at typical | 149 ps worst, none over | not routed | `signoff` clocks |
 | Port registers | within 0.5 ns of the mean | core_clk 0.59 ns at slow (`u_hist.capture[5][12]`, 1 of 73); host and shift mode met | not routed | `signoff` clocks |
-| Routing | Metal1 to Metal5, no violation | 4.41 m of wire, no violation | 10,501 overflows at global route | `signoff` routing, router log |
+| Routing | Metal1 to Metal5, no violation | 4.41 m of wire, no violation | 8,290 overflows at global route | `signoff` routing, router log |
 | Supply grid | one connected grid per net | clean | not routed | `signoff` grid |
 | Antennas | none | 107 nets over the ratio (for example 310 against 200) | not routed | `signoff` antenna |
 | Electrical | Liberty and macro limits | 30 slew pins at slow (worst 3.66 ns against 2.51), 13 at typical and 4 at fast on history `A_DIN[12]`; capacitance met | not routed | `signoff` electrical |
@@ -173,16 +120,21 @@ fill 50% of the core less the macros:
 
 ## Open items
 
-Each item below is a row of `signoff/pending` with the figure of the
-sign-off run of 2c7b5a1; runs/closure_round5.rst gives the causes found.
+The first four items are rows of `signoff/pending` with the figures of the
+sign-off run of 2c7b5a1 (runs/closure_round5.rst gives the causes found);
+the rest come from the later runs named.
 
-- Setup at slow misses by 4.36 ns (host) and 0.97 ns (core), both on the
-  ring's pointers: synthesis merged the write and read pointers with word
-  0's macro-wrapper address registers, which lie by that macro, so each
-  10-bit increment's gates drive long wires (0.05 to 0.13 pF at up to
-  1.2 ns of slew) into the Gray registers. The ring address copies of the
-  sixth round (T13) remove that structure, but no run with them has
-  reached sign-off. The next core path is the gain step (-0.49 ns).
+- Setup at slow misses by 4.36 ns (host) and 0.97 ns (core) on 2c7b5a1,
+  both on the ring's pointers, which synthesis had merged into one macro
+  wrapper's address registers. Synthesis now keeps the pointers apart
+  (design review, T13), and with RTL T15 to T17 (the register read, the
+  status report and the gain step) the run of e8ad34f read -1.03 ns (core)
+  and -0.66 ns (host) at global route, against -2.94 and -1.52 ns for
+  b1fa52f. Its worst core paths there are the interpolator's third
+  coefficient, which pays 0.68 ns of clock skew, and the trajectory unit's
+  delay step; its worst host paths run from `cmd_tvalid` to `cmd_tready`
+  and the status queue's clock gates. No run with these changes has
+  reached sign-off.
 - 107 nets stay over the antenna ratio: legalization in a full placement
   area moves most new diodes over 20 um from their pins, where they are
   dropped.
@@ -191,23 +143,24 @@ sign-off run of 2c7b5a1; runs/closure_round5.rst gives the causes found.
   its read capture registers at all eight banks.
 - 30 pins over the slew limit at slow, and history macro `A_DIN[12]` pins
   over the macro's limit at typical and fast.
-- The final revision overflows at global route (10,501 overflows on
-  c41a9af, 7,013 on 9048649, both seeded from the base's placement) and
-  was not routed, signed off or written as views; the pin table of the
-  integration notes is therefore not written. Global placement has 96% of
-  its free area filled for it; the openings tried in the sixth round moved
-  the overflow rather than removing it, and with the seventh round's router
-  reserve it still overflows 8,169 times (32,103 without cell padding).
-- With the ring address copies (T13) and the router's new reserve and
-  passes, the base's routed database of b1fa52f read -3.52 ns core (the
-  gain step, `update_1` to `gain[239]`) and -2.61 ns host (`cmd_tdata` to
-  `reg_rdata`: the register address comes straight from the incoming
-  command word) before the ECO. The ring pointers' paths read -0.54 ns
-  (host) and -1.63 ns (core) there: synthesis merged each pointer into
-  word 5's copy, at the north macro. That run has no sign-off verdict.
-- The clock-tree stage moves a fifth of the cells (5,411 over 20 um on
-  b1fa52f), and core setup drops by 1.5 ns or more between placement and
-  the tree.
+- The final revision overflows at global route (8,290 times on e8ad34f,
+  7,736 of them at the band's east end) and has never been routed to the
+  end, signed off or written as views, so the pin table of the integration notes is
+  not written. Keeping the trajectory unit's sums out of synthesis's
+  generic ABC pass took it to 1,090 overflows (and the base from 99 to 13)
+  but cost 0.35 ns of core setup on the base at global route; its detailed
+  routing stood at 3,152 violations after nine passes and was stopped.
+- Detailed routing converges slowly at the band's east end: the first
+  routing of e8ad34f held 3 violations from its 33rd pass on. The flow now
+  stops after 32 passes and routes the nets left in violation again
+  (runs/closure_round8.rst, section 5); no full run has used it yet.
+- The reroute after the ECO now routes only the nets the ECO touched. On
+  the ECO database of b1fa52f that took an hour instead of more than two,
+  but the rerouted nets detour, and setup read -4.20 ns (core) and
+  -4.10 ns (host) afterwards, against -3.52 and -2.61 ns before the ECO.
+- The core registers' arrivals spread over 0.81 ns at slow after the tree
+  on e8ad34f, and the clock-tree stage moves a fifth of the cells (5,411
+  over 20 um on b1fa52f).
 - The cell count is about three times the estimate.
 
 ## Tools
@@ -257,10 +210,11 @@ The stages are `synth`, `floorplan`, `macros`, `pins`, `scan`, `pdn`, `gpl`,
 `place`, `chains` (scan stitching), `cts` (port buffers, clock trees with
 the gated branches balanced, and repair), `route` (global routing with
 setup repair where at most 10 congested boxes are left, and detailed
-routing), `eco` (slew, setup, hold and
-antenna repair on the extracted routed database, then every net routed
-again, and two diode rounds; antenna jumpers on its global routes are off,
-`JUMPER_ROUNDS` turns them on),
+routing, after which the nets still in violation are routed again from a
+new global route), `eco` (slew, setup, hold and antenna repair on the
+extracted routed database, then the nets it touched routed again around
+the others' wires, and two diode rounds; antenna jumpers on its global
+routes are off, `JUMPER_ROUNDS` turns them on),
 `touchup` (on the rerouted wires: hold in shift mode, then slew,
 capacitance, setup sizing, functional hold and a second diode at each pin
 still over the antenna ratio, and the routing of only the nets these
