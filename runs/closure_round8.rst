@@ -135,7 +135,7 @@ the rest, on the routed database of b1fa52f at 4 threads:
   nets also lose their wires (2,866 nets, against 1,256): 21,646, 2,025,
   1,706 and 271 violations after the first four passes (7 to 3.5
   minutes each), then passes of about 2 minutes on one core: 106 after the
-  tenth, 17 after the 14th, 4 after the 31st and 3 after the last (64
+  tenth, 17 after the 14th, 4 from about the 31st and 3 at the last (64
   passes, 60 minutes). The 3 were Metal5 shorts with the supply straps of
   one net, ``_063796_``, whose three pins lie at x 706 to 764 um and which
   was routed 300 um west of them. The two diode rounds that followed (104
@@ -152,11 +152,12 @@ core). The worst path (``update_1`` to ``gain[223]``, the old gain step)
 ran through gates on 0.06 to 0.16 pF, among them a ``nand2_1`` on
 0.099 pF at 0.98 ns of slew: the nets that were routed again detour
 around the kept wires, as on the first clean run. The full reroute would
-avoid that, but took more time than a run can spend (section 4). The flow
+avoid that, but on b1fa52f it had not converged after two hours. The flow
 now takes the faster form: the ECO unroutes the nets on swapped pins as
 well (only those nets, not every net of the cell as in the trial), the
 reroute routes only the unrouted nets, and nets left in violation are
-routed again, twice at most (``flow/eco.tcl``, ``flow/reroute.tcl``). The
+routed again, twice at most (``flow/eco.tcl``, ``flow/reroute.tcl`` and
+``route_violations`` in ``flow/load.tcl``). The
 touch-up stages after it repair slew, capacitance, setup by sizing and
 hold on the rerouted wires.
 
