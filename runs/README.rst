@@ -1052,6 +1052,22 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - .
      - 3
      - .
+   * - run of 42e73a2, base
+     - clock tree
+     - -0.33 / -1.3
+     - -0.13
+     - -0.003 (fast)
+     - .
+     - .
+     - .
+   * - run of 42e73a2, base
+     - global route, no repair
+     - -1.22 / -84.6
+     - -0.60
+     - -0.544 (fast)
+     - 88
+     - .
+     - .
    * - trial on the ECO database of b1fa52f
      - reroute of the ECO's nets only, extracted
      - -4.20 / -109.6

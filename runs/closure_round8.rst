@@ -206,6 +206,17 @@ was stopped after 20 minutes, when the round ended. The passes took 3 s to
 violation for b1fa52f. The run has no extracted database, ECO or sign-off
 verdict.
 
+A clean run of 42e73a2 (``make THREADS=7 signoff`` from an empty build
+folder; its files differ from e8ad34f's only in the routing stages) gave
+the same placement and clock-tree figures to the last digit, but not the
+same global route: 88 overflows in 79 boxes against 99 in 89, -1.22 ns
+(core) and -0.60 ns (host) against -1.03 and -0.66 ns, and hold -0.54 ns
+at fast against -0.126 ns, from the trajectory unit's pending registers to
+the ring's read-address copies (``g_word[2].read_addr_dup_q[7]``). The
+global router's result therefore depends on more than its inputs and the
+thread count: the global route of e8ad34f ran beside other runs (about 18
+threads on 15 cores), that of 42e73a2 alone. The cause was not traced. That run went on into detailed routing when the round ended.
+
 Both routings that held a few violations for many passes ended with the
 same kind of remainder: a handful of nets whose wires the router could not
 mend in place. The flow now stops detailed routing after 32 passes

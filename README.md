@@ -30,7 +30,10 @@ round) was stopped in its reroute, and the run of e8ad34f (eighth round,
 RTL T15 to T17 and the ring pointers kept apart) was stopped in its first
 detailed routing at the 41st pass, with 3 violations left from the 33rd
 pass on. At global route e8ad34f read -1.03 ns (core) and -0.66 ns (host),
-against -2.94 and -1.52 ns for b1fa52f (runs/closure_round8.rst).
+against -2.94 and -1.52 ns for b1fa52f (runs/closure_round8.rst). A clean
+run of 42e73a2 repeated its placement and clock tree to the last digit but
+not its global route (-1.22 and -0.60 ns, hold -0.54 ns at fast), and was
+still in detailed routing when the round ended.
 
 The final revision has never been routed to the end. With the flow of this
 round its global route left 8,290 overflows in 3,296 congested boxes, nearly all at
