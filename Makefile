@@ -101,7 +101,7 @@ $(NETLIST): $(B)/synth.stamp | $(B)/logs
 # stage(N_name, script, input, extra stamp texts, environment)
 define stage
 $(B)/$(1).stamp: $(3) FORCE | $(B)
-	@$$(STAMP) $$@ $(3) $(2) $$(if $$(filter %.py,$(2)),$$(LOAD_PY),$$(LOAD)) $$(LIBS) -- $(4) $(5) "$(RC_SCALE)"
+	@$$(STAMP) $$@ $(3) $(2) $$(if $$(filter %.py,$(2)),$$(LOAD_PY),$$(LOAD)) $$(LIBS) -- $(4) $(5) "$(RC_SCALE)" "$(CLOCK_LAYERS)"
 $(B)/$(1).odb: $(B)/$(1).stamp | $(B)/logs $(B)/reports
 	$(5) STAGE=$(1) IN=$(3) OUT=$$@ REPORT=$(B)/reports/$(1) $$(if $$(filter %.py,$(2)),$$(OPENROAD_PY),$$(OPENROAD)) \
 	    $(2) 2>&1 | tee $(B)/logs/$(1).log

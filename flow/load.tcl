@@ -81,6 +81,29 @@ proc cut_resistances {} {
     return $cuts
 }
 
+# Mean resistance and capacitance per um of the layers in CLOCK_LAYERS
+# (for example Metal4-Metal5), read from the platform's layer values.
+proc clock_layer_rc {lines} {
+    if {![regexp {^(Metal\d)-(Metal\d)$} $::env(CLOCK_LAYERS) - low high]} {
+        error "CLOCK_LAYERS: a range of two metals, not '$::env(CLOCK_LAYERS)'"
+    }
+    set layers {}
+    for {set i [string index $low end]} {$i <= [string index $high end]} {incr i} { lappend layers Metal$i }
+    set ohms 0.0
+    set farads 0.0
+    set found 0
+    foreach line $lines {
+        if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]
+            && $layer in $layers} {
+            set ohms [expr {$ohms + $r}]
+            set farads [expr {$farads + $c}]
+            incr found
+        }
+    }
+    if {$found != [llength $layers]} { error "setRC.tcl: $found of the layers $layers found" }
+    return [list [expr {$ohms / $found}] [expr {$farads / $found}]]
+}
+
 proc set_layer_parasitics {} {
     set platform [open $::env(PLATFORM_DIR)/setRC.tcl]
     set lines [split [read $platform] \n]
@@ -91,10 +114,15 @@ proc set_layer_parasitics {} {
         foreach line $lines {
             if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]} {
                 set_layer_rc -corner $scene -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}]
-            } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind ohms farads]} {
-                set_wire_rc -corner $scene $kind -resistance $ohms -capacitance [expr {$farads * $scale}]
+            } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> ohms farads]} {
+                set_wire_rc -corner $scene -signal -resistance $ohms -capacitance [expr {$farads * $scale}]
             }
         }
+        # Clock nets are routed on CLOCK_LAYERS only (set_routing), so
+        # their estimate before routing is the mean of those layers' values
+        # rather than the platform's clock value, which is Metal2's.
+        lassign [clock_layer_rc $lines] ohms farads
+        set_wire_rc -corner $scene -clock -resistance $ohms -capacitance [expr {$farads * $scale}]
         dict for {layer ohms} $cuts {
             if {$layer ne "Cont"} { set_layer_rc -corner $scene -via $layer -resistance [expr {$ohms / 1000.0}] }
         }
@@ -171,7 +199,7 @@ proc save_stage {db} {
 }
 
 proc set_routing {} {
-    set_routing_layers -signal $::env(SIGNAL_LAYERS)
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
     foreach {layer adjustment} $::env(GRT_ADJUST) {
         set_global_routing_layer_adjustment $layer $adjustment
     }

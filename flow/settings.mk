@@ -133,6 +133,12 @@ export REPAIR_TNS     ?= 100
 export REPAIR_PASSES  ?= 60
 export SIGNAL_LAYERS  := Metal2-Metal5
 export TOP_SIGNAL_LAYER := Metal5
+# Clock nets are routed on Metal4 and Metal5, whose resistance (0.63 and
+# 0.68 ohm/um in the platform's values) is a quarter of Metal2's (2.54),
+# the value that the platform gives clock wires. On Metal2 to Metal5 the
+# core registers' arrivals spread over 0.74 ns at slow after the tree and
+# 1.32 ns at global route on the run of 42e73a2.
+export CLOCK_LAYERS   := Metal4-Metal5
 
 # ---------------------------------------------------------------- route trial
 # Capacity that the router keeps back on each layer for the detailed router.
