@@ -13,6 +13,7 @@ file delete -force $::env(REPORT).congestion.rpt
 global_route -allow_congestion -verbose -congestion_iterations $::env(GRT_ITERATIONS) \
     -congestion_report_file $::env(REPORT).congestion.rpt
 estimate_parasitics -global_routing
+constraints_again {estimate_parasitics -global_routing}
 
 report_clock_slack $::env(REPORT).slack_before.txt
 

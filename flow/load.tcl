@@ -145,8 +145,14 @@ proc extract_corners {base} {
 }
 
 proc read_corner_parasitics {base} {
-    foreach scene [sta::scenes] {
-        read_spef -corner $scene $base.[corner_of $scene].spef
+    foreach pass {1 2} {
+        foreach scene [sta::scenes] {
+            read_spef -corner $scene $base.[corner_of $scene].spef
+        }
+        if {$pass == 1} {
+            if {![info exists ::clock_tree_built] || !$::clock_tree_built} break
+            read_constraints $::stage_sdc
+        }
     }
 }
 
@@ -191,7 +197,21 @@ proc check_crossings {} {
 proc load_stage {db} {
     read_db $db
     set_layer_parasitics
-    read_constraints [expr {[info exists ::env(SDC)] ? $::env(SDC) : $::env(SDC_FUNC)}]
+    set ::stage_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : $::env(SDC_FUNC)}]
+    read_constraints $::stage_sdc
+}
+
+# The port budgets count from the register that at_mean_arrival finds
+# nearest the mean clock arrival when the SDC is read. Read before any
+# parasitics, the host budget's register came 0.53 ns after the host mean
+# at global route on the run of d67220e, so every host input path read
+# 0.53 ns short. Once a stage has its wire values, the SDC is read again,
+# and the wire values after it, since a load set later is timed wrongly
+# until they are.
+proc constraints_again {parasitics} {
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} return
+    read_constraints $::stage_sdc
+    uplevel 1 $parasitics
 }
 
 proc save_stage {db} {

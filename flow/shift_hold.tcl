@@ -9,6 +9,7 @@ set_routing
 set_dont_use_cells
 
 estimate_parasitics -placement
+constraints_again {estimate_parasitics -placement}
 report_clock_slack $::env(REPORT).slack_before.txt
 # Only the new hold buffers move at legalization. A free legalization here
 # moved the sequencer's time increment apart on 0906316 (-0.06 to -1.72 ns
