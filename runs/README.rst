@@ -1076,6 +1076,102 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - .
      - 9
      - .
+   * - run of 42e73a2, base
+     - detailed route, stopped in its first pass
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+   * - run of d67220e, base
+     - clock tree
+     - -0.09 / -0.1
+     - 0.11
+     - 0.040 (fast)
+     - .
+     - .
+     - .
+   * - run of d67220e, base
+     - global route, no repair
+     - -0.92 / -62.1
+     - -0.56
+     - -0.030 (fast)
+     - 43
+     - .
+     - .
+   * - run of d67220e, base
+     - detailed route, extracted
+     - -0.57 / -7.0
+     - -0.86
+     - -0.249 (slow)
+     - .
+     - 2
+     - .
+   * - run of d67220e, base
+     - reroute of the ECO's nets, extracted
+     - -1.80 / -20.1
+     - -2.06
+     - -0.126 (slow)
+     - .
+     - 0
+     - .
+   * - run of d67220e, base
+     - final, sign-off
+     - -3.45 / -81.1 (both clocks)
+     - -3.00
+     - 0.025 (fast)
+     - .
+     - 0
+     - 59.4%
+   * - trial of T18 and T19, base
+     - global route, no repair
+     - -4.92 / -141.9
+     - -0.10
+     - -0.362 (slow)
+     - 1,865
+     - .
+     - .
+   * - trial of T18 to T20, base
+     - global route, no repair
+     - -6.15 / -86.0
+     - -0.15
+     - -0.250 (fast)
+     - 2,865
+     - .
+     - .
+   * - trial of T18 to T21, base
+     - global route, no repair
+     - -15.20 / -300.0
+     - -0.06
+     - -0.385 (fast)
+     - 10,390
+     - .
+     - .
+   * - trial of T18 to T22 at density 0.85, base
+     - global route, no repair
+     - -7.91 / -296.7
+     - -0.83
+     - -0.546 (slow)
+     - 5,246
+     - .
+     - .
+   * - trial of T20 and T22, base
+     - global route, no repair
+     - -1.45 / -56.8
+     - -1.01
+     - -0.006 (fast)
+     - 13
+     - .
+     - .
+   * - trial of d67220e, final revision
+     - global route, no repair
+     - -6.31 / -140.4
+     - -0.51
+     - -0.150 (fast)
+     - 6,588
+     - .
+     - .
 
 Route violations are the detailed router's own count at the end of the
 stage, given where the round's record states it; the sign-off runs' DRC
@@ -1101,4 +1197,8 @@ trials of c41a9af with the router's smaller reserve on) in Closure of Both
 Revisions, Seventh Round. The placement utilization of the trial without
 padding is the placer's own figure, which counts padding where there is
 some. The eighth round's rows (from the run of e8ad34f on) are recorded in
-Closure of Both Revisions, Eighth Round.
+Closure of Both Revisions, Eighth Round. The ninth round's rows (from the stopped run
+of 42e73a2 on) are recorded in Closure of Both Revisions, Ninth Round. Its
+host figures at global route and in the routed rows read 0.5 to 0.7 ns
+short from the port budgets' reference register, as its section 2
+explains.

@@ -109,16 +109,16 @@ bench (17 runs, both revisions), with mutants and coverage passing:
 Each trial ran from synthesis to global route at 4 threads, with the clock
 layers of section 1:
 
-==================  =========  ===========  ========================  ========================  ===================  =======
-Trial               cells      area (um2)   clock tree, core / host   global route, core / host  overflow (boxes)     wire
-==================  =========  ===========  ========================  ========================  ===================  =======
-d67220e             99,732     3,450,962    -0.09 / +0.11             -0.92 / -0.56             43 (33)              5.88 m
-T18, T19            100,991    3,457,007    -1.41 / +0.13             -4.92 / -0.10             1,865 (981)          6.70 m
-T18 to T20          .          .            -0.39 / +0.13             -6.15 / -0.15             2,865 (1,270)        6.80 m
-T18 to T21          102,975    3,486,840    -1.55 / +0.22             -15.20 / -0.06            10,390 (3,950)       7.56 m
-T18 to T22, 0.85    103,283    3,480,240    -1.38 / -0.29             -7.91 / -0.83             5,246 (2,132)        7.43 m
-T20, T22            98,648     3,442,293    -0.80 / +0.10             -1.45 / -1.01             13 (12)              5.81 m
-==================  =========  ===========  ========================  ========================  ===================  =======
+==================  =========  ============  =========================  ===========================  ==================  ========
+Trial               cells      area (um2)    clock tree, core / host    global route, core / host    overflow (boxes)    wire
+==================  =========  ============  =========================  ===========================  ==================  ========
+d67220e             99,732     3,450,962     -0.09 / +0.11              -0.92 / -0.56                43 (33)             5.88 m
+T18, T19            100,991    3,457,007     -1.41 / +0.13              -4.92 / -0.10                1,865 (981)         6.70 m
+T18 to T20          .          .             -0.39 / +0.13              -6.15 / -0.15                2,865 (1,270)       6.80 m
+T18 to T21          102,975    3,486,840     -1.55 / +0.22              -15.20 / -0.06               10,390 (3,950)      7.56 m
+T18 to T22, 0.85    103,283    3,480,240     -1.38 / -0.29              -7.91 / -0.83                5,246 (2,132)       7.43 m
+T20, T22            98,648     3,442,293     -0.80 / +0.10              -1.45 / -1.01                13 (12)             5.81 m
+==================  =========  ============  =========================  ===========================  ==================  ========
 
 Area is the synthesized chip area with the macros. The row "T18 to T22,
 0.85" is the full set placed at a target density of 0.85 instead of 0.95.
@@ -163,3 +163,102 @@ The final revision at global route with the clock layers of section 1
 (trial of d67220e, its placement seeded from the base's) left 6,588
 overflows in 2,669 congested boxes at -6.31 ns (core), against 8,290 in
 3,296 boxes with the flow of e8ad34f. It was not routed.
+
+5 Run of d67220e, Base
+======================
+
+The trial of section 1 was built from an empty build folder at 4 threads
+up to global route, and the run went on from its global-route database at
+7 threads (``make signoff``) on the same files. The clean run of 42e73a2
+was stopped in its first detailed-routing pass to make room for it.
+
+Detailed routing took 3 h 16 min. The violations fell from 27,238 after
+the first pass to 809 after the 4th, 85 after the 13th, 11 after the 22nd
+and 2 after the 32nd, the last pass allowed. Both were shorts on Metal2 at
+(2,080.8, 738.3) um between ``_065814_`` and ``kf_head[92]``, at the band's
+east end. ``route_violations`` took the two nets' wires away twice and
+routed them again from a new global route, and each time the router ended
+on the same two shorts (43 and 60 violations at the start of each round).
+The routed wire came to 4.62 m.
+
+The extracted database before the ECO read as follows, with the SDC as
+the flow read it and read again after the SPEF (section 2):
+
+=======================  ===================  ===================
+Figure                   flow's SDC order     SDC after the SPEF
+=======================  ===================  ===================
+core_clk WNS / TNS       -0.570 / -7.0 ns     -0.570 ns
+host_clk WNS / TNS       -0.855 / -28.3 ns    -0.178 ns
+hold, slow / fast        -0.249 / -0.075 ns   -0.249 ns (worst)
+=======================  ===================  ===================
+
+The worst core path there is ``u_traj.apply_select[0]`` to
+``u_traj.doppler[437]``, and the worst host path ``cmd_tdata[30]`` to
+``cmd_tready``. Core setup is 0.35 ns better extracted than at global
+route, and the best extracted figure of the base so far (the sign-off run
+of 2c7b5a1 read -0.97 ns core and -4.36 ns host). The ECO then repaired
+setup to -0.026 ns on one endpoint (``cnt_sat_doppler_inc``) on the
+extracted wires, inserted 204 hold buffers and 440 antenna diodes on 391
+nets, and took the wires of 1,104 nets (357 of them on swapped pins) for
+the reroute.
+
+The reroute of those nets reached no violation after 6 passes, and its
+two diode rounds left 115 and then 87 nets over the antenna ratio. Setup
+on the rerouted, extracted wires read -1.80 ns (core) and -2.06 ns (host),
+against -0.03 ns estimated at the end of the ECO. The worst paths are the
+ECO's own buffers on detoured wires: ``kf_write`` reaches the write enable
+of ring word 4 through a ``buf_1`` that drives 0.45 pF at 2.8 ns of slew
+(-2.06 ns), and ``u_traj.apply_select[0]`` reaches ``doppler[437]``
+through a chain of ``buf_1`` cells on 0.12 to 0.33 pF (-1.80 ns). The
+touch-up stage's sizing brought its own estimate to -0.32 ns
+(``cnt_sat_delay_inc``), with 3 hold buffers and 145 second diodes, of
+which 122 were removed again as more than 20 um from their pins.
+
+The touch-up's routing of its touched nets ended with no violation, but
+the final database read -3.45 ns (core) and -3.00 ns (host) in the flow's
+report: the chain from ``apply_select[0]`` now drives 0.54 and 0.39 pF
+through a ``buf_2`` and a ``buf_1``. ``signoff run --record`` on it gave
+SIGNOFF OPEN with 25 checks passed, open on antenna, slack, clocks and
+electrical (runs/excerpts/signoff_d67220e_base.txt):
+
+==========================  =========================  =========================
+Check                       2c7b5a1                    d67220e
+==========================  =========================  =========================
+setup at slow, core / host  -0.97 / -4.36 ns           -3.45 / -3.00 ns
+failing endpoints, TNS      118, -65 ns                88, -81.05 ns
+hold, worst corner          +0.045 ns (fast)           +0.025 ns (fast)
+antenna                     107 nets                   98 nets
+slew / capacitance, slow    30 / 0 pins                54 / 15 pins
+port registers              core 0.59 ns (1 of 73)     host 0.66 ns (2 of 493)
+clock-pin slew, typical     149 ps, met                217 ps on 12 pins
+DRC, LVS, grid, IR          clean                      clean
+==========================  =========================  =========================
+
+The flow's final slack equalled sign-off's on the core path to the
+picosecond (-3.4498 ns), since the worst path has no port. The figures
+show that this run lost its timing in the ECO's reroute and the touch-up's
+routing, not in placement or the first routing: -0.57 ns extracted after
+the first detailed routing became -1.80 ns after the reroute and -3.45 ns
+after the touch-up. The ECO's buffers on the trajectory unit's and the
+ring's nets are placed for the old wires, and the nets routed again around
+the kept wires detour at the band's east end.
+
+6 Not Done
+==========
+
+- The ECO's reroute and the touch-up's routing lost 2.9 ns of core setup
+  on this run (section 5). Routing the ECO's nets from a full new routing
+  of the database, or an ECO that sizes only where the wires are kept,
+  was not tried.
+- No full run has used the SDC read after the parasitics (section 2). The
+  run of d67220e repaired its host paths against a budget 0.68 ns short,
+  and its stage reports keep that error.
+- The RTL trials of section 3 were each placed once. Their register
+  growth and the congestion at the band's east end were not separated
+  from placement noise by a second placement, and the east end's routing
+  room (floorplan, channels or a region for the trajectory unit) was not
+  changed.
+- The host registers' spread (0.69 ns at global route) and the core
+  registers' (0.55 ns) were not brought to 0.3 ns.
+- The final revision was not routed, so it has no sign-off, views or pin
+  table.

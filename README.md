@@ -11,7 +11,7 @@ IHP SG13G2 at 122.88 MHz, with 14 two-port 512x32 SRAM macros in an L-shaped
 outline. A final revision adds a Gaussian noise injector in the same outline
 and pins (build selection `BOBR_CE_FINAL`).
 
-![Base revision, final layout with fill, run of 2c7b5a1](doc/images/bobr_ce_final.png)
+![Base revision, final layout with fill, run of d67220e](doc/images/bobr_ce_final.png)
 
 **The design is not signed off.** Release 1.0 is declared at commit
 163fb2a, whose flow is that of 6c18bec. From one clean clone the base
@@ -21,19 +21,18 @@ with 26 checks passed, failing on the open items of antenna, slack, clocks
 and electrical (runs/excerpts/release_1.0_base.txt). Routing, DRC, LVS, the
 supply grid and IR drop were clean in that run.
 
-The last sign-off run is that of 2c7b5a1 (`signoff run --record` on a
-clean clone): SIGNOFF OPEN, 24 checks passed, open on antenna, slack,
-clocks and electrical (runs/excerpts/signoff_2c7b5a1_base.txt).
-`signoff/pending`, runs/signoff.csv and the targets table below hold its
-figures. No later run has reached sign-off. The run of b1fa52f (seventh
-round) was stopped in its reroute, and the run of e8ad34f (eighth round,
-RTL T15 to T17 and the ring pointers kept apart) was stopped in its first
-detailed routing at the 41st pass, with 3 violations left from the 33rd
-pass on. At global route e8ad34f read -1.03 ns (core) and -0.66 ns (host),
-against -2.94 and -1.52 ns for b1fa52f (runs/closure_round8.rst). A clean
-run of 42e73a2 repeated its placement and clock tree to the last digit but
-not its global route (-1.22 and -0.60 ns, hold -0.54 ns at fast), and was
-still in detailed routing when the round ended.
+The last sign-off run is that of d67220e (ninth round, clock nets on
+Metal4 and Metal5), built from an empty build folder to global route and
+continued by `make signoff THREADS=7`: `signoff run --record` gave SIGNOFF
+OPEN, 25 checks passed, open on antenna, slack, clocks and electrical
+(runs/excerpts/signoff_d67220e_base.txt). `signoff/pending`,
+runs/signoff.csv and the targets table below hold its figures. Setup at
+slow reads -3.45 ns (core) and -3.00 ns (host). Extracted after the first
+detailed routing the same run read -0.57 and -0.18 ns, the best of the
+base so far; its ECO's reroute and the touch-up's routing detoured the
+repaired nets and lost the rest (runs/closure_round9.rst, section 5). The
+previous sign-off run, of 2c7b5a1, read -0.97 and -4.36 ns
+(runs/excerpts/signoff_2c7b5a1_base.txt).
 
 The final revision has never been routed to the end. With the flow of this
 round its global route left 8,290 overflows in 3,296 congested boxes, nearly all at
@@ -54,12 +53,12 @@ found, the fix and the figures before and after:
 | 6 | runs/closure_round6.rst | ring address copies (T13); antenna jumpers | base run of c41a9af overflowed (430), not signed off |
 | 7 | runs/closure_round7.rst | router reserve and 15 congestion passes; jumpers off | base run of b1fa52f routed clean, reroute stopped |
 | 8 | runs/closure_round8.rst | RTL T15 to T17; ring pointers kept; reroute of the ECO's nets only | run of e8ad34f: -1.03 / -0.66 ns at global route (b1fa52f: -2.94 / -1.52); its first detailed routing was stopped at 3 violations |
+| 9 | runs/closure_round9.rst | clock nets on Metal4 and Metal5; SDC read again after the parasitics; five RTL trials, none kept | run of d67220e: SIGNOFF OPEN, 25 checks passed; -0.57 / -0.18 ns extracted before the ECO, -3.45 / -3.00 ns at sign-off |
 
 ## Targets and results
 
 The table gives each target of the specification against the sign-off
-run of 2c7b5a1 for the base revision (`signoff run --record` on a clean
-clone; the release run of 163fb2a is in runs/excerpts/release_1.0_base.txt)
+run of d67220e for the base revision (`signoff run --record`; the release run of 163fb2a is in runs/excerpts/release_1.0_base.txt)
 and the trial of e8ad34f for the final revision, which was taken to global route only.
 Timing is with extracted parasitics, propagated clocks, 5% derates and the
 specification's uncertainty, at the slow (1.08 V, 125 C), typical and fast
@@ -69,39 +68,38 @@ same database.
 
 | Target | Specification | Base revision | Final revision | Source |
 |---|---|---|---|---|
-| core_clk setup | 8.138 ns, WNS >= 0 | -0.97 ns at slow (`u_ring.g_word[0].u_sram.read_addr[0]` to `u_ring.read_gray_q[7]`; next -0.49 ns, `u_traj.update_1` to `u_traj.gain[239]`); +3.27 ns at fast | not routed (-5.83 ns at global route, 8,290 overflows, repair skipped) | `signoff` slack, views |
-| host_clk setup | 10.0 ns | -4.36 ns at slow (`u_ring.g_word[0].u_sram.write_addr[0]` to `u_ring.u_write_sync.d[8]`; 118 endpoints of both clocks miss, 65 ns in all); +2.99 ns at fast | not routed | `signoff` slack |
-| Hold, func | >= 0 at every corner | +0.088 ns slow, +0.052 ns typical, +0.045 ns fast | not routed | `signoff` slack |
-| Hold, shift | >= 0 at every corner | +0.088 ns slow, +0.052 ns typical, +0.045 ns fast | not routed | `signoff` slack |
+| core_clk setup | 8.138 ns, WNS >= 0 | -3.45 ns at slow (`u_traj.apply_select[0]` to `u_traj.doppler[437]`, through ECO buffers on detoured nets); +3.31 ns at fast (worst of both clocks) | not routed (-6.31 ns at global route on d67220e, 6,588 overflows, repair skipped) | `signoff` slack |
+| host_clk setup | 10.0 ns | -3.00 ns at slow (`kf_write` to ring word 4's `A_WEN`; 88 endpoints of both clocks miss, 81.05 ns in all) | not routed | `signoff` slack |
+| Hold, func | >= 0 at every corner | +0.097 ns slow, +0.025 ns fast | not routed | `signoff` slack |
+| Hold, shift | >= 0 at every corner | +0.025 ns worst | not routed | `signoff` slack |
 | Cycles per sample | <= 8.0 | 8.0 (47,992 cycles / 5,999 samples) | 8.0 | bench `+test=workload` |
 | Latency at zero delay | <= 48 core cycles | 44 | 44 | bench `+test=latency` |
-| Cells | about 30,000 (lock: 60,000) | 98,126 cells in the synthesized netlist (49,023 logic cells, 8,438 registers) | 104,311 (e8ad34f; its base: 99,732) | `signoff` size, synthesis report |
-| Standard-cell area | 0.70 mm2 planned | 1.105 mm2 placed | not routed | `signoff` record |
-| Utilization | 50% at RTL freeze | 58.9% final (standard cells without fill over the core less the macros) | 96.8% of the free placement area in global placement (base of the same run: 93.2%) | flow utilization report, placer log |
-| Clock tree | fanout <= 8, macros ahead of the registers | core_clk 4.15 ns mean at slow (spread 1.06 ns), 1.72 ns at fast; host_clk 4.19 ns at slow (spread 0.48 ns), 1.73 ns at fast; history macro clock pins 0.77 to 0.81 ns ahead of their registers' mean at slow | -0.67 ns core, -0.71 ns host after the tree | flow tree report |
-| Clock-pin slew | <= 150 ps at typical | 149 ps worst, none over | not routed | `signoff` clocks |
-| Port registers | within 0.5 ns of the mean | core_clk 0.59 ns at slow (`u_hist.capture[5][12]`, 1 of 73); host and shift mode met | not routed | `signoff` clocks |
-| Routing | Metal1 to Metal5, no violation | 4.41 m of wire, no violation | 8,290 overflows at global route | `signoff` routing, router log |
+| Cells | about 30,000 (lock: 60,000) | 99,718 cells in the synthesized netlist | 104,311 (e8ad34f; its base: 99,732) | `signoff` size, synthesis report |
+| Standard-cell area | 0.70 mm2 planned | 1.114 mm2 placed | not routed | `signoff` record |
+| Utilization | 50% at RTL freeze | 59.4% final (standard cells without fill over the core less the macros) | 96.8% of the free placement area in global placement (e8ad34f; its base: 93.2%) | flow utilization report, placer log |
+| Clock tree | fanout <= 8, macros ahead of the registers | core_clk 4.47 ns mean at slow (spread 0.78 ns), 1.87 ns at fast; host_clk 4.60 ns at slow (spread 0.83 ns), 1.88 ns at fast | -0.67 ns core, -0.71 ns host after the tree (e8ad34f) | flow tree report |
+| Clock-pin slew | <= 150 ps at typical | 217 ps on 12 pins (`kf_head[94]`) in both modes | not routed | `signoff` clocks |
+| Port registers | within 0.5 ns of the mean | host_clk 0.66 ns at slow (`kf_data[100]`, 2 of 493); core met | not routed | `signoff` clocks |
+| Routing | Metal1 to Metal5, no violation | 4.73 m of wire, no violation | 6,588 overflows at global route (d67220e) | `signoff` routing, router log |
 | Supply grid | one connected grid per net | clean | not routed | `signoff` grid |
-| Antennas | none | 107 nets over the ratio (for example 310 against 200) | not routed | `signoff` antenna |
-| Electrical | Liberty and macro limits | 30 slew pins at slow (worst 3.66 ns against 2.51), 13 at typical and 4 at fast on history `A_DIN[12]`; capacitance met | not routed | `signoff` electrical |
+| Antennas | none | 98 nets over the ratio (worst 419.5 against 200) | not routed | `signoff` antenna |
+| Electrical | Liberty and macro limits | 54 slew pins at slow (worst 4.31 ns on ring word 4's `A_WEN`), 23 at typical; 15 capacitance pins at slow | not routed | `signoff` electrical |
 | DRC | clean | clean | not routed | `signoff` drc |
 | LVS | clean | clean | not routed | `signoff` lvs |
-| Power, static IR drop | <= 3% per rail | 108.6 mW on the workload; 0.23% worst (2.7 mV) | not routed | `signoff` power, ir |
+| Power, static IR drop | <= 3% per rail | 109.3 mW on the workload; IR passes | not routed | `signoff` power, ir |
 | Bench, mutants, coverage | pass | 17 of 17 runs; mutants pass (two survivors in `hist_buf`); coverage pass | bench and design pass | `signoff` bench, mutants, coverage |
 | Gate-level runs | every run on both netlists | 24 of 24 | not run | `signoff` gatesim |
 | Equivalence | final = synthesized = RTL | 6 of 6 items | not run | `signoff` equiv |
 | Scan, four-state | every chain shifts; no unknown control output | 8 of 8 chains on the final netlist (7 of 1,108 and 1 of 682 registers); four-state passed; each with its bad cases refused; every cell in an orientation its row allows | not run | flow `scan-sim-final`, `four-state` |
 
 The worst paths at slow and fast, from the sign-off run's timing reports
-of the same database (runs/excerpts/signoff_2c7b5a1_base.txt):
+of the same database (runs/excerpts/signoff_d67220e_base.txt):
 
 ```
-slow, setup  u_ring.g_word[0].u_sram.write_addr[0]_reg -> u_ring.u_write_sync.d[8]_reg  slack -4.361
-slow, setup  u_ring.g_word[0].u_sram.read_addr[0]_reg  -> u_ring.read_gray_q[7]_reg     slack -0.971
-slow, setup  u_traj.update_1_reg -> u_traj.gain[239]_reg                             slack -0.487
-fast, hold   u_sts.entry_header[50]_reg -> u_sts.entry_header[81]_reg                slack +0.045
-slow, hold   tap_gain[12]_reg -> u_hist.parameter_stage[0][12]_reg (shift mode)     slack +0.088
+slow, setup  u_traj.apply_select[0]_reg -> u_traj.doppler[437]_reg                slack -3.450
+slow, setup  kf_write_reg -> u_ring.g_word[4].u_sram.u_macro (A_WEN)              slack -3.002
+slow, hold   u_farrow.index_stage[15]_reg -> u_hist.steer_stage[0][1]_reg          slack +0.097
+fast, hold   u_traj.u_pending.g_tap[5].entry_segment[35]_reg -> kf_head[141]_reg   slack +0.025
 ```
 
 ## RTL freeze
@@ -124,35 +122,39 @@ fill 50% of the core less the macros:
 ## Open items
 
 The first four items are rows of `signoff/pending` with the figures of the
-sign-off run of 2c7b5a1 (runs/closure_round5.rst gives the causes found);
+sign-off run of d67220e (runs/closure_round9.rst gives the causes found);
 the rest come from the later runs named.
 
-- Setup at slow misses by 4.36 ns (host) and 0.97 ns (core) on 2c7b5a1,
-  both on the ring's pointers, which synthesis had merged into one macro
-  wrapper's address registers. Synthesis now keeps the pointers apart
-  (design review, T13), and with RTL T15 to T17 (the register read, the
-  status report and the gain step) the run of e8ad34f read -1.03 ns (core)
-  and -0.66 ns (host) at global route, against -2.94 and -1.52 ns for
-  b1fa52f. Its worst core paths there are the interpolator's third
-  coefficient, which pays 0.68 ns of clock skew, and the trajectory unit's
-  delay step; its worst host paths run from `cmd_tvalid` to `cmd_tready`
-  and the status queue's clock gates. No run with these changes has
-  reached sign-off.
-- 107 nets stay over the antenna ratio: legalization in a full placement
-  area moves most new diodes over 20 um from their pins, where they are
-  dropped.
-- One core port register (`u_hist.capture[5][12]`) is clocked 0.59 ns
-  after the mean, against 0.5 ns; the history buffer's gated tree reaches
-  its read capture registers at all eight banks.
-- 30 pins over the slew limit at slow, and history macro `A_DIN[12]` pins
-  over the macro's limit at typical and fast.
-- The final revision overflows at global route (8,290 times on e8ad34f,
-  7,736 of them at the band's east end) and has never been routed to the
+- Setup at slow misses by 3.45 ns (core) and 3.00 ns (host), 88
+  endpoints, through buffers that the ECO inserted on nets that its
+  reroute and the touch-up's routing then detoured. Extracted before the
+  ECO the run read -0.57 and -0.18 ns. Routing the repaired nets without
+  detours is the next step.
+- 98 nets stay over the antenna ratio: the touch-up removes most new
+  diodes as over 20 um from their pins.
+- Two host port registers (`kf_data[100]`) are clocked 0.66 ns after the
+  mean, against 0.5 ns, and 12 clock pins see 217 ps of slew at typical,
+  against 150 ps.
+- 54 pins over the slew limit and 15 over the capacitance limit at slow,
+  most on the detoured nets at ring word 4.
+- The final revision overflows at global route (6,588 times on d67220e and
+  8,290 on e8ad34f, most of them at the band's east end) and has never been routed to the
   end, signed off or written as views, so the pin table of the integration notes is
   not written. Keeping the trajectory unit's sums out of synthesis's
   generic ABC pass took it to 1,090 overflows (and the base from 99 to 13)
   but cost 0.35 ns of core setup on the base at global route; its detailed
   routing stood at 3,152 violations after nine passes and was stopped.
+- Global routing stands at a cliff at the band's east end, where the
+  trajectory unit's cells lie between the ring macros. Each RTL trial that
+  added 80 to 270 registers elsewhere took the base from 43 overflows to
+  between 1,865 and 10,390, and a target density of 0.85 did not cure it
+  (runs/closure_round9.rst, section 3). That region needs more routing
+  room before the RTL grows, and it is what keeps the final revision from
+  routing.
+- Single paths moved by 0.5 to 1.5 ns between placements of nearly the
+  same netlist, so an RTL change worth a few tenths of a nanosecond cannot
+  be judged from one trial. The five RTL changes tried (T18 to T22) were
+  not kept.
 - Detailed routing converges slowly at the band's east end: the first
   routing of e8ad34f held 3 violations from its 33rd pass on. The flow now
   stops after 32 passes and routes the nets left in violation again
@@ -161,8 +163,10 @@ the rest come from the later runs named.
   the ECO database of b1fa52f that took an hour instead of more than two,
   but the rerouted nets detour, and setup read -4.20 ns (core) and
   -4.10 ns (host) afterwards, against -3.52 and -2.61 ns before the ECO.
-- The core registers' arrivals spread over 0.81 ns at slow after the tree
-  on e8ad34f, and the clock-tree stage moves a fifth of the cells (5,411
+- The core registers' arrivals spread over 0.55 ns at slow at global
+  route on d67220e (1.32 ns on 42e73a2, before the clock nets moved to
+  Metal4 and Metal5), against the 0.3 ns aimed at, and the host
+  registers' over 0.69 ns. The clock-tree stage moves a fifth of the cells (5,411
   over 20 um on b1fa52f).
 - The cell count is about three times the estimate.
 
