@@ -20,7 +20,7 @@ foreach object [concat [[ord::get_db_block] getNets] [[ord::get_db_block] getIns
 # ------------------------------------------------------------------ extracted parasitics
 # From extract.tcl: extracting here dropped the router's patches, and the
 # saved wires had diagonal segments that the router then refused (DRT-1010).
-read_corner_parasitics [file rootname $::env(IN)]
+repair_parasitics [file rootname $::env(IN)]
 report_clock_slack $::env(REPORT).slack_before.txt
 
 # ------------------------------------------------------------------ snapshot
@@ -40,11 +40,9 @@ foreach inst [$block getInsts] {
 
 # ------------------------------------------------------------------ repair
 # Sizing and swapping first; buffers only where hold needs them. The
-# resizer's edits reach the global router, which must be started first (a
-# resize crashed in GlobalRouter::addDirtyNet without it); its incremental
-# reroute of 1,181 nets had not ended after 15 minutes, so the touched nets
-# are routed in the next stage from a fresh global route.
-global_route -start_incremental
+# resizer routes the nets that it changes in the session's global route
+# (repair_parasitics); the detailed routing of those nets is the next
+# stage's.
 # Slew and capacitance on the extracted wires first: the first clean run
 # left 46 pins over the slew limit and 8 over capacitance at slow, on
 # routed wires that the estimates had made shorter.

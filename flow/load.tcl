@@ -156,6 +156,21 @@ proc read_corner_parasitics {base} {
     }
 }
 
+# Parasitics for a repair on routed wires. read_spef feeds the timer but
+# not the resizer, which then judges every net that it changes by the wire
+# load model (EST-0027): on the run of d67220e the ECO estimated -0.03 ns
+# and the rerouted wires read -1.80 ns, since repair_design had put a
+# buf_1 in the middle of a 2.2 mm net that the model gave no wire. A
+# global route of the session first makes the global routes the resizer's
+# source, so that each net it changes is routed again by the incremental
+# global router, around the routed wires, and estimated from that route;
+# the extracted parasitics read after it stand for every other net.
+proc repair_parasitics {base} {
+    global_route -allow_congestion -congestion_iterations $::env(GRT_ITERATIONS)
+    estimate_parasitics -global_routing
+    read_corner_parasitics $base
+}
+
 # Every endpoint must be constrained, and no clock may be missing.
 proc check_constraints {} {
     set log [capture {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}]

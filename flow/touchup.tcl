@@ -12,11 +12,10 @@ source [file dirname [info script]]/load.tcl
 load_stage $::env(IN)
 set_routing
 set_dont_use_cells
-read_corner_parasitics $::env(SPEF)
+repair_parasitics $::env(SPEF)
 report_clock_slack $::env(REPORT).slack_before.txt
 
 set before [cell_state]
-global_route -start_incremental -allow_congestion
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 # Sizing only: a pin swap rewires an instance that keeps its place and
 # master, so its nets kept their wires and broke the router's connectivity
