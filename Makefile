@@ -164,13 +164,13 @@ $(B)/11_route.spef: $(B)/11_extract.stamp
 	CORNERS="slow fast" TREE=1 IN=$(B)/11_route.odb OUT=$(B)/11_route $(OPENROAD) flow/extract.tcl > $(B)/logs/11_extract.log 2>&1
 $(B)/12_eco.stamp: $(B)/11_route.spef
 $(eval $(call stage,12_eco,flow/eco.tcl,$(B)/11_route.odb,"$(REPAIR_PASSES) $(MACRO_HALO) $(ECO_HOLD_MARGIN) $(ECO_MAX_MOVE) $(DIODE_REACH) $(SLEW_MARGIN) $(CAP_MARGIN)",$(POST_TREE) TREE=1))
-$(eval $(call stage,13_reroute,flow/reroute.tcl,$(B)/12_eco.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(DRT_ITERATIONS) $(ANTENNA_ROUNDS) $(ECO_MAX_MOVE) $(DIODE_REACH) $(JUMPER_ROUNDS) $(ANTENNA_DIODE) $(ANTENNA_MARGIN)",$(POST_TREE) TREE=1))
+$(eval $(call stage,13_reroute,flow/reroute.tcl,$(B)/12_eco.odb,"$(ECO_GRT_ADJUST) $(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(DRT_ITERATIONS) $(ANTENNA_ROUNDS) $(ECO_MAX_MOVE) $(DIODE_REACH) $(JUMPER_ROUNDS) $(ANTENNA_DIODE) $(ANTENNA_MARGIN)",$(POST_TREE) TREE=1))
 # A last round on the rerouted wires: hold in shift mode, then slew,
 # capacitance, setup sizing, functional hold and antenna diodes, and the
 # routing of only the nets that these touched.
 $(eval $(call stage,14_shift,flow/shift_eco.tcl,$(B)/13_reroute.odb,"$(ECO_HOLD_MARGIN) $(ECO_MAX_MOVE)",$(POST_TREE) TREE=1 SDC=$(SDC_SHIFT) SPEF=$(B)/13_reroute))
 $(eval $(call stage,15_touchup,flow/touchup.tcl,$(B)/14_shift.odb,"$(REPAIR_PASSES) $(MACRO_HALO) $(ECO_HOLD_MARGIN) $(ECO_MAX_MOVE) $(DIODE_REACH) $(SLEW_MARGIN) $(CAP_MARGIN)",$(POST_TREE) TREE=1 SPEF=$(B)/13_reroute))
-$(eval $(call stage,16_touchroute,flow/touchroute.tcl,$(B)/15_touchup.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(DRT_ITERATIONS) $(TOUCH_ANTENNA_ROUNDS) $(ECO_MAX_MOVE) $(DIODE_REACH)",$(POST_TREE) TREE=1))
+$(eval $(call stage,16_touchroute,flow/touchroute.tcl,$(B)/15_touchup.odb,"$(ECO_GRT_ADJUST) $(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(DRT_ITERATIONS) $(TOUCH_ANTENNA_ROUNDS) $(ECO_MAX_MOVE) $(DIODE_REACH)",$(POST_TREE) TREE=1))
 
 # ---------------------------------------------------------------- final
 # Fill, the final database and DEF, and the GDS streamed from that DEF

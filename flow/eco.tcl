@@ -46,9 +46,16 @@ foreach inst [$block getInsts] {
 # Slew and capacitance on the extracted wires first: the first clean run
 # left 46 pins over the slew limit and 8 over capacitance at slow, on
 # routed wires that the estimates had made shorter.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $::env(REPAIR_PASSES) \
-    -sequence "sizeup,swap" -skip_last_gasp
+# A net whose stored guides miss one of its pins stops either repair with
+# RSZ-0074 (seen in the touch-up stage, touchup.tcl); what it repaired
+# stays, the stop is logged, and the touch-up repairs slew and setup again.
+if {[catch {repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)} message]} {
+    puts "eco: slew and capacitance repair stopped: $message"
+}
+if {[catch {repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes $::env(REPAIR_PASSES) \
+                -sequence "sizeup,swap" -skip_last_gasp} message]} {
+    puts "eco: setup repair stopped: $message"
+}
 unset_case_analysis [get_ports scan_en]
 # The buffer cap ends the repair with an error; what was inserted stays.
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 5} message]} {

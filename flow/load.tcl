@@ -240,6 +240,20 @@ proc set_routing {} {
     }
 }
 
+# Routing of an ECO's nets around the routed wires. The global router counts
+# every routed wire as a used track, so the reserve that set_routing keeps
+# for the detailed router (GRT_ADJUST) comes on top of real usage and sent
+# the ECO's nets round: on the ECO database of d67220e, with the reserve,
+# 123 of its 1,414 nets got guides over twice as long as without any
+# congestion pass (net25598: 3,305 um for 382), and 55 with no reserve
+# (ECO_GRT_ADJUST); the detailed router then follows the guides.
+proc set_eco_routing {} {
+    set_routing
+    foreach {layer adjustment} $::env(ECO_GRT_ADJUST) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
 # Nets named in a detailed-routing report of violations, supply nets aside
 proc violation_nets {report_file} {
     set nets [dict create]

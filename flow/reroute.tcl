@@ -3,7 +3,7 @@
 # ============================================================================
 source [file dirname [info script]]/load.tcl
 load_stage $::env(IN)
-set_routing
+set_eco_routing
 
 # ------------------------------------------------------------------ route
 # Only the nets that the ECO unrouted are routed, around the wires of the

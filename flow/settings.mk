@@ -158,6 +158,10 @@ export GRT_ADJUST     := Metal2 0.50 Metal3 0.20 Metal4 0.10 Metal5 0.05
 # their pins, down the macro channels (0.52 and 0.61 pF, -17.9 ns); 15
 # passes left 55 overflows and no such detour (-2.94 ns), and 5 left 503.
 export GRT_ITERATIONS := 15
+# Reserve of the global router when it routes an ECO's nets around the
+# routed wires (set_eco_routing in flow/load.tcl): none, since the routed
+# wires already count as used tracks.
+export ECO_GRT_ADJUST := Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0
 
 # ---------------------------------------------------------------- clock tree
 # Liberty's fanout limit of 8 binds the tree's leaves; the root is buffered

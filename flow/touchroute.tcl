@@ -8,7 +8,7 @@
 # it runs TOUCH_ANTENNA_ROUNDS.
 source [file dirname [info script]]/load.tcl
 load_stage $::env(IN)
-set_routing
+set_eco_routing
 
 set open 0
 foreach net [[ord::get_db_block] getNets] {

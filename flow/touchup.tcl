@@ -12,10 +12,16 @@ source [file dirname [info script]]/load.tcl
 load_stage $::env(IN)
 set_routing
 set_dont_use_cells
-repair_parasitics $::env(SPEF)
+# The extracted parasitics, with the nets that the repairs change judged
+# by the wire load model. With the global routes as the resizer's source
+# (repair_parasitics, as in eco.tcl), repair_design stopped here on the
+# continued run of d67220e (RSZ-0074) at a net that this stage had not
+# changed, whose stored guides reach one of its two pins.
+read_corner_parasitics $::env(SPEF)
 report_clock_slack $::env(REPORT).slack_before.txt
 
 set before [cell_state]
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 # Sizing only: a pin swap rewires an instance that keeps its place and
 # master, so its nets kept their wires and broke the router's connectivity
