@@ -1172,6 +1172,54 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 6,588
      - .
      - .
+   * - continued run of 1c1a664 (d67220e from 11_route)
+     - ECO, its own estimate
+     - -0.39 / -2.9
+     - .
+     - +0.050 (repair's figure)
+     - .
+     - .
+     - .
+   * - continued run of 1c1a664 (d67220e from 11_route)
+     - reroute of the ECO's nets, extracted
+     - -3.17 / -17.2
+     - -0.05
+     - -0.026 (slow)
+     - .
+     - 0
+     - .
+   * - continued run of 1c1a664 (d67220e from 11_route)
+     - final, sign-off
+     - -3.41 / -37.1 (both clocks)
+     - -0.39
+     - 0.048 (fast)
+     - .
+     - 0
+     - 59.4%
+   * - continued run of 3607ae1 (ECO database of 1c1a664)
+     - reroute of the ECO's nets, extracted
+     - -0.96 / -6.3
+     - -0.01
+     - 0.013 (fast)
+     - .
+     - 0
+     - .
+   * - continued run of 3607ae1 (ECO database of 1c1a664)
+     - touch-up routing, extracted
+     - -1.18 / -14.1
+     - -0.03
+     - 0.047 (fast)
+     - .
+     - 0
+     - .
+   * - continued run of 3607ae1 (ECO database of 1c1a664)
+     - final, sign-off
+     - -1.18 / -14.1 (both clocks)
+     - -0.03
+     - 0.008 (shift, slow)
+     - .
+     - 0
+     - 59.4%
 
 Route violations are the detailed router's own count at the end of the
 stage, given where the round's record states it; the sign-off runs' DRC
@@ -1201,4 +1249,8 @@ Closure of Both Revisions, Eighth Round. The ninth round's rows (from the stoppe
 of 42e73a2 on) are recorded in Closure of Both Revisions, Ninth Round. Its
 host figures at global route and in the routed rows read 0.5 to 0.7 ns
 short from the port budgets' reference register, as its section 2
-explains.
+explains. The tenth round's rows (the continued runs of 1c1a664 and 3607ae1)
+are recorded in Closure of Both Revisions, Tenth Round. Both continue the
+routed database of the run of d67220e: their stages from the ECO on were
+run by hand with the scripts of the commit named, and the stages before
+are that run's.

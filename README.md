@@ -11,7 +11,7 @@ IHP SG13G2 at 122.88 MHz, with 14 two-port 512x32 SRAM macros in an L-shaped
 outline. A final revision adds a Gaussian noise injector in the same outline
 and pins (build selection `BOBR_CE_FINAL`).
 
-![Base revision, final layout with fill, run of d67220e](doc/images/bobr_ce_final.png)
+![Base revision, final layout with fill, continued run of 3607ae1 (placement of d67220e)](doc/images/bobr_ce_final.png)
 
 **The design is not signed off.** Release 1.0 is declared at commit
 163fb2a, whose flow is that of 6c18bec. From one clean clone the base
@@ -21,21 +21,24 @@ with 26 checks passed, failing on the open items of antenna, slack, clocks
 and electrical (runs/excerpts/release_1.0_base.txt). Routing, DRC, LVS, the
 supply grid and IR drop were clean in that run.
 
-The last sign-off run is that of d67220e (ninth round, clock nets on
-Metal4 and Metal5), built from an empty build folder to global route and
-continued by `make signoff THREADS=7`: `signoff run --record` gave SIGNOFF
-OPEN, 25 checks passed, open on antenna, slack, clocks and electrical
-(runs/excerpts/signoff_d67220e_base.txt). `signoff/pending`,
-runs/signoff.csv and the targets table below hold its figures. Setup at
-slow reads -3.45 ns (core) and -3.00 ns (host). Extracted after the first
-detailed routing the same run read -0.57 and -0.18 ns, the best of the
-base so far; its ECO's reroute and the touch-up's routing detoured the
-repaired nets and lost the rest (runs/closure_round9.rst, section 5). The
-previous sign-off run, of 2c7b5a1, read -0.97 and -4.36 ns
-(runs/excerpts/signoff_2c7b5a1_base.txt).
+The last sign-off run is the continued run of 3607ae1 (tenth round): the
+routed database of the run of d67220e (built from an empty build folder to
+global route, then continued by `make signoff THREADS=7`), taken from its
+first detailed routing (stage `11_route`), with the ECO stages from `12_eco` on run by hand with the
+scripts of 1c1a664 (the ECO) and 3607ae1 (the routing of its nets, the
+touch-up), and the final stage and the project's own runs by the Makefile.
+`signoff run --record` gave SIGNOFF OPEN, open on antenna, slack, clocks
+and electrical (runs/excerpts/signoff_3607ae1_continued.txt).
+`signoff/pending`, runs/signoff.csv and the targets table below hold its
+figures. Setup at slow reads -1.18 ns (core) and -0.03 ns (host), against
+-3.45 and -3.00 ns on d67220e itself: the ECO now times the nets it
+changes from a global route rather than the wire load model, and its nets
+are routed with no global-route reserve on top of the routed wires, which
+had sent them round (runs/closure_round10.rst, sections 1 and 2). No clean
+`make signoff` from an empty build folder has been made with this flow.
 
-The final revision has never been routed to the end. With the flow of this
-round its global route left 8,290 overflows in 3,296 congested boxes, nearly all at
+The final revision has never been routed to the end. With the flow of the
+eighth round (e8ad34f) its global route left 8,290 overflows in 3,296 congested boxes, nearly all at
 the band's east end (x 1,800 to 2,400 um, y 0 to 800 um), on the
 trajectory unit's pending registers and the ring's head and data nets. It
 has no sign-off verdict, no hand-off views and no pin table. A trial with
@@ -54,11 +57,12 @@ found, the fix and the figures before and after:
 | 7 | runs/closure_round7.rst | router reserve and 15 congestion passes; jumpers off | base run of b1fa52f routed clean, reroute stopped |
 | 8 | runs/closure_round8.rst | RTL T15 to T17; ring pointers kept; reroute of the ECO's nets only | run of e8ad34f: -1.03 / -0.66 ns at global route (b1fa52f: -2.94 / -1.52); its first detailed routing was stopped at 3 violations |
 | 9 | runs/closure_round9.rst | clock nets on Metal4 and Metal5; SDC read again after the parasitics; five RTL trials, none kept | run of d67220e: SIGNOFF OPEN, 25 checks passed; -0.57 / -0.18 ns extracted before the ECO, -3.45 / -3.00 ns at sign-off |
+| 10 | runs/closure_round10.rst | ECO timed from global routes; its nets routed without the reserve; T23 tried, not kept | continued run of 3607ae1: SIGNOFF OPEN; -1.18 / -0.03 ns at sign-off (d67220e: -3.45 / -3.00) |
 
 ## Targets and results
 
 The table gives each target of the specification against the sign-off
-run of d67220e for the base revision (`signoff run --record`; the release run of 163fb2a is in runs/excerpts/release_1.0_base.txt)
+run of the continued run of 3607ae1 for the base revision (`signoff run --record`; the release run of 163fb2a is in runs/excerpts/release_1.0_base.txt)
 and the trial of e8ad34f for the final revision, which was taken to global route only.
 Timing is with extracted parasitics, propagated clocks, 5% derates and the
 specification's uncertainty, at the slow (1.08 V, 125 C), typical and fast
@@ -68,38 +72,38 @@ same database.
 
 | Target | Specification | Base revision | Final revision | Source |
 |---|---|---|---|---|
-| core_clk setup | 8.138 ns, WNS >= 0 | -3.45 ns at slow (`u_traj.apply_select[0]` to `u_traj.doppler[437]`, through ECO buffers on detoured nets); +3.31 ns at fast (worst of both clocks) | not routed (-6.31 ns at global route on d67220e, 6,588 overflows, repair skipped) | `signoff` slack |
-| host_clk setup | 10.0 ns | -3.00 ns at slow (`kf_write` to ring word 4's `A_WEN`; 88 endpoints of both clocks miss, 81.05 ns in all) | not routed | `signoff` slack |
-| Hold, func | >= 0 at every corner | +0.097 ns slow, +0.025 ns fast | not routed | `signoff` slack |
-| Hold, shift | >= 0 at every corner | +0.025 ns worst | not routed | `signoff` slack |
+| core_clk setup | 8.138 ns, WNS >= 0 | -1.18 ns at slow (`u_farrow.g_lane[0].mu_dup[0][23]` to `u_farrow.g_lane[1].second_low[25]`); +3.26 ns at fast (worst of both clocks) | not routed (-6.31 ns at global route on d67220e, 6,588 overflows, repair skipped) | `signoff` slack |
+| host_clk setup | 10.0 ns | -0.03 ns at slow (flow's final report; 46 endpoints of both clocks miss, 14.12 ns in all) | not routed | `signoff` slack |
+| Hold, func | >= 0 at every corner | +0.086 ns slow, +0.055 ns typical, +0.047 ns fast | not routed | `signoff` slack |
+| Hold, shift | >= 0 at every corner | +0.008 ns at slow (`cmd_tdata[6]` to `kf_data[102]`), +0.030 ns at fast | not routed | `signoff` slack |
 | Cycles per sample | <= 8.0 | 8.0 (47,992 cycles / 5,999 samples) | 8.0 | bench `+test=workload` |
 | Latency at zero delay | <= 48 core cycles | 44 | 44 | bench `+test=latency` |
 | Cells | about 30,000 (lock: 60,000) | 99,718 cells in the synthesized netlist | 104,311 (e8ad34f; its base: 99,732) | `signoff` size, synthesis report |
 | Standard-cell area | 0.70 mm2 planned | 1.114 mm2 placed | not routed | `signoff` record |
 | Utilization | 50% at RTL freeze | 59.4% final (standard cells without fill over the core less the macros) | 96.8% of the free placement area in global placement (e8ad34f; its base: 93.2%) | flow utilization report, placer log |
-| Clock tree | fanout <= 8, macros ahead of the registers | core_clk 4.47 ns mean at slow (spread 0.78 ns), 1.87 ns at fast; host_clk 4.60 ns at slow (spread 0.83 ns), 1.88 ns at fast | -0.67 ns core, -0.71 ns host after the tree (e8ad34f) | flow tree report |
-| Clock-pin slew | <= 150 ps at typical | 217 ps on 12 pins (`kf_head[94]`) in both modes | not routed | `signoff` clocks |
-| Port registers | within 0.5 ns of the mean | host_clk 0.66 ns at slow (`kf_data[100]`, 2 of 493); core met | not routed | `signoff` clocks |
-| Routing | Metal1 to Metal5, no violation | 4.73 m of wire, no violation | 6,588 overflows at global route (d67220e) | `signoff` routing, router log |
+| Clock tree | fanout <= 8, macros ahead of the registers | core_clk 4.39 ns mean at slow (spread 0.80 ns), 1.85 ns at fast; host_clk 4.56 ns at slow (spread 0.85 ns), 1.86 ns at fast | -0.67 ns core, -0.71 ns host after the tree (e8ad34f) | flow tree report |
+| Clock-pin slew | <= 150 ps at typical | 162 ps on 6 pins (`u_ring.g_word[5].u_sram.write_addr[1]`) in both modes | not routed | `signoff` clocks |
+| Port registers | within 0.5 ns of the mean | host_clk 0.68 ns at slow (`kf_data[100]`, 2 of 493); core met | not routed | `signoff` clocks |
+| Routing | Metal1 to Metal5, no violation | 4.65 m of wire, no violation | 6,588 overflows at global route (d67220e) | `signoff` routing, router log |
 | Supply grid | one connected grid per net | clean | not routed | `signoff` grid |
-| Antennas | none | 98 nets over the ratio (worst 419.5 against 200) | not routed | `signoff` antenna |
-| Electrical | Liberty and macro limits | 54 slew pins at slow (worst 4.31 ns on ring word 4's `A_WEN`), 23 at typical; 15 capacitance pins at slow | not routed | `signoff` electrical |
+| Antennas | none | 100 nets over the ratio (worst 419.5 against 200) | not routed | `signoff` antenna |
+| Electrical | Liberty and macro limits | 12 slew pins at slow (worst 1.41 ns on ring word 4's `A_ADDR[4]`), 8 at typical, 6 at fast; 2 capacitance pins at slow (worst 320 fF, at most 300), 3 in shift mode (`scan_out_gate_1`, 683 fF, at most 600) | not routed | `signoff` electrical |
 | DRC | clean | clean | not routed | `signoff` drc |
 | LVS | clean | clean | not routed | `signoff` lvs |
-| Power, static IR drop | <= 3% per rail | 109.3 mW on the workload; IR passes | not routed | `signoff` power, ir |
-| Bench, mutants, coverage | pass | 17 of 17 runs; mutants pass (two survivors in `hist_buf`); coverage pass | bench and design pass | `signoff` bench, mutants, coverage |
+| Power, static IR drop | <= 3% per rail | 109.1 mW on the workload; IR passes | not routed | `signoff` power, ir |
+| Bench, mutants, coverage | pass | 17 of 17 runs; mutants pass (one survivor, `hist_buf`'s `open_delay[1]` stuck at 1, shown equivalent in the design review); coverage pass | bench and design pass | `signoff` bench, mutants, coverage |
 | Gate-level runs | every run on both netlists | 24 of 24 | not run | `signoff` gatesim |
 | Equivalence | final = synthesized = RTL | 6 of 6 items | not run | `signoff` equiv |
 | Scan, four-state | every chain shifts; no unknown control output | 8 of 8 chains on the final netlist (7 of 1,108 and 1 of 682 registers); four-state passed; each with its bad cases refused; every cell in an orientation its row allows | not run | flow `scan-sim-final`, `four-state` |
 
 The worst paths at slow and fast, from the sign-off run's timing reports
-of the same database (runs/excerpts/signoff_d67220e_base.txt):
+of the same database (runs/excerpts/signoff_3607ae1_continued.txt):
 
 ```
-slow, setup  u_traj.apply_select[0]_reg -> u_traj.doppler[437]_reg                slack -3.450
-slow, setup  kf_write_reg -> u_ring.g_word[4].u_sram.u_macro (A_WEN)              slack -3.002
-slow, hold   u_farrow.index_stage[15]_reg -> u_hist.steer_stage[0][1]_reg          slack +0.097
-fast, hold   u_traj.u_pending.g_tap[5].entry_segment[35]_reg -> kf_head[141]_reg   slack +0.025
+func  slow, setup  u_farrow.g_lane[0].mu_dup[0][23]_reg -> u_farrow.g_lane[1].second_low[25]_reg     slack -1.184
+func  slow, hold   u_farrow.index_stage[15]_reg -> u_hist.steer_stage[0][1]_reg                       slack +0.086
+func  fast, hold   u_traj.u_pending.g_tap[1].entry_start[30]_reg -> u_traj.u_pending.g_tap[5].entry_start[30]_reg   slack +0.047
+shift slow, hold   cmd_tdata[6] -> kf_data[102]_reg                                                   slack +0.008
 ```
 
 ## RTL freeze
@@ -122,21 +126,24 @@ fill 50% of the core less the macros:
 ## Open items
 
 The first four items are rows of `signoff/pending` with the figures of the
-sign-off run of d67220e (runs/closure_round9.rst gives the causes found);
-the rest come from the later runs named.
+sign-off run of the continued run of 3607ae1 (runs/closure_round10.rst
+gives the causes found); the rest come from the later runs named.
 
-- Setup at slow misses by 3.45 ns (core) and 3.00 ns (host), 88
-  endpoints, through buffers that the ECO inserted on nets that its
-  reroute and the touch-up's routing then detoured. Extracted before the
-  ECO the run read -0.57 and -0.18 ns. Routing the repaired nets without
-  detours is the next step.
-- 98 nets stay over the antenna ratio: the touch-up removes most new
-  diodes as over 20 um from their pins.
-- Two host port registers (`kf_data[100]`) are clocked 0.66 ns after the
-  mean, against 0.5 ns, and 12 clock pins see 217 ps of slew at typical,
+- Setup at slow misses by 1.18 ns (core) and 0.03 ns (host), 46
+  endpoints. The worst paths are the interpolator's 20 by 9 bit products,
+  which the ECO's sizing does not close, and the trajectory unit's select
+  paths through nets that the reroute still detours (58 nets became
+  over twice as long as their pins' box). The touch-up round, which judges the nets it changes
+  by the wire load model, lost 0.22 ns of core setup on that run.
+- 100 nets stay over the antenna ratio: the legalizer puts nearly every
+  new diode over 20 um from its pin in the full rows, and the flow takes
+  such diodes out again.
+- Two host port registers (`kf_data[100]`) are clocked 0.68 ns after the
+  mean, against 0.5 ns, and 6 clock pins see 162 ps of slew at typical,
   against 150 ps.
-- 54 pins over the slew limit and 15 over the capacitance limit at slow,
-  most on the detoured nets at ring word 4.
+- 12 pins over the slew limit at slow (ring word 4's address pins) and 2
+  over the capacitance limit; in shift mode the scan-out gates drive up to
+  683 fF against 600.
 - The final revision overflows at global route (6,588 times on d67220e and
   8,290 on e8ad34f, most of them at the band's east end) and has never been routed to the
   end, signed off or written as views, so the pin table of the integration notes is
@@ -153,16 +160,20 @@ the rest come from the later runs named.
   routing.
 - Single paths moved by 0.5 to 1.5 ns between placements of nearly the
   same netlist, so an RTL change worth a few tenths of a nanosecond cannot
-  be judged from one trial. The five RTL changes tried (T18 to T22) were
-  not kept.
+  be judged from one trial. The six RTL changes tried (T18 to T23) were
+  not kept; T23, which registers the applied keyframe fields at the check,
+  did not fit the placement area (its placement stopped, DPL-0036).
 - Detailed routing converges slowly at the band's east end: the first
   routing of e8ad34f held 3 violations from its 33rd pass on. The flow now
   stops after 32 passes and routes the nets left in violation again
-  (runs/closure_round8.rst, section 5); no full run has used it yet.
-- The reroute after the ECO now routes only the nets the ECO touched. On
-  the ECO database of b1fa52f that took an hour instead of more than two,
-  but the rerouted nets detour, and setup read -4.20 ns (core) and
-  -4.10 ns (host) afterwards, against -3.52 and -2.61 ns before the ECO.
+  (runs/closure_round8.rst, section 5). The first routing of d67220e
+  (3 h 16 min) ended so on 2 Metal2 shorts that two such rounds did not
+  clear; sign-off's DRC of that run and of the continued runs was clean.
+- The reroute after the ECO routes only the nets the ECO touched. With
+  the router's reserve taken off for those nets (3607ae1) it reached no
+  violation in 7 passes on the ECO database of 1c1a664, against 16, and
+  read -0.96 ns of core setup, against -3.17 ns with the reserve. No full
+  run has used it yet.
 - The core registers' arrivals spread over 0.55 ns at slow at global
   route on d67220e (1.32 ns on 42e73a2, before the clock nets moved to
   Metal4 and Metal5), against the 0.3 ns aimed at, and the host
@@ -252,4 +263,4 @@ section 5 of the integration notes.
 | `flow/` | synthesis, floorplan, macro, pin, scan, power, placement, clock-tree, route, ECO and GDS scripts |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records, and the sign-off excerpts with their script (`runs/excerpt.py`) |
