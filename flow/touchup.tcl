@@ -13,10 +13,20 @@ load_stage $::env(IN)
 set_routing
 set_dont_use_cells
 # The extracted parasitics, with the nets that the repairs change judged
-# by the wire load model. With the global routes as the resizer's source
+# by placement estimates (Steiner trees at the slow corner's layer values).
+# With no source set, the resizer judged them by the wire load model
+# (EST-0027): on the continued run of 3607ae1 repair_design put a buf_1 as
+# a fanout buffer at one end of an 800 um spread of loads (net26537,
+# 940 um once routed), which became the worst path (-1.18 ns; -0.96 ns
+# before this stage). On that run's database this stage and the next with
+# placement estimates read -0.48 ns core, -4.33 ns TNS (runs/
+# closure_round11.rst). With the global routes as the source
 # (repair_parasitics, as in eco.tcl), repair_design stopped here on the
 # continued run of d67220e (RSZ-0074) at a net that this stage had not
-# changed, whose stored guides reach one of its two pins.
+# changed, whose stored guides reach one of its two pins; placement
+# estimates need no guides. The extracted parasitics read after the
+# estimate stand for every net that the repairs leave alone.
+estimate_parasitics -placement
 read_corner_parasitics $::env(SPEF)
 report_clock_slack $::env(REPORT).slack_before.txt
 
