@@ -1220,6 +1220,54 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - .
      - 0
      - 59.4%
+   * - clean run of b80c9ca
+     - global route
+     - -0.98 / -66.1
+     - -0.04
+     - -0.073
+     - 93
+     - .
+     - .
+   * - continued run of ea9bf35 (3607ae1 from 14_shift)
+     - touch-up routing, extracted
+     - -0.48 / -4.3
+     - -0.02
+     - 0.043 (fast)
+     - .
+     - 0
+     - .
+   * - continued run of ea9bf35 (3607ae1 from 14_shift)
+     - final, sign-off
+     - -0.48 / -4.4 (both clocks)
+     - -0.02
+     - -0.009 (shift, slow)
+     - .
+     - 0
+     - 59.4%
+   * - second touch-up round (continued run of ea9bf35)
+     - touch-up routing, extracted
+     - -0.53 / -4.5
+     - -0.04
+     - 0.050 (fast)
+     - .
+     - 0
+     - .
+   * - clock and port-register repairs (265baeb, 3607ae1 from 14_shift)
+     - touch-up routing, extracted
+     - -0.46 / -4.4
+     - -0.02
+     - 0.048 (fast)
+     - .
+     - 0
+     - .
+   * - diodes on global routes (4ea71a9, d67220e from 9_shift)
+     - global route
+     - -0.98 / -77.0
+     - -0.09
+     - -0.011
+     - 63 boxes
+     - .
+     - .
 
 Route violations are the detailed router's own count at the end of the
 stage, given where the round's record states it; the sign-off runs' DRC
@@ -1253,4 +1301,9 @@ explains. The tenth round's rows (the continued runs of 1c1a664 and 3607ae1)
 are recorded in Closure of Both Revisions, Tenth Round. Both continue the
 routed database of the run of d67220e: their stages from the ECO on were
 run by hand with the scripts of the commit named, and the stages before
-are that run's.
+are that run's. The eleventh round's rows (from the clean run of
+b80c9ca on) are recorded in Closure of Both Revisions, Eleventh Round; its
+continued runs and trials take the continued run of 3607ae1 at its
+shift-mode hold round (stage 14_shift) and run the touch-up and its
+routing with the scripts named, and its global-route trial takes the
+tree stage of d67220e. Overflow of that trial is in congested boxes.
