@@ -1228,6 +1228,14 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 93
      - .
      - .
+   * - clean run of b80c9ca
+     - first detailed routing, extracted
+     - -1.15 / -12.5
+     - -0.22
+     - -0.263
+     - .
+     - 12
+     - .
    * - continued run of ea9bf35 (3607ae1 from 14_shift)
      - touch-up routing, extracted
      - -0.48 / -4.3

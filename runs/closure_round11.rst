@@ -230,6 +230,13 @@ port ``cmd_tdata[6]`` to ``kf_data[102]``: the shift-mode round (stage
 ``14_shift``) repairs it with 0.05 ns of margin on the reroute's wires,
 and the touch-up after it changed the path's neighbourhood.
 
+A margin of 0.10 ns for that round alone (branch ``shift-margin``,
+7ca33fc) was tried on the reroute database of 3607ae1: 746 endpoints
+stood under it (62 under 0.05 ns), and the round left +0.14 ns at slow but
++0.041 ns at fast, with 1,358 nets to be routed again, against 231 for the
+whole touch-up. It was stopped there and is not kept: the miss is one path
+of 9 ps, and routing six times the nets costs more than it.
+
 7 The Clean Run
 ===============
 
@@ -238,11 +245,38 @@ beginning of the round from an empty build folder at 12 threads
 (``make route THREADS=12``): synthesis to global route took 32 minutes
 (global route: -0.98 ns core, -0.04 ns host, -0.073 ns of hold before
 detailed routing, overflow 93 in 37 congested boxes, 366 antenna nets).
-Its first detailed routing had run 3 hours at 12 threads and stood at 12
-violations in its 27th pass when this record was written (d67220e's: 11 at
-that pass, 3 h 16 min in all at 7 threads). The stages before the ECO
-have the same scripts and settings at ea9bf35 as at b80c9ca, so that
-``make signoff`` at ea9bf35 on its build folder reruns only the stages
-from ``12_eco`` on (their stamps are content digests and are unchanged). A
-full run takes about 6 hours, of which the first detailed routing takes
-over 3, so the run is left to be taken on from its routed database.
+Its first detailed routing reached 12 violations at its 22nd pass
+(d67220e's: 11 at that pass, and 2 at its 32nd) and held them to its
+32nd, 3 h 22 min after the start at 12 threads (other runs of the
+round shared the machine). All 12 lie in one spot of 30 by 20 um at the
+band's east end, (2,065 to 2,093, 729 to 747) um: Metal2 shorts and
+spacing between the trajectory unit's pending registers
+(``u_traj.u_pending.g_tap[5].entry_segment[119]``,
+``g_tap[0].entry_segment[85]``) and the ring's head bits (``kf_head[87]``,
+``kf_head[89]``), two Metal3 shorts and a Metal4 short to ``VSS``. The
+flow then routes the nets in violation again from a new global route
+(``route_violations`` in ``flow/load.tcl``): the 12 nets, globally routed
+with the router's reserve on top of the routed wires, came back with 404
+violations (d67220e's 2 nets: 43), and 32 more passes took them down to
+the same 12. The
+second such round ended at 12 as well, and the stage saved its database
+with them, 4 h 10 min after it began (375 nets over the antenna ratio,
+reported only). The reroute after the ECO, whose closing round routes
+again the nets in its own violation report, is the next chance to clear
+them.
+
+The stages before the ECO have the same scripts and settings at f9ed503
+as at b80c9ca: the 14 stamps of the clean run's build folder up to
+``11_route`` (content digests of each stage's inputs) were computed again
+from a checkout of f9ed503 and are equal. ``make signoff`` at f9ed503 on
+that build folder therefore reruns only the stages from the extraction
+after ``11_route`` on. ``make signoff THREADS=12`` at f9ed503 was started
+on it and rebuilt none of the earlier stages. Its ECO read the extracted wires of
+the first routing at -1.15 ns (core, 55 endpoints), -0.22 ns (host) and
+-0.263 ns of hold at slow, against -0.57, -0.18 and -0.249 ns on the run
+of d67220e: the same flow, at 12 threads instead of 4 up to global route
+and 7 after, placed and routed differently, and single paths move by that
+much between placements (ninth round). The run was in its ECO when this
+record was written. A full run takes
+about 6 hours, of which the first detailed routing takes over 3, so the
+run is left to be taken on from its routed database.

@@ -40,10 +40,14 @@ model had let it put a weak fanout buffer on an 800 um spread of loads
 0.009 ns at slow on one input path.
 
 A clean run of b80c9ca was started from an empty build folder in the
-eleventh round (runs/closure_round11.rst, section 7). It had reached its
-first detailed routing when this record was written; no clean
-`make signoff` from an empty build folder has yet been completed with
-the present flow.
+eleventh round (runs/closure_round11.rst, section 7). Its first detailed
+routing took 4 h 10 min at 12 threads and ended on 12 violations in one
+spot at the band's east end; extracted, it read -1.15 ns (core) and
+-0.22 ns (host), against -0.57 and -0.18 ns on d67220e. Its stages before
+the ECO have the same inputs at the present commit, and
+`make signoff THREADS=12` was continuing it from the ECO when this record
+was written. No clean `make signoff` from an empty build folder has yet
+been completed with the present flow.
 
 The final revision has never been routed to the end. With the flow of the
 eighth round (e8ad34f) its global route left 8,290 overflows in 3,296 congested boxes, nearly all at
@@ -190,6 +194,12 @@ gives the causes found); the rest come from the later runs named.
   (runs/closure_round8.rst, section 5). The first routing of d67220e
   (3 h 16 min) ended so on 2 Metal2 shorts that two such rounds did not
   clear; sign-off's DRC of that run and of the continued runs was clean.
+  The clean run of b80c9ca ended its first routing on 12 violations in a
+  30 by 20 um spot at (2,065, 729) um. Those rounds route the nets with
+  the router's reserve on top of the routed wires, which sent its 12 nets
+  back to 404 violations; the ECO's routing stages already route without
+  it (`set_eco_routing`), and the same change here touches
+  `flow/load.tcl`, which every stage's stamp reads.
 - The reroute after the ECO routes only the nets the ECO touched. With
   the router's reserve taken off for those nets (3607ae1) it reached no
   violation in 7 passes on the ECO database of 1c1a664, against 16, and
