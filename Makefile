@@ -490,9 +490,12 @@ seq-equiv-selftest:
 # ---------------------------------------------------------------- pin table
 # The integration notes' pin table, from the final databases of both
 # revisions (written by hand after both are built, and committed).
+# FINAL_BUILT=0 writes the base's pins alone, with the final's column not
+# filled, while the final revision has no final database.
+FINAL_BUILT ?= 1
 pin-table: flow/pin_table.py
-	BASE=build/flow/final/$(TOP).odb FINAL=build/final/final/$(TOP).odb OUT=doc/pin_table.rst \
-	    $(OPENROAD_PY) flow/pin_table.py
+	BASE=build/flow/final/$(TOP).odb FINAL=build/final/final/$(TOP).odb FINAL_BUILT=$(FINAL_BUILT) \
+	    OUT=doc/pin_table.rst $(OPENROAD_PY) flow/pin_table.py
 
 # ---------------------------------------------------------------- orientation
 # Every standard cell of the final database lies in an orientation that its
