@@ -57,10 +57,15 @@ west, between the macro pairs                  clocks, resets, ``test_mode``, ``
 The final revision keeps every pin where the base placed it. Its flow copies
 each pin shape from a database of the base (``PINS_FROM``, by default the
 base's final database) instead of placing the pins again, and sign-off holds
-its pins, pin order and outline to the base's final database. A table of
-every pin with its centre and width is written by ``make pin-table`` from the
-final databases of both revisions. It has not been written, since the
-final revision was not routed in the release run.
+its pins, pin order and outline to the base's final database. The table of
+every pin with its edge, layer, centre and width is written by
+``make pin-table`` from the final databases of both revisions. The final
+revision has not been routed, so the table below was written by
+``make pin-table FINAL_BUILT=0`` from the base's final database alone (the
+clean run of f9ed503), and its column for the final revision is not
+filled. The final revision's pins have not been compared with it.
+
+.. include:: pin_table.rst
 
 2 Clocks and Timing Budgets
 ===========================
@@ -240,13 +245,44 @@ core_clk    4.152 (3.867 to 4.931)   1.719 (1.601 to 2.104)
 host_clk    4.190 (4.058 to 4.540)   1.728 (1.681 to 1.917)
 ==========  =======================  =======================
 
+5.3.2 Views of the Clean Run of f9ed503
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The base revision's views were written again by
+``make views REVISION=base THREADS=4`` from the final database of the
+clean run of f9ed503 (its stages up to the first detailed routing built at
+b80c9ca from an empty build folder, with the same scripts). The abstract
+check passed (161 pins, ``VDD`` and ``VSS`` on TopMetal1, the L blocked up
+to Metal5 and on ``OVERLAP``), and ``make views-selftest`` saw it refuse
+the unedited abstract and the abstract without ``scan_en``. Setup at slow
+does not meet its target; hold has margin in both modes at both corners.
+
+=======  ======  ===================  ===================  ===========
+Mode     Corner  core_clk setup (ns)  host_clk setup (ns)  Hold (ns)
+=======  ======  ===================  ===================  ===========
+func     slow    -1.776               +0.030               +0.086
+func     fast    +3.578               +3.294               +0.045
+shift    slow    +24.527 (test_clk)   .                    +0.094
+shift    fast    +27.800 (test_clk)   .                    +0.045
+=======  ======  ===================  ===================  ===========
+
+Mean clock arrival at the registers of that database in functional mode
+(flow tree report of the final stage, registers only):
+
+==========  =======================  =======================
+Clock       Slow corner (ns)         Fast corner (ns)
+==========  =======================  =======================
+core_clk    4.264 (3.927 to 4.680)   1.779 (1.637 to 1.968)
+host_clk    4.174 (3.989 to 4.824)   1.729 (1.650 to 1.936)
+==========  =======================  =======================
+
 5.4 Limits
 ----------
 
 The following was not checked.
 
 - No view has been written for the final revision, which was not routed
-  in the release run nor in the run of 2c7b5a1.
+  in the release run, the run of 2c7b5a1 or the clean run of f9ed503.
 - The GDS is the final stage's stream of the release run, copied
   unchanged.
 - The abstract has not been placed or routed in a chip, and the handling of

@@ -1276,6 +1276,46 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 63 boxes
      - .
      - .
+   * - clean run of b80c9ca, continued at f9ed503
+     - reroute of the ECO's nets, extracted
+     - -1.96 / -10.3
+     - +0.045
+     - 0.036 (fast)
+     - .
+     - 0
+     - .
+   * - clean run of b80c9ca, continued at f9ed503
+     - touch-up routing, extracted
+     - -1.78 / -10.9
+     - +0.040
+     - 0.045 (fast)
+     - .
+     - 0
+     - .
+   * - clean run of b80c9ca, continued at f9ed503
+     - final, sign-off
+     - -1.78 / -10.9 (both clocks)
+     - +0.030
+     - 0.045 (fast)
+     - .
+     - 0
+     - 59.4%
+   * - partial blockage at the band's east end (trial-partial, clean run from 5_pdn)
+     - placement
+     - -0.01 / -0.0
+     - +1.38
+     - .
+     - .
+     - .
+     - .
+   * - partial blockage at the band's east end (trial-partial, clean run from 5_pdn)
+     - global route
+     - -1.23 / -82.2
+     - -1.19
+     - -0.142
+     - 101
+     - .
+     - .
 
 Route violations are the detailed router's own count at the end of the
 stage, given where the round's record states it; the sign-off runs' DRC
@@ -1314,4 +1354,9 @@ b80c9ca on) are recorded in Closure of Both Revisions, Eleventh Round; its
 continued runs and trials take the continued run of 3607ae1 at its
 shift-mode hold round (stage 14_shift) and run the touch-up and its
 routing with the scripts named, and its global-route trial takes the
-tree stage of d67220e. Overflow of that trial is in congested boxes.
+tree stage of d67220e. Overflow of that trial is in congested boxes. The
+twelfth round's rows (the clean run of b80c9ca continued by
+``make signoff`` at f9ed503, and the trial of a partial blockage, which
+takes the clean run's databases up to the supply grid) are recorded in
+Closure of Both Revisions, Twelfth Round; the sign-off row's host figure
+is the views' report at slow.
