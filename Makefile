@@ -43,7 +43,7 @@ LIBS        := $(LIB_SLOW) $(SRAM_LIB_SLOW) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
         cts route eco touchup final signoff scan-sim-final power-sources \
         scan-sim scan-sim-selftest \
         signoff-ci check-floorplan check-floorplan-selftest clean-flow FORCE \
-        views views-selftest pins-copy-selftest orientation orientation-selftest sts-equiv sts-equiv-selftest traj-equiv traj-equiv-selftest pin-table \
+        views views-selftest pins-copy-selftest detour-selftest orientation orientation-selftest sts-equiv sts-equiv-selftest traj-equiv traj-equiv-selftest pin-table \
         counter-equiv counter-equiv-selftest seq-equiv seq-equiv-selftest
 all: grt
 
@@ -60,7 +60,7 @@ grt:       $(B)/8_grt.odb $(B)/reports/8_grt.png
 cts:       $(B)/9_shift.odb
 route:     $(B)/11_route.odb
 eco:       $(B)/13_reroute.odb
-touchup:   $(B)/16_touchroute.odb
+touchup:   $(B)/17_detour.odb
 
 # CI: the model's own tests, the lock, design, bench, mutant and coverage
 # checks, the flow through global placement with its floorplan and scan
@@ -171,17 +171,32 @@ $(eval $(call stage,13_reroute,flow/reroute.tcl,$(B)/12_eco.odb,"$(ECO_GRT_ADJUS
 $(eval $(call stage,14_shift,flow/shift_eco.tcl,$(B)/13_reroute.odb,"$(ECO_HOLD_MARGIN) $(ECO_MAX_MOVE)",$(POST_TREE) TREE=1 SDC=$(SDC_SHIFT) SPEF=$(B)/13_reroute))
 $(eval $(call stage,15_touchup,flow/touchup.tcl,$(B)/14_shift.odb,"$(REPAIR_PASSES) $(MACRO_HALO) $(ECO_HOLD_MARGIN) $(ECO_MAX_MOVE) $(DIODE_REACH) $(SLEW_MARGIN) $(CAP_MARGIN)",$(POST_TREE) TREE=1 SPEF=$(B)/13_reroute))
 $(eval $(call stage,16_touchroute,flow/touchroute.tcl,$(B)/15_touchup.odb,"$(ECO_GRT_ADJUST) $(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(DRT_ITERATIONS) $(TOUCH_ANTENNA_ROUNDS) $(ECO_MAX_MOVE) $(DIODE_REACH)",$(POST_TREE) TREE=1))
+# The nets that the routing detoured (flow/detour_census.py) lose their
+# wires and are routed on their pattern routes (flow/detour.tcl); the census
+# is taken again on the result, which fails if the detoured wire grew.
+DETOUR_ENV := DETOUR_RATIO=$(DETOUR_RATIO) DETOUR_EXTRA=$(DETOUR_EXTRA)
+$(B)/17_detour.stamp: $(B)/16_touchroute.odb FORCE | $(B)
+	@$(STAMP) $@ $(B)/16_touchroute.odb flow/detour.tcl flow/detour_census.py $(LOAD_PY) $(LIBS) \
+	    -- "$(DETOUR_RATIO) $(DETOUR_EXTRA) $(ECO_GRT_ADJUST) $(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(DRT_ITERATIONS)" \
+	    "$(RC_SCALE)" "$(CLOCK_LAYERS)"
+$(B)/17_detour.odb: $(B)/17_detour.stamp | $(B)/logs $(B)/reports
+	$(DETOUR_ENV) IN=$(B)/16_touchroute.odb LIST=$(B)/reports/17_detour.before.txt \
+	    $(OPENROAD_PY) flow/detour_census.py 2>&1 | tee $(B)/logs/17_detour.log
+	$(POST_TREE) TREE=1 STAGE=17_detour IN=$(B)/16_touchroute.odb OUT=$@ LIST=$(B)/reports/17_detour.before.txt \
+	    REPORT=$(B)/reports/17_detour $(OPENROAD) flow/detour.tcl 2>&1 | tee -a $(B)/logs/17_detour.log
+	$(DETOUR_ENV) IN=$@ BEFORE=$(B)/reports/17_detour.before.txt LIST=$(B)/reports/17_detour.after.txt \
+	    $(OPENROAD_PY) flow/detour_census.py 2>&1 | tee -a $(B)/logs/17_detour.log
 
 # ---------------------------------------------------------------- final
 # Fill, the final database and DEF, and the GDS streamed from that DEF
 FINAL := $(B)/final/$(TOP)
 final: $(FINAL).gds $(B)/reports/final.png
 
-$(B)/final.stamp: $(B)/16_touchroute.odb FORCE | $(B)
-	@$(STAMP) $@ $(B)/16_touchroute.odb flow/final.tcl $(LOAD) $(LIBS) -- "$(FILL_CELLS)" "$(RC_SCALE)"
+$(B)/final.stamp: $(B)/17_detour.odb FORCE | $(B)
+	@$(STAMP) $@ $(B)/17_detour.odb flow/final.tcl $(LOAD) $(LIBS) -- "$(FILL_CELLS)" "$(RC_SCALE)"
 $(FINAL).odb: $(B)/final.stamp | $(B)/logs $(B)/reports
 	mkdir -p $(B)/final
-	CORNERS="slow fast" TREE=1 STAGE=final IN=$(B)/16_touchroute.odb OUT=$@ REPORT=$(B)/reports/final \
+	CORNERS="slow fast" TREE=1 STAGE=final IN=$(B)/17_detour.odb OUT=$@ REPORT=$(B)/reports/final \
 	    $(OPENROAD) flow/final.tcl 2>&1 | tee $(B)/logs/final.log
 # The DEF is written with the database; a rule of its own without a recipe
 # left make with the old DEF's date, and a stale GDS.
@@ -490,9 +505,12 @@ seq-equiv-selftest:
 # ---------------------------------------------------------------- pin table
 # The integration notes' pin table, from the final databases of both
 # revisions (written by hand after both are built, and committed).
+# FINAL_BUILT=0 writes the base's pins alone, with the final's column not
+# filled, while the final revision has no final database.
+FINAL_BUILT ?= 1
 pin-table: flow/pin_table.py
-	BASE=build/flow/final/$(TOP).odb FINAL=build/final/final/$(TOP).odb OUT=doc/pin_table.rst \
-	    $(OPENROAD_PY) flow/pin_table.py
+	BASE=build/flow/final/$(TOP).odb FINAL=build/final/final/$(TOP).odb FINAL_BUILT=$(FINAL_BUILT) \
+	    OUT=doc/pin_table.rst $(OPENROAD_PY) flow/pin_table.py
 
 # ---------------------------------------------------------------- orientation
 # Every standard cell of the final database lies in an orientation that its
@@ -509,13 +527,26 @@ orientation-selftest: $(FINAL).odb flow/orientation.tcl
 	    grep "ORIENTATION FAIL" $(B)/logs/orientation_bad.log; echo "PASS: the mirrored cell was refused"; \
 	fi
 
+# The detour census must refuse a list that names a net without a wire, and
+# a list whose detours are shorter than those of the database it is held to
+# (the touch-up's routed database, before the detour stage).
+DETOUR_CASES := detour_missing detour_grown
+detour-selftest: $(B)/17_detour.odb flow/detour_census.py
+	@for case in $(DETOUR_CASES); do \
+	    if $(DETOUR_ENV) IN=$(B)/16_touchroute.odb BEFORE=tests/cases/$$case.txt LIST=$(B)/logs/$${case}_list.txt \
+	            $(OPENROAD_PY) flow/detour_census.py > $(B)/logs/$${case}.log 2>&1; then \
+	        echo "FAIL: the detour census passed tests/cases/$$case.txt"; exit 1; \
+	    fi; \
+	    grep "^ERROR" $(B)/logs/$${case}.log; echo "PASS: tests/cases/$$case.txt was refused"; \
+	done
+
 # ---------------------------------------------------------------- sign-off
 # Everything from the RTL to the GDS, the project's own runs, and then every
 # check of the sign-off tool in both modes and at both corners. The target
 # fails while the tool's verdict is FAIL. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv.
 signoff:
-	$(MAKE) final orientation orientation-selftest scan-sim-final scan-sim-selftest four-state four-state-selftest
+	$(MAKE) final orientation orientation-selftest detour-selftest scan-sim-final scan-sim-selftest four-state four-state-selftest
 	signoff run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --out build/signoff/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee $(B)/logs/signoff.log
 

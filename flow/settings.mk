@@ -216,6 +216,15 @@ export ANTENNA_DIODE  := sg13g2_antennanp
 # and 8 of their 101 and 228 diodes, the rest legalized over DIODE_REACH
 # from their pins, at about 12 minutes a round.
 export TOUCH_ANTENNA_ROUNDS := 0
+# The detour stage (flow/detour.tcl) routes again every net whose wire is
+# over DETOUR_RATIO times its pins' half perimeter and longer than it by
+# DETOUR_EXTRA um. After the touch-up's routing of the clean run of f9ed503,
+# 167 nets were over 2 times and 150 um, with 75.9 mm of extra wire; the 105
+# of them over 2 times and 300 um held 61.9 mm of it, among them the worst
+# setup path's net (2,484 um on a 140 um box) and the macro output over its
+# capacitance limit (1,672 um on a 408 um box).
+export DETOUR_RATIO   := 2.0
+export DETOUR_EXTRA   := 300.0
 # A resized cell that legalization after a repair on routed or globally
 # routed wires takes further than this (um) gets its old master and place
 # back (legalize_changed in flow/load.tcl).
