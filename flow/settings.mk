@@ -216,6 +216,18 @@ export ANTENNA_DIODE  := sg13g2_antennanp
 # and 8 of their 101 and 228 diodes, the rest legalized over DIODE_REACH
 # from their pins, at about 12 minutes a round.
 export TOUCH_ANTENNA_ROUNDS := 0
+# The detour stage (flow/detour.tcl) routes again every net whose wire is
+# over DETOUR_RATIO times its pins' half perimeter and longer than it by
+# DETOUR_EXTRA um. After the touch-up's routing of the clean run of f9ed503,
+# 167 nets were over 2 times and 150 um, with 75.9 mm of extra wire. At 2
+# times and 300 um (105 nets) the pattern routes crossed the routed wires so
+# often that detailed routing stood at 2,335 violations after five passes
+# and was stopped. At 3 times and 500 um (18 nets, 17.5 mm, among them the
+# worst setup path's net, 2,484 um on a 140 um box, and the macro output
+# over its capacitance limit) it routed clean, the 18 nets kept 0.8 mm of
+# extra wire, and core setup went from -1.78 to -0.62 ns.
+export DETOUR_RATIO   := 3.0
+export DETOUR_EXTRA   := 500.0
 # A resized cell that legalization after a repair on routed or globally
 # routed wires takes further than this (um) gets its old master and place
 # back (legalize_changed in flow/load.tcl).
