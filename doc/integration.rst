@@ -63,7 +63,9 @@ every pin with its edge, layer, centre and width is written by
 revision has not been routed, so the table below was written by
 ``make pin-table FINAL_BUILT=0`` from the base's final database alone (the
 clean run of f9ed503), and its column for the final revision is not
-filled. The final revision's pins have not been compared with it.
+filled. The final revision's pins have not been compared with it. The
+table is the same, line for line, as one written from the continued run
+of ea9bf35.
 
 .. include:: pin_table.rst
 
@@ -245,25 +247,27 @@ core_clk    4.152 (3.867 to 4.931)   1.719 (1.601 to 2.104)
 host_clk    4.190 (4.058 to 4.540)   1.728 (1.681 to 1.917)
 ==========  =======================  =======================
 
-5.3.2 Views of the Clean Run of f9ed503
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+5.3.2 Views of the Clean Run with the Detour Stage
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The base revision's views were written again by
-``make views REVISION=base THREADS=4`` from the final database of the
-clean run of f9ed503 (its stages up to the first detailed routing built at
-b80c9ca from an empty build folder, with the same scripts). The abstract
-check passed (161 pins, ``VDD`` and ``VSS`` on TopMetal1, the L blocked up
-to Metal5 and on ``OVERLAP``), and ``make views-selftest`` saw it refuse
-the unedited abstract and the abstract without ``scan_en``. Setup at slow
-does not meet its target; hold has margin in both modes at both corners.
+``make views REVISION=base THREADS=4`` at 1525e97 from the final database
+of the clean run: its stages up to the first detailed routing built at
+b80c9ca from an empty build folder, the routed ECO stages at f9ed503 and
+the detour stage at 1525e97, each with the same scripts as the present
+flow. The abstract check passed (161 pins, ``VDD`` and ``VSS`` on
+TopMetal1, the L blocked up to Metal5 and on ``OVERLAP``), and
+``make views-selftest`` saw it refuse the unedited abstract and the
+abstract without ``scan_en``. Setup at slow does not meet its target;
+hold has margin in both modes at both corners.
 
 =======  ======  ===================  ===================  ===========
 Mode     Corner  core_clk setup (ns)  host_clk setup (ns)  Hold (ns)
 =======  ======  ===================  ===================  ===========
-func     slow    -1.776               +0.030               +0.086
-func     fast    +3.578               +3.294               +0.045
-shift    slow    +24.527 (test_clk)   .                    +0.094
-shift    fast    +27.800 (test_clk)   .                    +0.045
+func     slow    -0.623               +0.030               +0.086
+func     fast    +3.578               +3.294               +0.043
+shift    slow    +24.528 (test_clk)   .                    +0.094
+shift    fast    +27.800 (test_clk)   .                    +0.043
 =======  ======  ===================  ===================  ===========
 
 Mean clock arrival at the registers of that database in functional mode
@@ -273,7 +277,7 @@ Mean clock arrival at the registers of that database in functional mode
 Clock       Slow corner (ns)         Fast corner (ns)
 ==========  =======================  =======================
 core_clk    4.264 (3.927 to 4.680)   1.779 (1.637 to 1.968)
-host_clk    4.174 (3.989 to 4.824)   1.729 (1.650 to 1.936)
+host_clk    4.174 (3.989 to 4.826)   1.729 (1.650 to 1.936)
 ==========  =======================  =======================
 
 5.4 Limits
@@ -282,7 +286,7 @@ host_clk    4.174 (3.989 to 4.824)   1.729 (1.650 to 1.936)
 The following was not checked.
 
 - No view has been written for the final revision, which was not routed
-  in the release run, the run of 2c7b5a1 or the clean run of f9ed503.
+  in the release run, the run of 2c7b5a1 or the clean run.
 - The GDS is the final stage's stream of the release run, copied
   unchanged.
 - The abstract has not been placed or routed in a chip, and the handling of

@@ -1316,6 +1316,38 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 101
      - .
      - .
+   * - clean run of b80c9ca, detour stage of 1525e97 (by hand, 10 threads)
+     - detour stage, extracted
+     - -0.62 / -4.6
+     - +0.040
+     - 0.043 (fast)
+     - .
+     - 0
+     - .
+   * - clean run of b80c9ca, detour stage of 1525e97 (by hand, 10 threads)
+     - final, sign-off
+     - -0.62 / -4.6 (both clocks)
+     - +0.030
+     - 0.043 (fast)
+     - .
+     - 0
+     - 59.4%
+   * - final revision at 71a9c44, seeded from the clean run
+     - clock tree
+     - -0.61 / -4.2
+     - -0.17
+     - 0.037 (fast)
+     - .
+     - .
+     - .
+   * - final revision at 71a9c44, seeded from the clean run
+     - global route, no repair (stopped in its extra passes)
+     - .
+     - .
+     - .
+     - 6,588
+     - .
+     - .
 
 Route violations are the detailed router's own count at the end of the
 stage, given where the round's record states it; the sign-off runs' DRC
@@ -1357,6 +1389,7 @@ routing with the scripts named, and its global-route trial takes the
 tree stage of d67220e. Overflow of that trial is in congested boxes. The
 twelfth round's rows (the clean run of b80c9ca continued by
 ``make signoff`` at f9ed503, and the trial of a partial blockage, which
-takes the clean run's databases up to the supply grid) are recorded in
+takes the clean run's databases up to the supply grid, the detour stage
+and the final revision's global route) are recorded in
 Closure of Both Revisions, Twelfth Round; the sign-off row's host figure
 is the views' report at slow.

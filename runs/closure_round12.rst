@@ -10,9 +10,9 @@ The eleventh round (Closure of Both Revisions, Eleventh Round) left a
 clean run of b80c9ca in its routed ECO stages, continued by
 ``make signoff THREADS=12`` at f9ed503. This round finished that run, read
 why its figures are worse than those of the continued run of ea9bf35,
-tried a routed ECO stage for the detoured nets and a placement trial at
-the band's east end, and wrote the base revision's views and pin table
-from the clean run. Setup is at the slow corner, hold the worse of the
+added a routed ECO stage for the detoured nets (``17_detour``), tried a
+placement change at the band's east end, and wrote the base revision's
+views and pin table. Setup is at the slow corner, hold the worse of the
 corners named.
 
 1 The Clean Run
@@ -73,8 +73,9 @@ wire length                       4.68 m                                        
 DRC, LVS, routing, gatesim        pass                                                 pass
 ================================  ===================================================  =====================================
 
-The figures are from the report of the run without ``--record``, whose
-figures the record run repeated; the excerpt of the record run is
+The figures are from the report of the run without ``--record``; the
+record run wrote the same setup, hold, power and wire length into
+runs/signoff.csv, and its excerpt is
 runs/excerpts/signoff_f9ed503_clean.txt. In shift mode 6 pins are over the
 capacitance limit at slow, among them the scan-out gates (666.9 fF at
 ``scan_out_gate_2``, against 600), which the functional repairs see as
@@ -112,19 +113,23 @@ cells that had moved more than 8 um, in rows that are 93% full.
 3 Routed ECO of the Detoured Nets
 =================================
 
-A new stage (``flow/detour.tcl``, with the census of
-``flow/detour_census.py``) takes the touch-up's routed database, lists
+A new stage, ``17_detour`` (``flow/detour.tcl``, with the census of
+``flow/detour_census.py``), takes the touch-up's routed database, lists
 every net whose wire is over ``DETOUR_RATIO`` times its pins' half
 perimeter and longer than it by ``DETOUR_EXTRA`` um, removes their wires,
 gives them a global route with no congestion passes (the router's pattern
 routes, straight through the congestion), and lets the detailed router
 make room for them among the routed wires; nets left in violation are
 routed again as in the other routed stages. The census is taken again on
-the result, and the stage fails if the detoured wire grew.
+the result, and the stage fails if the detoured wire over the limits grew
+or a listed net has no wire. ``make detour-selftest`` holds the census to
+two bad lists (a net that does not exist, and detours shorter than the
+database's); both were refused by hand on the clean run's database before
+the stage was run.
 
-The stage was run by hand on the clean run's touch-up routing
+The stage was first run by hand on the clean run's touch-up routing
 (``16_touchroute``) at 10 threads, with the scripts of the branch
-``detour-stage`` (358a8cf), and is not in the flow of the present commit.
+``detour-stage`` (358a8cf), which 1525e97 merged with the limits below:
 
 - With 2 times and 300 um, 105 nets were listed, with 61.9 mm of extra
   wire. Their pattern routes crossed the routed wires at the band's east
@@ -134,17 +139,31 @@ The stage was run by hand on the clean run's touch-up routing
 - With 3 times and 500 um, 18 nets were listed, with 17.5 mm of extra
   wire (among them ``_066368_``, ``net22425`` and the ring macro output).
   The passes went from 438 violations to 272, 263, 172, 172, 122 and 64
-  in the first seven, and to 40 after 11 and 14 after 13 (the later passes
-  at about 5 minutes each). It was still running when this record was
-  written.
+  in the first seven, 9 after 15, 5 after 26 and none at the end of the
+  32; the stage took 1 h 20 min. The 18 nets now carry 815 um of extra
+  wire, and none is over the limits.
+
+===================================  ======================  ======================
+Figure (extracted, slow)             touch-up routing        detour stage
+===================================  ======================  ======================
+core_clk WNS / TNS                   -1.78 / -10.94 ns       -0.62 / -4.57 ns
+failing endpoints                    34                      26
+host_clk WNS                         +0.040 ns               +0.040 ns
+hold, slow / fast                    +0.076 / +0.045 ns      +0.076 / +0.043 ns
+antenna nets (flow's check)          95                      92
+nets over 2 times and 150 um         167, 75.9 mm extra      149, 58.3 mm extra
+===================================  ======================  ======================
 
 A first try ran the whole stage as a Python script; there the detailed
-router's pin access ran on one thread (12 minutes of CPU where the Tcl
-stages take 3 minutes at 12 threads), so the routing moved to a Tcl
-script and the census stayed in Python. The census refuses a list that
-names a net without a wire and a list whose detours are shorter than the
-database's (``make detour-selftest`` on the branch; both bad cases
-failed by hand on the clean run's database).
+router's pin access ran on one thread (12 minutes of CPU at 100% of one
+core where the Tcl stages spread 36 minutes of CPU over 3 minutes at 12
+threads), so the routing is in Tcl and the census in Python.
+
+The stage's database in the clean run's build folder is that hand run's,
+made with the scripts and limits of 1525e97 on the same input; its stamp
+was computed by the Makefile's own rule, and ``make signoff`` at 1525e97
+then ran the final stage, the project's own runs and the sign-off tool
+from it (section 7).
 
 4 A Partial Blockage at the Band's East End
 ===========================================
@@ -187,7 +206,9 @@ the abstract check refuse the unedited abstract and one without
 ``scan_en``. ``make pin-table FINAL_BUILT=0`` wrote doc/pin_table.rst from
 the same database: 159 signal pins, the final revision's column not
 filled, since that revision has no database. The table is the same,
-line for line, as one written from the continued run of ea9bf35.
+line for line, as one written from the continued run of ea9bf35. The
+views were written again from the database with the detour stage
+(section 7); the integration notes give that second set.
 
 6 Detailed Routing Time
 =======================
@@ -202,13 +223,60 @@ a few of the router's work windows. The two rounds of
 ``route_violations`` after it took about 50 minutes more. The flow keeps its
 32 passes (``DRT_ITERATIONS``); no change was made.
 
-7 Not Done
+7 Sign-off with the Detour Stage
+================================
+
+``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` at 1525e97 on the
+clean run's build folder rebuilt no stage before the final one (the detour
+stage's stamp was equal to its database's inputs), ran the final stage,
+the project's own runs (among them ``make detour-selftest``, whose two bad
+lists were refused) and the sign-off tool, which wrote runs/signoff.csv:
+SIGNOFF OPEN, 25 checks passed, open on antenna, slack, clocks and
+electrical (runs/excerpts/signoff_1525e97_clean.txt).
+
+=================================  ===========================  ===========================
+Figure                             before the detour stage      with it (1525e97)
+=================================  ===========================  ===========================
+setup, slow                        -1.78 ns, 34 ep., -10.94 ns  -0.62 ns, 26 ep., -4.57 ns
+worst setup path                   ``apply_select[0]`` to       ``apply_select[4]`` to
+                                   ``doppler[446]``             ``delay[321]``
+host setup, slow (views)           +0.030 ns                    +0.030 ns
+hold, func (slow / typ / fast)     +0.086 / +0.064 / +0.045     +0.086 / +0.064 / +0.043
+hold, shift (slow / typ / fast)    +0.094 / +0.076 / +0.045     +0.094 / +0.076 / +0.043
+antenna                            95 nets                      92 nets
+slew at slow                       11 pins (4.24 ns)            1 pin (2.64 ns)
+capacitance at slow                4 pins (macro 345.5 fF)      1 pin (macro 95.6 fF)
+host port registers                0.65 ns (3 of 493)           0.65 ns (3 of 493)
+clock-pin slew, typical            168 ps on 9 pins             164 ps on 9 pins
+power (workload)                   109.23 mW                    109.21 mW
+wire length                        4.68 m                       4.66 m
+DRC, LVS, routing, gatesim         pass                         pass
+=================================  ===========================  ===========================
+
+The scan-out gates stay over their limit in shift mode (666.9 fF at
+``scan_out_gate_2``, against 600). The views of section 5 were written
+again from this database (integration notes, section 5.3.2): -0.623 ns
+(core) and +0.030 ns (host) at slow, hold +0.086 ns at slow and +0.043 ns
+at fast in functional mode.
+
+The final revision was taken from synthesis to global route at 8 threads
+with the flow of 71a9c44 (the same scripts up to global route as
+1525e97), its pins copied from the clean run's final database and its
+global placement seeded from the clean run's: 6,588 overflows, the
+figure of the trial of d67220e. Its tree stage read -0.61 ns (core) and
+-0.17 ns (host). The stage's extra passes were stopped, and it was not
+routed.
+
+8 Not Done
 ==========
 
-- Setup at slow misses by 1.78 ns on the clean run and by 0.48 ns on the
-  continued run of ea9bf35; both sets of worst paths are the trajectory
-  unit's at the band's east end.
-- The final revision was not worked on: no routing, views or release.
+- Setup at slow misses by 0.62 ns on the clean run with the detour stage;
+  its worst paths are the trajectory unit's select paths at the band's
+  east end, and 149 nets are still over twice their pins' box and 150 um
+  beyond it.
+- The detour stage's database came from a hand run with the stage's
+  scripts; no ``make signoff`` from an empty build folder has run it.
+- The final revision was not routed: no sign-off, views or release.
 - The room in placement that the detours, the resizes put back and the
   diodes that find no site call for was not found: the partial blockage
   of section 4 made global routing worse.

@@ -11,7 +11,7 @@ IHP SG13G2 at 122.88 MHz, with 14 two-port 512x32 SRAM macros in an L-shaped
 outline. A final revision adds a Gaussian noise injector in the same outline
 and pins (build selection `BOBR_CE_FINAL`).
 
-![Base revision, final layout with fill, clean run of f9ed503](doc/images/bobr_ce_final.png)
+![Base revision, final layout with fill, clean run with the detour stage (1525e97)](doc/images/bobr_ce_final.png)
 
 **The design is not signed off.** Release 1.0 is declared at commit
 163fb2a, whose flow is that of 6c18bec. From one clean clone the base
@@ -21,22 +21,24 @@ with 26 checks passed, failing on the open items of antenna, slack, clocks
 and electrical (runs/excerpts/release_1.0_base.txt). Routing, DRC, LVS, the
 supply grid and IR drop were clean in that run.
 
-The last sign-off run is the clean run of f9ed503 (twelfth round), the
-first full `make signoff` of the present flow: its stages from synthesis
-to the first detailed routing were built from an empty build folder at
-b80c9ca (`THREADS=12`), and `make signoff THREADS=12` at f9ed503, whose
-scripts and settings for those stages are the same (their stamps were
-equal), built the ECO, the reroute, the shift-mode hold round, the
-touch-up and its routing, the final stage, the project's own runs and the
-sign-off run. `signoff run --record` on it at c00919e gave SIGNOFF OPEN, 25 checks
-passed, open on antenna, slack, clocks and electrical
-(runs/excerpts/signoff_f9ed503_clean.txt, whose run without `--record`
-failed only on record against the run before). `signoff/pending`,
+The last sign-off run is the clean run with the detour stage (twelfth
+round), the first full `make signoff` of the present flow: its stages from
+synthesis to the first detailed routing were built from an empty build
+folder at b80c9ca (`THREADS=12`), `make signoff THREADS=12` at f9ed503,
+whose scripts and settings for those stages are the same (their stamps
+were equal), built the routed ECO stages up to the touch-up's routing, and
+the new detour stage (`17_detour`) was run by hand at 10 threads with the
+scripts and limits of 1525e97 and its stamp written by the Makefile's rule.
+`make signoff THREADS=10 SIGNOFF_FLAGS=--record` at 1525e97 then ran the
+final stage, the project's own runs and the sign-off run: SIGNOFF OPEN, 25
+checks passed, open on antenna, slack, clocks and electrical
+(runs/excerpts/signoff_1525e97_clean.txt). `signoff/pending`,
 runs/signoff.csv and the targets table below hold its figures. Setup at
-slow reads -1.78 ns (core) and +0.03 ns (host); hold passes in both modes
-at every corner. The worst paths run through nets that the routed ECO
-stages detoured at the band's east end: a two-pin net with a 140 um box
-carries 2,484 um of wire (runs/closure_round12.rst, section 2). The
+slow reads -0.62 ns (core, 26 endpoints) and +0.03 ns (host); hold passes
+in both modes at every corner. Before the detour stage the same run read
+-1.78 ns: the routed ECO stages had sent 18 nets at the band's east end
+up to 2,484 um round for boxes of 140 um, and the stage routes them again
+on their pattern routes (runs/closure_round12.rst, sections 2 and 3). The
 base revision's hand-off views were written from this run by
 `make views REVISION=base` (integration notes, section 5.3.2), and its
 pin table by `make pin-table FINAL_BUILT=0` (doc/pin_table.rst).
@@ -47,9 +49,9 @@ the ECO stages run by hand with the scripts of 1c1a664, 3607ae1 and
 ea9bf35, then the final stage and the project's own runs by the Makefile.
 `signoff run --record` gave SIGNOFF OPEN, 25 checks passed, at -0.48 ns
 (core) and -0.02 ns (host), with hold in shift mode 0.009 ns short at
-slow (runs/excerpts/signoff_ea9bf35_continued.txt). The same flow gave
--1.78 ns on the clean run's placement and routing; single paths through
-the band's east end move by that much between runs.
+slow (runs/excerpts/signoff_ea9bf35_continued.txt). It had no detour
+stage; the same flow before that stage gave -1.78 ns on the clean run's
+placement and routing.
 
 The final revision has never been routed to the end. With the flow of the
 eighth round (e8ad34f) its global route left 8,290 overflows in 3,296 congested boxes, nearly all at
@@ -58,7 +60,10 @@ trajectory unit's pending registers and the ring's head and data nets. It
 has no sign-off verdict, no hand-off views and no pin table. A trial with
 the trajectory unit's sums kept out of synthesis's generic ABC pass left
 1,090 overflows (runs/closure_round8.rst, section 2), which is the lead
-for the next round.
+for the next round. With the present flow, its pins copied from the clean
+run's final database and its placement seeded from the clean run's, its
+global route again left 6,588 overflows (runs/closure_round12.rst,
+section 7).
 
 Each closure round has a record in runs/ with the tool's lines, the cause
 found, the fix and the figures before and after:
@@ -73,12 +78,12 @@ found, the fix and the figures before and after:
 | 9 | runs/closure_round9.rst | clock nets on Metal4 and Metal5; SDC read again after the parasitics; five RTL trials, none kept | run of d67220e: SIGNOFF OPEN, 25 checks passed; -0.57 / -0.18 ns extracted before the ECO, -3.45 / -3.00 ns at sign-off |
 | 10 | runs/closure_round10.rst | ECO timed from global routes; its nets routed without the reserve; T23 tried, not kept | continued run of 3607ae1: SIGNOFF OPEN; -1.18 / -0.03 ns at sign-off (d67220e: -3.45 / -3.00) |
 | 11 | runs/closure_round11.rst | touch-up timed by placement estimates; room for resizes and diodes, clock and port-register repairs and diodes on global routes tried, not kept; clean run started | continued run of ea9bf35: SIGNOFF OPEN; -0.48 / -0.02 ns at sign-off |
-| 12 | runs/closure_round12.rst | clean run completed by `make signoff`; routed ECO of the detoured nets and a partial blockage at the band's east end tried, not kept; base views and pin table from the clean run | clean run of f9ed503: -1.78 / +0.03 ns at sign-off |
+| 12 | runs/closure_round12.rst | clean run completed by `make signoff`; routed ECO stage for the detoured nets (`17_detour`); partial blockage at the band's east end tried, not kept; base views and pin table from the clean run | clean run with the detour stage: SIGNOFF OPEN; -0.62 / +0.03 ns at sign-off (-1.78 without the stage) |
 
 ## Targets and results
 
 The table gives each target of the specification against the sign-off
-run of the clean run of f9ed503 for the base revision (`signoff run --record` at c00919e; the continued run of ea9bf35 is in runs/excerpts/signoff_ea9bf35_continued.txt and the release run of 163fb2a in runs/excerpts/release_1.0_base.txt)
+run of the clean run with the detour stage for the base revision (`make signoff SIGNOFF_FLAGS=--record` at 1525e97; the continued run of ea9bf35 is in runs/excerpts/signoff_ea9bf35_continued.txt and the release run of 163fb2a in runs/excerpts/release_1.0_base.txt)
 and the trial of e8ad34f for the final revision, which was taken to global route only.
 Timing is with extracted parasitics, propagated clocks, 5% derates and the
 specification's uncertainty, at the slow (1.08 V, 125 C), typical and fast
@@ -88,22 +93,22 @@ same database.
 
 | Target | Specification | Base revision | Final revision | Source |
 |---|---|---|---|---|
-| core_clk setup | 8.138 ns, WNS >= 0 | -1.78 ns at slow (`u_traj.apply_select[0]` to `u_traj.doppler[446]`; continued run of ea9bf35: -0.48 ns); +3.29 ns at fast (worst of both clocks) | not routed (-6.31 ns at global route on d67220e, 6,588 overflows, repair skipped) | `signoff` slack |
-| host_clk setup | 10.0 ns | +0.03 ns at slow (views' report; 34 core endpoints miss, 10.94 ns in all) | not routed | `signoff` slack |
-| Hold, func | >= 0 at every corner | +0.086 ns slow, +0.064 ns typical, +0.045 ns fast | not routed | `signoff` slack |
-| Hold, shift | >= 0 at every corner | +0.094 ns slow, +0.076 ns typical, +0.045 ns fast (continued run of ea9bf35: -0.009 ns at slow) | not routed | `signoff` slack |
+| core_clk setup | 8.138 ns, WNS >= 0 | -0.62 ns at slow (`u_traj.apply_select[4]` to `u_traj.delay[321]`; -1.78 ns before the detour stage; continued run of ea9bf35: -0.48 ns); +3.29 ns at fast (worst of both clocks) | not routed (-6.31 ns at global route on d67220e, 6,588 overflows, repair skipped) | `signoff` slack |
+| host_clk setup | 10.0 ns | +0.03 ns at slow (views' report; 26 core endpoints miss, 4.57 ns in all) | not routed | `signoff` slack |
+| Hold, func | >= 0 at every corner | +0.086 ns slow, +0.064 ns typical, +0.043 ns fast | not routed | `signoff` slack |
+| Hold, shift | >= 0 at every corner | +0.094 ns slow, +0.076 ns typical, +0.043 ns fast (continued run of ea9bf35: -0.009 ns at slow) | not routed | `signoff` slack |
 | Cycles per sample | <= 8.0 | 8.0 (47,992 cycles / 5,999 samples) | 8.0 | bench `+test=workload` |
 | Latency at zero delay | <= 48 core cycles | 44 | 44 | bench `+test=latency` |
 | Cells | about 30,000 (lock: 60,000) | 99,718 cells in the synthesized netlist | 104,311 (e8ad34f; its base: 99,732) | `signoff` size, synthesis report |
 | Standard-cell area | 0.70 mm2 planned | 1.115 mm2 placed | not routed | `signoff` record |
 | Utilization | 50% at RTL freeze | 59.4% final (standard cells without fill over the core less the macros; `signoff` size: 60.7%) | 96.8% of the free placement area in global placement (e8ad34f; its base: 93.2%) | flow utilization report, placer log |
 | Clock tree | fanout <= 8, macros ahead of the registers | core_clk 4.26 ns mean at slow (spread 0.75 ns), 1.78 ns at fast; host_clk 4.17 ns at slow (spread 0.84 ns), 1.73 ns at fast | -0.67 ns core, -0.71 ns host after the tree (e8ad34f) | flow tree report |
-| Clock-pin slew | <= 150 ps at typical | 168 ps on 9 pins (`u_traj.chirp[16]`) in both modes | not routed | `signoff` clocks |
+| Clock-pin slew | <= 150 ps at typical | 164 ps on 9 pins (`u_traj.chirp[16]`) in both modes | not routed | `signoff` clocks |
 | Port registers | within 0.5 ns of the mean | host_clk 0.65 ns at slow (`kf_data[101]`, 3 of 493); core met | not routed | `signoff` clocks |
-| Routing | Metal1 to Metal5, no violation | 4.68 m of wire, no violation | 6,588 overflows at global route (d67220e) | `signoff` routing, router log |
+| Routing | Metal1 to Metal5, no violation | 4.66 m of wire, no violation | 6,588 overflows at global route (d67220e) | `signoff` routing, router log |
 | Supply grid | one connected grid per net | clean | not routed | `signoff` grid |
-| Antennas | none | 95 nets over the ratio (worst 922.4 against 200) | not routed | `signoff` antenna |
-| Electrical | Liberty and macro limits | 11 slew pins at slow (4.24 ns on `_157672_/B1`, at most 2.51, a detoured net); 4 capacitance pins at slow (345.5 fF on a ring macro's `B_DOUT[19]`, at most 64, a detoured net), 6 in shift mode (scan-out gates up to 666.9 fF, at most 600) | not routed | `signoff` electrical |
+| Antennas | none | 92 nets over the ratio (worst 922.4 against 200) | not routed | `signoff` antenna |
+| Electrical | Liberty and macro limits | 1 slew pin at slow (2.64 ns on `output25453/A`, at most 2.51); 1 capacitance pin at each corner (95.6 fF at slow on a ring macro's `B_DOUT[19]`, at most 64; 345.5 fF before the detour stage); in shift mode the scan-out gates, up to 666.9 fF against 600 | not routed | `signoff` electrical |
 | DRC | clean | clean | not routed | `signoff` drc |
 | LVS | clean | clean | not routed | `signoff` lvs |
 | Power, static IR drop | <= 3% per rail | 109.2 mW on the workload; IR 0.19% | not routed | `signoff` power, ir |
@@ -113,13 +118,13 @@ same database.
 | Scan, four-state | every chain shifts; no unknown control output | 8 of 8 chains on the final netlist (7 of 1,114 or 1,115 and 1 of 729 registers); four-state passed; each with its bad cases refused; every cell in an orientation its row allows | not run | flow `scan-sim-final`, `four-state` |
 
 The worst paths at slow and fast, from the sign-off run's timing reports
-of the same database (runs/excerpts/signoff_f9ed503_clean.txt):
+of the same database (runs/excerpts/signoff_1525e97_clean.txt):
 
 ```
-func  slow, setup  u_traj.apply_select[0]_reg -> u_traj.doppler[446]_reg                               slack -1.776
-func  slow, setup  u_traj.apply_select[6]_reg -> u_traj.delay[312]_reg                                 slack -1.664
+func  slow, setup  u_traj.apply_select[4]_reg -> u_traj.delay[321]_reg                                 slack -0.623
+func  slow, setup  u_traj.apply_select[5]_reg -> tap_mu[5]_reg                                         slack -0.602
 func  slow, hold   cmd_tdata[5] -> kf_data[69]_reg                                                     slack +0.086
-func  fast, hold   u_traj.u_pending.g_tap[3].entry_segment[103]_reg -> u_traj.u_pending.g_tap[4].entry_segment[96]_reg   slack +0.045
+func  fast, hold   kf_head[111]_reg -> u_traj.u_pending.g_tap[1].entry_segment[71]_reg                 slack +0.043
 shift slow, hold   cmd_tdata[5] -> kf_data[69]_reg                                                     slack +0.094
 ```
 
@@ -143,34 +148,32 @@ fill 50% of the core less the macros:
 ## Open items
 
 The first four items are rows of `signoff/pending` with the figures of the
-sign-off run of the clean run of f9ed503 (runs/closure_round12.rst gives
-the causes found); the rest come from the later runs named.
+sign-off run of the clean run with the detour stage (runs/closure_round12.rst
+gives the causes found); the rest come from the later runs named.
 
-- Setup at slow misses by 1.78 ns (core), 34 endpoints, 10.94 ns in all;
-  host meets it. The worst paths are the trajectory unit's, through nets
-  that the routed ECO stages detoured at the band's east end (167 nets over
-  twice their pins' box and 150 um beyond it after the touch-up's
-  routing, 75.9 mm of extra wire; the worst, `_066368_`, has a 140 um box
-  and 2,484 um of wire). The routed stages' sizing cannot act: the
-  touch-up put back 58 resizes, which found no room within 8 um. Routing
-  the 105 worst detoured nets again on their pattern routes (branch
-  `detour-stage`) did not converge in detailed routing. The continued run
-  of ea9bf35 read -0.48 ns (core) and -0.02 ns (host) with the same flow.
-- 95 nets stay over the antenna ratio: the legalizer puts nearly every
+- Setup at slow misses by 0.62 ns (core), 26 endpoints, 4.57 ns in all;
+  host meets it. The worst paths are the trajectory unit's select paths
+  at the band's east end. The detour stage took the 18 nets that the
+  routed ECO stages had sent furthest round (up to 2,484 um of wire for a
+  140 um box) from -1.78 ns to this; 149 nets are still over twice their
+  pins' box and 150 um beyond it (58.3 mm of extra wire). The routed
+  stages' sizing cannot act: the touch-up put back 58 resizes, which found
+  no room within 8 um. The continued run of ea9bf35 read -0.48 ns (core)
+  and -0.02 ns (host) without the detour stage.
+- 92 nets stay over the antenna ratio: the legalizer puts nearly every
   new diode over 20 um from its pin in the full rows, and the flow takes
   such diodes out again (the touch-up dropped 102 of 112). Diodes on the
   global routes, before the first detailed routing, took 357 nets to 115
   in a trial (branch `grt-diodes`), for 30 more congested boxes and
   0.06 ns of core setup at global route; no full run has used them.
 - Three host port registers (`kf_data[101]` the latest) are clocked up to
-  0.65 ns after the mean, against 0.5 ns, and 9 clock pins see 168 ps of
+  0.65 ns after the mean, against 0.5 ns, and 9 clock pins see 164 ps of
   slew at typical, against 150 ps. Repairs of both in the touch-up were
   tried (branch `touchup-clock`) and not kept.
-- 11 pins over the slew limit at slow and 4 over the capacitance limit,
-  on detoured nets (a ring macro's output `B_DOUT[19]` drives 345.5 fF
-  against 64 fF over 1,672 um of wire for a 408 um box), and 6 over the
-  capacitance limit in shift mode, among them the scan-out gates (up to
-  666.9 fF against 600), which the functional repairs see as constant.
+- One pin over the slew limit at slow (2.64 ns against 2.51), a ring
+  macro's output `B_DOUT[19]` at 95.6 fF against 64 fF (345.5 fF before
+  the detour stage), and in shift mode the scan-out gates at up to
+  666.9 fF against 600, which the functional repairs see as constant.
 - The free placement area is 93% full, which is behind the detours, the
   resizes put back and the diodes that find no site. The next step is room
   in the placement (density, padding and the floorplan's free area), which
@@ -251,7 +254,8 @@ make signoff THREADS=8
 
 This builds everything from the RTL to the GDS (`build/flow/final/bobr_ce.gds`,
 picture in `build/flow/reports/final.png`), runs the project's own checks on
-the result (every cell in an orientation its row allows, scan shift through
+the result (every cell in an orientation its row allows, the detour
+census's self-test, scan shift through
 every chain of the final netlist with `scan_out` held low in functional
 mode, the four-state run, each with its self-test, and the clock-tree,
 utilization and slack reports of
@@ -273,7 +277,10 @@ routes are off, `JUMPER_ROUNDS` turns them on),
 `touchup` (on the rerouted wires: hold in shift mode, then slew,
 capacitance, setup sizing, functional hold and a second diode at each pin
 still over the antenna ratio, and the routing of only the nets these
-touched) and `final` (fill, database, DEF and GDS). `make grt` runs the
+touched, then the detour stage `17_detour`: every net over 3 times its
+pins' half perimeter and 500 um beyond it loses its wire and is routed
+again from its pattern route among the others' wires, with a census before
+and after) and `final` (fill, database, DEF and GDS). `make grt` runs the
 global-route trial on the placed database without a clock tree.
 
 `REVISION=final` builds the final revision into `build/final` with the same
