@@ -61,7 +61,7 @@ S1     The joint ring reset clears the pending registers             high      E
 S2     A full ring holds ``cmd_tready`` low, so the enable write     high      A keyframe that finds the ring full is accepted, dropped,       ``ring``
        behind 600 keyframes never arrives and the block hangs.                 counted and reported; ``RING_FREE`` lets the host pace.
 S3     Realigning in mid-slot serves taps 0 to 2 twice and taps 3    medium    The slot in progress completes, the off-cadence sample is       ``cadence``
-       to 7 once, so the taps drift apart in phase.                            dropped and the next slot opens eight cycles after it.
+       to 7 once, so the taps drift apart in phase.                            dropped and the next strobe is expected eight cycles after it.
 S4     After a host reset the decoder cannot tell the rest of a cut  medium    The decoder discards through the first ``cmd_tlast`` after      ``resets_host``
        packet from a new one and may perform a false write.                    every host reset, and the host sends a no-op first.
 S5     A host reset in mid-crossing clears the held address and      medium    Level request, held address and data never reset, and no new    ``resets_host``

@@ -69,8 +69,9 @@ follows.
   counter ``CNT_GAP`` is incremented.
 * A strobe in any other cycle is off the cadence. Its sample is dropped and
   ``CNT_REALIGN`` is incremented. The slot in progress completes all eight
-  turns. The next slot opens exactly eight cycles after the off-cadence strobe,
-  so the cycle seven cycles after it becomes the new expected cycle. The
+  turns. The cycle eight cycles after the off-cadence strobe becomes the new
+  expected cycle, so the next slot opens nine cycles after it, and a source
+  that steps its phase once is taken again on its next strobe. The
   sequencer is idle in between, and no sample time passes while it is idle.
 
 The first slot after a core reset has the sample time held in ``TIME_LO`` and

@@ -88,22 +88,27 @@ module kf_ring (
         end
     end
 
-    // The synchronized Gray pointer is converted to binary in a register
-    // stage of its own, so that the conversion's XOR chain and the
-    // subtraction lie in two host cycles. The free count then follows a pop
-    // one cycle later and can only read low, never high. While the ring is
-    // reset the converted pointer reads zero, as the write pointer does, so
-    // that the count is 512 on the first cycle of ring_ready: the core clears
-    // its read pointer one core cycle before it drops the request, so the
-    // host sees the cleared Gray pointer no later than the dropped request.
-    assign ring_used = write_ptr_q - read_ptr_seen_q;
+    // The free count is taken from the next write pointer, so it counts a
+    // keyframe on the same edge as the write pointer does, one host cycle
+    // after the decoder's write strobe; a read packet whose header follows
+    // the keyframe's last word samples it after that edge. The synchronized
+    // Gray pointer is converted to binary in a register stage of its own, so
+    // that the conversion's XOR chain and the subtraction lie in two host
+    // cycles. The free count then follows a pop one cycle later and can only
+    // read low, never high. While the ring is reset the count is held at
+    // 512 and the converted pointer reads zero, as the write pointer does,
+    // so that the count is 512 on the first cycle of ring_ready: the core
+    // clears its read pointer one core cycle before it drops the request, so
+    // the host sees the cleared Gray pointer no later than the dropped
+    // request.
+    assign ring_used = write_ptr_next - read_ptr_seen_q;
 
     always_ff @(posedge host_clk) begin
         read_ptr_seen_q <= request_seen ? 10'd0 : from_gray(read_gray_seen);
         acknowledge_q <= request_seen;
         write_ptr_q   <= write_ptr_next;
         write_gray_q  <= to_gray(write_ptr_next);
-        ring_free_q   <= RING_SIZE - ring_used;
+        ring_free_q   <= request_seen ? RING_SIZE : RING_SIZE - ring_used;
     end
 
     // Host reset state for the core, and writes resume only after a whole

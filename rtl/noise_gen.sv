@@ -71,7 +71,11 @@ module noise_gen (
     // turns ahead of the Q sum. The product is split on the byte boundary of
     // the level and the halves are added in the second stage. Each term is
     // taken in the cycle after its last draw, before the next slot
-    // overwrites the sum.
+    // overwrites the sum. The level is read once per sample, with the I
+    // term, and held for the Q term, so that both terms of one output
+    // sample are scaled by the same level.
+    logic [15:0]        level_held;
+    logic [15:0]        level_used;
     logic signed [8:0]  level_high;
     logic signed [8:0]  level_low;
     logic signed [14:0] centred;
@@ -81,13 +85,15 @@ module noise_gen (
     logic               product_valid;
     logic               product_q;
 
-    assign level_high = $signed({1'b0, level[15:8]});
-    assign level_low  = $signed({1'b0, level[7:0]});
+    assign level_used = done_q ? level_held : level;
+    assign level_high = $signed({1'b0, level_used[15:8]});
+    assign level_low  = $signed({1'b0, level_used[7:0]});
     assign centred    = $signed((done_q ? {1'b0, sum_q} : {1'b0, sum_i}) - CENTRE);
     assign product    = (32'(product_high) <<< 8) + 32'(product_low);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            level_held    <= '0;
             product_high  <= '0;
             product_low   <= '0;
             product_valid <= 1'b0;
@@ -97,6 +103,8 @@ module noise_gen (
         end else begin
             product_valid <= done_i | done_q;
             product_q     <= done_q;
+            if (done_i)
+                level_held <= level;
             if (done_i | done_q) begin
                 product_high <= centred * level_high;
                 product_low  <= centred * level_low;

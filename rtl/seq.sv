@@ -52,8 +52,9 @@ module seq (
     // ------------------------------------------------------------------------
 
     // beat is 7 in the cycle in which a registered strobe is on the cadence.
-    // An off-cadence strobe restarts it at 1, so the strobe seven cycles
-    // later is the next one expected.
+    // An off-cadence strobe restarts it at 0, so the strobe eight cycles
+    // later is the next one expected: a source that steps its phase once is
+    // taken again on its next strobe.
     logic [2:0] beat;
     logic       due;
     logic       open;
@@ -76,7 +77,7 @@ module seq (
             if (!running)
                 beat <= '0;
             else if (realign)
-                beat <= 3'd1;
+                beat <= 3'd0;
             else
                 beat <= beat + 3'd1;
         end

@@ -1,6 +1,7 @@
 // seq as it was before next_time was incremented in 10-bit groups with a
 // registered carry flag at each group boundary; the reference side of
-// make seq-equiv. Module renamed seq_gold, otherwise unchanged.
+// make seq-equiv. Module renamed seq_gold, and its realignment restarts the
+// cadence at 0 as rtl/seq.sv does; otherwise unchanged.
 // ============================================================================
 // seq.sv : slot sequencer and sample time
 // ============================================================================
@@ -55,7 +56,7 @@ module seq_gold (
     // ------------------------------------------------------------------------
 
     // beat is 7 in the cycle in which a registered strobe is on the cadence.
-    // An off-cadence strobe restarts it at 1, so the strobe seven cycles
+    // An off-cadence strobe restarts it at 0, so the strobe eight cycles
     // later is the next one expected.
     logic [2:0] beat;
     logic       due;
@@ -79,7 +80,7 @@ module seq_gold (
             if (!running)
                 beat <= '0;
             else if (realign)
-                beat <= 3'd1;
+                beat <= 3'd0;
             else
                 beat <= beat + 3'd1;
         end
