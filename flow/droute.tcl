@@ -6,8 +6,9 @@ load_stage $::env(IN)
 set_routing
 
 # ------------------------------------------------------------------ route
-detailed_route -droute_end_iter $::env(DRT_ITERATIONS) -output_drc $::env(REPORT).drc.rpt -verbose 1
-route_violations $::env(REPORT).drc.rpt $::env(REPORT).congestion_last
+# FIRST_DRT_ITERATIONS passes; the violations left are the reroute's
+# (flow/settings.mk), so no net is routed again here.
+detailed_route -droute_end_iter $::env(FIRST_DRT_ITERATIONS) -output_drc $::env(REPORT).drc.rpt -verbose 1
 
 # ------------------------------------------------------------------ antennas
 # Reported only, as at global route.

@@ -201,6 +201,14 @@ export ANTENNA_MARGIN := 20
 # passes of 3 s to 9 minutes, and the reroute trial on b1fa52f held 3 or 4
 # from its 31st pass to its 64th.
 export DRT_ITERATIONS := 32
+# The first detailed routing stops after 12 passes and leaves the nets still
+# in violation to the reroute after the ECO, whose passes work on every
+# violation of the design. On the clean run of b80c9ca its passes 1 to 12
+# took 1 h 40 min (27,394 violations to 85), passes 13 to 32 another 1 h
+# 38 min at one thread's pace (to 12), and the two rounds of
+# route_violations 50 minutes, after which the same 12 were left; the
+# reroute then ended on none.
+export FIRST_DRT_ITERATIONS := 12
 # diode rounds after the ECO's reroute, each a global and detailed route
 export ANTENNA_ROUNDS := 2
 # Jumper passes on the reroute's global routes, ahead of its detailed
