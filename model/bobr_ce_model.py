@@ -236,6 +236,43 @@ def check_schedule(keyframes, time0=0, start=0, enable=True, pop_slots=4):
 
 
 # -----------------------------------------------------------------------------
+# Slot sequencer
+# -----------------------------------------------------------------------------
+
+SLOT_CYCLES  = 8
+IGNORED_EDGES = 3
+
+
+def cadence(strobe_edges, last_edge):
+    """Slots opened by strobes sampled on the given core_clk edges.
+
+    Edges count from the first rising edge after core_rst_n rises (edge 0).
+    Returns the (edge, strobe) pair of every slot, with strobe False for a
+    gap, and the gap and realign counts.  The first accepted strobe opens
+    the first slot.  An off-cadence strobe is dropped, and the edge eight
+    edges after it becomes the next expected edge.
+    """
+    strobes = {edge for edge in strobe_edges if edge >= IGNORED_EDGES}
+    slots = []
+    gaps = realigns = 0
+    expected = None
+    for edge in range(IGNORED_EDGES, last_edge + 1):
+        strobe = edge in strobes
+        if expected is None:
+            if strobe:
+                slots.append((edge, True))
+                expected = edge + SLOT_CYCLES
+        elif edge == expected:
+            slots.append((edge, strobe))
+            gaps += not strobe
+            expected = edge + SLOT_CYCLES
+        elif strobe:
+            realigns += 1
+            expected = edge + SLOT_CYCLES
+    return slots, gaps, realigns
+
+
+# -----------------------------------------------------------------------------
 # Tap state and trajectory turn
 # -----------------------------------------------------------------------------
 

@@ -17,8 +17,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gen_cases                                              # noqa: E402
 from bobr_ce_model import (                                   # noqa: E402
     BobrCe, CORDIC_ANGLES, Keyframe, NOISE_SEED, REG_CTRL, REG_KSCALE,
-    REG_NOISE_LEVEL, REG_START_LO, ScheduleError, check_schedule, cordic,
-    farrow, gain, keyframe_packet, noise_pair, sx, write_packet, xorshift32)
+    REG_NOISE_LEVEL, REG_START_LO, ScheduleError, cadence, check_schedule,
+    cordic, farrow, gain, keyframe_packet, noise_pair, sx, write_packet,
+    xorshift32)
 
 CORDIC_GAIN = math.prod(math.sqrt(1 + 4.0 ** -i) for i in range(16))
 FARROW_GAIN = 4.0 / CORDIC_GAIN
@@ -218,6 +219,29 @@ def test_saturation_counted_once_per_turn():
     assert model.counters["CNT_SAT_DELAY"] == 1
     model.slot((0, 0))
     assert model.counters["CNT_SAT_DELAY"] == 2
+
+
+def test_cadence_steady_source_and_gaps():
+    edges = [10 + 8 * n for n in range(20) if n not in (5, 6)]
+    slots, gaps, realigns = cadence(edges, 10 + 8 * 19)
+    assert [edge for edge, _ in slots] == [10 + 8 * n for n in range(20)]
+    assert [n for n, (_, strobe) in enumerate(slots) if not strobe] == [5, 6]
+    assert (gaps, realigns) == (2, 0)
+
+
+def test_cadence_ignores_the_first_edges():
+    slots, _, _ = cadence([0, 2, 5, 13], 20)
+    assert slots == [(5, True), (13, True)]
+
+
+@pytest.mark.parametrize("step", range(1, 8))
+def test_cadence_follows_a_phase_step(step):
+    before = [10, 18, 26]
+    after = [26 + step + 8 * n for n in range(200)]
+    slots, gaps, realigns = cadence(before + after, after[-1])
+    assert (gaps, realigns) == (0, 1)
+    assert [edge for edge, _ in slots] == before + after[1:]
+    assert all(strobe for _, strobe in slots)
 
 
 def test_gap_counter_holds_at_full_scale():
