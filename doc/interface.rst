@@ -74,13 +74,14 @@ follows.
   that steps its phase once is taken again on its next strobe. The
   sequencer is idle in between, and no sample time passes while it is idle.
 
-The first slot after a core reset has the sample time held in ``TIME_LO`` and
+The first accepted strobe supplies the sample of the first slot. The first
+slot after a core reset has the sample time held in ``TIME_LO`` and
 ``TIME_HI`` (0 unless loaded). A slot is complete only when all eight taps
-have been served. The sample time
-and the history advance once for each complete slot, so every tap advances
-exactly once per slot. Strobes in the first three core cycles after
-``core_rst_n`` rises are ignored, because the reset synchronizer has not yet
-released the sequencer.
+have been served. The sample time and the history advance once for each
+complete slot, so every tap advances exactly once per slot. Strobes sampled
+on the first three rising edges of ``core_clk`` after ``core_rst_n`` rises
+are ignored, because the reset synchronizer releases the sequencer after the
+second of them and the input is armed on the third.
 
 2.2 Output
 ----------
@@ -94,11 +95,11 @@ samples are zero and still marked valid. Output samples continue through input
 gaps with the same latency. A core reset discards every slot in flight, so no
 output strobe follows the reset until the first slot after it.
 
-The output strobe of slot n comes exactly **36 core cycles** after the input
-strobe that supplied the sample of slot n (or after the cycle in which that
-strobe was expected). At zero programmed delay the output of slot n carries
-the sample of slot n - 1, because the interpolation window needs one sample
-beyond the output point. An impulse therefore leaves the block 8 + 36 =
+The output strobe of slot n is sampled exactly **36** ``core_clk`` edges after
+the edge that sampled the input strobe that supplied its sample (or the edge at
+which that strobe was expected). At zero programmed delay the output of slot n
+carries the sample of slot n - 1, because the interpolation window needs one
+sample beyond the output point. An impulse therefore leaves the block 8 + 36 =
 **44 core cycles** after its strobe, within the limit of 48.
 
 3 Command Stream
@@ -153,8 +154,10 @@ write to a read-only register has no effect and no report.
 ----------------
 
 ``cmd_tready`` is low while either reset or the ring reset handshake
-(section 6.3) is in progress, while a register write or read is crossing to the
-core, and while a status packet is waiting for room in the status queue. It is
+(section 6.3) is in progress, while a register write or read is being served
+(one to three host cycles for a host register or an unmapped address, and
+until its crossing completes for a core register), and while the status queue
+is full (section 4). It is
 never held low because the keyframe ring is full: a keyframe that finds the
 ring full is accepted, discarded, counted in ``CNT_KF_DROP`` and reported by a
 keyframe-dropped status packet. The host can read ``RING_FREE`` to pace its
@@ -193,8 +196,8 @@ Code    Meaning
 The status queue holds four packets, counting the one being presented on the
 stream. The words of a packet are presented
 back to back as long as ``sts_tready`` is high. While the queue is full the
-decoder does not accept a packet that needs a report, so status back-pressure
-can stall the command stream, and no report is ever lost.
+decoder accepts no word, so status back-pressure can stall the command stream,
+and no report is ever lost.
 
 5 Keyframes
 ===========
@@ -227,18 +230,22 @@ Word    Bits    Field      Format
 Keyframes must be sent in start-time order, and in tap order within one start
 time. Each tap has a pending register that holds its next keyframe. The head of
 the ring moves into its tap's pending register as soon as that register is
-free. A keyframe for a tap whose pending register is full stays at the head of
-the ring, and the keyframes behind it wait, until the pending keyframe has been
-applied.
+free. The head moves at most once every six core cycles, so keyframes waiting
+behind several pending keyframes that are applied together reach their
+registers six cycles apart and can be late. A keyframe for a tap whose pending
+register is full stays at the head of the ring, and the keyframes behind it
+wait, until the pending keyframe has been applied.
 
 A pending keyframe is applied on its tap's turn in the first slot, while the
 engine is active, whose sample time T satisfies bit 39 of (T - start) mod 2^40
 equal to 0. The host must therefore schedule keyframes at most 2^39 samples
 (9.9 hours) ahead. A keyframe applied in a slot whose time is not equal to its
-start time is late and is counted in ``CNT_LATE``. A keyframe reaches its
-pending register within 24 core cycles of the end of its packet when the
-register is free, so a keyframe sent at least one slot before its start time
-and behind no blocked keyframe is never late.
+start time is late and is counted in ``CNT_LATE``. A keyframe with no other
+keyframe ahead of it in the ring reaches a free pending register within nine
+core cycles of the host edge that takes its last word. It is applied on time if
+it is in that register by the second ``core_clk`` edge after the slot of its
+start time opens (section 2.1), so a keyframe whose packet ends at least seven
+core cycles before that slot opens is never late.
 
 6 Resets
 ========
@@ -273,9 +280,10 @@ host registers and counters           kept            cleared
 After a host reset alone the engine keeps playing its current segments: no
 pending keyframe is applied once the reset has been seen in the core, and the
 live state is never touched. After a core reset alone the decoder keeps its
-state. A packet in progress is then cut: its remaining words are discarded
-through ``cmd_tlast`` after the handshake completes and it is reported with
-error code 5.
+state. A packet still open when ``cmd_tready`` falls is then cut: its
+remaining words are discarded through ``cmd_tlast`` after the handshake
+completes and it is reported with error code 5. A core reset during the
+discard of a malformed packet adds no report.
 
 After every host reset the decoder discards every word up to and including
 the first ``cmd_tlast``, because it cannot know whether that word belongs to a
@@ -304,20 +312,29 @@ carried to the other domain by a two-flop synchronizer.
    cleared.
 
 ``cmd_tready`` falls on a host clock edge, never in mid-cycle, when a core
-reset alone starts the handshake, and at most three host clock edges after
-``core_rst_n`` falls. A word taken on those edges still belongs to the packet
-in progress, which is then cut. It is low from a host reset until the
-handshake has completed.
+reset alone starts the handshake. The request is set through the core reset
+synchronizer's clear and the reset tree and reaches the ready register through
+the two-flop synchronizer, so ``cmd_tready`` falls on the third host clock edge
+after ``core_rst_n`` falls when the first edge captures the request. A request
+that misses the first edge and a metastable capture add one edge each, so
+``cmd_tready`` falls at most five host clock edges after ``core_rst_n`` falls.
+A packet whose last word is taken on those edges completes as usual: a write
+takes effect after the core reset ends, and a keyframe goes to the ring, which
+the reset then clears. A packet still open when ``cmd_tready`` falls, including
+one whose header was taken on those edges, is cut. ``cmd_tready`` is low from a
+host reset until the handshake has completed.
 
 6.4 Register crossings
 ----------------------
 
 Register writes and reads use a four-phase handshake with a level request and
-held address and data. The held address and data are never reset. A host
-reset in mid-handshake therefore leaves the core with either the old value of
-the register or the whole new value. After either reset no new request is
-raised until both request and acknowledge are seen low. A register write that
-is crossing when the core is reset takes effect after the core reset ends.
+held address and data. A core register holds the written value by the time
+``cmd_tready`` rises after the write packet. The held address and data are
+never reset. A host reset in mid-handshake therefore leaves the core with
+either the old value of the register or the whole new value. After either reset
+no new request is raised until both request and acknowledge are seen low. A
+register write that is crossing when the core is reset takes effect after the
+core reset ends.
 
 7 Registers
 ===========
@@ -328,38 +345,44 @@ Core registers are written through the register crossing and read through a
 snapshot of the core value. Counters are 16 bits, saturate at 65,535 and are
 cleared by their domain's reset. The register map is given below.
 
-=======  ==================  ======  ======  ====================================================
-Addr     Name                Domain  Access  Function
-=======  ==================  ======  ======  ====================================================
-0x00     ``CTRL``            core    RW      bit 0 enable
-0x01     ``KSCALE``          core    RW      bits 23:0 mantissa M, bits 28:24 exponent E
-0x02     ``START_LO``        core    RW      engine start time, bits 31:0
-0x03     ``START_HI``        core    RW      engine start time, bits 39:32 in bits 7:0
-0x04     ``TIME_LO``         core    RW      sample time, bits 31:0
-0x05     ``TIME_HI``         core    RW      sample time, bits 39:32 in bits 7:0
-0x06     ``NOISE_LEVEL``     core    RW      noise level, bits 15:0 (final revision; reads 0 in the base)
-0x08     ``STATUS``          core    RO      bit 0 active, bit 1 sequencer running, bits 15:8 pending valid per tap
-0x10     ``CNT_GAP``         core    RO      slots given a zero sample
-0x11     ``CNT_REALIGN``     core    RO      off-cadence strobes dropped
-0x12     ``CNT_LATE``        core    RO      keyframes applied late
-0x13     ``CNT_SAT_DELAY``   core    RO      delay saturations
-0x14     ``CNT_SAT_GAIN``    core    RO      gain saturations
-0x15     ``CNT_SAT_DOPPLER`` core    RO      Doppler saturations
-0x16     ``CNT_SAT_OUT``     core    RO      output samples saturated (I or Q)
-0x20     ``RING_FREE``       host    RO      free ring entries, 0 to 512
-0x21     ``CNT_KF_DROP``     host    RO      keyframes dropped because the ring was full
-0x22     ``CNT_PKT_ERR``     host    RO      malformed packets (error codes 1 to 4)
-0x23     ``CNT_CUT``         host    RO      packets cut by a reset (error code 5)
-0x24     ``ID``              host    RO      0x0B0B_0001 in the base, 0x0B0B_0002 in the final
-=======  ==================  ======  ======  ====================================================
+=======  ===================  ======  ======  ===============================================================
+Addr     Name                 Domain  Access  Function
+=======  ===================  ======  ======  ===============================================================
+0x00     ``CTRL``             core    RW      bit 0 enable
+0x01     ``KSCALE``           core    RW      bits 23:0 mantissa M, bits 28:24 exponent E
+0x02     ``START_LO``         core    RW      engine start time, bits 31:0
+0x03     ``START_HI``         core    RW      engine start time, bits 39:32 in bits 7:0
+0x04     ``TIME_LO``          core    RW      sample time, bits 31:0
+0x05     ``TIME_HI``          core    RW      sample time, bits 39:32 in bits 7:0
+0x06     ``NOISE_LEVEL``      core    RW      noise level, bits 15:0 (final revision); reads 0 and ignores
+                                              writes in the base, without an error report
+0x08     ``STATUS``           core    RO      bit 0 engine active in the last slot that opened (0 before the
+                                              first), bit 1 sequencer started since the core reset, bits 15:8
+                                              pending valid per tap
+0x10     ``CNT_GAP``          core    RO      slots given a zero sample
+0x11     ``CNT_REALIGN``      core    RO      off-cadence strobes dropped
+0x12     ``CNT_LATE``         core    RO      keyframes applied late
+0x13     ``CNT_SAT_DELAY``    core    RO      delay saturations
+0x14     ``CNT_SAT_GAIN``     core    RO      gain saturations
+0x15     ``CNT_SAT_DOPPLER``  core    RO      Doppler saturations
+0x16     ``CNT_SAT_OUT``      core    RO      output samples saturated (I or Q)
+0x20     ``RING_FREE``        host    RO      free ring entries, 0 to 512
+0x21     ``CNT_KF_DROP``      host    RO      keyframes dropped because the ring was full
+0x22     ``CNT_PKT_ERR``      host    RO      malformed packets (error codes 1 to 4)
+0x23     ``CNT_CUT``          host    RO      packets cut by a reset (error code 5)
+0x24     ``ID``               host    RO      0x0B0B_0001 in the base, 0x0B0B_0002 in the final
+=======  ===================  ======  ======  ===============================================================
 
 The engine is active in slot n when ``CTRL`` bit 0 is set and bit 39 of
 (T - START) mod 2^40 is 0, where T is the sample time of slot n. The enable and
-the start time are read once at the start of each slot. A write to ``TIME_LO``
-is held. A write to ``TIME_HI`` loads the sample time with the held low word
-and the new high bits at the next slot boundary, or at once while the
-sequencer is idle. A read of ``TIME_LO`` returns the time of the last complete
-slot and captures its bits 39:32, which the next read of ``TIME_HI`` returns.
+the start time are read once at the start of each slot. ``KSCALE`` is read on
+each tap's turn, so the taps of one slot can step with the old and the new
+value. A write to ``TIME_LO`` is held. A write to ``TIME_HI`` loads the sample
+time with the held low word and the new high bits at the next slot boundary, or
+at once while the sequencer is idle. A read of ``TIME_LO`` returns the time of
+the last complete slot and captures its bits 39:32, which the next read of
+``TIME_HI`` returns. ``TIME_LO`` reads 0 until the first slot after a core
+reset completes, and ``TIME_HI`` reads 0 until ``TIME_LO`` has been read.
 ``RING_FREE`` counts from the host's write pointer and its synchronized copy of
 the read pointer, so it can read low by a few entries and never high.
 

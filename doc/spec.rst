@@ -22,7 +22,8 @@ power plan.
 
 Two revisions share one outline and one pin list. The base has no noise
 injector. The final adds ``noise_gen``, selected at build time by the macro
-``BOBR_CE_FINAL``. Its register address is reserved in the base.
+``BOBR_CE_FINAL``. In the base its register, ``NOISE_LEVEL``, reads 0 and
+ignores writes, without an error report.
 
 1 Units
 =======
@@ -314,19 +315,18 @@ The seven core chains must be balanced within 10% of each other. The host
 chain holds every ``host_clk`` flop and can be shorter than the core chains,
 but not longer, because the longest chain sets the shift time. Filling it up
 would need core flops behind a lockup latch and would not shorten the shift.
-The chains of the base revision are listed below.
+The chains of the signed-off base netlist are listed below.
 
-=======  ============  =====
+=======  ============  ==============
 Chain    Clock domain  Flops
-=======  ============  =====
-0        ``core_clk``  1,100
-1 to 6   ``core_clk``  1,099
-7        ``host_clk``  666
-=======  ============  =====
+=======  ============  ==============
+0 to 6   ``core_clk``  1,114 or 1,115
+7        ``host_clk``  729
+=======  ============  ==============
 
 A full load of the chains, overlapped with the unload of the previous
-pattern, takes 1,100 ``test_clk`` cycles. At the 40 ns period of ``test_clk``
-this is 44.0 us per pattern.
+pattern, takes 1,115 ``test_clk`` cycles. At the 40 ns period of ``test_clk``
+this is 44.6 us per pattern.
 
 5 Floorplan
 ===========
