@@ -497,11 +497,11 @@ Index  Value
 =====  ======================================================================
 
 The keyframe schedule of every case is checked with a pop of four slots per
-keyframe from the ring head to a free pending register, against the three
-slots that the interface allows. Every keyframe is therefore pending before
-it is due, and the expected outputs do not depend on the ring timing. The
-testbench must let the command words, including the ``CTRL`` write, take
-effect before the first strobe.
+keyframe from the ring head to a free pending register, well beyond the six
+core cycles a move of the ring head that the interface gives. Every keyframe
+is therefore pending before it is due, and the expected outputs do not
+depend on the ring timing. The testbench must let the command words,
+including the ``CTRL`` write, take effect before the first strobe.
 
 The counters in ``info.hex`` are the values after the last slot. Every case
 ends quietly, so that no counter changes during the next {settle} slots as long
