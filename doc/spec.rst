@@ -234,7 +234,7 @@ magnitude).
        if z >= 0: x, y, z = x - (y >> i), y + (x >> i), z - A[i]
        else:      x, y, z = x + (y >> i), y - (x >> i), z + A[i]
 
-x and y are 20-bit signed and never leave that range, because |f| is at most
+x and y are 20-bit signed and never leave that range, because \|f\| is at most
 100,000 and the CORDIC gain is 1.647. Each iteration uses the old x and y. The angle table is A = round(atan(2^-i) / 2pi x
 2^18), which gives the values below.
 
