@@ -141,6 +141,11 @@ module bobr_ce_tb;
         longint      slot;
         logic [31:0] data;
         bit          check;
+        bit          noise;
+        longint      acc_i;
+        longint      acc_q;
+        longint      noise_i;
+        longint      noise_q;
     } expect_t;
 
     typedef struct {
@@ -182,6 +187,18 @@ module bobr_ce_tb;
     int            model_cnt_sat_doppler;
     int            model_cnt_sat_out;
 
+    // noise source of the final revision
+    logic [31:0]   model_noise_state;
+    longint        model_noise_level;
+    longint        model_noise_prior;
+    bit            noise_unsure       = 1'b0;
+    bit            noise_new_seen     = 1'b0;
+    bit            model_slot_active;
+    longint        model_acc_i;
+    longint        model_acc_q;
+    longint        model_noise_i;
+    longint        model_noise_q;
+
     // slot sequencer view and expected outputs
     expect_t       expect_q [$];
     expect_mode_t  expect_mode        = EXPECT_NONE;
@@ -197,6 +214,7 @@ module bobr_ce_tb;
     longint        slot_in_cycle  [MAX_SLOTS];
     longint        slot_out_cycle [MAX_SLOTS];
     logic [31:0]   slot_out_data  [MAX_SLOTS];
+    logic [31:0]   slot_in_data   [MAX_SLOTS];
 
     // sample drive; the pins follow these half a nanosecond after each
     // falling edge
@@ -208,6 +226,7 @@ module bobr_ce_tb;
     int            drive_count        = 0;
     longint        drive_done         = 0;
     logic [32:0]   drive_slots    [MAX_SLOTS];
+    int            step_interval      = 0;
 
     // command stream
     longint        host_edge          = 0;
@@ -240,7 +259,7 @@ module bobr_ce_tb;
     longint        agent_issued       = 0;
     longint        agent_done         = 0;
     logic [31:0]   agent_read_data    = 32'h0;
-    longint        packet_take_edge [8];
+    longint        packet_take_edge [32];
     int            packet_words_taken = 0;
 
     // status stream
@@ -339,6 +358,9 @@ module bobr_ce_tb;
             model_cnt_sat_gain    = 0;
             model_cnt_sat_doppler = 0;
             model_cnt_sat_out     = 0;
+            model_noise_state     = 32'h0B0B_0001;
+            model_noise_level     = 0;
+            model_noise_prior     = 0;
         endfunction
 
         static function bit time_reached(input longint now, input longint start);
@@ -408,10 +430,25 @@ module bobr_ce_tb;
             return value;
         endfunction
 
+        // Combiner: noise, rounding and saturation
+        static function logic [31:0] combine(input longint acc_i, input longint acc_q,
+                                             input longint noise_i, input longint noise_q,
+                                             input longint level, output bit saturated);
+            longint out_i, out_q;
+            out_i = (acc_i + ((noise_i * level) >>> 14) + 2) >>> 2;
+            out_q = (acc_q + ((noise_q * level) >>> 14) + 2) >>> 2;
+            saturated = out_i > 32767 || out_i < -32768 || out_q > 32767 || out_q < -32768;
+            out_i = (out_i > 32767) ? 32767 : (out_i < -32768) ? -32768 : out_i;
+            out_q = (out_q > 32767) ? 32767 : (out_q < -32768) ? -32768 : out_q;
+            return {out_i[15:0], out_q[15:0]};
+        endfunction
+
         // One slot of the engine: history write, keyframes, taps, combiner
         static function logic [31:0] model_slot(input logic [31:0] sample);
-            longint n, acc_i, acc_q, out_i, out_q;
-            bit     active;
+            longint      n, acc_i, acc_q;
+            logic [31:0] out;
+            bit          active;
+            bit          saturated;
 
             n = model_slot_index;
             model_hist[n % HIST_SIZE] = sample;
@@ -491,17 +528,33 @@ module bobr_ce_tb;
                 end
             end
 
-            // combiner
-            out_i = (acc_i + 2) >>> 2;
-            out_q = (acc_q + 2) >>> 2;
-            if (out_i > 32767 || out_i < -32768 || out_q > 32767 || out_q < -32768)
-                model_cnt_sat_out = count_up(model_cnt_sat_out);
-            out_i = (out_i > 32767) ? 32767 : (out_i < -32768) ? -32768 : out_i;
-            out_q = (out_q > 32767) ? 32767 : (out_q < -32768) ? -32768 : out_q;
+            // noise draws, one on every turn
+            model_noise_i = -8190;
+            model_noise_q = -8190;
+            for (int k = 0; k < 8; k++) begin
+                model_noise_state ^= model_noise_state << 13;
+                model_noise_state ^= model_noise_state >> 17;
+                model_noise_state ^= model_noise_state << 5;
+                if (k < 4)
+                    model_noise_i += longint'(model_noise_state >> 20);
+                else
+                    model_noise_q += longint'(model_noise_state >> 20);
+            end
+
+            // combiner, with no noise in an inactive slot
+            model_slot_active = active;
+            model_acc_i       = acc_i;
+            model_acc_q       = acc_q;
+            out = 32'h0;
+            if (active) begin
+                out = combine(acc_i, acc_q, model_noise_i, model_noise_q, model_noise_level, saturated);
+                if (saturated)
+                    model_cnt_sat_out = count_up(model_cnt_sat_out);
+            end
 
             model_slot_index++;
             model_time = (model_time + 1) & TIME_MASK;
-            return {out_i[15:0], out_q[15:0]};
+            return out;
         endfunction
 
         // --------------------------------------------------------------------
@@ -518,9 +571,14 @@ module bobr_ce_tb;
                 model_cnt_gap = count_up(model_cnt_gap);
             model_out = model_slot(gap ? 32'h0 : sample);
 
-            entry.cycle = core_edge + OUT_LATENCY;
-            entry.slot  = slot;
-            entry.check = 1'b1;
+            entry.cycle   = core_edge + OUT_LATENCY;
+            entry.slot    = slot;
+            entry.check   = 1'b1;
+            entry.noise   = 1'b0;
+            entry.acc_i   = model_acc_i;
+            entry.acc_q   = model_acc_q;
+            entry.noise_i = model_noise_i;
+            entry.noise_q = model_noise_q;
             case (expect_mode)
                 EXPECT_VECTOR: begin
                     if (slot < vec_slots) begin
@@ -536,7 +594,10 @@ module bobr_ce_tb;
                         entry.check = 1'b0;
                     end
                 end
-                EXPECT_MODEL: entry.data = model_out;
+                EXPECT_MODEL: begin
+                    entry.data  = model_out;
+                    entry.noise = model_slot_active && revision == 2;
+                end
                 EXPECT_ZERO:  entry.data = 32'h0;
                 default: begin
                     entry.data  = 32'h0;
@@ -544,9 +605,40 @@ module bobr_ce_tb;
                 end
             endcase
             expect_q.push_back(entry);
-            if (slot < MAX_SLOTS)
+            if (slot < MAX_SLOTS) begin
                 slot_in_cycle[slot] = core_edge;
+                slot_in_data[slot]  = gap ? 32'h0 : sample;
+            end
             seq_slots++;
+        endfunction
+
+        // An active slot of the final revision is judged when its output
+        // arrives, so that the level written last applies. While a write of
+        // NOISE_LEVEL is in flight the prior level is accepted as well, on
+        // both terms together, and never after a sample with the new level.
+        static function void check_noise_output(input expect_t entry, input logic [31:0] seen);
+            logic [31:0] current, prior;
+            bit          saturated;
+            current = combine(entry.acc_i, entry.acc_q, entry.noise_i, entry.noise_q,
+                              model_noise_level, saturated);
+            prior   = combine(entry.acc_i, entry.acc_q, entry.noise_i, entry.noise_q,
+                              model_noise_prior, saturated);
+            if (seen === current) begin
+                if (seen !== prior)
+                    noise_new_seen = 1'b1;
+            end else if (noise_unsure && seen === prior) begin
+                if (noise_new_seen)
+                    fail($sformatf("slot %0d carries noise level %04h after level %04h", entry.slot,
+                                   model_noise_prior, model_noise_level));
+            end else if (noise_unsure) begin
+                fail($sformatf("slot %0d output %04h %04h, expected %04h %04h (level %04h) or %04h %04h (level %04h)",
+                               entry.slot, seen[31:16], seen[15:0], prior[31:16], prior[15:0],
+                               model_noise_prior, current[31:16], current[15:0], model_noise_level));
+            end else begin
+                fail($sformatf("slot %0d output %04h %04h, expected %04h %04h (noise level %04h)",
+                               entry.slot, seen[31:16], seen[15:0], current[31:16], current[15:0],
+                               model_noise_level));
+            end
         endfunction
 
         // --------------------------------------------------------------------
@@ -855,6 +947,10 @@ module bobr_ce_tb;
                             REG_START_LO: model_start = (model_start & 64'hFF_0000_0000) | longint'(data);
                             REG_START_HI: model_start = (model_start & 64'hFFFF_FFFF) |
                                                         (longint'(data[7:0]) << 32);
+                            REG_NOISE_LEVEL: begin
+                                if (revision == 2)
+                                    model_noise_level = longint'(data[15:0]);
+                            end
                             REG_TIME_LO:  time_low = data;
                             REG_TIME_HI: begin
                                 case_time  = (longint'(data[7:0]) << 32) | longint'(time_low);
@@ -1686,6 +1782,55 @@ module bobr_ce_tb;
         // Keyframe ring
         // --------------------------------------------------------------------
 
+        // RING_FREE read in the host cycle after a keyframe counts it. Every
+        // pending register is loaded first, so that the engine pops nothing.
+        static task test_ring_free();
+            logic [32:0] words[$];
+            logic [32:0] packet[$];
+            logic [7:0]  tag;
+            longint      start;
+            int          expected_free;
+            status_t     status;
+            bit          found;
+
+            bring_up();
+            start = 1000;
+            for (int k = 0; k < 8; k++)
+                send_keyframe(random_keyframe(k, start, 10));
+            core_cycles(40);
+            reg_expect(REG_STATUS, 32'h0000_FF00, "pending registers loaded");
+            reg_expect(REG_RING_FREE, RING_DEPTH, "pending registers loaded");
+
+            // one, two and three keyframes, then the read at once
+            expected_free = RING_DEPTH;
+            for (int count = 1; count <= 3; count++) begin
+                words.delete();
+                for (int i = 0; i < count; i++) begin
+                    start++;
+                    keyframe_words(random_keyframe(rnd_range(0, 7), start, 10), take_tag(), packet);
+                    words = {words, packet};
+                end
+                tag = take_tag();
+                words.push_back({1'b1, header(OP_READ, tag, REG_RING_FREE)});
+                send_words(words);
+                for (int i = 1; i < words.size(); i++)
+                    if (packet_take_edge[i] != packet_take_edge[i - 1] + 1)
+                        fail($sformatf("word %0d of %0d keyframes and a read taken %0d host cycles late", i,
+                                       count, packet_take_edge[i] - packet_take_edge[i - 1] - 1));
+                expected_free -= count;
+                wait_status(STS_READ, tag, status, found);
+                if (!found)
+                    fail($sformatf("no RING_FREE data after %0d keyframes", count));
+                else if (status.data != expected_free)
+                    fail($sformatf("RING_FREE reads %0d right after %0d keyframes, expected %0d",
+                                   status.data, count, expected_free));
+                host_cycles(40);
+                reg_expect(REG_RING_FREE, expected_free, $sformatf("%0d keyframes later", count));
+            end
+            reg_expect(REG_CNT_KF_DROP, 32'h0, "RING_FREE after keyframes");
+            check_no_status("RING_FREE after keyframes");
+        endtask
+
         static task test_ring();
             logic [32:0] words[$];
             logic [32:0] packet[$];
@@ -1867,6 +2012,160 @@ module bobr_ce_tb;
             check_no_status("cadence");
         endtask
 
+        // Steady source with a period of eight cycles. A step request makes
+        // the next strobe follow the last one after step_interval cycles.
+        static task drive_steady();
+            longint next;
+            drive_on = 1'b1;
+            @(negedge core_clk);
+            while (seq_running && core_edge + 1 != seq_expected)
+                @(negedge core_clk);
+            next = core_edge + 1;
+            while (!drive_stop) begin
+                smp_valid_next = 1'b0;
+                if (core_edge + 1 == next) begin
+                    smp_valid_next = 1'b1;
+                    smp_i_next     = 16'(rnd_range(-16000, 16000));
+                    smp_q_next     = 16'(rnd_range(-16000, 16000));
+                    next += (step_interval > 0) ? step_interval : 8;
+                    step_interval = 0;
+                end
+                @(negedge core_clk);
+            end
+            smp_valid_next = 1'b0;
+            drive_on       = 1'b0;
+        endtask
+
+        // A source that steps its phase once is taken again on its next strobe
+        static task test_phase_step();
+            keyframe_t   kf;
+            logic [31:0] realign_before, realign_after, gap_before, gap_after;
+            logic [31:0] data, high;
+            longint      first_slot, last_slot, window_low, window_high, seen;
+
+            bring_up();
+            model_core_reset();
+            setup_core(0, 32'h0, 0);
+            expect_mode = EXPECT_MODEL;
+
+            // tap 0 at zero delay and full gain
+            kf        = silent_keyframe(0, 2);
+            kf.anchor = 1'b1;
+            kf.gain   = 32'hFFFF;
+            send_model_keyframe(kf);
+            core_cycles(40);
+
+            drive_stop = 1'b0;
+            fork
+                drive_steady();
+            join_none
+            wait (drive_on);
+            wait_slots(8);
+            first_slot = seq_slots;
+            reg_read(REG_CNT_REALIGN, realign_before);
+            reg_read(REG_CNT_GAP, gap_before);
+
+            // steps of 1 to 7 cycles, early and then late
+            for (int interval = 1; interval < 16; interval++) begin
+                if (interval == 8)
+                    continue;
+                step_interval = interval;
+                wait (step_interval == 0);
+                wait_slots(4);
+                reg_read(REG_CNT_REALIGN, realign_after);
+                reg_read(REG_CNT_GAP, gap_after);
+                if (realign_after != realign_before + 1)
+                    fail($sformatf("CNT_REALIGN rose by %0d over a phase step of %0d cycles, not 1",
+                                   realign_after - realign_before, interval % 8));
+                if (gap_after > gap_before + 1)
+                    fail($sformatf("CNT_GAP rose by %0d over a phase step of %0d cycles",
+                                   gap_after - gap_before, interval % 8));
+                realign_before = realign_after;
+                gap_before     = gap_after;
+            end
+            check_model_counters("phase step");
+
+            // no sample time passes while the sequencer is idle
+            window_low = model_time - 2;
+            reg_read(REG_TIME_LO, data);
+            reg_read(REG_TIME_HI, high);
+            window_high = model_time;
+            seen = (longint'(high[7:0]) << 32) | longint'(data);
+            if (seen < window_low || seen > window_high)
+                fail($sformatf("TIME reads %0d after the phase steps, outside %0d to %0d", seen,
+                               window_low, window_high));
+            last_slot = seq_slots - 1;
+            stop_samples();
+            core_cycles(OUT_LATENCY + 8);
+
+            // every output carries the sample of the slot before it
+            for (longint slot = first_slot + 1; slot <= last_slot; slot++) begin
+                logic [31:0] out, in;
+                out = slot_out_data[slot];
+                in  = slot_in_data[slot - 1];
+                if ($signed(out[31:16]) - $signed(in[31:16]) > 2 ||
+                    $signed(in[31:16]) - $signed(out[31:16]) > 2 ||
+                    $signed(out[15:0]) - $signed(in[15:0]) > 2 ||
+                    $signed(in[15:0]) - $signed(out[15:0]) > 2) begin
+                    fail($sformatf("slot %0d output %08h does not follow its input %08h", slot, out, in));
+                    break;
+                end
+            end
+            check_no_status("phase step");
+        endtask
+
+        // --------------------------------------------------------------------
+        // Noise level changes (final revision)
+        // --------------------------------------------------------------------
+
+        // NOISE_LEVEL toggled between 0x1000 and 0xFFFF, each write offered
+        // at a swept cycle of the slot and a swept host clock offset
+        static task test_noise_level();
+            logic [31:0] data;
+            longint      level;
+
+            bring_up();
+            if (revision != 2) begin
+                note("NOISE_LEVEL changes need the final revision; ID reads the base");
+                return;
+            end
+            model_core_reset();
+            reg_write(REG_NOISE_LEVEL, 32'h1000);
+            model_noise_level = 32'h1000;
+            model_noise_prior = 32'h1000;
+            setup_core(0, 32'h0, 0);
+            expect_mode = EXPECT_MODEL;
+            fill_random_input(0);
+            start_samples();
+            wait_slots(4);
+
+            for (int i = 0; i < 32; i++) begin
+                level = (model_noise_level == 32'h1000) ? 32'hFFFF : 32'h1000;
+                @(negedge core_clk);
+                while ((core_edge + 1 - slot_in_cycle[seq_slots - 1]) % 8 != i % 8)
+                    @(negedge core_clk);
+                #((i / 8) * 2.5);
+                model_noise_prior = model_noise_level;
+                model_noise_level = level;
+                noise_new_seen    = 1'b0;
+                noise_unsure      = 1'b1;
+                reg_write(REG_NOISE_LEVEL, 32'(level));
+                reg_read(REG_NOISE_LEVEL, data);
+                if (data != 32'(level))
+                    fail($sformatf("NOISE_LEVEL reads %08h after a write of %04h", data, level));
+
+                // The read returns once the write has landed, and every slot
+                // opened before that has its output within one latency.
+                core_cycles(OUT_LATENCY + 8);
+                noise_unsure = 1'b0;
+                core_cycles(rnd_range(0, 15));
+            end
+            check_model_counters("noise level");
+            stop_samples();
+            core_cycles(OUT_LATENCY + 8);
+            check_no_status("noise level");
+        endtask
+
     endclass
 
     // ========================================================================
@@ -1915,7 +2214,7 @@ module bobr_ce_tb;
                 seq_expected = core_edge + 8;
             end else if (strobe) begin
                 model_cnt_realign = bench::count_up(model_cnt_realign);
-                seq_expected = core_edge + 7;
+                seq_expected = core_edge + 8;
             end
         end
     end
@@ -1942,7 +2241,9 @@ module bobr_ce_tb;
                         if (entry.data != 32'h0)
                             outputs_nonzero++;
                     end
-                    if (entry.check && {smp_out_i, smp_out_q} !== entry.data)
+                    if (entry.check && entry.noise)
+                        bench::check_noise_output(entry, {smp_out_i, smp_out_q});
+                    else if (entry.check && {smp_out_i, smp_out_q} !== entry.data)
                         bench::fail($sformatf("slot %0d output %04h %04h, expected %04h %04h",
                                        entry.slot, smp_out_i, smp_out_q,
                                        entry.data[31:16], entry.data[15:0]));
@@ -2114,7 +2415,7 @@ module bobr_ce_tb;
                             break;
                     end
                     if (taken) begin
-                        if (i < 8)
+                        if (i < 32)
                             packet_take_edge[i] = host_edge;
                         packet_words_taken++;
                         if (gap_cycles > 0 && i < length - 1) begin
@@ -2162,9 +2463,13 @@ module bobr_ce_tb;
         $display("bobr_ce_tb: test %s, core period %0.3f ns", test_name, core_period);
 
         case (test_name)
-            "workload", "latency", "kinematics", "taps", "chirp", "wrap", "gap_saturation",
-            "final_noise":
+            "workload", "latency", "kinematics", "taps", "chirp", "wrap", "gap_saturation":
                 bench::run_case(test_name);
+            "final_noise": begin
+                bench::run_case("final_noise");
+                if (revision == 2)
+                    bench::test_noise_level();
+            end
             // Sign-off allows twelve runs, so the gap counter saturation case
             // shares the gaps run.
             "gaps": begin
@@ -2176,9 +2481,16 @@ module bobr_ce_tb;
             "resets_both": bench::test_resets_both();
             "ring": begin
                 bench::test_packets();
+                bench::test_ring_free();
                 bench::test_ring();
             end
-            "cadence": bench::test_cadence();
+            "cadence": begin
+                bench::test_cadence();
+                bench::test_phase_step();
+            end
+            "ring_free":   bench::test_ring_free();
+            "phase_step":  bench::test_phase_step();
+            "noise_level": bench::test_noise_level();
             default:   bench::fail($sformatf("no test named %s", test_name));
         endcase
 
