@@ -529,7 +529,9 @@ orientation-selftest: $(FINAL).odb flow/orientation.tcl
 
 # The detour census must refuse a list that names a net without a wire, and
 # a list whose detours are shorter than those of the database it is held to
-# (the touch-up's routed database, before the detour stage).
+# (the touch-up's routed database, before the detour stage). The second list
+# gives its net 990 um less wire than its box, so it is shorter than the
+# detours of any database, none included.
 DETOUR_CASES := detour_missing detour_grown
 detour-selftest: $(B)/17_detour.odb flow/detour_census.py
 	@for case in $(DETOUR_CASES); do \
