@@ -201,13 +201,6 @@ module traj_unit (
     logic        update_1_dup;
     logic        clamp_1;
     logic [63:0] phase_sum;
-    logic [63:0] doppler_1;
-    logic [16:0] phase_low_half;
-    logic [17:0] phase_middle_plain;
-    logic [17:0] phase_middle_carry;
-    logic [32:0] phase_low_sum;
-    logic [33:0] phase_high_plain;
-    logic [33:0] phase_high_carry;
     logic [41:0] gain_stepped;
     logic [23:0] slope_1;
     logic        slope_negative;
@@ -227,22 +220,7 @@ module traj_unit (
     // update_1_dup masks the 64 Doppler bits. The gain sum takes the slope
     // unmasked, and update_1 picks the sum or the held gain after it, so that
     // its fanout stays off the carry path.
-    //
-    // The 64-bit phase sum is a carry select in three parts (16, 16 and 32
-    // bits), each part above the lowest summed with a carry in of 0 and of
-    // 1, the 1 riding in an extra low bit as in the gain step. This equals
-    //   phase[1] + (doppler[1] & {64{update_1_dup}})
-    // (make traj-equiv).
-    assign doppler_1          = doppler[1] & {64{update_1_dup}};
-    assign phase_low_half     = {1'b0, phase[1][15:0]} + {1'b0, doppler_1[15:0]};
-    assign phase_middle_plain = {1'b0, phase[1][31:16], 1'b0} + {1'b0, doppler_1[31:16], 1'b0};
-    assign phase_middle_carry = {1'b0, phase[1][31:16], 1'b1} + {1'b0, doppler_1[31:16], 1'b1};
-    assign phase_low_sum      = {phase_low_half[16] ? phase_middle_carry[17:1] : phase_middle_plain[17:1],
-                                 phase_low_half[15:0]};
-    assign phase_high_plain   = {1'b0, phase[1][63:32], 1'b0} + {1'b0, doppler_1[63:32], 1'b0};
-    assign phase_high_carry   = {1'b0, phase[1][63:32], 1'b1} + {1'b0, doppler_1[63:32], 1'b1};
-    assign phase_sum          = {phase_low_sum[32] ? phase_high_carry[32:1] : phase_high_plain[32:1],
-                                 phase_low_sum[31:0]};
+    assign phase_sum  = phase[1] + (doppler[1] & {64{update_1_dup}});
     // The 24-bit slope moves the 40-bit gain. Only the low 24 bits take a
     // sum; the high 16 bits step by the carry out of it and the slope's
     // sign, up, down or not at all, and both steps are formed beside the low
