@@ -1,7 +1,6 @@
 // traj_unit as it was before its stage-1 gain step took the sum of the low
-// 24 bits only and its stage-2 Doppler sum was built as a carry select; the
-// reference side of make traj-equiv. Module renamed traj_unit_gold,
-// otherwise unchanged.
+// 24 bits only; the reference side of make traj-equiv. Module renamed
+// traj_unit_gold, otherwise unchanged.
 // ============================================================================
 // traj_unit.sv : tap trajectories and pending keyframes
 // ============================================================================
