@@ -270,41 +270,10 @@ module traj_unit (
     logic [35:0] product_upper;
     logic [64:0] doppler_sum;
     logic        doppler_over;
-    logic [31:0] chirp_2;
-    logic        chirp_negative;
-    logic [16:0] doppler_low_half;
-    logic [17:0] doppler_middle_plain;
-    logic [17:0] doppler_middle_carry;
-    logic [32:0] doppler_low_sum;
-    logic        doppler_carry;
-    logic [32:0] doppler_high;
-    logic [32:0] doppler_high_up;
-    logic [32:0] doppler_high_down;
 
     assign product_upper = 36'((product_sum + product_carry) >> 28);
-
-    // The Doppler sum is built as the gain's: the low 32 bits as a carry
-    // select on two halves, and the high 32 bits with the sign extension
-    // stepped up, down or not at all by the carry out of them and the
-    // chirp's sign. This equals
-    //   {doppler[2][63], doppler[2]} + 65'(signed'(chirp[2] & {32{update_2}}))
-    // (make traj-equiv). As one 65-bit sum it was mapped as a ripple chain
-    // of about 50 gates (-2.32 ns on the first routing of 90bbb59).
-    assign chirp_2              = chirp[2] & {32{update_2}};
-    assign chirp_negative       = chirp_2[31];
-    assign doppler_low_half     = {1'b0, doppler[2][15:0]} + {1'b0, chirp_2[15:0]};
-    assign doppler_middle_plain = {1'b0, doppler[2][31:16], 1'b0} + {1'b0, chirp_2[31:16], 1'b0};
-    assign doppler_middle_carry = {1'b0, doppler[2][31:16], 1'b1} + {1'b0, chirp_2[31:16], 1'b1};
-    assign doppler_low_sum      = {doppler_low_half[16] ? doppler_middle_carry[17:1] : doppler_middle_plain[17:1],
-                                   doppler_low_half[15:0]};
-    assign doppler_carry        = doppler_low_sum[32];
-    assign doppler_high         = {doppler[2][63], doppler[2][63:32]};
-    assign doppler_high_up      = doppler_high + 33'd1;
-    assign doppler_high_down    = doppler_high - 33'd1;
-    assign doppler_sum[31:0]    = doppler_low_sum[31:0];
-    assign doppler_sum[64:32]   = (chirp_negative == doppler_carry) ? doppler_high
-                                : doppler_carry ? doppler_high_up : doppler_high_down;
-    assign doppler_over         = doppler_sum[64] ^ doppler_sum[63];
+    assign doppler_sum   = {doppler[2][63], doppler[2]} + 65'(signed'(chirp[2] & {32{update_2}}));
+    assign doppler_over  = doppler_sum[64] ^ doppler_sum[63];
 
     // Exponent shift and Doppler limit, stage 3
     logic        update_3;
