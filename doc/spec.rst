@@ -320,7 +320,8 @@ The chains of the signed-off base netlist are listed below.
 =======  ============  ==============
 Chain    Clock domain  Flops
 =======  ============  ==============
-0 to 6   ``core_clk``  1,114 or 1,115
+0 to 2   ``core_clk``  1,115
+3 to 6   ``core_clk``  1,114
 7        ``host_clk``  729
 =======  ============  ==============
 
