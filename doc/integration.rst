@@ -247,27 +247,25 @@ core_clk    4.152 (3.867 to 4.931)   1.719 (1.601 to 2.104)
 host_clk    4.190 (4.058 to 4.540)   1.728 (1.681 to 1.917)
 ==========  =======================  =======================
 
-5.3.2 Views of the Clean Run with the Detour Stage
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+5.3.2 Views of the Run of the Present RTL
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The base revision's views were written again by
-``make views REVISION=base THREADS=4`` at 1525e97 from the final database
-of the clean run: its stages up to the first detailed routing built at
-b80c9ca from an empty build folder, the routed ECO stages at f9ed503 and
-the detour stage at 1525e97, each with the same scripts as the present
-flow. The abstract check passed (161 pins, ``VDD`` and ``VSS`` on
-TopMetal1, the L blocked up to Metal5 and on ``OVERLAP``), and
-``make views-selftest`` saw it refuse the unedited abstract and the
-abstract without ``scan_en``. Setup at slow does not meet its target;
-hold has margin in both modes at both corners.
+``make views REVISION=base THREADS=8`` at c32289e from the final database
+of the run of 90bbb59, whose stages were built from an empty build folder
+with the same RTL and scripts. The abstract check passed (161 pins,
+``VDD`` and ``VSS`` on TopMetal1, the L blocked up to Metal5 and on
+``OVERLAP``), and ``make views-selftest`` saw it refuse the unedited
+abstract and the abstract without ``scan_en``. Setup at slow does not meet
+its target on core_clk; hold has margin in both modes at both corners.
 
 =======  ======  ===================  ===================  ===========
 Mode     Corner  core_clk setup (ns)  host_clk setup (ns)  Hold (ns)
 =======  ======  ===================  ===================  ===========
-func     slow    -0.623               +0.030               +0.086
-func     fast    +3.578               +3.294               +0.043
-shift    slow    +24.528 (test_clk)   .                    +0.094
-shift    fast    +27.800 (test_clk)   .                    +0.043
+func     slow    -2.352               +0.239               +0.091
+func     fast    +3.587               +3.330               +0.050
+shift    slow    +24.738 (test_clk)   .                    +0.115
+shift    fast    +27.849 (test_clk)   .                    +0.050
 =======  ======  ===================  ===================  ===========
 
 Mean clock arrival at the registers of that database in functional mode
@@ -276,8 +274,8 @@ Mean clock arrival at the registers of that database in functional mode
 ==========  =======================  =======================
 Clock       Slow corner (ns)         Fast corner (ns)
 ==========  =======================  =======================
-core_clk    4.264 (3.927 to 4.680)   1.779 (1.637 to 1.968)
-host_clk    4.174 (3.989 to 4.826)   1.729 (1.650 to 1.936)
+core_clk    3.859 (3.577 to 4.306)   1.619 (1.489 to 1.784)
+host_clk    3.779 (3.665 to 4.172)   1.565 (1.505 to 1.736)
 ==========  =======================  =======================
 
 5.4 Limits
@@ -285,8 +283,8 @@ host_clk    4.174 (3.989 to 4.826)   1.729 (1.650 to 1.936)
 
 The following was not checked.
 
-- No view has been written for the final revision, which was not routed
-  in the release run, the run of 2c7b5a1 or the clean run.
+- No view has been written for the final revision, which has never been
+  routed (its global route on the present flow left 8,079 overflows).
 - The GDS is the final stage's stream of the release run, copied
   unchanged.
 - The abstract has not been placed or routed in a chip, and the handling of

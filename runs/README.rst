@@ -1348,6 +1348,86 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 6,588
      - .
      - .
+   * - run of 90bbb59 (repaired RTL), base
+     - clock tree
+     - -1.53 / -25.2
+     - +0.40
+     - 0.044 (fast)
+     - .
+     - .
+     - .
+   * - run of 90bbb59 (repaired RTL), base
+     - global route, no repair
+     - -2.29 / -124.4
+     - -0.30
+     - -0.025 (fast)
+     - 19
+     - .
+     - .
+   * - run of 90bbb59 (repaired RTL), base
+     - detailed route, extracted
+     - -2.32 / -58.8
+     - -0.28
+     - -0.054 (fast)
+     - .
+     - 0
+     - .
+   * - run of 90bbb59 (repaired RTL), base
+     - reroute of the ECO's nets, extracted
+     - -2.46 / -55.4
+     - +0.23
+     - 0.048 (fast)
+     - .
+     - 0
+     - .
+   * - run of 90bbb59 (repaired RTL), base
+     - detour stage, extracted
+     - -2.35 / -51.6
+     - +0.24
+     - 0.050 (fast)
+     - .
+     - 0
+     - .
+   * - run of 90bbb59 (repaired RTL), base
+     - final, sign-off (at c32289e)
+     - -2.35 / -51.6 (both clocks)
+     - +0.24
+     - 0.050 (fast)
+     - .
+     - 0
+     - 59.4%
+   * - run of 273dae0 (carry selects, trial-carry-select), base
+     - clock tree
+     - -4.18 / -224.8
+     - -0.75
+     - 0.033 (fast)
+     - .
+     - .
+     - .
+   * - run of 273dae0 (carry selects, trial-carry-select), base
+     - global route, no repair
+     - -11.47 / -769.9
+     - -0.82
+     - -1.470 (slow)
+     - 211
+     - .
+     - .
+   * - final revision at 198975b, seeded from the run of 90bbb59
+     - clock tree
+     - -0.33 / -2.4
+     - -0.03
+     - 0.045 (fast)
+     - .
+     - .
+     - .
+   * - final revision at 198975b, seeded from the run of 90bbb59
+     - global route, no repair
+     - -6.38 / -328.3
+     - -0.62
+     - -0.329 (fast)
+     - 8,079
+     - .
+     - .
 
 Route violations are the detailed router's own count at the end of the
 stage, given where the round's record states it; the sign-off runs' DRC
@@ -1392,4 +1472,7 @@ twelfth round's rows (the clean run of b80c9ca continued by
 takes the clean run's databases up to the supply grid, the detour stage
 and the final revision's global route) are recorded in
 Closure of Both Revisions, Twelfth Round; the sign-off row's host figure
-is the views' report at slow.
+is the views' report at slow. The thirteenth round's rows (the run of the
+repaired RTL from an empty build folder, the carry-select trial and the
+final revision's global route) are recorded in Closure of Both Revisions,
+Thirteenth Round; the host figures there are the flow's own reports.
