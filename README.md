@@ -42,8 +42,8 @@ doc/pin_table.rst).
 
 The RTL before the repairs was signed off as OPEN at -0.62 ns (core) on
 the clean run with the detour stage (1525e97, twelfth round;
-runs/excerpts/signoff_1525e97_clean.txt), whose placement put the Doppler
-sum's paths out of the worst, and at -0.48 ns on the continued run of
+runs/excerpts/signoff_1525e97_clean.txt), whose worst paths were the
+trajectory unit's select paths, and at -0.48 ns on the continued run of
 ea9bf35 (eleventh round; runs/excerpts/signoff_ea9bf35_continued.txt).
 Carry selects of the Doppler and phase sums, proven equal to the sums
 they replace, gave a netlist whose global route left 211 overflows in 160
@@ -155,8 +155,8 @@ runs named.
   host meets it. The worst paths run through the trajectory unit's 65-bit
   Doppler sum, mapped as a ripple chain of about 50 gates, which held 35
   of the 102 endpoints failing after the first routing. The same unit read
-  -0.62 ns on the clean run with the detour stage, where these paths were
-  placed closer. Carry selects of the Doppler and phase sums (branch
+  -0.62 ns on the clean run with the detour stage, where the three worst
+  paths were its select paths. Carry selects of the Doppler and phase sums (branch
   `trial-carry-select`, proven equal by `make traj-equiv`) changed the
   netlist enough to leave 211 overflows at global route, and were not
   kept.
@@ -183,7 +183,7 @@ runs named.
   routing stood at 3,152 violations after nine passes and was stopped.
 - Single paths move by 0.5 to 1.5 ns between placements of nearly the
   same netlist (the Doppler sum's paths read -2.35 ns on the run of
-  90bbb59 and were not among the worst on 1525e97), so an RTL change worth
+  90bbb59 and were not among the three worst on 1525e97), so an RTL change worth
   a few tenths of a nanosecond cannot be judged from one trial. The six
   RTL changes tried as T18 to T23 were not kept; T23, which registers the
   applied keyframe fields at the check, did not fit the placement area
