@@ -1412,6 +1412,22 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 211
      - .
      - .
+   * - run of 0c2a28d (Doppler step, trial-doppler-step), base
+     - clock tree
+     - -4.21 / -206.1
+     - +0.29
+     - 0.039 (fast)
+     - .
+     - .
+     - .
+   * - run of 0c2a28d (Doppler step, trial-doppler-step), base
+     - global route, no repair (stopped in its first routing)
+     - -4.90 / -422.3
+     - +0.06
+     - -0.138 (fast)
+     - 98
+     - .
+     - .
    * - final revision at 198975b, seeded from the run of 90bbb59
      - clock tree
      - -0.33 / -2.4
@@ -1473,6 +1489,6 @@ takes the clean run's databases up to the supply grid, the detour stage
 and the final revision's global route) are recorded in
 Closure of Both Revisions, Twelfth Round; the sign-off row's host figure
 is the views' report at slow. The thirteenth round's rows (the run of the
-repaired RTL from an empty build folder, the carry-select trial and the
-final revision's global route) are recorded in Closure of Both Revisions,
+repaired RTL from an empty build folder, the carry-select and Doppler-step
+trials and the final revision's global route) are recorded in Closure of Both Revisions,
 Thirteenth Round; the host figures there are the flow's own reports.

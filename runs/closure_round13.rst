@@ -128,6 +128,22 @@ placement buffers (3.0 ns) into the low half of the Doppler sum. The run
 was not routed, main went back to the sums of 90bbb59 (198975b), and the
 change stays on branch ``trial-carry-select``.
 
+A smaller change, the Doppler sum's chirp taken in its low 32 bits only
+and its high part stepped beside it, with the phase sum left as one
+addition (branch ``trial-doppler-step``, 0c2a28d, proven by
+``make traj-equiv``), was run from an empty build folder at 10 threads.
+Its netlist had 96,526 cells. Placement read -2.03 ns, the tree -4.21 ns
+and global route -4.90 ns (98 overflows in 54 congested boxes, hold
+-0.138 ns at fast), and the run was stopped in its first routing. Its
+worst path after placement was the phase sum's ripple chain
+(``update_1_dup`` to ``phase[383]``, 9.4 ns of gates), and at global route
+the delay limit test (``delay[145]``). The three netlists of this round
+put three different sums of the trajectory unit at the top: the Doppler
+sum (90bbb59), the Doppler sum's masked low half behind 3 ns of placement
+buffers (273dae0), and the phase sum and the delay limit (0c2a28d). Each
+of the unit's long sums is mapped as a ripple chain near the period, and
+the placement decides which of them is worst.
+
 4 The Gate of the Repair on Global Routes
 =========================================
 
@@ -257,8 +273,9 @@ and +0.050 ns at fast in functional mode (integration notes, section
   the RTL before the repairs (-0.62 ns on 1525e97). The repairs do not
   touch the trajectory unit; the difference is the placement of its
   Doppler sum (section 3). No further run was made with the present RTL.
-- The carry selects of section 3 were not routed, and no other placement
-  of them was tried.
+- The carry selects and the Doppler step of section 3 were not routed
+  (the second was stopped in its first routing), and no other placement
+  of either was tried.
 - The final revision was not routed, so it has no sign-off, views or pin
   table.
 - No run has ended its first detailed routing at the new limit of 12

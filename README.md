@@ -75,7 +75,7 @@ found, the fix and the figures before and after:
 | 10 | runs/closure_round10.rst | ECO timed from global routes; its nets routed without the reserve; T23 tried, not kept | continued run of 3607ae1: SIGNOFF OPEN; -1.18 / -0.03 ns at sign-off (d67220e: -3.45 / -3.00) |
 | 11 | runs/closure_round11.rst | touch-up timed by placement estimates; room for resizes and diodes, clock and port-register repairs and diodes on global routes tried, not kept; clean run started | continued run of ea9bf35: SIGNOFF OPEN; -0.48 / -0.02 ns at sign-off |
 | 12 | runs/closure_round12.rst | clean run completed by `make signoff`; routed ECO stage for the detoured nets (`17_detour`); partial blockage at the band's east end tried, not kept; base views and pin table from the clean run | clean run with the detour stage: SIGNOFF OPEN; -0.62 / +0.03 ns at sign-off (-1.78 without the stage) |
-| 13 | runs/closure_round13.rst | RTL repairs of the sequencer's realign, `RING_FREE` and the noise level; pending rows by item; first detailed routing limited to 12 passes; carry selects in the trajectory unit tried, not kept | run of the repaired RTL (90bbb59): SIGNOFF OPEN, 27 checks passed; -2.35 / +0.24 ns at sign-off, every electrical and clock item met |
+| 13 | runs/closure_round13.rst | RTL repairs of the sequencer's realign, `RING_FREE` and the noise level; pending rows by item; first detailed routing limited to 12 passes; carry selects and a Doppler step in the trajectory unit tried, not kept | run of the repaired RTL (90bbb59): SIGNOFF OPEN, 27 checks passed; -2.35 / +0.24 ns at sign-off, every electrical and clock item met |
 
 ## Targets and results
 
@@ -159,7 +159,11 @@ runs named.
   paths were its select paths. Carry selects of the Doppler and phase sums (branch
   `trial-carry-select`, proven equal by `make traj-equiv`) changed the
   netlist enough to leave 211 overflows at global route, and were not
-  kept.
+  kept. A smaller change to the Doppler sum alone (branch
+  `trial-doppler-step`) read -4.90 ns at global route with the phase sum
+  and the delay limit test at the top. Every long sum of the trajectory
+  unit is mapped as a ripple chain near the period, and the placement
+  decides which of them is worst.
 - 87 nets stay over the antenna ratio: the legalizer puts most new diodes
   over 20 um from their pins in the full rows, and the flow takes such
   diodes out again (the touch-up dropped 93 of 101). Diodes on the global
