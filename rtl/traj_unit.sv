@@ -270,32 +270,10 @@ module traj_unit (
     logic [35:0] product_upper;
     logic [64:0] doppler_sum;
     logic        doppler_over;
-    logic [31:0] chirp_2;
-    logic [32:0] doppler_low_sum;
-    logic        doppler_carry;
-    logic [32:0] doppler_high;
-    logic [32:0] doppler_high_up;
-    logic [32:0] doppler_high_down;
 
     assign product_upper = 36'((product_sum + product_carry) >> 28);
-
-    // Only the low 32 bits of the Doppler sum take the chirp. The high 32
-    // bits and the sign extension step up, down or not at all by the carry
-    // out of them and the chirp's sign, and both steps are formed beside
-    // the low sum, as in the gain step. This equals
-    //   {doppler[2][63], doppler[2]} + 65'(signed'(chirp[2] & {32{update_2}}))
-    // (make traj-equiv). As one 65-bit sum it was mapped as a ripple chain
-    // of about 50 gates (-2.35 ns at sign-off on the run of 90bbb59).
-    assign chirp_2            = chirp[2] & {32{update_2}};
-    assign doppler_low_sum    = {1'b0, doppler[2][31:0]} + {1'b0, chirp_2};
-    assign doppler_carry      = doppler_low_sum[32];
-    assign doppler_high       = {doppler[2][63], doppler[2][63:32]};
-    assign doppler_high_up    = doppler_high + 33'd1;
-    assign doppler_high_down  = doppler_high - 33'd1;
-    assign doppler_sum[31:0]  = doppler_low_sum[31:0];
-    assign doppler_sum[64:32] = (chirp_2[31] == doppler_carry) ? doppler_high
-                              : doppler_carry ? doppler_high_up : doppler_high_down;
-    assign doppler_over       = doppler_sum[64] ^ doppler_sum[63];
+    assign doppler_sum   = {doppler[2][63], doppler[2]} + 65'(signed'(chirp[2] & {32{update_2}}));
+    assign doppler_over  = doppler_sum[64] ^ doppler_sum[63];
 
     // Exponent shift and Doppler limit, stage 3
     logic        update_3;
