@@ -1396,7 +1396,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - .
      - 0
      - 59.4%
-   * - run of 273dae0 (carry selects, trial-carry-select), base
+   * - run of 273dae0 (carry selects), base
      - clock tree
      - -4.18 / -224.8
      - -0.75
@@ -1404,7 +1404,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - .
      - .
      - .
-   * - run of 273dae0 (carry selects, trial-carry-select), base
+   * - run of 273dae0 (carry selects), base
      - global route, no repair
      - -11.47 / -769.9
      - -0.82
@@ -1412,7 +1412,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 211
      - .
      - .
-   * - run of 0c2a28d (Doppler step, trial-doppler-step), base
+   * - run of a071b3b (Doppler step), base
      - clock tree
      - -4.21 / -206.1
      - +0.29
@@ -1420,7 +1420,7 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - .
      - .
      - .
-   * - run of 0c2a28d (Doppler step, trial-doppler-step), base
+   * - run of a071b3b (Doppler step), base
      - global route, no repair (stopped in its first routing)
      - -4.90 / -422.3
      - +0.06

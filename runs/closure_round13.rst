@@ -126,11 +126,11 @@ registers' arrivals spread over 1.97 ns at global route (0.64 ns after the
 tree). The worst path after the tree ran from ``update_2`` through seven
 placement buffers (3.0 ns) into the low half of the Doppler sum. The run
 was not routed, main went back to the sums of 90bbb59 (198975b), and the
-change stays on branch ``trial-carry-select``.
+change stays in the history (1b58602 and 273dae0).
 
 A smaller change, the Doppler sum's chirp taken in its low 32 bits only
 and its high part stepped beside it, with the phase sum left as one
-addition (branch ``trial-doppler-step``, 0c2a28d, proven by
+addition (a071b3b, reverted at dc6710e, proven by
 ``make traj-equiv``), was run from an empty build folder at 10 threads.
 Its netlist had 96,526 cells. Placement read -2.03 ns, the tree -4.21 ns
 and global route -4.90 ns (98 overflows in 54 congested boxes, hold
@@ -140,7 +140,7 @@ worst path after placement was the phase sum's ripple chain
 the delay limit test (``delay[145]``). The three netlists of this round
 put three different sums of the trajectory unit at the top: the Doppler
 sum (90bbb59), the Doppler sum's masked low half behind 3 ns of placement
-buffers (273dae0), and the phase sum and the delay limit (0c2a28d). Each
+buffers (273dae0), and the phase sum and the delay limit (a071b3b). Each
 of the unit's long sums is mapped as a ripple chain near the period, and
 the placement decides which of them is worst.
 

@@ -48,7 +48,7 @@ ea9bf35 (eleventh round; runs/excerpts/signoff_ea9bf35_continued.txt).
 Carry selects of the Doppler and phase sums, proven equal to the sums
 they replace, gave a netlist whose global route left 211 overflows in 160
 congested boxes, against 19 in 15, and -11.47 ns of core setup; that run
-was not routed and the change is kept on branch `trial-carry-select`
+was not routed and the change was reverted (1b58602 and 273dae0, reverted at 198975b)
 (runs/closure_round13.rst, section 3).
 
 The final revision has never been routed to the end. With the present
@@ -156,11 +156,11 @@ runs named.
   Doppler sum, mapped as a ripple chain of about 50 gates, which held 35
   of the 102 endpoints failing after the first routing. The same unit read
   -0.62 ns on the clean run with the detour stage, where the three worst
-  paths were its select paths. Carry selects of the Doppler and phase sums (branch
-  `trial-carry-select`, proven equal by `make traj-equiv`) changed the
+  paths were its select paths. Carry selects of the Doppler and phase sums (1b58602 and
+  273dae0, proven equal by `make traj-equiv`, reverted) changed the
   netlist enough to leave 211 overflows at global route, and were not
-  kept. A smaller change to the Doppler sum alone (branch
-  `trial-doppler-step`) read -4.90 ns at global route with the phase sum
+  kept. A smaller change to the Doppler sum alone (a071b3b,
+  reverted at dc6710e) read -4.90 ns at global route with the phase sum
   and the delay limit test at the top. Every long sum of the trajectory
   unit is mapped as a ripple chain near the period, and the placement
   decides which of them is worst.
@@ -168,7 +168,7 @@ runs named.
   over 20 um from their pins in the full rows, and the flow takes such
   diodes out again (the touch-up dropped 93 of 101). Diodes on the global
   routes, before the first detailed routing, took 357 nets to 115 in a
-  trial on d67220e (branch `grt-diodes`), for 30 more congested boxes and
+  trial on d67220e (eleventh round, scripts not kept), for 30 more congested boxes and
   0.06 ns of core setup at global route; no full run has used them.
 - The free placement area is 93% full in the base and 97% in the final
   revision, which is behind the diodes that find no site and the resizes
