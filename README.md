@@ -47,9 +47,9 @@ trajectory unit's select paths, and at -0.48 ns on the continued run of
 ea9bf35 (eleventh round; runs/excerpts/signoff_ea9bf35_continued.txt).
 Carry selects of the Doppler and phase sums, proven equal to the sums
 they replace, gave a netlist whose global route left 211 overflows in 160
-congested boxes, against 19 in 15, and -11.47 ns of core setup; that run
-was not routed and the change was reverted (1b58602 and 273dae0, reverted at 198975b)
-(runs/closure_round13.rst, section 3).
+congested boxes, against 19 in 15, and -11.47 ns of core setup. That run
+was not routed, and the change (1b58602 and 273dae0) was reverted at
+198975b (runs/closure_round13.rst, section 3).
 
 The final revision has never been routed to the end. With the present
 RTL and flow, its pins copied from the base's final database and its
