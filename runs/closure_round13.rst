@@ -166,9 +166,9 @@ so the gate stays at 10.
 ``make signoff THREADS=12`` at 90bbb59 (the repaired RTL, with the first
 detailed routing limited to 12 passes) ran from an empty build folder on a
 new machine. The stages from synthesis to the detour stage took 1 h 24 min
-(synthesis at 22:36, the detour stage's database at 23:59), against about
-7 hours for the clean run of b80c9ca, whose first routing alone took 4 h
-10 min while other runs shared the machine. The first routing reached no
+(synthesis at 22:36, the detour stage's database at 23:59). On the clean
+run of b80c9ca, with other runs sharing the machine, synthesis to global
+route took 32 minutes and the first detailed routing alone 4 h 10 min. The first routing reached no
 violation at its eighth pass, in 17 min 30 s (25,616, 8,851, 8,103, 422,
 62, 7, 1, 1, 0), so the new limit of 12 passes did not act. The figures
 of each stage, from the flow's own reports (routed stages extracted, both
