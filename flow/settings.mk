@@ -253,8 +253,11 @@ export GRT_MAX_MOVE   := 40.0
 # left (1 on the trial of the balanced clock branches, 83 on f70b0bf).
 export GRT_REPAIR_OVERFLOW := 10
 # A new antenna diode further than this (um) from its net's other pins after
-# legalization is removed again (drop_far_diodes in flow/load.tcl).
-export DIODE_REACH    := 20.0
+# legalization is removed again (drop_far_diodes in flow/load.tcl). At
+# 20 um the reroute's two diode rounds on the run of 90bbb59 dropped 87 of
+# 113 and 87 of 87 diodes and left 85 nets over the ratio; at 40 um they
+# dropped 39 of 75 and 39 of 41 and left 40.
+export DIODE_REACH    := 40.0
 # Setup margin of the repair on global-route parasitics: on the first clean
 # run the worst slack fell from -1.16 ns there to -1.68 ns once extracted.
 export GRT_SETUP_MARGIN := 0.30
