@@ -251,9 +251,10 @@ host_clk    4.190 (4.058 to 4.540)   1.728 (1.681 to 1.917)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The base revision's views were written again by
-``make views REVISION=base THREADS=8`` at c32289e from the final database
+``make views REVISION=base THREADS=8`` at 93a0ca9 from the final database
 of the run of 90bbb59, whose stages were built from an empty build folder
-with the same RTL and scripts. The abstract check passed (161 pins,
+with the same RTL and scripts, those from the ECO on with antenna diodes
+kept within 40 um of their pins. The abstract check passed (161 pins,
 ``VDD`` and ``VSS`` on TopMetal1, the L blocked up to Metal5 and on
 ``OVERLAP``), and ``make views-selftest`` saw it refuse the unedited
 abstract and the abstract without ``scan_en``. Setup at slow does not meet
@@ -262,10 +263,10 @@ its target on core_clk; hold has margin in both modes at both corners.
 =======  ======  ===================  ===================  ===========
 Mode     Corner  core_clk setup (ns)  host_clk setup (ns)  Hold (ns)
 =======  ======  ===================  ===================  ===========
-func     slow    -2.352               +0.239               +0.091
-func     fast    +3.587               +3.330               +0.050
-shift    slow    +24.738 (test_clk)   .                    +0.115
-shift    fast    +27.849 (test_clk)   .                    +0.050
+func     slow    -2.467               +0.227               +0.100
+func     fast    +3.592               +3.330               +0.051
+shift    slow    +24.716 (test_clk)   .                    +0.116
+shift    fast    +27.841 (test_clk)   .                    +0.051
 =======  ======  ===================  ===================  ===========
 
 Mean clock arrival at the registers of that database in functional mode
@@ -274,8 +275,8 @@ Mean clock arrival at the registers of that database in functional mode
 ==========  =======================  =======================
 Clock       Slow corner (ns)         Fast corner (ns)
 ==========  =======================  =======================
-core_clk    3.859 (3.577 to 4.306)   1.619 (1.489 to 1.784)
-host_clk    3.779 (3.665 to 4.172)   1.565 (1.505 to 1.736)
+core_clk    3.845 (3.561 to 4.280)   1.614 (1.483 to 1.786)
+host_clk    3.701 (3.589 to 4.096)   1.535 (1.474 to 1.707)
 ==========  =======================  =======================
 
 5.4 Limits

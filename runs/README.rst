@@ -1396,6 +1396,30 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - .
      - 0
      - 59.4%
+   * - run of 90bbb59, stages from the ECO at DIODE_REACH 40 um
+     - reroute of the ECO's nets, extracted
+     - -2.46 / -53.4
+     - +0.22
+     - 0.026 (fast)
+     - .
+     - 0
+     - .
+   * - run of 90bbb59, stages from the ECO at DIODE_REACH 40 um
+     - detour stage, extracted
+     - -2.47 / -53.9
+     - +0.23
+     - 0.051 (fast)
+     - .
+     - 0
+     - .
+   * - run of 90bbb59, stages from the ECO at DIODE_REACH 40 um
+     - final, sign-off (at 93a0ca9)
+     - -2.47 / -53.9 (both clocks)
+     - +0.23
+     - 0.051 (fast)
+     - .
+     - 0
+     - 59.4%
    * - run of 273dae0 (carry selects), base
      - clock tree
      - -4.18 / -224.8

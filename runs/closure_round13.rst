@@ -9,9 +9,9 @@ Closure of Both Revisions, Thirteenth Round
 The twelfth round (Closure of Both Revisions, Twelfth Round) signed off
 the clean run with the detour stage as OPEN at -0.62 ns. This round
 repaired three faults of the RTL that its port-level tests showed, keyed
-the sign-off's pending rows by item, and started a run of the repaired
-RTL from an empty build folder. Setup is at the slow corner, hold the
-worse of the corners named.
+the sign-off's pending rows by item, took the repaired RTL from an empty
+build folder to sign-off, and kept antenna diodes up to 40 um from their
+pins. Setup is at the slow corner, hold the worse of the corners named.
 
 1 RTL Repairs
 =============
@@ -266,10 +266,54 @@ line as the one written from the clean run. The views' reports read
 and +0.050 ns at fast in functional mode (integration notes, section
 5.3.2).
 
-8 Not Done
+8 Diode Reach
+=============
+
+The sign-off of section 7 left 87 nets over the antenna ratio. The routed
+stages had put diodes at the pins over it, and ``drop_far_diodes`` took
+out every new diode that the legalizer put over ``DIODE_REACH`` (20 um)
+from its net's pins: 87 of the ECO's 346, 87 of 113 and 87 of 87 in the
+reroute's two rounds, and 93 of 101 in the touch-up. With the reach at
+40 um, ``make touchup THREADS=12 DIODE_REACH=40.0`` at eb111ea built the
+stages from the ECO on again on the run's build folder. Global route ran
+again, since its stamp reads the setting, and its database came out the
+same byte for byte, so the first routing was kept. ``DIODE_REACH`` was
+then set to 40 um in the settings (93a0ca9), whose stamps equal those of
+that build, and ``make signoff THREADS=12 SIGNOFF_FLAGS=--record`` at
+93a0ca9 rebuilt no stage and gave SIGNOFF OPEN, 27 checks passed, open on
+antenna and slack (runs/excerpts/signoff_93a0ca9_diodes.txt), and wrote
+runs/signoff.csv.
+
+================================  ====================  ====================
+Figure                            reach 20 um           reach 40 um
+================================  ====================  ====================
+diodes dropped, ECO               87 of 346             39 of 346
+diodes dropped, reroute rounds    87 of 113, 87 of 87   39 of 75, 39 of 41
+nets over the ratio, reroute      85                    40
+diodes dropped, touch-up          93 of 101             42 of 55
+antenna at sign-off               87 nets               37 nets
+setup, slow                       -2.352 ns, 73 ep.     -2.467 ns, 69 ep.
+core TNS                          -51.63 ns             -53.90 ns
+hold, func (slow / fast)          +0.091 / +0.050 ns    +0.100 / +0.051 ns
+hold, shift (slow / fast)         +0.115 / +0.050 ns    +0.116 / +0.051 ns
+wire length                       4.456 m               4.458 m
+DRC, LVS, electrical, clocks      pass                  pass
+================================  ====================  ====================
+
+Setup moved by 0.12 ns on the same worst path, and the worst antenna net
+(``kf_head[127]``, 786.95 on Metal4) is the same. The reach is kept at
+40 um. ``make views REVISION=base THREADS=8`` and ``make views-selftest``
+wrote the base revision's views again from this database, and
+``make pin-table FINAL_BUILT=0`` its pin table again, the same as before.
+The abstract check passed and both bad abstracts were refused; the views'
+reports read -2.467 ns (core) and +0.227 ns (host) at slow, and hold
++0.100 ns at slow and +0.051 ns at fast in functional mode (integration
+notes, section 5.3.2).
+
+9 Not Done
 ==========
 
-- The recorded sign-off's setup miss (-2.35 ns) is larger than that of
+- The recorded sign-off's setup miss (-2.47 ns) is larger than that of
   the RTL before the repairs (-0.62 ns on 1525e97). The repairs do not
   touch the trajectory unit; the difference is the placement of its
   Doppler sum (section 3). No further run was made with the present RTL.
@@ -282,5 +326,7 @@ and +0.050 ns at fast in functional mode (integration notes, section
   passes with violations left, so the reroute's handling of them is
   untried at that count.
 - ``make signoff`` was not run from an empty build folder in one piece at
-  a single commit: the stages ran at 90bbb59 and the checks and sign-off
-  at c32289e, with the same RTL and flow scripts.
+  a single commit: the stages to the first routing ran at 90bbb59, the
+  stages from the ECO on at eb111ea with ``DIODE_REACH=40.0`` on the
+  command line, and the checks and sign-off at 93a0ca9, all with the same
+  RTL and flow scripts.

@@ -11,7 +11,7 @@ IHP SG13G2 at 122.88 MHz, with 14 two-port 512x32 SRAM macros in an L-shaped
 outline. A final revision adds a Gaussian noise injector in the same outline
 and pins (build selection `BOBR_CE_FINAL`).
 
-![Base revision, final layout with fill, run of the repaired RTL (90bbb59); the red squares are the global route's 15 congested boxes](doc/images/bobr_ce_final.png)
+![Base revision, final layout with fill, run of the repaired RTL (90bbb59, routed stages at 93a0ca9); the red squares are the global route's 15 congested boxes](doc/images/bobr_ce_final.png)
 
 **The design is not signed off.** Release 1.0 is declared at commit
 163fb2a, whose flow is that of 6c18bec. From one clean clone the base
@@ -25,20 +25,25 @@ The last sign-off run is that of the present RTL, whose sequencer realign,
 `RING_FREE` count and noise level were repaired at 5b1d8f7
 (runs/closure_round13.rst, section 1). `make signoff THREADS=12` at
 90bbb59 built every stage from an empty build folder on a new machine, in
-1 h 24 min from synthesis to the detour stage. `make signoff THREADS=12
-SIGNOFF_FLAGS=--record` at c32289e, whose RTL and flow scripts are those
-of 90bbb59, rebuilt no stage on that folder and ran the project's own
-checks and the sign-off run: SIGNOFF OPEN, 27 checks passed, open on
-antenna and slack (runs/excerpts/signoff_c32289e_repaired.txt).
-`signoff/pending`, runs/signoff.csv and the targets table below hold its
-figures. Setup at slow reads -2.35 ns (core, 73 endpoints) and +0.24 ns
-(host). Hold passes in both modes at every corner, and every electrical
-and clock item passes: slew, capacitance, port-register skew and
-clock-pin slew, which were open in the runs before. The worst paths run
-through the trajectory unit's 65-bit Doppler sum, which synthesis maps as
-a ripple chain. The base revision's hand-off views and pin table were
-written again from this run (integration notes, section 5.3.2, and
-doc/pin_table.rst).
+1 h 24 min from synthesis to the detour stage. With new antenna diodes
+then kept within 40 um of their pins instead of 20 (`DIODE_REACH`,
+93a0ca9), `make touchup THREADS=12 DIODE_REACH=40.0` built the stages
+from the ECO on again on that folder (global route ran again and came out
+byte for byte the same, so the first routing was kept), and
+`make signoff THREADS=12 SIGNOFF_FLAGS=--record` at 93a0ca9 rebuilt no
+stage and ran the project's own checks and the sign-off run: SIGNOFF
+OPEN, 27 checks passed, open on antenna and slack
+(runs/excerpts/signoff_93a0ca9_diodes.txt). `signoff/pending`,
+runs/signoff.csv and the targets table below hold its figures. Setup at
+slow reads -2.47 ns (core, 69 endpoints) and +0.23 ns (host), and 37 nets
+are over the antenna ratio (87 with the reach of 20 um, signed off at
+c32289e, runs/excerpts/signoff_c32289e_repaired.txt, at -2.35 ns). Hold
+passes in both modes at every corner, and every electrical and clock item
+passes: slew, capacitance, port-register skew and clock-pin slew, which
+were open in the runs before. The worst paths run through the trajectory
+unit's 65-bit Doppler sum, which synthesis maps as a ripple chain. The
+base revision's hand-off views and pin table were written again from this
+run (integration notes, section 5.3.2, and doc/pin_table.rst).
 
 The RTL before the repairs was signed off as OPEN at -0.62 ns (core) on
 the clean run with the detour stage (1525e97, twelfth round;
@@ -75,16 +80,16 @@ found, the fix and the figures before and after:
 | 10 | runs/closure_round10.rst | ECO timed from global routes; its nets routed without the reserve; T23 tried, not kept | continued run of 3607ae1: SIGNOFF OPEN; -1.18 / -0.03 ns at sign-off (d67220e: -3.45 / -3.00) |
 | 11 | runs/closure_round11.rst | touch-up timed by placement estimates; room for resizes and diodes, clock and port-register repairs and diodes on global routes tried, not kept; clean run started | continued run of ea9bf35: SIGNOFF OPEN; -0.48 / -0.02 ns at sign-off |
 | 12 | runs/closure_round12.rst | clean run completed by `make signoff`; routed ECO stage for the detoured nets (`17_detour`); partial blockage at the band's east end tried, not kept; base views and pin table from the clean run | clean run with the detour stage: SIGNOFF OPEN; -0.62 / +0.03 ns at sign-off (-1.78 without the stage) |
-| 13 | runs/closure_round13.rst | RTL repairs of the sequencer's realign, `RING_FREE` and the noise level; pending rows by item; first detailed routing limited to 12 passes; carry selects and a Doppler step in the trajectory unit tried, not kept | run of the repaired RTL (90bbb59): SIGNOFF OPEN, 27 checks passed; -2.35 / +0.24 ns at sign-off, every electrical and clock item met |
+| 13 | runs/closure_round13.rst | RTL repairs of the sequencer's realign, `RING_FREE` and the noise level; pending rows by item; first detailed routing limited to 12 passes; diode reach of 40 um; carry selects and a Doppler step in the trajectory unit tried, not kept | run of the repaired RTL (90bbb59, routed stages at 93a0ca9): SIGNOFF OPEN, 27 checks passed; -2.47 / +0.23 ns at sign-off, 37 antenna nets, every electrical and clock item met |
 
 ## Targets and results
 
 The table gives each target of the specification against the sign-off
 run of the present RTL for the base revision (`make signoff
-SIGNOFF_FLAGS=--record` at c32289e on the run of 90bbb59; the clean run
+SIGNOFF_FLAGS=--record` at 93a0ca9 on the run of 90bbb59; the clean run
 with the detour stage is in runs/excerpts/signoff_1525e97_clean.txt and the
 release run of 163fb2a in runs/excerpts/release_1.0_base.txt) and the run
-of c32289e for the final revision, which was taken to global route only.
+of 198975b for the final revision, which was taken to global route only.
 Timing is with extracted parasitics, propagated clocks, 5% derates and the
 specification's uncertainty, at the slow (1.08 V, 125 C), typical and fast
 (1.32 V, -40 C) corners. `signoff` figures come from that run; `flow`
@@ -92,21 +97,21 @@ figures from the reports of `flow/final.tcl` on the same database.
 
 | Target | Specification | Base revision | Final revision | Source |
 |---|---|---|---|---|
-| core_clk setup | 8.138 ns, WNS >= 0 | -2.35 ns at slow (`u_traj.update_2` to `cnt_sat_doppler_inc`, 73 endpoints, 51.6 ns in all); +1.84 ns at typical; +3.33 ns at fast (worst of both clocks) | not routed (8,079 overflows at global route, repair skipped) | `signoff` slack |
-| host_clk setup | 10.0 ns | +0.24 ns at slow | not routed | flow slack report |
-| Hold, func | >= 0 at every corner | +0.091 ns slow, +0.062 ns typical, +0.050 ns fast | not routed | `signoff` slack |
-| Hold, shift | >= 0 at every corner | +0.115 ns slow, +0.082 ns typical, +0.050 ns fast | not routed | `signoff` slack |
+| core_clk setup | 8.138 ns, WNS >= 0 | -2.47 ns at slow (`u_traj.update_2` to `cnt_sat_doppler_inc`, 69 endpoints, 53.9 ns in all); +1.77 ns at typical; +3.33 ns at fast (worst of both clocks) | not routed (8,079 overflows at global route, repair skipped) | `signoff` slack |
+| host_clk setup | 10.0 ns | +0.23 ns at slow | not routed | views' slack report |
+| Hold, func | >= 0 at every corner | +0.100 ns slow, +0.069 ns typical, +0.051 ns fast | not routed | `signoff` slack |
+| Hold, shift | >= 0 at every corner | +0.116 ns slow, +0.092 ns typical, +0.051 ns fast | not routed | `signoff` slack |
 | Cycles per sample | <= 8.0 | 8.0 (47,992 cycles / 5,999 samples) | 8.0 | bench `+test=workload` |
 | Latency at zero delay | <= 48 core cycles | 44 | 44 | bench `+test=latency` |
 | Cells | about 30,000 (lock: 60,000) | 98,407 cells in the synthesized netlist; 49,208 without buffers and ties | not counted | `signoff` size, record |
-| Standard-cell area | 0.70 mm2 planned | 1.114 mm2 placed | not routed | `signoff` record |
+| Standard-cell area | 0.70 mm2 planned | 1.1145 mm2 placed | not routed | `signoff` record |
 | Utilization | 50% at RTL freeze | 59.4% final (standard cells without fill over the core less the macros); 93% of the free placement area in global placement | 97% of the free placement area in global placement | flow utilization report, placer log |
-| Clock tree | fanout <= 8, macros ahead of the registers | core_clk 3.86 ns mean at slow (spread 0.73 ns), 1.62 ns at fast; host_clk 3.78 ns at slow (spread 0.51 ns), 1.57 ns at fast | not routed | flow tree report |
-| Clock-pin slew | <= 150 ps at typical | 146 ps (`sts_tdata[18]`), no pin over | not routed | `signoff` clocks |
-| Port registers | within 0.5 ns of the mean | host_clk 0.34 ns at slow, core_clk 0.12 ns | not routed | `signoff` clocks |
+| Clock tree | fanout <= 8, macros ahead of the registers | core_clk 3.85 ns mean at slow (spread 0.72 ns), 1.61 ns at fast; host_clk 3.70 ns at slow (spread 0.51 ns), 1.54 ns at fast | not routed | flow tree report |
+| Clock-pin slew | <= 150 ps at typical | 147 ps (`sts_tdata[18]`), no pin over | not routed | `signoff` clocks |
+| Port registers | within 0.5 ns of the mean | host_clk 0.34 ns at slow, core_clk 0.15 ns | not routed | `signoff` clocks |
 | Routing | Metal1 to Metal5, no violation | 4.46 m of wire, no violation | 8,079 overflows at global route | `signoff` routing, router log |
 | Supply grid | one connected grid per net | clean | not routed | `signoff` grid |
-| Antennas | none | 87 nets over the ratio (worst cumulative area ratio 787 against 200) | not routed | `signoff` antenna |
+| Antennas | none | 37 nets over the ratio (worst cumulative area ratio 787 against 200) | not routed | `signoff` antenna |
 | Electrical | Liberty and macro limits | no pin over in either mode at any corner | not routed | `signoff` electrical |
 | DRC | clean | clean | not routed | `signoff` drc |
 | LVS | clean | clean | not routed | `signoff` lvs |
@@ -117,14 +122,14 @@ figures from the reports of `flow/final.tcl` on the same database.
 | Scan, four-state | every chain shifts; no unknown control output | 8 of 8 chains on the final netlist (1,115 registers in chains 0 to 2, 1,114 in 3 to 6, 729 in 7); four-state passed; each with its bad cases refused; every cell in an orientation its row allows | not run | flow `scan-sim-final`, `four-state` |
 
 The worst paths at slow and fast, from the sign-off run's timing reports
-of the same database (runs/excerpts/signoff_c32289e_repaired.txt):
+of the same database (runs/excerpts/signoff_93a0ca9_diodes.txt):
 
 ```
-func  slow, setup  u_traj.update_2_reg -> cnt_sat_doppler_inc_reg                                      slack -2.352
-func  slow, setup  u_traj.update_2_reg -> u_traj.doppler[317]_reg                                      slack -2.351
-func  slow, hold   cmd_tdata[27] -> kf_data[91]_reg                                                    slack +0.091
-func  fast, hold   u_farrow.g_lane[1].base[3][9]_reg -> u_farrow.g_lane[1].q3[11]_reg                  slack +0.050
-shift slow, hold   cmd_tdata[27] -> kf_data[91]_reg                                                    slack +0.115
+func  slow, setup  u_traj.update_2_reg -> cnt_sat_doppler_inc_reg                                      slack -2.467
+func  slow, setup  u_traj.update_2_reg -> u_traj.doppler[317]_reg                                      slack -2.452
+func  slow, hold   cmd_tdata[27] -> kf_data[91]_reg                                                    slack +0.100
+func  fast, hold   cnt_gap_inc_reg -> time_load_value[25]_reg                                          slack +0.051
+shift slow, hold   cmd_tdata[27] -> kf_data[91]_reg                                                    slack +0.116
 ```
 
 ## RTL freeze
@@ -151,7 +156,7 @@ failing item with the figures of the sign-off run of the present RTL
 (runs/closure_round13.rst gives the causes found); the rest come from the
 runs named.
 
-- Setup at slow misses by 2.35 ns (core), 73 endpoints, 51.6 ns in all;
+- Setup at slow misses by 2.47 ns (core), 69 endpoints, 53.9 ns in all;
   host meets it. The worst paths run through the trajectory unit's 65-bit
   Doppler sum, mapped as a ripple chain of about 50 gates, which held 35
   of the 102 endpoints failing after the first routing. The same unit read
@@ -164,15 +169,17 @@ runs named.
   and the delay limit test at the top. Every long sum of the trajectory
   unit is mapped as a ripple chain near the period, and the placement
   decides which of them is worst.
-- 87 nets stay over the antenna ratio: the legalizer puts most new diodes
-  over 20 um from their pins in the full rows, and the flow takes such
-  diodes out again (the touch-up dropped 93 of 101). Diodes on the global
+- 37 nets stay over the antenna ratio: the legalizer puts some new
+  diodes over 40 um from their pins in the full rows, and the flow takes
+  such diodes out again (39 in each of the ECO's and the reroute's diode
+  rounds, 42 of 55 in the touch-up). With a reach of 20 um, 87 nets were
+  left. Diodes on the global
   routes, before the first detailed routing, took 357 nets to 115 in a
   trial on d67220e (eleventh round, scripts not kept), for 30 more congested boxes and
   0.06 ns of core setup at global route; no full run has used them.
 - The free placement area is 93% full in the base and 97% in the final
   revision, which is behind the diodes that find no site and the resizes
-  put back. Global routing stands at a cliff: a netlist smaller by 2,242
+  put back (55 in the touch-up). Global routing stands at a cliff: a netlist smaller by 2,242
   cells (the carry-select trial) left 211 overflows against 19, each RTL
   trial that added 80 to 270 registers took the base from 43 overflows to
   between 1,865 and 10,390 (runs/closure_round9.rst, section 3), and the
@@ -186,7 +193,7 @@ runs named.
   but cost 0.35 ns of core setup on the base at global route; its detailed
   routing stood at 3,152 violations after nine passes and was stopped.
 - Single paths move by 0.5 to 1.5 ns between placements of nearly the
-  same netlist (the Doppler sum's paths read -2.35 ns on the run of
+  same netlist (the Doppler sum's paths read -2.35 and -2.47 ns on the run of
   90bbb59 and were not among the three worst on 1525e97), so an RTL change worth
   a few tenths of a nanosecond cannot be judged from one trial. The six
   RTL changes tried as T18 to T23 were not kept; T23, which registers the
@@ -201,7 +208,7 @@ runs named.
   on every violation. On the run of 90bbb59 it reached none at its eighth
   pass; no run has yet ended it with violations left.
 - The core registers' arrivals spread over 0.57 ns at slow at global
-  route on the run of 90bbb59 and 0.73 ns at sign-off, against the 0.3 ns
+  route on the run of 90bbb59 and 0.72 ns at sign-off, against the 0.3 ns
   aimed at, and the host registers' over 0.53 and 0.51 ns.
 - The cell count is about three times the estimate.
 
