@@ -156,7 +156,7 @@ $(eval $(call stage,8_grt,flow/grt.tcl,$(B)/7_scan.odb,"$(GRT_ADJUST) $(SIGNAL_L
 POST_TREE := CORNERS="slow fast"
 $(eval $(call stage,9_cts,flow/cts.tcl,$(B)/7_scan.odb,"$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_TRUNK_REPEAT) $(CTS_SINK_REACH) $(CTS_BRANCH_MIN) $(CTS_BRANCH_TOLERANCE) $(CTS_MACRO_LEAD) $(HOLD_MARGIN) $(CTS_SETUP_MARGIN) $(REPAIR_TNS) $(REPAIR_PASSES) $(MACRO_HALO) $(LIB_FAST) $(SRAM_LIB_FAST)",$(POST_TREE)))
 $(eval $(call stage,9_shift,flow/shift_hold.tcl,$(B)/9_cts.odb,"$(HOLD_MARGIN) $(ECO_MAX_MOVE)",$(POST_TREE) TREE=1 SDC=$(SDC_SHIFT)))
-$(eval $(call stage,10_grt,flow/groute.tcl,$(B)/9_shift.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(HOLD_MARGIN) $(ANTENNA_MARGIN) $(GRT_SETUP_MARGIN) $(REPAIR_PASSES) $(GRT_MAX_MOVE) $(DIODE_REACH) $(GRT_REPAIR_OVERFLOW)",$(POST_TREE) TREE=1))
+$(eval $(call stage,10_grt,flow/groute.tcl,$(B)/9_shift.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(HOLD_MARGIN) $(ANTENNA_MARGIN) $(GRT_SETUP_MARGIN) $(REPAIR_PASSES) $(GRT_MAX_MOVE) $(DIODE_REACH)",$(POST_TREE) TREE=1))
 $(eval $(call stage,11_route,flow/droute.tcl,$(B)/10_grt.odb,"$(TOP_SIGNAL_LAYER) $(FIRST_DRT_ITERATIONS) $(ANTENNA_MARGIN) $(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS)",$(POST_TREE) TREE=1))
 $(B)/11_extract.stamp: $(B)/11_route.odb FORCE | $(B)
 	@$(STAMP) $@ $(B)/11_route.odb flow/extract.tcl $(LOAD) $(TECH_LEF) -- "$(RC_SCALE)"

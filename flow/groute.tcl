@@ -17,46 +17,42 @@ constraints_again {estimate_parasitics -global_routing}
 
 report_clock_slack $::env(REPORT).slack_before.txt
 
-# ------------------------------------------------------------------ repair gate
-# The repair below routes each changed net incrementally, and with 83
-# overflows left that routing stopped the stage with GRT-0232 (release
-# attempt f70b0bf). With more than GRT_REPAIR_OVERFLOW congested boxes the
-# stage only reports, and setup, hold and antennas are left to the routed
-# ECO.
+# ------------------------------------------------------------------ repair
+# The repair below routes each changed net incrementally. Without
+# -allow_congestion that routing stopped the stage with GRT-0232 as soon as
+# any overflow was left (at 15 congested boxes on the run of 90bbb59), and
+# the repair was skipped above 10 boxes; the flag lets it finish with the
+# overflow that detailed routing then resolves.
 set congested 0
 if {[file exists $::env(REPORT).congestion.rpt]} {
     set report [open $::env(REPORT).congestion.rpt]
     set congested [regexp -all -line {^violation type:} [read $report]]
     close $report
 }
-if {$congested > $::env(GRT_REPAIR_OVERFLOW)} {
-    puts "groute: $congested congested boxes after global route; the repair on global routes is skipped"
-} else {
-    puts "groute: $congested congested boxes after global route; repairing on global routes"
-    # ------------------------------------------------------------------ setup
-    # Setup is repaired on the global routes by sizing and pin swaps, with
-    # GRT_SETUP_MARGIN to spare for what extraction adds. Buffering here strung
-    # chains of up to 19 buffers on one path (-3.04 ns once legalized), and a
-    # slew repair on a globally routed block with 170 overflows had not ended
-    # its first pass after 20 minutes; slew and capacitance are repaired after
-    # the tree and on the routed wires (eco.tcl). Only new and resized cells
-    # move at legalization (legalize_changed), and only their nets are routed
-    # again. The clock cells are held, as after the tree.
-    global_route -start_incremental
-    set before [cell_state]
-    hold_clock_cells 1
-    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 \
-        -max_passes $::env(REPAIR_PASSES) -sequence "unbuffer,sizeup,swap" -skip_last_gasp
-    hold_clock_cells 0
+puts "groute: $congested congested boxes after global route; repairing on global routes"
+# ------------------------------------------------------------------ setup
+# Setup is repaired on the global routes by sizing and pin swaps, with
+# GRT_SETUP_MARGIN to spare for what extraction adds. Buffering here strung
+# chains of up to 19 buffers on one path (-3.04 ns once legalized), and a
+# slew repair on a globally routed block with 170 overflows had not ended
+# its first pass after 20 minutes; slew and capacitance are repaired after
+# the tree and on the routed wires (eco.tcl). Only new and resized cells
+# move at legalization (legalize_changed), and only their nets are routed
+# again. The clock cells are held, as after the tree.
+global_route -start_incremental -allow_congestion
+set before [cell_state]
+hold_clock_cells 1
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100 \
+    -max_passes $::env(REPAIR_PASSES) -sequence "unbuffer,sizeup,swap" -skip_last_gasp
+hold_clock_cells 0
 
-    # Antennas are only reported here: check_antennas finds no routes while
-    # the incremental global route is open (ANT-0008), and the routed ECO
-    # and the reroute's antenna rounds place the diodes.
-    legalize_changed $before $::env(GRT_MAX_MOVE)
-    fix_row_orientation
-    global_route -end_incremental -congestion_report_file $::env(REPORT).congestion_repair.rpt
-    estimate_parasitics -global_routing
-}
+# Antennas are only reported here: check_antennas finds no routes while
+# the incremental global route is open (ANT-0008), and the routed ECO
+# and the reroute's antenna rounds place the diodes.
+legalize_changed $before $::env(GRT_MAX_MOVE)
+fix_row_orientation
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT).congestion_repair.rpt
+estimate_parasitics -global_routing
 check_antennas -report_file $::env(REPORT).antenna.txt
 
 # ------------------------------------------------------------------ reports

@@ -249,9 +249,6 @@ export ECO_HOLD_MARGIN := 0.05
 # The same limit on global routes, where a moved cell only lengthens its
 # estimate until detailed routing.
 export GRT_MAX_MOVE   := 40.0
-# The repair on global routes runs with at most this many congested boxes
-# left (1 on the trial of the balanced clock branches, 83 on f70b0bf).
-export GRT_REPAIR_OVERFLOW := 10
 # A new antenna diode further than this (um) from its net's other pins after
 # legalization is removed again (drop_far_diodes in flow/load.tcl). At
 # 20 um the reroute's two diode rounds on the run of 90bbb59 dropped 87 of
