@@ -38,32 +38,17 @@ setattr -set keep 1 {w:write_ptr_q} {w:read_ptr_q} %u {%ci1:+$dff[Q]} {t:$dff} %
 
 # ------------------------------------------------------------------ generic
 # Carry chains map to a Kogge-Stone lookahead: the default ripple takes
-# about 15 ns for a 64-bit sum at the slow corner. Synth's fine step ends
-# in a generic ABC pass, which remaps much of that lookahead to a ripple
-# again (a 32-bit sum alone: 3.14 ns and 33 gates deep, against 1.42 ns
-# without the pass); leaving the pass out for the whole design grew its
-# logic by a quarter, more than its free area holds. The fine step is
-# therefore written out here, and the generic pass runs on every cell but
-# those of the trajectory unit and the interpolator, whose sums set the
-# worst paths: their lookahead goes to the Liberty mapping below as techmap
-# left it. Without ABC's buffers the logic is 0.15% larger, and the worst
-# path through the trajectory unit's 65-bit Doppler sum has 19 cells
-# instead of 41 (Fourteenth Round, section 1). The cells are told apart by
-# their source file, which techmap passes on to the gates it makes.
-# Multipliers keep Yosys's default array mapping: radix-4 Booth trees left
-# the interpolator 0.9 ns less slack in a unit run and 0.10 ns less once
-# placed.
+# about 15 ns for a 64-bit sum at the slow corner. The generic ABC pass of
+# synth's fine step then remaps much of it to a ripple: a 32-bit sum alone
+# came out at 3.14 ns, 33 gates deep, against 1.42 ns with -noabc on
+# that pass, but -noabc grew the design's logic by a quarter (401,767 to
+# 504,857 um2 without buffers and flops), more than its free area holds
+# (runs/closure_round7.rst), so the pass stays. Multipliers keep Yosys's
+# default array mapping: radix-4 Booth trees left the interpolator 0.9 ns
+# less slack in a unit run and 0.10 ns less once placed.
 set extra_map [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -top $::env(TOP) -run :fine {*}$extra_map
-opt -fast -full
-memory_map
-opt -full
-techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-opt -fast
-select -set fast_carry a:src=*traj_unit.sv* a:src=*traj_product_tree.sv* %u a:src=*farrow.sv* %u
-abc @fast_carry %n
-opt -fast
-synth -top $::env(TOP) -run check:
+synth -top $::env(TOP) -run fine: {*}$extra_map
 chformal -remove
 delete t:\$print
 opt -purge
