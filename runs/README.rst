@@ -1468,6 +1468,78 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 8,079
      - .
      - .
+   * - trial of the trajectory unit's fast carries (de3ae3d with its synthesis), base
+     - clock tree
+     - -0.80 / -11.0
+     - -0.37
+     - .
+     - .
+     - .
+     - .
+   * - trial of the trajectory unit's fast carries (de3ae3d with its synthesis), base
+     - global route, no repair
+     - -1.90 / -135.3
+     - -0.34
+     - -0.588 (fast)
+     - 383
+     - .
+     - .
+   * - run of 70c1eef (fast carries in the trajectory unit and interpolator), base
+     - clock tree
+     - -0.46 / -3.9
+     - +0.06
+     - 0.046 (fast)
+     - .
+     - .
+     - .
+   * - run of 70c1eef (fast carries in the trajectory unit and interpolator), base
+     - global route, repaired at any overflow
+     - -1.03 / -39.8
+     - -0.24
+     - -0.229 (slow)
+     - 348
+     - .
+     - .
+   * - run of 70c1eef (fast carries in the trajectory unit and interpolator), base
+     - first detailed routing, stopped in its eleventh pass
+     - .
+     - .
+     - .
+     - .
+     - 1,584
+     - .
+   * - run of 2381c0d (stages to the clock tree from the run of 90bbb59), base
+     - global route, repaired at any overflow
+     - -2.25 / -86.7
+     - +0.24
+     - -0.025 (fast)
+     - 19
+     - .
+     - .
+   * - run of 2381c0d (stages to the clock tree from the run of 90bbb59), base
+     - first detailed routing, extracted
+     - -2.34 / -60.1
+     - +0.36
+     - -0.054 (fast)
+     - .
+     - 0
+     - .
+   * - run of 2381c0d (stages to the clock tree from the run of 90bbb59), base
+     - detour stage, extracted
+     - -2.32 / -55.9
+     - +0.54
+     - 0.049 (fast)
+     - .
+     - 0
+     - .
+   * - run of 2381c0d (stages to the clock tree from the run of 90bbb59), base
+     - sign-off
+     - -2.32 / -55.9
+     - +0.54
+     - 0.038 (fast, shift)
+     - .
+     - 0
+     - 59.6%
 
 Route violations are the detailed router's own count at the end of the
 stage, given where the round's record states it; the sign-off runs' DRC
@@ -1516,3 +1588,6 @@ is the views' report at slow. The thirteenth round's rows (the run of the
 repaired RTL from an empty build folder, the carry-select and Doppler-step
 trials and the final revision's global route) are recorded in Closure of Both Revisions,
 Thirteenth Round; the host figures there are the flow's own reports.
+The fourteenth round's rows (the fast-carry trials and the run of
+2381c0d) are recorded in Closure of the Base Revision, Fourteenth Round;
+its host figures are the flow's own reports.

@@ -11,7 +11,7 @@ IHP SG13G2 at 122.88 MHz, with 14 two-port 512x32 SRAM macros in an L-shaped
 outline. A final revision adds a Gaussian noise injector in the same outline
 and pins (build selection `BOBR_CE_FINAL`).
 
-![Base revision, final layout with fill, run of the repaired RTL (90bbb59, routed stages at 93a0ca9); the red squares are the global route's 15 congested boxes](doc/images/bobr_ce_final.png)
+![Base revision, final layout with fill, run of the present flow signed at 2381c0d (stages to the clock tree from 90bbb59); the red squares are the global route's 15 congested boxes](doc/images/bobr_ce_final.png)
 
 **The design is not signed off.** Release 1.0 is declared at commit
 163fb2a, whose flow is that of 6c18bec. From one clean clone the base
@@ -21,50 +21,42 @@ with 26 checks passed, failing on the open items of antenna, slack, clocks
 and electrical (runs/excerpts/release_1.0_base.txt). Routing, DRC, LVS, the
 supply grid and IR drop were clean in that run.
 
-The last sign-off run is that of the present RTL, whose sequencer realign,
-`RING_FREE` count and noise level were repaired at 5b1d8f7
-(runs/closure_round13.rst, section 1). `make signoff THREADS=12` at
-90bbb59 built every stage from an empty build folder on a new machine, in
-1 h 24 min from synthesis to the detour stage. With new antenna diodes
-then kept within 40 um of their pins instead of 20 (`DIODE_REACH`,
-93a0ca9), `make touchup THREADS=12 DIODE_REACH=40.0` built the stages
-from the ECO on again on that folder (global route ran again and came out
-byte for byte the same, so the first routing was kept), and
-`make signoff THREADS=12 SIGNOFF_FLAGS=--record` at 93a0ca9 rebuilt no
-stage and ran the project's own checks and the sign-off run: SIGNOFF
-OPEN, 27 checks passed, open on antenna and slack
-(runs/excerpts/signoff_93a0ca9_diodes.txt). `signoff/pending`,
-runs/signoff.csv and the targets table below hold its figures. Setup at
-slow reads -2.47 ns (core, 69 endpoints) and +0.23 ns (host), and 37 nets
-are over the antenna ratio (87 with the reach of 20 um, signed off at
-c32289e, runs/excerpts/signoff_c32289e_repaired.txt, at -2.35 ns). Hold
-passes in both modes at every corner, and every electrical and clock item
-passes: slew, capacitance, port-register skew and clock-pin slew, which
-were open in the runs before. The worst paths run through the trajectory
-unit's 65-bit Doppler sum, which synthesis maps as a ripple chain. The
-base revision's hand-off views and pin table were written again from this
-run (integration notes, section 5.3.2, and doc/pin_table.rst).
+The last sign-off run is that of the present RTL and flow. Its stages up
+to the clock tree are those of the run of 90bbb59, built from an empty
+build folder by `make signoff THREADS=12` with the same netlist and
+scripts; its stages from global route on were built by `make touchup
+THREADS=12` with the present flow, in which the repair on global routes
+runs at any overflow (8b5acd7); and `make signoff THREADS=12
+SIGNOFF_FLAGS=--record` at 2381c0d rebuilt no stage and ran the
+project's own checks and the sign-off run: SIGNOFF OPEN, 26 checks passed, open on antenna and slack
+(runs/excerpts/signoff_2381c0d_present.txt). `signoff/pending`, runs/signoff.csv and the
+targets table below hold its figures. Setup at slow reads -2.32 ns (core, 79 endpoints,
+55.9 ns in all) and meets on host; 30 nets are over the antenna ratio.
+Hold passes in both modes at every corner (worst +0.038 ns, shift mode at
+fast), and every electrical and clock item passes: slew, capacitance,
+port-register skew and clock-pin slew. DRC, LVS, routing, the supply
+grid, IR drop, gate-level runs, equivalence and mutants pass. The base
+revision's hand-off views were written again from this run (integration
+notes, section 5.3.2).
 
-The RTL before the repairs was signed off as OPEN at -0.62 ns (core) on
-the clean run with the detour stage (1525e97, twelfth round;
-runs/excerpts/signoff_1525e97_clean.txt), whose worst paths were the
-trajectory unit's select paths, and at -0.48 ns on the continued run of
-ea9bf35 (eleventh round; runs/excerpts/signoff_ea9bf35_continued.txt).
-Carry selects of the Doppler and phase sums, proven equal to the sums
-they replace, gave a netlist whose global route left 211 overflows in 160
-congested boxes, against 19 in 15, and -11.47 ns of core setup. That run
-was not routed, and the change (1b58602 and 273dae0) was reverted at
-198975b (runs/closure_round13.rst, section 3).
+Core setup at slow misses by more than the -0.62 ns of the clean run of
+the RTL before the repairs (1525e97, runs/excerpts/signoff_1525e97_clean.txt).
+The worst paths run through the trajectory unit's 65-bit Doppler sum,
+which synthesis maps as a ripple chain; the three repairs do not touch
+that unit. A synthesis that keeps the fast carries of the trajectory unit
+and the interpolator read -0.46 ns after the clock tree, but its global
+route overflowed in the band's rows above the ring word 3 macro and its
+first detailed routing stalled at 1,584 violations, so it was reverted
+(runs/closure_round14.rst, section 1).
 
 The final revision has never been routed to the end. With the present
-RTL and flow, its pins copied from the base's final database and its
+RTL and the flow of 198975b (whose repair on global routes was skipped
+above 10 congested boxes), its pins copied from the base's final database and its
 placement seeded from the base's, its global route left 8,079 overflows
 in 3,095 congested boxes (runs/closure_round13.rst, section 6), as on
 earlier runs (6,588 on d67220e and 8,290 on e8ad34f, nearly all at the
 band's east end, x 1,800 to 2,400 um and y 0 to 800 um). It has no
-sign-off verdict, no hand-off views and no pin table. A trial with the
-trajectory unit's sums kept out of synthesis's generic ABC pass left
-1,090 overflows (runs/closure_round8.rst, section 2).
+sign-off verdict, no hand-off views and no pin table.
 
 Each closure round has a record in runs/ with the tool's lines, the cause
 found, the fix and the figures before and after:
@@ -81,12 +73,13 @@ found, the fix and the figures before and after:
 | 11 | runs/closure_round11.rst | touch-up timed by placement estimates; room for resizes and diodes, clock and port-register repairs and diodes on global routes tried, not kept; clean run started | continued run of ea9bf35: SIGNOFF OPEN; -0.48 / -0.02 ns at sign-off |
 | 12 | runs/closure_round12.rst | clean run completed by `make signoff`; routed ECO stage for the detoured nets (`17_detour`); partial blockage at the band's east end tried, not kept; base views and pin table from the clean run | clean run with the detour stage: SIGNOFF OPEN; -0.62 / +0.03 ns at sign-off (-1.78 without the stage) |
 | 13 | runs/closure_round13.rst | RTL repairs of the sequencer's realign, `RING_FREE` and the noise level; pending rows by item; first detailed routing limited to 12 passes; diode reach of 40 um; carry selects and a Doppler step in the trajectory unit tried, not kept | run of the repaired RTL (90bbb59, routed stages at 93a0ca9): SIGNOFF OPEN, 27 checks passed; -2.47 / +0.23 ns at sign-off, 37 antenna nets, every electrical and clock item met |
+| 14 | runs/closure_round14.rst | repair on global routes at any overflow; fast carries of the trajectory unit and interpolator in synthesis, a partial blockage above the ring word 3 macro and no placement padding tried, not kept | run of the present flow (2381c0d, stages to the clock tree from 90bbb59): SIGNOFF OPEN, 26 checks passed; -2.32 ns core at sign-off, 30 antenna nets, hold, every electrical and clock item met |
 
 ## Targets and results
 
 The table gives each target of the specification against the sign-off
-run of the present RTL for the base revision (`make signoff
-SIGNOFF_FLAGS=--record` at 93a0ca9 on the run of 90bbb59; the clean run
+run of the present RTL and flow for the base revision (`make signoff
+SIGNOFF_FLAGS=--record` at 2381c0d; the clean run
 with the detour stage is in runs/excerpts/signoff_1525e97_clean.txt and the
 release run of 163fb2a in runs/excerpts/release_1.0_base.txt) and the run
 of 198975b for the final revision, which was taken to global route only.
@@ -97,39 +90,39 @@ figures from the reports of `flow/final.tcl` on the same database.
 
 | Target | Specification | Base revision | Final revision | Source |
 |---|---|---|---|---|
-| core_clk setup | 8.138 ns, WNS >= 0 | -2.47 ns at slow (`u_traj.update_2` to `cnt_sat_doppler_inc`, 69 endpoints, 53.9 ns in all); +1.77 ns at typical; +3.33 ns at fast (worst of both clocks) | not routed (8,079 overflows at global route, repair skipped) | `signoff` slack |
-| host_clk setup | 10.0 ns | +0.23 ns at slow | not routed | views' slack report |
-| Hold, func | >= 0 at every corner | +0.100 ns slow, +0.069 ns typical, +0.051 ns fast | not routed | `signoff` slack |
-| Hold, shift | >= 0 at every corner | +0.116 ns slow, +0.092 ns typical, +0.051 ns fast | not routed | `signoff` slack |
+| core_clk setup | 8.138 ns, WNS >= 0 | -2.32 ns at slow (`u_traj.update_2` to `u_traj.doppler[317]`, 79 endpoints, 55.9 ns in all); +1.86 ns at typical; +3.42 ns at fast (worst of both clocks) | not routed (8,079 overflows at global route, repair skipped) | `signoff` slack |
+| host_clk setup | 10.0 ns | +0.54 ns at slow | not routed | views' slack report |
+| Hold, func | >= 0 at every corner | +0.094 ns slow, +0.065 ns typical, +0.049 ns fast | not routed | `signoff` slack |
+| Hold, shift | >= 0 at every corner | +0.086 ns slow, +0.073 ns typical, +0.038 ns fast | not routed | `signoff` slack |
 | Cycles per sample | <= 8.0 | 8.0 (47,992 cycles / 5,999 samples) | 8.0 | bench `+test=workload` |
 | Latency at zero delay | <= 48 core cycles | 44 | 44 | bench `+test=latency` |
 | Cells | about 30,000 (lock: 60,000) | 98,407 cells in the synthesized netlist; 49,208 without buffers and ties | not counted | `signoff` size, record |
-| Standard-cell area | 0.70 mm2 planned | 1.1145 mm2 placed | not routed | `signoff` record |
-| Utilization | 50% at RTL freeze | 59.4% final (standard cells without fill over the core less the macros); 93% of the free placement area in global placement | 97% of the free placement area in global placement | flow utilization report, placer log |
-| Clock tree | fanout <= 8, macros ahead of the registers | core_clk 3.85 ns mean at slow (spread 0.72 ns), 1.61 ns at fast; host_clk 3.70 ns at slow (spread 0.51 ns), 1.54 ns at fast | not routed | flow tree report |
+| Standard-cell area | 0.70 mm2 planned | 1.1183 mm2 placed | not routed | `signoff` record |
+| Utilization | 50% at RTL freeze | 59.6% final (standard cells without fill over the core less the macros); 93% of the free placement area in global placement | 97% of the free placement area in global placement | flow utilization report, placer log |
+| Clock tree | fanout <= 8, macros ahead of the registers | core_clk 3.83 ns mean at slow (spread 0.69 ns), 1.60 ns at fast; host_clk 3.74 ns at slow (spread 0.51 ns), 1.55 ns at fast | not routed | flow tree report |
 | Clock-pin slew | <= 150 ps at typical | 147 ps (`sts_tdata[18]`), no pin over | not routed | `signoff` clocks |
-| Port registers | within 0.5 ns of the mean | host_clk 0.34 ns at slow, core_clk 0.15 ns | not routed | `signoff` clocks |
-| Routing | Metal1 to Metal5, no violation | 4.46 m of wire, no violation | 8,079 overflows at global route | `signoff` routing, router log |
+| Port registers | within 0.5 ns of the mean | host_clk 0.33 ns at slow, core_clk 0.11 ns | not routed | `signoff` clocks |
+| Routing | Metal1 to Metal5, no violation | 4.47 m of wire, no violation | 8,079 overflows at global route | `signoff` routing, router log |
 | Supply grid | one connected grid per net | clean | not routed | `signoff` grid |
-| Antennas | none | 37 nets over the ratio (worst cumulative area ratio 787 against 200) | not routed | `signoff` antenna |
+| Antennas | none | 30 nets over the ratio (worst cumulative area ratio 787 against 200) | not routed | `signoff` antenna |
 | Electrical | Liberty and macro limits | no pin over in either mode at any corner | not routed | `signoff` electrical |
 | DRC | clean | clean | not routed | `signoff` drc |
 | LVS | clean | clean | not routed | `signoff` lvs |
-| Power, static IR drop | <= 3% per rail | 108.9 mW on the workload; IR 0.24% (VSS), 0.16% (VDD) | not routed | `signoff` power, ir |
+| Power, static IR drop | <= 3% per rail | 109.4 mW on the workload; IR 0.24% (VSS), 0.16% (VDD) | not routed | `signoff` power, ir |
 | Bench, mutants, coverage | pass | 17 of 17 runs; all 30 mutants of the full draw and 19 of 20 in control logic caught (the survivor, `hist_buf`'s `open_delay[1]` stuck at 1, shown equivalent in the design review); coverage pass | bench and design pass (17 of 17 runs) | `signoff` bench, mutants, coverage |
 | Gate-level runs | every run on both netlists | 24 of 24 | not run | `signoff` gatesim |
 | Equivalence | final = synthesized = RTL | 6 of 6 items | not run | `signoff` equiv |
 | Scan, four-state | every chain shifts; no unknown control output | 8 of 8 chains on the final netlist (1,115 registers in chains 0 to 2, 1,114 in 3 to 6, 729 in 7); four-state passed; each with its bad cases refused; every cell in an orientation its row allows | not run | flow `scan-sim-final`, `four-state` |
 
 The worst paths at slow and fast, from the sign-off run's timing reports
-of the same database (runs/excerpts/signoff_93a0ca9_diodes.txt):
+of the same database (runs/excerpts/signoff_2381c0d_present.txt):
 
 ```
-func  slow, setup  u_traj.update_2_reg -> cnt_sat_doppler_inc_reg                                      slack -2.467
-func  slow, setup  u_traj.update_2_reg -> u_traj.doppler[317]_reg                                      slack -2.452
-func  slow, hold   cmd_tdata[27] -> kf_data[91]_reg                                                    slack +0.100
-func  fast, hold   cnt_gap_inc_reg -> time_load_value[25]_reg                                          slack +0.051
-shift slow, hold   cmd_tdata[27] -> kf_data[91]_reg                                                    slack +0.116
+func  slow, setup  u_traj.update_2_reg -> u_traj.doppler[317]_reg                                      slack -2.319
+func  slow, setup  u_traj.update_2_reg -> cnt_sat_doppler_inc_reg                                      slack -2.205
+func  slow, hold   cmd_tdata[27] -> kf_data[91]_reg                                                    slack +0.094
+func  fast, hold   tap_mu[12]_reg -> u_hist.parameter_stage[0][46]_reg                                 slack +0.049
+shift fast, hold   scan_in[5] -> u_hist.parameter_stage[0][156]_reg                                    slack +0.038
 ```
 
 ## RTL freeze
@@ -152,34 +145,30 @@ fill 50% of the core less the macros:
 ## Open items
 
 The first two items are the rows of `signoff/pending`, keyed by the
-failing item with the figures of the sign-off run of the present RTL
-(runs/closure_round13.rst gives the causes found); the rest come from the
-runs named.
+failing item with the figures of the sign-off run of the present RTL and
+flow (runs/closure_round14.rst gives the causes found); the rest come
+from the runs named.
 
-- Setup at slow misses by 2.47 ns (core), 69 endpoints, 53.9 ns in all;
+- Setup at slow misses by 2.32 ns (core), 79 endpoints, 55.9 ns in all;
   host meets it. The worst paths run through the trajectory unit's 65-bit
-  Doppler sum, mapped as a ripple chain of about 50 gates, which held 35
-  of the 102 endpoints failing after the first routing. The same unit read
-  -0.62 ns on the clean run with the detour stage, where the three worst
-  paths were its select paths. Carry selects of the Doppler and phase sums (1b58602 and
-  273dae0, proven equal by `make traj-equiv`, reverted) changed the
-  netlist enough to leave 211 overflows at global route, and were not
-  kept. A smaller change to the Doppler sum alone (a071b3b,
-  reverted at dc6710e) read -4.90 ns at global route with the phase sum
-  and the delay limit test at the top. Every long sum of the trajectory
-  unit is mapped as a ripple chain near the period, and the placement
-  decides which of them is worst.
-- 37 nets stay over the antenna ratio: the legalizer puts some new
+  Doppler sum, which synthesis's generic ABC pass remaps from a
+  Kogge-Stone lookahead to a ripple chain. The RTL before the repairs read
+  -0.62 ns on the clean run with the detour stage (1525e97), where this
+  sum was not among the worst paths; the miss is not back at that figure.
+  Keeping the unit's and the interpolator's fast carries out of the
+  generic pass (70c1eef, reverted) read -0.46 ns after the clock tree,
+  but global route overflowed (348) in the band's rows above the ring
+  word 3 macro and the first detailed routing stalled at 1,584
+  violations. Routing room there is the open condition for that change.
+- 30 nets stay over the antenna ratio: the legalizer puts some new
   diodes over 40 um from their pins in the full rows, and the flow takes
-  such diodes out again (39 in each of the ECO's and the reroute's diode
-  rounds, 42 of 55 in the touch-up). With a reach of 20 um, 87 nets were
-  left. Diodes on the global
+  such diodes out again. Diodes on the global
   routes, before the first detailed routing, took 357 nets to 115 in a
   trial on d67220e (eleventh round, scripts not kept), for 30 more congested boxes and
   0.06 ns of core setup at global route; no full run has used them.
 - The free placement area is 93% full in the base and 97% in the final
   revision, which is behind the diodes that find no site and the resizes
-  put back (55 in the touch-up). Global routing stands at a cliff: a netlist smaller by 2,242
+  put back. Global routing stands at a cliff: a netlist smaller by 2,242
   cells (the carry-select trial) left 211 overflows against 19, each RTL
   trial that added 80 to 270 registers took the base from 43 overflows to
   between 1,865 and 10,390 (runs/closure_round9.rst, section 3), and the
@@ -199,17 +188,13 @@ runs named.
   RTL changes tried as T18 to T23 were not kept; T23, which registers the
   applied keyframe fields at the check, did not fit the placement area
   (its placement stopped, DPL-0036).
-- The repair on global routes runs only with at most 10 congested boxes
-  (`GRT_REPAIR_OVERFLOW`). The run of 90bbb59 left 15, and a trial of the
-  repair there stopped on GRT-0232, so its first routing started from
-  -2.29 ns unrepaired.
 - The first detailed routing stops after 12 passes (`FIRST_DRT_ITERATIONS`)
   and leaves any violation to the reroute after the ECO, whose passes work
   on every violation. On the run of 90bbb59 it reached none at its eighth
-  pass; no run has yet ended it with violations left.
-- The core registers' arrivals spread over 0.57 ns at slow at global
-  route on the run of 90bbb59 and 0.72 ns at sign-off, against the 0.3 ns
-  aimed at, and the host registers' over 0.53 and 0.51 ns.
+  pass, and on the present flow's run at its eleventh; no run has yet
+  ended it with violations left.
+- The core registers' arrivals spread over 0.69 ns at slow at sign-off,
+  against the 0.3 ns aimed at, and the host registers' over 0.51 ns.
 - The cell count is about three times the estimate.
 
 ## Tools
@@ -259,7 +244,7 @@ a folder outside the checkout to keep results between checkouts.
 The stages are `synth`, `floorplan`, `macros`, `pins`, `scan`, `pdn`, `gpl`,
 `place`, `chains` (scan stitching), `cts` (port buffers, clock trees with
 the gated branches balanced, and repair), `route` (global routing with
-setup repair where at most 10 congested boxes are left, and 12 passes of
+setup repair, and 12 passes of
 detailed routing, whose remaining violations the reroute after the ECO
 clears), `eco` (slew, setup, hold and antenna repair on the
 extracted routed database, then the nets it touched routed again around
