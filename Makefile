@@ -97,15 +97,6 @@ $(NETLIST): $(B)/synth.stamp | $(B)/logs
 	OUT_DIR=$(B)/synth yosys -c flow/synth.tcl > $(B)/logs/synth.log
 	@grep -A1 "Chip area" $(B)/synth/synth_stat.txt
 
-# The fast-carry netlist, a source for flow/cone.py only
-FAST_NETLIST := $(B)/synth_fast/$(TOP).v
-$(B)/synth_fast.stamp: FORCE | $(B)
-	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl $(SYNTH_LIB) $(SRAM_LIB_SLOW) \
-	    -- "$(DONT_USE)" "$(ABC_SCRIPT)" "$(ABC_PERIOD_PS)" "$(TOP)" "$(RTL_DEFINES)" FAST_CARRY=1
-$(FAST_NETLIST): $(B)/synth_fast.stamp | $(B)/logs
-	mkdir -p $(B)/synth_fast
-	FAST_CARRY=1 OUT_DIR=$(B)/synth_fast yosys -c flow/synth.tcl > $(B)/logs/synth_fast.log
-
 # ---------------------------------------------------------------- stages
 # stage(N_name, script, input, extra stamp texts, environment)
 define stage
@@ -165,17 +156,7 @@ $(eval $(call stage,8_grt,flow/grt.tcl,$(B)/7_scan.odb,"$(GRT_ADJUST) $(SIGNAL_L
 POST_TREE := CORNERS="slow fast"
 $(eval $(call stage,9_cts,flow/cts.tcl,$(B)/7_scan.odb,"$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CTS_TRUNK_REPEAT) $(CTS_SINK_REACH) $(CTS_BRANCH_MIN) $(CTS_BRANCH_TOLERANCE) $(CTS_MACRO_LEAD) $(HOLD_MARGIN) $(CTS_SETUP_MARGIN) $(REPAIR_TNS) $(REPAIR_PASSES) $(MACRO_HALO) $(LIB_FAST) $(SRAM_LIB_FAST)",$(POST_TREE)))
 $(eval $(call stage,9_shift,flow/shift_hold.tcl,$(B)/9_cts.odb,"$(HOLD_MARGIN) $(ECO_MAX_MOVE)",$(POST_TREE) TREE=1 SDC=$(SDC_SHIFT)))
-# The trajectory unit's Doppler sum is taken from the fast-carry netlist
-# (flow/cone.py).
-CONE_ENV := CONE_NETLIST=$(FAST_NETLIST) CONE_TARGETS='$(CONE_TARGETS)' CONE_MAX_MOVE=$(CONE_MAX_MOVE)
-$(B)/9_cone.stamp: $(B)/9_shift.odb $(FAST_NETLIST) FORCE | $(B)
-	@$(STAMP) $@ $(B)/9_shift.odb $(FAST_NETLIST) flow/cone.py $(LOAD_PY) $(LIBS) \
-	    -- "$(CONE_TARGETS) $(CONE_MAX_MOVE) $(SLEW_MARGIN) $(CAP_MARGIN) $(CTS_SETUP_MARGIN) $(REPAIR_TNS) $(REPAIR_PASSES) $(HOLD_MARGIN)" \
-	    "$(RC_SCALE)" "$(CLOCK_LAYERS)"
-$(B)/9_cone.odb: $(B)/9_cone.stamp | $(B)/logs $(B)/reports
-	$(POST_TREE) TREE=1 $(CONE_ENV) STAGE=9_cone IN=$(B)/9_shift.odb OUT=$@ REPORT=$(B)/reports/9_cone \
-	    $(OPENROAD_PY) flow/cone.py 2>&1 | tee $(B)/logs/9_cone.log
-$(eval $(call stage,10_grt,flow/groute.tcl,$(B)/9_cone.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(HOLD_MARGIN) $(ANTENNA_MARGIN) $(GRT_SETUP_MARGIN) $(REPAIR_PASSES) $(GRT_MAX_MOVE) $(DIODE_REACH)",$(POST_TREE) TREE=1))
+$(eval $(call stage,10_grt,flow/groute.tcl,$(B)/9_shift.odb,"$(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(HOLD_MARGIN) $(ANTENNA_MARGIN) $(GRT_SETUP_MARGIN) $(REPAIR_PASSES) $(GRT_MAX_MOVE) $(DIODE_REACH)",$(POST_TREE) TREE=1))
 $(eval $(call stage,11_route,flow/droute.tcl,$(B)/10_grt.odb,"$(TOP_SIGNAL_LAYER) $(FIRST_DRT_ITERATIONS) $(ANTENNA_MARGIN) $(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS)",$(POST_TREE) TREE=1))
 $(B)/11_extract.stamp: $(B)/11_route.odb FORCE | $(B)
 	@$(STAMP) $@ $(B)/11_route.odb flow/extract.tcl $(LOAD) $(TECH_LEF) -- "$(RC_SCALE)"

@@ -163,15 +163,6 @@ export GRT_ITERATIONS := 15
 # wires already count as used tracks.
 export ECO_GRT_ADJUST := Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0
 
-# ---------------------------------------------------------------- Doppler cone
-# Registers whose D-input cone flow/cone.py takes from the fast-carry
-# netlist: the Doppler of stage 3 (bits 256 to 319 of the flattened ring),
-# its limit flags and the Doppler saturation count pulse. A new cell that
-# legalization takes further than CONE_MAX_MOVE um is reported by
-# legalize_changed only if it was resized.
-export CONE_TARGETS  := u_traj\.doppler\[(25[6-9]|2[6-9][0-9]|30[0-9]|31[0-9])\]_reg|u_traj\.doppler_(over|negative)_3_reg|cnt_sat_doppler_inc_reg
-export CONE_MAX_MOVE := 40.0
-
 # ---------------------------------------------------------------- clock tree
 # Liberty's fanout limit of 8 binds the tree's leaves; the root is buffered
 # every CTS_BUF_DISTANCE um. Hold is repaired at the fast corner with

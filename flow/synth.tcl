@@ -46,29 +46,9 @@ setattr -set keep 1 {w:write_ptr_q} {w:read_ptr_q} %u {%ci1:+$dff[Q]} {t:$dff} %
 # (runs/closure_round7.rst), so the pass stays. Multipliers keep Yosys's
 # default array mapping: radix-4 Booth trees left the interpolator 0.9 ns
 # less slack in a unit run and 0.10 ns less once placed.
-#
-# FAST_CARRY=1 gives the fast-carry netlist, from which flow/cone.py takes
-# the trajectory unit's Doppler sum: the fine step is written out, and its
-# generic pass runs on every cell but those of the trajectory unit and the
-# interpolator, whose lookahead then reaches the Liberty mapping as techmap
-# left it (the Doppler sum's worst path: 19 cells instead of 41, without
-# wires or ABC's buffers). The cells are told apart by their source file,
-# which techmap passes on to the gates it makes.
 set extra_map [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -top $::env(TOP) -run :fine {*}$extra_map
-if {[info exists ::env(FAST_CARRY)] && $::env(FAST_CARRY) eq "1"} {
-    opt -fast -full
-    memory_map
-    opt -full
-    techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-    opt -fast
-    select -set fast_carry a:src=*traj_unit.sv* a:src=*traj_product_tree.sv* %u a:src=*farrow.sv* %u
-    abc @fast_carry %n
-    opt -fast
-    synth -top $::env(TOP) -run check:
-} else {
-    synth -top $::env(TOP) -run fine: {*}$extra_map
-}
+synth -top $::env(TOP) -run fine: {*}$extra_map
 chformal -remove
 delete t:\$print
 opt -purge
