@@ -1540,6 +1540,30 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - .
      - 0
      - 59.6%
+   * - blockage above ring word 3, 60 um (netlist of 70c1eef), base
+     - global route
+     - -2.15 / -53.2
+     - -0.83
+     - -0.214 (fast)
+     - 31
+     - .
+     - .
+   * - blockage above ring word 3, 110 um (netlist of 70c1eef), base
+     - global route
+     - -1.62 / -60.9
+     - -3.59
+     - -0.309 (fast)
+     - 105
+     - .
+     - .
+   * - blockage above ring word 3, 60 um, 220 um further west (netlist of 70c1eef), base
+     - global route
+     - -2.08 / -91.4
+     - -3.41
+     - -0.408 (slow)
+     - 1,032
+     - .
+     - .
 
 Route violations are the detailed router's own count at the end of the
 stage, given where the round's record states it; the sign-off runs' DRC
@@ -1591,3 +1615,7 @@ Thirteenth Round; the host figures there are the flow's own reports.
 The fourteenth round's rows (the fast-carry trials and the run of
 2381c0d) are recorded in Closure of the Base Revision, Fourteenth Round;
 its host figures are the flow's own reports.
+The fifteenth round's rows (the blockage trials above the ring word 3
+macro, which take the netlist of 70c1eef from the macro stage on) are
+recorded in Closure of the Base Revision, Fifteenth Round; its figures are
+the flow's own reports.

@@ -1,0 +1,148 @@
+.. ===========================================================================
+.. closure_round15.rst : closure of the base revision, fifteenth round
+.. ===========================================================================
+
+==============================================
+Closure of the Base Revision, Fifteenth Round
+==============================================
+
+The fourteenth round (Closure of the Base Revision, Fourteenth Round)
+signed off the run of 2381c0d as OPEN at -2.319 ns of core setup at the
+slow corner; the figure to reach is -0.623 ns, that of the clean run with
+the detour stage (1525e97) of the RTL before the repairs. Its synthesis
+that keeps the fast carries of the trajectory unit and the interpolator
+(70c1eef) read -0.46 ns after the tree but overflowed at global route in
+the band's rows above the ring word 3 macro, and its first detailed
+routing stalled. This round tried two ways past that: routing room over
+those rows, and the Doppler sum alone taken from the fast-carry netlist
+into the present layout. Neither was kept, no layout was routed, and the
+signed database and its figures are those of the fourteenth round. No RTL
+changed. Setup is at the slow corner; all figures are the flow's own
+reports, read as written.
+
+1 Where the Signed Layout Misses
+================================
+
+The signed database of the fourteenth round (its final database, with the
+flow's slow-corner SPEF, timed in OpenSTA with the flow's ``load.tcl``)
+has 79 failing core endpoints, as at sign-off. Grouped by register:
+
+=====================================================  =========  ==========
+Registers                                              Endpoints  Worst (ns)
+=====================================================  =========  ==========
+``u_traj.doppler`` (stage 3 of the ring)               35         -2.319
+``cnt_sat_doppler_inc``                                1          -2.205
+``u_traj.doppler_over_3``                              1          -1.870
+``u_traj.doppler_negative_3``                          1          -1.414
+``cnt_sat_delay_inc``                                  1          -0.948
+``u_farrow.g_lane[0].second_high``                     4          -0.764
+``u_traj.delay``                                       9          -0.620
+``u_traj.gain``                                        7          -0.415
+``u_traj.phase``                                       12         -0.322
+``u_farrow`` coefficients and ``second_low``           7          -0.225
+``u_traj.delay_over_5``                                1          -0.101
+=====================================================  =========  ==========
+
+Of the 34 endpoints at or below -0.62 ns, 31 end the Doppler sum's cone (28 Doppler bits,
+both limit flags and the saturation pulse); the other three are
+``cnt_sat_delay_inc`` (-0.948 ns), the interpolator's
+``second_high[25]`` (-0.764 ns) and ``u_traj.delay[143]`` (-0.620 ns).
+A faster Doppler sum alone would therefore leave about -0.95 ns before
+any further repair.
+
+2 Routing Room Above the Ring Word 3 Macro (Tried, Reverted)
+=============================================================
+
+On the fast-carry netlist the global router's overflow (348 in all) lay
+in the band's lowest rows above the ring word 3 macro, between the mouth
+of the channel on its west edge (x 1,893 to 1,974 um) and the core's east
+edge, and over the macro's top: 105 of the 247 overflow units in the
+router's congestion report lie between 28 and 53 um above the macro. The
+boxes' nets are mostly the trajectory unit's pending registers
+(``u_pending.g_tap[*].entry_segment``), the ring's read data
+(``kf_head``, ``kf_data``) and their gated clocks.
+
+b9cc3ac (reverted at c185231) gave ``flow/macros.py`` a soft placement
+blockage over those rows: ``MOUTH_STRIP`` um tall from the macro's top,
+from ``MOUTH_WEST`` um west of the channel to the core's east edge. Three
+forms ran on the fast-carry netlist of 70c1eef from the macro stage, at 4
+threads each, side by side:
+
+==============================  ======  ======  ======  ========  ======  ======  ======
+Form                            GPL     Place   Tree    Overflow  GRT     GRT     Host
+                                                                  before  after   GRT
+==============================  ======  ======  ======  ========  ======  ======  ======
+no blockage (70c1eef)           -1.30   -0.23   -0.46   348       -1.12   -1.03   -0.24
+60 um                           -1.75   -1.10   -1.38   31        -2.14   -2.15   -0.83
+110 um                          -1.03   -0.76   -0.79   105       -1.21   -1.62   -3.59
+60 um, 220 um further west      -1.99   -1.40   -1.51   1,032     -2.11   -2.08   -3.41
+==============================  ======  ======  ======  ========  ======  ======  ======
+
+GPL is core setup (ns) after global placement, Place after the placement
+repair, Tree after the clock tree, GRT before and after the repair on
+global routes; Host is host_clk setup after that repair. Overflow is the
+global router's total before the repair. The row without a blockage is
+the fourteenth round's run of 70c1eef from an empty build folder at 6
+threads; the blockage forms took its netlist (byte-identical when
+synthesized again) from the macro stage on.
+
+The 60 um strip cleared the overflow (31 left, on Metal4 and Metal5), but
+every form with a blockage placed worse. Their worst paths after the
+placement repair are all in the interpolator (``mu_dup[0][25..26]`` to
+``second_high[23..26]`` of lane 0), which lies far from the strip: the
+blockage changed the whole placement, not the rows it covers. With the
+60 um strip the worst path at global route is that interpolator sum,
+-2.15 ns: 45 cells, about 9.5 ns of logic, against -0.99 ns for the same
+path on the form without it. The host figures of the 110 um and west
+forms fell during the repair at global route; their paths were not
+read. None of the three was routed.
+
+3 The Doppler Sum from the Fast-Carry Netlist (Tried, Reverted)
+===============================================================
+
+Section 1 suggests keeping the present layout and changing only the
+Doppler sum. 5c9fb44 (reverted at 6a21228) added that as a stage before
+global route: ``flow/synth.tcl`` with ``FAST_CARRY=1`` writes the
+fast-carry netlist beside the main one, and ``flow/cone.py`` takes from it
+the combinational fan-in of the D pins of the 67 registers that end the
+sum (``CONE_TARGETS``: the 64 Doppler bits of ring stage 3, both limit
+flags and ``cnt_sat_doppler_inc``), traced through buffers up to
+registers. In the clock-tree database it removes the old cone's cells that
+drive nothing else, adds the new cells, joins their inputs to the same
+registers' outputs (register names match in both netlists), places each
+new cell at the mean place of its nets' cells, and repairs as after the
+tree, with only new and resized cells legalized.
+
+Run on the fourteenth round's ``9_shift`` database (the stages to the tree
+of 90bbb59) at 6 threads:
+
+- 725 of the old cone's 730 cells were removed, 644 cells and 644 nets
+  added; 100 register outputs feed the new cone.
+- Core setup on placement estimates: -5.55 ns before repair, -2.69 ns
+  after the stage's repair (73 cells resized, 26 buffers), against
+  -1.53 ns after the tree on the same database with the ripple cone.
+- The worst path, ``update_2`` to ``cnt_sat_doppler_inc``, has 30 of the
+  new cells (a21oi, o21ai and nand2b in turn, as in a ripple chain) and
+  five fanout buffers; ``o21ai_1`` gates drive 46 to 55 fF at up to
+  0.85 ns of slew. The fourteenth round's unit timing counted 19 cells to
+  that register in the fast-carry netlist without wires or ABC's buffers;
+  why the placed cone's worst path has 30 was not found.
+- 33 Doppler bits failed, the worst at -2.51 ns.
+
+The stage was not taken to global route, and no equivalence check was run
+on its database.
+
+4 Not Done
+==========
+
+- No run of this round was routed or signed off, and the signed database
+  is still that of the fourteenth round (-2.319 ns).
+- The ECO of the three RTL repairs onto the layout of 1525e97 rebuilt at
+  its commit was not started: that layout's first detailed routing took
+  over 4 h in the twelfth round, more than this round had left.
+- Logic depth is what remains: the Doppler, phase, delay-limit and
+  interpolator sums run 33 to 45 cells deep on placed paths whichever
+  synthesis form is used, and the trials of this round and the last moved
+  the worst path between those sums by placement alone. Closing the
+  target needs shallower mapped sums in a netlist that the band still
+  routes.

@@ -47,7 +47,11 @@ that unit. A synthesis that keeps the fast carries of the trajectory unit
 and the interpolator read -0.46 ns after the clock tree, but its global
 route overflowed in the band's rows above the ring word 3 macro and its
 first detailed routing stalled at 1,584 violations, so it was reverted
-(runs/closure_round14.rst, section 1).
+(runs/closure_round14.rst, section 1). A soft blockage over those rows
+cleared that overflow but placed the interpolator's sum worse (-2.15 ns
+at global route), and the Doppler sum alone from that synthesis, put into
+the present layout before global route, read -2.69 ns on placement
+estimates; neither was kept (runs/closure_round15.rst).
 
 The final revision has never been routed to the end. With the present
 RTL and the flow of 198975b (whose repair on global routes was skipped
@@ -74,6 +78,7 @@ found, the fix and the figures before and after:
 | 12 | runs/closure_round12.rst | clean run completed by `make signoff`; routed ECO stage for the detoured nets (`17_detour`); partial blockage at the band's east end tried, not kept; base views and pin table from the clean run | clean run with the detour stage: SIGNOFF OPEN; -0.62 / +0.03 ns at sign-off (-1.78 without the stage) |
 | 13 | runs/closure_round13.rst | RTL repairs of the sequencer's realign, `RING_FREE` and the noise level; pending rows by item; first detailed routing limited to 12 passes; diode reach of 40 um; carry selects and a Doppler step in the trajectory unit tried, not kept | run of the repaired RTL (90bbb59, routed stages at 93a0ca9): SIGNOFF OPEN, 27 checks passed; -2.47 / +0.23 ns at sign-off, 37 antenna nets, every electrical and clock item met |
 | 14 | runs/closure_round14.rst | repair on global routes at any overflow; fast carries of the trajectory unit and interpolator in synthesis, a partial blockage above the ring word 3 macro and no placement padding tried, not kept | run of the present flow (2381c0d, stages to the clock tree from 90bbb59): SIGNOFF OPEN, 26 checks passed; -2.32 ns core at sign-off, 30 antenna nets, hold, every electrical and clock item met |
+| 15 | runs/closure_round15.rst | soft blockage over the band's rows above the ring word 3 macro, and the Doppler sum from the fast-carry netlist put into the present layout, tried, not kept | no new sign-off; the run of 2381c0d stands |
 
 ## Targets and results
 
@@ -159,7 +164,11 @@ from the runs named.
   generic pass (70c1eef, reverted) read -0.46 ns after the clock tree,
   but global route overflowed (348) in the band's rows above the ring
   word 3 macro and the first detailed routing stalled at 1,584
-  violations. Routing room there is the open condition for that change.
+  violations. Routing room there and the Doppler sum alone in the present
+  layout were tried and not kept (runs/closure_round15.rst, sections 2
+  and 3). The sums run 33 to 45 cells deep on placed paths: shallower
+  mapped sums in a netlist that the band still routes are the open
+  condition.
 - 30 nets stay over the antenna ratio: the legalizer puts some new
   diodes over 40 um from their pins in the full rows, and the flow takes
   such diodes out again. Diodes on the global
