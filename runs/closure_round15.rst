@@ -125,8 +125,15 @@ of 90bbb59) at 6 threads:
   new cells (a21oi, o21ai and nand2b in turn, as in a ripple chain) and
   five fanout buffers; ``o21ai_1`` gates drive 46 to 55 fF at up to
   0.85 ns of slew. The fourteenth round's unit timing counted 19 cells to
-  that register in the fast-carry netlist without wires or ABC's buffers;
-  why the placed cone's worst path has 30 was not found.
+  that register in the fast-carry netlist without wires or ABC's buffers,
+  but that count is of the path with the largest delay there, not of the
+  deepest: timed again so, that path runs from ``update_2`` through a
+  ``nand2_1`` with 38 loads and an ``inv_1`` with 32 (3.0 ns of the 6.3 ns
+  arrival) and then 17 cells, while the chain that the placed path takes
+  (about 18 a21oi and o21ai cells before the same tail) reads less
+  there only because its loads are small. The fast-carry netlist's cone
+  is about 30 cells deep, so the cell counts of the fourteenth round's
+  table understate its depth.
 - 33 Doppler bits failed, the worst at -2.51 ns.
 
 The stage was not taken to global route, and no equivalence check was run
@@ -140,6 +147,8 @@ on its database.
 - The ECO of the three RTL repairs onto the layout of 1525e97 rebuilt at
   its commit was not started: that layout's first detailed routing took
   over 4 h in the twelfth round, more than this round had left.
+- The other cell counts of the fourteenth round's synthesis table were
+  not timed again the same way, so their depths are not known.
 - Logic depth is what remains: the Doppler, phase, delay-limit and
   interpolator sums run 33 to 45 cells deep on placed paths whichever
   synthesis form is used, and the trials of this round and the last moved
