@@ -22,20 +22,18 @@ export SITE           := CoreSite
 export RC_SCALE       := slow 1.12 fast 0.88
 
 # ---------------------------------------------------------------- synthesis
-# Mapped against the slow corner, where setup is judged. The Liberty
-# mapping's script is given inline, so that its delay target reaches ABC's
-# map: a script file runs as written, and Yosys puts -D only into its own
-# and inline scripts, so the script file of the platform (abc_area.script,
-# map -B 0.9) mapped every run before with no target, and area recovery
-# relaxed each sum that a high-fanout gate made look non-critical to a
-# ripple chain. With map -D 4000 the deepest register-to-register paths
-# (cells, buffers taken as wires) fell from 49 to 31 in the Doppler sum,
-# 54 to 28 in the phase sum, 39 to 33 in the delay step, 42 to 35 in the
-# interpolator and 45 to 35 in the CORDIC, for 1.1% more logic without
-# ABC's buffers (Closure of the Base Revision, Fifteenth Round, section 4).
+# Mapped against the slow corner, where setup is judged. The ABC script
+# named for area maps for delay (map -B 0.9); the other one maps for area.
 export TOP            := bobr_ce
 export SYNTH_LIB      := $(LIB_SLOW)
-export ABC_SCRIPT     := +strash;dch;map -D 4000;topo;stime -c;buffer -c;upsize -c;dnsize -c
+export ABC_SCRIPT     := $(FLOW_HOME)/scripts/abc_area.script
+# ABC is given the clock period as its delay target (-D), but the script
+# file above does not read it: Yosys puts the target only into its own
+# scripts and inline ones, and a script file runs as written. The
+# trajectory unit synthesized alone with 8,138, 4,000 and 3,000 ps gave the
+# same netlist (runs/closure_round7.rst). So the 4,500 ps target tried on
+# the release attempts (with placement and tree repair margins of 0.20 and
+# 0.40 ns, +0.21 ns at placement) changed only the margins.
 export ABC_PERIOD_PS  := 8138
 export ABC_DRIVER     := sg13g2_buf_4
 export ABC_LOAD_FF    := 6.0
