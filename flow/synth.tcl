@@ -48,7 +48,17 @@ setattr -set keep 1 {w:write_ptr_q} {w:read_ptr_q} %u {%ci1:+$dff[Q]} {t:$dff} %
 # less slack in a unit run and 0.10 ns less once placed.
 set extra_map [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -top $::env(TOP) -run :fine {*}$extra_map
-synth -top $::env(TOP) -run fine: {*}$extra_map
+# Trial: the generic pass skips the trajectory unit's cells, and those
+# cells take a Liberty pass of their own below.
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast
+select -set traj a:src=*traj_unit.sv* a:src=*traj_product_tree.sv* %u
+abc @traj %n
+opt -fast
+synth -top $::env(TOP) -run check:
 chformal -remove
 delete t:\$print
 opt -purge
@@ -67,6 +77,9 @@ set constr [open $out_dir/abc.constr w]
 puts $constr "set_driving_cell $::env(ABC_DRIVER)"
 puts $constr "set_load $::env(ABC_LOAD_FF)"
 close $constr
+select -set trajsum a:src=*traj_unit.sv* t:\$_*_ %i
+abc -script $::env(ABC_SCRIPT) -liberty $::env(SYNTH_LIB) {*}$dont_use \
+    -constr $out_dir/abc.constr @trajsum
 abc -script $::env(ABC_SCRIPT) -liberty $::env(SYNTH_LIB) {*}$dont_use \
     -constr $out_dir/abc.constr -D $::env(ABC_PERIOD_PS)
 

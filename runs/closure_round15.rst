@@ -139,7 +139,66 @@ of 90bbb59) at 6 threads:
 The stage was not taken to global route, and no equivalence check was run
 on its database.
 
-4 Not Done
+4 A Delay Target for the Liberty Mapping (Tried, Reverted)
+==========================================================
+
+The flow's Liberty mapping runs the platform's script file
+(``abc_area.script``: ``strash; dch; map -B 0.9`` and sizing), which takes
+no delay target: Yosys puts ``-D`` only into its own and inline scripts.
+9dff788 (reverted at 14cb830) gave the same script inline with
+``map -D 4000``. Counted as the deepest register-to-register path in cells
+(buffers taken as wires, inverters counted; a script over the netlist,
+not a timer), the netlist changed against the flow's:
+
+=====================================  =======  =====  =====  =======  ======  ==========
+Netlist                                Doppler  Phase  Delay  Interp.  CORDIC  Logic
+                                                                               (um2, no
+                                                                               buffers)
+=====================================  =======  =====  =====  =======  ======  ==========
+flow's (90bbb59)                       49       54     39     42       45      812,409
+``map -D 4000`` (9dff788)              31       28     33     35       35      821,201
+``map -D 2800`` and ``-D 2000``        31       28     33     35       35      821,201
+=====================================  =======  =====  =====  =======  ======  ==========
+
+Logic is the synthesis area less ABC's buffers and the 14 macros
+(2,110,000 um2 taken as the macros' share). The three targets gave one
+and the same netlist, so the target itself did not act; the change of
+script text did. A run from an empty build folder at 12 threads read
+-1.22 ns after the placement repair (-0.78 on 90bbb59) and -2.75 ns after
+the tree (-1.53), its worst paths from ``update_2`` to the Doppler limit
+flags through about 30 a21oi and o21ai cells in turn, and was stopped in
+its global route.
+
+5 Depth of the Synthesis Forms
+==============================
+
+The same count over the netlists of the fourteenth round's synthesis
+forms, which replaces that round's counts of the path with the largest
+delay (section 3):
+
+==============================================================  =======  =====  =====  =======  ======  ==========
+Form                                                            Doppler  Phase  Delay  Interp.  CORDIC  Logic
+==============================================================  =======  =====  =====  =======  ======  ==========
+flow's (90bbb59)                                                49       54     39     42       45      812,409
+generic pass without the trajectory unit                        37       33     32     43       42      814,621
+the same, and the interpolator (70c1eef)                        31       34     33     41       43      814,119
+the same, and the gain multiplier                               31       30     33     40       42      823,695
+generic pass without the trajectory unit and CORDIC             30       26     29     40       39      832,289
+no generic pass                                                 23       24     22     31       32      919,018
+generic pass without the trajectory unit, whose cells take a    16       19     31     43       43      822,935
+Liberty pass of their own
+==============================================================  =======  =====  =====  =======  ======  ==========
+
+The last form maps the trajectory unit's cells in a Liberty pass of their
+own, ahead of the pass over the rest: ABC then relaxes them only up to
+their own worst path, not up to the whole design's. It is the only form
+with the Doppler and phase sums under 20 cells, for 1.3% more logic. Its
+run in the fourteenth round stopped in the placement stage's legalization
+(DPL-0036) on one read capture register of history bank 6, which the
+stage moves next to its macro pin before legalizing; that stop was not
+looked into.
+
+6 Not Done
 ==========
 
 - No run of this round was routed or signed off, and the signed database
