@@ -155,13 +155,13 @@ Netlist                                Doppler  Phase  Delay  Interp.  CORDIC  L
                                                                                (um2, no
                                                                                buffers)
 =====================================  =======  =====  =====  =======  ======  ==========
-flow's (90bbb59)                       49       54     39     42       45      812,409
-``map -D 4000`` (9dff788)              31       28     33     35       35      821,201
-``map -D 2800`` and ``-D 2000``        31       28     33     35       35      821,201
+flow's (90bbb59)                       49       54     39     42       45      813,307
+``map -D 4000`` (9dff788)              31       28     33     35       35      822,099
+``map -D 2800`` and ``-D 2000``        31       28     33     35       35      822,099
 =====================================  =======  =====  =====  =======  ======  ==========
 
 Logic is the synthesis area less ABC's buffers and the 14 macros
-(2,110,000 um2 taken as the macros' share). The three targets gave one
+(150,650.14 um2 each in their Liberty view). The three targets gave one
 and the same netlist, so the target itself did not act; the change of
 script text did. A run from an empty build folder at 12 threads read
 -1.22 ns after the placement repair (-0.78 on 90bbb59) and -2.75 ns after
@@ -179,20 +179,25 @@ delay (section 3):
 ==============================================================  =======  =====  =====  =======  ======  ==========
 Form                                                            Doppler  Phase  Delay  Interp.  CORDIC  Logic
 ==============================================================  =======  =====  =====  =======  ======  ==========
-flow's (90bbb59)                                                49       54     39     42       45      812,409
-generic pass without the trajectory unit                        37       33     32     43       42      814,621
-the same, and the interpolator (70c1eef)                        31       34     33     41       43      814,119
-the same, and the gain multiplier                               31       30     33     40       42      823,695
-generic pass without the trajectory unit and CORDIC             30       26     29     40       39      832,289
-no generic pass                                                 23       24     22     31       32      919,018
-generic pass without the trajectory unit, whose cells take a    16       19     31     43       43      822,935
+flow's (90bbb59)                                                49       54     39     42       45      813,307
+generic pass without the trajectory unit                        37       33     32     43       42      815,519
+the same, and the interpolator (70c1eef)                        31       34     33     41       43      815,017
+the same, and the gain multiplier                               31       30     33     40       42      824,593
+generic pass without the trajectory unit and CORDIC             30       26     29     40       39      833,187
+no generic pass                                                 23       24     22     31       32      919,916
+generic pass without the trajectory unit, whose cells take a    16       19     31     43       43      823,833
 Liberty pass of their own
+the same, the interpolator's cells also apart in both passes    17       18     31     41       43      842,388
+the same, the CORDIC's cells also apart in both passes          18       17     31     41       39      865,995
 ==============================================================  =======  =====  =====  =======  ======  ==========
 
 The last form maps the trajectory unit's cells in a Liberty pass of their
 own, ahead of the pass over the rest: ABC then relaxes them only up to
 their own worst path, not up to the whole design's. It is the only form
-with the Doppler and phase sums under 20 cells, for 1.3% more logic. Its
+with the Doppler and phase sums under 20 cells, for 1.3% more logic; a
+pass of their own took the interpolator from 43 to 41 cells and the CORDIC
+from 43 to 39, for 2.3% and 5.1% more logic than that form; where their
+depth lies was not looked into. Its
 run in the fourteenth round stopped in the placement stage's legalization
 (DPL-0036) on one read capture register of history bank 6, which the
 stage moves next to its macro pin before legalizing; that stop was not
