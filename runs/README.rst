@@ -1564,6 +1564,46 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - 1,032
      - .
      - .
+   * - Liberty mapping with map -D 4000 (9dff788), base
+     - clock tree
+     - -2.75 / -46.1
+     - +0.44
+     - 0.040 (fast)
+     - .
+     - .
+     - .
+   * - trajectory unit's own Liberty pass (dc80be8), base
+     - global route
+     - -8.85 / -45.4
+     - +0.35
+     - -0.260 (fast)
+     - 1,031
+     - .
+     - .
+   * - own Liberty pass and 60 um blockage above ring word 3, base
+     - global route
+     - -0.98 / -24.7
+     - +0.20
+     - -0.115 (slow)
+     - 42
+     - .
+     - .
+   * - own Liberty pass and 60 um blockage above ring word 3, base
+     - first detailed routing, extracted
+     - -0.59 / -4.8
+     - -0.11
+     - -0.202 (slow)
+     - .
+     - 0
+     - .
+   * - own Liberty pass and 60 um blockage above ring word 3, base
+     - ECO and reroute, extracted
+     - -0.59 / -3.4
+     - -0.08
+     - 0.041 (fast)
+     - .
+     - .
+     - .
 
 Route violations are the detailed router's own count at the end of the
 stage, given where the round's record states it; the sign-off runs' DRC
@@ -1617,5 +1657,7 @@ The fourteenth round's rows (the fast-carry trials and the run of
 its host figures are the flow's own reports.
 The fifteenth round's rows (the blockage trials above the ring word 3
 macro, which take the netlist of 70c1eef from the macro stage on) are
-recorded in Closure of the Base Revision, Fifteenth Round; its figures are
-the flow's own reports.
+recorded in Closure of the Base Revision, Fifteenth Round, with its runs
+of synthesis forms (the Liberty mapping with a delay target, stopped in
+its global route, and the trajectory unit's own Liberty pass, without and
+with the blockage); its figures are the flow's own reports.

@@ -13,10 +13,15 @@ the detour stage (1525e97) of the RTL before the repairs. Its synthesis
 that keeps the fast carries of the trajectory unit and the interpolator
 (70c1eef) read -0.46 ns after the tree but overflowed at global route in
 the band's rows above the ring word 3 macro, and its first detailed
-routing stalled. This round tried two ways past that: routing room over
-those rows, and the Doppler sum alone taken from the fast-carry netlist
-into the present layout. Neither was kept, no layout was routed, and the
-signed database and its figures are those of the fourteenth round. No RTL
+routing stalled. This round tried routing room over those rows, the
+Doppler sum alone taken from the fast-carry netlist into the present
+layout and a delay target for the Liberty mapping; it counted the depth
+of each synthesis form, and ran the form whose trajectory unit takes a
+Liberty pass of its own, without and with the routing room; the last
+read -0.59 ns extracted after its first detailed routing but was not
+signed off within the round (section 7). Every flow change was reverted,
+and the signed database and its figures are those of the fourteenth
+round. No RTL
 changed. Setup is at the slow corner; all figures are the flow's own
 reports, read as written.
 
@@ -50,8 +55,8 @@ both limit flags and the saturation pulse); the other three are
 A faster Doppler sum alone would therefore leave about -0.95 ns before
 any further repair.
 
-2 Routing Room Above the Ring Word 3 Macro (Tried, Reverted)
-=============================================================
+2 Routing Room Above the Ring Word 3 Macro
+===========================================
 
 On the fast-carry netlist the global router's overflow (348 in all) lay
 in the band's lowest rows above the ring word 3 macro, between the mouth
@@ -62,7 +67,8 @@ boxes' nets are mostly the trajectory unit's pending registers
 (``u_pending.g_tap[*].entry_segment``), the ring's read data
 (``kf_head``, ``kf_data``) and their gated clocks.
 
-b9cc3ac (reverted at c185231) gave ``flow/macros.py`` a soft placement
+b9cc3ac (reverted at c185231, taken up at 60 um with the synthesis of
+section 7) gave ``flow/macros.py`` a soft placement
 blockage over those rows: ``MOUTH_STRIP`` um tall from the macro's top,
 from ``MOUTH_WEST`` um west of the channel to the core's east edge. Three
 forms ran on the fast-carry netlist of 70c1eef from the macro stage, at 4
@@ -197,25 +203,99 @@ their own worst path, not up to the whole design's. It is the only form
 with the Doppler and phase sums under 20 cells, for 1.3% more logic; a
 pass of their own took the interpolator from 43 to 41 cells and the CORDIC
 from 43 to 39, for 2.3% and 5.1% more logic than that form; where their
-depth lies was not looked into. Its
-run in the fourteenth round stopped in the placement stage's legalization
-(DPL-0036) on one read capture register of history bank 6, which the
-stage moves next to its macro pin before legalizing; that stop was not
-looked into.
+depth lies was not looked into. A netlist of the own-pass form from a
+variant of its script (not byte-identical) stopped in the fourteenth
+round in the placement stage's legalization (DPL-0036) on one read
+capture register of history bank 6, which the stage moves next to its
+macro pin before legalizing.
 
-6 Not Done
+6 The Trajectory Unit's Own Liberty Pass Without the Blockage
+=============================================================
+
+dc80be8 made the last form of section 5 the flow's synthesis (bc85305
+wrote its comments; the netlist is byte-identical), reverted at
+96106f4 and taken up again with the blockage in section 7. Its run from an empty build folder at 12 threads, with the
+flow's own reports:
+
+=========================  ==========================  ==================
+Stage                      This form                   90bbb59 (signed)
+=========================  ==========================  ==================
+global placement           -0.81 ns                    -1.67 ns
+placement repair           -0.04 ns, 2 endpoints       -0.78 ns
+clock tree                 -0.30 ns, 5 endpoints       -1.53 ns
+global route, before       -4.75 ns, host -0.76 ns     -2.29 ns, host
+its repair                                             -0.30 ns
+global route, repaired     -8.85 ns, host +0.35 ns     -2.25 ns
+overflow                   1,031                       19
+=========================  ==========================  ==================
+
+Up to the clock tree
+this form is the best the flow has shown: 5 endpoints fail, the worst
+on the keyframe switch (``apply_select[4]`` to ``u_traj.chirp``). Global
+route then overflowed on Metal4 (546) and Metal5 (310) above all, and 838
+of the 1,060 overflow units of its congestion report lie at x 1,800 to
+2,400 um and y 600 to 800 um: the band's rows above the ring word 3 macro
+again. The worst paths after the repair run through single gates driving
+0.31 and 0.37 pF (``a221oi_1`` at 7.1 ns of slew), the detoured wires of
+that spot; 81 resized cells were put back by the legalization. It was not
+routed.
+
+7 The Own Pass with the Blockage Above Ring Word 3 (Tried, Not Signed)
+======================================================================
+
+3f5e066 took the own pass of section 6 up again and 9f01540 added the
+60 um soft blockage of section 2 (b9cc3ac); both were reverted at
+27778cd. The run was made from the macro stage on at 12 threads, with the
+synthesis and floorplan stages of the run of section 6 (equal stamps; the
+netlist is byte-identical to a synthesis with the committed script), in a
+worktree whose flow files are byte-identical to 9f01540. Flow's own
+reports up to the detour stage:
+
+=========================================  ================================================
+Stage                                      Figures
+=========================================  ================================================
+global placement                           core -0.78 ns
+placement repair                           core -0.26 ns, 3 endpoints
+clock tree                                 core -0.37 ns, 11 endpoints
+global route, before its repair            core -0.97 ns, 197 endpoints; host -0.83 ns
+global route, repaired                     core -0.98 ns, 92 endpoints, -24.7 ns in all;
+                                           host +0.20 ns; overflow 42 (Metal3 1,
+                                           Metal4 16, Metal5 25)
+first detailed routing                     0 violations after 9 passes (29,847 after the
+                                           first), 26 min 27 s
+extracted after it                         core -0.587 ns, 26 endpoints, -4.78 ns in all;
+                                           host -0.113 ns; hold -0.202 ns (slow)
+ECO and reroute                            core -0.588 ns; host -0.083 ns; hold +0.068
+                                           (slow), +0.041 ns (fast)
+shift-mode hold round                      hold +0.068 (slow), +0.050 ns (fast)
+detour stage                               3 nets over 3 times their box and 500 um
+                                           beyond it (2,387 um of extra wire) lose
+                                           their wires; 14 violations at its 25th
+                                           pass
+=========================================  ================================================
+
+The round ended with the detour stage's routing still at 14 violations in
+its 25th pass, before the stage's own reroute of the violating nets, so
+the run has no final database and no sign-off, and the flow keeps the
+signed form. Extracted after the first routing the run read -0.587 ns
+of core setup, within the -0.62 ns to be reached, and -0.588 ns after
+the ECO and reroute, where hold was met at both corners; host setup read
+-0.083 ns there; the paths behind these figures were not read. A full
+run of 3f5e066 and 9f01540 from an empty build folder, and its sign-off,
+are the next step.
+
+8 Not Done
 ==========
 
-- No run of this round was routed or signed off, and the signed database
-  is still that of the fourteenth round (-2.319 ns).
+- No run of this round was signed off, and the signed database is still
+  that of the fourteenth round (-2.319 ns). The run of section 7 stopped
+  short of its final database when the round ended.
 - The ECO of the three RTL repairs onto the layout of 1525e97 rebuilt at
   its commit was not started: that layout's first detailed routing took
-  over 4 h in the twelfth round, more than this round had left.
-- The other cell counts of the fourteenth round's synthesis table were
-  not timed again the same way, so their depths are not known.
-- Logic depth is what remains: the Doppler, phase, delay-limit and
-  interpolator sums run 33 to 45 cells deep on placed paths whichever
-  synthesis form is used, and the trials of this round and the last moved
-  the worst path between those sums by placement alone. Closing the
-  target needs shallower mapped sums in a netlist that the band still
-  routes.
+  over 4 h in the twelfth round.
+- The interpolator's depth (41 to 43 cells in every form but the one
+  without any generic pass) was not looked into.
+- The fourteenth round's run of a netlist of the own-pass form (from a
+  variant of its script, not byte-identical to this round's) stopped in
+  the placement stage's legalization (DPL-0036); this round's two runs
+  did not, and the cause of that stop was not found.

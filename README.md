@@ -43,15 +43,15 @@ Core setup at slow misses by more than the -0.62 ns of the clean run of
 the RTL before the repairs (1525e97, runs/excerpts/signoff_1525e97_clean.txt).
 The worst paths run through the trajectory unit's 65-bit Doppler sum,
 which synthesis maps as a ripple chain; the three repairs do not touch
-that unit. A synthesis that keeps the fast carries of the trajectory unit
-and the interpolator read -0.46 ns after the clock tree, but its global
-route overflowed in the band's rows above the ring word 3 macro and its
-first detailed routing stalled at 1,584 violations, so it was reverted
-(runs/closure_round14.rst, section 1). A soft blockage over those rows
-cleared that overflow but placed the interpolator's sum worse (-2.15 ns
-at global route), and the Doppler sum alone from that synthesis, put into
-the present layout before global route, read -2.69 ns on placement
-estimates; neither was kept (runs/closure_round15.rst).
+that unit. Synthesis forms that keep that sum's lookahead overflowed at
+global route in the band's rows above the ring word 3 macro
+(runs/closure_round14.rst, section 1). The form whose trajectory unit
+takes a Liberty mapping pass of its own (the Doppler sum 16 cells deep
+against 49), with a soft blockage over those rows, read -0.98 ns at
+global route with 42 overflows, against -2.25 ns for the flow that was
+signed, and -0.59 ns extracted after a clean first detailed routing; its
+run ended in the detour stage at 14 violations without a final database,
+so the flow keeps the signed form (runs/closure_round15.rst, section 7).
 
 The final revision has never been routed to the end. With the present
 RTL and the flow of 198975b (whose repair on global routes was skipped
@@ -78,7 +78,7 @@ found, the fix and the figures before and after:
 | 12 | runs/closure_round12.rst | clean run completed by `make signoff`; routed ECO stage for the detoured nets (`17_detour`); partial blockage at the band's east end tried, not kept; base views and pin table from the clean run | clean run with the detour stage: SIGNOFF OPEN; -0.62 / +0.03 ns at sign-off (-1.78 without the stage) |
 | 13 | runs/closure_round13.rst | RTL repairs of the sequencer's realign, `RING_FREE` and the noise level; pending rows by item; first detailed routing limited to 12 passes; diode reach of 40 um; carry selects and a Doppler step in the trajectory unit tried, not kept | run of the repaired RTL (90bbb59, routed stages at 93a0ca9): SIGNOFF OPEN, 27 checks passed; -2.47 / +0.23 ns at sign-off, 37 antenna nets, every electrical and clock item met |
 | 14 | runs/closure_round14.rst | repair on global routes at any overflow; fast carries of the trajectory unit and interpolator in synthesis, a partial blockage above the ring word 3 macro and no placement padding tried, not kept | run of the present flow (2381c0d, stages to the clock tree from 90bbb59): SIGNOFF OPEN, 26 checks passed; -2.32 ns core at sign-off, 30 antenna nets, hold, every electrical and clock item met |
-| 15 | runs/closure_round15.rst | soft blockage over the band's rows above the ring word 3 macro, and the Doppler sum from the fast-carry netlist put into the present layout, tried, not kept | no new sign-off; the run of 2381c0d stands |
+| 15 | runs/closure_round15.rst | depth of each synthesis form counted; soft blockage above the ring word 3 macro, the Doppler sum from the fast-carry netlist in the present layout, a delay target for the Liberty mapping and the trajectory unit's own Liberty pass tried, not kept | no new sign-off; the run of 2381c0d stands; own pass with the blockage: -0.98 ns at global route (42 overflows), -0.59 ns extracted after the first routing, stopped in the detour stage |
 
 ## Targets and results
 
@@ -160,15 +160,10 @@ from the runs named.
   Kogge-Stone lookahead to a ripple chain. The RTL before the repairs read
   -0.62 ns on the clean run with the detour stage (1525e97), where this
   sum was not among the worst paths; the miss is not back at that figure.
-  Keeping the unit's and the interpolator's fast carries out of the
-  generic pass (70c1eef, reverted) read -0.46 ns after the clock tree,
-  but global route overflowed (348) in the band's rows above the ring
-  word 3 macro and the first detailed routing stalled at 1,584
-  violations. Routing room there and the Doppler sum alone in the present
-  layout were tried and not kept (runs/closure_round15.rst, sections 2
-  and 3). The sums run 33 to 45 cells deep on placed paths: shallower
-  mapped sums in a netlist that the band still routes are the open
-  condition.
+  The trajectory unit's own Liberty pass with a soft blockage above the
+  ring word 3 macro read -0.59 ns extracted after its first detailed
+  routing (runs/closure_round15.rst, section 7); a full run and sign-off
+  of it (3f5e066 and 9f01540, reverted) are the next step.
 - 30 nets stay over the antenna ratio: the legalizer puts some new
   diodes over 40 um from their pins in the full rows, and the flow takes
   such diodes out again. Diodes on the global
