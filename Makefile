@@ -42,7 +42,7 @@ LIBS        := $(LIB_SLOW) $(SRAM_LIB_SLOW) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
 .PHONY: all test model-test four-state four-state-selftest flow synth floorplan macros pins scan pdn gpl place chains grt early \
         cts route eco touchup final signoff scan-sim-final power-sources \
         scan-sim scan-sim-selftest \
-        signoff-ci check-floorplan check-floorplan-selftest clean-flow FORCE \
+        signoff-ci signoff-ci-final faults faults-selftest check-floorplan check-floorplan-selftest clean-flow FORCE \
         views views-selftest pins-copy-selftest detour-selftest orientation orientation-selftest sts-equiv sts-equiv-selftest traj-equiv traj-equiv-selftest pin-table \
         counter-equiv counter-equiv-selftest seq-equiv seq-equiv-selftest
 all: grt
@@ -66,7 +66,8 @@ touchup:   $(B)/17_detour.odb
 # checks, the flow through global placement with its floorplan and scan
 # check, and the early sign-off run on that database
 test: model-test sts-equiv sts-equiv-selftest traj-equiv traj-equiv-selftest counter-equiv counter-equiv-selftest \
-      seq-equiv seq-equiv-selftest signoff-ci flow check-floorplan-selftest four-state four-state-selftest
+      seq-equiv seq-equiv-selftest signoff-ci signoff-ci-final faults faults-selftest flow check-floorplan-selftest \
+      four-state four-state-selftest
 	$(MAKE) early PLACED=$(B)/6_gpl.odb
 
 model-test:
@@ -78,6 +79,32 @@ flow: $(B)/6_gpl.odb
 signoff-ci:
 	signoff run signoff/$(SIGNOFF_NAME).toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	    --out build/signoff/ci
+
+# The final revision's RTL and bench, whose noise runs the base's bench has not
+signoff-ci-final:
+	signoff run signoff/bobr_ce_final.toml --only design,bench,mutants,coverage -j $(THREADS) \
+	    --out build/signoff/ci-final
+
+# Named one-line RTL faults (tests/cases/faults.txt), built with the final
+# revision's design file: every run of the unchanged RTL must pass and one
+# run of each fault must fail. The self-test gives a change that leaves the
+# RTL's meaning as it is, which the check must report as a survivor.
+FAULT_MODELS := tb/sim_cells.sv $(SRAM_DIR)/verilog/$(SRAM_MASTER).v \
+                $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+faults:
+	python3 tb/fault_check.py tests/cases/faults.txt designs/bobr_ce_final.json build/faults/list $(FAULT_MODELS)
+
+faults-selftest:
+	@mkdir -p build/faults
+	@if python3 tb/fault_check.py tests/cases/faults_harmless.txt designs/bobr_ce_final.json \
+	        build/faults/selftest $(FAULT_MODELS) > build/faults/selftest.log 2>&1; then \
+	    echo "FAIL: the fault check passed tests/cases/faults_harmless.txt"; exit 1; \
+	elif ! grep -q "^survives" build/faults/selftest.log; then \
+	    cat build/faults/selftest.log; echo "FAIL: the fault check stopped without judging the harmless change"; exit 1; \
+	else \
+	    grep "^survives" build/faults/selftest.log; echo "PASS: tests/cases/faults_harmless.txt was refused"; \
+	fi
 
 $(B) $(B)/logs $(B)/reports:
 	mkdir -p $@

@@ -222,7 +222,10 @@ This runs the reference model's tests, the four proofs of equivalence of
 RTL changes against their earlier forms (`make sts-equiv`, `make
 traj-equiv`, `make counter-equiv`, `make seq-equiv`, each with a self-test
 on a broken copy), `signoff run --only
-lock,design,bench,mutants,coverage`, the flow through global placement with the
+lock,design,bench,mutants,coverage` on the base revision and `--only
+design,bench,mutants,coverage` on the final revision, the named RTL faults
+of `tests/cases/faults.txt` that the bench must catch (`make faults`, and
+its self-test on a change that leaves the RTL's meaning as it is), the flow through global placement with the
 floorplan and scan check (and its self-test on a bad input), a four-state
 Icarus run of the synthesized netlist in which no control output may be
 unknown after reset (and its self-test), and `signoff run --early` on the
@@ -282,7 +285,7 @@ section 5 of the integration notes.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level self-checking testbench (Verilator) |
 | `model/` | bit-exact Python reference model and vector generator |
-| `tests/cases/` | generated vectors, the bad inputs of the flow's checks, and the earlier RTL forms with the equivalence scripts |
+| `tests/cases/` | generated vectors, the named RTL faults, the bad inputs of the project's checks, and the earlier RTL forms with the equivalence scripts |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, macro, pin, scan, power, placement, clock-tree, route, ECO and GDS scripts |
 | `signoff/` | sign-off configuration and the locked limits |
