@@ -135,7 +135,7 @@ $(B)/$(1).odb: $(B)/$(1).stamp | $(B)/logs $(B)/reports
 endef
 
 $(eval $(call stage,1_floorplan,flow/floorplan.py,$(NETLIST),"$(FP_UTIL) $(FP_CORE_SIDE) $(NOTCH_FRAC) $(CORE_MARGIN) $(MACRO_CHANNEL) $(SAMPLE_GAP) $(TIE_FANOUT)"))
-$(eval $(call stage,2_macros,flow/macros.py,$(B)/1_floorplan.odb,"$(MACRO_CHANNEL) $(SAMPLE_GAP) $(MACRO_HALO) $(STRIP_OPEN)"))
+$(eval $(call stage,2_macros,flow/macros.py,$(B)/1_floorplan.odb,"$(MACRO_CHANNEL) $(SAMPLE_GAP) $(MACRO_HALO) $(STRIP_OPEN) $(MOUTH_STRIP) $(MOUTH_WEST)"))
 # The final revision's pins are the base's, shape by shape.
 PINS_SCRIPT := flow/pins.py
 PINS_ENV    :=

@@ -128,6 +128,19 @@ east_end = max(box.xMax() for box in south)
 if core.xMax() - east_end > to_dbu(1.0):
     channels.add((east_end, core.yMin(), core.xMax(), max(box.yMax() for box in south)))
 
+# Above the east-most south macro, whose pins face west into the last
+# channel, the band's lowest rows take that channel's read data east to the
+# trajectory unit's pending registers. Global placement filled them to 88%
+# (79% in the rows west of them) and global route overflowed there. A soft
+# blockage MOUTH_STRIP um tall over those rows, from MOUTH_WEST um west of
+# the channel to the core's east edge, keeps their tracks for the wires.
+mouth_strip = env_float("MOUTH_STRIP")
+if mouth_strip > 0.0:
+    last = max(south, key=lambda box: box.xMax())
+    mouth_x = max(box.xMax() for box in south if box.xMax() < last.xMin())
+    channels.add((mouth_x - to_dbu(env_float("MOUTH_WEST")), last.yMax(), core.xMax(),
+                  last.yMax() + to_dbu(mouth_strip)))
+
 # Cells in the sample gap reached the channels on both sides straight across
 # the macros, so the gap is closed to logic above the rows that hold the
 # sample registers, which must stay within 100 um of their pins.

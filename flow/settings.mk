@@ -86,6 +86,10 @@ export SAMPLE_GAP     := 100.0
 export MACRO_HALO     := 10.0
 # 1 opens the strip between the macro layers to logic (flow/macros.py).
 export STRIP_OPEN     := 0
+# Height and westward reach of the soft blockage over the band's rows above
+# the east-most south macro and its channel's mouth (flow/macros.py).
+export MOUTH_STRIP    := 60.0
+export MOUTH_WEST     := 0.0
 # The pins keep clear of the macro edges by this much (the halo of the
 # runs that froze them), so that the pins do not move with the halo.
 export PIN_INSET      := 10.0

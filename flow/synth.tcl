@@ -39,16 +39,25 @@ setattr -set keep 1 {w:write_ptr_q} {w:read_ptr_q} %u {%ci1:+$dff[Q]} {t:$dff} %
 # ------------------------------------------------------------------ generic
 # Carry chains map to a Kogge-Stone lookahead: the default ripple takes
 # about 15 ns for a 64-bit sum at the slow corner. The generic ABC pass of
-# synth's fine step then remaps much of it to a ripple: a 32-bit sum alone
-# came out at 3.14 ns, 33 gates deep, against 1.42 ns with -noabc on
-# that pass, but -noabc grew the design's logic by a quarter (401,767 to
-# 504,857 um2 without buffers and flops), more than its free area holds
-# (runs/closure_round7.rst), so the pass stays. Multipliers keep Yosys's
-# default array mapping: radix-4 Booth trees left the interpolator 0.9 ns
-# less slack in a unit run and 0.10 ns less once placed.
+# synth's fine step remaps much of a lookahead to a ripple again, and
+# leaving that pass out for the whole design grew its logic by more than
+# its free area holds. The fine step is therefore written out, and the
+# generic pass runs on every cell but the trajectory unit's (its source
+# files; techmap passes a cell's source on to the gates it makes), whose
+# sums set the worst paths. Multipliers keep Yosys's default array
+# mapping: radix-4 Booth trees left the interpolator 0.9 ns less slack in a
+# unit run and 0.10 ns less once placed.
 set extra_map [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -top $::env(TOP) -run :fine {*}$extra_map
-synth -top $::env(TOP) -run fine: {*}$extra_map
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast
+select -set traj a:src=*traj_unit.sv* a:src=*traj_product_tree.sv* %u
+abc @traj %n
+opt -fast
+synth -top $::env(TOP) -run check:
 chformal -remove
 delete t:\$print
 opt -purge
@@ -67,6 +76,17 @@ set constr [open $out_dir/abc.constr w]
 puts $constr "set_driving_cell $::env(ABC_DRIVER)"
 puts $constr "set_load $::env(ABC_LOAD_FF)"
 close $constr
+# The trajectory unit's own cells are mapped in a pass of their own ahead
+# of the rest. ABC recovers area on every path shorter than the worst one
+# that it maps, and with the whole design in one pass it relaxed the
+# unit's sums to ripple chains up to a deeper path elsewhere. Counted as
+# the deepest register-to-register path in cells, the Doppler sum falls
+# from 49 to 16 and the phase sum from 54 to 19, for 1.3% more logic
+# without ABC's buffers (Closure of the Base Revision, Fifteenth Round,
+# section 5).
+select -set trajsum a:src=*traj_unit.sv* t:\$_*_ %i
+abc -script $::env(ABC_SCRIPT) -liberty $::env(SYNTH_LIB) {*}$dont_use \
+    -constr $out_dir/abc.constr @trajsum
 abc -script $::env(ABC_SCRIPT) -liberty $::env(SYNTH_LIB) {*}$dont_use \
     -constr $out_dir/abc.constr -D $::env(ABC_PERIOD_PS)
 
