@@ -3,7 +3,12 @@
 # ============================================================================
 # Lists every routed signal net whose wire is over DETOUR_RATIO times its
 # pins' half perimeter and longer than it by DETOUR_EXTRA um (the census of
-# flow/detour.tcl). With BEFORE unset it writes the nets over the limits to
+# flow/detour.tcl). Clock nets are left out: they route on CLOCK_LAYERS
+# alone, and a pattern route takes them straight over a macro, where Metal4
+# is blocked and the macro grid's Metal5 straps cross their way. On the run
+# of 3df65f2 a leaf net of the history unit's gated clock so routed held 14
+# shorts with those straps through every pass of the stage and both rounds
+# of its reroute. With BEFORE unset it writes the nets over the limits to
 # LIST, one "extra length box name" line each, the longest detour first.
 # With BEFORE set to such a list it reads the same nets again in IN, writes
 # their new lengths to LIST and fails if the detoured wire over the limits
@@ -23,7 +28,7 @@ EXTRA = env_float("DETOUR_EXTRA")
 def census():
     found = {}
     for net in block().getNets():
-        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
             continue
         wire = net.getWire()
         if wire is None:
