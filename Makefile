@@ -60,7 +60,7 @@ grt:       $(B)/8_grt.odb $(B)/reports/8_grt.png
 cts:       $(B)/9_shift.odb
 route:     $(B)/11_route.odb
 eco:       $(B)/13_reroute.odb
-touchup:   $(B)/17_detour.odb
+touchup:   $(B)/18_fit.odb
 
 # CI: the model's own tests, the lock, design, bench, mutant and coverage
 # checks, the flow through global placement with its floorplan and scan
@@ -214,16 +214,20 @@ $(B)/17_detour.odb: $(B)/17_detour.stamp | $(B)/logs $(B)/reports
 	$(DETOUR_ENV) IN=$@ BEFORE=$(B)/reports/17_detour.before.txt LIST=$(B)/reports/17_detour.after.txt \
 	    $(OPENROAD_PY) flow/detour_census.py 2>&1 | tee -a $(B)/logs/17_detour.log
 
+# Last setup repair on the routed database: swaps in place on the worst
+# paths, and the routing of only the swapped cells' nets (flow/fit.tcl).
+$(eval $(call stage,18_fit,flow/fit.tcl,$(B)/17_detour.odb,"$(FIT_HOLD_MARGIN) $(FIT_ROUNDS) $(FIT_ENDPOINTS) $(FIT_CLOCK_SLEW) $(FIT_ANTENNA_ROUNDS) $(FIT_DIODE_REACH) $(ANTENNA_DIODE) $(SLEW_MARGIN) $(CAP_MARGIN) $(ECO_MAX_MOVE) $(MACRO_HALO) $(ECO_GRT_ADJUST) $(GRT_ADJUST) $(SIGNAL_LAYERS) $(GRT_ITERATIONS) $(DRT_ITERATIONS)",$(POST_TREE) TREE=1))
+
 # ---------------------------------------------------------------- final
 # Fill, the final database and DEF, and the GDS streamed from that DEF
 FINAL := $(B)/final/$(TOP)
 final: $(FINAL).gds $(B)/reports/final.png
 
-$(B)/final.stamp: $(B)/17_detour.odb FORCE | $(B)
-	@$(STAMP) $@ $(B)/17_detour.odb flow/final.tcl $(LOAD) $(LIBS) -- "$(FILL_CELLS)" "$(RC_SCALE)"
+$(B)/final.stamp: $(B)/18_fit.odb FORCE | $(B)
+	@$(STAMP) $@ $(B)/18_fit.odb flow/final.tcl $(LOAD) $(LIBS) -- "$(FILL_CELLS)" "$(RC_SCALE)"
 $(FINAL).odb: $(B)/final.stamp | $(B)/logs $(B)/reports
 	mkdir -p $(B)/final
-	CORNERS="slow fast" TREE=1 STAGE=final IN=$(B)/17_detour.odb OUT=$@ REPORT=$(B)/reports/final \
+	CORNERS="slow fast" TREE=1 STAGE=final IN=$(B)/18_fit.odb OUT=$@ REPORT=$(B)/reports/final \
 	    $(OPENROAD) flow/final.tcl 2>&1 | tee $(B)/logs/final.log
 # The DEF is written with the database; a rule of its own without a recipe
 # left make with the old DEF's date, and a stale GDS.

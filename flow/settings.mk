@@ -240,6 +240,26 @@ export TOUCH_ANTENNA_ROUNDS := 0
 # extra wire, and core setup went from -1.78 to -0.62 ns.
 export DETOUR_RATIO   := 3.0
 export DETOUR_EXTRA   := 500.0
+# The last setup repair (flow/fit.tcl) swaps cells in place on the worst
+# paths of FIT_ENDPOINTS failing endpoints of each clock, for FIT_ROUNDS
+# rounds at most. A delay cell is swapped for a faster one only while hold
+# through it stays FIT_HOLD_MARGIN ns or more at both corners in the
+# functional mode: shift mode times the same host inputs from test_clk with
+# a minimum input delay of 0, and on the run of 2381c0d its worst hold on
+# them read 0.008 ns below the functional one.
+export FIT_HOLD_MARGIN := 0.15
+export FIT_ROUNDS      := 3
+export FIT_ENDPOINTS   := 50
+# Register clock-pin slew (ns, slow corner) above which the fit stage gives
+# a leaf buffer a stronger drive: sign-off's limit is 150 ps at typical,
+# and the pins over it on the run of c635b66 read 0.607 times their slow
+# slew there (179 ps against 295), so 0.22 ns stands for 134 ps.
+export FIT_CLOCK_SLEW  := 0.22
+# Antenna rounds of the fit stage, each a placement of diodes in free sites
+# and a routing of their nets; diodes go no further than FIT_DIODE_REACH um
+# from the pin that they guard.
+export FIT_ANTENNA_ROUNDS := 2
+export FIT_DIODE_REACH    := 80.0
 # A resized cell that legalization after a repair on routed or globally
 # routed wires takes further than this (um) gets its old master and place
 # back (legalize_changed in flow/load.tcl).
