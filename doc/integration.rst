@@ -251,23 +251,21 @@ host_clk    4.190 (4.058 to 4.540)   1.728 (1.681 to 1.917)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The base revision's views were written again by
-``make views REVISION=base THREADS=3`` at 2381c0d from the final database
-of the run signed off at that commit, whose stages up to the clock tree
-are those of the run of 90bbb59 (same netlist and scripts) and whose
-stages from global route on were built with the present flow. The
-abstract check passed (161 pins, ``VDD`` and ``VSS`` on TopMetal1, the L
-blocked up to Metal5 and on ``OVERLAP``), and ``make views-selftest`` saw
-it refuse the unedited abstract and the abstract without ``scan_en``.
-Setup at slow does not meet its target on core_clk; hold has margin in
-both modes at both corners.
+``make views REVISION=base THREADS=3`` at 9b7d055 from the final database
+of the run signed off at that commit, which ``make signoff THREADS=12``
+built from an empty build folder. The abstract check passed (161 pins,
+``VDD`` and ``VSS`` on TopMetal1, the L blocked up to Metal5 and on
+``OVERLAP``), and ``make views-selftest`` saw it refuse the unedited
+abstract and the abstract without ``scan_en``. Setup at slow does not meet
+its target on core_clk; hold has margin in both modes at both corners.
 
 =======  ======  ===================  ===================  ===========
 Mode     Corner  core_clk setup (ns)  host_clk setup (ns)  Hold (ns)
 =======  ======  ===================  ===================  ===========
-func     slow    -2.319               +0.543               +0.094
-func     fast    +3.593               +3.419               +0.049
-shift    slow    +25.056 (test_clk)   .                    +0.086
-shift    fast    +27.940 (test_clk)   .                    +0.038
+func     slow    -0.545               +0.096               +0.065
+func     fast    +3.616               +3.287               +0.046
+shift    slow    +24.410 (test_clk)   .                    +0.065
+shift    fast    +27.759 (test_clk)   .                    +0.046
 =======  ======  ===================  ===================  ===========
 
 Mean clock arrival at the registers of that database in functional mode
@@ -276,8 +274,8 @@ Mean clock arrival at the registers of that database in functional mode
 ==========  =======================  =======================
 Clock       Slow corner (ns)         Fast corner (ns)
 ==========  =======================  =======================
-core_clk    3.831 (3.587 to 4.275)   1.603 (1.484 to 1.773)
-host_clk    3.741 (3.621 to 4.131)   1.548 (1.491 to 1.719)
+core_clk    4.392 (3.955 to 4.696)   1.837 (1.682 to 1.966)
+host_clk    4.094 (3.958 to 4.579)   1.732 (1.683 to 1.988)
 ==========  =======================  =======================
 
 5.4 Limits

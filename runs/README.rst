@@ -1604,6 +1604,38 @@ and fast corners, and the routed rows are read with extracted parasitics.
      - .
      - .
      - .
+   * - run of 9b7d055 from an empty build folder, base
+     - touch-up routing, extracted
+     - -0.58 / -3.5
+     - -0.08
+     - 0.046 (fast)
+     - .
+     - 0
+     - .
+   * - run of 9b7d055 from an empty build folder, base
+     - detour stage, extracted
+     - -0.58 / -3.5
+     - -0.08
+     - 0.046 (fast)
+     - .
+     - 0
+     - .
+   * - run of 9b7d055 from an empty build folder, base
+     - fit stage, extracted
+     - -0.54 / -3.1
+     - +0.10
+     - 0.046 (fast)
+     - .
+     - 0
+     - .
+   * - run of 9b7d055 from an empty build folder, base
+     - sign-off
+     - -0.54 / -3.1
+     - +0.10
+     - 0.046 (fast)
+     - .
+     - 0
+     - 60.1%
 
 Route violations are the detailed router's own count at the end of the
 stage, given where the round's record states it; the sign-off runs' DRC
@@ -1661,3 +1693,7 @@ recorded in Closure of the Base Revision, Fifteenth Round, with its runs
 of synthesis forms (the Liberty mapping with a delay target, stopped in
 its global route, and the trajectory unit's own Liberty pass, without and
 with the blockage); its figures are the flow's own reports.
+The sixteenth round's rows (the run of 9b7d055 from an empty build
+folder, through the detour and fit stages to sign-off) are recorded in
+Closure of the Base Revision, Sixteenth Round; their host figures are
+the flow's own reports.

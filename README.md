@@ -11,7 +11,7 @@ IHP SG13G2 at 122.88 MHz, with 14 two-port 512x32 SRAM macros in an L-shaped
 outline. A final revision adds a Gaussian noise injector in the same outline
 and pins (build selection `BOBR_CE_FINAL`).
 
-![Base revision, final layout with fill, run of the present flow signed at 2381c0d (stages to the clock tree from 90bbb59); the red squares are the global route's 15 congested boxes](doc/images/bobr_ce_final.png)
+![Base revision, final layout with fill, run of `make signoff THREADS=12` at 9b7d055 from an empty build folder; the red squares are the global route's congested boxes](doc/images/bobr_ce_final.png)
 
 **The design is not signed off.** Release 1.0 is declared at commit
 163fb2a, whose flow is that of 6c18bec. From one clean clone the base
@@ -21,37 +21,29 @@ with 26 checks passed, failing on the open items of antenna, slack, clocks
 and electrical (runs/excerpts/release_1.0_base.txt). Routing, DRC, LVS, the
 supply grid and IR drop were clean in that run.
 
-The last sign-off run is that of the present RTL and flow. Its stages up
-to the clock tree are those of the run of 90bbb59, built from an empty
-build folder by `make signoff THREADS=12` with the same netlist and
-scripts; its stages from global route on were built by `make touchup
-THREADS=12` with the present flow, in which the repair on global routes
-runs at any overflow (8b5acd7); and `make signoff THREADS=12
-SIGNOFF_FLAGS=--record` at 2381c0d rebuilt no stage and ran the
-project's own checks and the sign-off run: SIGNOFF OPEN, 26 checks passed, open on antenna and slack
-(runs/excerpts/signoff_2381c0d_present.txt). `signoff/pending`, runs/signoff.csv and the
-targets table below hold its figures. Setup at slow reads -2.32 ns (core, 79 endpoints,
-55.9 ns in all) and meets on host; 30 nets are over the antenna ratio.
-Hold passes in both modes at every corner (worst +0.038 ns, shift mode at
-fast), and every electrical and clock item passes: slew, capacitance,
-port-register skew and clock-pin slew. DRC, LVS, routing, the supply
-grid, IR drop, gate-level runs, equivalence and mutants pass. The base
-revision's hand-off views were written again from this run (integration
-notes, section 5.3.2).
+The last sign-off run is one `make signoff THREADS=12
+SIGNOFF_FLAGS=--record` at 9b7d055, which built every stage from an empty
+build folder, ran the project's own checks and then the sign-off run:
+SIGNOFF OPEN, 27 checks passed, open on antenna and slack
+(runs/excerpts/signoff_9b7d055_fit.txt). `signoff/pending`,
+runs/signoff.csv, the picture and the targets table below hold its
+figures. Setup at slow reads -0.545 ns on core_clk (18 of 17,859
+endpoints, 3.08 ns in all) and +0.096 ns on host_clk; 23 nets are over
+the antenna ratio. Hold passes in both modes at every corner (worst
++0.046 ns, at fast), and every electrical and clock item passes: slew,
+capacitance, fanout, port-register skew and clock-pin slew (117 ps).
+DRC, LVS, routing, the supply grid, IR drop, gate-level runs,
+equivalence, mutants and coverage pass. The base revision's hand-off
+views were written from this run (integration notes, section 5.3.2).
 
-Core setup at slow misses by more than the -0.62 ns of the clean run of
-the RTL before the repairs (1525e97, runs/excerpts/signoff_1525e97_clean.txt).
-The worst paths run through the trajectory unit's 65-bit Doppler sum,
-which synthesis maps as a ripple chain; the three repairs do not touch
-that unit. Synthesis forms that keep that sum's lookahead overflowed at
-global route in the band's rows above the ring word 3 macro
-(runs/closure_round14.rst, section 1). The form whose trajectory unit
-takes a Liberty mapping pass of its own (the Doppler sum 16 cells deep
-against 49), with a soft blockage over those rows, read -0.98 ns at
-global route with 42 overflows, against -2.25 ns for the flow that was
-signed, and -0.59 ns extracted after a clean first detailed routing; its
-run ended in the detour stage at 14 violations without a final database,
-so the flow keeps the signed form (runs/closure_round15.rst, section 7).
+Core setup at slow still misses. The worst paths end at the trajectory
+unit's gain and Doppler saturation pulses and at the interpolator's first
+coefficient; the trajectory unit's cells are mapped in a Liberty pass of
+their own (the Doppler sum 16 cells deep against 49), with a 60 um soft
+blockage over the band's rows above the ring word 3 macro
+(`MOUTH_STRIP`) so that it routes, and the fit stage's swaps found no
+free sites beside the drivers of the largest loads on those paths
+(Closure of the Base Revision, Sixteenth Round, in runs/).
 
 The final revision has never been routed to the end. With the present
 RTL and the flow of 198975b (whose repair on global routes was skipped
@@ -77,14 +69,15 @@ found, the fix and the figures before and after:
 | 11 | runs/closure_round11.rst | touch-up timed by placement estimates; room for resizes and diodes, clock and port-register repairs and diodes on global routes tried, not kept; clean run started | continued run of ea9bf35: SIGNOFF OPEN; -0.48 / -0.02 ns at sign-off |
 | 12 | runs/closure_round12.rst | clean run completed by `make signoff`; routed ECO stage for the detoured nets (`17_detour`); partial blockage at the band's east end tried, not kept; base views and pin table from the clean run | clean run with the detour stage: SIGNOFF OPEN; -0.62 / +0.03 ns at sign-off (-1.78 without the stage) |
 | 13 | runs/closure_round13.rst | RTL repairs of the sequencer's realign, `RING_FREE` and the noise level; pending rows by item; first detailed routing limited to 12 passes; diode reach of 40 um; carry selects and a Doppler step in the trajectory unit tried, not kept | run of the repaired RTL (90bbb59, routed stages at 93a0ca9): SIGNOFF OPEN, 27 checks passed; -2.47 / +0.23 ns at sign-off, 37 antenna nets, every electrical and clock item met |
-| 14 | runs/closure_round14.rst | repair on global routes at any overflow; fast carries of the trajectory unit and interpolator in synthesis, a partial blockage above the ring word 3 macro and no placement padding tried, not kept | run of the present flow (2381c0d, stages to the clock tree from 90bbb59): SIGNOFF OPEN, 26 checks passed; -2.32 ns core at sign-off, 30 antenna nets, hold, every electrical and clock item met |
+| 14 | runs/closure_round14.rst | repair on global routes at any overflow; fast carries of the trajectory unit and interpolator in synthesis, a partial blockage above the ring word 3 macro and no placement padding tried, not kept | run of 2381c0d (stages to the clock tree from 90bbb59): SIGNOFF OPEN, 26 checks passed; -2.32 ns core at sign-off, 30 antenna nets, hold, every electrical and clock item met |
 | 15 | runs/closure_round15.rst | depth of each synthesis form counted; soft blockage above the ring word 3 macro, the Doppler sum from the fast-carry netlist in the present layout, a delay target for the Liberty mapping and the trajectory unit's own Liberty pass tried, not kept | no new sign-off; the run of 2381c0d stands; own pass with the blockage: -0.98 ns at global route (42 overflows), -0.59 ns extracted after the first routing, stopped in the detour stage |
+| 16 | runs/closure_round16.rst | trajectory unit's own Liberty pass and the 60 um blockage above ring word 3 taken up again; clock nets out of the detour census; fit stage `18_fit` | run of 9b7d055 from an empty build folder: SIGNOFF OPEN, 27 checks passed; -0.545 / +0.096 ns at sign-off, 23 antenna nets, hold, every electrical and clock item met |
 
 ## Targets and results
 
 The table gives each target of the specification against the sign-off
-run of the present RTL and flow for the base revision (`make signoff
-SIGNOFF_FLAGS=--record` at 2381c0d; the clean run
+run of the base revision (`make signoff THREADS=12
+SIGNOFF_FLAGS=--record` at 9b7d055 from an empty build folder; the clean run
 with the detour stage is in runs/excerpts/signoff_1525e97_clean.txt and the
 release run of 163fb2a in runs/excerpts/release_1.0_base.txt) and the run
 of 198975b for the final revision, which was taken to global route only.
@@ -95,39 +88,40 @@ figures from the reports of `flow/final.tcl` on the same database.
 
 | Target | Specification | Base revision | Final revision | Source |
 |---|---|---|---|---|
-| core_clk setup | 8.138 ns, WNS >= 0 | -2.32 ns at slow (`u_traj.update_2` to `u_traj.doppler[317]`, 79 endpoints, 55.9 ns in all); +1.86 ns at typical; +3.42 ns at fast (worst of both clocks) | not routed (8,079 overflows at global route, repair skipped) | `signoff` slack |
-| host_clk setup | 10.0 ns | +0.54 ns at slow | not routed | views' slack report |
-| Hold, func | >= 0 at every corner | +0.094 ns slow, +0.065 ns typical, +0.049 ns fast | not routed | `signoff` slack |
-| Hold, shift | >= 0 at every corner | +0.086 ns slow, +0.073 ns typical, +0.038 ns fast | not routed | `signoff` slack |
+| core_clk setup | 8.138 ns, WNS >= 0 | -0.545 ns at slow (`u_traj.gain[247]` to `cnt_sat_gain_inc`, 18 endpoints, 3.08 ns in all); +2.12 ns at typical; +3.29 ns at fast (worst of both clocks) | not routed (8,079 overflows at global route, repair skipped) | `signoff` slack |
+| host_clk setup | 10.0 ns | +0.096 ns at slow | not routed | views' slack report |
+| Hold, func | >= 0 at every corner | +0.065 ns slow, +0.058 ns typical, +0.046 ns fast | not routed | `signoff` slack |
+| Hold, shift | >= 0 at every corner | +0.065 ns slow, +0.058 ns typical, +0.046 ns fast | not routed | `signoff` slack |
 | Cycles per sample | <= 8.0 | 8.0 (47,992 cycles / 5,999 samples) | 8.0 | bench `+test=workload` |
 | Latency at zero delay | <= 48 core cycles | 44 | 44 | bench `+test=latency` |
-| Cells | about 30,000 (lock: 60,000) | 98,407 cells in the synthesized netlist; 49,208 without buffers and ties | not counted | `signoff` size, record |
-| Standard-cell area | 0.70 mm2 planned | 1.1183 mm2 placed | not routed | `signoff` record |
-| Utilization | 50% at RTL freeze | 59.6% final (standard cells without fill over the core less the macros); 93% of the free placement area in global placement | 97% of the free placement area in global placement | flow utilization report, placer log |
-| Clock tree | fanout <= 8, macros ahead of the registers | core_clk 3.83 ns mean at slow (spread 0.69 ns), 1.60 ns at fast; host_clk 3.74 ns at slow (spread 0.51 ns), 1.55 ns at fast | not routed | flow tree report |
-| Clock-pin slew | <= 150 ps at typical | 147 ps (`sts_tdata[18]`), no pin over | not routed | `signoff` clocks |
-| Port registers | within 0.5 ns of the mean | host_clk 0.33 ns at slow, core_clk 0.11 ns | not routed | `signoff` clocks |
-| Routing | Metal1 to Metal5, no violation | 4.47 m of wire, no violation | 8,079 overflows at global route | `signoff` routing, router log |
+| Cells | about 30,000 (lock: 60,000) | 96,175 cells in the synthesized netlist; 50,690 without buffers and ties | not counted | `signoff` size, record |
+| Standard-cell area | 0.70 mm2 planned | 1.1267 mm2 placed | not routed | `signoff` record |
+| Utilization | 50% at RTL freeze | 60.1% final (standard cells without fill over the core less the macros); 93% of the free placement area in global placement | 97% of the free placement area in global placement | flow utilization report, placer log |
+| Clock tree | fanout <= 8, macros ahead of the registers | core_clk 4.39 ns mean at slow (spread 0.74 ns), 1.84 ns at fast; host_clk 4.09 ns at slow (spread 0.62 ns), 1.73 ns at fast | not routed | flow tree report |
+| Clock-pin slew | <= 150 ps at typical | 117 ps (`u_traj.update_1_dup`), no pin over | not routed | `signoff` clocks |
+| Port registers | within 0.5 ns of the mean | host_clk 0.40 ns at slow, core_clk 0.29 ns | not routed | `signoff` clocks |
+| Routing | Metal1 to Metal5, no violation | 4.76 m of wire, no violation | 8,079 overflows at global route | `signoff` routing, router log |
 | Supply grid | one connected grid per net | clean | not routed | `signoff` grid |
-| Antennas | none | 30 nets over the ratio (worst cumulative area ratio 787 against 200) | not routed | `signoff` antenna |
+| Antennas | none | 23 nets over the ratio (worst cumulative area ratio 562 against 200) | not routed | `signoff` antenna |
 | Electrical | Liberty and macro limits | no pin over in either mode at any corner | not routed | `signoff` electrical |
 | DRC | clean | clean | not routed | `signoff` drc |
 | LVS | clean | clean | not routed | `signoff` lvs |
-| Power, static IR drop | <= 3% per rail | 109.4 mW on the workload; IR 0.24% (VSS), 0.16% (VDD) | not routed | `signoff` power, ir |
+| Power, static IR drop | <= 3% per rail | 113.3 mW on the workload; IR 0.18% (VSS), 0.22% (VDD) | not routed | `signoff` power, ir |
 | Bench, mutants, coverage | pass | 17 of 17 runs; all 30 mutants of the full draw and 19 of 20 in control logic caught (the survivor, `hist_buf`'s `open_delay[1]` stuck at 1, shown equivalent in the design review); coverage pass | bench and design pass (17 of 17 runs) | `signoff` bench, mutants, coverage |
 | Gate-level runs | every run on both netlists | 24 of 24 | not run | `signoff` gatesim |
 | Equivalence | final = synthesized = RTL | 6 of 6 items | not run | `signoff` equiv |
 | Scan, four-state | every chain shifts; no unknown control output | 8 of 8 chains on the final netlist (1,115 registers in chains 0 to 2, 1,114 in 3 to 6, 729 in 7); four-state passed; each with its bad cases refused; every cell in an orientation its row allows | not run | flow `scan-sim-final`, `four-state` |
 
 The worst paths at slow and fast, from the sign-off run's timing reports
-of the same database (runs/excerpts/signoff_2381c0d_present.txt):
+of the same database (runs/excerpts/signoff_9b7d055_fit.txt):
 
 ```
-func  slow, setup  u_traj.update_2_reg -> u_traj.doppler[317]_reg                                      slack -2.319
-func  slow, setup  u_traj.update_2_reg -> cnt_sat_doppler_inc_reg                                      slack -2.205
-func  slow, hold   cmd_tdata[27] -> kf_data[91]_reg                                                    slack +0.094
-func  fast, hold   tap_mu[12]_reg -> u_hist.parameter_stage[0][46]_reg                                 slack +0.049
-shift fast, hold   scan_in[5] -> u_hist.parameter_stage[0][156]_reg                                    slack +0.038
+func  slow, setup  u_traj.gain[247]_reg -> cnt_sat_gain_inc_reg                                        slack -0.545
+func  slow, setup  u_traj.update_2_reg -> cnt_sat_doppler_inc_reg                                      slack -0.463
+func  slow, setup  u_farrow.g_lane[0].q1[0]_reg -> u_farrow.g_lane[0].coef1[0][19]_reg                 slack -0.451
+func  slow, hold   u_reg.snapshot_q[0]_reg -> u_traj.gain[224]_reg                                     slack +0.065
+func  fast, hold   u_ring.u_write_sync.q[2]_reg -> u_hist.odd_older[24]_reg                            slack +0.046
+shift fast, hold   u_ring.u_write_sync.q[2]_reg -> u_hist.odd_older[24]_reg                            slack +0.046
 ```
 
 ## RTL freeze
@@ -150,26 +144,22 @@ fill 50% of the core less the macros:
 ## Open items
 
 The first two items are the rows of `signoff/pending`, keyed by the
-failing item with the figures of the sign-off run of the present RTL and
-flow (runs/closure_round14.rst gives the causes found); the rest come
-from the runs named.
+failing item with the figures of the sign-off run of 9b7d055
+(Closure of the Base Revision, Sixteenth Round, gives the causes found);
+the rest come from the runs named.
 
-- Setup at slow misses by 2.32 ns (core), 79 endpoints, 55.9 ns in all;
-  host meets it. The worst paths run through the trajectory unit's 65-bit
-  Doppler sum, which synthesis's generic ABC pass remaps from a
-  Kogge-Stone lookahead to a ripple chain. The RTL before the repairs read
-  -0.62 ns on the clean run with the detour stage (1525e97), where this
-  sum was not among the worst paths; the miss is not back at that figure.
-  The trajectory unit's own Liberty pass with a soft blockage above the
-  ring word 3 macro read -0.59 ns extracted after its first detailed
-  routing (runs/closure_round15.rst, section 7); a full run and sign-off
-  of it (3f5e066 and 9f01540, reverted) are the next step.
-- 30 nets stay over the antenna ratio: the legalizer puts some new
-  diodes over 40 um from their pins in the full rows, and the flow takes
-  such diodes out again. Diodes on the global
-  routes, before the first detailed routing, took 357 nets to 115 in a
-  trial on d67220e (eleventh round, scripts not kept), for 30 more congested boxes and
-  0.06 ns of core setup at global route; no full run has used them.
+- Setup at slow misses by 0.545 ns (core), 18 endpoints, 3.08 ns in all;
+  host meets it. The worst paths end at the trajectory unit's gain and
+  Doppler saturation pulses and at the interpolator's first coefficient.
+  The fit stage's in-place swaps took core from -0.583 to -0.491 ns before
+  the routing of their nets, which gave 0.054 ns of it back; the drivers
+  into the largest loads on those paths had no free sites to grow into.
+- 23 nets stay over the antenna ratio: the fit stage found no free site
+  within 80 um (`FIT_DIODE_REACH`) for 24 pins in the full rows. Diodes
+  on the global routes, before the first detailed routing, took 357 nets
+  to 115 in a trial on d67220e (eleventh round, scripts not kept), for 30
+  more congested boxes and 0.06 ns of core setup at global route; no full
+  run has used them.
 - The free placement area is 93% full in the base and 97% in the final
   revision, which is behind the diodes that find no site and the resizes
   put back. Global routing stands at a cliff: a netlist smaller by 2,242
@@ -195,10 +185,11 @@ from the runs named.
 - The first detailed routing stops after 12 passes (`FIRST_DRT_ITERATIONS`)
   and leaves any violation to the reroute after the ECO, whose passes work
   on every violation. On the run of 90bbb59 it reached none at its eighth
-  pass, and on the present flow's run at its eleventh; no run has yet
+  pass, on the run of 2381c0d at its eleventh and on the run of 9b7d055 at
+  its ninth; no run has yet
   ended it with violations left.
-- The core registers' arrivals spread over 0.69 ns at slow at sign-off,
-  against the 0.3 ns aimed at, and the host registers' over 0.51 ns.
+- The core registers' arrivals spread over 0.74 ns at slow at sign-off,
+  against the 0.3 ns aimed at, and the host registers' over 0.62 ns.
 - The cell count is about three times the estimate.
 
 ## Tools
@@ -260,10 +251,15 @@ routes are off, `JUMPER_ROUNDS` turns them on),
 `touchup` (on the rerouted wires: hold in shift mode, then slew,
 capacitance, setup sizing, functional hold and a second diode at each pin
 still over the antenna ratio, and the routing of only the nets these
-touched, then the detour stage `17_detour`: every net over 3 times its
-pins' half perimeter and 500 um beyond it loses its wire and is routed
+touched, then the detour stage `17_detour`: every signal net over 3 times
+its pins' half perimeter and 500 um beyond it loses its wire and is routed
 again from its pattern route among the others' wires, with a census before
-and after) and `final` (fill, database, DEF and GDS). `make grt` runs the
+and after, clock nets left out; then the fit stage `18_fit`, which changes
+cells only where they fit in place: slew and capacitance repair with the
+scan ports free, a stronger drive for clock leaves whose register pins
+read over 0.22 ns at slow, setup swaps on the worst paths, antenna diodes
+in free sites within 80 um, and the routing of the nets these touched)
+and `final` (fill, database, DEF and GDS). `make grt` runs the
 global-route trial on the placed database without a clock tree.
 
 `REVISION=final` builds the final revision into `build/final` with the same
